@@ -1,0 +1,108 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and
+worked from the requirements and the plan alone. Each row is a fault shown with
+a concrete case, and the plan was corrected before the RTL was written. Rows S1
+to S3 are further cases in the shift constraints, the mode change and the IR
+set-up. The last column names the testbench run, sign-off check or flow script
+that covers the row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - A request to tile 12 launched one cycle before a core reset returns a beat ahead of the wave, at T+17, to a
+       collector out of reset since T+3. Blocks are accepted from T+4 while tile 15 is in reset until T+19.
+     - high
+     - The reset returns on the result chain and holds the top in reset until it falls. The collector drops beats
+       with no outstanding request.
+     - bench run core_reset (a request in flight, a block in the first cycle after the reset), and sign-off's
+       netlist runs
+   * - R2
+     - A registered ready is still 1 in the first cycle of reset, so a beat counts as delivered at the edge that
+       clears the skid buffer and is lost. ``apb_pready`` fails the same way.
+     - high
+     - A sequencer after each reset synchronizer resets the port handshake flops one cycle before the logic and
+       releases them one cycle after it.
+     - bench runs port_reset, core_reset and apb_reset
+   * - R3
+     - Lanes gated off for a sweep that the tile sits out keep the previous sweep's tail and its last-of-sweep mark,
+       so the next request returns an older block's seeds. A reset while gated leaves lane flops unreset.
+     - high
+     - The lane clock is enabled while the tile is active, any lane stage is valid or the tile is in reset.
+     - bench runs gaps (a tile idle right after an active sweep) and core_reset (reset while some tiles idle)
+   * - R4
+     - At 2 lanes the second half of each word reaches tile 15 at edge 20, over the bound of 19, and the testbench
+       cannot observe the bound. A hold in the SRAM wrapper plus a data register in the reader would add a third stage.
+     - medium
+     - One read per beat (each word read twice at 2 lanes), the last-beat hold before the read, and two stages to
+       tile 0 (read-data and launch registers). An assertion in the top checks the bound on tile 15's outputs.
+     - the assertion in all bench runs, with workload also run at ``LANES`` = 2
+   * - R5
+     - A ``presetn`` pulse during a boot load returns an APB mode bit to its default, and the rest of the load
+       becomes blocks and false records.
+     - medium
+     - Load mode is core state, set by APB commands through the handshake and applied only when the input side is
+       empty. An APB reset leaves the mode and the tables unchanged.
+     - bench run apb_reset, in the middle of a boot load
+   * - R6
+     - The three SRAMs (16.72 x 84 um, pins on one edge) cannot all face one reader. Stacked they need 168 um of a
+       160 um die, and a 75 um control region leaves about 9 um for the input buffer.
+     - medium
+     - Each SRAM gets its own pin channel of about 5 um with its read-data register and input hold buffers. The
+       control region grows to about 90 um and the die to about 525 x 160 um.
+     - flow scripts, at the first placed floorplan
+   * - R7
+     - A tile IR run fed over whole M5 straps misses the drop between the top's via stacks (0.34% with M8 every
+       20 um, 3.6% with M8 only at the tile edges), and a point feed per bump reads near 2.7% at the top.
+     - medium
+     - Limits of 0.5% in the tile and 2.5% at the top. The tile run is fed at the top's via landings, and the top
+       along M9 segments under bumps at 50 um pitch or less.
+     - sign-off ir at both levels, and a flow script for the flat sum
+   * - R8
+     - With ``scan_en`` held at 1 in shift, the timer passes no edge through the clock gates, so the flow leaves the
+       gated registers' shift paths without hold repair and hold fails at FF on scan hops between tiles.
+     - medium
+     - Hold repair in shift must see every gated register. The constraints that give this are those of S1.
+     - sign-off timing in shift at FF at both levels, and a flow script for the shift simulation of every chain
+   * - R9
+     - "Inputs go straight into the register" leaves no room for the hop decrement, the take and the result insertion
+       multiplexer, which must sit in front of the chain register.
+     - low
+     - The D side of the chain register, inside the tile, holds that logic and any hold buffers. Outputs come from
+       the register through buffers only.
+     - sign-off port budgets of the tile, and a flow script for the longest net between tiles
+   * - R10
+     - "About 1.5:1" does not say which side is long, and read as width to height it turns the tile.
+     - low
+     - None. The long side stays vertical because each chain edge carries about 260 pins and the array stays near
+       3:1 rather than 6:1. The specification gives the reason.
+     - flow scripts, floorplan and the pin-side check in CI
+   * - S1
+     - Sign-off does not check shift hold on clock-gated registers while ``scan_en`` is held at 1, for the reason in
+       R8, so a failing scan hop on a gated register can pass.
+     - medium
+     - In the sign-off shift constraints the constant 1 is applied only at the scan flops' SE pins, and the clock
+       gates' test enables stay free, so every register has a clock in shift.
+     - sign-off timing in shift at FF at both levels
+   * - S2
+     - Load mode starts while a sweep still reads the tables. Load writes land under the sweep, and its blocks are
+       scored against a mix of old and new patterns.
+     - medium
+     - The change waits for an empty input buffer, engine, label queue and shadow labels and a finished last sweep
+       read, and ``tex_ready`` is held at 0 while it is pending.
+     - bench run load_change
+   * - S3
+     - The top's IR run states no current for the 16 tiles, so the top's drop leaves out most of the unit's power.
+     - medium
+     - Each tile instance carries its own run's power at the top, which sign-off applies by default for a hardened
+       block.
+     - sign-off ir at the top, to be confirmed when it runs

@@ -1,0 +1,331 @@
+====================
+Schorl-PSU interface
+====================
+
+Schorl-PSU takes 4x4 RGBA blocks on the texel input and returns one seed record
+for each block on the seed output, in the order in which the blocks were
+accepted. The same texel input loads the pattern tables at boot. An APB port on
+a separate clock holds the mode commands, the status, four counters and one
+interrupt. This document gives what is seen at the ports and registers.
+
+Ports
+=====
+
+================  ===  =====  =====  ===================================================
+port              dir  bits   clock  description
+================  ===  =====  =====  ===================================================
+``clk``           in   1             core clock, 709 ps
+``rst_n``         in   1             core reset, active low, asynchronous at the pin
+``pclk``          in   1             APB clock, 10 ns, asynchronous to ``clk``
+``presetn``       in   1             APB reset, active low, asynchronous at the pin
+``tex_valid``     in   1      clk    texel beat offered
+``tex_ready``     out  1      clk    texel beat accepted, from a flop
+``tex_data``      in   512    clk    block texels or four SRAM words
+``tex_tag``       in   16     clk    block tag in block mode, load address in load mode
+``seed_valid``    out  1      clk    record offered, from a flop
+``seed_ready``    in   1      clk    record accepted
+``seed_data``     out  196    clk    seed record, from flops
+``apb_psel``      in   1      pclk   APB select
+``apb_penable``   in   1      pclk   APB enable
+``apb_pwrite``    in   1      pclk   APB write
+``apb_paddr``     in   12     pclk   byte address
+``apb_pwdata``    in   32     pclk   write data
+``apb_prdata``    out  32     pclk   read data, valid in the completion cycle of a read
+``apb_pready``    out  1      pclk   transfer complete, from a flop
+``apb_pslverr``   out  1      pclk   error, valid with ``apb_pready``
+``apb_irq``       out  1      pclk   interrupt, active high level, from a flop
+``scan_en``       in   1             scan enable, 0 in functional mode
+``scan_in``       in   12            scan chain inputs
+``scan_out``      out  12            scan chain outputs, not specified in functional mode
+================  ===  =====  =====  ===================================================
+
+The APB port follows APB3 and APB4 without ``pprot`` and ``pstrb``. No output
+depends combinationally on an input.
+
+A reset must be held low for at least two cycles of its own clock, with that
+clock running. The scan chains are described in the Schorl-PSU specification,
+section Scan.
+
+Texel input
+===========
+
+Transfers
+---------
+
+A beat is transferred at a rising ``clk`` edge at which ``tex_valid`` and
+``tex_ready`` are both 1. Once ``tex_valid`` is 1 the fetch unit keeps it and
+the beat unchanged until the transfer. The design does not rely on this.
+``tex_ready`` comes from a flop and does not depend on ``tex_valid`` in the same
+cycle.
+
+``tex_ready`` is 0 while the core is in reset, while a mode change is pending,
+and for at least the three cycles after each accepted load beat. A beat is taken
+in the mode in force at the edge that accepts it. Load mode is off after a core
+reset.
+
+Block mode
+----------
+
+Each accepted beat is one block, and ``tex_tag`` is its tag, returned in its
+record.
+
+============================  ======================================
+field                         bits
+============================  ======================================
+texel t = x + 4y (0 to 15)    ``tex_data[32t+31:32t]``
+R of texel t                  ``tex_data[32t+7:32t]``
+G of texel t                  ``tex_data[32t+15:32t+8]``
+B of texel t                  ``tex_data[32t+23:32t+16]``
+A of texel t                  ``tex_data[32t+31:32t+24]``
+============================  ======================================
+
+Load beats
+----------
+
+Each accepted beat in load mode carries four SRAM words of one table. Tag bits
+other than these are ignored.
+
+===========================  ============================================================
+field                        meaning
+===========================  ============================================================
+``tex_tag[9:8]``             table: 0 for k = 2, 1 for k = 3, 2 for k = 4, 3 accepted and discarded
+``tex_tag[5:0]``             word group g
+``tex_data[128j+127:128j]``  word 4g+j of the table, j = 0 to 3
+===========================  ============================================================
+
+Word w of a table holds seeds 4w to 4w+3, seed 4w+j at bits 32j+31..32j, and a
+seed's pattern holds texel t's partition index at bits 2t+1..2t. A beat with
+word group g therefore carries seed 16g+n at ``tex_data[32n+31:32n]``. A table
+is 64 beats and a full load of three tables is 192 beats, in any order. A word
+written twice keeps the later beat's value. A discarded beat is counted in
+LOAD_BEATS like any other.
+
+Mode changes
+------------
+
+The commands ENTER_LOAD and LEAVE_LOAD (register COMMAND) change the mode. From
+the cycle in which the core takes the command until the change is applied,
+``tex_ready`` is 0. The change waits until each beat accepted before it has
+been written or has entered the clustering engine and the sweeps that read the
+tables have finished, and blocks already being searched then finish and leave as
+records. The conditions are given in the Schorl-PSU specification, section Load
+mode.
+
+Because the command reaches the core through a clock crossing, software stops
+the texel stream before it writes a command and restarts it after STATUS shows
+the new LOAD_MODE with CHANGE_PENDING at 0. For LEAVE_LOAD this means after
+LOAD_BEATS shows the last load beat.
+
+Seed output
+===========
+
+A record is transferred at a rising ``clk`` edge at which ``seed_valid`` and
+``seed_ready`` are both 1. ``seed_valid`` and ``seed_data`` come from flops. Once
+``seed_valid`` is 1, it and ``seed_data`` hold until the transfer, whatever
+``seed_ready`` does, unless a core reset withdraws the record. Each block
+accepted in block mode gives one record, and records leave in the order in which
+their blocks were accepted.
+
+Seed record
+-----------
+
+The record holds the tag and, for each partition count k, the four best seeds in
+rank order. Entry e of k code c (c = 0, 1, 2 for k = 2, 3, 4, and e = 0 for the
+best) occupies bits 16+60c+15e+14 .. 16+60c+15e as {mismatch[4:0], seed[9:0]},
+with the seed in the low 10 bits.
+
+=============  ================  ================  ================  ================
+field          entry 0           entry 1           entry 2           entry 3
+=============  ================  ================  ================  ================
+tag            ``[15:0]``
+k = 2          ``[30:16]``       ``[45:31]``       ``[60:46]``       ``[75:61]``
+k = 3          ``[90:76]``       ``[105:91]``      ``[120:106]``     ``[135:121]``
+k = 4          ``[150:136]``     ``[165:151]``     ``[180:166]``     ``[195:181]``
+=============  ================  ================  ================  ================
+
+The entries of one k are the four seeds with the smallest pair (mismatch, seed),
+mismatch compared first, in increasing order. A mismatch is 0 to 16. The
+function that gives it is defined in the Schorl-PSU specification, section
+Function.
+
+APB port
+========
+
+Transfers
+---------
+
+Transfers take no wait state. ``apb_pready`` rises at the end of the first cycle
+in which ``apb_psel`` is 1, ``apb_pready`` is 0 and the APB port is out of
+reset, and it is 1 for one cycle. A transfer that starts outside reset therefore
+completes in its first access cycle. A write takes effect at the completion
+edge, and read data and ``apb_pslverr`` are valid in the completion cycle.
+
+A transfer completes with ``apb_pslverr`` at 1 and no effect for an unmapped
+address, an address with ``apb_paddr[1:0]`` not 0, a write to a read-only
+register, and the COMMAND cases below. A read with an error returns 0. A read of
+COMMAND returns 0 without an error. Unused bits read 0 and ignore writes.
+
+Registers
+---------
+
+Reset values are those after an APB reset.
+
+========  ============  ======  ===========  ==========================================
+offset    name          access  reset        content
+========  ============  ======  ===========  ==========================================
+0x000     ID            RO      0x50530104   [31:16] 0x5053, [15:8] 0x01, [7:0] ``LANES`` (4 shown)
+0x004     STATUS        RO      see below    mode, handshake and core state
+0x008     COMMAND       WO      none         mode commands
+0x00C     BLOCKS_IN     RO      0            blocks accepted in block mode since core reset
+0x010     RECORDS_OUT   RO      0            records sent since core reset
+0x014     LOAD_BEATS    RO      0            load beats accepted since core reset
+0x018     STRAY_BEATS   RO      0            result beats dropped by the collector since core reset
+0x01C     IRQ_STATUS    RW1C    0            interrupt events
+0x020     IRQ_ENABLE    RW      0            interrupt enables, bits [2:0]
+========  ============  ======  ===========  ==========================================
+
+The four counters are 32 bits wide and wrap. A stray beat is a result beat for
+which no request is outstanding, and it can follow a core reset.
+
+==========  ===============  ===================================================================
+bit         name             meaning
+==========  ===============  ===================================================================
+STATUS[0]   LOAD_MODE        load mode is on (snapshot)
+STATUS[1]   CMD_BUSY         a command is in its handshake
+STATUS[2]   CORE_RESET       the core is in reset (synchronized level)
+STATUS[3]   IDLE             input buffer empty, no load write, every accepted block sent as a record (snapshot)
+STATUS[4]   CHANGE_PENDING   a mode change is pending (snapshot)
+==========  ===============  ===================================================================
+
+STATUS[2] is the core's logic reset, which includes the wave through the tiles,
+synchronized into ``pclk`` by two flops. STATUS[1] is set by an accepted COMMAND
+write and cleared when the handshake has returned to rest.
+
+Status snapshot
+---------------
+
+LOAD_MODE, IDLE, CHANGE_PENDING and the four counters come from a snapshot.
+The core holds them in a register while a handshake carries them to the APB
+side, and the APB side copies them when it sees the request. They lag the core
+by at most about 8 ``pclk`` cycles. All fields read in one access come from
+one snapshot, and a read may return an older value than the core holds. After
+an APB reset the snapshot fields read 0 until the first snapshot arrives.
+
+Commands
+--------
+
+==================================  ========================================
+write to COMMAND                    result
+==================================  ========================================
+bit 0 = 1, bit 1 = 0                ENTER_LOAD
+bit 0 = 0, bit 1 = 1                LEAVE_LOAD
+both bits 1                         ``apb_pslverr``, no command
+either, with CMD_BUSY at 1          ``apb_pslverr``, no command
+both bits 0                         no command, no error
+==================================  ========================================
+
+The command crosses with a four-phase handshake. The core takes it once, in
+the cycle in which it sees the request rise. A command for the mode already in
+force waits like any other and changes nothing.
+
+Interrupt
+---------
+
+Each new snapshot is compared with the one before, and a field that differs
+sets its IRQ_STATUS bit. The drop of the counters to 0 at a core reset counts as
+a change.
+
+===========  =======  ==========================================
+bit          name     set when
+===========  =======  ==========================================
+[0]          MODE     LOAD_MODE changes
+[1]          RECORD   RECORDS_OUT changes
+[2]          STRAY    STRAY_BEATS changes
+===========  =======  ==========================================
+
+Writing 1 to a bit of IRQ_STATUS clears it. ``apb_irq`` is the OR over the
+three bits of IRQ_STATUS AND IRQ_ENABLE, registered, so it follows a change of
+either register one ``pclk`` cycle later. Which bits the first snapshot after an
+APB reset sets is not specified, so software clears IRQ_STATUS before it sets
+IRQ_ENABLE.
+
+Resets
+======
+
+A core reset alone, seen at the ports and registers:
+
+- ``tex_ready`` and ``seed_valid`` are 0 from the first edge at which the
+  synchronized reset is seen until the reset has ended in every tile, at least
+  19 ``clk`` cycles after the synchronized reset falls,
+- blocks and records in flight are discarded and the counters cleared,
+- load mode and any pending change end, and the tables are kept,
+- STATUS.CORE_RESET reads 1, and the APB port goes on working.
+
+An APB reset alone returns the registers to their reset values and ``apb_irq``
+to 0, and holds ``apb_pready`` at 0 while the APB logic is in reset and for one
+cycle around it. Load mode, a pending change, the tables and the texel and seed
+traffic are unchanged. The first block accepted after a core reset, and the
+first transfer after an APB reset, are handled normally.
+
+Requests that meet
+==================
+
+Where two requests can meet on one address or resource, the outcome is as
+follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - case
+     - outcome
+   * - COMMAND written while CMD_BUSY is 1
+     - ``apb_pslverr`` is 1 and the write is ignored. The command in its
+       handshake goes on.
+   * - ENTER_LOAD and LEAVE_LOAD in one write
+     - ``apb_pslverr`` is 1 and no command is sent.
+   * - a command reaching the core during a core reset
+     - The command is dropped. The handshake completes, CMD_BUSY returns to 0
+       and LOAD_MODE stays 0.
+   * - a second command while a change is pending
+     - The later command sets the target, and the change is applied under the
+       same conditions.
+   * - IRQ_STATUS write of 1 in the cycle in which the same bit is set
+     - The event wins and the bit stays 1.
+   * - a counter read while it changes
+     - The read returns the value of one snapshot, which may be older than the
+       core's.
+   * - load beats and a change of mode
+     - A beat accepted before the core takes the command is handled in the old
+       mode, and no beat is accepted while the change is pending. Which beat is
+       the last in the old mode depends on the crossing delay.
+   * - two load beats for one word
+     - The later accepted beat wins.
+   * - core reset during a load
+     - Load mode ends and the words written so far are kept. The beat being
+       written and a beat held in the skid buffer may be written in part or
+       not at all. Beats offered afterwards are taken as blocks, so the load is
+       restarted with ENTER_LOAD.
+   * - APB reset during a load
+     - The load goes on unchanged and load mode stays on.
+   * - APB reset with a command in its handshake
+     - The command is taken at most once. A new command may be written once
+       CMD_BUSY reads 0.
+   * - core and APB reset at once
+     - Each domain behaves as if reset alone, and the order of release is
+       free. Afterwards the unit is in block mode with register reset values
+       and the tables kept.
+   * - ``seed_ready`` at 0 while ``seed_valid`` is 1
+     - ``seed_valid`` stays 1 and ``seed_data`` is held.
+   * - core reset while a record is offered
+     - ``seed_valid`` falls without a transfer and the record is lost. A record
+       transferred at an edge at which ``seed_valid`` was still 1 is sent
+       whole.
+   * - ``tex_valid`` held through a core reset
+     - The beat is accepted at the first edge after the reset with
+       ``tex_ready`` at 1, and it goes to tile 0.
+   * - an APB transfer whose setup cycle falls in the APB reset
+     - ``apb_pready`` stays 0 until the port reset ends. The transfer then
+       completes and takes effect.
+   * - ``tex_valid`` while ``tex_ready`` is 0
+     - No transfer takes place and the beat stays on offer.

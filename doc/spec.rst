@@ -1,0 +1,635 @@
+========================
+Schorl-PSU specification
+========================
+
+Schorl-PSU is the partition-seed search unit of the texture encoder. For each
+4x4 block of RGBA UNORM8 texels it finds, for two, three and four partitions,
+the four ASTC partition seeds whose patterns best match a k-means clustering of
+the block. The results go to endpoint fitting in the order in which the blocks
+arrived.
+
+The unit is built in ASAP7 for 1.41 GHz (709 ps) as two hardened levels. The
+tile (``psu_tile``) is hardened once and placed 16 times. The top (``psu``)
+holds the control logic, three pattern SRAMs and the tile array.
+
+The top clusters each block for k = 2, 3 and 4 and loads the three label sets
+into one tile. A sweep then streams all 3,072 stored patterns past the tiles on
+the forward chain. Each active tile scores each pattern against its block and
+keeps the best four seeds for each partition count. The results return on the
+result chain, are joined with the block's tag at the top and leave on the seed
+output. The ports and registers are specified in the Schorl-PSU interface
+document.
+
+Units
+=====
+
+======================  ============================  =====  ==============================================
+unit                    module                        level  job
+======================  ============================  =====  ==============================================
+input buffer            ``psu_input_buffer``          top    two-entry skid buffer at the texel pins, load-mode control, load writes
+clustering engine       ``psu_cluster_engine``        top    two block contexts, one assignment datapath, one four-channel divider, label queue
+pattern RAM (three)     ``psu_pattern_ram``           top    wraps one ``fakeram_256x128`` with its read-data register
+pattern reader          ``psu_pattern_reader``        top    sweeps, SRAM reads and writes, 3:1 read multiplexer, launch register, label loads, requests
+result collector        ``psu_result_collector``      top    link register on tile 15, tag queue, record assembly, output buffer
+APB registers           ``psu_apb_regs``              top    registers, interrupt, ``pclk`` side of the crossings
+core bridge             ``psu_core_bridge``           top    ``clk`` side of the command and status crossings
+tile (16)               ``psu_tile``                  tile   chain registers, label buffers, ``LANES`` scoring lanes, best lists
+wrappers                ``psu_sync``,                 both   two-flop synchronizer for levels, reset synchronizer and
+                        ``psu_reset_sync``,                  sequencer, clock gate
+                        ``psu_clock_gate``
+======================  ============================  =====  ==============================================
+
+The assignment datapath compares 8 texels against 4 centroids a cycle. Shared
+sizes and field widths are constants of the package ``psu_pkg``.
+
+Function
+========
+
+Clustering
+----------
+
+Each block is clustered separately for k = 2, 3 and 4. Texel t = x + 4y has
+the channels R, G, B and A.
+
+- The centroids start at texels 0, 15, 5 and 10, of which the first k are used.
+- An assignment labels texel t with the centroid i < k at the smallest
+  Manhattan distance, the sum over R, G, B and A of the absolute channel
+  differences. A tie goes to the lower i.
+- An update counts the members of each centroid and sums their channels. A
+  centroid with members takes, for each channel, the truncated quotient of the
+  sum by the count. A centroid with no members keeps its value.
+- We run three iterations of assignment and update. The labels sent to the tile
+  are a fourth assignment against the centroids of the third update.
+
+The arithmetic is exact integer arithmetic. Channel differences are 8 bits,
+distances 10 bits, channel sums 12 bits, member counts 5 bits and quotients
+8 bits.
+
+The distance datapath follows "Parameterized Implementation of K-means
+Clustering on Reconfigurable Systems", section 6.5.2.1, and the same work gives
+the case for one divider shared across clusters in section 7.2.
+
+A label set holds the label of texel t at bits 2t+1..2t of a 32-bit word.
+
+Patterns
+--------
+
+Table k holds, for each seed s = 0..1023, the ASTC partition pattern of a 4x4
+block. Texel t's partition index is at bits 2t+1..2t of the seed's 32-bit
+pattern. The design stores what the boot load writes. The reference model
+generates the tables with the partition selection function of the ASTC format
+(hash52 and its seed and shift rules), using the small-block rule, so x and y
+are doubled before hashing and z is 0.
+
+Score
+-----
+
+For a label set L and a pattern P, a lane forms the 4x4 overlap matrix
+N[i][j], the number of texels t with L(t) = i and P(t) = j. The best agreement
+is the largest sum of N[i][p(i)] over the 24 permutations p of 0..3, and the
+mismatch is 16 minus that sum (0 to 16, 5 bits). A partition that k does not
+use gives a zero row or column, so one 4x4 datapath serves all three values of
+k.
+
+Ranking and record
+------------------
+
+For each k the tile keeps the four seeds with the smallest pair (mismatch,
+seed), compared on mismatch first, so equal mismatches go to the lower seed.
+The seed record is 196 bits. It holds the 16-bit tag and, for each k, four
+entries of 15 bits (5-bit mismatch, 10-bit seed) in rank order. Its bit layout
+is given in the Schorl-PSU interface document, section Seed record.
+
+Sweeps and throughput
+=====================
+
+The three tables are read in turn, table k = 2 first, each from word 0 to word
+255. At ``LANES`` = 4 a beat carries one whole word (four patterns). At
+``LANES`` = 2 each word is read twice and a bit registered with the address
+picks the half, so each beat has a read of its own. A beat's first seed goes to
+lane 0 and lane l scores that seed plus l.
+
+=====================  ===========  ===========
+quantity               LANES = 4    LANES = 2
+=====================  ===========  ===========
+beats per word         1            2
+beats per sweep        768          1,536
+blocks per sweep       16           16
+cycles per block       48           96
+block_cycles x lanes   192          192
+=====================  ===========  ===========
+
+The throughput goal is block_cycles x lanes at most 192, with lanes between 2
+and 4. The testbench measures block_cycles as steady-state cycles per block over
+whole sweeps of its sustained workload and prints ``FIGURE block_cycles`` and
+``FIGURE lanes``.
+
+A sweep starts when the previous sweep has issued its last read, at least one
+tile holds a full shadow label set, load mode is off and no mode change is
+pending. Tiles with an empty shadow sit the sweep out.
+
+Blocks go to tiles round-robin, starting from tile 0 after a core reset. When
+the engine has labels for a block, the reader sends three label beats (k codes
+0, 1 and 2) on consecutive cycles with the hop count set to the tile index. It
+waits while that tile's shadow is full, and it never sends a label beat in the
+same cycle as a first-of-sweep beat.
+
+The blocks of a sweep may be requested ``RESULT_DELAY`` (12) cycles after the
+sweep's last beat was launched. A request launched that late reaches each tile
+after its held lists hold that sweep's results. The collector requests blocks in
+block order (tile = block number mod 16) when the next block is ready and the
+output buffer has room for its record. Requests are at least ``RESULT_BEATS``
+(3) cycles apart, so result beats from different tiles never collide.
+
+The reader holds back the last read of a sweep until every block of the sweep
+before has been requested. A tile therefore never overwrites held results that
+are still wanted. This bubble is the only backpressure on the chains, and it
+needs no ready signal across the tiles.
+
+Per block the engine runs 12 assignment passes (three values of k, four passes
+each) of two cycles on the datapath, and 27 divider issues (nine clusters, three
+updates). It must sustain one block every 40 cycles or better with the label
+queue always accepting, with labels in acceptance order and under 96 cycles from
+acceptance to labels. At the sweep's rate of one block in 48 cycles the datapath
+is 50% busy and the divider 56%.
+
+Chain latency
+-------------
+
+A beat whose read is issued in cycle 0 is in the read-data register at edge 2,
+in the launch register at edge 3, in tile 0's chain register at edge 4 and in
+tile i's at edge 4 + i. It reaches tile 15 at edge 19, which meets the bound of
+19 cycles. The testbench cannot see inside the design, so an assertion in
+``psu`` checks the bound for each beat on tile 15's forward outputs, which are
+brought back to the top only for that purpose.
+
+Tile and chains
+===============
+
+Both chains run the same way round the array, so a tile has all chain inputs
+on its west edge and all outputs on its east edge. Each tile adds one register
+stage to each chain, and its outputs come from that register through buffers
+only. The D side of the register, inside the tile, holds the hop-count
+decrement, the take of a beat addressed to the tile, the result insertion
+multiplexer and any hold buffers. Behind the chain register a pattern beat
+passes through the ``LANES`` lanes to the merge stage, which inserts the lane
+results into the working list of the beat's k code.
+
+Forward chain
+-------------
+
+Each field is ``fwd_in_NAME`` on the west edge and ``fwd_out_NAME`` on the east.
+
+==============  ==========  ==========================================================
+field           bits        meaning
+==============  ==========  ==========================================================
+``rst``         1           core reset wave, active high (the tile's own reset is its registered copy)
+``pat_valid``   1           pattern beat present
+``pat_k``       2           k code of the beat's table (0: k = 2, 1: k = 3, 2: k = 4)
+``pat_seed``    10          seed of lane 0
+``pat_first``   1           first beat of a sweep
+``pat_last``    1           last beat of a sweep
+``pat_data``    LANES x 32  lane l's pattern at bits 32l+31..32l
+``lbl_valid``   1           label beat present
+``lbl_hop``     4           taken by the tile that sees 0, or else passed on decremented
+``lbl_k``       2           shadow label set written
+``lbl_data``    32          labels
+``req_valid``   1           result request present
+``req_hop``     4           as ``lbl_hop``
+==============  ==========  ==========================================================
+
+Result chain
+------------
+
+Each field is ``res_in_NAME`` on the west edge and ``res_out_NAME`` on the east.
+
+==============  ==========  ==========================================================
+field           bits        meaning
+==============  ==========  ==========================================================
+``rst``         1           returning reset, registered OR of the tile's reset and ``res_in_rst``, falls at tile 15 after the wave
+``valid``       1           result beat present
+``k``           2           k code of the result beat
+``data``        60          {entry3, entry2, entry1, entry0} with entry0 the best, each {mismatch[4:0], seed[9:0]}
+==============  ==========  ==========================================================
+
+Other tile ports
+----------------
+
+==================  =====  =====  ==================================================
+port                side   bits   meaning
+==================  =====  =====  ==================================================
+``clk``             west   1      core clock, pin at mid-height
+``scan_en_in``      west   1      scan enable from the previous tile or the top
+``scan_en_out``     east   1      ``scan_en_in`` through buffers, not registered
+``scan_in``         west   8      ``TILE_SCAN_CHAINS`` chain inputs
+``scan_out``        east   8      chain outputs, tied to 0 in the RTL
+==================  =====  =====  ==================================================
+
+The tile has no parameters and no strap pins, since the hop counts make the
+16 instances identical.
+
+Tile rules
+----------
+
+- A taken label or request beat is not passed on, so its valid is 0 at
+  ``fwd_out``. Pattern beats and the reset pass through unchanged. While the
+  tile is in reset its output valids are 0.
+- A label beat with k code c writes shadow set c. The shadow is full once the
+  beat with k code 2 is written.
+- At a first-of-sweep beat a full shadow is copied to the active set and
+  emptied, and the tile is active for that sweep. With a shadow that is not
+  full the tile sits the sweep out.
+- Each beat is scored against the active labels of the sweep it belongs to. The tail of
+  the previous sweep still in the lanes keeps its labels and active flag.
+- A working list per k code is cleared at the first-of-sweep beat and updated
+  only by beats of an active sweep.
+- When the last-of-sweep beat leaves the merge stage, the three working lists
+  are copied to the held lists. This takes at least 4 and at most
+  ``RESULT_DELAY`` - 2 (10) cycles from that beat's arrival in the chain
+  register. The lower bound makes the three beats of a request that arrived
+  before the last beat come from the old held lists.
+- A tile that takes a request sends its three held results on the next three
+  cycles, k codes 0, 1 and 2 in that order, through the insertion multiplexer.
+  Otherwise ``res_out`` is the registered ``res_in``.
+
+At the top, tile i's outputs drive tile i + 1's inputs. Tile 0's forward inputs
+come from the reader's launch register, its ``res_in_rst`` is the launched reset
+and its other result inputs are 0. Tile 15's result outputs go to the
+collector's link register, and its forward outputs are read only by the latency
+assertion.
+
+Memories and boot load
+======================
+
+Each table sits in one ``fakeram_256x128`` (256 words of 128 bits), k = 2 in
+the first, k = 3 in the second and k = 4 in the third. Word w holds seeds 4w to
+4w+3, seed 4w+j at bits 32j+31..32j. The wrapper ``psu_pattern_ram`` is the only
+module that instantiates the macro, and it owns the read-data register, the
+first of the two stages from the SRAM to tile 0.
+
+The macro is 16.72 um wide and 84 um tall, has its pins on the west edge on M4,
+and blocks M1 to M4. Its Liberty is typical only (218 ps clock to output, 50 ps
+setup and hold), so sign-off derates it by 10% and any figure that rests on
+it is an estimate. The kit's behavioral model ORs each write into the old word,
+so the project's simulations use a model of the macro written by the project.
+
+Boot load
+---------
+
+The tables are loaded at boot through the texel input while load mode is on.
+Each accepted load beat carries four words for one table and takes four cycles
+to write, one word a cycle. A load of all three tables is 192 beats. The beat
+layout is given in the Schorl-PSU interface document, section Load beats.
+
+Load mode
+---------
+
+Load mode is core state. It is off after a core reset. The APB commands
+ENTER_LOAD and LEAVE_LOAD request a change. The change is pending from the
+cycle in which the core takes the command until it is applied, and
+``tex_ready`` is 0 while it is pending. It is applied once all of these hold:
+
+- the skid buffer is empty and no load write is in progress,
+- the engine and label queue are empty,
+- no tile holds a full shadow label set,
+- no sweep is reading (the last read of the last sweep has been issued).
+
+Blocks already in the tiles and the collector then finish and leave as records
+as usual. A command that asks for the mode already in force waits for the same
+conditions and changes nothing. A command taken while a change is pending
+replaces its target, and the change is applied under the same conditions.
+
+The rule keeps load writes away from sweep reads and fixes the mode of each
+beat from its acceptance to its end.
+
+Clocking
+========
+
+``clk`` (709 ps) drives the core logic, the tiles and the SRAMs. ``pclk``
+(10 ns, asynchronous to ``clk``) drives only the APB registers. Both run at
+10 ns in scan shift. Setup uncertainty is 21 ps and hold uncertainty 8 ps in
+both modes, with 5% OCV. Setup is signed off at SS, 0.63 V, 100 C, and hold at
+SS and FF.
+
+Crossings
+---------
+
+Levels cross through ``psu_sync``, a two-flop synchronizer. Commands cross with
+a four-phase request and acknowledge, with the command held while the request
+is high. Status crosses as a snapshot. The core holds load mode, change
+pending, idle and the counters in a hold register while a four-phase handshake
+runs, and the APB side copies the register when it sees the request. Every path
+between the two clocks is bounded by a maximum delay of one ``clk`` period with
+no hold check, so held data is stable well before the synchronized request that
+qualifies it.
+
+Clock tree
+----------
+
+The array's clock comes from two balanced trees in 10 um bands along the north
+and south edges of the array, one for each row, with branches down the vertical
+channels to the tile clock pins. The channels carry wires only. The targets
+are:
+
+- tile clock pins balanced within 20 ps,
+- the top's registers at the two chain ends (launch register and link register)
+  clocked at the tiles' register latency, so the link hops see the same skew as
+  a hop between tiles,
+- skew across the array within 120 ps, measured flat at register pins.
+
+The SRAM inputs need 50 ps of hold. We meet it by clocking the SRAMs early
+rather than with hold buffers.
+
+Resets
+======
+
+``rst_n`` (core) and ``presetn`` (APB) are active low and asynchronous at the
+pins. Each is synchronized by ``psu_reset_sync`` in its own
+domain, and all flops use a synchronous reset, because no ASAP7 scan flop has
+an asynchronous one. Datapath registers that need no reset may go without one.
+
+The sequencer after each synchronizer gives a logic reset and a port reset. The
+port handshake flops (``tex_ready``, ``seed_valid``, ``apb_pready``) take the
+port reset, which rises one cycle before the logic reset and falls one cycle
+after it. No port accepts a transfer while the logic behind it is in reset, and
+the ready and valid outputs still come straight from flops.
+
+Core reset
+----------
+
+The reset launched into tile 0 is the top's synchronized reset alone. It travels
+down the forward chain one tile a cycle and returns on the result chain. The
+logic reset of the top's core units is the synchronized reset, delayed one
+cycle, ORed with the returning reset from the collector's link register. The
+top therefore stays in reset until the wave has passed tile 15, at least 19
+cycles after its synchronized reset falls, and no result beat sent ahead of the
+wave can reach a collector that has already restarted. The collector also drops
+any result beat for which no request is outstanding and counts it as a stray
+beat.
+
+A core reset alone:
+
+- empties the skid buffer, engine, label queue, tiles, tag queue and output
+  buffer,
+- clears the core counters and ends load mode and any pending change,
+- keeps the SRAM contents,
+- holds ``tex_ready`` and ``seed_valid`` at 0 from the first edge at which the
+  synchronized reset is seen until it has ended everywhere,
+- makes the first block accepted afterwards go to tile 0.
+
+Handshakes in flight behave as follows. A texel beat on offer is not accepted.
+A record on offer is withdrawn and lost. The command acknowledge has no core
+reset and keeps following the request, so a command handshake completes, but a
+command that arrives while the core is in reset is dropped. The APB side keeps
+running and shows the reset in STATUS.CORE_RESET.
+
+APB reset
+---------
+
+An APB reset alone returns the APB registers to their defaults, clears
+IRQ_STATUS and IRQ_ENABLE (so ``apb_irq`` falls) and drops the command request.
+A command in flight is then taken at most once. Load mode, a pending change, the
+tables and all core traffic are unaffected. ``apb_pready`` is 0 while the APB
+logic is in reset and for one cycle around it.
+
+When both resets are asserted together, each domain behaves as if reset alone,
+and the order in which they end is free.
+
+Modes, scan and clock gating
+============================
+
+=======  ============  ============  ================================================
+mode     ``clk``       ``pclk``      ``scan_en``
+=======  ============  ============  ================================================
+func     709 ps        10 ns         0, scan outputs carry no timing
+shift    10 ns         10 ns         1 at the scan flops' SE pins
+=======  ============  ============  ================================================
+
+Scan
+----
+
+All flops are SDFH scan flops, and each chain stays within one clock domain.
+
+Chains 0 to 7 are the tile chains, each threading the 16 tiles in series.
+Chains 8 to 10 hold the top's ``clk`` logic and chain 11 the ``pclk`` logic.
+``scan_in`` and ``scan_out`` carry chain n at bit n. Tile 0's ``scan_in`` is
+``scan_in[7:0]``, tile i + 1's is tile i's ``scan_out``, and ``scan_out[7:0]``
+is tile 15's ``scan_out``. ``scan_en`` enters tile 0 on ``scan_en_in``, and
+each tile's ``scan_en_out`` drives the next. Inside the tile the feedthrough is
+buffered again, and at the top ``scan_en`` gets a buffer tree. The scan outputs
+are tied to 0 in the RTL and the chains are stitched after synthesis in
+placement order.
+
+Clock gating
+------------
+
+Clock gates are ``ICGx1_ASAP7_75t_R`` cells inside the wrapper
+``psu_clock_gate`` (ports ``clk``, ``enable``, ``test_enable``, ``gclk``), with
+the test enable on ``scan_en`` (``scan_en_in`` in the tiles). A tile's lane
+clock is enabled while the tile is active in the sweep, while any lane stage
+holds a valid beat, and while the tile is in reset. The tail of the previous
+sweep then drains and the last-of-sweep mark reaches the merge stage even in a
+sweep that the tile sits out, and a reset reaches every lane flop.
+
+In the shift constraints the constant 1 is applied only at the scan flops' SE
+pins, and the clock gates' test enables are left free. The timer passes no edge
+through a gate whose test enable is held at 1, so this keeps a clock on every
+register in shift. The flow repairs hold on the gated registers' shift paths
+and sign-off checks them with the same constraints. In func, ``scan_en`` is
+held at 0 at the port.
+
+Floorplan
+=========
+
+Tile outline
+------------
+
+At about 18,000 cells and 1,900 um2 of cell area, the tile needs 2,794 um2 at
+68% utilization. With a height of 1.5 times the width this gives 43.2 um by
+64.8 um, which is 800 sites and 240 rows. The outline is to be set from the
+first synthesis.
+
+The long side is vertical because the west and east edges carry the chain
+pins. At ``LANES`` = 4 the east edge has 261 (188 forward, 64 result, 8 scan
+and the scan enable) and the west edge the same plus the clock. On 64.8 um that
+is an average pitch of 0.25 um, five M4 tracks a pin, and the array stays near
+3:1. With the long side horizontal the array would be near 6:1 (588 x 96 um).
+
+The chain pins are on M4, each east pin at the same height as its west mate.
+Each net between tiles then runs straight across its channel on M4 and is no
+longer than the channel plus 2 um. Only the east turn and the two links to the
+top are longer. A flow script reports the longest net between tiles.
+
+Array
+-----
+
+The array is two rows of eight tiles with 10 um channels, 8 x 43.2 + 7 x 10 =
+415.6 um wide and 2 x 64.8 + 10 = 139.6 um tall. The upper row is placed R0 and
+the lower row MY. Tile 0 is the upper row's west end, the chains run west to
+east along the upper row, turn down in the margin east of the array and come
+back west along the lower row, and tile 15 is the lower row's west end.
+
+Control region
+--------------
+
+The control region lies west of the array and is about 90 um wide. The three
+SRAMs stand side by side in its north-east corner next to tile 0, 84 um tall.
+Their pins all face west, so they cannot all face one reader. Each SRAM gets its
+own pin channel of about 5 um on its west side, holding its read-data register
+and the hold buffers of its inputs, and the three read registers feed the 3:1
+multiplexer in front of the launch register. The SRAM row is 3 x (16.72 + 5) =
+65.2 um wide, which leaves about 25 um at the west edge for the input buffer
+beside the texel pins.
+
+The region is 90 x 160 = 14,400 um2. Less the SRAMs (4,213 um2), their pin
+channels (1,260 um2) and 1 um halos (about 600 um2) it gives about 8,300 um2 for
+cells, which holds 5,100 um2 of cells at 62% utilization. That covers the
+top's 30,000 cells at an average of 0.17 um2, well above the tile's 0.106 um2,
+because the top is richer in flops.
+
+The placement follows the data. The input buffer sits at the upper west pins,
+the engine in the middle, the reader and SRAMs in the north-east corner, and
+the collector in the south-east corner next to tile 15 with the output buffer
+at the lower west pins.
+
+Die and pins
+------------
+
+The die is about 525 x 160 um. Its width is the control region (90 um), a
+10 um channel to the array, the array (416 um) and the east turn margin
+(10 um). Its height is the array (140 um) and the two clock bands (10 um each).
+
+========================================  ===============================================
+ports                                     side
+========================================  ===============================================
+``tex_*`` (530 pins)                      west edge, upper half
+``seed_*`` (198 pins)                     west edge, lower half
+``clk``, ``rst_n``                        west edge, between the texel and seed groups
+``apb_*``, ``pclk``, ``presetn``          north edge, west end
+``scan_en``, ``scan_in``                  north edge, east of the APB pins, near tile 0
+``scan_out``                              south edge, west end, near tile 15
+========================================  ===============================================
+
+The 530 texel pins on the 80 um upper half are at an average pitch of 0.15 um,
+three M4 tracks a pin.
+
+Power
+-----
+
+Tiles route on M1 to M5 and keep their supplies on M5 and below. The top routes
+signals on M1 to M7, and M8 and M9 carry its power mesh, which drops to the tile
+M5 straps and the SRAM M4 pins through stacked vias.
+
+The static IR limit of 3% per rail is shared as 0.5% in the tile and 2.5% at
+the top, because the drops of the two levels add. The top's M8 straps cross the
+tiles at a fixed pitch of 20 um or less, and the tile's IR run is fed only
+at the M5 points where the top's via stacks land, so the drop along the tile
+straps is counted. The top is fed along its M9 strap segments under bumps at
+50 um pitch or less. Each SRAM counts 4 mW, and each tile instance counts with
+its own run's power.
+
+Port budgets
+============
+
+Top
+---
+
+Budgets count from the mean clock arrival at the port registers. Inputs are
+driven by BUFx4 (RVT) and outputs load 10 fF.
+
+========================================  =====  ================  ================
+ports                                     mode   input delay       output delay
+========================================  =====  ================  ================
+``tex_data``, ``tex_tag``, ``tex_valid``  func   0 min, 460 max
+``tex_ready``                             func                     0 min, 460 max
+``seed_*``                                func   0 min, 320 max    0 min, 320 max
+``apb_*``                                 func   0 min, 4 ns max   0 min, 4 ns max
+every port                                shift  0 min, 4 ns max   0 min, 4 ns max
+========================================  =====  ================  ================
+
+Delays are in ps unless marked. The texel budget leaves 709 - 460 - 21 =
+228 ps to capture, so the capture flops sit at the west pins with one buffer in
+front, and ``tex_ready`` comes straight from a flop. The seed port leaves
+368 ps each way.
+
+Tile
+----
+
+A hop is flop to flop across a 10 um channel, with only the output buffers, the
+wire and the D-side logic between the registers. Setup is easy, and hold is the
+risk. We fix hold inside the receiving tile on its chain inputs, never with
+buffers in the channels.
+
+The clock can make the capture register late against the launch register in
+two ways. The tile clock pins differ by up to 20 ps. The unshared clock path,
+from the last buffer that both registers share to each register, is budgeted at
+300 ps on each side at the slow corner, the tile's tree included. That covers
+the east turn, where the two row trees meet only at their root. 5% OCV taken
+early on the launch side and late on the capture side costs 2 x 0.05 x 300 =
+30 ps. The hold budget of a chain input is therefore -(20 + 30) = -50 ps from
+the tile's mean clock arrival, and the 8 ps hold uncertainty comes on top in the
+tile's constraints. The D side (hop decrement, take, insertion multiplexer and
+hold buffers) must give at least 58 ps at the fast corner, less the capture
+flop's hold time. The launching flop's clock-to-output and output buffer are not
+credited and stay as margin.
+
+At the fast corner an HB4xp67 hold cell gives about 35 ps, so most chain inputs
+need two hold cells. About 250 inputs at two cells is about 500 cells and
+40 um2, or 2% of the tile's cell area, against the 7% limit.
+
+For setup, the tile drives its outputs within 709 - 21 - 540 = 148 ps of its
+mean clock. Adding about 5 ps of channel wire, the 20 ps pin skew and the 30 ps
+OCV gives 203 ps at the next tile's inputs, inside the 220 ps input budget. The
+D side then has 709 - 220 - 21 = 468 ps.
+
+=================================  =====  ===================  ===================
+ports                              mode   input delay (ps)     output delay (ps)
+=================================  =====  ===================  ===================
+``fwd_in_*``, ``res_in_*``         func   -50 min, 220 max
+``fwd_out_*``, ``res_out_*``       func                        0 min, 540 max
+``scan_in``                        shift  -50 min, 4,000 max
+``scan_out``                       shift                       0 min, 4,000 max
+=================================  =====  ===================  ===================
+
+``scan_en_in`` is held at 0 in func and is 1 at the SE pins in shift. Its only
+timed ends are the clock gates' test enables in shift, which the 10 ns period
+leaves far from critical even after the 16 feedthroughs in series. The link
+hops at the two chain ends are timed at the top against the same budgets.
+
+Sign-off times each level against its budgets and does not check that
+they match, so the project's flat timing run across both levels confirms them
+on the routed design.
+
+Cell limits
+===========
+
+SLVT cells are at most 32% of the cells at each level, and hold buffers under
+7% of the cell area. The deepest logic is in the lanes (popcounts, permutation
+sums, 24-way maximum), then the best-list merge and the engine's distance and
+argmin. The RTL is pipelined until placed timing at SS, with scan flops, clock
+gates, OCV and uncertainty, is within 5% of the period.
+
+Sizing
+======
+
+The cell counts below are taken at the first synthesis, at the ``LANES`` value
+in the package.
+
+==========================  ======================  =========================================
+quantity                    plan                    first synthesis
+==========================  ======================  =========================================
+``LANES``                   4                       4
+tile cells                  about 18,000            to be filled from the first synthesis
+tile cell area              about 1,900 um2         to be filled from the first synthesis
+tile flops                                          to be filled from the first synthesis
+top cells                   about 30,000            to be filled from the first synthesis
+all levels                  about 318,000           to be filled from the first synthesis
+==========================  ======================  =========================================
+
+``LANES`` is planned at 4 and accepted from 2 to 4. The RTL supports 2 and 4,
+because a word holds four patterns and 3 lanes would leave a partial beat at
+the end of each table. Both settings give block_cycles x lanes = 192. After the
+first synthesis ``LANES`` is set within its range to come nearest 18,000 cells
+a tile. The planned sizes are then corrected to what the RTL needs, never
+padded. The sign-off limits allow up to 36,000 cells in a tile and 60,000 at
+the top.
