@@ -1,0 +1,150 @@
+Own checks
+==========
+
+Sign-off measures most of the specification's targets. The checks here cover
+the rest, and the equivalence of each level's last netlist with its RTL. Each
+one prints a single line ``CHECK name PASS|FAIL figure`` and exits non-zero
+when it fails, and also when an input is missing or cannot be read. The make
+targets are in ``tools/checks.mk``, and their work files go to
+``build/checks/``.
+
+A level's last netlist is written from its newest database (``final``,
+``route``, ``cts``, then ``place``), or is the synthesized one while the level
+has no layout. Layout checks read the DEF of the same stage.
+
+============================  ===========================  ===============================  ================================
+check                         target                       reads                            limit
+============================  ===========================  ===============================  ================================
+reset values at the ports     ``xcheck-rtl``,              RTL, tile and top netlists       no unknown control output in the
+                              ``xcheck-tile``,                                              200 pclk cycles after reset
+                              ``xcheck-top``
+scan shift                    ``scan-shift-tile``,         stitched netlists                every chain shifts in exactly
+                              ``scan-shift-top``                                            its length
+inter-tile nets               ``intertile-nets``           top DEF, tile LEF                channel + 2 um, one layer
+cell mix                      ``cell-mix-tile``,           DEF, cell and macro LEFs         SLVT at most 32% of cells, hold
+                              ``cell-mix-top``                                              buffers under 7% of cell area
+array skew                    ``array-skew``               flat clock report of the top     120 ps
+IR drop of both levels        ``ir-sum``                   both sign-off reports            3% summed
+============================  ===========================  ===============================  ================================
+
+``make checks`` runs them all, with the equivalence of both levels.
+
+Reset values at the ports
+-------------------------
+
+The bench ``tests/xcheck_tb.sv`` starts the unit from X and keeps every data
+input unknown for the whole run. Both resets are held for 10 pclk cycles,
+which lets the core reset reach tile 15 and return, and are then released
+together. For the next 200 pclk cycles (about 2,800 clk cycles) the bench
+samples ``tex_ready`` and ``seed_valid`` at each falling edge of ``clk``, and
+``apb_pready``, ``apb_irq`` and, while ``apb_pready`` is 1, ``apb_pslverr``
+at each falling edge of ``pclk``. Any X or Z fails the run. The inputs stay
+idle: no valid, no APB select, ``seed_ready`` at 1 and ``scan_en`` at 0.
+
+It runs on the RTL, on the top RTL with the tile netlist, and on the top
+netlist with the tile netlist. Netlists use the kit's cell models without
+their timing. Those models exist for RVT only, so a copy of the netlist names
+each LVT and SLVT cell by its RVT twin.
+
+Note that RTL simulation takes an unknown ``if`` condition as false, which
+hides a missing reset whose X reaches a port only through a branch. With the
+tile's own reset flop left undriven in a copy of its netlist, the RTL top
+still passed, and the top netlist failed at ``tex_ready``. The gate-level runs
+are therefore the ones that count.
+
+Bad input: ``tests/cases/checks/xcheck_bad.patch`` takes the reset off the
+output buffer's record count in a scratch copy of the RTL, and ``seed_valid``
+stays unknown (``make xcheck-bad``).
+
+Scan shift
+----------
+
+``scripts/scan_harness.py`` traces every chain of a stitched netlist from its
+``scan_in`` bit through buffers, inverters and the SI to QN path of each SDFH
+flop to the ``scan_out`` bit of the same index. It fails when a net leads to
+no scan input or to more than one, when a chain loops or ends at another
+output, and when any scan flop is on no chain. At the tile it also compares
+the lengths with the flow's chain report. It then writes a testbench in which
+``scan_en`` is 1, both clocks run together at 10 ns and every other input is
+0.
+
+The bench shifts random bits into all chains for twice the longest chain plus
+16 cycles. Before each rising edge, a chain of length L must show the bit that
+was shifted in L edges earlier, inverted once for each flop (SDFH has only
+QN) and each inverter on the way.
+
+Bad input: ``tests/cases/checks/scan_bad.v`` is a small netlist in which one
+flop has its scan enable tied low.
+
+Equivalence
+-----------
+
+The last netlist of each level is proved equal to its RTL, with the scan
+outputs taken off both sides and the scan enable held at 0. At the top the
+tiles are compared at their pins, since each tile is proved on its own. When
+the proof fails on a netlist synthesized from other RTL than the current one,
+the result line says so.
+
+Inter-tile nets
+---------------
+
+``scripts/intertile_nets.py`` takes every net that joins exactly two tiles.
+The east turn, which joins the two rows, and the links to the top, which join
+one tile to top cells, are left out. A net that joins two tiles must have no
+other pin and must join neighbours in one row. Its length must not exceed the
+gap between the two tiles plus 2 um. From a routed DEF the length is that of
+the routed wire, and the net must lie on one layer with no via. From a placed
+DEF the length is the distance between the two pins, and layers are not
+checked, which the result line says.
+
+Bad input: ``tests/cases/checks/intertile_bad.def``, in which one link jogs
+onto M5 and runs 12.1 um across a 10 um channel.
+
+Cell mix
+--------
+
+``scripts/cell_mix.py`` counts the level's own standard cells. Taps, fillers,
+decaps and macros (the SRAMs, and the tiles at the top) are left out. SLVT
+cells are those named ``*_ASAP7_75t_SL``. Hold buffers are the instances that
+the router's hold repair inserts, which it names ``hold`` and a number, and
+every HB delay cell. Synthesis never uses HB cells, but hold repair also
+resizes port buffers into them under their old names. The hold share is taken
+of the cell area from the LEF sizes, and agrees with the flow's own summary.
+
+Bad input: ``tests/cases/checks/cell_mix_bad.def``, with 36% SLVT cells and
+15% of the area in hold buffers.
+
+Array skew
+----------
+
+``scripts/array_skew.py`` reads a flat clock report that the top flow writes
+to ``build/psu/reports/array_clock.txt``. The script's header gives the
+format and the few lines of Tcl that write it. The skew is the spread of the
+late rising clock arrivals over the register pins given, at the slow corner.
+The spread from the earliest early arrival, which adds the 5% OCV on the
+clock network, is printed beside it.
+
+Bad input: ``tests/cases/checks/array_skew_bad.txt``, a hand-written report
+with 150 ps between two tiles.
+
+IR drop of both levels
+----------------------
+
+The drops of the tile and the top add on the way from a bump to a tile's
+cells. ``scripts/ir_sum.py`` takes the ``ir_drop_pct`` figure of the ``ir``
+check from ``build/signoff/psu_tile/report.json`` and
+``build/signoff/psu/report.json`` and requires their sum to be at most 3%.
+Each figure is the worst supply net of its level, so the sum bounds either
+rail. The check fails when a report, its ``ir`` check or the figure is
+missing.
+
+Bad input: ``tests/cases/checks/ir_top_bad.json``, a hand-written report with
+a top drop of 2.71%.
+
+Tests of the checks
+-------------------
+
+``make check-scripts`` runs each check on its bad input, which must fail with
+a ``CHECK`` line, and on its good input, which must pass. The inputs are in
+``tests/cases/checks``. Each is hand-written, and each bad one says on its
+first line that it is deliberately bad.
