@@ -1,0 +1,1165 @@
+`timescale 1ns/1ps
+
+module psu_tb;
+  import psu_pkg::*;
+
+  // REGISTER MAP
+  localparam logic [11:0] ADDR_ID = 12'h000;
+  localparam logic [11:0] ADDR_STATUS = 12'h004;
+  localparam logic [11:0] ADDR_COMMAND = 12'h008;
+  localparam logic [11:0] ADDR_BLOCKS_IN = 12'h00C;
+  localparam logic [11:0] ADDR_RECORDS_OUT = 12'h010;
+  localparam logic [11:0] ADDR_LOAD_BEATS = 12'h014;
+  localparam logic [11:0] ADDR_STRAY_BEATS = 12'h018;
+  localparam logic [11:0] ADDR_IRQ_STATUS = 12'h01C;
+  localparam logic [11:0] ADDR_IRQ_ENABLE = 12'h020;
+
+  localparam logic [31:0] STATUS_LOAD_MODE = 32'h01;
+  localparam logic [31:0] STATUS_CMD_BUSY = 32'h02;
+  localparam logic [31:0] STATUS_CORE_RESET = 32'h04;
+  localparam logic [31:0] STATUS_IDLE = 32'h08;
+  localparam logic [31:0] STATUS_CHANGE_PENDING = 32'h10;
+  localparam logic [31:0] STATUS_ALL = 32'h1F;
+
+  localparam logic [31:0] COMMAND_ENTER = 32'h1;
+  localparam logic [31:0] COMMAND_LEAVE = 32'h2;
+
+  localparam logic [31:0] IRQ_MODE = 32'h1;
+  localparam logic [31:0] IRQ_RECORD = 32'h2;
+
+  localparam logic [31:0] ID_VALUE = {16'h5053, 8'h01, 8'(LANES)};
+
+  // VECTORS
+  localparam int BEAT_BITS = TAG_BITS + BLOCK_BITS;
+  localparam int LOAD_BEAT_COUNT = 3 * WORDS / 4;
+  localparam int RANDOM_COUNT = 256;
+  localparam int SPECIAL_COUNT = 64;
+  localparam int SEEDS = 1024;
+
+  // A reset is taken as seen at the ports from the fifth sampled low edge,
+  // which allows two synchronizer flops and one sequencer stage. apb_irq is
+  // registered behind the interrupt registers and gets two edges more.
+  localparam int RESET_SEEN_EDGES = 5;
+  localparam int IRQ_CLEAR_EDGES = RESET_SEEN_EDGES + 2;
+
+  // DESIGN PORTS
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic pclk = 1'b0;
+  logic presetn = 1'b0;
+  logic tex_valid = 1'b0;
+  logic tex_ready;
+  logic [BLOCK_BITS-1:0] tex_data = '0;
+  logic [TAG_BITS-1:0] tex_tag = '0;
+  logic seed_valid;
+  logic seed_ready = 1'b0;
+  logic [RECORD_BITS-1:0] seed_data;
+  logic apb_psel = 1'b0;
+  logic apb_penable = 1'b0;
+  logic apb_pwrite = 1'b0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+  logic apb_irq;
+  logic scan_en = 1'b0;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  psu dut (
+    .clk,
+    .rst_n,
+    .pclk,
+    .presetn,
+    .tex_valid,
+    .tex_ready,
+    .tex_data,
+    .tex_tag,
+    .seed_valid,
+    .seed_ready,
+    .seed_data,
+    .apb_psel,
+    .apb_penable,
+    .apb_pwrite,
+    .apb_paddr,
+    .apb_pwdata,
+    .apb_prdata,
+    .apb_pready,
+    .apb_pslverr,
+    .apb_irq,
+    .scan_en,
+    .scan_in,
+    .scan_out
+  );
+
+  // RUN CONTROL
+  string test_name = "";
+  int failures = 0;
+  longint cycle = 0;
+
+  function automatic void fail(input string message);
+    failures++;
+    $display("BENCH FAIL %s (cycle %0d, %0.1f ns)", message, cycle, $realtime);
+    if (failures >= 10) begin
+      $display("BENCH FAIL stopped after %0d errors", failures);
+      $finish;
+    end
+  endfunction
+
+  // CLOCKS
+  real period_ns = 0.709;
+  int clk_high_ps;
+  int clk_low_ps;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk_high_ps = int'(period_ns * 1000.0) / 2;
+    clk_low_ps = int'(period_ns * 1000.0) - clk_high_ps;
+    forever begin
+      #(clk_low_ps * 0.001);
+      clk = 1'b1;
+      #(clk_high_ps * 0.001);
+      clk = 1'b0;
+    end
+  end
+
+  initial begin
+    #2.3;
+    forever begin
+      #5.0;
+      pclk = ~pclk;
+    end
+  end
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  // VECTOR FILES
+  logic [BEAT_BITS-1:0] load_beats [0:LOAD_BEAT_COUNT-1];
+  logic [BEAT_BITS-1:0] random_blocks [0:RANDOM_COUNT-1];
+  logic [RECORD_BITS-1:0] random_records [0:RANDOM_COUNT-1];
+  logic [3*LABEL_BITS-1:0] random_labels [0:RANDOM_COUNT-1];
+  logic [BEAT_BITS-1:0] special_blocks [0:SPECIAL_COUNT-1];
+  logic [RECORD_BITS-1:0] special_records [0:SPECIAL_COUNT-1];
+
+  // Every array is filled with ones first, a value that no file holds in its
+  // last line, because a missing or short file is only a warning.
+  task automatic read_vectors();
+    foreach (load_beats[i]) load_beats[i] = '1;
+    foreach (random_blocks[i]) random_blocks[i] = '1;
+    foreach (random_records[i]) random_records[i] = '1;
+    foreach (random_labels[i]) random_labels[i] = '1;
+    foreach (special_blocks[i]) special_blocks[i] = '1;
+    foreach (special_records[i]) special_records[i] = '1;
+    $readmemh("tests/cases/load_beats.hex", load_beats);
+    $readmemh("tests/cases/blocks_random.hex", random_blocks);
+    $readmemh("tests/cases/records_random.hex", random_records);
+    $readmemh("tests/cases/labels_random.hex", random_labels);
+    $readmemh("tests/cases/blocks_special.hex", special_blocks);
+    $readmemh("tests/cases/records_special.hex", special_records);
+    if (load_beats[LOAD_BEAT_COUNT-1] === '1) fail("tests/cases/load_beats.hex missing or short");
+    if (random_blocks[RANDOM_COUNT-1] === '1) fail("tests/cases/blocks_random.hex missing or short");
+    if (random_records[RANDOM_COUNT-1] === '1) fail("tests/cases/records_random.hex missing or short");
+    if (random_labels[RANDOM_COUNT-1] === '1) fail("tests/cases/labels_random.hex missing or short");
+    if (special_blocks[SPECIAL_COUNT-1] === '1) fail("tests/cases/blocks_special.hex missing or short");
+    if (special_records[SPECIAL_COUNT-1] === '1) fail("tests/cases/records_special.hex missing or short");
+    foreach (random_blocks[i])
+      if (random_blocks[i][BEAT_BITS-1:BLOCK_BITS] !== random_records[i][TAG_BITS-1:0])
+        fail($sformatf("random block %0d and its record carry different tags", i));
+    foreach (special_blocks[i])
+      if (special_blocks[i][BEAT_BITS-1:BLOCK_BITS] !== special_records[i][TAG_BITS-1:0])
+        fail($sformatf("special block %0d and its record carry different tags", i));
+  endtask
+
+  // SCOREBOARD
+  typedef struct packed {
+    logic lossable;                   // accepted before a core reset
+    logic [RECORD_BITS-1:0] record;
+  } expected_t;
+
+  expected_t expected[$];
+  int lost_records = 0;
+
+  function automatic int outstanding();
+    int count = 0;
+    foreach (expected[i])
+      if (!expected[i].lossable) count++;
+    return count;
+  endfunction
+
+  // TEXEL SOURCE
+  typedef struct packed {
+    logic is_block;
+    logic [TAG_BITS-1:0] tag;
+    logic [BLOCK_BITS-1:0] data;
+    logic [RECORD_BITS-1:0] record;
+  } beat_t;
+
+  beat_t source_queue[$];
+  int source_rate = 100;              // percent of idle cycles in which the next beat is offered
+  int blocks_since_reset = 0;
+  int loads_since_reset = 0;
+  int blocks_accepted = 0;
+  int loads_accepted = 0;
+  longint last_block_cycle = 0;
+  longint last_progress_cycle = 0;
+  longint load_not_before = 0;        // earliest cycle for the next load beat, 0 when unchecked
+  logic [15:0] tag_serial = 16'h0;
+
+  always @(posedge clk) begin
+    beat_t beat;
+
+    if (!rst_n) begin
+      foreach (expected[i]) expected[i].lossable = 1'b1;
+      blocks_since_reset = 0;
+      loads_since_reset = 0;
+    end
+
+    if (tex_valid && tex_ready === 1'b1) begin
+      beat = source_queue.pop_front();
+      last_progress_cycle = cycle;
+      if (beat.is_block) begin
+        expected.push_back('{lossable: !rst_n, record: beat.record});
+        blocks_accepted++;
+        if (rst_n) blocks_since_reset++;
+        last_block_cycle = cycle;
+      end else begin
+        loads_accepted++;
+        if (rst_n) loads_since_reset++;
+        if (load_not_before != 0 && cycle < load_not_before)
+          fail($sformatf("load beat taken %0d cycles after the last block, before a sweep could end",
+                         cycle - last_block_cycle));
+        load_not_before = 0;
+      end
+    end
+
+    if (!tex_valid || tex_ready === 1'b1) begin
+      if (source_queue.size() > 0 && $urandom_range(99) < source_rate) begin
+        tex_valid <= 1'b1;
+        tex_tag <= source_queue[0].tag;
+        tex_data <= source_queue[0].data;
+      end else begin
+        tex_valid <= 1'b0;
+      end
+    end
+  end
+
+  function automatic logic [TAG_BITS-1:0] next_tag();
+    tag_serial++;
+    return tag_serial * 16'h9E37 + 16'h3A5C;
+  endfunction
+
+  function automatic void queue_block(input logic [BLOCK_BITS-1:0] texels, input logic [RECORD_BITS-1:0] record);
+    beat_t beat;
+    beat.is_block = 1'b1;
+    beat.tag = next_tag();
+    beat.data = texels;
+    beat.record = {record[RECORD_BITS-1:TAG_BITS], beat.tag};
+    source_queue.push_back(beat);
+  endfunction
+
+  int random_next = 0;
+
+  function automatic void queue_random(input int count);
+    repeat (count) begin
+      queue_block(random_blocks[random_next][BLOCK_BITS-1:0], random_records[random_next]);
+      random_next = (random_next + 1) % RANDOM_COUNT;
+    end
+  endfunction
+
+  function automatic void queue_special(input int index);
+    queue_block(special_blocks[index][BLOCK_BITS-1:0], special_records[index]);
+  endfunction
+
+  function automatic void queue_load(input logic [BEAT_BITS-1:0] load);
+    beat_t beat;
+    beat.is_block = 1'b0;
+    beat.tag = load[BEAT_BITS-1:BLOCK_BITS];
+    beat.data = load[BLOCK_BITS-1:0];
+    beat.record = '0;
+    source_queue.push_back(beat);
+  endfunction
+
+  // Keeps the offered beat at the head, so tex_valid is never withdrawn.
+  function automatic void trim_source(input int keep);
+    while (source_queue.size() > keep) void'(source_queue.pop_back());
+  endfunction
+
+  // RESET WINDOWS AND UNKNOWN OUTPUTS
+  // While the design must be in reset, no port may take a transfer. The
+  // core's window runs until the reset wave has crossed all tiles.
+  logic core_checks = 1'b0;
+  int core_low_edges = 0;
+  int core_since_fall = 0;
+  int core_since_rise = 0;
+  logic core_fell = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      if (core_low_edges == 0) core_since_fall = 0;
+      core_low_edges++;
+      core_since_rise = 0;
+      core_fell = 1'b1;
+    end else begin
+      core_low_edges = 0;
+      core_since_rise++;
+    end
+    core_since_fall++;
+    if (core_fell && core_since_fall >= RESET_SEEN_EDGES) core_checks = 1'b1;
+
+    if (core_fell && core_since_fall >= RESET_SEEN_EDGES && (!rst_n || core_since_rise <= TILES)) begin
+      if (tex_ready === 1'b1)
+        fail($sformatf("tex_ready high while the core is in reset (edge %0d after rst_n fell, %0d after it rose)",
+                       core_since_fall, core_since_rise));
+      if (seed_valid === 1'b1)
+        fail($sformatf("seed_valid high while the core is in reset (edge %0d after rst_n fell, %0d after it rose)",
+                       core_since_fall, core_since_rise));
+    end
+
+    if (core_checks && $isunknown(tex_ready)) fail("tex_ready unknown after reset");
+    if (core_checks && $isunknown(seed_valid)) fail("seed_valid unknown after reset");
+  end
+
+  int apb_low_edges = 0;
+  int apb_since_fall = 0;
+  int apb_since_rise = 0;
+  logic apb_fell = 1'b0;
+  logic apb_checks = 1'b0;
+
+  always @(posedge pclk) begin
+    if (!presetn) begin
+      if (apb_low_edges == 0) apb_since_fall = 0;
+      apb_low_edges++;
+      apb_since_rise = 0;
+      apb_fell = 1'b1;
+    end else begin
+      apb_low_edges = 0;
+      apb_since_rise++;
+    end
+    apb_since_fall++;
+    if (apb_fell && apb_since_fall >= RESET_SEEN_EDGES) apb_checks = 1'b1;
+
+    if (apb_fell && apb_since_fall >= RESET_SEEN_EDGES && (!presetn || apb_since_rise <= 2)) begin
+      if (apb_pready === 1'b1)
+        fail($sformatf("apb_pready high while the APB logic is in reset (edge %0d after presetn fell, %0d after it rose)",
+                       apb_since_fall, apb_since_rise));
+    end
+    if (apb_fell && apb_since_fall >= IRQ_CLEAR_EDGES && !presetn && apb_irq === 1'b1)
+      fail($sformatf("apb_irq high during APB reset (edge %0d after presetn fell)", apb_since_fall));
+
+    if (apb_checks && $isunknown(apb_pready)) fail("apb_pready unknown after reset");
+    if (apb_checks && $isunknown(apb_irq)) fail("apb_irq unknown after reset");
+    if (apb_checks && apb_pready === 1'b1 && apb_psel && apb_penable) begin
+      if ($isunknown(apb_pslverr)) fail("apb_pslverr unknown");
+      if (!apb_pwrite && $isunknown(apb_prdata)) fail("apb_prdata unknown");
+    end
+  end
+
+  // SEED SINK
+  int sink_rate = 100;                // percent of cycles with seed_ready high
+  logic sink_hold = 1'b0;             // seed_ready held low
+  int records_received = 0;
+  int records_since_reset = 0;
+  int bursts_since_reset = 0;
+  longint last_record_cycle = -1;
+  longint record_cycles[$];
+  logic stalled = 1'b0;
+  logic [RECORD_BITS-1:0] stalled_data;
+
+  function automatic void check_record(input logic [RECORD_BITS-1:0] record, input logic taken);
+    while (expected.size() > 0 && expected[0].lossable && expected[0].record[TAG_BITS-1:0] !== record[TAG_BITS-1:0]) begin
+      void'(expected.pop_front());
+      lost_records++;
+    end
+    if (expected.size() == 0) begin
+      fail($sformatf("record with tag %04h for a block not sent", record[TAG_BITS-1:0]));
+    end else if (expected[0].record !== record) begin
+      fail($sformatf("record %049h, expected %049h", record, expected[0].record));
+      if (taken) void'(expected.pop_front());
+    end else if (taken) begin
+      void'(expected.pop_front());
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      records_since_reset = 0;
+      bursts_since_reset = 0;
+      last_record_cycle = -1;
+    end
+
+    if (core_checks && seed_valid === 1'b1) begin
+      if ($isunknown(seed_data)) fail("seed_data unknown while seed_valid is high");
+      if (stalled && seed_data !== stalled_data) fail("seed_data changed while seed_ready was low");
+      check_record(seed_data, seed_ready);
+    end else if (stalled) begin
+      fail("seed_valid dropped while seed_ready was low");
+    end
+
+    if (core_checks && seed_valid === 1'b1 && seed_ready) begin
+      last_progress_cycle = cycle;
+      records_received++;
+      if (rst_n) begin
+        records_since_reset++;
+        if (last_record_cycle < 0 || cycle - last_record_cycle > longint'(SWEEP_BEATS) / 4) bursts_since_reset++;
+        last_record_cycle = cycle;
+        record_cycles.push_back(cycle);
+      end
+    end
+
+    stalled = rst_n && core_since_rise > TILES && seed_valid === 1'b1 && !seed_ready;
+    stalled_data = seed_data;
+    seed_ready <= !sink_hold && $urandom_range(99) < sink_rate;
+  end
+
+  // APB MASTER
+  // Signals change at falling pclk edges and pready is sampled at rising ones.
+  task automatic apb_transfer(input logic write, input logic [11:0] address, input logic [31:0] wdata,
+                              output logic [31:0] rdata, output logic slverr, input logic now = 1'b0);
+    int waits = 0;
+    if (!now) @(negedge pclk);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = wdata;
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    forever begin
+      @(posedge pclk);
+      if (apb_pready === 1'b1) break;
+      waits++;
+      if (waits > 32) begin
+        fail($sformatf("no apb_pready for address %03h", address));
+        break;
+      end
+    end
+    rdata = apb_prdata;
+    slverr = apb_pslverr;
+    if (waits > 0 && apb_since_rise > 8) fail($sformatf("wait state on address %03h", address));
+    @(negedge pclk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data, output logic slverr);
+    apb_transfer(1'b0, address, '0, data, slverr);
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data, output logic slverr);
+    logic [31:0] unused;
+    apb_transfer(1'b1, address, data, unused, slverr);
+  endtask
+
+  task automatic read_expect(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] value,
+                             input string what);
+    logic [31:0] data;
+    logic slverr;
+    apb_read(address, data, slverr);
+    if (slverr) fail($sformatf("%s: pslverr on read of %03h", what, address));
+    else if ((data & mask) !== value) fail($sformatf("%s: read %08h from %03h, expected %08h under %08h", what, data, address, value, mask));
+  endtask
+
+  task automatic write_expect(input logic [11:0] address, input logic [31:0] data, input logic error,
+                              input string what);
+    logic slverr;
+    apb_write(address, data, slverr);
+    if (slverr !== error) fail($sformatf("%s: pslverr %b on write of %03h, expected %b", what, slverr, address, error));
+  endtask
+
+  task automatic read_error(input logic [11:0] address);
+    logic [31:0] data;
+    logic slverr;
+    apb_read(address, data, slverr);
+    if (slverr !== 1'b1) fail($sformatf("no pslverr on read of %03h", address));
+    if (data !== '0) fail($sformatf("read of %03h with pslverr returned %08h", address, data));
+  endtask
+
+  // Status and counters come from a snapshot that lags the core, so they are polled.
+  task automatic wait_register(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] value,
+                               input string what, input int reads = 48);
+    logic [31:0] data;
+    logic slverr;
+    for (int n = 0; n < reads; n++) begin
+      apb_read(address, data, slverr);
+      if (slverr) begin
+        fail($sformatf("%s: pslverr on read of %03h", what, address));
+        return;
+      end
+      if ((data & mask) === value) return;
+    end
+    fail($sformatf("%s: %03h reads %08h, expected %08h under %08h", what, address, data, value, mask));
+  endtask
+
+  task automatic send_command(input logic [31:0] command);
+    logic slverr;
+    wait_register(ADDR_STATUS, STATUS_CMD_BUSY, '0, "command handshake idle");
+    apb_write(ADDR_COMMAND, command, slverr);
+    if (slverr) fail($sformatf("pslverr on command %0d", command));
+  endtask
+
+  // SEQUENCES
+  task automatic wait_cycles(input int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_tex_ready(input string what, input int limit = 400);
+    int n = 0;
+    while (tex_ready !== 1'b1 && n < limit) begin
+      @(negedge clk);
+      n++;
+    end
+    if (tex_ready !== 1'b1) fail($sformatf("tex_ready still low %0d cycles after %s", limit, what));
+  endtask
+
+  task automatic pulse_core_reset(input int low_cycles);
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (low_cycles) @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic reset_both();
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    repeat (8) @(negedge pclk);
+    presetn = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;
+    wait_tex_ready("the first reset");
+  endtask
+
+  // Waits while the source or the unit still owes progress.
+  task automatic wait_progress(input logic records, input string what);
+    longint limit = 4 * SWEEP_BEATS + 1500;
+    last_progress_cycle = cycle;
+    while (source_queue.size() > 0 || tex_valid || (records && outstanding() > 0)) begin
+      @(negedge clk);
+      if (cycle - last_progress_cycle > limit) begin
+        fail($sformatf("%s: no progress for %0d cycles (%0d beats unsent, %0d records owed)",
+                       what, limit, source_queue.size(), outstanding()));
+        source_queue.delete();
+        expected.delete();
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_sent(input string what);
+    wait_progress(1'b0, what);
+  endtask
+
+  task automatic drain(input string what);
+    wait_progress(1'b1, what);
+    lost_records += expected.size();
+    expected.delete();
+  endtask
+
+  task automatic load_tables(input int first, input int count);
+    for (int b = first; b < first + count; b++) queue_load(load_beats[b]);
+  endtask
+
+  task automatic boot_load();
+    send_command(COMMAND_ENTER);
+    wait_register(ADDR_STATUS, STATUS_LOAD_MODE, STATUS_LOAD_MODE, "load mode entered");
+    load_tables(0, LOAD_BEAT_COUNT);
+    wait_sent("boot load");
+    send_command(COMMAND_LEAVE);
+    wait_register(ADDR_STATUS, STATUS_LOAD_MODE | STATUS_CHANGE_PENDING, '0, "load mode left");
+  endtask
+
+  int core_resets = 0;
+
+  task automatic finish_run();
+    drain("end of run");
+    wait_cycles(300);
+    wait_register(ADDR_BLOCKS_IN, '1, blocks_since_reset, "BLOCKS_IN at the end");
+    wait_register(ADDR_RECORDS_OUT, '1, records_since_reset, "RECORDS_OUT at the end");
+    read_expect(ADDR_LOAD_BEATS, '1, loads_since_reset, "LOAD_BEATS at the end");
+    if (core_resets == 0) read_expect(ADDR_STRAY_BEATS, '1, '0, "STRAY_BEATS at the end");
+    wait_register(ADDR_STATUS, STATUS_ALL, STATUS_IDLE, "STATUS at the end");
+    @(negedge clk);
+    $display("run %s: %0d blocks, %0d load beats, %0d records, %0d records lost to core resets",
+             test_name, blocks_accepted, loads_accepted, records_received, lost_records);
+    if (failures == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d errors", failures);
+    $finish;
+  endtask
+
+  // SCORING FOR CHANGED TABLES
+  // Records against a table set that the model files do not cover are formed
+  // here from the model's label sets.
+  logic [PATTERN_BITS-1:0] table_image [0:2][0:SEEDS-1];
+  int permutation [0:23][0:3];
+
+  function automatic void make_permutations();
+    int n = 0;
+    for (int a = 0; a < 4; a++)
+      for (int b = 0; b < 4; b++)
+        for (int c = 0; c < 4; c++)
+          for (int d = 0; d < 4; d++)
+            if (a != b && a != c && a != d && b != c && b != d && c != d) begin
+              permutation[n][0] = a;
+              permutation[n][1] = b;
+              permutation[n][2] = c;
+              permutation[n][3] = d;
+              n++;
+            end
+  endfunction
+
+  function automatic void write_image(input logic [BEAT_BITS-1:0] load);
+    int table_code = int'(load[BLOCK_BITS+9 -: 2]);
+    int group = int'(load[BLOCK_BITS+5 -: 6]);
+    if (table_code == 3) return;
+    for (int word = 0; word < 4; word++)
+      for (int slot = 0; slot < 4; slot++)
+        table_image[table_code][16 * group + 4 * word + slot] = load[WORD_BITS * word + PATTERN_BITS * slot +: PATTERN_BITS];
+  endfunction
+
+  function automatic logic [RESULT_BITS-1:0] rank_seeds(input logic [LABEL_BITS-1:0] labels, input int table_code);
+    int best_mismatch [0:LIST_DEPTH-1];
+    int best_seed [0:LIST_DEPTH-1];
+    logic [RESULT_BITS-1:0] result;
+    foreach (best_mismatch[e]) begin
+      best_mismatch[e] = TEXELS + 1;
+      best_seed[e] = 0;
+    end
+    for (int seed = 0; seed < SEEDS; seed++) begin
+      int overlap [0:3][0:3];
+      int best = 0;
+      int mismatch;
+      logic [PATTERN_BITS-1:0] pattern;
+      pattern = table_image[table_code][seed];
+      foreach (overlap[i, j]) overlap[i][j] = 0;
+      for (int t = 0; t < TEXELS; t++) overlap[labels[2*t +: 2]][pattern[2*t +: 2]]++;
+      for (int p = 0; p < 24; p++) begin
+        int sum = overlap[0][permutation[p][0]] + overlap[1][permutation[p][1]]
+                + overlap[2][permutation[p][2]] + overlap[3][permutation[p][3]];
+        if (sum > best) best = sum;
+      end
+      mismatch = TEXELS - best;
+      for (int e = 0; e < LIST_DEPTH; e++) begin
+        if (mismatch < best_mismatch[e]) begin
+          for (int m = LIST_DEPTH - 1; m > e; m--) begin
+            best_mismatch[m] = best_mismatch[m-1];
+            best_seed[m] = best_seed[m-1];
+          end
+          best_mismatch[e] = mismatch;
+          best_seed[e] = seed;
+          break;
+        end
+      end
+    end
+    for (int e = 0; e < LIST_DEPTH; e++)
+      result[ENTRY_BITS*e +: ENTRY_BITS] = {MISMATCH_BITS'(best_mismatch[e]), SEED_BITS'(best_seed[e])};
+    return result;
+  endfunction
+
+  function automatic logic [RECORD_BITS-1:0] score_block(input logic [3*LABEL_BITS-1:0] label_sets,
+                                                         input logic [TAG_BITS-1:0] tag);
+    return {rank_seeds(label_sets[2*LABEL_BITS +: LABEL_BITS], 2),
+            rank_seeds(label_sets[LABEL_BITS +: LABEL_BITS], 1),
+            rank_seeds(label_sets[0 +: LABEL_BITS], 0),
+            tag};
+  endfunction
+
+  // RUNS
+  task automatic run_boot();
+    start_common();
+    read_expect(ADDR_ID, '1, ID_VALUE, "ID");
+    queue_random(6);
+    drain("boot blocks");
+    finish_run();
+  endtask
+
+  function automatic real block_cycles();
+    int starts[$];
+    foreach (record_cycles[i])
+      if (i == 0 || record_cycles[i] - record_cycles[i-1] > longint'(SWEEP_BEATS) / 4) starts.push_back(i);
+    if (starts.size() < 3) begin
+      fail($sformatf("only %0d record bursts, no whole sweep to measure", starts.size()));
+      return 0.0;
+    end
+    return real'(record_cycles[starts[starts.size()-1]] - record_cycles[starts[1]])
+           / real'(starts[starts.size()-1] - starts[1]);
+  endfunction
+
+  task automatic run_workload();
+    logic [31:0] id;
+    logic slverr;
+    start_common();
+    apb_read(ADDR_ID, id, slverr);
+    if (slverr || id !== ID_VALUE) fail($sformatf("ID reads %08h", id));
+    record_cycles.delete();
+    queue_random(RANDOM_COUNT);
+    drain("workload");
+    $display("FIGURE block_cycles %0.2f", block_cycles());
+    $display("FIGURE lanes %0d", id[7:0]);
+    finish_run();
+  endtask
+
+  task automatic run_backpressure();
+    start_common();
+    queue_random(112);
+    fork
+      begin
+        wait_cycles(600);
+        sink_hold = 1'b1;
+        wait_cycles(250);
+        read_expect(ADDR_STATUS, STATUS_IDLE, '0, "STATUS.IDLE with records held back");
+        wait_cycles(150);
+        sink_hold = 1'b0;
+        sink_rate = 50;
+        wait_cycles(1500);
+        sink_hold = 1'b1;
+        wait_cycles(900);
+        sink_hold = 1'b0;
+        sink_rate = 10;
+        wait_cycles(1200);
+        sink_rate = 85;
+        wait_cycles(700);
+        sink_hold = 1'b1;
+        wait_cycles(400);
+        sink_hold = 1'b0;
+        sink_rate = 30;
+      end
+      drain("backpressure");
+    join
+    sink_rate = 100;
+    finish_run();
+  endtask
+
+  task automatic run_gaps();
+    start_common();
+
+    // three tiles, then one that starts the next sweep while they sit it out
+    queue_random(3);
+    wait_sent("first three blocks");
+    wait_cycles(200);
+    queue_random(1);
+    wait_cycles(500);
+    queue_random(2);
+    drain("partial sweeps");
+
+    // a lone block, then a sweep time with every tile idle
+    queue_random(1);
+    drain("single block");
+    wait_cycles(SWEEP_BEATS + 100);
+
+    // slow input
+    source_rate = 1;
+    queue_random(24);
+    drain("slow input");
+
+    // bursts and gaps
+    source_rate = 100;
+    for (int burst = 0; burst < 5; burst++) begin
+      queue_random(1 + $urandom_range(5));
+      wait_sent("burst");
+      wait_cycles($urandom_range(SWEEP_BEATS + 200));
+    end
+    source_rate = 40;
+    sink_rate = 60;
+    queue_random(12);
+    finish_run();
+  endtask
+
+  task automatic run_ties();
+    start_common();
+    for (int i = 0; i < SPECIAL_COUNT; i++) queue_special(i);
+    drain("special blocks");
+    sink_rate = 70;
+    for (int i = SPECIAL_COUNT - 1; i >= 0; i -= 3) queue_special(i);
+    finish_run();
+  endtask
+
+  task automatic run_apb();
+    start_common();
+
+    // identity, counters and status after the boot load
+    read_expect(ADDR_ID, '1, ID_VALUE, "ID");
+    wait_register(ADDR_LOAD_BEATS, '1, LOAD_BEAT_COUNT, "LOAD_BEATS after the boot load");
+    read_expect(ADDR_BLOCKS_IN, '1, '0, "BLOCKS_IN after the boot load");
+    read_expect(ADDR_RECORDS_OUT, '1, '0, "RECORDS_OUT after the boot load");
+    read_expect(ADDR_STRAY_BEATS, '1, '0, "STRAY_BEATS after the boot load");
+    wait_register(ADDR_STATUS, STATUS_ALL, STATUS_IDLE, "STATUS after the boot load");
+    read_expect(ADDR_COMMAND, '1, '0, "COMMAND reads zero");
+
+    // interrupt enable
+    read_expect(ADDR_IRQ_ENABLE, '1, '0, "IRQ_ENABLE after reset");
+    write_expect(ADDR_IRQ_ENABLE, '1, 1'b0, "IRQ_ENABLE write");
+    read_expect(ADDR_IRQ_ENABLE, '1, 32'h7, "IRQ_ENABLE holds three bits");
+    write_expect(ADDR_IRQ_ENABLE, '0, 1'b0, "IRQ_ENABLE write");
+    read_expect(ADDR_IRQ_ENABLE, '1, '0, "IRQ_ENABLE cleared");
+
+    // mode interrupt from the boot load, cleared by writing one
+    read_expect(ADDR_IRQ_STATUS, IRQ_MODE, IRQ_MODE, "IRQ_STATUS.MODE after the boot load");
+    repeat (2) @(negedge pclk);
+    if (apb_irq !== 1'b0) fail("apb_irq high with IRQ_ENABLE zero");
+    write_expect(ADDR_IRQ_ENABLE, IRQ_MODE, 1'b0, "IRQ_ENABLE.MODE");
+    repeat (2) @(negedge pclk);
+    if (apb_irq !== 1'b1) fail("apb_irq low with MODE pending and enabled");
+    write_expect(ADDR_IRQ_STATUS, IRQ_RECORD, 1'b0, "IRQ_STATUS write of another bit");
+    read_expect(ADDR_IRQ_STATUS, IRQ_MODE, IRQ_MODE, "IRQ_STATUS.MODE kept");
+    if (apb_irq !== 1'b1) fail("apb_irq dropped by clearing another bit");
+    write_expect(ADDR_IRQ_STATUS, IRQ_MODE, 1'b0, "IRQ_STATUS.MODE clear");
+    read_expect(ADDR_IRQ_STATUS, IRQ_MODE, '0, "IRQ_STATUS.MODE cleared");
+    repeat (2) @(negedge pclk);
+    if (apb_irq !== 1'b0) fail("apb_irq still high after the clear");
+    write_expect(ADDR_IRQ_STATUS, 32'h7, 1'b0, "IRQ_STATUS clear all");
+    read_expect(ADDR_IRQ_STATUS, '1, '0, "IRQ_STATUS idle");
+
+    // record interrupt
+    write_expect(ADDR_IRQ_ENABLE, IRQ_RECORD, 1'b0, "IRQ_ENABLE.RECORD");
+    queue_random(6);
+    drain("blocks for the record interrupt");
+    wait_register(ADDR_RECORDS_OUT, '1, 6, "RECORDS_OUT after six blocks");
+    read_expect(ADDR_BLOCKS_IN, '1, 6, "BLOCKS_IN after six blocks");
+    read_expect(ADDR_IRQ_STATUS, IRQ_RECORD, IRQ_RECORD, "IRQ_STATUS.RECORD");
+    repeat (2) @(negedge pclk);
+    if (apb_irq !== 1'b1) fail("apb_irq low with RECORD pending and enabled");
+    write_expect(ADDR_IRQ_STATUS, IRQ_RECORD, 1'b0, "IRQ_STATUS.RECORD clear");
+    read_expect(ADDR_IRQ_STATUS, IRQ_RECORD, '0, "IRQ_STATUS.RECORD cleared");
+    repeat (2) @(negedge pclk);
+    if (apb_irq !== 1'b0) fail("apb_irq still high after the RECORD clear");
+
+    // error responses
+    read_error(12'h024);
+    read_error(12'h040);
+    read_error(12'h100);
+    read_error(12'hFFC);
+    read_error(12'h001);
+    read_error(12'h002);
+    read_error(12'h003);
+    read_error(12'h006);
+    read_error(12'h00D);
+    read_error(12'h023);
+    write_expect(12'h021, 32'h7, 1'b1, "unaligned write near IRQ_ENABLE");
+    write_expect(12'h024, 32'h7, 1'b1, "unmapped write");
+    write_expect(12'hFFC, 32'h7, 1'b1, "unmapped write");
+    read_expect(ADDR_IRQ_ENABLE, '1, IRQ_RECORD, "IRQ_ENABLE after refused writes");
+    write_expect(ADDR_ID, 32'h0, 1'b1, "write to ID");
+    write_expect(ADDR_STATUS, 32'h1F, 1'b1, "write to STATUS");
+    write_expect(ADDR_BLOCKS_IN, 32'h0, 1'b1, "write to BLOCKS_IN");
+    write_expect(ADDR_RECORDS_OUT, 32'h0, 1'b1, "write to RECORDS_OUT");
+    write_expect(ADDR_LOAD_BEATS, 32'h0, 1'b1, "write to LOAD_BEATS");
+    write_expect(ADDR_STRAY_BEATS, 32'h5, 1'b1, "write to STRAY_BEATS");
+    read_expect(ADDR_ID, '1, ID_VALUE, "ID after a refused write");
+    wait_register(ADDR_BLOCKS_IN, '1, 6, "BLOCKS_IN after a refused write", 4);
+    read_expect(ADDR_RECORDS_OUT, '1, 6, "RECORDS_OUT after a refused write");
+    read_expect(ADDR_LOAD_BEATS, '1, LOAD_BEAT_COUNT, "LOAD_BEATS after a refused write");
+    read_expect(ADDR_STRAY_BEATS, '1, '0, "STRAY_BEATS after a refused write");
+
+    // commands that must do nothing
+    write_expect(ADDR_COMMAND, 32'h0, 1'b0, "empty command");
+    write_expect(ADDR_COMMAND, 32'h3, 1'b1, "both commands at once");
+    write_expect(12'h009, COMMAND_ENTER, 1'b1, "unaligned command");
+    repeat (16) @(negedge pclk);
+    read_expect(ADDR_STATUS, STATUS_ALL, STATUS_IDLE, "STATUS after refused commands");
+
+    // a command while the handshake of the last one is still running
+    write_expect(ADDR_COMMAND, COMMAND_ENTER, 1'b0, "ENTER_LOAD");
+    write_expect(ADDR_COMMAND, COMMAND_LEAVE, 1'b1, "LEAVE_LOAD while CMD_BUSY");
+    wait_register(ADDR_STATUS, STATUS_LOAD_MODE, STATUS_LOAD_MODE, "load mode after ENTER_LOAD");
+    repeat (24) @(negedge pclk);
+    read_expect(ADDR_STATUS, STATUS_LOAD_MODE, STATUS_LOAD_MODE, "load mode kept after a refused LEAVE_LOAD");
+    read_expect(ADDR_IRQ_STATUS, IRQ_MODE, IRQ_MODE, "IRQ_STATUS.MODE after ENTER_LOAD");
+    send_command(COMMAND_LEAVE);
+    wait_register(ADDR_STATUS, STATUS_LOAD_MODE | STATUS_CHANGE_PENDING, '0, "load mode left");
+
+    // the same mode again changes nothing
+    send_command(COMMAND_LEAVE);
+    wait_register(ADDR_STATUS, STATUS_CMD_BUSY | STATUS_LOAD_MODE | STATUS_CHANGE_PENDING, '0, "LEAVE_LOAD in block mode");
+
+    queue_random(4);
+    drain("blocks after the commands");
+    wait_register(ADDR_LOAD_BEATS, '1, LOAD_BEAT_COUNT, "LOAD_BEATS unchanged");
+    finish_run();
+  endtask
+
+  // Waits for the first record of a whole sweep: the first burst after a
+  // reset holds only the block that started the first sweep.
+  task automatic wait_full_burst();
+    longint start = cycle;
+    while (bursts_since_reset < 2) begin
+      @(negedge clk);
+      if (cycle - start > 4 * SWEEP_BEATS) begin
+        fail("no second burst of records");
+        return;
+      end
+    end
+  endtask
+
+  task automatic run_core_reset();
+    int offsets [3] = '{2, 11, 29};
+    start_common();
+
+    // mid-traffic with result requests in flight
+    queue_random(24);
+    foreach (offsets[n]) begin
+      sink_rate = n == 1 ? 50 : 100;
+      wait_full_burst();
+      wait_cycles(offsets[n]);
+      queue_random(24);
+      core_resets++;
+      pulse_core_reset(4);
+      if (!tex_valid) fail("no block offered when the core reset ended");
+    end
+    sink_rate = 100;
+    drain("traffic after the core resets");
+    wait_register(ADDR_BLOCKS_IN, '1, blocks_since_reset, "BLOCKS_IN since the core reset");
+    wait_register(ADDR_RECORDS_OUT, '1, records_since_reset, "RECORDS_OUT since the core reset");
+
+    // tiles idle and gated
+    queue_random(5);
+    drain("blocks before an idle reset");
+    wait_cycles(200);
+    core_resets++;
+    pulse_core_reset(4);
+    wait_tex_ready("a core reset");
+    wait_register(ADDR_BLOCKS_IN, '1, '0, "BLOCKS_IN after a core reset");
+    read_expect(ADDR_RECORDS_OUT, '1, '0, "RECORDS_OUT after a core reset");
+    read_expect(ADDR_LOAD_BEATS, '1, '0, "LOAD_BEATS after a core reset");
+    queue_random(20);
+    drain("blocks after an idle reset");
+
+    // load mode ends with a core reset, and the tables stay
+    send_command(COMMAND_ENTER);
+    wait_register(ADDR_STATUS, STATUS_LOAD_MODE, STATUS_LOAD_MODE, "load mode entered");
+    load_tables(0, 8);
+    wait_sent("load beats before a core reset");
+    core_resets++;
+    pulse_core_reset(4);
+    wait_tex_ready("a core reset in load mode");
+    wait_register(ADDR_STATUS, STATUS_LOAD_MODE | STATUS_CHANGE_PENDING, '0, "load mode after a core reset");
+    read_expect(ADDR_LOAD_BEATS, '1, '0, "LOAD_BEATS after a core reset");
+    queue_random(17);
+    finish_run();
+  endtask
+
+  task automatic run_apb_reset();
+    logic [31:0] data;
+    logic slverr;
+    start_common_reset();
+
+    send_command(COMMAND_ENTER);
+    wait_register(ADDR_STATUS, STATUS_LOAD_MODE, STATUS_LOAD_MODE, "load mode entered");
+    write_expect(ADDR_IRQ_ENABLE, 32'h7, 1'b0, "IRQ_ENABLE");
+    load_tables(0, LOAD_BEAT_COUNT);
+    while (loads_accepted < LOAD_BEAT_COUNT / 2) @(negedge clk);
+
+    // APB reset alone in the middle of the load, and a read in its first cycle after
+    @(negedge pclk);
+    presetn = 1'b0;
+    repeat (10) @(negedge pclk);
+    presetn = 1'b1;
+    apb_transfer(1'b0, ADDR_IRQ_ENABLE, '0, data, slverr, 1'b1);
+    if (slverr || data !== '0) fail($sformatf("IRQ_ENABLE reads %08h (pslverr %b) right after the APB reset", data, slverr));
+    if (loads_accepted >= LOAD_BEAT_COUNT) fail("the load ended before the APB reset could meet it");
+
+    read_expect(ADDR_IRQ_ENABLE, '1, '0, "IRQ_ENABLE after the APB reset");
+    wait_register(ADDR_STATUS, STATUS_LOAD_MODE | STATUS_CORE_RESET, STATUS_LOAD_MODE, "load mode kept over the APB reset");
+    wait_sent("rest of the boot load");
+    wait_register(ADDR_LOAD_BEATS, '1, LOAD_BEAT_COUNT, "LOAD_BEATS over the APB reset");
+    if (apb_irq !== 1'b0) fail("apb_irq high with IRQ_ENABLE back at zero");
+    send_command(COMMAND_LEAVE);
+    wait_register(ADDR_STATUS, STATUS_LOAD_MODE | STATUS_CHANGE_PENDING, '0, "load mode left");
+
+    queue_random(24);
+    finish_run();
+  endtask
+
+  // Offers APB transfers all through an APB reset. The reset falls in the
+  // setup phase (offset 0) or the access phase (offset 1) of a write, and a
+  // read starts in the first cycle after it.
+  task automatic apb_reset_in_transfer(input int offset, input logic [31:0] value);
+    logic [31:0] data;
+    logic slverr;
+    logic done;
+    @(negedge pclk);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b1;
+    apb_paddr = ADDR_IRQ_ENABLE;
+    apb_pwdata = value;
+    if (offset == 0) presetn = 1'b0;
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    if (offset == 1) presetn = 1'b0;
+    repeat (10) begin
+      @(posedge pclk);
+      done = apb_pready === 1'b1 && apb_penable;
+      @(negedge pclk);
+      if (!apb_penable) apb_penable = 1'b1;
+      else if (done) apb_penable = 1'b0;
+    end
+    presetn = 1'b1;
+    apb_transfer(1'b0, ADDR_IRQ_ENABLE, '0, data, slverr, 1'b1);
+    if (slverr || data !== '0)
+      fail($sformatf("IRQ_ENABLE reads %08h (pslverr %b) in the first cycle after an APB reset", data, slverr));
+  endtask
+
+  task automatic run_port_reset();
+    logic [31:0] data;
+    logic slverr;
+    int waited;
+    start_common();
+
+    // core reset with a block offered, a record held back and an APB read under way
+    sink_hold = 1'b1;
+    queue_random(40);
+    waited = 0;
+    while (!(seed_valid === 1'b1 && tex_valid) && waited < 4 * SWEEP_BEATS) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (seed_valid !== 1'b1) fail("no record waiting before the core reset");
+    core_resets++;
+    fork
+      apb_read(ADDR_STATUS, data, slverr);
+      begin
+        while (!(apb_psel && apb_penable)) @(negedge clk);
+        rst_n = 1'b0;
+      end
+    join
+    if (slverr) fail("pslverr on a STATUS read during a core reset");
+    sink_hold = 1'b0;
+    trim_source(8);
+    wait_register(ADDR_STATUS, STATUS_CORE_RESET, STATUS_CORE_RESET, "STATUS.CORE_RESET during a core reset", 6);
+    while (core_low_edges < 150) @(negedge clk);
+    if (!tex_valid) fail("no block offered when the core reset ended");
+    fork
+      rst_n = 1'b1;
+      apb_read(ADDR_STATUS, data, slverr);
+    join
+    if (slverr) fail("pslverr on a STATUS read right after a core reset");
+    drain("blocks after the core reset");
+    wait_register(ADDR_BLOCKS_IN, '1, blocks_since_reset, "BLOCKS_IN since the core reset");
+    wait_register(ADDR_RECORDS_OUT, '1, records_since_reset, "RECORDS_OUT since the core reset");
+
+    // APB resets with blocks offered and records held back
+    queue_random(20);
+    sink_rate = 40;
+    write_expect(ADDR_IRQ_ENABLE, 32'h3, 1'b0, "IRQ_ENABLE before an APB reset");
+    apb_reset_in_transfer(0, 32'h5);
+    write_expect(ADDR_IRQ_ENABLE, IRQ_RECORD, 1'b0, "IRQ_ENABLE before an APB reset");
+    wait_register(ADDR_IRQ_STATUS, IRQ_RECORD, IRQ_RECORD, "IRQ_STATUS.RECORD before an APB reset");
+    repeat (2) @(negedge pclk);
+    if (apb_irq !== 1'b1) fail("apb_irq low before the APB reset");
+    apb_reset_in_transfer(1, 32'h6);
+    repeat (2) @(negedge pclk);
+    if (apb_irq !== 1'b0) fail("apb_irq high after an APB reset");
+    read_expect(ADDR_ID, '1, ID_VALUE, "ID after the APB resets");
+    sink_rate = 100;
+    finish_run();
+  endtask
+
+  task automatic run_load_change();
+    localparam int FLIGHT = 10;
+    localparam int PROBES = 16;
+    localparam int FIRST = 64;
+    logic [BEAT_BITS-1:0] changed;
+    logic [BEAT_BITS-1:0] discarded;
+    logic [RECORD_BITS-1:0] new_records [PROBES];
+    int differ = 0;
+    start_common();
+
+    // The changed set writes the k = 4 label sets of the probe blocks as the
+    // patterns of seeds 1008 to 1023, the last that a sweep reads, so any
+    // write during a sweep shows in the probes' records.
+    make_permutations();
+    foreach (load_beats[b]) write_image(load_beats[b]);
+    for (int i = 0; i < PROBES; i++)
+      if (score_block(random_labels[FIRST+i], random_records[FIRST+i][TAG_BITS-1:0]) !== random_records[FIRST+i])
+        fail($sformatf("bench scoring disagrees with the model on random block %0d", FIRST + i));
+    changed = '0;
+    discarded = '0;
+    for (int i = 0; i < PROBES; i++) begin
+      changed[PATTERN_BITS*i +: PATTERN_BITS] = random_labels[FIRST+i][2*LABEL_BITS +: LABEL_BITS];
+      discarded[PATTERN_BITS*i +: PATTERN_BITS] = random_labels[FIRST+i][0 +: LABEL_BITS];
+    end
+    changed[BEAT_BITS-1:BLOCK_BITS] = {6'b101101, 2'd2, 2'b11, 6'd63};     // ignored tag bits set
+    discarded[BEAT_BITS-1:BLOCK_BITS] = {6'b010110, 2'd3, 2'b01, 6'd63};
+    write_image(changed);
+    write_image(discarded);
+    for (int i = 0; i < PROBES; i++) begin
+      new_records[i] = score_block(random_labels[FIRST+i], '0);
+      if (new_records[i][RECORD_BITS-1:TAG_BITS] !== random_records[FIRST+i][RECORD_BITS-1:TAG_BITS]) differ++;
+    end
+    if (differ < PROBES) fail($sformatf("only %0d of %0d probe records change with the tables", differ, PROBES));
+
+    // blocks in flight when load mode is asked for
+    random_next = FIRST;
+    queue_random(FLIGHT);
+    wait_sent("blocks before the change");
+    send_command(COMMAND_ENTER);
+    wait_register(ADDR_STATUS, STATUS_CHANGE_PENDING, STATUS_CHANGE_PENDING, "STATUS.CHANGE_PENDING", 24);
+    if (outstanding() == 0) fail("every record was out before the change was pending");
+
+    // The first load beat waits at the port until the sweep of the last block has ended.
+    load_not_before = last_block_cycle + longint'(SWEEP_BEATS);
+    queue_load(changed);
+    queue_load(discarded);
+    for (int b = 0; b < LOAD_BEAT_COUNT; b++)
+      if (load_beats[b][BEAT_BITS-1:BLOCK_BITS] != 16'h023F)
+        queue_load({load_beats[b][BEAT_BITS-1:BLOCK_BITS] | 16'hFCC0, load_beats[b][BLOCK_BITS-1:0]});
+    wait_sent("changed table set");
+    drain("records of the blocks in flight");
+    send_command(COMMAND_LEAVE);
+    wait_register(ADDR_STATUS, STATUS_LOAD_MODE | STATUS_CHANGE_PENDING, '0, "load mode left");
+    wait_register(ADDR_LOAD_BEATS, '1, 2 * LOAD_BEAT_COUNT + 1, "LOAD_BEATS after two loads");
+
+    // the same blocks against the changed tables
+    for (int i = 0; i < PROBES; i++)
+      queue_block(random_blocks[FIRST+i][BLOCK_BITS-1:0], new_records[i]);
+    finish_run();
+  endtask
+
+  // Every run resets both domains and loads the tables first.
+  task automatic start_common_reset();
+    read_vectors();
+    reset_both();
+    $display("run %s, clk period %0d ps", test_name, clk_high_ps + clk_low_ps);
+  endtask
+
+  task automatic start_common();
+    start_common_reset();
+    boot_load();
+  endtask
+
+  // WATCHDOG
+  initial begin
+    int limit;
+    void'($value$plusargs("test=%s", test_name));
+    case (test_name)
+      "workload": limit = 40000;
+      "gaps": limit = 40000;
+      default: limit = 30000;
+    endcase
+    repeat (limit) @(posedge clk);
+    fail($sformatf("watchdog: run %s still going after %0d cycles", test_name, limit));
+    $finish;
+  end
+
+  // MAIN
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    case (test_name)
+      "boot": run_boot();
+      "workload": run_workload();
+      "backpressure": run_backpressure();
+      "gaps": run_gaps();
+      "ties": run_ties();
+      "apb": run_apb();
+      "core_reset": run_core_reset();
+      "apb_reset": run_apb_reset();
+      "port_reset": run_port_reset();
+      "load_change": run_load_change();
+      default: begin
+        fail($sformatf("unknown run '%s'", test_name));
+        $finish;
+      end
+    endcase
+  end
+
+endmodule
