@@ -1,11 +1,14 @@
 BUILD = build
 PICTURE_TOOL = openroad
+GDS_PYTHON = $(PYTHON_EXE)
+PLATFORM = $(FLOW_HOME)/platforms/asap7
 
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
 .NOTINTERMEDIATE:
-.PHONY: tile synth-tile floorplan-tile place-tile picture-tile early-tile FORCE
+.PHONY: tile synth-tile floorplan-tile place-tile cts-tile route-tile gds-tile views-tile picture-tile \
+	route-picture-tile early-tile FORCE
 
 # LEVELS
 # A level NAME has its build folder build/NAME, its scripts in flow/NAME, its
@@ -16,15 +19,25 @@ design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(op
 psu_tile_RTL = $(call design_files,designs/psu_tile.json)
 psu_tile_SDC = constraints/psu_tile.func.sdc
 psu_tile_FLOW_SDC = constraints/psu_tile.flow.sdc
+psu_tile_VIEWS = $(addprefix $(BUILD)/psu_tile/views/psu_tile,.lef _ss.lib _ff.lib _tt.lib)
 
 synth-tile: $(BUILD)/psu_tile/synth.v
 floorplan-tile: $(BUILD)/psu_tile/pdn.odb
 place-tile: $(BUILD)/psu_tile/place.odb
-tile: place-tile
+cts-tile: $(BUILD)/psu_tile/cts.odb
+route-tile: $(BUILD)/psu_tile/final.odb
+gds-tile: $(BUILD)/psu_tile/final.gds
+views-tile: $(psu_tile_VIEWS)
+tile: gds-tile views-tile
 
 picture-tile: $(BUILD)/psu_tile/place.odb
 	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/psu_tile/place.def IMAGE=runs/psu_tile_place.png \
 		$(PICTURE_TOOL) -exit flow/psu_tile/picture.tcl
+
+route-picture-tile: $(BUILD)/psu_tile/final.odb
+	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/psu_tile/final.def IMAGE=$(BUILD)/psu_tile/reports/route_full.png \
+		$(PICTURE_TOOL) -exit flow/psu_tile/picture.tcl
+	python3 flow/psu/shrink_picture.py $(BUILD)/psu_tile/reports/route_full.png runs/psu_tile_route.png 2
 
 early-tile: $(BUILD)/psu_tile/place.odb
 	signoff run signoff/psu_tile.toml --early $(BUILD)/psu_tile/place.def
@@ -55,6 +68,25 @@ $(BUILD)/%/place.md5: FORCE | $(BUILD)/%/pdn.odb
 	@$(call stamp,$@,$(BUILD)/$*/pdn.odb flow/$*/place.tcl flow/$*/libraries.tcl flow/common/scan_stitch.tcl \
 		$($*_FLOW_SDC) $(flow_common))
 
+$(BUILD)/%/cts.md5: FORCE | $(BUILD)/%/place.odb
+	@$(call stamp,$@,$(BUILD)/$*/place.odb flow/$*/cts.tcl flow/$*/corners.tcl flow/common/summary.tcl \
+		$($*_FLOW_SDC) $(flow_common))
+
+$(BUILD)/%/route.md5: FORCE | $(BUILD)/%/cts.odb
+	@$(call stamp,$@,$(BUILD)/$*/cts.odb flow/$*/route.tcl flow/$*/corners.tcl flow/common/summary.tcl \
+		$($*_FLOW_SDC) $(flow_common))
+
+$(BUILD)/%/final.md5: FORCE | $(BUILD)/%/route.odb
+	@$(call stamp,$@,$(BUILD)/$*/route.odb flow/$*/finish.tcl flow/$*/corners.tcl flow/common/summary.tcl \
+		$($*_FLOW_SDC) $(flow_common))
+
+$(BUILD)/%/gds.md5: FORCE | $(BUILD)/%/final.odb
+	@$(call stamp,$@,$(BUILD)/$*/final.def flow/common/gds_merge.py)
+
+$(BUILD)/%/views/views.md5: FORCE | $(BUILD)/%/final.odb
+	@$(call stamp,$@,$(BUILD)/$*/final.odb $(BUILD)/$*/final.spef flow/$*/views.tcl $($*_SDC) \
+		$(flow_common))
+
 # STAGES
 $(BUILD)/%/synth.v: $(BUILD)/%/synth.md5
 	$(call synth_recipe,$*)
@@ -71,4 +103,29 @@ $(BUILD)/%/pdn.odb: $(BUILD)/%/pdn.md5
 $(BUILD)/%/place.odb: $(BUILD)/%/place.md5
 	$(call layout_recipe,$*,place)
 
+$(BUILD)/%/cts.odb: $(BUILD)/%/cts.md5
+	$(call layout_recipe,$*,cts)
+
+$(BUILD)/%/route.odb: $(BUILD)/%/route.md5
+	$(call layout_recipe,$*,route)
+
+$(BUILD)/%/final.odb: $(BUILD)/%/final.md5
+	$(call layout_recipe,$*,finish)
+
+# The cells stay instances of the platform's own layouts, streamed with the
+# layer map of its KLayout technology.
+$(BUILD)/%/final.gds: $(BUILD)/%/gds.md5
+	@test -n "$(GDS_PYTHON)" || { echo "PYTHON_EXE must name a Python with the klayout module"; exit 1; }
+	$(GDS_PYTHON) flow/common/gds_merge.py --tech $(PLATFORM)/KLayout/asap7.lyt \
+		$(foreach lef,asap7_tech_1x_201209 $(addprefix asap7sc7p5t_28_,$(addsuffix _1x_220121a,R L SL)), \
+			--lef $(PLATFORM)/lef/$(lef).lef) \
+		$(foreach vt,R L SL,--cells $(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+		$(BUILD)/$*/final.def $@ > $(BUILD)/$*/logs/gds.log 2>&1 \
+	|| { tail -n 20 $(BUILD)/$*/logs/gds.log; exit 1; }
+
+$(psu_tile_VIEWS) &: $(BUILD)/psu_tile/views/views.md5
+	$(call views_recipe,psu_tile,SS FF TT)
+
 FORCE:
+include tools/top.mk
+include tools/checks.mk

@@ -17,3 +17,29 @@ lib = { slow = "build/psu_tile/views/psu_tile_ss.lib", typical = "build/psu_tile
 synth = "build/psu/synth.v"
 def = "build/psu/final.def"
 gds = "build/psu/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/psu.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/psu.shift.sdc"]
+
+# SCAN PORTS IN FUNCTIONAL MODE
+# The scan pins carry no function while scan_en is 0, but they are still
+# timed. They face the same slow tester interface as in shift, so they take
+# the shift budget.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops are swapped for scan flops after the floorplan and stitched into chains after placement"

@@ -12,3 +12,68 @@ model = ["tb/models/fakeram_256x128.sv"]
 synth = "build/psu_tile/synth.v"
 def = "build/psu_tile/final.def"
 gds = "build/psu_tile/final.gds"
+
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/psu_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/psu_tile.shift.sdc"]
+
+# CHAIN PORTS
+# The tile's share of each hop between tiles. Inputs may change 50 ps ahead
+# of the mean clock arrival and settle 220 ps after it, and outputs must
+# settle 540 ps before the next edge.
+[[timing.port]]
+name = ["fwd_in_*", "res_in_*", "scan_in*", "scan_en_in"]
+modes = ["func"]
+input_ns = [-0.050, 0.220]
+
+[[timing.port]]
+name = ["fwd_out_*", "res_out_*", "scan_out*", "scan_en_out"]
+modes = ["func"]
+output_ns = [0.0, 0.540]
+
+[[timing.port]]
+name = ["fwd_in_*", "res_in_*", "scan_in*", "scan_en_in"]
+modes = ["shift"]
+input_ns = [-0.050, 4.0]
+
+[[timing.port]]
+name = ["fwd_out_*", "res_out_*", "scan_out*", "scan_en_out"]
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# SCAN
+[[inserted]]
+hold = { scan_en_in = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops are swapped for scan flops after the floorplan and stitched into chains after placement"
+
+# SUPPLY FEEDS
+# The top's M8 straps cross the tile 12 um apart for each net, VDD and VSS
+# 6 um apart, and drop onto every M5 strap through via stacks. The tile is
+# fed only at those landing points, so that the drop along its straps counts.
+[power]
+sources.VDD = [
+    ["M5", 2.676, 3.0], ["M5", 7.860, 3.0], ["M5", 13.044, 3.0], ["M5", 18.228, 3.0], ["M5", 23.412, 3.0], ["M5", 28.596, 3.0], ["M5", 33.780, 3.0],
+    ["M5", 2.676, 15.0], ["M5", 7.860, 15.0], ["M5", 13.044, 15.0], ["M5", 18.228, 15.0], ["M5", 23.412, 15.0], ["M5", 28.596, 15.0], ["M5", 33.780, 15.0],
+    ["M5", 2.676, 27.0], ["M5", 7.860, 27.0], ["M5", 13.044, 27.0], ["M5", 18.228, 27.0], ["M5", 23.412, 27.0], ["M5", 28.596, 27.0], ["M5", 33.780, 27.0],
+    ["M5", 2.676, 39.0], ["M5", 7.860, 39.0], ["M5", 13.044, 39.0], ["M5", 18.228, 39.0], ["M5", 23.412, 39.0], ["M5", 28.596, 39.0], ["M5", 33.780, 39.0],
+    ["M5", 2.676, 51.0], ["M5", 7.860, 51.0], ["M5", 13.044, 51.0], ["M5", 18.228, 51.0], ["M5", 23.412, 51.0], ["M5", 28.596, 51.0], ["M5", 33.780, 51.0],
+]
+sources.VSS = [
+    ["M5", 2.100, 9.0], ["M5", 7.284, 9.0], ["M5", 12.468, 9.0], ["M5", 17.652, 9.0], ["M5", 22.836, 9.0], ["M5", 28.020, 9.0], ["M5", 33.204, 9.0],
+    ["M5", 2.100, 21.0], ["M5", 7.284, 21.0], ["M5", 12.468, 21.0], ["M5", 17.652, 21.0], ["M5", 22.836, 21.0], ["M5", 28.020, 21.0], ["M5", 33.204, 21.0],
+    ["M5", 2.100, 33.0], ["M5", 7.284, 33.0], ["M5", 12.468, 33.0], ["M5", 17.652, 33.0], ["M5", 22.836, 33.0], ["M5", 28.020, 33.0], ["M5", 33.204, 33.0],
+    ["M5", 2.100, 45.0], ["M5", 7.284, 45.0], ["M5", 12.468, 45.0], ["M5", 17.652, 45.0], ["M5", 22.836, 45.0], ["M5", 28.020, 45.0], ["M5", 33.204, 45.0],
+]

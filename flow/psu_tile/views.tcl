@@ -8,17 +8,19 @@ file mkdir $views
 # LIBRARIES
 # One corner a session, so that the view gets that corner's clock-to-output.
 foreach vt {RVT LVT SLVT} {
-    foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_${vt}_${corner}_nldm_*.lib*]] {
-        read_liberty $lib
+    foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+        read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$release.lib.gz
     }
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
 }
 read_db $build/$source.odb
 
 # CONSTRAINTS
 # The functional constraints less set_driving_cell, which would add the
 # input driver's delay to every arc of the view.
+set name [string tolower $corner]
 set sdc_in [open $::env(VIEW_SDC)]
-set sdc_out [open $views/views.sdc w]
+set sdc_out [open $views/views_$name.sdc w]
 foreach line [split [read $sdc_in] \n] {
     if {![string match set_driving_cell* $line]} {
         puts $sdc_out $line
@@ -26,12 +28,20 @@ foreach line [split [read $sdc_in] \n] {
 }
 close $sdc_in
 close $sdc_out
-read_sdc $views/views.sdc
+read_sdc $views/views_$name.sdc
 source $platform/setRC.tcl
 
+# PARASITICS
+# A routed stage brings its extracted SPEF and the clock tree. Before routing,
+# wires are estimated from the placement and the clock stays ideal.
+if {[file exists $build/$source.spef]} {
+    set_propagated_clock [all_clocks]
+    read_spef $build/$source.spef
+} else {
+    estimate_parasitics -placement
+}
+
 # TIMING VIEW
-set name [string tolower $corner]
-estimate_parasitics -placement
 write_timing_model -library_name psu_tile_$name $views/psu_tile_$name.lib
 
 # ABSTRACT

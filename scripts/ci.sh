@@ -1,0 +1,71 @@
+#!/bin/bash
+# Runs every CI step in order, goes on after a failure, and ends with a count.
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    echo "=== $name"
+    local start=$SECONDS
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "--- $name passed in $((SECONDS - start)) s"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "--- $name FAILED in $((SECONDS - start)) s"
+    fi
+}
+
+# A sign-off run passes here when it ends PARTIAL (groups left out) or OPEN
+# (every miss listed in signoff/pending); FAIL and ERROR end the step.
+signoff_step() {
+    local log=$1
+    shift
+    signoff "$@" > "$log" 2>&1
+    local status=$?
+    tail -n 25 "$log"
+    [ $status -eq 0 ] && grep -Eq '^SIGNOFF (PASS|PARTIAL|OPEN)' "$log"
+}
+
+mkdir -p build/ci
+
+# PROJECT
+step lock signoff_step build/ci/lock.log lock
+step model python3 model/test_model.py
+step own-checks make --no-print-directory check-scripts check-flow-gate
+
+# FUNCTION
+step bench-top signoff_step build/ci/bench-top.log run signoff/psu.toml \
+    --only lock,design,bench,mutants --out build/ci/bench-top
+step bench-tile signoff_step build/ci/bench-tile.log run signoff/psu_tile.toml \
+    --only lock,design,bench,mutants --out build/ci/bench-tile
+
+# TILE FLOW, THROUGH DETAILED ROUTING
+step flow-tile make --no-print-directory tile
+step gate-tile python3 scripts/flow_gate.py psu_tile final
+step early-tile signoff_step build/ci/early-tile.log run signoff/psu_tile.toml \
+    --early build/psu_tile/place.def --out build/ci/early-tile
+step eqcheck-tile make --no-print-directory eqcheck-tile
+
+# TOP FLOW, AS FAR AS IT GOES
+step flow-top make --no-print-directory top
+step gate-top python3 scripts/flow_gate.py psu place
+step early-top signoff_step build/ci/early-top.log run signoff/psu.toml \
+    --early build/psu/place.def --out build/ci/early-top
+step eqcheck-top make --no-print-directory eqcheck-top
+
+# FLOORPLAN AND SCAN TARGETS
+step floorplan make --no-print-directory check-floorplan
+
+echo
+for name in "${failures[@]}"; do
+    echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
