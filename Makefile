@@ -129,3 +129,19 @@ $(psu_tile_VIEWS) &: $(BUILD)/psu_tile/views/views.md5
 FORCE:
 include tools/top.mk
 include tools/checks.mk
+
+# CONTINUOUS INTEGRATION
+# The test command: every CI step in order, ending with a count of passed and
+# failed steps.
+.PHONY: ci check-flow-gate
+
+ci:
+	bash scripts/ci.sh
+
+# The flow gate must fail on a summary with negative slack and router DRC.
+check-flow-gate:
+	@if python3 scripts/flow_gate.py psu_tile final tests/cases/checks/flow_gate_bad.txt; then \
+		echo "flow gate passed a deliberately bad summary"; exit 1; \
+	else \
+		echo "flow gate failed the deliberately bad summary, as it must"; \
+	fi

@@ -222,8 +222,30 @@ module psu_best_list
   end
 
   // CHECKS
+  // The checks start once this logic has been held in reset for 16 cycles in
+  // a row. Before the first real reset arrives, a random power-up state can
+  // break any invariant and can even look like a short reset.
+  localparam int ARM_CYCLES = 16;
+
+  logic [4:0] reset_cycles = '0;
+  logic       checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst && sort_valid_q && !sort_first_q) begin
+    if (!rst) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 5'(ARM_CYCLES)) begin
+      reset_cycles <= reset_cycles + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_cycles == 5'(ARM_CYCLES)) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && !rst && sort_valid_q && !sort_first_q) begin
       for (int i = 0; i < LIST_DEPTH; i++) begin
         for (int j = 0; j < LANES; j++) begin
           if (base[i] != EMPTY_ENTRY) begin
@@ -234,7 +256,7 @@ module psu_best_list
         end
       end
     end
-    if (!rst && request_take) begin
+    if (checks_armed && !rst && request_take) begin
       assert (!(second_q || third_q))
         else $error("request taken while the result beats of the last one are still sent");
     end

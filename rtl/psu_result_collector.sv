@@ -221,8 +221,30 @@ module psu_result_collector
   assign stray_beats = stray_beats_q;
 
   // CHECKS
+  // The checks start once this logic has been held in reset for 16 cycles in
+  // a row. Before the first real reset arrives, a random power-up state can
+  // break any invariant and can even look like a short reset.
+  localparam int ARM_CYCLES = 16;
+
+  logic [4:0] reset_cycles = '0;
+  logic       checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
     if (!rst) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 5'(ARM_CYCLES)) begin
+      reset_cycles <= reset_cycles + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_cycles == 5'(ARM_CYCLES)) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && !rst) begin
       assert (!(record_done && tag_empty))
         else $error("seed record completed with no tag queued");
       assert (!(tag_push && tag_full))

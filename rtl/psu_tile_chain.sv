@@ -168,8 +168,30 @@ module psu_tile_chain
   assign res_out_data = res_data_q;
 
   // CHECKS
+  // The checks start once this logic has been held in reset for 16 cycles in
+  // a row. Before the first real reset arrives, a random power-up state can
+  // break any invariant and can even look like a short reset.
+  localparam int ARM_CYCLES = 16;
+
+  logic [4:0] reset_cycles = '0;
+  logic       checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
     if (!rst_q) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 5'(ARM_CYCLES)) begin
+      reset_cycles <= reset_cycles + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_cycles == 5'(ARM_CYCLES)) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && !rst_q) begin
       assert (!(result_valid && res_in_valid))
         else $error("result beat from upstream met this tile's own result beat");
     end
