@@ -6,8 +6,9 @@ The plan was reviewed before design work by reviewers who had no part in it and
 worked from the requirements and the plan alone. Each row is a fault shown with
 a concrete case, and the plan was corrected before the RTL was written. Rows S1
 to S3 are further cases in the shift constraints, the mode change and the IR
-set-up. The last column names the testbench run, sign-off check or flow script
-that covers the row.
+set-up. Rows I1 and I2 were found during implementation, and their fixes are
+now part of the architecture. The last column names the testbench run,
+sign-off check or flow script that covers the row.
 
 .. list-table::
    :header-rows: 1
@@ -57,8 +58,9 @@ that covers the row.
      - The three SRAMs (16.72 x 84 um, pins on one edge) cannot all face one reader. Stacked they need 168 um of a
        160 um die, and a 75 um control region leaves about 9 um for the input buffer.
      - medium
-     - Each SRAM gets its own pin channel of about 5 um with its read-data register and input hold buffers. The
-       control region grows to about 90 um and the die to about 525 x 160 um.
+     - Each SRAM gets its own pin channel (5.312 um) with its read-data register and input hold buffers. The
+       control region is sized from the synthesized top, 131.3 um wide with 48.5 um west of the SRAMs, in a die of
+       501.6 x 138.2 um.
      - flow scripts, at the first placed floorplan
    * - R7
      - A tile IR run fed over whole M5 straps misses the drop between the top's via stacks (0.34% with M8 every
@@ -66,7 +68,8 @@ that covers the row.
      - medium
      - Limits of 0.5% in the tile and 2.5% at the top. The tile run is fed at the top's via landings, and the top
        along M9 segments under bumps at 50 um pitch or less.
-     - sign-off ir at both levels, and a flow script for the flat sum
+     - sign-off ir at both levels (tile 0.29% fed 12 um apart, top not yet run), and a flow script for the flat
+       sum
    * - R8
      - With ``scan_en`` held at 1 in shift, the timer passes no edge through the clock gates, so the flow leaves the
        gated registers' shift paths without hold repair and hold fails at FF on scan hops between tiles.
@@ -106,3 +109,15 @@ that covers the row.
      - Each tile instance carries its own run's power at the top, which sign-off applies by default for a hardened
        block.
      - sign-off ir at the top, to be confirmed when it runs
+   * - I1
+     - With a rule that no sweep starts while a mode change is pending, ENTER_LOAD sent while some tiles hold full
+       shadow labels never applies. The change waits for those shadows to empty, and only a sweep empties them.
+     - high
+     - Sweeps still start while a change is pending. Once load mode is in force no sweep starts.
+     - bench run load_change
+   * - I2
+     - From a random power-up state the tile chain's collision check fired before the reset wave had reached the
+       tile, and a random state can also look like a short reset.
+     - low
+     - The immediate assertions of each unit start only after it has been held in reset for 16 cycles in a row.
+     - bench runs from random starts, and sign-off's gate-level simulation

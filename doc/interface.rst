@@ -105,11 +105,11 @@ Mode changes
 
 The commands ENTER_LOAD and LEAVE_LOAD (register COMMAND) change the mode. From
 the cycle in which the core takes the command until the change is applied,
-``tex_ready`` is 0. The change waits until each beat accepted before it has
-been written or has entered the clustering engine and the sweeps that read the
-tables have finished, and blocks already being searched then finish and leave as
-records. The conditions are given in the Schorl-PSU specification, section Load
-mode.
+``tex_ready`` is 0. The change waits until every beat accepted before it has
+been written or clustered and every block accepted before it has been swept.
+Sweeps go on while the change is pending, and the blocks then finish and leave
+as records. The conditions are given in the Schorl-PSU specification, section
+Load mode.
 
 Because the command reaches the core through a clock crossing, software stops
 the texel stream before it writes a command and restarts it after STATUS shows
@@ -193,7 +193,7 @@ bit         name             meaning
 STATUS[0]   LOAD_MODE        load mode is on (snapshot)
 STATUS[1]   CMD_BUSY         a command is in its handshake
 STATUS[2]   CORE_RESET       the core is in reset (synchronized level)
-STATUS[3]   IDLE             input buffer empty, no load write, every accepted block sent as a record (snapshot)
+STATUS[3]   IDLE             no work left in the core, as defined below (snapshot)
 STATUS[4]   CHANGE_PENDING   a mode change is pending (snapshot)
 ==========  ===============  ===================================================================
 
@@ -201,15 +201,30 @@ STATUS[2] is the core's logic reset, which includes the wave through the tiles,
 synchronized into ``pclk`` by two flops. STATUS[1] is set by an accepted COMMAND
 write and cleared when the handshake has returned to rest.
 
+STATUS[3] is 1 when all of these hold in the core:
+
+- the clustering engine and its label queue are empty,
+- no sweep is reading, no label set waits for a sweep and no label load is
+  under way,
+- no block waits at the input buffer for the engine and no table write is
+  under way,
+- BLOCKS_IN equals RECORDS_OUT, so every block accepted since the core reset
+  has left as a record.
+
 Status snapshot
 ---------------
 
 LOAD_MODE, IDLE, CHANGE_PENDING and the four counters come from a snapshot.
 The core holds them in a register while a handshake carries them to the APB
-side, and the APB side copies them when it sees the request. They lag the core
-by at most about 8 ``pclk`` cycles. All fields read in one access come from
-one snapshot, and a read may return an older value than the core holds. After
-an APB reset the snapshot fields read 0 until the first snapshot arrives.
+side, and the APB side copies them when it sees the request. A new snapshot
+arrives every few ``pclk`` cycles, and the fields lag the core by at most
+about 10 ``pclk`` cycles. All fields read in one access come from one
+snapshot, and a read may return an older value than the core holds.
+
+After an APB reset the snapshot fields read 0 until the second snapshot
+arrives, because the first is dropped. After a core reset the first snapshot
+repeats the values from before the reset, and values from after the reset
+show from the second.
 
 Commands
 --------
@@ -233,7 +248,8 @@ Interrupt
 
 Each new snapshot is compared with the one before, and a field that differs
 sets its IRQ_STATUS bit. The drop of the counters to 0 at a core reset counts as
-a change.
+a change. The first snapshot kept after an APB reset is not compared and sets
+no bit.
 
 ===========  =======  ==========================================
 bit          name     set when
@@ -245,9 +261,7 @@ bit          name     set when
 
 Writing 1 to a bit of IRQ_STATUS clears it. ``apb_irq`` is the OR over the
 three bits of IRQ_STATUS AND IRQ_ENABLE, registered, so it follows a change of
-either register one ``pclk`` cycle later. Which bits the first snapshot after an
-APB reset sets is not specified, so software clears IRQ_STATUS before it sets
-IRQ_ENABLE.
+either register one ``pclk`` cycle later.
 
 Resets
 ======
@@ -295,6 +309,10 @@ follows.
    * - a counter read while it changes
      - The read returns the value of one snapshot, which may be older than the
        core's.
+   * - ENTER_LOAD while blocks are being searched
+     - The change waits until those blocks have been swept. They are scored
+       against the tables as they were and leave as records, and no load beat
+       is accepted before the change is applied.
    * - load beats and a change of mode
      - A beat accepted before the core takes the command is handled in the old
        mode, and no beat is accepted while the change is pending. Which beat is

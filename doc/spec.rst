@@ -23,21 +23,55 @@ document.
 Units
 =====
 
-======================  ============================  =====  ==============================================
-unit                    module                        level  job
-======================  ============================  =====  ==============================================
-input buffer            ``psu_input_buffer``          top    two-entry skid buffer at the texel pins, load-mode control, load writes
-clustering engine       ``psu_cluster_engine``        top    two block contexts, one assignment datapath, one four-channel divider, label queue
-pattern RAM (three)     ``psu_pattern_ram``           top    wraps one ``fakeram_256x128`` with its read-data register
-pattern reader          ``psu_pattern_reader``        top    sweeps, SRAM reads and writes, 3:1 read multiplexer, launch register, label loads, requests
-result collector        ``psu_result_collector``      top    link register on tile 15, tag queue, record assembly, output buffer
-APB registers           ``psu_apb_regs``              top    registers, interrupt, ``pclk`` side of the crossings
-core bridge             ``psu_core_bridge``           top    ``clk`` side of the command and status crossings
-tile (16)               ``psu_tile``                  tile   chain registers, label buffers, ``LANES`` scoring lanes, best lists
-wrappers                ``psu_sync``,                 both   two-flop synchronizer for levels, reset synchronizer and
-                        ``psu_reset_sync``,                  sequencer, clock gate
-                        ``psu_clock_gate``
-======================  ============================  =====  ==============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 7 45
+
+   * - unit
+     - module
+     - level
+     - job
+   * - input buffer
+     - ``psu_input_buffer``
+     - top
+     - two-entry skid buffer at the texel pins, load-mode control, load writes
+   * - clustering engine
+     - ``psu_cluster_engine`` with ``psu_assign_datapath``, ``psu_divider``
+       and ``psu_label_queue``
+     - top
+     - two block contexts, one assignment datapath, one four-channel divider,
+       label queue
+   * - pattern RAM (three)
+     - ``psu_pattern_ram``
+     - top
+     - wraps one ``fakeram_256x128`` with its read-data register
+   * - pattern reader
+     - ``psu_pattern_reader``
+     - top
+     - sweeps, SRAM reads and writes, 3:1 read multiplexer, launch register,
+       label loads, requests
+   * - result collector
+     - ``psu_result_collector`` with ``psu_tag_queue``
+     - top
+     - link register on tile 15, tag queue, record assembly, output buffer
+   * - APB registers
+     - ``psu_apb_regs``
+     - top
+     - registers, interrupt, ``pclk`` side of the crossings
+   * - core bridge
+     - ``psu_core_bridge``
+     - top
+     - ``clk`` side of the command and status crossings
+   * - tile (16)
+     - ``psu_tile`` with ``psu_tile_chain``, ``psu_label_buffer``,
+       ``psu_lane``, ``psu_candidate_sort`` and ``psu_best_list``
+     - tile
+     - chain registers, label buffers, ``LANES`` scoring lanes, best lists
+   * - wrappers
+     - ``psu_sync``, ``psu_reset_sync``, ``psu_clock_gate``
+     - both
+     - two-flop synchronizer for levels, reset synchronizer and sequencer,
+       clock gate
 
 The assignment datapath compares 8 texels against 4 centroids a cycle. Shared
 sizes and field widths are constants of the package ``psu_pkg``.
@@ -91,6 +125,14 @@ mismatch is 16 minus that sum (0 to 16, 5 bits). A partition that k does not
 use gives a zero row or column, so one 4x4 datapath serves all three values of
 k.
 
+The lane does not form the 24 sums one by one. A permutation gives labels 0
+and 1 one pair of partitions and labels 2 and 3 the other pair, so it is one
+of six splits of the partitions into two pairs, with an order inside each
+pair. For each pair the lane takes the better of the two orders for labels 0
+and 1 and the better of the two for labels 2 and 3, adds the results of the
+two halves of each split, and keeps the largest of the six split sums. This
+gives the same maximum with far fewer adders and comparators.
+
 Ranking and record
 ------------------
 
@@ -125,14 +167,17 @@ whole sweeps of its sustained workload and prints ``FIGURE block_cycles`` and
 ``FIGURE lanes``.
 
 A sweep starts when the previous sweep has issued its last read, at least one
-tile holds a full shadow label set, load mode is off and no mode change is
-pending. Tiles with an empty shadow sit the sweep out.
+tile holds a full shadow label set and load mode is off. A pending change of
+mode does not hold a sweep back (see Load mode). Tiles with an empty shadow
+sit the sweep out.
 
 Blocks go to tiles round-robin, starting from tile 0 after a core reset. When
 the engine has labels for a block, the reader sends three label beats (k codes
-0, 1 and 2) on consecutive cycles with the hop count set to the tile index. It
-waits while that tile's shadow is full, and it never sends a label beat in the
-same cycle as a first-of-sweep beat.
+0, 1 and 2) on consecutive cycles with the hop count set to the tile index.
+It starts no load while 16 blocks wait for a sweep, because the next tile's
+shadow is then still full. It also starts none while a first-of-sweep read is
+in the three stages ahead of the launch register, so the three beats of a
+block reach the tiles all before or all after that beat.
 
 The blocks of a sweep may be requested ``RESULT_DELAY`` (12) cycles after the
 sweep's last beat was launched. A request launched that late reaches each tile
@@ -146,12 +191,25 @@ before has been requested. A tile therefore never overwrites held results that
 are still wanted. This bubble is the only backpressure on the chains, and it
 needs no ready signal across the tiles.
 
-Per block the engine runs 12 assignment passes (three values of k, four passes
-each) of two cycles on the datapath, and 27 divider issues (nine clusters, three
-updates). It must sustain one block every 40 cycles or better with the label
-queue always accepting, with labels in acceptance order and under 96 cycles from
-acceptance to labels. At the sweep's rate of one block in 48 cycles the datapath
-is 50% busy and the divider 56%.
+Clustering engine
+-----------------
+
+The engine holds two blocks. Each block runs three threads, one for each k,
+and each thread issues four passes on the assignment datapath. The first three
+also send their member sums to the divider for an update, and the fourth gives
+the labels. A pass takes two cycles, one for each half of the texels, so a
+block needs 24 datapath cycles and 27 divider issues (nine clusters, three
+updates). An update pass reserves the divider for k cycles, so update passes
+are issued at least k cycles apart.
+
+The arbiter serves the ready thread with the fewest updates done first, then
+the one of the oldest block, then k = 4 before k = 3 and k = 2, because k = 4
+has the longest chain. Serving the fewest updates first keeps the threads of
+both blocks moving together. At RTL the engine takes one block every 32 cycles
+back to back, with a worst latency of 75 cycles from acceptance to labels. A
+plain oldest-first order gave 92. Labels still leave in acceptance order,
+because only the oldest block passes its labels to the two-entry label queue.
+The unit needs one block every 48 cycles, with labels in under 96 cycles.
 
 Chain latency
 -------------
@@ -171,9 +229,14 @@ on its west edge and all outputs on its east edge. Each tile adds one register
 stage to each chain, and its outputs come from that register through buffers
 only. The D side of the register, inside the tile, holds the hop-count
 decrement, the take of a beat addressed to the tile, the result insertion
-multiplexer and any hold buffers. Behind the chain register a pattern beat
-passes through the ``LANES`` lanes to the merge stage, which inserts the lane
-results into the working list of the beat's k code.
+multiplexer and any hold buffers. The label take and the swap of shadow and
+active labels also act on ``fwd_in`` in front of the chain register.
+
+Behind the chain register a pattern beat passes through four lane stages
+(overlap counts, best order within each pair, split sums with a first maximum,
+mismatch), a sort stage that orders the beat's ``LANES`` candidates, and the
+merge into the working list of the beat's k code. The lanes and the beat marks
+beside them are clock gated, and so are the label sets and the lists.
 
 Forward chain
 -------------
@@ -239,18 +302,21 @@ Tile rules
 - At a first-of-sweep beat a full shadow is copied to the active set and
   emptied, and the tile is active for that sweep. With a shadow that is not
   full the tile sits the sweep out.
-- Each beat is scored against the active labels of the sweep it belongs to. The tail of
-  the previous sweep still in the lanes keeps its labels and active flag.
+- Each beat is scored against the active labels of the sweep it belongs to.
+  The tail of the previous sweep still in the lanes keeps its labels and
+  active flag.
 - A working list per k code is cleared at the first-of-sweep beat and updated
   only by beats of an active sweep.
 - When the last-of-sweep beat leaves the merge stage, the three working lists
-  are copied to the held lists. This takes at least 4 and at most
-  ``RESULT_DELAY`` - 2 (10) cycles from that beat's arrival in the chain
-  register. The lower bound makes the three beats of a request that arrived
-  before the last beat come from the old held lists.
-- A tile that takes a request sends its three held results on the next three
-  cycles, k codes 0, 1 and 2 in that order, through the insertion multiplexer.
-  Otherwise ``res_out`` is the registered ``res_in``.
+  are copied to the held lists. The held lists change exactly 7 cycles after
+  that beat's arrival in the chain register.
+- A request that arrives in the chain register at edge R sends the held
+  results of k codes 0, 1 and 2 on ``res_out`` from edges R + 1, R + 2 and
+  R + 3, through the insertion multiplexer. Otherwise ``res_out`` is the
+  registered ``res_in``.
+- A request that arrives with the last-of-sweep beat or before it therefore
+  returns the old held lists whole, and a request launched ``RESULT_DELAY``
+  cycles after that beat returns the new ones.
 
 At the top, tile i's outputs drive tile i + 1's inputs. Tile 0's forward inputs
 come from the reader's launch register, its ``res_in_rst`` is the launched reset
@@ -289,15 +355,21 @@ ENTER_LOAD and LEAVE_LOAD request a change. The change is pending from the
 cycle in which the core takes the command until it is applied, and
 ``tex_ready`` is 0 while it is pending. It is applied once all of these hold:
 
-- the skid buffer is empty and no load write is in progress,
-- the engine and label queue are empty,
-- no tile holds a full shadow label set,
+- the skid buffer is empty, no beat is being captured and no load write is in
+  progress,
+- no block was handed to the engine in the cycle before,
+- the engine and its label queue are empty,
+- no label set waits for a sweep and no label load is under way, so every
+  tile's shadow is empty,
 - no sweep is reading (the last read of the last sweep has been issued).
 
-Blocks already in the tiles and the collector then finish and leave as records
-as usual. A command that asks for the mode already in force waits for the same
-conditions and changes nothing. A command taken while a change is pending
-replaces its target, and the change is applied under the same conditions.
+Sweeps still start while a change is pending, because only a sweep empties the
+shadow labels that the change waits for. Once load mode is in force no sweep
+starts. Blocks already in the tiles and the collector then finish and leave as
+records as usual. A command that asks for the mode already in force waits for
+the same conditions and changes nothing. A command taken while a change is
+pending replaces its target, and the change is applied under the same
+conditions.
 
 The rule keeps load writes away from sweep reads and fixes the mode of each
 beat from its acceptance to its end.
@@ -314,22 +386,46 @@ SS and FF.
 Crossings
 ---------
 
-Levels cross through ``psu_sync``, a two-flop synchronizer. Commands cross with
-a four-phase request and acknowledge, with the command held while the request
-is high. Status crosses as a snapshot. The core holds load mode, change
-pending, idle and the counters in a hold register while a four-phase handshake
-runs, and the APB side copies the register when it sees the request. Every path
-between the two clocks is bounded by a maximum delay of one ``clk`` period with
-no hold check, so held data is stable well before the synchronized request that
+Levels cross through ``psu_sync``, a two-flop synchronizer. Every path between
+the two clocks is bounded by a maximum delay of one ``clk`` period with no hold
+check, so held data is stable well before the synchronized request that
 qualifies it.
+
+Commands cross with a four-phase handshake:
+
+- An accepted COMMAND write that sends a command raises the request and holds
+  the 2-bit code. The code register has no reset, so it stays still when an
+  APB reset drops a request that the core may still take.
+- The core's acknowledge follows the synchronized request and has no reset.
+  The core takes the code in the cycle in which the synchronized request is 1
+  and the acknowledge 0, and passes ENTER_LOAD or LEAVE_LOAD to the input
+  buffer one cycle later, unless the core is in reset, which drops it.
+- The request falls when APB sees the acknowledge, and CMD_BUSY stays 1 until
+  the acknowledge has fallen again.
+
+Status crosses as a snapshot:
+
+- While its request and the synchronized acknowledge are both 0, the core
+  loads the hold register (load mode, change pending, idle and the four
+  counters) and raises the request at the same edge. The hold register then
+  stays still until the acknowledge has returned to 0.
+- APB copies the hold register when it sees the request and raises its
+  acknowledge, which falls after the request does.
+- A core reset drops the request, perhaps before APB has taken it. The first
+  round after a core reset therefore sends the hold register unchanged, and
+  loading resumes once APB has acknowledged that round.
+- After an APB reset APB drops the first snapshot, since the core may send a
+  hold register that was never loaded, and keeps the second without comparing
+  it. From the third on, each snapshot is compared with the one before to set
+  IRQ_STATUS.
 
 Clock tree
 ----------
 
-The array's clock comes from two balanced trees in 10 um bands along the north
-and south edges of the array, one for each row, with branches down the vertical
-channels to the tile clock pins. The channels carry wires only. The targets
-are:
+The array's clock comes from two balanced trees in the 10.8 um bands along
+the north and south edges of the array, one for each row, with branches down
+the vertical channels to the tile clock pins. The channels carry wires only.
+The targets are:
 
 - tile clock pins balanced within 20 ps,
 - the top's registers at the two chain ends (launch register and link register)
@@ -337,35 +433,44 @@ are:
   a hop between tiles,
 - skew across the array within 120 ps, measured flat at register pins.
 
-The SRAM inputs need 50 ps of hold. We meet it by clocking the SRAMs early
-rather than with hold buffers.
+The SRAM inputs need 50 ps of hold (from the typical view, so an estimate).
+We meet it by clocking the SRAMs early rather than with hold buffers.
 
 Resets
 ======
 
 ``rst_n`` (core) and ``presetn`` (APB) are active low and asynchronous at the
-pins. Each is synchronized by ``psu_reset_sync`` in its own
+pins. Each is synchronized by two flops of ``psu_reset_sync`` in its own
 domain, and all flops use a synchronous reset, because no ASAP7 scan flop has
 an asynchronous one. Datapath registers that need no reset may go without one.
 
-The sequencer after each synchronizer gives a logic reset and a port reset. The
-port handshake flops (``tex_ready``, ``seed_valid``, ``apb_pready``) take the
-port reset, which rises one cycle before the logic reset and falls one cycle
-after it. No port accepts a transfer while the logic behind it is in reset, and
-the ready and valid outputs still come straight from flops.
+A sequencer follows each synchronizer. It forms a reset request from the
+synchronized reset, and in the core also from a wait counter and the returning
+reset. The logic reset is the request registered. The port reset is the
+request itself, ORed with the logic reset and with the logic reset one cycle
+later, so it rises one cycle before the logic reset and falls one cycle after
+it. The port handshake flops (``tex_ready``, ``seed_valid``, ``apb_pready``)
+take the port reset. No port accepts a transfer while the logic behind it is
+in reset, and the ready and valid outputs still come straight from flops.
 
 Core reset
 ----------
 
 The reset launched into tile 0 is the top's synchronized reset alone. It travels
-down the forward chain one tile a cycle and returns on the result chain. The
-logic reset of the top's core units is the synchronized reset, delayed one
-cycle, ORed with the returning reset from the collector's link register. The
-top therefore stays in reset until the wave has passed tile 15, at least 19
-cycles after its synchronized reset falls, and no result beat sent ahead of the
-wave can reach a collector that has already restarted. The collector also drops
-any result beat for which no request is outstanding and counts it as a stray
-beat.
+down the forward chain one tile a cycle and returns on the result chain, where
+each tile passes on the OR of its own reset and the incoming one. Through the
+collector's link register it comes back as the returning reset, which rises
+``TILES`` + 2 (18) cycles after the synchronized reset rises and falls
+``TILES`` + 3 (19) cycles after it falls.
+
+The wait counter is loaded with ``TILES`` + 2 while the synchronized reset is
+asserted and counts down after it falls. It bridges the gap before the
+returning reset rises even for a one-cycle reset, and it runs out before the
+returning reset falls, so the returning reset alone decides when the core
+leaves reset. The top therefore stays in reset until the wave has passed
+tile 15, and no result beat sent ahead of the wave can reach a collector that
+has already restarted. The collector also drops any result beat for which no
+request is outstanding and counts it as a stray beat.
 
 A core reset alone:
 
@@ -374,14 +479,13 @@ A core reset alone:
 - clears the core counters and ends load mode and any pending change,
 - keeps the SRAM contents,
 - holds ``tex_ready`` and ``seed_valid`` at 0 from the first edge at which the
-  synchronized reset is seen until it has ended everywhere,
+  synchronized reset is seen until the core's port reset ends,
 - makes the first block accepted afterwards go to tile 0.
 
 Handshakes in flight behave as follows. A texel beat on offer is not accepted.
-A record on offer is withdrawn and lost. The command acknowledge has no core
-reset and keeps following the request, so a command handshake completes, but a
-command that arrives while the core is in reset is dropped. The APB side keeps
-running and shows the reset in STATUS.CORE_RESET.
+A record on offer is withdrawn and lost. A command handshake completes, but a
+command that reaches the core while it is in reset is dropped. The APB side
+keeps running and shows the reset in STATUS.CORE_RESET.
 
 APB reset
 ---------
@@ -394,6 +498,17 @@ logic is in reset and for one cycle around it.
 
 When both resets are asserted together, each domain behaves as if reset alone,
 and the order in which they end is free.
+
+RTL checks
+----------
+
+Each unit checks its own invariants with immediate assertions, for example
+that a table write never meets a sweep read and that a tile's own result beat
+never meets one from upstream. These checks start only after the unit has
+been held in reset for 16 cycles in a row. From a random power-up state any
+invariant can be broken, and the state can even look like a short reset,
+until the first real reset arrives. The chain latency assertion in ``psu`` is
+disabled while the core is in reset.
 
 Modes, scan and clock gating
 ============================
@@ -417,8 +532,16 @@ Chains 8 to 10 hold the top's ``clk`` logic and chain 11 the ``pclk`` logic.
 is tile 15's ``scan_out``. ``scan_en`` enters tile 0 on ``scan_en_in``, and
 each tile's ``scan_en_out`` drives the next. Inside the tile the feedthrough is
 buffered again, and at the top ``scan_en`` gets a buffer tree. The scan outputs
-are tied to 0 in the RTL and the chains are stitched after synthesis in
-placement order.
+are tied to 0 in the RTL. The flops are swapped for scan flops after the
+floorplan, and the chains are stitched by location after a first global
+placement. In the first layouts each tile chain holds 196 or 197 flops in
+every tile, the top's three ``clk`` chains about 2,877 flops each and its
+``pclk`` chain 188.
+
+The scan ports carry no function in func but are still timed, because
+sign-off needs a delay on every port. At the tile they take the chain budgets,
+since they cross the same channels, and at the top the 4 ns of the slow
+tester interface (see Port budgets).
 
 Clock gating
 ------------
@@ -441,21 +564,33 @@ held at 0 at the port.
 Floorplan
 =========
 
+Every macro sits on a grid of 0.432 um by 2.16 um. 0.432 um is 8 sites,
+12 M1 and M3 tracks and 9 M5 tracks, and 2.16 um is 8 rows and 45 M4 tracks,
+so sites and tracks stay aligned when a tile is mirrored or stepped, and
+every tile pin lands on an M4 track in either orientation.
+
 Tile outline
 ------------
 
-At about 18,000 cells and 1,900 um2 of cell area, the tile needs 2,794 um2 at
-68% utilization. With a height of 1.5 times the width this gives 43.2 um by
-64.8 um, which is 800 sites and 240 rows. The outline is to be set from the
-first synthesis.
+The outline is sized for the scan netlist, since every flop becomes an SDFH
+flop after the floorplan. The first synthesis gives 1,200 um2 of cells and the
+scan netlist 1,315 um2, which needs 1,934 um2 at 68% utilization. With a
+height of 1.5 times the width, the width rounded up to the 0.432 um grid and
+the height to the 2.16 um grid, the outline is 36.288 x 54.000 um (672 sites,
+200 rows, height 1.488 times the width). The rounding leaves 67.1% at the
+floorplan.
 
 The long side is vertical because the west and east edges carry the chain
 pins. At ``LANES`` = 4 the east edge has 261 (188 forward, 64 result, 8 scan
-and the scan enable) and the west edge the same plus the clock. On 64.8 um that
-is an average pitch of 0.25 um, five M4 tracks a pin, and the array stays near
-3:1. With the long side horizontal the array would be near 6:1 (588 x 96 um).
+and the scan enable) and the west edge the same plus the clock, all on M4.
+Each east pin is at the same height as its west mate. The clock is at
+mid-height (26.988 um), the scan enable two tracks above it and ``scan_in[i]``
+at the middle of the i-th eighth of the edge. The chain buses fill the other
+tracks evenly, at least 1 um from the corners, the forward chain above the
+result chain. That is one pin in about four M4 tracks (0.2 um). With the long
+side horizontal the array would be near 6:1 (about 502 x 81 um) instead of
+3:1.
 
-The chain pins are on M4, each east pin at the same height as its west mate.
 Each net between tiles then runs straight across its channel on M4 and is no
 longer than the channel plus 2 um. Only the east turn and the two links to the
 top are longer. A flow script reports the longest net between tiles.
@@ -463,70 +598,98 @@ top are longer. A flow script reports the longest net between tiles.
 Array
 -----
 
-The array is two rows of eight tiles with 10 um channels, 8 x 43.2 + 7 x 10 =
-415.6 um wide and 2 x 64.8 + 10 = 139.6 um tall. The upper row is placed R0 and
-the lower row MY. Tile 0 is the upper row's west end, the chains run west to
-east along the upper row, turn down in the margin east of the array and come
-back west along the lower row, and tile 15 is the lower row's west end.
+The array is two rows of eight tiles. The vertical channels take the widest
+grid step within 10 um (9.936 um) and the channel between the rows the widest
+within 10 um on the row grid (8.640 um). The array is therefore
+8 x 36.288 + 7 x 9.936 = 359.856 um wide and 2 x 54 + 8.64 = 116.640 um tall,
+with its lower west corner at (131.328, 10.800).
+
+==============  ============  ===========================  ===========
+tiles           orientation   x (um)                       y (um)
+==============  ============  ===========================  ===========
+0 to 7          R0            131.328 + 46.224 i           73.440
+8 to 15         MY            131.328 + 46.224 (15 - i)    10.800
+==============  ============  ===========================  ===========
+
+Tile 0 is the upper row's west end. The chains run west to east along the
+upper row, turn down in the margin east of the array and come back west along
+the lower row, and tile 15 is the lower row's west end. The channels and the
+east margin hold no cells, and the clock bands only the row trees.
 
 Control region
 --------------
 
-The control region lies west of the array and is about 90 um wide. The three
-SRAMs stand side by side in its north-east corner next to tile 0, 84 um tall.
-Their pins all face west, so they cannot all face one reader. Each SRAM gets its
-own pin channel of about 5 um on its west side, holding its read-data register
-and the hold buffers of its inputs, and the three read registers feed the 3:1
-multiplexer in front of the launch register. The SRAM row is 3 x (16.72 + 5) =
-65.2 um wide, which leaves about 25 um at the west edge for the input buffer
-beside the texel pins.
+The control region lies west of the array. The three SRAMs stand side by side
+in its north-east corner next to tile 0, placed R0 at x = 54.864, 79.056 and
+103.248 um and y = 51.840 um, with a 1.08 um halo all round. Their pins all
+face west, so they cannot all face one reader. Each SRAM gets its own pin
+channel of 5.312 um west of its halo, which holds its read-data register (a
+fence) and the hold buffers of its inputs, and the three read registers feed
+the 3:1 multiplexer in front of the launch register. The SRAM pitch is
+16.72 + 2 x 1.08 + 5 um rounded up to the grid, 24.192 um, so the SRAM block
+is 72.576 um wide and 87.480 um tall (6,349 um2). The gap of 10.3 um between
+the last SRAM's halo and the array holds the launch register, and 48.5 um
+remain west of the SRAM block for the input buffer.
 
-The region is 90 x 160 = 14,400 um2. Less the SRAMs (4,213 um2), their pin
-channels (1,260 um2) and 1 um halos (about 600 um2) it gives about 8,300 um2 for
-cells, which holds 5,100 um2 of cells at 62% utilization. That covers the
-top's 30,000 cells at an average of 0.17 um2, well above the tile's 0.106 um2,
-because the top is richer in flops.
+The region is as wide as the top's cells need at 62% utilization of the region
+less the SRAM block. Placement grew the first scan netlist by about 15%
+(buffers, sizing and port buffers), so the region is sized for the scan
+netlist's 6,359 um2 times 1.15::
+
+    width = (6,359 x 1.15 / 0.62 + 6,349) / 138.24 = 131.25 um
+
+which rounds up to 131.328 um. The scan netlist alone fills 53.9% of that
+area.
 
 The placement follows the data. The input buffer sits at the upper west pins,
 the engine in the middle, the reader and SRAMs in the north-east corner, and
 the collector in the south-east corner next to tile 15 with the output buffer
-at the lower west pins.
+at the lower west pins. Fences hold the registers at the ends of the hops that
+leave the region: the launch register beside tile 0, the link register beside
+tile 15, and the texel capture and seed output registers at their pins with
+their port buffers. All other logic is left to the placer.
 
 Die and pins
 ------------
 
-The die is about 525 x 160 um. Its width is the control region (90 um), a
-10 um channel to the array, the array (416 um) and the east turn margin
-(10 um). Its height is the array (140 um) and the two clock bands (10 um each).
+The die is 501.552 x 138.240 um. Its width is the control region
+(131.328 um), the array (359.856 um) and the east turn margin (10.368 um).
+Its height is the array (116.640 um) and the two clock bands of 10.800 um
+along the north and south edges.
 
 ========================================  ===============================================
 ports                                     side
 ========================================  ===============================================
-``tex_*`` (530 pins)                      west edge, upper half
-``seed_*`` (198 pins)                     west edge, lower half
-``clk``, ``rst_n``                        west edge, between the texel and seed groups
-``apb_*``, ``pclk``, ``presetn``          north edge, west end
-``scan_en``, ``scan_in``                  north edge, east of the APB pins, near tile 0
-``scan_out``                              south edge, west end, near tile 15
+``tex_*`` (530 pins)                      west edge, upper half, M4
+``seed_*`` (198 pins)                     west edge, lower half, M4
+``clk``, ``rst_n``                        west edge, at mid-height between the two groups, M4
+``apb_*``, ``pclk``, ``presetn``          north edge, west of the SRAM block, M5
+``scan_en``, ``scan_in``                  north edge, above the gap to tile 0, M5
+``scan_out``                              south edge, below the gap to tile 15, M5
 ========================================  ===============================================
 
-The 530 texel pins on the 80 um upper half are at an average pitch of 0.15 um,
-three M4 tracks a pin.
+The 530 texel pins on the 67 um upper half are at an average pitch of
+0.13 um, about 2.6 M4 tracks a pin, each on a track of its own.
 
 Power
 -----
 
-Tiles route on M1 to M5 and keep their supplies on M5 and below. The top routes
-signals on M1 to M7, and M8 and M9 carry its power mesh, which drops to the tile
-M5 straps and the SRAM M4 pins through stacked vias.
+Tile signals route on M2 to M5 and the top's on M2 to M7. Tiles keep their
+supplies on M5 and below. M8 and M9 carry the top's power mesh, which drops to
+the tile M5 straps and the SRAM M4 pins through stacked vias.
 
 The static IR limit of 3% per rail is shared as 0.5% in the tile and 2.5% at
-the top, because the drops of the two levels add. The top's M8 straps cross the
-tiles at a fixed pitch of 20 um or less, and the tile's IR run is fed only
-at the M5 points where the top's via stacks land, so the drop along the tile
-straps is counted. The top is fed along its M9 strap segments under bumps at
-50 um pitch or less. Each SRAM counts 4 mW, and each tile instance counts with
-its own run's power.
+the top, because the drops of the two levels add. The tile's straps are
+0.408 um wide at a 5.184 um pitch. The tile's own run is fed only at the M5
+points where the top's M8 straps land, 12 um apart for each net, VDD at tile
+y = 3, 15, 27, 39 and 51 um and VSS at 9, 21, 33 and 45 um, so that the drop
+along the tile straps is counted. The routed tile reads 0.29% against its
+0.5%. With the feed points 18 um apart it reads 0.41%, so the tile keeps its
+limit at that pitch too. The top's M8 straps must therefore cross every tile
+of both rows at the same heights, at most 18 um apart for each net. The top
+is fed along its M9 strap segments under bumps at 50 um pitch or less.
+Each SRAM counts 4 mW, and each tile instance counts with its own run's power.
+The top's drop has not been run yet.
 
 Port budgets
 ============
@@ -544,21 +707,22 @@ ports                                     mode   input delay       output delay
 ``tex_ready``                             func                     0 min, 460 max
 ``seed_*``                                func   0 min, 320 max    0 min, 320 max
 ``apb_*``                                 func   0 min, 4 ns max   0 min, 4 ns max
+``scan_in``, ``scan_out``                 func   0 min, 4 ns max   0 min, 4 ns max
 every port                                shift  0 min, 4 ns max   0 min, 4 ns max
 ========================================  =====  ================  ================
 
 Delays are in ps unless marked. The texel budget leaves 709 - 460 - 21 =
 228 ps to capture, so the capture flops sit at the west pins with one buffer in
 front, and ``tex_ready`` comes straight from a flop. The seed port leaves
-368 ps each way.
+368 ps each way. ``scan_en`` is held at 0 in func.
 
 Tile
 ----
 
-A hop is flop to flop across a 10 um channel, with only the output buffers, the
-wire and the D-side logic between the registers. Setup is easy, and hold is the
-risk. We fix hold inside the receiving tile on its chain inputs, never with
-buffers in the channels.
+A hop is flop to flop across a channel of under 10 um, with only the output
+buffers, the wire and the D-side logic between the registers. Setup is easy,
+and hold is the risk. We fix hold inside the receiving tile on its chain
+inputs, never with buffers in the channels.
 
 The clock can make the capture register late against the launch register in
 two ways. The tile clock pins differ by up to 20 ps. The unshared clock path,
@@ -573,23 +737,28 @@ hold buffers) must give at least 58 ps at the fast corner, less the capture
 flop's hold time. The launching flop's clock-to-output and output buffer are not
 credited and stay as margin.
 
-At the fast corner an HB4xp67 hold cell gives about 35 ps, so most chain inputs
-need two hold cells. About 250 inputs at two cells is about 500 cells and
-40 um2, or 2% of the tile's cell area, against the 7% limit.
+Most chain inputs therefore need hold cells, and a short tile clock tree keeps
+their number down, because the derate on the tile's own unshared path counts
+against every input at once. The tile's tree is built from SLVT buffers (127 ps
+of latency at SS in the routed tile). The hold cells and hold repair buffers
+take 5.7% of the routed tile's cell area, against the 7% limit.
 
 For setup, the tile drives its outputs within 709 - 21 - 540 = 148 ps of its
 mean clock. Adding about 5 ps of channel wire, the 20 ps pin skew and the 30 ps
 OCV gives 203 ps at the next tile's inputs, inside the 220 ps input budget. The
-D side then has 709 - 220 - 21 = 468 ps.
+D side then has 709 - 220 - 21 = 468 ps. Besides the chain register's own
+inputs, the label take and the swap of shadow and active labels act on
+``fwd_in`` in front of it (hop compare, take and the enables of the label
+clock gates), about 3 to 4 gate levels that this budget covers.
 
-=================================  =====  ===================  ===================
-ports                              mode   input delay (ps)     output delay (ps)
-=================================  =====  ===================  ===================
-``fwd_in_*``, ``res_in_*``         func   -50 min, 220 max
-``fwd_out_*``, ``res_out_*``       func                        0 min, 540 max
-``scan_in``                        shift  -50 min, 4,000 max
-``scan_out``                       shift                       0 min, 4,000 max
-=================================  =====  ===================  ===================
+============================================================  =====  ===================  ===================
+ports                                                         mode   input delay (ps)     output delay (ps)
+============================================================  =====  ===================  ===================
+``fwd_in_*``, ``res_in_*``, ``scan_in``, ``scan_en_in``       func   -50 min, 220 max
+``fwd_out_*``, ``res_out_*``, ``scan_out``, ``scan_en_out``   func                        0 min, 540 max
+every input                                                   shift  -50 min, 4,000 max
+every output                                                  shift                       0 min, 4,000 max
+============================================================  =====  ===================  ===================
 
 ``scan_en_in`` is held at 0 in func and is 1 at the SE pins in shift. Its only
 timed ends are the clock gates' test enables in shift, which the 10 ns period
@@ -604,32 +773,43 @@ Cell limits
 ===========
 
 SLVT cells are at most 32% of the cells at each level, and hold buffers under
-7% of the cell area. The deepest logic is in the lanes (popcounts, permutation
-sums, 24-way maximum), then the best-list merge and the engine's distance and
-argmin. The RTL is pipelined until placed timing at SS, with scan flops, clock
-gates, OCV and uncertainty, is within 5% of the period.
+7% of the cell area. The routed tile has 16.2% SLVT cells. The deepest logic
+is in the lanes (popcounts, split sums and their maximum), then the best-list
+merge and the engine's distance, argmin and group sums. The RTL is pipelined
+until placed timing at SS, with scan flops, clock gates, OCV and uncertainty,
+is within 5% of the period.
 
 Sizing
 ======
 
-The cell counts below are taken at the first synthesis, at the ``LANES`` value
-in the package.
+The first synthesis is at the slow corner with ``LANES`` = 4, and the top is
+synthesized with the tiles as black boxes.
 
-==========================  ======================  =========================================
-quantity                    plan                    first synthesis
-==========================  ======================  =========================================
-``LANES``                   4                       4
-tile cells                  about 18,000            to be filled from the first synthesis
-tile cell area              about 1,900 um2         to be filled from the first synthesis
-tile flops                                          to be filled from the first synthesis
-top cells                   about 30,000            to be filled from the first synthesis
-all levels                  about 318,000           to be filled from the first synthesis
-==========================  ======================  =========================================
+=========================  ===============  ==================================  ========================
+quantity                   plan             first synthesis                     layout
+=========================  ===============  ==================================  ========================
+tile cells                 about 18,000     8,720 (8,711 logic cells by         10,401 routed
+                                            sign-off's count)
+tile flops                                  1,575
+tile cell area             about 1,900 um2  1,200 um2 (1,315 um2 with scan      1,467 um2 routed
+                                            flops)
+top cells                  about 30,000     38,626                              about 50,000 placed
+clustering engine                           about 23,000
+top registers                               8,818
+top cell area                               5,716 um2 (6,359 um2 with scan
+                                            flops)
+=========================  ===============  ==================================  ========================
+
+All levels together come to 16 x 10,400 + 50,000, about 216,000 placed cells,
+against the planned 318,000.
 
 ``LANES`` is planned at 4 and accepted from 2 to 4. The RTL supports 2 and 4,
 because a word holds four patterns and 3 lanes would leave a partial beat at
-the end of each table. Both settings give block_cycles x lanes = 192. After the
-first synthesis ``LANES`` is set within its range to come nearest 18,000 cells
-a tile. The planned sizes are then corrected to what the RTL needs, never
-padded. The sign-off limits allow up to 36,000 cells in a tile and 60,000 at
-the top.
+the end of each table. Both settings give block_cycles x lanes = 192. ``LANES``
+stays at 4, the top of its range. The tile is about half the planned 18,000
+cells because each lane takes the permutation maximum as the best of six
+split sums (see Score), which needs far fewer adders and comparators than 24
+separate sums. The top is over its plan, and the engine alone takes about 60%
+of its cells.
+The planned sizes are corrected to these figures, never padded. The sign-off
+limits allow up to 36,000 cells in a tile and 60,000 at the top.
