@@ -29,13 +29,19 @@ sdc = ["constraints/psu.shift.sdc"]
 
 # SCAN PORTS IN FUNCTIONAL MODE
 # The scan pins carry no function while scan_en is 0, but they are still
-# timed. They face the same slow tester interface as in shift, so they take
-# the shift budget.
+# timed. Each keeps the budget of the interface beside it: the pclk chain
+# that of APB, the clk chains that of the seed port.
 [[timing.port]]
-name = ["scan_in*", "scan_out*"]
+name = ["scan_in[11]", "scan_out[11]"]
 modes = ["func"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.32]
+output_ns = [0.0, 0.32]
 
 # SCAN
 [[inserted]]
