@@ -165,7 +165,11 @@ module psu_cluster_engine
     issue_centroids = '0;
     for (int c = 0; c < CONTEXTS; c++) begin
       if (|issue_select[c]) begin
-        issue_texels |= texels[c][issue_half * HALF_TEXELS +: HALF_TEXELS];
+        if (issue_half) begin
+          issue_texels |= texels[c][TEXELS-1:HALF_TEXELS];
+        end else begin
+          issue_texels |= texels[c][HALF_TEXELS-1:0];
+        end
       end
       for (int q = 0; q < KCODES; q++) begin
         if (issue_select[c][q]) begin
@@ -217,7 +221,8 @@ module psu_cluster_engine
     .counts          (counts)
   );
 
-  assign reload_texels = texels[reload_tag[KCODE_BITS]][reload_half * HALF_TEXELS +: HALF_TEXELS];
+  assign reload_texels = reload_half ? texels[reload_tag[KCODE_BITS]][TEXELS-1:HALF_TEXELS]
+                                     : texels[reload_tag[KCODE_BITS]][HALF_TEXELS-1:0];
 
   // DIVIDER ISSUE
   // The divider takes cluster 0 in the cycle in which the sums arrive and the other
@@ -300,7 +305,11 @@ module psu_cluster_engine
     for (int c = 0; c < CONTEXTS; c++) begin
       for (int q = 0; q < KCODES; q++) begin
         if (label_valid && label_tag == {1'(c), KCODE_BITS'(q)}) begin
-          label_set[c][q][label_half * 2 * HALF_TEXELS +: 2 * HALF_TEXELS] <= labels;
+          if (label_half) begin
+            label_set[c][q][LABEL_BITS-1:LABEL_BITS/2] <= labels;
+          end else begin
+            label_set[c][q][LABEL_BITS/2-1:0] <= labels;
+          end
         end
       end
     end

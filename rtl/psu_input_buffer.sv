@@ -152,7 +152,14 @@ module psu_input_buffer
   assign write_step = head_valid & load_mode;
   assign write_done = write_step & (word_q == WORD_SELECT_BITS'(WORDS_PER_BEAT - 1));
   assign head_table = head_tag[TABLE_LSB +: KCODE_BITS];
-  assign head_word = head[word_q * WORD_BITS +: WORD_BITS];
+  always_comb begin
+    head_word = head[WORD_BITS-1:0];
+    for (int word = 1; word < WORDS_PER_BEAT; word++) begin
+      if (word_q == WORD_SELECT_BITS'(word)) begin
+        head_word = head[word * WORD_BITS +: WORD_BITS];
+      end
+    end
+  end
   assign head_taken = block_take | write_done;
 
   always_ff @(posedge clk) begin

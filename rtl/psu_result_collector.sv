@@ -116,7 +116,11 @@ module psu_result_collector
         slot_next[slot] = slot_q[slot];
       end
       if (take && target == SLOT_COUNT_BITS'(slot)) begin
-        slot_next[slot][TAG_BITS + RESULT_BITS * phase_q +: RESULT_BITS] = link_data_q;
+        case (phase_q)
+          2'd0:    slot_next[slot][TAG_BITS +: RESULT_BITS] = link_data_q;
+          2'd1:    slot_next[slot][TAG_BITS + RESULT_BITS +: RESULT_BITS] = link_data_q;
+          default: slot_next[slot][TAG_BITS + 2 * RESULT_BITS +: RESULT_BITS] = link_data_q;
+        endcase
         if (record_done) begin
           slot_next[slot][TAG_BITS-1:0] = head_tag;
         end
