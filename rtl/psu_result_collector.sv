@@ -208,16 +208,21 @@ module psu_result_collector
   assign req_tile = req_tile_q;
 
   // COUNTERS
+  // The stray mark is registered before it is counted, so the beat decode and
+  // the 32-bit increment each get a cycle. The count lags by one cycle.
   logic [31:0]  records_out_q;
   logic [31:0]  stray_beats_q;
+  logic         stray_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       records_out_q <= '0;
       stray_beats_q <= '0;
+      stray_q <= 1'b0;
     end else begin
       records_out_q <= records_out_q + 32'(pop);
-      stray_beats_q <= stray_beats_q + 32'(stray);
+      stray_beats_q <= stray_beats_q + 32'(stray_q);
+      stray_q <= stray;
     end
   end
 

@@ -3,7 +3,8 @@
 
 Reads build/LEVEL/reports/STAGE_summary.txt, where the flow writes one line
 per corner ("ss  setup WNS  18.8 ps  TNS ... hold WNS ...") and a line
-"router DRC markers N" after routing. A miss passes only when signoff/pending
+"router DRC markers N" after routing; a placement summary gives "worst slack
+max N" and "worst slack min N" instead. A miss passes only when signoff/pending
 lists it under the key flow-LEVEL-ITEM (ITEM: setup, hold, drc).
 """
 import re
@@ -13,6 +14,7 @@ from pathlib import Path
 CORNER_LINE = re.compile(
     r"^(\w+)\s+setup WNS\s+(-?[\d.]+) ps\s+TNS\s+(-?[\d.]+) ps\s+hold WNS\s+(-?[\d.]+) ps")
 DRC_LINE = re.compile(r"^router DRC markers (\d+)")
+PLACED_LINE = re.compile(r"^worst slack (max|min) (-?[\d.]+)$")
 
 
 def pending_keys(path):
@@ -38,14 +40,20 @@ def main():
         return 1
 
     corners = {}
+    placed = {}
     drc = None
     for line in summary.read_text().splitlines():
+        match = PLACED_LINE.match(line.strip())
+        if match:
+            placed[match.group(1)] = float(match.group(2))
         match = CORNER_LINE.match(line.strip())
         if match:
             corners[match.group(1)] = (float(match.group(2)), float(match.group(4)))
         match = DRC_LINE.match(line.strip())
         if match:
             drc = int(match.group(1))
+    if not corners and len(placed) == 2:
+        corners["placed"] = (placed["max"], placed["min"])
     if not corners:
         print(f"CHECK flow-{level}-{stage} FAIL no corner line in {summary}")
         return 1
