@@ -6,7 +6,7 @@ CHECKS = $(BUILD)/checks
 PYTHON = python3
 
 .PHONY: checks xcheck-rtl xcheck-tile xcheck-top xcheck-bad scan-shift-tile scan-shift-top \
-	eqcheck-tile eqcheck-top intertile-nets cell-mix-tile cell-mix-top array-skew ir-sum \
+	eqcheck-tile eqcheck-top eqcheck-bad intertile-nets cell-mix-tile cell-mix-top array-skew ir-sum \
 	check-scripts
 
 checks: xcheck-rtl xcheck-tile xcheck-top scan-shift-tile scan-shift-top eqcheck-tile eqcheck-top \
@@ -105,27 +105,40 @@ scan-shift-top: $(CHECKS)/psu/netlist_sim.v $(CHECKS)/psu_tile/netlist_sim.v
 # outputs are taken off both sides and the scan enable is held at 0. A level
 # with several clocks turns the control rule off, and an x in the reference
 # lets either value pass, as the reference's findings ask.
-EQUIV_BUDGET_S = 1800
+#
+# A hardened block is a black box in the reference and is given to the
+# checker by its slow-corner Liberty, not by the reference's .boxes file. The
+# synthesis stages instantiate the block but are read with the libraries
+# alone, so without its Liberty every stage is left out and the search finds
+# no relation between the registers.
+EQUIV_BUDGET_S = 300
 
-# $(1) level, $(2) RTL, $(3) reference options, $(4) clocks, $(5) scan enable, $(6) control rule
-eqcheck_run = work=$(CHECKS)/$(1)/eqcheck && rm -rf $$work && mkdir -p $$work/in && \
-	test -d $(BUILD)/$(1)/synth_stages || { echo "CHECK eqcheck_$(1) FAIL no $(BUILD)/$(1)/synth_stages"; exit 1; }; \
+# $(1) level, $(2) RTL, $(3) hardened blocks, $(4) clocks, $(5) scan enable, $(6) control rule,
+# $(7) netlist, $(8) check name
+eqcheck_run = work=$(CHECKS)/$(1)/$(8) && rm -rf $$work && mkdir -p $$work/in && \
+	test -d $(BUILD)/$(1)/synth_stages || { echo "CHECK $(8)_$(1) FAIL no $(BUILD)/$(1)/synth_stages"; exit 1; }; \
 	cp -r $(BUILD)/$(1)/synth_stages $$work/in/stages && \
-	$(SYNTH_TOOL) ref --top $(1) --threads $(CHECK_THREADS) $(addprefix --lib ,$(CELL_LIBERTY) $(SRAM_LIBERTY)) $(3) --remove-port scan_out \
+	for block in $(3); do \
+		cp $(BUILD)/$$block/views/$${block}_ss.lib $$work/in/ \
+			|| { echo "CHECK $(8)_$(1) FAIL no Liberty for $$block"; exit 1; }; \
+	done && \
+	$(SYNTH_TOOL) ref --top $(1) --threads $(CHECK_THREADS) $(addprefix --lib ,$(CELL_LIBERTY) $(SRAM_LIBERTY)) \
+		$(addprefix --blackbox ,$(3)) --remove-port scan_out \
 		--findings $$work/in/ref.findings -o $$work/in/ref.v $(2) > $$work/ref.log 2>&1 \
-		|| { tail -n 20 $$work/ref.log; echo "CHECK eqcheck_$(1) FAIL no reference"; exit 1; }; \
-	$(PYTHON) scripts/strip_ports.py $(CHECKS)/$(1)/netlist.v --top $(1) --ports scan_out -o $$work/in/net.v || exit 1; \
+		|| { tail -n 20 $$work/ref.log; echo "CHECK $(8)_$(1) FAIL no reference"; exit 1; }; \
+	$(PYTHON) scripts/strip_ports.py $(7) --top $(1) --ports scan_out -o $$work/in/net.v || exit 1; \
 	golden_x=free; grep -qE '^(x|undriven|full_case|parallel_case) ' $$work/in/ref.findings && golden_x=dont_care; \
 	sed -e "s|@TOP@|$(1)|g" -e "s|@CLOCKS@|$(call yaml_list,$(4))|" -e "s|@SCAN_ENABLE@|$(5)|" -e "s|@CONTROL_RULE@|$(6)|" \
 		-e "s|@GOLDEN_X@|$$golden_x|" -e "s|@BUDGET@|$(EQUIV_BUDGET_S)|" -e "s|@THREADS@|$(CHECK_THREADS)|" \
-		-e "s|@LIBERTY@|$(call yaml_list,$(CELL_LIBERTY) $(SRAM_LIBERTY))|" \
+		-e "s|@LIBERTY@|$(call yaml_list,$(CELL_LIBERTY) $(SRAM_LIBERTY) $(foreach block,$(3),in/$(block)_ss.lib))|" \
 		tools/eqcheck.yaml.in > $$work/job.yaml && \
 	stale=; test -f $(BUILD)/$(1)/synth.md5 && ! md5sum --quiet -c $(BUILD)/$(1)/synth.md5 > /dev/null 2>&1 \
 		&& stale=", and its RTL or constraints changed after synthesis"; \
-	cd $$(realpath $$work) && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; \
-	status=$$?; grep 'Verdict' run.log | tail -n 1 | cut -c1-400; \
-	if [ $$status -eq 0 ]; then echo "CHECK eqcheck_$(1) PASS golden_x $$golden_x"; \
-	else echo "CHECK eqcheck_$(1) FAIL exit $$status$$stale, see $$work/run.log"; exit 1; fi
+	cd $$(realpath $$work) && start=$$(date +%s) && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; \
+	status=$$?; seconds=$$(( $$(date +%s) - start )); \
+	grep -m 1 'ladder left out' run.log | cut -c1-300; grep 'Verdict' run.log | tail -n 1 | cut -c1-400; \
+	if [ $$status -eq 0 ]; then echo "CHECK $(8)_$(1) PASS in $$seconds s, golden_x $$golden_x"; \
+	else echo "CHECK $(8)_$(1) FAIL exit $$status in $$seconds s$$stale, see $$work/run.log"; exit 1; fi
 
 comma = ,
 empty =
@@ -133,10 +146,19 @@ space = $(empty) $(empty)
 yaml_list = $(subst $(space),$(comma)$(space),$(patsubst %,'%',$(strip $(1))))
 
 eqcheck-tile: $(CHECKS)/psu_tile/netlist.v
-	@$(call eqcheck_run,psu_tile,$(psu_tile_RTL),,clk,scan_en_in,on)
+	@$(call eqcheck_run,psu_tile,$(psu_tile_RTL),,clk,scan_en_in,on,$<,eqcheck)
 
 eqcheck-top: $(CHECKS)/psu/netlist.v
-	@$(call eqcheck_run,psu,$(psu_RTL),--blackbox psu_tile,clk pclk,scan_en,off)
+	@$(call eqcheck_run,psu,$(psu_RTL),psu_tile,clk pclk,scan_en,off,$<,eqcheck)
+
+# The bad input is a copy of the top's last netlist in which the first
+# XOR2x2 is made an XNOR2x2. The proof must fail on it.
+BAD_NETLIST = $(CHECKS)/psu/netlist_bad.v
+
+eqcheck-bad: $(CHECKS)/psu/netlist.v
+	@sed '0,/ XOR2x2_ASAP7_75t_R /s// XNOR2x2_ASAP7_75t_R /' $< > $(BAD_NETLIST)
+	@diff $< $(BAD_NETLIST) | grep '^>' || { echo "no XOR2x2 in $<"; exit 1; }
+	@$(call eqcheck_run,psu,$(psu_RTL),psu_tile,clk pclk,scan_en,off,$(BAD_NETLIST),eqcheck_bad)
 
 # LAYOUT TARGETS
 intertile-nets:
