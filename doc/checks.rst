@@ -79,11 +79,50 @@ flop has its scan enable tied low.
 Equivalence
 -----------
 
-The last netlist of each level is proved equal to its RTL, with the scan
-outputs taken off both sides and the scan enable held at 0. At the top the
-tiles are compared at their pins, since each tile is proved on its own. When
-the proof fails on a netlist synthesized from other RTL than the current one,
-the result line says so.
+The last netlist of each level is proved equal to its RTL. Registers are not
+paired one to one, and the proof holds from any power-up state of the netlist.
+The inner stages that synthesis writes guide the search. A run that gives no
+answer within 300 s fails, and so does one that finds a difference.
+
+=====================  ==============  =======================================
+setting                tile            top
+=====================  ==============  =======================================
+clocks                 ``clk``         ``clk``, ``pclk``
+input held at 0        ``scan_en_in``  ``scan_en``
+outputs removed        ``scan_out``    ``scan_out``
+control rule           on              off
+compared at pins       none            16 tiles, 3 SRAMs
+=====================  ==============  =======================================
+
+- The check covers the functional mode only. The scan chains are covered by
+  the scan shift check.
+- With two clocks the control rule, which looks for pulses on clocks and
+  resets, is turned off, so glitches and clock-domain crossings at the top are
+  left to sign-off.
+- Where the reference holds an x, either value passes. The top's reference
+  has one (a constant x in ``psu``), the tile's has none.
+- No reset is named. Both reset pins reach the logic only through their
+  two-flop synchronizers, behind which every flop has a synchronous reset, and
+  the proof needs no assumption about the state the reset leaves.
+- When the proof fails on a netlist synthesized from other RTL than the
+  current one, the result line says so.
+
+The tile is proved on its own, so at the top each tile is a black box
+compared at its pins. The checker is given the tile's slow-corner Liberty view,
+in which it is a cell without function, as the SRAM is. The synthesis stages
+instantiate the tile too, and they are read with the libraries alone. With the
+tile declared only as a box of the reference, every stage was left out
+("psu_tile is defined nowhere") and the search had to relate about 8,800
+registers unaided, many of them held as complements by the layout's SDFH
+flops. That passed in 53 s on one build and gave no answer after 522 s on a
+fresh one. With the Liberty view the stages are read, and the top passes in
+about 11 s and the tile in about 6 s, each on 4 threads. The check prints the
+checker's warning above its result line whenever the stages are left out.
+
+Bad input: a copy of the top's last netlist in which the first XOR2x2 cell is
+made an XNOR2x2, written to ``build/checks/psu/netlist_bad.v`` by the bad
+input target in ``tools/checks.mk``. The proof must find a difference at an
+output, and the check must fail.
 
 Inter-tile nets
 ---------------
