@@ -60,20 +60,20 @@ stage = "layout"
 reason = "the flops are swapped for scan flops after the floorplan and stitched into chains after placement"
 
 # SUPPLY FEEDS
-# The top's M8 straps cross the tile 12 um apart for each net, VDD and VSS
-# 6 um apart, and drop onto every M5 strap through via stacks. The tile is
+# The top's M8 straps cross the tile 12.096 um apart for each net, VDD and
+# VSS half a pitch apart, and drop onto every M5 strap through via stacks. The tile is
 # fed only at those landing points, so that the drop along its straps counts.
 [power]
 sources.VDD = [
-    ["M5", 2.676, 3.0], ["M5", 7.860, 3.0], ["M5", 13.044, 3.0], ["M5", 18.228, 3.0], ["M5", 23.412, 3.0], ["M5", 28.596, 3.0], ["M5", 33.780, 3.0],
-    ["M5", 2.676, 15.0], ["M5", 7.860, 15.0], ["M5", 13.044, 15.0], ["M5", 18.228, 15.0], ["M5", 23.412, 15.0], ["M5", 28.596, 15.0], ["M5", 33.780, 15.0],
-    ["M5", 2.676, 27.0], ["M5", 7.860, 27.0], ["M5", 13.044, 27.0], ["M5", 18.228, 27.0], ["M5", 23.412, 27.0], ["M5", 28.596, 27.0], ["M5", 33.780, 27.0],
-    ["M5", 2.676, 39.0], ["M5", 7.860, 39.0], ["M5", 13.044, 39.0], ["M5", 18.228, 39.0], ["M5", 23.412, 39.0], ["M5", 28.596, 39.0], ["M5", 33.780, 39.0],
-    ["M5", 2.676, 51.0], ["M5", 7.860, 51.0], ["M5", 13.044, 51.0], ["M5", 18.228, 51.0], ["M5", 23.412, 51.0], ["M5", 28.596, 51.0], ["M5", 33.780, 51.0],
+    ["M5", 2.676, 3.000], ["M5", 7.860, 3.000], ["M5", 13.044, 3.000], ["M5", 18.228, 3.000], ["M5", 23.412, 3.000], ["M5", 28.596, 3.000], ["M5", 33.780, 3.000],
+    ["M5", 2.676, 15.096], ["M5", 7.860, 15.096], ["M5", 13.044, 15.096], ["M5", 18.228, 15.096], ["M5", 23.412, 15.096], ["M5", 28.596, 15.096], ["M5", 33.780, 15.096],
+    ["M5", 2.676, 27.192], ["M5", 7.860, 27.192], ["M5", 13.044, 27.192], ["M5", 18.228, 27.192], ["M5", 23.412, 27.192], ["M5", 28.596, 27.192], ["M5", 33.780, 27.192],
+    ["M5", 2.676, 39.288], ["M5", 7.860, 39.288], ["M5", 13.044, 39.288], ["M5", 18.228, 39.288], ["M5", 23.412, 39.288], ["M5", 28.596, 39.288], ["M5", 33.780, 39.288],
+    ["M5", 2.676, 51.384], ["M5", 7.860, 51.384], ["M5", 13.044, 51.384], ["M5", 18.228, 51.384], ["M5", 23.412, 51.384], ["M5", 28.596, 51.384], ["M5", 33.780, 51.384],
 ]
 sources.VSS = [
-    ["M5", 2.100, 9.0], ["M5", 7.284, 9.0], ["M5", 12.468, 9.0], ["M5", 17.652, 9.0], ["M5", 22.836, 9.0], ["M5", 28.020, 9.0], ["M5", 33.204, 9.0],
-    ["M5", 2.100, 21.0], ["M5", 7.284, 21.0], ["M5", 12.468, 21.0], ["M5", 17.652, 21.0], ["M5", 22.836, 21.0], ["M5", 28.020, 21.0], ["M5", 33.204, 21.0],
-    ["M5", 2.100, 33.0], ["M5", 7.284, 33.0], ["M5", 12.468, 33.0], ["M5", 17.652, 33.0], ["M5", 22.836, 33.0], ["M5", 28.020, 33.0], ["M5", 33.204, 33.0],
-    ["M5", 2.100, 45.0], ["M5", 7.284, 45.0], ["M5", 12.468, 45.0], ["M5", 17.652, 45.0], ["M5", 22.836, 45.0], ["M5", 28.020, 45.0], ["M5", 33.204, 45.0],
+    ["M5", 2.100, 9.048], ["M5", 7.284, 9.048], ["M5", 12.468, 9.048], ["M5", 17.652, 9.048], ["M5", 22.836, 9.048], ["M5", 28.020, 9.048], ["M5", 33.204, 9.048],
+    ["M5", 2.100, 21.144], ["M5", 7.284, 21.144], ["M5", 12.468, 21.144], ["M5", 17.652, 21.144], ["M5", 22.836, 21.144], ["M5", 28.020, 21.144], ["M5", 33.204, 21.144],
+    ["M5", 2.100, 33.240], ["M5", 7.284, 33.240], ["M5", 12.468, 33.240], ["M5", 17.652, 33.240], ["M5", 22.836, 33.240], ["M5", 28.020, 33.240], ["M5", 33.204, 33.240],
+    ["M5", 2.100, 45.336], ["M5", 7.284, 45.336], ["M5", 12.468, 45.336], ["M5", 17.652, 45.336], ["M5", 22.836, 45.336], ["M5", 28.020, 45.336], ["M5", 33.204, 45.336],
 ]

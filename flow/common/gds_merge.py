@@ -2,6 +2,7 @@
 
 import argparse
 import os
+import re
 import sys
 
 import klayout.db as db
@@ -12,6 +13,8 @@ def main():
     parser.add_argument("--tech", required=True, help="KLayout technology file (.lyt)")
     parser.add_argument("--lef", action="append", required=True, help="technology LEF first, then cell LEFs")
     parser.add_argument("--cells", action="append", required=True, help="GDS of the standard cells")
+    parser.add_argument("--allow-empty", help="regular expression naming cells that may stay empty, "
+                        "such as macros whose platform ships no layout")
     parser.add_argument("def_file")
     parser.add_argument("gds_file")
     args = parser.parse_args()
@@ -41,6 +44,7 @@ def main():
         cell.name
         for cell in layout.each_cell()
         if cell.cell_index() != top.cell_index() and cell.is_empty()
+        and not (args.allow_empty and re.fullmatch(args.allow_empty, cell.name))
     )
     if empty:
         sys.exit(f"{len(empty)} cells have no layout: {' '.join(empty[:10])}")

@@ -150,7 +150,22 @@ set y_step 2.16
 # The bands north and south hold the two row clock trees, and the margin in
 # the east carries the chains from the upper row down to the lower one.
 set channel [snap_down 10.0 $x_step]
-set row_channel [snap_down 10.0 $y_step]
+
+# The two rows stand a whole number of M8 strap pitches apart, so that the
+# top's straps cross the tiles of both rows at the same heights, where the
+# tile's own drop analysis feeds it. No spacing on the 2.16 um grid is a
+# multiple of the 12 um at which that feed was first set, so the row channel
+# is the grid step within 10 um that brings the pitch nearest to it.
+set strap_target 12.0
+set row_channel {}
+for {set steps 1} {$steps * $y_step <= 10.0} {incr steps} {
+    set spacing [expr {$tile_height + $steps * $y_step}]
+    set pitch [expr {$spacing / round($spacing / $strap_target)}]
+    if {$row_channel eq {} || abs($pitch - $strap_target) < abs($strap_pitch - $strap_target)} {
+        set row_channel [expr {$steps * $y_step}]
+        set strap_pitch $pitch
+    }
+}
 set band [snap_up 10.0 $y_step]
 set east_margin [snap_up 10.0 $x_step]
 set tile_pitch [expr {$tile_width + $channel}]
@@ -359,8 +374,9 @@ foreach inst $srams index {0 1 2} {
 # A fence is closed to every cell outside its group, port and repair buffers
 # included. Each is sized for its registers at 70%, plus a column for resizing
 # and the row's end cap, and their logic stays free around it. Placement adds
-# the port buffers to the fence that holds their pin, so the pin fences are a
-# micron wider.
+# the port buffers to the fence that holds their pin, and the clock tree and
+# routing stages add the hold buffers of the port paths, so the pin fences
+# are 2.5 um wider.
 proc port_registers {patterns} {
     set found {}
     foreach name [port_names $patterns] {
@@ -407,11 +423,11 @@ guide link [list [expr {$fence_east - $width}] $lower_y $fence_east [expr {$lowe
 
 set half [expr {$middle - 1.0}]
 set texel [port_registers {tex_valid tex_tag* tex_data*}]
-set width [expr {[fence_width $texel $half] + 1.0}]
+set width [expr {[fence_width $texel $half] + 2.5}]
 guide texel [list 0 [expr {$middle + 1.0}] $width $die_height] $texel
 
 set seed [port_registers {seed_valid seed_data*}]
-set width [expr {[fence_width $seed $half] + 1.0}]
+set width [expr {[fence_width $seed $half] + 2.5}]
 guide seed [list 0 0 $width $half] $seed
 
 close $guide_report
@@ -430,6 +446,8 @@ puts $report [format "die                     %7.3f x %7.3f um" $die_width $die_
 puts $report [format "tile                    %7.3f x %7.3f um" $tile_width $tile_height]
 puts $report [format "array                   %7.3f x %7.3f um at x %.3f, channels %.3f and %.3f um" \
     $array_width $array_height $array_x $channel $row_channel]
+puts $report [format "M8 strap pitch          %7.3f um, rows %.3f um apart" $strap_pitch \
+    [expr {$upper_y - $lower_y}]]
 puts $report [format "control region          %7.3f x %7.3f um" $region_width $die_height]
 puts $report [format "SRAM block              %7.3f x %7.3f um at x %.3f, pin channels %.3f um, halo %.2f um" \
     $block_width $block_height $block_x $pin_channel $halo]

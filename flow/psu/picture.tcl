@@ -8,12 +8,13 @@ read_lef $platform/lef/fakeram_256x128.lef
 read_lef $::env(TILE_VIEWS)/psu_tile.lef
 read_def $::env(DEF)
 
-# Metal layers are hidden, which leaves the cells, macros and fences. Cells
-# are drawn only at 0.25 um a pixel or finer, so the picture is made at that
-# scale and reduced afterwards.
+# Metal layers are hidden, which leaves the cells, macros and fences, but
+# for those that SHOW_LAYERS names. Cells are drawn only at 0.25 um a pixel
+# or finer, so the picture is made at that scale and reduced afterwards.
+set shown [expr {[info exists ::env(SHOW_LAYERS)] ? $::env(SHOW_LAYERS) : {}}]
 set options {}
 foreach layer [[ord::get_db_tech] getLayers] {
-    if {[$layer getType] in {ROUTING CUT}} {
+    if {[$layer getType] in {ROUTING CUT} && [$layer getName] ni $shown} {
         lappend options -display_option [list Layers/[$layer getName] false]
     }
 }
