@@ -43,15 +43,23 @@ set_output_delay {*}$apb -max 4000 [get_ports {apb_prdata* apb_pready apb_pslver
 set_output_delay {*}$apb -min 0 [get_ports {apb_prdata* apb_pready apb_pslverr apb_irq}]
 
 # SCAN PORTS
-# The scan pins are quiet in functional mode. They keep the budget of the
-# interface beside them, so that no port goes untimed. Chains 0 to 10 are
-# clocked by clk (seed port budget) and chain 11 by pclk (APB budget).
+# The scan pins are quiet in functional mode, but every port keeps a budget.
+# Chains 0 to 7 run straight into tile 0, whose own input path takes most of
+# the cycle, so their inputs get 100 ps outside. Chains 8 to 10 keep the seed
+# port's 320 ps and chain 11, clocked by pclk, the APB's 4 ns.
+set tile_scan_inputs {}
 set core_scan_inputs {}
 set core_scan_outputs {}
 for {set chain 0} {$chain < 11} {incr chain} {
-    lappend core_scan_inputs [get_ports "scan_in\[$chain\]"]
+    if {$chain < 8} {
+        lappend tile_scan_inputs [get_ports "scan_in\[$chain\]"]
+    } else {
+        lappend core_scan_inputs [get_ports "scan_in\[$chain\]"]
+    }
     lappend core_scan_outputs [get_ports "scan_out\[$chain\]"]
 }
+set_input_delay {*}$core -max 100 $tile_scan_inputs
+set_input_delay {*}$core -min 0 $tile_scan_inputs
 set_input_delay {*}$core -max 320 $core_scan_inputs
 set_input_delay {*}$core -min 0 $core_scan_inputs
 set_output_delay {*}$core -max 320 $core_scan_outputs

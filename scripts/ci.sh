@@ -53,9 +53,9 @@ step early-tile signoff_step build/ci/early-tile.log run signoff/psu_tile.toml \
     --early build/psu_tile/place.def --out build/ci/early-tile
 step eqcheck-tile make --no-print-directory eqcheck-tile
 
-# TOP FLOW, AS FAR AS IT GOES
+# TOP FLOW, THROUGH DETAILED ROUTING
 step flow-top make --no-print-directory top
-step gate-top python3 scripts/flow_gate.py psu place
+step gate-top python3 scripts/flow_gate.py psu final
 step early-top signoff_step build/ci/early-top.log run signoff/psu.toml \
     --early build/psu/place.def --out build/ci/early-top
 step eqcheck-top make --no-print-directory eqcheck-top
