@@ -34,6 +34,7 @@ module psu_tb;
   localparam int LOAD_BEAT_COUNT = 3 * WORDS / 4;
   localparam int RANDOM_COUNT = 256;
   localparam int SPECIAL_COUNT = 64;
+  localparam int HALF_LIMIT = 128;
   localparam int SEEDS = 1024;
 
   // A reset is taken as seen at the ports from the fifth sampled low edge,
@@ -141,6 +142,9 @@ module psu_tb;
   logic [3*LABEL_BITS-1:0] random_labels [0:RANDOM_COUNT-1];
   logic [BEAT_BITS-1:0] special_blocks [0:SPECIAL_COUNT-1];
   logic [RECORD_BITS-1:0] special_records [0:SPECIAL_COUNT-1];
+  logic [BEAT_BITS-1:0] half_blocks [0:HALF_LIMIT-1];
+  logic [RECORD_BITS-1:0] half_records [0:HALF_LIMIT-1];
+  int half_count = 0;
 
   // Every array is filled with ones first, a value that no file holds in its
   // last line, because a missing or short file is only a warning.
@@ -151,24 +155,36 @@ module psu_tb;
     foreach (random_labels[i]) random_labels[i] = '1;
     foreach (special_blocks[i]) special_blocks[i] = '1;
     foreach (special_records[i]) special_records[i] = '1;
+    foreach (half_blocks[i]) half_blocks[i] = '1;
+    foreach (half_records[i]) half_records[i] = '1;
     $readmemh("tests/cases/load_beats.hex", load_beats);
     $readmemh("tests/cases/blocks_random.hex", random_blocks);
     $readmemh("tests/cases/records_random.hex", random_records);
     $readmemh("tests/cases/labels_random.hex", random_labels);
     $readmemh("tests/cases/blocks_special.hex", special_blocks);
     $readmemh("tests/cases/records_special.hex", special_records);
+    $readmemh("tests/cases/blocks_halves.hex", half_blocks);
+    $readmemh("tests/cases/records_halves.hex", half_records);
     if (load_beats[LOAD_BEAT_COUNT-1] === '1) fail("tests/cases/load_beats.hex missing or short");
     if (random_blocks[RANDOM_COUNT-1] === '1) fail("tests/cases/blocks_random.hex missing or short");
     if (random_records[RANDOM_COUNT-1] === '1) fail("tests/cases/records_random.hex missing or short");
     if (random_labels[RANDOM_COUNT-1] === '1) fail("tests/cases/labels_random.hex missing or short");
     if (special_blocks[SPECIAL_COUNT-1] === '1) fail("tests/cases/blocks_special.hex missing or short");
     if (special_records[SPECIAL_COUNT-1] === '1) fail("tests/cases/records_special.hex missing or short");
+    while (half_count < HALF_LIMIT && half_blocks[half_count] !== '1) half_count++;
+    if (half_count == 0 || half_count == HALF_LIMIT)
+      fail($sformatf("tests/cases/blocks_halves.hex missing or too long (%0d lines read)", half_count));
+    else if (half_records[half_count-1] === '1 || half_records[half_count] !== '1)
+      fail("tests/cases/records_halves.hex and blocks_halves.hex differ in length");
     foreach (random_blocks[i])
       if (random_blocks[i][BEAT_BITS-1:BLOCK_BITS] !== random_records[i][TAG_BITS-1:0])
         fail($sformatf("random block %0d and its record carry different tags", i));
     foreach (special_blocks[i])
       if (special_blocks[i][BEAT_BITS-1:BLOCK_BITS] !== special_records[i][TAG_BITS-1:0])
         fail($sformatf("special block %0d and its record carry different tags", i));
+    for (int i = 0; i < half_count; i++)
+      if (half_blocks[i][BEAT_BITS-1:BLOCK_BITS] !== half_records[i][TAG_BITS-1:0])
+        fail($sformatf("half block %0d and its record carry different tags", i));
   endtask
 
   // SCOREBOARD
@@ -269,6 +285,10 @@ module psu_tb;
 
   function automatic void queue_special(input int index);
     queue_block(special_blocks[index][BLOCK_BITS-1:0], special_records[index]);
+  endfunction
+
+  function automatic void queue_half(input int index);
+    queue_block(half_blocks[index][BLOCK_BITS-1:0], half_records[index]);
   endfunction
 
   function automatic void queue_load(input logic [BEAT_BITS-1:0] load);
@@ -770,7 +790,21 @@ module psu_tb;
     drain("special blocks");
     sink_rate = 70;
     for (int i = SPECIAL_COUNT - 1; i >= 0; i -= 3) queue_special(i);
+    drain("special blocks in reverse");
+
+    // half blocks through every tile and lane
+    sink_rate = 100;
+    send_halves();
     finish_run();
+  endtask
+
+  // Blocks go to the tiles in turn, so the set is sent once for each tile
+  // with an odd period, and every block meets every tile.
+  task automatic send_halves();
+    for (int pass = 0; pass < TILES; pass++) begin
+      for (int i = 0; i < half_count; i++) queue_half(i);
+      if (half_count % 2 == 0) queue_random(1);
+    end
   endtask
 
   task automatic run_apb();
@@ -890,6 +924,56 @@ module psu_tb;
     end
   endtask
 
+  // The first status snapshot after a core reset repeats the values from
+  // before it, and the second takes a whole handshake round after
+  // STATUS.CORE_RESET falls. A STATUS read that shows CORE_RESET, and the
+  // BLOCKS_IN read straight after it, must therefore still show the state
+  // from before the reset. The resets start and end at varied points of the
+  // handshake.
+  task automatic status_resets(input int resets);
+    logic [31:0] status;
+    logic [31:0] blocks_in;
+    logic slverr;
+    int blocks_before;
+    int during;
+    for (int n = 0; n < resets; n++) begin
+      queue_random(1 + n % 3);
+      drain("blocks before a core reset");
+      send_command(COMMAND_ENTER);
+      wait_register(ADDR_STATUS, STATUS_LOAD_MODE, STATUS_LOAD_MODE, "load mode before a core reset");
+      wait_register(ADDR_BLOCKS_IN, '1, blocks_since_reset, "BLOCKS_IN before a core reset");
+      blocks_before = blocks_since_reset;
+      wait_cycles(29 * n + $urandom_range(28));
+
+      core_resets++;
+      @(negedge clk);
+      rst_n = 1'b0;
+      during = 0;
+      for (int r = 0; r < 20; r++) begin
+        if (r == 6) begin
+          wait_cycles(1 + 7 * n);
+          rst_n = 1'b1;
+        end
+        apb_read(ADDR_STATUS, status, slverr);
+        if (slverr) fail("pslverr on a STATUS read during a core reset");
+        if (!(status & STATUS_CORE_RESET)) begin
+          if (r >= 6) break;
+          continue;
+        end
+        during++;
+        if ((status & STATUS_LOAD_MODE) !== STATUS_LOAD_MODE)
+          fail($sformatf("STATUS reads %08h during a core reset that started in load mode", status));
+        apb_read(ADDR_BLOCKS_IN, blocks_in, slverr);
+        if (slverr) fail("pslverr on a BLOCKS_IN read during a core reset");
+        if (blocks_in !== 32'(blocks_before))
+          fail($sformatf("BLOCKS_IN reads %0d next to STATUS.CORE_RESET, %0d before the reset", blocks_in, blocks_before));
+      end
+      if (during == 0) fail("STATUS.CORE_RESET not seen during a core reset");
+      wait_tex_ready("a core reset in load mode");
+      wait_register(ADDR_STATUS, STATUS_LOAD_MODE | STATUS_CHANGE_PENDING, '0, "load mode after a core reset");
+    end
+  endtask
+
   task automatic run_core_reset();
     int offsets [3] = '{2, 11, 29};
     start_common();
@@ -933,6 +1017,9 @@ module psu_tb;
     wait_tex_ready("a core reset in load mode");
     wait_register(ADDR_STATUS, STATUS_LOAD_MODE | STATUS_CHANGE_PENDING, '0, "load mode after a core reset");
     read_expect(ADDR_LOAD_BEATS, '1, '0, "LOAD_BEATS after a core reset");
+
+    // snapshots during core resets that start in load mode
+    status_resets(12);
     queue_random(17);
     finish_run();
   endtask
@@ -1134,6 +1221,8 @@ module psu_tb;
     case (test_name)
       "workload": limit = 40000;
       "gaps": limit = 40000;
+      "ties": limit = 60000;
+      "core_reset": limit = 60000;
       default: limit = 30000;
     endcase
     repeat (limit) @(posedge clk);
