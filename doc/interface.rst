@@ -281,6 +281,18 @@ cycle around it. Load mode, a pending change, the tables and the texel and seed
 traffic are unchanged. The first block accepted after a core reset, and the
 first transfer after an APB reset, are handled normally.
 
+The release is exact. Edges are counted from the first rising edge of the
+domain's clock at which its reset pin is sampled high, which is edge 1:
+
+- with ``tex_valid`` held at 1, the first texel beat after a core reset is
+  accepted at ``clk`` edge 25,
+- an APB transfer whose setup phase starts in the cycle after edge 1 of
+  ``pclk`` completes at ``pclk`` edge 6, with ``apb_pready`` at 1 in the
+  cycle before it.
+
+A pin reset that is released close to a clock edge may be sampled one edge
+later, which moves both counts by one.
+
 Requests that meet
 ==================
 
