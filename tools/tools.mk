@@ -24,7 +24,7 @@ layout_recipe = mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports && \
 # $(1) is the level and $(2) its corners. Each corner is written in a session
 # of its own, so that every view keeps its own corner's delays.
 views_recipe = mkdir -p $(BUILD)/$(1)/logs && \
-	$(foreach corner,$(2),BUILD_DIR=$(BUILD)/$(1) CORNER=$(corner) VIEW_SOURCE=final VIEW_SDC=$($(1)_SDC) \
+	$(foreach corner,$(2),BUILD_DIR=$(BUILD)/$(1) CORNER=$(corner) VIEW_SOURCE=final VIEW_SDC=$($(1)_VIEW_SDC) \
 		THREADS=$(THREADS) $(LAYOUT_TOOL) -exit flow/$(1)/views.tcl \
 		> $(BUILD)/$(1)/logs/views_$(corner).log 2>&1 \
 	|| { tail -n 20 $(BUILD)/$(1)/logs/views_$(corner).log; exit 1; };) true
