@@ -13,12 +13,14 @@ include tools/tools.mk
 # LEVELS
 # A level NAME has its build folder build/NAME, its scripts in flow/NAME, its
 # RTL from designs/NAME.json, the constraints of its main sign-off mode for
-# synthesis and the flow's own constraints for layout.
+# synthesis, the flow's own constraints for layout and, for a hardened block,
+# the constraints from which its timing views are written.
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 
 psu_tile_RTL = $(call design_files,designs/psu_tile.json)
 psu_tile_SDC = constraints/psu_tile.func.sdc
 psu_tile_FLOW_SDC = constraints/psu_tile.flow.sdc
+psu_tile_VIEW_SDC = constraints/psu_tile.shift.sdc
 psu_tile_VIEWS = $(addprefix $(BUILD)/psu_tile/views/psu_tile,.lef _ss.lib _ff.lib _tt.lib)
 
 synth-tile: $(BUILD)/psu_tile/synth.v
@@ -84,7 +86,7 @@ $(BUILD)/%/gds.md5: FORCE | $(BUILD)/%/final.odb
 	@$(call stamp,$@,$(BUILD)/$*/final.def flow/common/gds_merge.py)
 
 $(BUILD)/%/views/views.md5: FORCE | $(BUILD)/%/final.odb
-	@$(call stamp,$@,$(BUILD)/$*/final.odb $(BUILD)/$*/final.spef flow/$*/views.tcl $($*_SDC) \
+	@$(call stamp,$@,$(BUILD)/$*/final.odb $(BUILD)/$*/final.spef flow/$*/views.tcl $($*_VIEW_SDC) \
 		$(flow_common))
 
 # STAGES

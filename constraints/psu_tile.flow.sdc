@@ -29,9 +29,19 @@ set_output_delay {*}$outside -min 0 $chain_outputs
 # SCAN ENABLE
 # Unlike the sign-off modes, the flow leaves the scan enable free, so that the
 # shift paths into SI and through the clock gates are timed and get hold
-# repair. The feedthrough and the enable's buffer tree then take the whole
-# period, since the enable only changes between shift and capture.
+# repair. The enable only changes between shift and capture, so the port
+# delays leave it the whole period, and the two bounds below set its speed.
 set_input_delay {*}$outside -max 0 [get_ports scan_en_in]
 set_input_delay {*}$outside -min -50 [get_ports scan_en_in]
 set_output_delay {*}$outside -max 0 [get_ports scan_en_out]
 set_output_delay {*}$outside -min 0 [get_ports scan_en_out]
+
+# The enable passes the feedthroughs of all 16 tiles in series, so the flow
+# holds the feedthrough and the tile's own enable tree to the bounds of the
+# shift constraints, 450 and 600 ps from the clock edge.
+set_max_delay 450 -from [get_ports scan_en_in] -to [get_ports scan_en_out]
+
+# The enable tree ends the same chain in the last tile. It reaches the SE pins
+# of the scan flops and of the clock gates.
+set enable_cells [get_cells -hierarchical -filter "ref_name =~ SDFH* || ref_name =~ ICG*" *]
+set_max_delay 600 -from [get_ports scan_en_in] -to [get_pins -of_objects $enable_cells -filter "lib_pin_name == SE"]
