@@ -6,15 +6,15 @@ The plan was reviewed before design work by reviewers who had no part in it and
 worked from the requirements and the plan alone. Each row is a fault shown with
 a concrete case, and the plan was corrected before the RTL was written. Rows S1
 to S3 are further cases in the shift constraints, the mode change and the IR
-set-up. Rows I1 and I2 were found during implementation, and their fixes are
-now part of the architecture. The last column names the testbench run,
+set-up. Rows I1 to I7 were found during implementation and layout, and their
+fixes are now part of the architecture. The last column names the testbench run,
 sign-off check or flow script that covers the row.
 
 .. list-table::
    :header-rows: 1
    :widths: 5 38 8 30 19
 
-   * - #
+   * - row
      - failing case
      - severity
      - fix, or reason for none
@@ -59,8 +59,8 @@ sign-off check or flow script that covers the row.
        160 um die, and a 75 um control region leaves about 9 um for the input buffer.
      - medium
      - Each SRAM gets its own pin channel (5.312 um) with its read-data register and input hold buffers. The
-       control region is sized from the synthesized top, 131.3 um wide with 48.5 um west of the SRAMs, in a die of
-       501.6 x 138.2 um.
+       control region is sized from the synthesized top, 133.5 um wide with 50.6 um west of the SRAMs, in a die of
+       503.7 x 136.1 um.
      - flow scripts, at the first placed floorplan
    * - R7
      - A tile IR run fed over whole M5 straps misses the drop between the top's via stacks (0.34% with M8 every
@@ -68,8 +68,7 @@ sign-off check or flow script that covers the row.
      - medium
      - Limits of 0.5% in the tile and 2.5% at the top. The tile run is fed at the top's via landings, and the top
        along M9 segments under bumps at 50 um pitch or less.
-     - sign-off ir at both levels (tile 0.29% fed 12 um apart, top not yet run), and a flow script for the flat
-       sum
+     - sign-off ir at both levels (tile 0.29%, top 1.18%), and a flow script for the flat sum
    * - R8
      - With ``scan_en`` held at 1 in shift, the timer passes no edge through the clock gates, so the flow leaves the
        gated registers' shift paths without hold repair and hold fails at FF on scan hops between tiles.
@@ -108,7 +107,7 @@ sign-off check or flow script that covers the row.
      - medium
      - Each tile instance carries its own run's power at the top, which sign-off applies by default for a hardened
        block.
-     - sign-off ir at the top, to be confirmed when it runs
+     - sign-off ir at the top (1.18% in the first routed run)
    * - I1
      - With a rule that no sweep starts while a mode change is pending, ENTER_LOAD sent while some tiles hold full
        shadow labels never applies. The change waits for those shadows to empty, and only a sweep empties them.
@@ -121,3 +120,36 @@ sign-off check or flow script that covers the row.
      - low
      - The immediate assertions of each unit start only after it has been held in reset for 16 cycles in a row.
      - bench runs from random starts, and sign-off's gate-level simulation
+   * - I3
+     - In shift, ``scan_en`` passes the feedthroughs of all 16 tiles in series, 452 ps a tile at SS, and the
+       clock gates' test enables in the last tiles missed by up to 1.79 ns in flat timing. The tile's views had no
+       arc from ``scan_en_in`` to ``scan_en_out``, so timing with the views could not see it.
+     - high
+     - The tile's constraints bound the feedthrough to 450 ps and its enable tree to 600 ps from its clock, and the
+       views, written from the shift constraints, carry the arc.
+     - the top's flat timing in shift (tile 15's gates at +1,919 ps) and the tile's sign-off in shift
+   * - I4
+     - ``scan_in[7:0]`` run straight into tile 0. Their 320 ps budget outside plus the tile's own input path overran
+       the cycle, and the top's sign-off failed setup in func by 19 ps.
+     - medium
+     - These inputs get 100 ps outside in func, which leaves about 200 ps.
+     - sign-off timing of the top in func
+   * - I5
+     - Bumps with VSS rows only at 43 and 93 um left the die's lower edge far from a VSS feed, and VSS dropped 2.59%
+       against the top's 2.5%.
+     - medium
+     - Bump rows 19.6 um apart, VDD and VSS in turn, with VSS rows 9.24 um from both edges. Both nets read 1.18%.
+     - sign-off ir at the top, and the flat sum of both levels
+   * - I6
+     - The mutation run's reader took variable part-selects on arrays (record slots, the engine's half-block selects,
+       the load word select) otherwise than the simulator, so the design with no mutant failed its own boot run.
+     - medium
+     - These selects are written with constant bounds under an ``if`` or ``case``.
+     - sign-off mutant runs at the top
+   * - I7
+     - The rows stood 62.64 um apart, no multiple of the M8 pitch, so the top's straps crossed the two rows at
+       different heights and missed the points at which the tile's own drop was taken.
+     - medium
+     - A 6.48 um row channel puts the rows five M8 pitches of 12.096 um apart, and the tile is fed at the landing
+       heights that follow.
+     - floorplan report and the via stacks counted on tile 0, and sign-off ir of the tile at those heights (0.29%)

@@ -422,19 +422,68 @@ Status crosses as a snapshot:
 Clock tree
 ----------
 
-The array's clock comes from two balanced trees in the 10.8 um bands along
-the north and south edges of the array, one for each row, with branches down
-the vertical channels to the tile clock pins. The channels carry wires only.
-The targets are:
+``clk`` enters on the west edge at mid-height, between the texel and seed
+pins, and two repeaters carry it east to a split point just west of the
+launch and link fences. There it divides into a trunk for each row of tiles
+and the register tree of the control region, so only the branches below the
+split are unshared. The split point stands at the height at which the two
+trunks are equally long (251 um each), and the trunks have a repeater at
+least every 100 um.
 
-- tile clock pins balanced within 20 ps,
-- the top's registers at the two chain ends (launch register and link register)
-  clocked at the tiles' register latency, so the link hops see the same skew as
-  a hop between tiles,
-- skew across the array within 120 ps, measured flat at register pins.
+Each row of tiles has a balanced tree in the 10.8 um clock band beside it,
+the upper row in the north band and the lower row in the south band. A leaf
+buffer stands at the band's inner edge over the channel next to its tile's
+clock pin (west of the tile in the upper row, east of it in the mirrored
+lower row) and drives the same 27 um of wire down the channel. The buffers
+above stand in the middle of the band at the midpoints of the pairs below
+them, so every tile sees the same tree. The channels carry wires only. The
+feed, split, trunks and row trees are 37 buffers, all BUFx16f SLVT.
+
+The register tree is built by the tree builder from SLVT buffers after the
+tile and SRAM clock pins have been taken off the net (330 buffers in five
+levels for 8,630 sinks, 20 ps skew target). The top's registers must be
+clocked with the tiles' registers, so that the link hops at both chain ends
+and every path between the control logic and a tile see the skew of a hop
+between tiles. A tile's registers are clocked at its pin's arrival plus the
+tile view's clock tree latency (130 ps at SS for a 16 ps slew in top-cts-1).
+Delay buffers are added between the split and the register tree's root until
+the mean arrival at the top's registers meets that time within 4 ps. The
+balance is judged on global routes, because the placement's wire estimates
+read the trunks about 40 ps slow. The tile of tile-route-2 has 10 ps more
+latency at SS, which the next build of the top balances to.
 
 The SRAM inputs need 50 ps of hold (from the typical view, so an estimate).
-We meet it by clocking the SRAMs early rather than with hold buffers.
+We meet it by clocking the SRAMs early rather than with hold buffers. The
+SRAM clock is tapped at the output of the register tree's root buffer and
+carried by two buffers, one beside that net and one in the nearest pin
+channel, which drives the three clock pins. The tap aims at 80 ps ahead of
+the registers at SS, which leaves about 50 ps at FF, and the built tree puts
+the SRAM clock pins 61 to 78 ps ahead.
+
+Every tree buffer keeps its cell and place after this stage, so that repair
+cannot undo the balance.
+
+=========================================  ==========  ==================  ===========
+figure (SS, late arrivals)                 target      measured            run
+=========================================  ==========  ==================  ===========
+spread of the 16 tile clock pins           20 ps       11.5 ps             top-route-1
+tiles' registers                                       419.9 to 431.9 ps   top-cts-1
+top's registers, mean                      tiles'      420.7 ps            top-cts-1
+SRAM clock pins ahead of the registers     80 ps       61 to 78 ps         top-cts-1
+skew at register pins across the array     120 ps      49.1 ps             top-route-1
+=========================================  ==========  ==================  ===========
+
+With 5% OCV the array skew reads 96.3 ps at SS.
+
+Scan enable tree
+----------------
+
+Placement leaves ``scan_en`` with the buffers of slew repair, strung up to
+ten deep towards the far registers. The clock tree stage removes them and
+builds a four-level tree by halving the sinks along the longer side of their
+spread, with leaves of up to 24 sinks and upper levels of up to 8 buffers
+(512, 64, 8 and 1 buffers). Tile 0's ``scan_en_in`` is one of its sinks, and
+from there the enable runs through the tiles' feedthroughs (see Port budgets).
 
 Resets
 ======
@@ -534,14 +583,16 @@ each tile's ``scan_en_out`` drives the next. Inside the tile the feedthrough is
 buffered again, and at the top ``scan_en`` gets a buffer tree. The scan outputs
 are tied to 0 in the RTL. The flops are swapped for scan flops after the
 floorplan, and the chains are stitched by location after a first global
-placement. In the first layouts each tile chain holds 196 or 197 flops in
-every tile, the top's three ``clk`` chains about 2,877 flops each and its
-``pclk`` chain 188.
+placement. In the routed layouts tile chain 0 holds 196 flops in every tile
+and chains 1 to 7 hold 197, so chain 0 is 3,136 flops long and chains 1 to 7
+are 3,152. The top's three ``clk`` chains hold 2,876, 2,877 and 2,877 flops
+and its ``pclk`` chain 188. The flow writes the lengths to
+``reports/scan_chains.txt`` of each level.
 
 The scan ports carry no function in func but are still timed, because
 sign-off needs a delay on every port. At the tile they take the chain budgets,
-since they cross the same channels, and at the top the 4 ns of the slow
-tester interface (see Port budgets).
+since they cross the same channels. At the top each chain takes the budget of
+the logic at its ends (see Port budgets).
 
 Clock gating
 ------------
@@ -599,62 +650,100 @@ Array
 -----
 
 The array is two rows of eight tiles. The vertical channels take the widest
-grid step within 10 um (9.936 um) and the channel between the rows the widest
-within 10 um on the row grid (8.640 um). The array is therefore
-8 x 36.288 + 7 x 9.936 = 359.856 um wide and 2 x 54 + 8.64 = 116.640 um tall,
-with its lower west corner at (131.328, 10.800).
+grid step within 10 um (9.936 um).
+
+The row channel is set by the power grid. The top's M8 straps must cross the
+tiles of both rows at the same heights, because the tile's own drop analysis
+is fed only where they land (see Power). The rows must therefore stand a
+whole number of M8 pitches apart. No row spacing on the 2.16 um grid with a
+channel within 10 um is a multiple of the 12 um at which the tile's feed was
+first set, so the floorplan takes the channel that brings the pitch nearest
+to it:
+
+==================  ==================  ==================
+row channel (um)    row spacing (um)    M8 pitch (um)
+==================  ==================  ==================
+4.32                58.32               11.664
+6.48                60.48               12.096
+8.64                62.64               12.528
+==================  ==================  ==================
+
+The row channel is 6.48 um, so the rows stand 60.48 um apart, five M8
+pitches of 12.096 um. The array is 8 x 36.288 + 7 x 9.936 = 359.856 um wide
+and 2 x 54 + 6.48 = 114.480 um tall, with its lower west corner at
+(133.488, 10.800).
 
 ==============  ============  ===========================  ===========
 tiles           orientation   x (um)                       y (um)
 ==============  ============  ===========================  ===========
-0 to 7          R0            131.328 + 46.224 i           73.440
-8 to 15         MY            131.328 + 46.224 (15 - i)    10.800
+0 to 7          R0            133.488 + 46.224 i           71.280
+8 to 15         MY            133.488 + 46.224 (15 - i)    10.800
 ==============  ============  ===========================  ===========
 
 Tile 0 is the upper row's west end. The chains run west to east along the
 upper row, turn down in the margin east of the array and come back west along
 the lower row, and tile 15 is the lower row's west end. The channels and the
-east margin hold no cells, and the clock bands only the row trees.
+east margin hold no cells, and the clock bands only the trees' buffers.
 
 Control region
 --------------
 
 The control region lies west of the array. The three SRAMs stand side by side
-in its north-east corner next to tile 0, placed R0 at x = 54.864, 79.056 and
-103.248 um and y = 51.840 um, with a 1.08 um halo all round. Their pins all
+in its north-east corner next to tile 0, placed R0 at x = 57.024, 81.216 and
+105.408 um and y = 49.680 um, with a 1.08 um halo all round. Their pins all
 face west, so they cannot all face one reader. Each SRAM gets its own pin
-channel of 5.312 um west of its halo, which holds its read-data register (a
-fence) and the hold buffers of its inputs, and the three read registers feed
-the 3:1 multiplexer in front of the launch register. The SRAM pitch is
+channel of 5.312 um west of its halo, which holds its read-data register and
+the hold buffers of its inputs, and the three read registers feed the 3:1
+multiplexer in front of the launch register. The SRAM pitch is
 16.72 + 2 x 1.08 + 5 um rounded up to the grid, 24.192 um, so the SRAM block
-is 72.576 um wide and 87.480 um tall (6,349 um2). The gap of 10.3 um between
-the last SRAM's halo and the array holds the launch register, and 48.5 um
-remain west of the SRAM block for the input buffer.
+is 72.576 um wide and 87.480 um tall (6,349 um2), from x = 50.632 um to the
+north edge. The gap of 10.28 um between the last SRAM's halo and the array
+holds the launch register, and 50.6 um remain west of the SRAM block for the
+input buffer.
 
 The region is as wide as the top's cells need at 62% utilization of the region
 less the SRAM block. Placement grew the first scan netlist by about 15%
 (buffers, sizing and port buffers), so the region is sized for the scan
 netlist's 6,359 um2 times 1.15::
 
-    width = (6,359 x 1.15 / 0.62 + 6,349) / 138.24 = 131.25 um
+    width = (6,359 x 1.15 / 0.62 + 6,349) / 136.08 = 133.33 um
 
-which rounds up to 131.328 um. The scan netlist alone fills 53.9% of that
+which rounds up to 133.488 um. The scan netlist alone fills 53.8% of that
 area.
 
 The placement follows the data. The input buffer sits at the upper west pins,
 the engine in the middle, the reader and SRAMs in the north-east corner, and
 the collector in the south-east corner next to tile 15 with the output buffer
 at the lower west pins. Fences hold the registers at the ends of the hops that
-leave the region: the launch register beside tile 0, the link register beside
-tile 15, and the texel capture and seed output registers at their pins with
-their port buffers. All other logic is left to the placer.
+leave the region, where the budgets leave no time for a wire across it. All
+other logic is left to the placer, which follows these ends.
+
+=============  =========  =====================================  =============================
+fence          registers  registers held                         box (um)
+=============  =========  =====================================  =============================
+launch         188        launch register, beside tile 0         x 128.250 to 132.408, upper row
+link           63         link register, beside tile 15          x 129.600 to 132.408, lower row
+texel          529        texel capture registers                x 0 to 9.358, y 69.04 to 136.08
+seed           197        seed output registers                  x 0 to 6.658, y 0 to 67.04
+pin channels   3 x 128    read-data register of each SRAM        5.312 um west of each halo
+=============  =========  =====================================  =============================
+
+A fence is closed to every cell outside its group. Each is sized for its
+registers at 70%, plus a column for resizing and the row's end cap.
+Placement adds the port buffers to the fence that holds their pin. The
+texel capture registers need hold buffers of about 60 ps at SS on their
+inputs, so the texel and seed fences are 2.5 um wider than that rule gives.
+Hold buffers put in front of a fenced register or an SRAM input join the
+fence of their load, since legalizing would otherwise push them out of it
+and far from the load. The SRAM clock buffer in a pin channel joins that
+channel's fence.
 
 Die and pins
 ------------
 
-The die is 501.552 x 138.240 um. Its width is the control region
-(131.328 um), the array (359.856 um) and the east turn margin (10.368 um).
-Its height is the array (116.640 um) and the two clock bands of 10.800 um
+The die is 503.712 x 136.080 um. Its width is the control region
+(133.488 um), the array (359.856 um) and the east turn margin (10.368 um).
+Its height is the array (114.480 um) and the two clock bands of 10.800 um
 along the north and south edges.
 
 ========================================  ===============================================
@@ -668,28 +757,52 @@ ports                                     side
 ``scan_out``                              south edge, below the gap to tile 15, M5
 ========================================  ===============================================
 
-The 530 texel pins on the 67 um upper half are at an average pitch of
-0.13 um, about 2.6 M4 tracks a pin, each on a track of its own.
+The 530 texel pins on the 66 um of the upper half are at an average pitch of
+0.125 um, about 2.6 M4 tracks a pin, each on a track of its own.
 
 Power
 -----
 
 Tile signals route on M2 to M5 and the top's on M2 to M7. Tiles keep their
-supplies on M5 and below. M8 and M9 carry the top's power mesh, which drops to
-the tile M5 straps and the SRAM M4 pins through stacked vias.
+supplies on M5 and below. The top has M1 and M2 rails under its rows, M5
+straps of 0.12 um at a 2.592 um pitch in the control region, and a mesh of
+M8 and M9 over the whole die. M9 is the top's supply pin layer. The M8 straps
+drop onto the tile M5 straps through via stacks wherever they cross, and the
+M5 straps pick up the SRAMs' M4 supply pins.
 
 The static IR limit of 3% per rail is shared as 0.5% in the tile and 2.5% at
-the top, because the drops of the two levels add. The tile's straps are
-0.408 um wide at a 5.184 um pitch. The tile's own run is fed only at the M5
-points where the top's M8 straps land, 12 um apart for each net, VDD at tile
-y = 3, 15, 27, 39 and 51 um and VSS at 9, 21, 33 and 45 um, so that the drop
-along the tile straps is counted. The routed tile reads 0.29% against its
-0.5%. With the feed points 18 um apart it reads 0.41%, so the tile keeps its
-limit at that pitch too. The top's M8 straps must therefore cross every tile
-of both rows at the same heights, at most 18 um apart for each net. The top
-is fed along its M9 strap segments under bumps at 50 um pitch or less.
-Each SRAM counts 4 mW, and each tile instance counts with its own run's power.
-The top's drop has not been run yet.
+the top, because the drops of the two levels add. The tile's own run is fed
+only at the M5 points where the top's via stacks land, so that the drop along
+the tile straps is counted. The M8 straps are 1.6 um wide at a 12.096 um
+pitch for each net. VDD lies 3 um above each row's lower edge and then every
+pitch, and VSS half a pitch above each VDD strap. Since the rows stand five
+pitches apart, every tile of both rows sees the straps at the same heights:
+
+======  ==========================================
+net     landing heights in the tile (um)
+======  ==========================================
+VDD     3.000, 15.096, 27.192, 39.288, 51.384
+VSS     9.048, 21.144, 33.240, 45.336
+======  ==========================================
+
+The tile's sign-off configuration feeds it at these heights on each of its
+seven M5 straps per net, and the routed tile reads 0.29% against its 0.5%.
+
+The M9 straps are 1.6 um wide at a 24.8 um pitch for each net. The bumps are
+16 um pads in rows 19.6 um apart across the die, VDD and VSS in turn, with
+the middle row (y = 68.04 um) VDD. In a row they are 49.6 um apart, over
+every second M9 strap of their net, and the VSS rows are offset by half a
+strap pitch from the VDD rows. That gives 30 VDD bumps in rows at 28.84,
+68.04 and 107.24 um and 40 VSS bumps in rows at 9.24, 48.44, 87.64 and
+126.84 um, so each net is fed every 49.6 um along a row and every 39.2 um
+across the rows, and the outer VSS rows lie 9.24 um from the edges. For the
+drop analysis each bump feeds its M9 strap at five points 4 um apart under
+the pad. The power grid stage writes them to ``reports/supply_bumps.txt``,
+and the top's sign-off configuration takes them from there.
+
+Each SRAM counts 4 mW, and each tile instance counts with its own run's
+power. The routed top reads 1.18% on each net, within its 2.5%, so the two
+levels add to 1.47% of the 3%.
 
 Port budgets
 ============
@@ -697,24 +810,44 @@ Port budgets
 Top
 ---
 
-Budgets count from the mean clock arrival at the port registers. Inputs are
-driven by BUFx4 (RVT) and outputs load 10 fF.
+Budgets count from the mean clock arrival at the top's own port registers.
+Inputs are driven by BUFx4 (RVT) and outputs load 10 fF.
 
-========================================  =====  ================  ================
-ports                                     mode   input delay       output delay
-========================================  =====  ================  ================
-``tex_data``, ``tex_tag``, ``tex_valid``  func   0 min, 460 max
-``tex_ready``                             func                     0 min, 460 max
-``seed_*``                                func   0 min, 320 max    0 min, 320 max
-``apb_*``                                 func   0 min, 4 ns max   0 min, 4 ns max
-``scan_in``, ``scan_out``                 func   0 min, 4 ns max   0 min, 4 ns max
-every port                                shift  0 min, 4 ns max   0 min, 4 ns max
-========================================  =====  ================  ================
+=============================================  =====  ================  ================
+ports                                          mode   input delay       output delay
+=============================================  =====  ================  ================
+``tex_data``, ``tex_tag``, ``tex_valid``       func   0 min, 460 max
+``tex_ready``                                  func                     0 min, 460 max
+``seed_*``                                     func   0 min, 320 max    0 min, 320 max
+``apb_*``                                      func   0 min, 4 ns max   0 min, 4 ns max
+``scan_in[7:0]``                               func   0 min, 100 max
+``scan_in[10:8]``, ``scan_out[10:0]``          func   0 min, 320 max    0 min, 320 max
+``scan_in[11]``, ``scan_out[11]``              func   0 min, 4 ns max   0 min, 4 ns max
+every port                                     shift  0 min, 4 ns max   0 min, 4 ns max
+=============================================  =====  ================  ================
 
 Delays are in ps unless marked. The texel budget leaves 709 - 460 - 21 =
 228 ps to capture, so the capture flops sit at the west pins with one buffer in
 front, and ``tex_ready`` comes straight from a flop. The seed port leaves
 368 ps each way. ``scan_en`` is held at 0 in func.
+
+The scan ports are quiet in func, but each keeps the budget of the logic at
+its ends. Chains 8 to 10 start and end at the top's ``clk`` registers and take
+the seed port's 320 ps, and chain 11 runs on ``pclk`` and takes the APB's
+4 ns. Chains 0 to 7 run from their pins through one buffer straight into
+tile 0, so their inputs share the cycle with the tile's own input path:
+
+- the tile view asks for the data 211 ps before tile 0's clock pin,
+- the budget counts from the top's registers, which the clock reaches about
+  108 ps after tile 0's pin (the tile's own latency, less the lead of the
+  top's registers after extraction),
+- the port, the buffer and the wire take 36 ps, and 5% OCV on the 640 ps of
+  clock latency that the two ends do not share takes 32 ps.
+
+Of the 709 - 21 - 211 = 477 ps after tile 0's pin, 320 ps outside would leave
+-19 ps, which is what sign-off found. These inputs therefore get 100 ps
+outside, which leaves about 200 ps. Their outputs come from tile 15 and keep
+the 320 ps of the other ``clk`` chains.
 
 Tile
 ----
@@ -739,9 +872,9 @@ credited and stay as margin.
 
 Most chain inputs therefore need hold cells, and a short tile clock tree keeps
 their number down, because the derate on the tile's own unshared path counts
-against every input at once. The tile's tree is built from SLVT buffers (127 ps
+against every input at once. The tile's tree is built from SLVT buffers (138 ps
 of latency at SS in the routed tile). The hold cells and hold repair buffers
-take 5.7% of the routed tile's cell area, against the 7% limit.
+take 5.5% of the routed tile's cell area, against the 7% limit.
 
 For setup, the tile drives its outputs within 709 - 21 - 540 = 148 ps of its
 mean clock. Adding about 5 ps of channel wire, the 20 ps pin skew and the 30 ps
@@ -760,20 +893,55 @@ every input                                                   shift  -50 min, 4,
 every output                                                  shift                       0 min, 4,000 max
 ============================================================  =====  ===================  ===================
 
-``scan_en_in`` is held at 0 in func and is 1 at the SE pins in shift. Its only
-timed ends are the clock gates' test enables in shift, which the 10 ns period
-leaves far from critical even after the 16 feedthroughs in series. The link
-hops at the two chain ends are timed at the top against the same budgets.
+The link hops at the two chain ends are timed at the top against the same
+budgets.
 
 Sign-off times each level against its budgets and does not check that
 they match, so the project's flat timing run across both levels confirms them
 on the routed design.
 
+Scan enable feedthrough
+-----------------------
+
+``scan_en_in`` is held at 0 in func and is 1 at the scan flops' SE pins in
+shift. In shift it also reaches the clock gates' test enables, and it leaves
+on ``scan_en_out`` for the next tile, so ``scan_en`` runs through the
+feedthroughs of all 16 tiles in series before it reaches the clock gates of
+tile 15. Without a bound flat timing measured 452 ps a tile at SS, and the
+test enables of the last tiles missed by up to 1.79 ns.
+
+The top's 4 ns input budget and its own enable tree (about 420 ps at SS)
+leave some 5.5 ns of the 10 ns period for 15 feedthroughs with their channels
+and one tile's own enable tree, about 340 ps a tile. The tile's bounds count
+from its clock edge like its port budgets, so they also hold the tile's clock
+latency (at most about 150 ps at SS):
+
+====================================================  ==========  ===================
+path                                                  bound (ps)  left for the path
+====================================================  ==========  ===================
+``scan_en_in`` to ``scan_en_out``                     450         about 300 ps
+``scan_en_in`` to the clock gates' test enables       600         about 450 ps
+====================================================  ==========  ===================
+
+The chain then takes at most 15 x 300 + 450 ps, about 5 ns with the channels.
+In the shift constraints they are maximum delays that also count the 4 ns
+budget of each port on the way (8,450 and 4,600 ps). The flow holds the same bounds, the
+second one to the SE pins of the scan flops and clock gates alike. The tile's
+timing views are written from the shift constraints, so they carry the arc
+from ``scan_en_in`` to ``scan_en_out`` and the checks at ``scan_en_in``. The
+views also give ``scan_en_out`` the function of ``scan_en_in``, so that the
+top's case analysis in func reaches every tile.
+
+The routed tile's feedthrough now takes 230 ps at SS, and timed flat the
+chain passes tile 15's clock gates with 1,919 ps to spare (tile-route-2).
+About half of the feedthrough is hold padding, because the two enable ports
+keep the chain's hold budgets.
+
 Cell limits
 ===========
 
 SLVT cells are at most 32% of the cells at each level, and hold buffers under
-7% of the cell area. The routed tile has 16.2% SLVT cells. The deepest logic
+7% of the cell area. The routed tile has 16.1% SLVT cells. The deepest logic
 is in the lanes (popcounts, split sums and their maximum), then the best-list
 merge and the engine's distance, argmin and group sums. The RTL is pipelined
 until placed timing at SS, with scan flops, clock gates, OCV and uncertainty,
@@ -788,10 +956,10 @@ synthesized with the tiles as black boxes.
 =========================  ===============  ==================================  ========================
 quantity                   plan             first synthesis                     layout
 =========================  ===============  ==================================  ========================
-tile cells                 about 18,000     8,720 (8,711 logic cells by         10,401 routed
+tile cells                 about 18,000     8,720 (8,711 logic cells by         10,459 routed
                                             sign-off's count)
 tile flops                                  1,575
-tile cell area             about 1,900 um2  1,200 um2 (1,315 um2 with scan      1,467 um2 routed
+tile cell area             about 1,900 um2  1,200 um2 (1,315 um2 with scan      1,477 um2 routed
                                             flops)
 top cells                  about 30,000     38,626                              about 50,000 placed
 clustering engine                           about 23,000
@@ -800,7 +968,7 @@ top cell area                               5,716 um2 (6,359 um2 with scan
                                             flops)
 =========================  ===============  ==================================  ========================
 
-All levels together come to 16 x 10,400 + 50,000, about 216,000 placed cells,
+All levels together come to 16 x 10,459 + 50,000, about 217,000 placed cells,
 against the planned 318,000.
 
 ``LANES`` is planned at 4 and accepted from 2 to 4. The RTL supports 2 and 4,
@@ -813,3 +981,12 @@ separate sums. The top is over its plan, and the engine alone takes about 60%
 of its cells.
 The planned sizes are corrected to these figures, never padded. The sign-off
 limits allow up to 36,000 cells in a tile and 60,000 at the top.
+
+RTL freeze
+==========
+
+The RTL was frozen at commit 6b61a98. Its last changes were made for placed
+timing at the top: the tag queue takes its push through a register, and the
+collector registers the stray mark before it counts it. Since the freeze an
+RTL change needs a reason from a report, a review or a failing test, and its
+commit message names that reason.
