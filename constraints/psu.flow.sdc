@@ -76,6 +76,12 @@ set_output_delay {*}$apb -min 0 [get_ports {scan_out[11]}]
 set_input_delay {*}$core -max 0 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
 
+# The enable reaches the tiles through their feedthroughs in series, about
+# 230 ps a tile, which no functional period can hold. Only shift uses these
+# paths, at 10 ns with a 4 ns input budget, so the flow bounds them to the
+# 6 ns that shift leaves and does not repair them against the core period.
+set_max_delay 6000 -from [get_ports scan_en] -to [get_pins */scan_en_in]
+
 # RESETS
 # rst_n and presetn are asynchronous at the pins and go straight into the
 # two-flop synchronizers. Their wires are bounded to one core period, and hold
