@@ -60,8 +60,10 @@ step early-top signoff_step build/ci/early-top.log run signoff/psu.toml \
     --early build/psu/place.def --out build/ci/early-top
 step eqcheck-top make --no-print-directory eqcheck-top
 
-# FLOORPLAN AND SCAN TARGETS
+# FLOORPLAN, SCAN AND OWN TARGETS
 step floorplan make --no-print-directory check-floorplan
+step own-targets make -k --no-print-directory intertile-nets cell-mix-tile cell-mix-top array-skew \
+    scan-shift-tile scan-shift-top xcheck-rtl xcheck-top
 
 echo
 for name in "${failures[@]}"; do
