@@ -42,8 +42,9 @@ port              dir  bits   clock  description
 The APB port follows APB3 and APB4 without ``pprot`` and ``pstrb``. No output
 depends combinationally on an input.
 
-A reset must be held low for at least two cycles of its own clock, with that
-clock running. The scan chains are described in the Schorl-PSU specification,
+A reset must be held low for at least three cycles of its own clock, with
+that clock running. A shorter pulse can let a transfer complete in the cycle
+in which the reset is first sampled. The scan chains are described in the Schorl-PSU specification,
 section Scan.
 
 Texel input

@@ -112,6 +112,8 @@ module psu_tb;
   real period_ns = 0.709;
   int clk_high_ps;
   int clk_low_ps;
+  realtime clk_fall_time = 0.0;
+  realtime pclk_fall_time = 0.0;
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -121,6 +123,7 @@ module psu_tb;
       #(clk_low_ps * 0.001);
       clk = 1'b1;
       #(clk_high_ps * 0.001);
+      clk_fall_time = $realtime;
       clk = 1'b0;
     end
   end
@@ -129,6 +132,7 @@ module psu_tb;
     #2.3;
     forever begin
       #5.0;
+      if (pclk) pclk_fall_time = $realtime;
       pclk = ~pclk;
     end
   end
@@ -375,6 +379,98 @@ module psu_tb;
     end
   end
 
+  // RESET RELEASE
+  // The bench releases both pins at falling edges, so edge 1 is the next
+  // rising edge of the domain's clock. From there the first texel beat with
+  // tex_valid held is taken at clk edge 25, and an APB transfer set up in the
+  // cycle after edge 1 completes at pclk edge 6.
+  localparam int CORE_RELEASE_EDGE = 25;
+  localparam int APB_RELEASE_EDGE = 6;
+
+  logic core_released = 1'b0;         // rst_n released since the last rising edge
+  int core_release_edge = 0;          // 0 while no count runs
+  logic core_release_held = 1'b0;     // tex_valid high at every edge of the count
+  int core_releases_timed = 0;
+  int core_releases_required = 0;
+
+  logic apb_released = 1'b0;
+  int apb_release_edge = 0;
+  int apb_releases_timed = 0;
+  int apb_releases_required = 0;
+
+  task automatic release_core_reset();
+    if ($realtime != clk_fall_time || clk !== 1'b0) fail("rst_n released away from a falling clk edge");
+    rst_n = 1'b1;
+    core_released = 1'b1;
+  endtask
+
+  task automatic release_apb_reset();
+    if ($realtime != pclk_fall_time || pclk !== 1'b0) fail("presetn released away from a falling pclk edge");
+    presetn = 1'b1;
+    apb_released = 1'b1;
+  endtask
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      core_release_edge = 0;
+    end else if (core_released) begin
+      core_release_edge = 1;
+      core_release_held = 1'b1;
+    end else if (core_release_edge > 0) begin
+      core_release_edge++;
+    end
+    core_released = 1'b0;
+
+    if (core_release_edge > 0) begin
+      core_release_held &= tex_valid;
+      if (!core_release_held) begin
+        core_release_edge = 0;
+      end else if (tex_ready === 1'b1 && core_release_edge < CORE_RELEASE_EDGE) begin
+        fail($sformatf("texel beat taken at clk edge %0d after the core reset, expected edge %0d",
+                       core_release_edge, CORE_RELEASE_EDGE));
+        core_release_edge = 0;
+      end else if (core_release_edge == CORE_RELEASE_EDGE) begin
+        if (tex_ready !== 1'b1)
+          fail($sformatf("no texel beat taken at clk edge %0d after the core reset with tex_valid held",
+                         CORE_RELEASE_EDGE));
+        core_releases_timed++;
+        core_release_edge = 0;
+      end
+    end
+  end
+
+  // Only a transfer whose setup phase is sampled at edge 2 is timed. One
+  // that is already under way at edge 1 is left to the reset windows.
+  always @(posedge pclk) begin
+    if (!presetn) begin
+      apb_release_edge = 0;
+    end else if (apb_released) begin
+      apb_release_edge = 1;
+    end else if (apb_release_edge > 0) begin
+      apb_release_edge++;
+    end
+    apb_released = 1'b0;
+
+    if (apb_release_edge == 1 && apb_psel) apb_release_edge = 0;
+    if (apb_release_edge == 2 && !(apb_psel && !apb_penable)) apb_release_edge = 0;
+
+    if (apb_release_edge > 2) begin
+      if (!(apb_psel && apb_penable)) begin
+        fail($sformatf("APB transfer left at pclk edge %0d after the APB reset before it completed", apb_release_edge));
+        apb_release_edge = 0;
+      end else if (apb_pready === 1'b1 && apb_release_edge < APB_RELEASE_EDGE) begin
+        fail($sformatf("APB transfer completed at pclk edge %0d after the APB reset, expected edge %0d",
+                       apb_release_edge, APB_RELEASE_EDGE));
+        apb_release_edge = 0;
+      end else if (apb_release_edge == APB_RELEASE_EDGE) begin
+        if (apb_pready !== 1'b1)
+          fail($sformatf("APB transfer not completed at pclk edge %0d after the APB reset", APB_RELEASE_EDGE));
+        apb_releases_timed++;
+        apb_release_edge = 0;
+      end
+    end
+  end
+
   // SEED SINK
   int sink_rate = 100;                // percent of cycles with seed_ready high
   logic sink_hold = 1'b0;             // seed_ready held low
@@ -536,16 +632,29 @@ module psu_tb;
     @(negedge clk);
     rst_n = 1'b0;
     repeat (low_cycles) @(negedge clk);
-    rst_n = 1'b1;
+    release_core_reset();
+  endtask
+
+  task automatic pulse_core_reset_with_read(input int low_cycles);
+    logic [31:0] data;
+    logic slverr;
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (low_cycles) @(negedge clk);
+    fork
+      release_core_reset();
+      apb_read(ADDR_STATUS, data, slverr);
+    join
+    if (slverr) fail("pslverr on a STATUS read right after a core reset");
   endtask
 
   task automatic reset_both();
     rst_n = 1'b0;
     presetn = 1'b0;
     repeat (8) @(negedge pclk);
-    presetn = 1'b1;
+    release_apb_reset();
     @(negedge clk);
-    rst_n = 1'b1;
+    release_core_reset();
     wait_tex_ready("the first reset");
   endtask
 
@@ -598,7 +707,12 @@ module psu_tb;
     read_expect(ADDR_LOAD_BEATS, '1, loads_since_reset, "LOAD_BEATS at the end");
     if (core_resets == 0) read_expect(ADDR_STRAY_BEATS, '1, '0, "STRAY_BEATS at the end");
     wait_register(ADDR_STATUS, STATUS_ALL, STATUS_IDLE, "STATUS at the end");
+    if (core_releases_timed < core_releases_required)
+      fail($sformatf("%0d core reset releases timed, %0d required", core_releases_timed, core_releases_required));
+    if (apb_releases_timed < apb_releases_required)
+      fail($sformatf("%0d APB reset releases timed, %0d required", apb_releases_timed, apb_releases_required));
     @(negedge clk);
+    $display("run %s: %0d core and %0d APB reset releases timed", test_name, core_releases_timed, apb_releases_timed);
     $display("run %s: %0d blocks, %0d load beats, %0d records, %0d records lost to core resets",
              test_name, blocks_accepted, loads_accepted, records_received, lost_records);
     if (failures == 0) $display("BENCH PASS");
@@ -952,7 +1066,7 @@ module psu_tb;
       for (int r = 0; r < 20; r++) begin
         if (r == 6) begin
           wait_cycles(1 + 7 * n);
-          rst_n = 1'b1;
+          release_core_reset();
         end
         apb_read(ADDR_STATUS, status, slverr);
         if (slverr) fail("pslverr on a STATUS read during a core reset");
@@ -975,18 +1089,20 @@ module psu_tb;
   endtask
 
   task automatic run_core_reset();
-    int offsets [3] = '{2, 11, 29};
+    int offsets [5] = '{2, 11, 29, 7, 43};
+    int low_cycles [5] = '{4, 4, 4, 3, 13};
     start_common();
+    core_releases_required = $size(offsets);
 
     // mid-traffic with result requests in flight
     queue_random(24);
     foreach (offsets[n]) begin
-      sink_rate = n == 1 ? 50 : 100;
+      sink_rate = n % 2 == 1 ? 50 : 100;
       wait_full_burst();
       wait_cycles(offsets[n]);
       queue_random(24);
       core_resets++;
-      pulse_core_reset(4);
+      pulse_core_reset(low_cycles[n]);
       if (!tex_valid) fail("no block offered when the core reset ended");
     end
     sink_rate = 100;
@@ -1025,9 +1141,11 @@ module psu_tb;
   endtask
 
   task automatic run_apb_reset();
+    int low_cycles [3] = '{2, 3, 7};
     logic [31:0] data;
     logic slverr;
     start_common_reset();
+    apb_releases_required = $size(low_cycles);
 
     send_command(COMMAND_ENTER);
     wait_register(ADDR_STATUS, STATUS_LOAD_MODE, STATUS_LOAD_MODE, "load mode entered");
@@ -1039,7 +1157,7 @@ module psu_tb;
     @(negedge pclk);
     presetn = 1'b0;
     repeat (10) @(negedge pclk);
-    presetn = 1'b1;
+    release_apb_reset();
     apb_transfer(1'b0, ADDR_IRQ_ENABLE, '0, data, slverr, 1'b1);
     if (slverr || data !== '0) fail($sformatf("IRQ_ENABLE reads %08h (pslverr %b) right after the APB reset", data, slverr));
     if (loads_accepted >= LOAD_BEAT_COUNT) fail("the load ended before the APB reset could meet it");
@@ -1049,6 +1167,19 @@ module psu_tb;
     wait_sent("rest of the boot load");
     wait_register(ADDR_LOAD_BEATS, '1, LOAD_BEAT_COUNT, "LOAD_BEATS over the APB reset");
     if (apb_irq !== 1'b0) fail("apb_irq high with IRQ_ENABLE back at zero");
+
+    // short APB resets in load mode, each with a read set up in the cycle after edge 1
+    foreach (low_cycles[n]) begin
+      write_expect(ADDR_IRQ_ENABLE, 32'h7, 1'b0, "IRQ_ENABLE before a short APB reset");
+      @(negedge pclk);
+      presetn = 1'b0;
+      repeat (low_cycles[n]) @(negedge pclk);
+      release_apb_reset();
+      apb_read(ADDR_IRQ_ENABLE, data, slverr);
+      if (slverr || data !== '0)
+        fail($sformatf("IRQ_ENABLE reads %08h (pslverr %b) after a short APB reset", data, slverr));
+    end
+    wait_register(ADDR_STATUS, STATUS_LOAD_MODE | STATUS_CORE_RESET, STATUS_LOAD_MODE, "load mode kept over the short APB resets");
     send_command(COMMAND_LEAVE);
     wait_register(ADDR_STATUS, STATUS_LOAD_MODE | STATUS_CHANGE_PENDING, '0, "load mode left");
 
@@ -1058,8 +1189,9 @@ module psu_tb;
 
   // Offers APB transfers all through an APB reset. The reset falls in the
   // setup phase (offset 0) or the access phase (offset 1) of a write, and a
-  // read starts in the first cycle after it.
-  task automatic apb_reset_in_transfer(input int offset, input logic [31:0] value);
+  // read is set up in the cycle of the release, or in the cycle after edge 1
+  // when late is set.
+  task automatic apb_reset_in_transfer(input int offset, input logic [31:0] value, input logic late = 1'b0);
     logic [31:0] data;
     logic slverr;
     logic done;
@@ -1080,17 +1212,24 @@ module psu_tb;
       if (!apb_penable) apb_penable = 1'b1;
       else if (done) apb_penable = 1'b0;
     end
-    presetn = 1'b1;
-    apb_transfer(1'b0, ADDR_IRQ_ENABLE, '0, data, slverr, 1'b1);
+    if (late) begin
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
+    end
+    release_apb_reset();
+    apb_transfer(1'b0, ADDR_IRQ_ENABLE, '0, data, slverr, !late);
     if (slverr || data !== '0)
       fail($sformatf("IRQ_ENABLE reads %08h (pslverr %b) in the first cycle after an APB reset", data, slverr));
   endtask
 
   task automatic run_port_reset();
+    int low_cycles [3] = '{3, 5, 11};
     logic [31:0] data;
     logic slverr;
     int waited;
     start_common();
+    core_releases_required = 1 + $size(low_cycles);
+    apb_releases_required = 2;
 
     // core reset with a block offered, a record held back and an APB read under way
     sink_hold = 1'b1;
@@ -1113,16 +1252,29 @@ module psu_tb;
     sink_hold = 1'b0;
     trim_source(8);
     wait_register(ADDR_STATUS, STATUS_CORE_RESET, STATUS_CORE_RESET, "STATUS.CORE_RESET during a core reset", 6);
-    while (core_low_edges < 150) @(negedge clk);
+    do @(negedge clk); while (core_low_edges < 150);
     if (!tex_valid) fail("no block offered when the core reset ended");
     fork
-      rst_n = 1'b1;
+      release_core_reset();
       apb_read(ADDR_STATUS, data, slverr);
     join
     if (slverr) fail("pslverr on a STATUS read right after a core reset");
     drain("blocks after the core reset");
     wait_register(ADDR_BLOCKS_IN, '1, blocks_since_reset, "BLOCKS_IN since the core reset");
     wait_register(ADDR_RECORDS_OUT, '1, records_since_reset, "RECORDS_OUT since the core reset");
+
+    // short core resets in traffic, each released with an APB read under way
+    sink_rate = 40;
+    foreach (low_cycles[n]) begin
+      queue_random(24);
+      wait_cycles(200 + 150 * n);
+      core_resets++;
+      pulse_core_reset_with_read(low_cycles[n]);
+      if (!tex_valid) fail("no block offered when the core reset ended");
+      drain("blocks after a short core reset");
+    end
+    sink_rate = 100;
+    wait_register(ADDR_BLOCKS_IN, '1, blocks_since_reset, "BLOCKS_IN after the short core resets");
 
     // APB resets with blocks offered and records held back
     queue_random(20);
@@ -1136,6 +1288,8 @@ module psu_tb;
     apb_reset_in_transfer(1, 32'h6);
     repeat (2) @(negedge pclk);
     if (apb_irq !== 1'b0) fail("apb_irq high after an APB reset");
+    apb_reset_in_transfer(0, 32'h3, 1'b1);
+    apb_reset_in_transfer(1, 32'h7, 1'b1);
     read_expect(ADDR_ID, '1, ID_VALUE, "ID after the APB resets");
     sink_rate = 100;
     finish_run();
