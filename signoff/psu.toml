@@ -56,6 +56,42 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops are swapped for scan flops after the floorplan and stitched into chains after placement"
 
+# STRUCTURE
+# Every writable field of the register map lies in bits 2:0 (COMMAND,
+# IRQ_STATUS, IRQ_ENABLE), so the other write data bits are read by nothing.
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[3]", "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "the register map's writable fields are bits 2:0; the other write data bits are ignored"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.pin_q"]
+reason = "the core reset pin is asynchronous and enters its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset.pin_q"]
+reason = "the APB reset pin is asynchronous and enters its two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.cmd_req_q", "u_apb_regs.status_ack_q", "u_core_bridge.cmd_ack_q", "u_core_bridge.status_req_q", "u_core_reset.logic_q"]
+reason = "the four-phase request and acknowledge of the command and status handshakes, and the core's reset level read as STATUS.CORE_RESET, each cross through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.cmd_code_q"]
+reason = "the command code is held while the command request is up; the core takes it in the cycle its synchronized request first rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_bridge.load_mode_q", "u_core_bridge.change_pending_q", "u_core_bridge.idle_q", "u_core_bridge.blocks_in_q", "u_core_bridge.records_out_q", "u_core_bridge.load_beats_q", "u_core_bridge.stray_beats_q"]
+reason = "the status snapshot is held while the status request is up; the APB side copies it, and compares it for the interrupt bits, in the cycle its synchronized request is seen"
+
 # SUPPLY BUMPS
 # 16 um bumps in rows 19.6 um apart, VDD and VSS in turn, 49.6 um apart along
 # a row over every second M9 strap of their net, each fed at five points along
