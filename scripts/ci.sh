@@ -42,9 +42,9 @@ step own-checks make --no-print-directory check-scripts check-flow-gate
 
 # FUNCTION
 step bench-top signoff_step build/ci/bench-top.log run signoff/psu.toml \
-    --only lock,design,bench,mutants --out build/ci/bench-top
+    --only lock,design,bench,coverage,mutants --out build/ci/bench-top
 step bench-tile signoff_step build/ci/bench-tile.log run signoff/psu_tile.toml \
-    --only lock,design,bench,mutants --out build/ci/bench-tile
+    --only lock,design,bench,coverage,mutants --out build/ci/bench-tile
 
 # TILE FLOW, THROUGH DETAILED ROUTING
 step flow-tile make --no-print-directory tile
