@@ -18,7 +18,11 @@ def level_drop(path):
         raise ValueError(f"{path} has no ir check")
     for figures in (check.get("figures", {}), report.get("figures", {})):
         if FIGURE in figures:
-            return float(figures[FIGURE]), check.get("status", "unknown")
+            value = figures[FIGURE]
+            # A check's own figures carry the value in a table of their own.
+            if isinstance(value, dict):
+                value = value["value"]
+            return float(value), check.get("status", "unknown")
     raise ValueError(f"{path} has no {FIGURE} figure (ir status {check.get('status', 'unknown')})")
 
 
