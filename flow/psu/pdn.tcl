@@ -38,7 +38,10 @@ set m8_spacing [expr {$m8_pitch / 2 - $m8_width}]
 # region. M8 and M9 carry the mesh over the whole die and are the top's supply
 # pins, where the bumps feed it. Vias through V6 keep a pitch of 78 nm, and
 # through V8 of 114 nm, because the generated arrays are tighter than the
-# spacing rules.
+# spacing rules. A stack from M5 to M8 is held to seven rows of cuts (0.52 um),
+# because its M6 landing takes the height of the array and M6 may be at most
+# 0.64 um wide. Full arrays also put one more V7 row than V6 rows under
+# an M8 strap, and the outer V7 cuts then overhang the M7 landing.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -48,14 +51,14 @@ add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing $m8_spacing -pitch 
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 10.8 -pitch 24.8 -offset 4.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078 -max_rows 7
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # TILES
 # A tile keeps its supplies on its M5 straps. The top's M8 straps drop onto
-# them through via stacks wherever they cross.
+# them through via stacks wherever they cross, held to seven rows as above.
 define_pdn_grid -name tile_feed -macro -cells psu_tile -voltage_domains CORE
-add_pdn_connect -grid tile_feed -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid tile_feed -layers {M5 M8} -cut_pitch 0.078 -max_rows 7
 
 # SRAMS
 # The SRAM's supply pins run across it on M4, under the control region's M5
