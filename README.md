@@ -14,58 +14,55 @@ top `psu` with the control logic and three 256x128 pattern SRAMs.
 ## Targets and results
 
 Figures are from the whole sign-off runs recorded in `runs/tile-route-2.rst`
-(tile, commit 2d8dad8) and `runs/top-signoff-1.rst` (top, commit 1040096),
-and from the project's own checks on the same layouts. Figures that touch the
-SRAM rest on its typical-only view and are estimates.
+(tile, layout of commit 2d8dad8, run again at b013016 with the same result)
+and `runs/top-signoff-2.rst` (top, commit 9386f65), and from the project's
+own checks on the same layouts. Figures that touch the SRAM rest on its
+typical-only view and are estimates.
 
 | target | limit | tile | top |
 |---|---|---|---|
-| core clock, setup at SS (func) | 709 ps, slack >= 0 | +25.8 ps | +5.4 ps |
-| hold at SS and FF, both modes | slack >= 0 | +9.5 ps | +4.2 ps |
-| shift mode, setup at SS | 10 ns, slack >= 0 | passes | +198.7 ps |
+| core clock, setup at SS (func) | 709 ps, slack >= 0 | +25.8 ps | +13.0 ps |
+| hold at SS and FF, both modes | slack >= 0 | +9.5 ps | -0.45 ps at FF on one texel input (open) |
+| shift mode, setup at SS | 10 ns, slack >= 0 | passes | +205.0 ps |
 | throughput, block_cycles x lanes | <= 192, lanes 2 to 4 | | 48 x 4 = 192 |
-| static drop per rail | 0.5% tile, 2.5% top, 3% summed | 0.29% | 1.24% (sum 1.53%) |
-| array skew at register pins, flat | 120 ps | | 24.3 ps (77.3 ps with OCV) |
-| SLVT share of cells | <= 32% | 16.1% | 18.6% |
-| hold buffers, share of cell area | < 7% | 5.5% | 3.7% |
+| static drop per rail | 0.5% tile, 2.5% top, 3% summed | 0.29% | 1.37% (sum 1.66%) |
+| array skew at register pins, flat | 120 ps | | 25.4 ps (78.5 ps with OCV) |
+| SLVT share of cells | <= 32% | 16.1% | 17.4% |
+| hold buffers, share of cell area | < 7% | 5.5% | 3.0% |
 | longest inter-tile net | channel + 2 um = 11.94 um | | 9.98 um, one layer |
-| utilization at the start | 68% tile, 62% top | 68% (76% routed) | 62% (64% routed) |
+| utilization at the start | 68% tile, 62% top | 70.4% placed | 61.5% placed |
 | router DRC, overflow | 0 | 0, 0 | 0, 0 |
-| kit DRC beyond a stock block's | none | none | 1,017 markers in 2 rules (open) |
+| kit DRC beyond a stock block's | none | none | none |
+| LVS (traced pins and wells) | clean | clean | clean |
 | coverage of lines and branches | 90% | 100%, 100% | 100%, 100% |
-| mutants caught | 85% overall, 70% in control | 93%, 75% | 90%, 90% |
-| cells | about 18,000 tile, 30,000 top | 10,459 placed | 57,071 placed |
+| mutants caught | 85% overall, 70% in control | 93%, 75% | 90%, 100% |
+| cells | about 18,000 tile, 30,000 top | 10,459 placed | 56,006 placed |
 
-All levels together hold 224,415 placed cells (16 tiles of 10,459 and the
-top's 57,071), against the 318,000 first estimated: the tile scores its 24
+All levels together hold 223,350 placed cells (16 tiles of 10,459 and the
+top's 56,006), against the 318,000 first estimated: the tile scores its 24
 relabelings as the best of six partition-pair splits, which needs about half
 the planned logic, and `LANES` is already at 4, the top of its range. The
 specification's Sizing section gives the counts.
 
 ## Status
 
-The tile is signed off: its last whole run ends SIGNOFF PASS. The top is
-not signed off yet. Its last whole run (`runs/top-signoff-1.rst`) failed
-DRC on two rule classes in the power via stacks, and structure, crossings
-and record for configuration entries that have since been added. What is
-open stands in `signoff/pending`:
-
-- DRC at the top: 900 markers of the M6 maximum width and 117 of the V7
-  enclosure by M7, in the power grid's via stacks.
-- Flat timing across both levels misses by 3.2 ps (setup at SS, texel
-  capture) and 1.7 ps (hold at FF, two outputs), because the flat run counts
-  the port budgets from the mean clock of all registers, tiles included.
-  Sign-off, which counts from the top's own registers, passes the same paths.
+The tile is signed off: its last whole run ends SIGNOFF PASS. The top is not
+signed off. Its last whole run (`runs/top-signoff-2.rst`) passed every check
+but one hold endpoint at FF, 0.45 ps short on `tex_tag[11]` into its texel
+capture register, in both modes. That miss stands in `signoff/pending` and
+is to be closed by an ECO stage on the routed database.
 
 Closed: the full RTL of both levels at `LANES` = 4, the testbench with its
 ten runs, coverage and mutants at both levels, both levels placed and routed
-with no overflow and no router DRC, the GDS of both levels, the tile's views,
-and the project's own checks (scan shift through every chain, the four-state
-reset check, equivalence of each level's last netlist, inter-tile nets,
-array skew, cell mix and the floorplan check). The RTL was frozen at commit
-6b61a98; the specification's RTL freeze section says what a later change
-needs. The SRAM of the platform ships no layout, so its cells are empty in
-the top's GDS, as in the stock flow.
+with no overflow and no router DRC, the GDS of both levels with no DRC
+marker beyond a stock block's, the tile's views, flat timing of both modes
+at SS and FF across the levels, and the project's own checks (scan shift
+through every chain, the four-state reset check, equivalence of each level's
+last netlist, inter-tile nets, array skew, cell mix, the flat IR sum and the
+floorplan check). The RTL was frozen at commit 6b61a98; the specification's
+RTL freeze section says what a later change needs. The platform ships no
+layout for the SRAM, so its cells are empty in the top's GDS, as in the
+stock flow.
 
 ## Building and testing
 
