@@ -80,3 +80,11 @@ max = 4.0
 figure = "lane_cycles_per_block"       # 3,072 patterns over 16 tiles
 value = "bench_block_cycles * bench_lanes"
 max = 192.0
+
+# OUTLINE
+# 62% starting utilization of the frozen netlist: 16 tile outlines of
+# 1,959.55 um2, three SRAMs of 16.72 x 84 um and 7,510 um2 of top cells at
+# the first placement, 43,076 um2 in all, over 0.62.
+[[goal]]
+figure = "die_area_um2"
+max = 69500.0

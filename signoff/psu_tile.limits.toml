@@ -23,3 +23,10 @@ period_ns = 10.0
 [[timing.clock]]
 name = ["*"]
 uncertainty_ns = [0.008, 0.021]
+
+# OUTLINE
+# 68% starting utilization of the frozen netlist: 1,393 um2 of cells at the
+# first placement (scan flops, taps and placement buffers) over 0.68.
+[[goal]]
+figure = "die_area_um2"
+max = 2050.0
