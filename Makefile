@@ -7,7 +7,7 @@ include tools/tools.mk
 
 .DELETE_ON_ERROR:
 .NOTINTERMEDIATE:
-.PHONY: tile synth-tile floorplan-tile place-tile cts-tile route-tile gds-tile views-tile picture-tile \
+.PHONY: tile synth-tile floorplan-tile place-tile cts-tile route-tile eco-tile gds-tile views-tile picture-tile \
 	route-picture-tile early-tile FORCE
 
 # LEVELS
@@ -27,7 +27,8 @@ synth-tile: $(BUILD)/psu_tile/synth.v
 floorplan-tile: $(BUILD)/psu_tile/pdn.odb
 place-tile: $(BUILD)/psu_tile/place.odb
 cts-tile: $(BUILD)/psu_tile/cts.odb
-route-tile: $(BUILD)/psu_tile/final.odb
+route-tile: $(BUILD)/psu_tile/route.odb
+eco-tile: $(BUILD)/psu_tile/eco.odb
 gds-tile: $(BUILD)/psu_tile/final.gds
 views-tile: $(psu_tile_VIEWS)
 tile: gds-tile views-tile
@@ -78,9 +79,13 @@ $(BUILD)/%/route.md5: FORCE | $(BUILD)/%/cts.odb
 	@$(call stamp,$@,$(BUILD)/$*/cts.odb flow/$*/route.tcl flow/$*/corners.tcl flow/common/summary.tcl \
 		$($*_FLOW_SDC) $(flow_common))
 
-$(BUILD)/%/final.md5: FORCE | $(BUILD)/%/route.odb
-	@$(call stamp,$@,$(BUILD)/$*/route.odb flow/$*/finish.tcl flow/$*/corners.tcl flow/common/summary.tcl \
-		$($*_FLOW_SDC) $(flow_common))
+$(BUILD)/%/eco.md5: FORCE | $(BUILD)/%/route.odb
+	@$(call stamp,$@,$(BUILD)/$*/route.odb flow/$*/eco.tcl flow/common/eco.tcl flow/$*/corners.tcl \
+		flow/common/summary.tcl $($*_FLOW_SDC) $(flow_common))
+
+$(BUILD)/%/final.md5: FORCE | $(BUILD)/%/eco.odb
+	@$(call stamp,$@,$(BUILD)/$*/eco.odb flow/$*/finish.tcl flow/common/finish.tcl flow/$*/corners.tcl \
+		flow/common/summary.tcl $($*_FLOW_SDC) $(flow_common))
 
 $(BUILD)/%/gds.md5: FORCE | $(BUILD)/%/final.odb
 	@$(call stamp,$@,$(BUILD)/$*/final.def flow/common/gds_merge.py)
@@ -111,6 +116,9 @@ $(BUILD)/%/cts.odb: $(BUILD)/%/cts.md5
 $(BUILD)/%/route.odb: $(BUILD)/%/route.md5
 	$(call layout_recipe,$*,route)
 
+$(BUILD)/%/eco.odb: $(BUILD)/%/eco.md5
+	$(call layout_recipe,$*,eco)
+
 $(BUILD)/%/final.odb: $(BUILD)/%/final.md5
 	$(call layout_recipe,$*,finish)
 
@@ -140,10 +148,9 @@ include tools/checks.mk
 ci:
 	bash scripts/ci.sh
 
-# The flow gate must fail on a summary with negative slack and router DRC.
+# The flow gate must fail on negative slack and on router DRC, and pass a
+# summary whose only markers are of another kind.
 check-flow-gate:
-	@if python3 scripts/flow_gate.py psu_tile final tests/cases/checks/flow_gate_bad.txt; then \
-		echo "flow gate passed a deliberately bad summary"; exit 1; \
-	else \
-		echo "flow gate failed the deliberately bad summary, as it must"; \
-	fi
+	@$(call check_case,flow_gate_good,PASS,python3 scripts/flow_gate.py psu final $(CASES)/flow_gate_good.txt)
+	@$(call check_case,flow_gate_bad,FAIL,python3 scripts/flow_gate.py psu_tile final $(CASES)/flow_gate_bad.txt)
+	@$(call check_case,flow_gate_drc_bad,FAIL,python3 scripts/flow_gate.py psu final $(CASES)/flow_gate_drc_bad.txt)

@@ -3,8 +3,10 @@
 
 Reads build/LEVEL/reports/STAGE_summary.txt, where the flow writes one line
 per corner ("ss  setup WNS  18.8 ps  TNS ... hold WNS ...") and a line
-"router DRC markers N" after routing; a placement summary gives "worst slack
-max N" and "worst slack min N" instead. A miss passes only when signoff/pending
+"router DRC markers N" after routing, which counts the detailed router's own
+check alone; markers of other kinds, such as global-route congestion, stand on
+lines "other markers NAME N" and are not gated. A placement summary gives
+"worst slack max N" and "worst slack min N" instead. A miss passes only when signoff/pending
 lists it under the key flow-LEVEL-ITEM (ITEM: setup, hold, drc).
 """
 import re
