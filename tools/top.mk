@@ -8,17 +8,18 @@ psu_FLOW_SDC = constraints/psu.flow.sdc
 TILE_VIEWS = $(BUILD)/psu_tile/views
 export TILE_VIEWS
 
-.PHONY: top synth-top floorplan-top place-top cts-top route-top gds-top flat-timing-top picture-top \
+.PHONY: top synth-top floorplan-top place-top cts-top route-top eco-top gds-top flat-timing-top picture-top \
 	route-picture-top early-top check-floorplan
 
 synth-top: $(BUILD)/psu/synth.v
 floorplan-top: $(BUILD)/psu/pdn.odb
 place-top: $(BUILD)/psu/place.odb
 cts-top: $(BUILD)/psu/cts.odb
-route-top: $(BUILD)/psu/final.odb
+route-top: $(BUILD)/psu/route.odb
+eco-top: $(BUILD)/psu/eco.odb
 gds-top: $(BUILD)/psu/final.gds
 flat-timing-top: $(BUILD)/psu/reports/array_clock.txt
-top: gds-top flat-timing-top
+top: gds-top flat-timing-top views-top
 
 picture-top: $(BUILD)/psu/place.odb
 	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/psu/place.def IMAGE=$(BUILD)/psu/reports/place_full.png \
@@ -72,8 +73,11 @@ $(BUILD)/psu/cts.md5: FORCE | $(BUILD)/psu/place.odb
 $(BUILD)/psu/route.md5: FORCE | $(BUILD)/psu/cts.odb
 	@$(call stamp,$@,$(BUILD)/psu/cts.odb flow/psu/route.tcl flow/psu/fences.tcl $(top_layout_common))
 
-$(BUILD)/psu/final.md5: FORCE | $(BUILD)/psu/route.odb
-	@$(call stamp,$@,$(BUILD)/psu/route.odb flow/psu/finish.tcl $(top_layout_common))
+$(BUILD)/psu/eco.md5: FORCE | $(BUILD)/psu/route.odb
+	@$(call stamp,$@,$(BUILD)/psu/route.odb flow/psu/eco.tcl flow/common/eco.tcl $(top_layout_common))
+
+$(BUILD)/psu/final.md5: FORCE | $(BUILD)/psu/eco.odb
+	@$(call stamp,$@,$(BUILD)/psu/eco.odb flow/psu/finish.tcl flow/common/finish.tcl $(top_layout_common))
 
 # GDS
 # The tile's own GDS is merged in. The platform ships no layout for the
