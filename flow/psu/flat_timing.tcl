@@ -27,15 +27,91 @@ foreach tile $tiles {
     read_spef -path [get_full_name $tile] $tile_build/final.spef
 }
 
+# CONSTRAINTS
+# Port budgets count from the register nearest the mean clock arrival. Read
+# flat, the helper would take that mean over the tiles' registers as well,
+# while sign-off reads the tiles as macros and averages the top's own alone.
+# A run-time copy of the SDC therefore wraps the helper's sink list, right
+# after sourcing it, so that it drops every register inside a tile, and
+# records the reference pin chosen for each clock.
+proc top_registers_only {} {
+    if {[info commands ::clock_arrival::sinks] eq ""} {
+        error "the clock arrival helper has no ::clock_arrival::sinks to wrap"
+    }
+    rename ::clock_arrival::sinks ::clock_arrival::all_sinks
+    proc ::clock_arrival::sinks {clock} {
+        set tiles {}
+        foreach tile [get_cells -filter "ref_name == psu_tile" *] {
+            dict set tiles [get_full_name $tile] 1
+        }
+        set found {}
+        dict for {corner pins} [::clock_arrival::all_sinks $clock] {
+            set left_out 0
+            dict for {pin time} $pins {
+                if {[dict exists $tiles [lindex [split [get_full_name $pin] /] 0]]} {
+                    incr left_out
+                } else {
+                    dict set found $corner $pin $time
+                }
+            }
+            if {![dict exists $found $corner]} {
+                error "$clock reaches no register outside the tiles"
+            }
+            set kept [dict get $found $corner]
+            set ::flat_sinks([get_name [get_clocks $clock]]) [list [dict size $kept] $left_out \
+                [::clock_arrival::mean $kept]]
+        }
+        return $found
+    }
+    set chooser [uplevel 1 {namespace which at_mean_arrival}]
+    rename $chooser ::clock_arrival::at_mean_arrival_flat
+    proc $chooser {clock} {
+        set words [::clock_arrival::at_mean_arrival_flat $clock]
+        set ::flat_reference($clock) [expr {[dict exists $words -reference_pin] \
+            ? [get_full_name [dict get $words -reference_pin]] : "none"}]
+        return $words
+    }
+}
+
+set sdc_in [open constraints/psu.$mode.sdc]
+set sdc_lines [split [read $sdc_in] \n]
+close $sdc_in
+set helper [lsearch -exact $sdc_lines "source /opt/signoff/sdc.tcl"]
+if {$helper < 0} {
+    error "constraints/psu.$mode.sdc does not source /opt/signoff/sdc.tcl"
+}
+set sdc_file $build/reports/flat_${mode}_$corner.sdc
+set sdc_out [open $sdc_file w]
+puts -nonewline $sdc_out [join [linsert $sdc_lines [expr {$helper + 1}] top_registers_only] \n]
+close $sdc_out
+
 set ::clock_tree_built 1
-read_sdc constraints/psu.$mode.sdc
+read_sdc $sdc_file
+foreach clock {clk pclk} {
+    if {![info exists ::flat_reference($clock)] || ![info exists ::flat_sinks($clock)]} {
+        error "no reference pin was chosen for $clock"
+    }
+}
 
 # REPORTS
 set prefix $build/reports/flat_${mode}_$corner
 set summary [open $prefix.txt w]
 puts $summary [format "%s at %s, %d tiles read flat" $mode [string toupper $corner] [llength $tiles]]
+foreach clock {clk pclk} {
+    lassign $::flat_sinks($clock) kept left_out mean
+    puts $summary [format "reference %s %s mean %.1f ps over %d top registers, %d tile registers left out" \
+        $clock $::flat_reference($clock) $mean $kept $left_out]
+}
 puts $summary [format "setup WNS %8.1f ps  TNS %9.1f ps" [worst_slack -max] [total_negative_slack -max]]
 puts $summary [format "hold  WNS %8.1f ps  TNS %9.1f ps" [worst_slack -min] [total_negative_slack -min]]
+foreach {check delay} {setup max hold min} {
+    set worst [lindex [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack] 0]
+    if {$worst eq ""} {
+        error "no $check path found"
+    }
+    puts $summary [format "%s worst %.1f ps at %s from %s" $check [get_property $worst slack] \
+        [get_full_name [get_property $worst endpoint]] [get_full_name [get_property $worst startpoint]]]
+}
 set arrivals [lmap tile $tiles {get_property [get_pins -of_objects $tile -filter "name == clk"] arrival_max_rise}]
 puts $summary [format "tile clock pins %.1f to %.1f ps" [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 close $summary
