@@ -139,6 +139,10 @@ $(psu_tile_VIEWS) &: $(BUILD)/psu_tile/views/views.md5
 FORCE:
 include tools/top.mk
 include tools/checks.mk
+include tools/views_top.mk
+include tools/correlate.mk
+include reports.mk
+include release.mk
 
 # CONTINUOUS INTEGRATION
 # The test command: every CI step in order, ending with a count of passed and

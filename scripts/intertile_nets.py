@@ -51,15 +51,24 @@ def main():
 
     # NETS BETWEEN TILES
     # The east turn joins the two rows and the links to the top join one tile
-    # to top cells, so neither is held to the channel limit. A net on more
-    # than two tiles (the clock before its tree is built) is no link.
+    # to top cells (the chain ends and each tile's clock), so neither is held
+    # to the channel limit. A net on more than two tiles (the clock before its
+    # tree is built) is no link. All three are counted in the result line.
     checked = []
     turns = 0
+    top_links = 0
+    shared = 0
     faults = []
     for net in design.nets.values():
         tile_pins = [(component, pin) for component, pin in net.pins if component in tiles]
         joined = sorted({component for component, _ in tile_pins}, key=lambda name: tiles[name].x)
-        if len(joined) != 2:
+        if not joined:
+            continue
+        if len(joined) == 1:
+            top_links += 1
+            continue
+        if len(joined) > 2:
+            shared += 1
             continue
         if len(tile_pins) != len(net.pins):
             faults.append(f"{net.name} joins two tiles and {len(net.pins) - len(tile_pins)} other pins")
@@ -95,13 +104,17 @@ def main():
     routed = all(item[4] is not None for item in checked)
     split = [item[3] for item in checked if item[4] is False]
     too_long = [item for item in checked if item[0] > 0]
+    exceptions = len({item[3] for item in too_long} | set(split)) + len(faults)
     figure = (f"longest {length:.2f} um ({name}) against {channel:.2f} + {MARGIN_UM:g} um, "
-              f"{len(checked)} nets, {turns} turn nets left out")
+              f"{len(checked)} nets checked, left out by rule {turns} east-turn nets and {top_links} top links")
+    if shared:
+        figure += f" and {shared} nets on more than two tiles"
     if routed:
         figure += f", {len(split)} not on one layer"
     else:
         figure += ", placed only: lengths are pin to pin and layers unchecked"
-    passed = not too_long and not split and not faults
+    figure += f", {exceptions} exceptions"
+    passed = not exceptions
     print(f"CHECK {args.name} {'PASS' if passed else 'FAIL'} {figure}")
     for item in too_long[:10]:
         print(f"  too long: {item[3]} {item[1]:.2f} um over a {item[2]:.2f} um channel")
