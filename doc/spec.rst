@@ -92,7 +92,7 @@ the channels R, G, B and A.
 - An update counts the members of each centroid and sums their channels. A
   centroid with members takes, for each channel, the truncated quotient of the
   sum by the count. A centroid with no members keeps its value.
-- We run three iterations of assignment and update. The labels sent to the tile
+- Three iterations of assignment and update are run. The labels sent to the tile
   are a fourth assignment against the centroids of the third update.
 
 The arithmetic is exact integer arithmetic. Channel differences are 8 bits,
@@ -453,7 +453,7 @@ read the trunks about 40 ps slow. The tile of tile-route-2 has 10 ps more
 latency at SS, which the next build of the top balances to.
 
 The SRAM inputs need 50 ps of hold (from the typical view, so an estimate).
-We meet it by clocking the SRAMs early rather than with hold buffers. The
+It is met by clocking the SRAMs early rather than with hold buffers. The
 SRAM clock is tapped at the output of the register tree's root buffer and
 carried by two buffers, one beside that net and one in the nearest pin
 channel, which drives the three clock pins. The tap aims at 80 ps ahead of
@@ -854,7 +854,7 @@ Tile
 
 A hop is flop to flop across a channel of under 10 um, with only the output
 buffers, the wire and the D-side logic between the registers. Setup is easy,
-and hold is the risk. We fix hold inside the receiving tile on its chain
+and hold is the risk. Hold is fixed inside the receiving tile on its chain
 inputs, never with buffers in the channels.
 
 The clock can make the capture register late against the launch register in

@@ -114,7 +114,7 @@ under the shift constraints and the flow's extraction.
 Effect at the top
 -----------------
 
-We timed the routed top of top-route-1 with this tile, flat with its netlist
+The routed top of top-route-1 was timed with this tile, flat with its netlist
 and parasitics, and also with the new views, each mode and corner in a
 session of its own. The top's own reports were left as they were.
 

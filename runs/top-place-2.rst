@@ -14,8 +14,8 @@ land on its M5 straps, so the straps must cross every tile at the same
 heights in both rows. In top-place-1 the rows stood 62.64 um apart, which is
 no multiple of the 12 um pitch that the tile's feed assumed, and the grid
 used an 18 um pitch. Rows step on a 2.16 um grid (rows and M4 tracks), and no
-spacing on that grid is a multiple of 12 um within a 10 um channel, so we
-let the floorplan pick the row channel that brings the pitch nearest to it:
+spacing on that grid is a multiple of 12 um within a 10 um channel, so the
+floorplan picks the row channel that brings the pitch nearest to it:
 
 ======================  ============  ================
 row channel (um)        row spacing   M8 pitch (um)

@@ -32,8 +32,8 @@ In every stack the V7 array had one row more than the V6 array (21 against
 The M7 of the V7 array is only as wide as its cuts, so such a cut had no
 pair of opposite sides enclosed. The deck ran on 143 of the die's 714
 windows and marked 117 such cuts there, at four strap heights (19.05, 67.44,
-115.82 and 117.38 um). We did not find why the other stacks in those
-windows, built the same way, were not marked.
+115.82 and 117.38 um). Why the other stacks in those windows, built the
+same way, were not marked was not found.
 
 Fix
 ---
