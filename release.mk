@@ -9,6 +9,9 @@ RELEASE_BUILD = tile top views-top
 RELEASE_SCRIPTS = intertile-nets cell-mix-tile cell-mix-top array-skew scan-shift-tile scan-shift-top \
 	xcheck-rtl xcheck-top eqcheck-tile eqcheck-top ir-sum flat-compare check-views-top
 
+# SIGNOFF_FLAGS=--record adds each run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS =
+
 # The sub-makes go through this variable, so that make -n prints the recipe
 # and runs nothing.
 RELEASE_MAKE = $(MAKE) --no-print-directory
@@ -25,7 +28,7 @@ signoff:
 		|| { tail -n 20 $(SIGNOFF_DIR)/build.log; echo "build FAILED, see $(SIGNOFF_DIR)/build.log"; }; \
 	for level in $(SIGNOFF_LEVELS); do \
 		echo "=== sign-off of $$level"; \
-		signoff run signoff/$$level.toml > $(SIGNOFF_DIR)/$$level.log 2>&1; \
+		signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) > $(SIGNOFF_DIR)/$$level.log 2>&1; \
 		verdict=$$(tail -n 1 $(SIGNOFF_DIR)/$$level.log); \
 		case "$$verdict" in "SIGNOFF PASS") ;; *) failed_levels=$$((failed_levels + 1));; esac; \
 		echo "$$level: $${verdict:-no verdict}"; \

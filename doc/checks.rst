@@ -25,6 +25,11 @@ cell mix                      ``cell-mix-tile``,           DEF, cell and macro L
                               ``cell-mix-top``                                              buffers under 7% of cell area
 array skew                    ``array-skew``               flat clock report of the top     120 ps
 IR drop of both levels        ``ir-sum``                   both sign-off reports            3% summed
+flat timing                   ``flat-compare``             flat timing reports, the top's   no negative slack unless listed
+                                                           sign-off report
+top timing views              ``check-views-top``          the top's views, its sign-off    each compared arc within the
+                                                           timing                           stated tolerance
+flow gate                     ``scripts/flow_gate.py``     a level's stage summary          slack >= 0, router DRC 0
 ============================  ===========================  ===============================  ================================
 
 ``make checks`` runs them all, with the equivalence of both levels.
@@ -179,6 +184,50 @@ missing.
 
 Bad input: ``tests/cases/checks/ir_top_bad.json``, a hand-written report with
 a top drop of 2.71%.
+
+Flat timing
+-----------
+
+``make top`` times the top flat in both modes at SS and FF, with the tiles
+read as their routed netlist and parasitics (``flow/psu/flat_timing.tcl``).
+The port budgets count from the mean clock arrival of the top's own
+registers, as in sign-off, where the tiles are timing views: a run-time copy
+of the constraints leaves the tiles' registers out of that mean. Each summary
+names the reference pin and the worst setup and hold endpoint.
+``scripts/flat_compare.py`` puts these figures beside those of the top's
+last sign-off run, marks every difference over 5 ps, and fails on negative
+flat slack that ``signoff/pending`` does not list under ``flat-timing``, or
+on a missing or unreadable report.
+
+Bad input: ``tests/cases/checks/flat_compare/bad``, a flat summary with
+-3.2 ps of hold at FF.
+
+Timing views of the top
+-----------------------
+
+``scripts/check_views.py`` compares each of the top's timing views with the
+top's sign-off timing in the mode that the views are written from and at the
+view's corner. For the largest setup and hold constraints on inputs and the
+largest and smallest clock-to-output arcs, the slack that the arc and the
+port budget give must match sign-off's on the same port path within the
+tolerance that the script states. It fails on a port that the view lacks and
+on a missing or unreadable file.
+
+Bad input: ``make check-views-top-bad`` writes the slow view under the fast
+name, the fault of a session with several corners loaded.
+
+Flow gate
+---------
+
+``scripts/flow_gate.py`` reads a level's stage summary and fails on negative
+setup or hold slack at either corner and on markers of the detailed router's
+own check, unless ``signoff/pending`` lists the miss. Markers of other kinds,
+such as global-route congestion, are reported on lines of their own and not
+counted.
+
+Bad inputs: ``tests/cases/checks/flow_gate_bad.txt`` (negative slack and
+router DRC) and ``flow_gate_drc_bad.txt`` (router DRC alone).
+``flow_gate_good.txt`` carries only congestion markers and must pass.
 
 Tests of the checks
 -------------------
