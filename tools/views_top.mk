@@ -21,10 +21,11 @@ $(psu_VIEWS) &: $(BUILD)/psu/views/views.md5
 # Each view against the top's sign-off timing in the mode that the views are
 # written from, at the view's own corner.
 SIGNOFF_TOP = $(BUILD)/signoff/psu
+VIEW_CHECK_LIBERTY = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 check-views-top:
 	@$(PYTHON) scripts/check_views.py --views $(BUILD)/psu/views --timing $(SIGNOFF_TOP)/timing \
-		--mode $(psu_VIEW_MODE) --corners SS TT FF
+		--liberty $(VIEW_CHECK_LIBERTY) --mode $(psu_VIEW_MODE) --corners SS TT FF
 
 # The bad input is the slow view copied under the fast name, the fault of a
 # session with several corners loaded. The check must fail on its FF corner.
@@ -33,4 +34,4 @@ check-views-top-bad:
 	@cp $(BUILD)/psu/views/psu_ss.lib $(CHECKS)/views_bad/psu_ss.lib
 	@sed 's/^library (psu_ss)/library (psu_ff)/' $(BUILD)/psu/views/psu_ss.lib > $(CHECKS)/views_bad/psu_ff.lib
 	@$(PYTHON) scripts/check_views.py --views $(CHECKS)/views_bad --timing $(SIGNOFF_TOP)/timing \
-		--mode $(psu_VIEW_MODE) --corners SS FF
+		--liberty $(VIEW_CHECK_LIBERTY) --mode $(psu_VIEW_MODE) --corners SS FF
