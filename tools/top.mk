@@ -19,7 +19,7 @@ route-top: $(BUILD)/psu/route.odb
 eco-top: $(BUILD)/psu/eco.odb
 gds-top: $(BUILD)/psu/final.gds
 flat-timing-top: $(BUILD)/psu/reports/array_clock.txt
-top: gds-top flat-timing-top views-top
+top: gds-top flat-timing-top
 
 picture-top: $(BUILD)/psu/place.odb
 	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/psu/place.def IMAGE=$(BUILD)/psu/reports/place_full.png \
