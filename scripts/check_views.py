@@ -17,16 +17,19 @@ import sys
 # These terms leave under 3 ps: the table driver is within 2 ps of the
 # reported one up to 8 fF (scan_en), and the reports round to 0.1 ps.
 #
-# The arcs themselves still differ from sign-off's by more than 10 ps at SS,
-# so the tolerance stays above that target. On tex_tag[11] hold, with every
-# other term read from the same report path, the view's arc is 20 ps below
-# sign-off's own (clock, hold and data) sum, which fits a view that takes the
-# clock latency without its 5% derate. The outputs are off by one amount per
-# corner and check (SS 24 ps setup, 36 ps hold, within 1.5 ps across all 245
-# ports), which sign-off's reports cannot split further, because they hold no
-# output path.
+# The views are written on sign-off's own parasitics. On the release layout
+# the input arcs then agree with sign-off within 9.6 ps at SS and 4.3 ps at
+# FF, either way. The outputs read 17 to 30 ps less slack than sign-off gives,
+# one amount per corner and check across all 245 ports, always on the safe
+# side. Sign-off credits the clock path that the launching register shares
+# with the reference pin, which a view cannot carry; that is the likely
+# cause and is not confirmed. The one exception is scan_out[11], the pclk
+# chain's output, which reads 16 ps (setup) and 18 ps (hold) more slack than
+# sign-off at SS, for a cause not found either. So an input arc may differ
+# by 12 ps, an output arc may read at most 20 ps more slack than sign-off
+# and at most 40 ps less.
 # A view with another corner's delays is off by 90 ps or more.
-TOLERANCE_PS = {"input": 25.0, "output": 40.0}
+TOLERANCE_PS = {"input": 12.0, "output": 40.0, "optimistic": 20.0}
 MINIMUM_JUDGED = 10
 KINDS = (("input", "setup"), ("input", "hold"), ("output", "setup"), ("output", "hold"))
 TRANSITIONS = ("rise", "fall")
@@ -592,8 +595,8 @@ def check_corner(args, corner):
                 passed[kind]["worst endpoint on another start"] = \
                     passed[kind].get("worst endpoint on another start", 0) + 1
                 continue
-            results[kind].append((abs(slack - expected), port, transition, value, expected, slack,
-                                  endpoint if direction == "input" else startpoint, source))
+            results[kind].append((abs(slack - expected), slack - expected, port, transition, value, expected,
+                                  slack, endpoint if direction == "input" else startpoint, source))
     return results, passed
 
 
@@ -608,7 +611,10 @@ def main():
     parser.add_argument("--show", type=int, default=3, help="worst arcs printed of each kind")
     parser.add_argument("--minimum", type=int, default=MINIMUM_JUDGED, help="judged arcs needed of each kind")
     parser.add_argument("--tolerance", type=float, default=TOLERANCE_PS["input"], help="ps, input arcs")
-    parser.add_argument("--output-tolerance", type=float, default=TOLERANCE_PS["output"], help="ps, output arcs")
+    parser.add_argument("--output-tolerance", type=float, default=TOLERANCE_PS["output"],
+                        help="ps, output arcs on the safe side")
+    parser.add_argument("--optimistic-tolerance", type=float, default=TOLERANCE_PS["optimistic"],
+                        help="ps that any arc may read above sign-off's slack")
     args = parser.parse_args()
 
     failed = False
@@ -626,9 +632,9 @@ def main():
             label = " ".join(kind)
             judged = sorted(results[kind], reverse=True)
             total += len(judged)
-            for error, port, transition, value, expected, slack, other, source in judged[:args.show]:
+            for error, signed, port, transition, value, expected, slack, other, source in judged[:args.show]:
                 print(f"  {corner} {label:12} {port:18} {transition} view {value:8.1f} ps  "
-                      f"expected {expected:8.1f}  sign-off {slack:8.1f}  off {error:5.1f}  ({source}, {other})")
+                      f"expected {expected:8.1f}  sign-off {slack:8.1f}  off {signed:+6.1f}  ({source}, {other})")
             limit = args.tolerance if kind[0] == "input" else args.output_tolerance
             skipped = ", ".join(f"{reason} {count}" for reason, count in sorted(passed[kind].items()))
             off = judged[0][0] if judged else float("nan")
@@ -636,16 +642,16 @@ def main():
                   f"(tolerance {limit:.1f} ps), passed over: {skipped or 'none'}")
             if len(judged) < args.minimum:
                 problems.append(f"only {len(judged)} {label} arcs judged")
-            bad = [r for r in judged if r[0] > limit]
+            bad = [r for r in judged if r[1] > limit or -r[1] > args.optimistic_tolerance]
             if bad:
                 problems.append(f"{len(bad)} {label} arcs beyond tolerance")
             if judged and judged[0][0] >= worst[0]:
-                worst = (judged[0][0], judged[0][1], label)
+                worst = (judged[0][0], judged[0][2], label)
         verdict = "FAIL" if problems else "PASS"
         failed |= bool(problems)
         print(f"CHECK views_psu {verdict} {corner} {args.mode}: {total} port arcs judged, worst off by "
               f"{worst[0]:.1f} ps on {worst[1]} {worst[2]} (tolerance {args.tolerance:.0f} ps on inputs, "
-              f"{args.output_tolerance:.0f} ps on outputs)"
+              f"{args.output_tolerance:.0f} ps on outputs, {args.optimistic_tolerance:.0f} ps above sign-off)"
               + "".join(f", {problem}" for problem in problems))
     return 1 if failed else 0
 

@@ -22,7 +22,10 @@ read_db $build/$source.odb
 source $platform/setRC.tcl
 
 # PARASITICS
-read_spef $build/$source.spef
+# Sign-off's own extraction of the corner. The flow's reads the clock tree
+# 5 to 10 ps earlier, and a view written from it gave the integrator input
+# hold constraints that much too low.
+read_spef $::env(VIEW_SPEF)
 
 # CONSTRAINTS
 # The shift constraints less set_driving_cell, which would add the input
