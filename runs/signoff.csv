@@ -6,7 +6,7 @@ psu,core_area_um2,68662.7
 psu,die_area_um2,68662.7
 psu,excepted_endpoints,572
 psu,exceptions,14
-psu,hold_slack_ns,-0.000452
+psu,hold_slack_ns,0.002211
 psu,lane_cycles_per_block,192
 psu,max_delays_ns,0.709
 psu,period_ns,0.709
@@ -14,7 +14,7 @@ psu,power_mw,134.246
 psu,setup_slack_ns,0.012963
 psu,synth_cells,38844
 psu,timed_endpoints,44820
-psu,wire_length_um,415450
+psu,wire_length_um,415449
 psu_tile,bench_block_cycles,48
 psu_tile,bench_lanes,4
 psu_tile,cell_area_um2,1477.35
