@@ -68,7 +68,7 @@ sign-off check or flow script that covers the row.
      - medium
      - Limits of 0.5% in the tile and 2.5% at the top. The tile run is fed at the top's via landings, and the top
        along M9 segments under bumps at 50 um pitch or less.
-     - sign-off ir at both levels (tile 0.29%, top 1.18%), and a flow script for the flat sum
+     - sign-off ir at both levels (tile 0.29% in tile-signoff-2, top 1.37% in top-signoff-3), and a flow script for the flat sum
    * - R8
      - With ``scan_en`` held at 1 in shift, the timer passes no edge through the clock gates, so the flow leaves the
        gated registers' shift paths without hold repair and hold fails at FF on scan hops between tiles.
@@ -138,7 +138,7 @@ sign-off check or flow script that covers the row.
      - Bumps with VSS rows only at 43 and 93 um left the die's lower edge far from a VSS feed, and VSS dropped 2.59%
        against the top's 2.5%.
      - medium
-     - Bump rows 19.6 um apart, VDD and VSS in turn, with VSS rows 9.24 um from both edges. Both nets read 1.18%.
+     - Bump rows 19.6 um apart, VDD and VSS in turn, with VSS rows 9.24 um from both edges. The worst net reads 1.37% in top-signoff-3.
      - sign-off ir at the top, and the flat sum of both levels
    * - I6
      - The mutation run's reader took variable part-selects on arrays (record slots, the engine's half-block selects,

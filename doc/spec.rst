@@ -466,14 +466,14 @@ cannot undo the balance.
 =========================================  ==========  ==================  ===========
 figure (SS, late arrivals)                 target      measured            run
 =========================================  ==========  ==================  ===========
-spread of the 16 tile clock pins           20 ps       11.5 ps             top-route-1
+spread of the 16 tile clock pins           20 ps       2.6 ps              flat-timing-1
 tiles' registers                                       419.9 to 431.9 ps   top-cts-1
 top's registers, mean                      tiles'      420.7 ps            top-cts-1
 SRAM clock pins ahead of the registers     80 ps       61 to 78 ps         top-cts-1
-skew at register pins across the array     120 ps      49.1 ps             top-route-1
+skew at register pins across the array     120 ps      25.4 ps             flat-timing-1
 =========================================  ==========  ==================  ===========
 
-With 5% OCV the array skew reads 96.3 ps at SS.
+With 5% OCV the array skew reads 78.5 ps at SS (flat-timing-1).
 
 Scan enable tree
 ----------------
@@ -741,8 +741,8 @@ channel's fence.
 Die and pins
 ------------
 
-The die is 503.712 x 136.080 um. Its width is the control region
-(133.488 um), the array (359.856 um) and the east turn margin (10.368 um).
+The die is 504.576 x 136.080 um. Its width is the control region
+(134.352 um), the array (359.856 um) and the east turn margin (10.368 um).
 Its height is the array (114.480 um) and the two clock bands of 10.800 um
 along the north and south edges.
 
@@ -801,8 +801,8 @@ the pad. The power grid stage writes them to ``reports/supply_bumps.txt``,
 and the top's sign-off configuration takes them from there.
 
 Each SRAM counts 4 mW, and each tile instance counts with its own run's
-power. The routed top reads 1.18% on each net, within its 2.5%, so the two
-levels add to 1.47% of the 3%.
+power. The top reads 1.37% on its worst net in top-signoff-3, within its
+2.5%, so the two levels add to 1.66% of the 3%.
 
 Port budgets
 ============
