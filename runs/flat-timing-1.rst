@@ -42,7 +42,10 @@ shift  FF      hold   2.8    2.2       +0.6             ``capture_q[526]`` (``ca
 
     CHECK flat_timing PASS flat setup 9.1 ps, hold 2.8 ps; over 5 ps: func/SS clk mean arrival -6.1 ps, shift/SS clk mean arrival -6.1 ps
 
-No flat run has a violation. Before the change, on the same layout, the
+No flat run has a violation. The functional run at SS also gives the array
+clock: the 16 tile clock pins arrive within 266.1 to 268.7 ps, and
+``make array-skew`` reads 25.4 ps of skew over 33,848 register pins against
+120 ps (78.5 ps with OCV). Before the change, on the same layout, the
 func runs read 11.2 ps of hold at SS, 80.9 ps of setup and 1.8 ps of hold at
 FF.
 
