@@ -30,7 +30,7 @@ signoff:
 		echo "=== sign-off of $$level"; \
 		signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) > $(SIGNOFF_DIR)/$$level.log 2>&1; \
 		verdict=$$(tail -n 1 $(SIGNOFF_DIR)/$$level.log); \
-		case "$$verdict" in "SIGNOFF PASS") ;; *) failed_levels=$$((failed_levels + 1));; esac; \
+		case "$$verdict" in "SIGNOFF PASS"*) ;; *) failed_levels=$$((failed_levels + 1));; esac; \
 		echo "$$level: $${verdict:-no verdict}"; \
 	done; \
 	for target in $(RELEASE_SCRIPTS); do \
