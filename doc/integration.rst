@@ -2,22 +2,60 @@
 Schorl-PSU integration notes
 ============================
 
-Schorl-PSU is delivered as one hard block, ``psu``, of 503.712 x 136.080 um
-in ASAP7. It holds the control logic, three ``fakeram_256x128`` pattern SRAMs
-and 16 instances of the hardened tile ``psu_tile``. Its signals route on M2 to
-M7, and M8 and M9 carry its power mesh. The chip gives it two clocks, two
-resets, supplies and scan control, and connects the texel input, the seed
-output and the APB port. The function, floorplan and clocking are described
-in the Schorl-PSU specification, and what is seen at the ports and registers
-in the Schorl-PSU interface document.
+Schorl-PSU is delivered as one hard block, ``psu``, in ASAP7. It holds the
+control logic, three ``fakeram_256x128`` pattern SRAMs and 16 instances of
+the hardened tile ``psu_tile``. The chip gives it two clocks, two resets,
+supplies and scan control, and connects the texel input, the seed output and
+the APB port. The function, floorplan and clocking are described in the
+Schorl-PSU specification, and what is seen at the ports and registers in the
+Schorl-PSU interface document.
 
-Ports and clocks
+These notes describe the release layout, the one that ``make tile`` and
+``make top`` build with their ECO stage. The outline and pins are read from
+that layout, and every other figure names the run that gave it. The tile's
+whole sign-off run on it is tile-signoff-2, and the top's is top-signoff-3.
+The release run release-1 rebuilt the same layouts from a fresh clone and
+signed both levels off with the same figures. The release notes give the
+commit and the verdict of each run.
+
+Outline and pins
 ================
 
-The ports, their widths and their clocks are listed in the interface
-document, section Ports, and their places on the outline in the
-specification, section Die and pins. Pins on the west edge are on M4, and
-those on the north and south edges on M5.
+The block is 504.576 x 136.080 um, 68,662.7 um2 (``DIEAREA`` of the routed
+DEF, and top-signoff-3). The specification's first floorplan gave
+503.712 um. The control region is sized from the cell area when the
+floorplan is made, and came out at 134.352 um instead of 133.488 um. The
+array (359.856 um), the east margin (10.368 um) and the height are as
+planned. Signals route on M2 to M7, and M8 and M9 carry the power mesh.
+
+The abstract ``psu.lef`` has the same outline and pins as the DEF. Every
+signal pin is 0.024 um wide and reaches 0.24 um into the block. Places are
+pin centres from the lower left corner:
+
+====================  ====================================  =====  =====  ====================  =============
+interface             ports                                 side   layer  place (um)            pitch (um)
+====================  ====================================  =====  =====  ====================  =============
+texel input           ``tex_*``, 530                        west   M4     y 69.084 to 135.036   0.096, 0.144
+core clock and reset  ``clk``, ``rst_n``                    west   M4     y 68.268, 67.788
+seed output           ``seed_*``, 198                       west   M4     y 1.164 to 66.876     0.288, 0.336
+APB                   ``pclk``, ``presetn``, ``apb_*``, 84  north  M5     x 1.308 to 50.220     0.576, 0.624
+scan inputs           ``scan_en``, ``scan_in``, 13          north  M5     x 125.724 to 133.068  0.576, 0.624
+scan outputs          ``scan_out``, 12                      south  M5     x 125.724 to 133.020  0.624, 0.672
+supplies              ``VDD``, ``VSS``                      die    M9     straps, 1.6 um wide   24.8 each net
+====================  ====================================  =====  =====  ====================  =============
+
+On the west edge the texel pins run from the top down as ``tex_ready``,
+``tex_valid``, ``tex_tag[0:15]`` and ``tex_data[0:511]``, and the seed pins
+as ``seed_valid``, ``seed_ready`` and ``seed_data[0:195]``. On the north edge
+``pclk`` and ``presetn`` come first from the west, then the APB ports in
+alphabetical order with each bus from bit 0, and ``scan_en`` comes before
+``scan_in[0:11]``. Neighbouring pins of a group are spaced at one of the two
+pitches given. The scan pins stand above and below the gap west of tiles 0
+and 15. The M9 straps run the full height of the block, 20 for VDD from
+x = 16.4 um and 21 for VSS from x = 4.0 um.
+
+Clocks
+======
 
 ==========  ==========  ==========  =============================================
 clock       func        shift       drives
@@ -28,22 +66,67 @@ clock       func        shift       drives
 
 Every crossing between the two clocks is inside the block, so the chip needs
 no relation between them. The block builds its own trees from the two clock
-pins. Sign-off reads a ``clk`` latency of 364.7 ps at SS (top-route-1). The
-budgets at the pins count from the mean clock arrival at the block's own
-registers, not from the clock pin, so chip-level timing must include that
-latency.
+pins, and the latency from pin to register lies inside it. Sign-off
+(top-signoff-3) reads these mean arrivals of the rising edge at the top's
+own registers in func, in ps. The tiles' registers and the SRAM clock pins
+are not in the mean. Shift gives the same figures.
+
+==========  ======  ======  ======
+clock       SS      TT      FF
+==========  ======  ======  ======
+``clk``     390.5   289.6   235.3
+``pclk``    65.2    48.5    40.1
+==========  ======  ======  ======
+
+The report's single ``clock_latency_ns`` (390.5 ps) is the SS arrival of
+``clk``. Its ``clock_skew_ns`` is 23.7 ps, a figure for which the report
+names no corner. Across the array, at the register pins of the top and all
+16 tiles, the flat clock report of the release layout gives 25.4 ps at SS
+(78.5 ps with 5% OCV) against the specification's 120 ps (``array-skew``).
+
+Reference of the port budgets
+-----------------------------
+
+The budgets at the pins count from a reference pin, the register clock pin
+nearest the mean arrival of its clock, and not from the clock pin. Sign-off
+times each corner in a session of its own, so each corner has its own
+reference pin (effective constraints of top-signoff-3, func and shift
+alike):
+
+========  ======  ==================================================
+clock     corner  reference pin
+========  ======  ==================================================
+``clk``   SS      ``u_cluster_engine.u_datapath.s3_texels[193]``
+``clk``   TT      ``u_result_collector.u_tag_queue.entry_q[37][10]``
+``clk``   FF      ``u_result_collector.req_valid_q``
+``pclk``  SS      ``u_apb_regs.snap_records_out_q[3]``
+``pclk``  TT      ``u_apb_regs.snap_records_out_q[4]``
+``pclk``  FF      ``u_apb_regs.prdata_q[10]``
+========  ======  ==================================================
+
+Counted from the clock edge at the block's clock pin, a budget is therefore
+the block's budget plus the arrival above at that corner. The constraints take
+the reference from the procedure ``at_mean_arrival`` of the sign-off
+installation's SDC helper, which a chip flow must provide or replace with the
+same reference. Chip timing that reads the block flat must also keep the top's
+registers alone in the mean, as the flow's flat timing does. On earlier
+layouts (top-route-1, tile-route-2) a mean over the tiles' registers as well
+put the reference later, and the texel and ``seed_ready`` paths then missed
+although they pass with the tiles read as macros. The release layout was not
+timed that way.
 
 Resets
 ======
 
 ``rst_n`` (core) and ``presetn`` (APB) are active low and asynchronous at the
 pins. Each goes straight into a two-flop synchronizer in its own domain, so
-each needs its clock running to take effect and to be released. They may be
-asserted and released in any order, and each domain then behaves as if reset
-alone. The shortest reset and the exact clock edge at which each port first
-accepts a transfer afterwards are given in the interface document, sections
-Ports and Resets. In the constraints the reset pins are bounded to 709 ps of
-wire, with no clock latency and no hold check.
+each needs its clock running to take effect and to be released. A reset must
+be held low for at least three cycles of its own clock. They may be asserted
+and released in any order, and each domain then behaves as if reset alone.
+The exact clock edge at which each port first accepts a transfer afterwards
+is given in the interface document, sections Ports and Resets. In the
+constraints the reset pins are bounded to 709 ps of wire, with no clock
+latency and no hold check.
 
 Constraints and budgets
 =======================
@@ -58,13 +141,13 @@ scan shift    ``constraints/psu.shift.sdc``    ``constraints/psu_tile.shift.sdc`
 These are the sign-off constraints. The flow's own (``psu.flow.sdc`` and
 ``psu_tile.flow.sdc``) leave ``scan_en`` free for repair and serve layout
 alone. Setup uncertainty is 21 ps and hold uncertainty 8 ps in both modes,
-with 5% OCV. Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF.
-The constraints take their reference arrival from the procedure
-``at_mean_arrival`` of the sign-off installation's SDC helper, which a chip
-flow must provide or replace with the same reference.
+with 5% OCV. Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF,
+and sign-off also times TT.
 
-Every input is driven by BUFx4 (RVT) and every output loads 10 fF. The
-budgets at the pins, in ps unless marked:
+The constraints assume that every input is driven by a BUFx4 (RVT) and that
+every output loads 10 fF. The chip must drive and load the pins within
+those, or time the block again with its own. The budgets outside the block,
+in ps unless marked, every minimum being 0:
 
 =============================================  =====  ===========  ===========
 ports                                          mode   input max    output max
@@ -79,121 +162,203 @@ ports                                          mode   input max    output max
 every port                                     shift  4 ns         4 ns
 =============================================  =====  ===========  ===========
 
-Every minimum is 0. ``scan_in[7:0]`` get 100 ps because they run straight
-into tile 0, whose own input path takes the rest of the cycle (see the
-specification, section Port budgets).
+``scan_in[7:0]`` get 100 ps because they run straight into tile 0, whose own
+input path takes the rest of the cycle (specification, section Port
+budgets). In top-signoff-3 the worst slack in func is +13.0 ps for setup at
+SS, on a register path of the clustering engine, and +2.2 ps for hold at FF,
+on ``tex_tag[13]`` into the texel capture register. Shift has +205.0 ps of
+setup at SS.
 
-The reference is the mean over the top's registers alone. Read flat, with the
-tiles' registers in the mean, the reference moves 27 ps later at SS, and the
-texel and ``seed_ready`` paths then miss by up to 32.8 ps, although sign-off,
-which reads the tiles as macros, passes them (top-route-1). Chip-level timing
-that reads the block flat must keep the top's registers as the reference.
+SRAM
+====
 
-Hand-off views
-==============
+The platform's Liberty for ``fakeram_256x128`` is typical only (218 ps clock
+to output, 50 ps setup and hold), and the constraints derate it by 10% at
+every corner instead of 5%. Every figure that rests on it is an estimate:
+the slack of the SRAM paths, the SRAM clock lead, and the power and drop
+(see Power). ``make sram-margin`` gives the worst SRAM paths of
+top-signoff-3 in func, in ps. Shift has the same hold slack and more setup
+slack.
 
-``make tile`` and ``make top`` write the views into the build folder.
+======  ==============  =====  =====  ================================================
+corner  paths           setup  hold   worst pins (setup, hold)
+======  ==============  =====  =====  ================================================
+SS      SRAM inputs     36.0   65.1   ``wd_in[58]`` of RAM 2, ``wd_in[59]`` of RAM 0
+SS      SRAM read data  184.5  89.0   ``rd_out[65]`` of RAM 2, ``rd_out[35]`` of RAM 1
+FF      SRAM inputs     312.0  11.8   ``wd_in[58]`` of RAM 2, ``wd_in[94]`` of RAM 0
+FF      SRAM read data  326.2  124.4  ``rd_out[65]`` of RAM 2, ``rd_out[83]`` of RAM 1
+======  ==============  =====  =====  ================================================
 
-==================  ======  =============  ==============================================
-view                level   target         file
-==================  ======  =============  ==============================================
-GDS                 top     ``make top``   ``build/psu/final.gds``
-GDS                 tile    ``make tile``  ``build/psu_tile/final.gds``
-abstract (LEF)      tile    ``make tile``  ``build/psu_tile/views/psu_tile.lef``
-timing (Liberty)    tile    ``make tile``  ``build/psu_tile/views/psu_tile_ss.lib``,
-                                           ``_ff.lib``, ``_tt.lib``
-netlist             top     ``make top``   ``build/psu/final.v``
-netlist             tile    ``make tile``  ``build/psu_tile/final.v``
-SPEF                both    sign-off run   ``build/signoff/psu/parasitics/SS.spef``,
-                                           ``FF.spef``, ``TT.spef``, and the same
-                                           under ``psu_tile``
-constraints         both    committed      ``constraints/`` (see above)
-==================  ======  =============  ==============================================
+RAM i is ``g_ram[i].u_ram.u_macro``. The inputs are the SRAM pins, and read
+data runs from the SRAM outputs to the read registers
+``g_ram[i].u_ram.rd_data_q``. The SRAM clock is tapped
+early from the register tree to meet the 50 ps hold of the inputs without
+hold buffers (specification, section Clock tree), so hold at FF is the
+tightest SRAM figure.
 
-- The top's GDS contains the tile's GDS. Its three SRAM cells are empty,
-  because the platform has no layout for ``fakeram_256x128``, so the chip
-  must merge its own SRAM layout.
-- The netlists leave out taps, decaps and fillers.
-- The SPEF files are the sign-off extraction, one per corner, on which the
-  signed figures rest. The sign-off command writes them and empties its
-  folder at each run. The flow's own extraction is ``final.spef`` beside each
-  netlist.
-- The tile's timing views are written from its shift constraints, so they
-  carry the ``scan_en`` feedthrough (see Scan).
-- The top has no abstract or timing view of its own.
+The platform has no layout for the SRAM, so its three cells are empty in the
+top's GDS. Sign-off's DRC and LVS take them as their LEF pins, and nothing
+inside them is checked. The chip must merge its own SRAM layout, which must
+fit the macro's abstract (16.72 x 84 um, pins on the west edge on M4, M1 to
+M4 blocked), and should time the block again with the SRAM's real views. The
+project's simulations use their own model of the macro
+(``tb/models/fakeram_256x128.sv``), because the kit's model ORs each write
+into the old word.
 
 Power
 =====
 
-VDD and VSS are fed by bumps on the top's M9 straps, at the points that the
-top's sign-off configuration lists (``signoff/psu.toml``, ``[power]``). The
-power grid stage writes the same list to ``build/psu/reports/supply_bumps.txt``.
-The bumps are 16 um pads in rows 19.6 um apart, VDD and VSS in turn, and
-49.6 um apart along a row, 30 for VDD and 40 for VSS. Each is fed along the
-M9 strap under its pad. The M8 and M9 mesh covers the whole die, and the M8
-straps cross the tiles at fixed heights (specification, section Power).
+VDD and VSS are fed by bumps on the top's M9 straps. The bumps are 16 um
+pads in rows 19.6 um apart, VDD and VSS in turn, 49.6 um apart along a row
+over every second strap of their net:
+
+=====  =====  ==================================  ===============================
+net    bumps  rows (y, um)                        columns (x, um)
+=====  =====  ==================================  ===============================
+VDD    30     28.84, 68.04, 107.24                16.4 to 462.8, every 49.6
+VSS    40     9.24, 48.44, 87.64, 126.84          28.8 to 475.2, every 49.6
+=====  =====  ==================================  ===============================
+
+The drop analysis feeds each bump at five points 4 um apart along its strap
+under the pad, with ideal supplies at those points. Those points are the
+``[power]`` sources of the top's sign-off configuration, which the power
+grid stage also writes to ``build/psu/reports/supply_bumps.txt``. The chip's
+bumps must sit at these places, or the drop must be taken again.
 
 The static drop limit of 3% per rail is shared as 0.5% in the tile and 2.5%
-at the top, and both are taken from the bumps inward. Each SRAM is counted
-at 4 mW.
+at the top, both taken from the bumps inward, and the two add on the way to
+a tile's cells. Power is at TT, with the activity of the testbench's
+sustained workload (256 blocks at full rate). The top counts each tile
+instance with the power of the tile's own run. Each SRAM counts with what
+its Liberty gives at that activity (3.94 mW) plus the 4 mW of the sign-off
+limits, about 7.9 mW, so the top's drop errs on the high side of the
+specification's 4 mW for each SRAM.
 
-=======================  ==========  =============================
-figure                   value       run
-=======================  ==========  =============================
-tile static drop         0.29%       tile-route-2, sign-off
-top static drop          1.18%       top-route-1
-power at TT              131.9 mW    top-route-1, sign-off
-=======================  ==========  =============================
+==================================  ==============  ==============
+figure                              value           run
+==================================  ==============  ==============
+power of the block at TT, workload  134.2 mW        top-signoff-3
+16 tiles, 4.961 mW each             79.4 mW         tile-signoff-2
+3 SRAMs                             23.8 mW         top-signoff-3
+workload                            10,952.6 ns     top-signoff-3
+energy over the workload            1,470.3 nJ      top-signoff-3
+static drop, top, worst net         1.37% (9.6 mV)  top-signoff-3
+static drop, tile, worst net        0.29%           tile-signoff-2
+static drop, both levels            1.66% of 3%     ``ir-sum``
+==================================  ==============  ==============
+
+The activity comes from a simulation without cell delays, so glitch power is
+left out. Every power and drop figure is an estimate, because of the SRAM.
 
 Scan
 ====
 
-The block has 12 chains of SDFH flops, chain n from ``scan_in[n]`` to
-``scan_out[n]``, each within one clock domain. The lengths are those of the
-flow's ``reports/scan_chains.txt`` of each level:
+The block has 12 chains of SDFH flops, 34,036 flops in all, chain n from
+``scan_in[n]`` to ``scan_out[n]``, each within one clock domain. These are
+traced through the routed netlists of both levels by
+``scripts/scan_description.py``, whose description ``make handoff`` puts in
+the package as ``scan.rst``:
 
-=========  ========  ===================================
-chains     clock     flops
-=========  ========  ===================================
-0          ``clk``   3,136 (196 in each of the 16 tiles)
-1 to 7     ``clk``   3,152 each (197 in each tile)
-8, 9, 10   ``clk``   2,876, 2,877 and 2,877
-11         ``pclk``  188
-=========  ========  ===================================
+======  ========  ===================================  =======
+chains  clock     flops                                inverts
+======  ========  ===================================  =======
+0       ``clk``   3,136, 196 in each of tiles 0 to 15  no
+1 to 7  ``clk``   3,152 each, 197 in each tile         no
+8       ``clk``   2,882 in the top                     no
+9, 10   ``clk``   2,883 each in the top                yes
+11      ``pclk``  188 in the top                       no
+======  ========  ===================================  =======
 
-``scan_en`` must be held at 0 in functional mode. In shift both clocks run at
-10 ns and ``scan_en`` is 1. It reaches tile 15 through the feedthroughs of all
-16 tiles in series, which is timed in the shift constraints within the 10 ns
-period. The SDFH flops have only an inverted output, so a chain inverts its
-data once for each flop and each inverter on it, as the stitched netlist
-shows. The constraints cover functional mode and shift, and no separate
-capture mode.
+A chain of L flops shows at its output the bit shifted in L rising edges
+earlier, inverted on chains 9 and 10, because the SDFH flops have only an
+inverted output.
 
-SRAM views
-==========
+To shift, ``scan_en`` is held at 1 and both clocks run at 10 ns. No other
+input needs a constant, and the resets need not be held, since no scan flop
+has an asynchronous reset. ``scan_en`` reaches the SE pin of every scan flop
+and the test enable of all 208 clock gates, so every gated register is
+clocked while it is 1. It reaches tiles 1 to 15 through the feedthroughs of
+the tiles before them in series. Each feedthrough is bounded to 450 ps and
+takes 228.7 ps at SS (tile-signoff-2). Timed flat on the release layout,
+``scan_en`` reaches the last clock gate of tile 15 with 1,812.8 ps to spare
+in the 10 ns period at SS (flat timing of ``make top``). ``scan_en`` must be
+held at 0 in functional mode. The constraints cover
+functional mode and shift, and no separate capture mode.
 
-The platform's Liberty for ``fakeram_256x128`` is typical only (218 ps clock
-to output, 50 ps setup and hold), and timing derates it by 10% at every
-corner. Every figure that rests on it is an estimate: the slack of the SRAM
-paths, the SRAM clock lead, and the power and drop that count 4 mW per SRAM.
-The project's simulations use its own model of the macro
-(``tb/models/fakeram_256x128.sv``), because the kit's model ORs each write
-into the old word. The chip's SRAM must fit the macro's abstract (16.72 x
-84 um, pins on the west edge on M4, M1 to M4 blocked), and the block should
-be timed again with its real views.
+Hand-off package
+================
+
+``make signoff`` builds both levels from the committed files (``make tile
+top``), runs the whole sign-off of the tile and then of the top, and then the
+project's own checks on the same layouts (inter-tile nets, cell mix, array
+skew, scan shift, reset values, equivalence, the summed drop, flat timing
+and the top's views). Every step runs even after a failure, and the last
+lines give each level's verdict and the count of passing checks.
+
+``make handoff`` then writes the package to ``build/handoff``, with a copy of
+its manifest in ``runs/handoff_manifest.tsv``. It stops unless both sign-off
+reports say PASS (``HANDOFF_FLAGS=--allow-open`` writes it anyway and marks
+each level in the manifest as not signed off). For each level it holds:
+
+============  ================================================  =========================
+part          file in the package                               source
+============  ================================================  =========================
+GDS           ``LEVEL/LEVEL.gds``                               ``build/LEVEL/final.gds``
+netlist       ``LEVEL/LEVEL.v``                                 ``build/LEVEL/final.v``
+abstract      ``LEVEL/LEVEL.lef``                               ``build/LEVEL/views``
+timing views  ``LEVEL/LEVEL_ss.lib``, ``_tt.lib``, ``_ff.lib``  ``build/LEVEL/views``
+parasitics    ``LEVEL/LEVEL_SS.spef``, ``_TT``, ``_FF``         sign-off's own extraction
+constraints   ``LEVEL/LEVEL.func.sdc``, ``.shift.sdc``          ``constraints/``
+============  ================================================  =========================
+
+It also writes ``constraints.rst`` (the clock arrivals, reference pins, port
+budgets, resets, crossings and timing exceptions, as sign-off applied them),
+``scan.rst`` (the chains above) and ``intertile_nets.txt``, and a
+``MANIFEST.tsv`` with the commit, the state of the working tree, both
+verdicts, and the size and SHA-256 of every file. Before it copies anything
+it checks each part's format, that every file that a sign-off run read is
+the same file, and that both layouts are the ones signed off. It runs the
+top's views check and the inter-tile net check, and stops on any failure.
+
+- The top's GDS contains the tile's GDS. Its three SRAM cells are empty (see
+  SRAM).
+- The netlists leave out taps, decaps and fillers. The top's netlist keeps
+  the 16 tiles and 3 SRAMs as instances.
+- The timing views of both levels are written from the shift constraints,
+  one corner a session, so that they carry the ``scan_en`` feedthrough and
+  the checks at ``scan_en_in``. Every other arc is as in func.
+- The top's views are written after its sign-off run, on that run's
+  parasitics (``make views-top``, which ``make signoff`` reaches through the
+  views check). ``make check-views-top`` holds each port arc to sign-off's
+  slack on the same path, within 12 ps either way on inputs. Output arcs may
+  read up to 40 ps less slack than sign-off, or 20 ps more, and read 17 to
+  30 ps less than top-signoff-3, so chip-level timing with the views is
+  pessimistic at the outputs by that much. The exception is ``scan_out[11]``,
+  which reads up to 18 ps more slack in the view at SS (run record
+  top-views-1). The sign-off figures govern.
+
+What the chip must supply
+=========================
+
+- ``clk`` at 709 ps and ``pclk`` at 10 ns in func, both at 10 ns in shift,
+  with no relation between them. The chip's clock plan must add the block's
+  latency above (``clk`` 390.5 ps and ``pclk`` 65.2 ps at SS) to the port
+  budgets at each corner.
+- ``rst_n`` and ``presetn``, active low, each held for at least three cycles
+  of its running clock. They need no timing relation to the clocks.
+- Inputs driven and outputs loaded as the constraints assume (BUFx4, 10 fF),
+  within the budgets above.
+- The 30 VDD and 40 VSS bumps at the places above.
+- ``scan_en`` at 0 in func and 1 in shift, the 12 ``scan_in`` and
+  ``scan_out`` bits to the chip's scan controller, and both clocks at 10 ns
+  while shifting.
+- The SRAM's layout in place of the three empty cells, and its own timing
+  views.
 
 Open items
 ==========
 
-The block is not signed off. Every known miss stands in ``signoff/pending``,
-and the README's status section gives the state of each level. The runs
-record these items as open:
-
-- The top's sign-off run (top-route-1) failed setup in func on
-  ``scan_in[0]`` and ``scan_in[1]``. Their budget has since become 100 ps, and
-  the top has not been signed off with it.
-- DRC and LVS of the top have not been run.
-- The top has not been rebuilt or signed off with the tile of tile-route-2,
-  whose views carry the ``scan_en`` feedthrough. Timed flat with that tile,
-  the top passes shift at SS, and its clock trees still have to be balanced
-  to the tile's 10 ps of added latency.
+None. ``signoff/pending`` holds no row, and the release run release-1 ends
+``SIGNOFF PASS`` at both levels with every own check passing. The release
+notes list the known weaknesses that the integrator should weigh, chief among
+them the SRAM's typical-only view and missing layout.

@@ -13,29 +13,31 @@ top `psu` with the control logic and three 256x128 pattern SRAMs.
 
 ## Targets and results
 
-Figures are from the whole sign-off runs recorded in `runs/tile-route-2.rst`
-(tile, layout of commit 2d8dad8, run again at b013016 with the same result)
-and `runs/top-signoff-2.rst` (top, commit 9386f65), and from the project's
-own checks on the same layouts. Figures that touch the SRAM rest on its
-typical-only view and are estimates.
+Figures are from the release run `runs/release-1.rst`: a fresh clone at
+commit 719e040 with an empty `build/`, rebuilt and signed off by
+`make signoff`, which ran the whole sign-off of the tile and then the top and
+the project's own checks on the same layouts. Figures that touch the SRAM
+rest on its typical-only view and are estimates.
 
 | target | limit | tile | top |
 |---|---|---|---|
 | core clock, setup at SS (func) | 709 ps, slack >= 0 | +25.8 ps | +13.0 ps |
-| hold at SS and FF, both modes | slack >= 0 | +9.5 ps | -0.45 ps at FF on one texel input (open) |
-| shift mode, setup at SS | 10 ns, slack >= 0 | passes | +205.0 ps |
+| hold at SS, TT and FF, both modes | slack >= 0 | +9.5 ps | +2.2 ps |
+| shift mode, setup at SS | 10 ns, slack >= 0 | +48.6 ps | +205.0 ps |
+| SRAM paths, setup at SS and hold at FF (estimates) | slack >= 0 | | +36.0 ps, +11.8 ps |
 | throughput, block_cycles x lanes | <= 192, lanes 2 to 4 | | 48 x 4 = 192 |
 | static drop per rail | 0.5% tile, 2.5% top, 3% summed | 0.29% | 1.37% (sum 1.66%) |
 | array skew at register pins, flat | 120 ps | | 25.4 ps (78.5 ps with OCV) |
+| flat timing across both levels, SS and FF | slack >= 0 | | setup +9.1 ps, hold +2.8 ps |
 | SLVT share of cells | <= 32% | 16.1% | 17.4% |
 | hold buffers, share of cell area | < 7% | 5.5% | 3.0% |
-| longest inter-tile net | channel + 2 um = 11.94 um | | 9.98 um, one layer |
-| utilization at the start | 68% tile, 62% top | 70.4% placed | 61.5% placed |
+| longest inter-tile net | channel + 2 um = 11.94 um | | 9.98 um, one layer, no exception |
+| die area (outline goal) | 2,050 um2 tile, 69,500 um2 top | 1,959.6 um2 | 68,662.7 um2 |
 | router DRC, overflow | 0 | 0, 0 | 0, 0 |
 | kit DRC beyond a stock block's | none | none | none |
 | LVS (traced pins and wells) | clean | clean | clean |
 | coverage of lines and branches | 90% | 100%, 100% | 100%, 100% |
-| mutants caught | 85% overall, 70% in control | 93%, 75% | 90%, 100% |
+| mutants caught | 85% overall, 70% in control | 96.7%, 80% | 90%, 100% |
 | cells | about 18,000 tile, 30,000 top | 10,459 placed | 56,006 placed |
 
 All levels together hold 223,350 placed cells (16 tiles of 10,459 and the
@@ -46,23 +48,29 @@ specification's Sizing section gives the counts.
 
 ## Status
 
-The tile is signed off: its last whole run ends SIGNOFF PASS. The top is not
-signed off. Its last whole run (`runs/top-signoff-2.rst`) passed every check
-but one hold endpoint at FF, 0.45 ps short on `tex_tag[11]` into its texel
-capture register, in both modes. That miss stands in `signoff/pending` and
-is to be closed by an ECO stage on the routed database.
+Both levels are signed off: in the release run each ends SIGNOFF PASS, with
+the outline goals, and `signoff/pending` holds no row. The hand-off package
+of that run is described by its manifest, `runs/handoff_manifest.tsv`, and
+the release by the release notes (`doc/release.rst`).
 
-Closed: the full RTL of both levels at `LANES` = 4, the testbench with its
-ten runs, coverage and mutants at both levels, both levels placed and routed
-with no overflow and no router DRC, the GDS of both levels with no DRC
-marker beyond a stock block's, the tile's views, flat timing of both modes
-at SS and FF across the levels, and the project's own checks (scan shift
-through every chain, the four-state reset check, equivalence of each level's
-last netlist, inter-tile nets, array skew, cell mix, the flat IR sum and the
-floorplan check). The RTL was frozen at commit 6b61a98; the specification's
-RTL freeze section says what a later change needs. The platform ships no
-layout for the SRAM, so its cells are empty in the top's GDS, as in the
-stock flow.
+Closed: the full RTL of both levels at `LANES` = 4, frozen at commit 6b61a98
+(the specification's RTL freeze section says what a later change needs); the
+testbench with its ten runs, coverage and mutants at both levels; both
+levels placed, clock-tree built, routed, repaired by the ECO stage and
+streamed to GDS with no overflow, no router DRC and no DRC marker beyond a
+stock block's; the tile's and the top's abstracts and timing views; flat
+timing of both modes at SS and FF across the levels; the correlation of the
+flow's timing with sign-off's (`runs/correlation-1.rst`), from which the ECO
+stage takes its margins; and the project's own checks (scan shift through
+every chain, the four-state reset check, equivalence of each level's last
+netlist, inter-tile nets, array skew, cell mix, the flat IR sum, the views
+check and the floorplan check).
+
+Open: nothing in `signoff/pending`. The release notes list the known
+weaknesses, among them the SRAM's typical-only view and missing layout
+(its cells are empty in the top's GDS, so DRC does not see inside them),
+DRC of the top by sampled windows, and the tolerance of the top's views
+check.
 
 ## Building and testing
 
@@ -71,19 +79,25 @@ Everything is rebuilt from the committed files by `make`. The build folder is
 
 | target | what it makes |
 |---|---|
-| `make tile` | tile: synthesis, floorplan, scan swap, power grid, placement, clock tree, routing, GDS, views |
+| `make tile` | tile: synthesis, floorplan, scan swap, power grid, placement, clock tree, routing, ECO, GDS, views |
 | `make top` | top: the same stages with the tile as a macro, then flat timing over both levels |
+| `make eco-tile`, `make eco-top` | a level up to its ECO stage on the routed database |
+| `make signoff` | both levels, the whole sign-off of the tile and then the top, the top's views and every own check, with each level's verdict |
+| `make handoff` | the hand-off package in `build/handoff` from the signed-off layouts, with its manifest |
 | `make checks` | the project's own checks (see `doc/checks.rst`) |
 | `make ci` | the test command: every CI step in order, ending with `N passed, N failed` |
 
+A release is reproduced from a clean clone with an empty `build/` by
+`make signoff` and then `make handoff`. The top's views are written from its
+sign-off parasitics, so they follow the top's sign-off.
+
 `make ci` is what `.ci/run` calls. It runs the sign-off command on the
-function checks (lock, design, bench, mutants) of both levels, the flow of
-both levels through detailed routing with a gate on router DRC and slack,
-`signoff run --early` on each placed level, the equivalence of each level's
-last netlist with its RTL, and the floorplan and scan check. A miss passes CI
-only when `signoff/pending` lists it. The whole sign-off of a level is
-`signoff run signoff/psu_tile.toml` (then `signoff/psu.toml`), run outside
-CI.
+function checks (lock, design, bench, coverage, mutants) of both levels, the
+flow of both levels through detailed routing and the ECO stage with a gate on
+router DRC and slack, `signoff run --early` on each placed level, the
+equivalence of each level's last netlist with its RTL, the floorplan and scan
+check and the own targets. A miss passes CI only when `signoff/pending` lists
+it.
 
 The project needs the installed `signoff` command (version 1.6d), which is its
 sign-off, the ASAP7 platform of the flow scripts under `$FLOW_HOME`, KLayout's
@@ -99,8 +113,9 @@ simulation and equivalence tools named in `tools/README.rst`.
 | `model/` | the reference model and the generator of the vectors in `tests/cases/` |
 | `constraints/` | sign-off constraints by mode (`func`, `shift`) and the flow's own, for both levels |
 | `flow/` | the layout stages of each level and their shared scripts |
-| `scripts/` | the project's own checks and the CI sequence |
+| `scripts/` | the project's own checks, the reports, the hand-off package and the CI sequence |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
-| `doc/` | specification, interface, design review and own checks |
+| `doc/` | specification, interface, design review, own checks, integration notes and release notes |
 | `runs/` | the table of runs, a record of each run that decided something, pictures |
 | `tools/` | everything that names the tools: make includes, synthesis script, equivalence job |
+| `release.mk`, `reports.mk` | make includes for `make signoff`, `make handoff` and the timing reports |
