@@ -52,14 +52,14 @@ FF.
 Reference pins
 --------------
 
-=====  =====  ==============================  =====  ==============================  =====
-corner clock  flat pin                        mean   sign-off pin                    mean
-=====  =====  ==============================  =====  ==============================  =====
-SS     clk    ``u_input_buffer.wr_addr_q[5]`` 384.4  ``u_datapath.s3_texels[193]``   390.5
-SS     pclk   ``snap_records_out_q[3]``       62.8   same                            65.2
-FF     clk    ``u_tag_queue.entry_q[9][8]``   230.4  ``req_valid_q``                 235.3
-FF     pclk   ``snap_records_out_q[2]``       39.0   ``prdata_q[10]``                40.1
-=====  =====  ==============================  =====  ==============================  =====
+======  =====  ===============================  =====  ==============================  =====
+corner  clock  flat pin                         mean   sign-off pin                    mean
+======  =====  ===============================  =====  ==============================  =====
+SS      clk    ``u_input_buffer.wr_addr_q[5]``  384.4  ``u_datapath.s3_texels[193]``   390.5
+SS      pclk   ``snap_records_out_q[3]``        62.8   same                            65.2
+FF      clk    ``u_tag_queue.entry_q[9][8]``    230.4  ``req_valid_q``                 235.3
+FF      pclk   ``snap_records_out_q[2]``        39.0   ``prdata_q[10]``                40.1
+======  =====  ===============================  =====  ==============================  =====
 
 Difference over 5 ps
 --------------------

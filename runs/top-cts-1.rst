@@ -14,16 +14,16 @@ placed so that the trunks to the two rows are equally long (251 um each).
 The tree builder builds the registers' tree from the same point, after the
 tile and SRAM clock pins have been taken off the net.
 
-=========================  ========  ==========================================
-part                       buffers   placement
-=========================  ========  ==========================================
-feed from the port         2         along the west half, every 100 um at most
-split and row trunks       5         west of the launch and link fences
-row trees                  30        north and south bands, 8 leaves a row
-register tree              330       by the tree builder, 5 levels, 8,630 sinks
-delay to the register tree 2         between the split and the tree's root
-SRAM tap                   2         one by its source net, one in a pin channel
-=========================  ========  ==========================================
+==========================  ========  ==========================================
+part                        buffers   placement
+==========================  ========  ==========================================
+feed from the port          2         along the west half, every 100 um at most
+split and row trunks        5         west of the launch and link fences
+row trees                   30        north and south bands, 8 leaves a row
+register tree               330       by the tree builder, 5 levels, 8,630 sinks
+delay to the register tree  2         between the split and the tree's root
+SRAM tap                    2         one by its source net, one in a pin channel
+==========================  ========  ==========================================
 
 Each leaf buffer stands at the band's inner edge over the channel beside its
 tile's clock pin and drives 27 um of wire down the channel. The buffers

@@ -30,17 +30,17 @@ top it changed one cell::
 incremental routing followed, with no router DRC marker and no wiring fault.
 The equivalence check reads the final netlist, which holds the change.
 
-=====================================  ===========  ==========
-top, flow's extraction                 before ECO   after ECO
-=====================================  ===========  ==========
-setup WNS at SS                        9.2 ps       9.2 ps
-hold WNS at SS                         13.4 ps      13.4 ps
-hold WNS at FF                         1.4 ps       3.7 ps
-``capture_q[523]`` hold at FF          1.4 ps       4.2 ps
+=====================================  =============  =============
+top, flow's extraction                 before ECO     after ECO
+=====================================  =============  =============
+setup WNS at SS                        9.2 ps         9.2 ps
+hold WNS at SS                         13.4 ps        13.4 ps
+hold WNS at FF                         1.4 ps         3.7 ps
+``capture_q[523]`` hold at FF          1.4 ps         4.2 ps
 cells, SLVT                            55,917, 17.4%  55,917, 17.4%
-hold cells, share of cell area         3.0%         3.0%
-router DRC markers                     0            0
-=====================================  ===========  ==========
+hold cells, share of cell area         3.0%           3.0%
+router DRC markers                     0              0
+=====================================  =============  =============
 
 The flow's own reading before the ECO is 1.4 ps here and 0.8 ps in
 top-route-2, because the stage reads the constraints after the parasitics
@@ -49,17 +49,17 @@ and so picks a reference pin on the extracted tree.
 Sign-off before and after
 -------------------------
 
-======================================  =================  =================
-top, sign-off                           top-signoff-2      top-signoff-3
-======================================  =================  =================
-setup at SS, func                       +13.0 ps           +13.0 ps
-hold at FF, func and shift              -0.45 ps           +2.2 ps
-hold at TT                              +4.7 ps            +5.8 ps
-hold at SS                              +11.7 ps           +11.7 ps
-``capture_q[523]`` hold at FF           -0.45 ps           +3.3 ps
-worst hold endpoint at FF               ``capture_q[523]`` ``capture_q[525]``
-verdict                                 FAIL (slack)       FAIL (stale rows)
-======================================  =================  =================
+======================================  ==================  ==================
+top, sign-off                           top-signoff-2       top-signoff-3
+======================================  ==================  ==================
+setup at SS, func                       +13.0 ps            +13.0 ps
+hold at FF, func and shift              -0.45 ps            +2.2 ps
+hold at TT                              +4.7 ps             +5.8 ps
+hold at SS                              +11.7 ps            +11.7 ps
+``capture_q[523]`` hold at FF           -0.45 ps            +3.3 ps
+worst hold endpoint at FF               ``capture_q[523]``  ``capture_q[525]``
+verdict                                 FAIL (slack)        FAIL (stale rows)
+======================================  ==================  ==================
 
 top-signoff-3 passed every check, and the slack check then failed only on
 the two rows in ``signoff/pending`` under which nothing failed any more::
