@@ -75,7 +75,7 @@ are not in the mean. Shift gives the same figures.
 clock       SS      TT      FF
 ==========  ======  ======  ======
 ``clk``     390.5   289.6   235.3
-``pclk``    65.2    48.5    40.1
+``pclk``    65.2    48.4    40.1
 ==========  ======  ======  ======
 
 The report's single ``clock_latency_ns`` (390.5 ps) is the SS arrival of

@@ -85,7 +85,11 @@ run.
 Comparison with the documents
 -----------------------------
 
-Every figure in the README's table of targets, the release notes and the
-integration notes was compared with this run's reports: none differs. The
-top's sign-off runs of top-signoff-3 and this one give the same figures,
-because the layouts are the same.
+Every figure in both reports equals that of tile-signoff-2 and
+top-signoff-3, the simulation time aside, so the figures that the documents
+take from those runs hold for this one. Each figure in the README's table of
+targets was read against this run's reports and scripts. One difference was
+found later, against the hand-off package of this run: the integration notes
+gave pclk's mean arrival at TT as 48.5 ps, rounded from a line of sign-off's
+timing folder (48.453 ps), where the report's figure and the package give
+48.4 ps (48.445 ps). The notes now give 48.4 ps.
