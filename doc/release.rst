@@ -158,11 +158,11 @@ figures above say.
   than sign-off and up to 20 ps more. On the release layout the output arcs
   read 17 to 30 ps less slack than sign-off, one amount for each corner and
   check, so a chip-level run with these views is pessimistic at the outputs
-  by that much. The likely cause, not confirmed, is that sign-off credits
-  the clock path that the launching register shares with the reference pin,
-  which a view cannot carry. The one output that reads more slack in the
-  view is ``scan_out[11]``, the pclk chain's output, by 16 ps (setup) and
-  18 ps (hold) at SS, for a cause not found. A view with another corner's
+  by that much. Sign-off removes the clock reconvergence pessimism of the
+  tree that the launching register shares with the reference pin (36.3 ps
+  on ``tex_ready`` at SS), which a view cannot carry. The one output that
+  reads more slack in the view is ``scan_out[11]``, the pclk chain's output,
+  by 16 ps (setup) and 18 ps (hold) at SS, for a cause not found. A view with another corner's
   delays is off by 90 ps or more, so the check still tells the corners
   apart (run record top-views-1).
 - **Mutants that no port can see.** Sign-off's mutation runs leave survivors

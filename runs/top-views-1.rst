@@ -37,12 +37,15 @@ FF      4.3          3.1         +17.4         +17.9        1,583
 ======  ===========  ==========  ============  ===========  ======
 
 Every output arc but one reads less slack in the view than in sign-off, by
-one amount per corner and check across the 245 outputs. The likely cause is
-the credit that sign-off gives for the clock path that the launching
-register shares with the reference pin, which a view cannot carry; it was
-not confirmed. The exception is ``scan_out[11]``, the pclk chain's output,
-which reads 16 ps (setup) and 18 ps (hold) more slack in the view at SS, for
-a cause not found. The check allows 12 ps either way on inputs, 20 ps above
+one amount per corner and check across the 245 outputs. Sign-off removes
+the clock reconvergence pessimism of the tree that the launching register
+shares with the reference pin, which a view cannot carry: timed on
+sign-off's SS parasitics, the hold path to ``tex_ready`` gets 36.3 ps of
+that credit. The exception is ``scan_out[11]``, the pclk chain's output,
+which reads 16 ps (setup) and 18 ps (hold) more slack in the view at SS. Its
+path runs through nine slew buffers (554 ps) and shares only the pclk root
+with the reference pin (6.3 ps of credit); the cause of the difference was
+not found. The check allows 12 ps either way on inputs, 20 ps above
 sign-off and 40 ps below it on outputs::
 
     CHECK views_psu PASS SS shift: 1584 port arcs judged, worst off by 30.2 ps on tex_ready output hold

@@ -21,11 +21,13 @@ import sys
 # the input arcs then agree with sign-off within 9.6 ps at SS and 4.3 ps at
 # FF, either way. The outputs read 17 to 30 ps less slack than sign-off gives,
 # one amount per corner and check across all 245 ports, always on the safe
-# side. Sign-off credits the clock path that the launching register shares
-# with the reference pin, which a view cannot carry; that is the likely
-# cause and is not confirmed. The one exception is scan_out[11], the pclk
-# chain's output, which reads 16 ps (setup) and 18 ps (hold) more slack than
-# sign-off at SS, for a cause not found either. So an input arc may differ
+# side. Sign-off removes the clock reconvergence pessimism of the tree that
+# the launching register shares with the reference pin (36.3 ps on
+# tex_ready at SS, timed on sign-off's parasitics), which a view cannot
+# carry. The one exception is scan_out[11], the pclk chain's output, which
+# reads 16 ps (setup) and 18 ps (hold) more slack than sign-off at SS; its
+# path runs through nine slew buffers (554 ps) and shares little of the
+# pclk tree (6.3 ps of that credit), and the cause was not found. So an input arc may differ
 # by 12 ps, an output arc may read at most 20 ps more slack than sign-off
 # and at most 40 ps less.
 # A view with another corner's delays is off by 90 ps or more.
