@@ -1,5 +1,5 @@
 flat-timing-1: flat timing with sign-off's port reference
-========================================================
+=========================================================
 
 Flat timing reads the top with its 16 tiles as their routed netlist and
 parasitics, each mode and corner in a session of its own. Its constraints

@@ -77,8 +77,9 @@ Hand-off
 
 ``make handoff`` wrote 25 files and the manifest to ``build/handoff``. It
 ran the views check and the inter-tile report again and checked every part
-against the sha256 that sign-off recorded for the file it read. The manifest
-is committed as ``runs/handoff_manifest.tsv``. The chip-level constraints
+against the sha256 that sign-off recorded for the file it read. Its
+manifest was committed as ``runs/handoff_manifest.tsv`` and has since been
+replaced by that of release-2. The chip-level constraints
 note and the scan description in the package are generated from the same
 run.
 

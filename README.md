@@ -13,10 +13,11 @@ top `psu` with the control logic and three 256x128 pattern SRAMs.
 
 ## Targets and results
 
-Figures are from the release run `runs/release-1.rst`: a fresh clone at
-commit 719e040 with an empty `build/`, rebuilt and signed off by
+Figures are from the release run `runs/release-2.rst`: a fresh clone at
+commit 2ad99c2 with an empty `build/`, rebuilt and signed off by
 `make signoff`, which ran the whole sign-off of the tile and then the top and
-the project's own checks on the same layouts. Figures that touch the SRAM
+the project's own checks on the same layouts. Later commits change only
+documents, comments and run records. Figures that touch the SRAM
 rest on its typical-only view and are estimates.
 
 | target | limit | tile | top |
@@ -49,7 +50,8 @@ specification's Sizing section gives the counts.
 ## Status
 
 Both levels are signed off: in the release run each ends SIGNOFF PASS, with
-the outline goals, and `signoff/pending` holds no row. The hand-off package
+the outline goals, every own check passes, and `signoff/pending` holds no
+row. The hand-off package
 of that run is described by its manifest, `runs/handoff_manifest.tsv`, and
 the release by the release notes (`doc/release.rst`).
 
