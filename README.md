@@ -51,9 +51,9 @@ specification's Sizing section gives the counts.
 
 Both levels are signed off: in the release run each ends SIGNOFF PASS, with
 the outline goals, every own check passes, and `signoff/pending` holds no
-row. The hand-off package
-of that run is described by its manifest, `runs/handoff_manifest.tsv`, and
-the release by the release notes (`doc/release.rst`).
+row. The hand-off package of that run is described by its manifest,
+`runs/handoff_manifest.tsv`, and the release by the release notes
+(`doc/release.rst`).
 
 Closed: the full RTL of both levels at `LANES` = 4, frozen at commit 6b61a98
 (the specification's RTL freeze section says what a later change needs); the
