@@ -6,10 +6,10 @@ CHECKS = $(BUILD)/checks
 PYTHON = python3
 
 .PHONY: checks xcheck-rtl xcheck-tile xcheck-top xcheck-bad scan-shift-tile scan-shift-top \
-	eqcheck-tile eqcheck-top eqcheck-bad intertile-nets cell-mix-tile cell-mix-top array-skew ir-sum \
+	equiv-tile equiv-top equiv-bad intertile-nets cell-mix-tile cell-mix-top array-skew ir-sum \
 	check-scripts
 
-checks: xcheck-rtl xcheck-tile xcheck-top scan-shift-tile scan-shift-top eqcheck-tile eqcheck-top \
+checks: xcheck-rtl xcheck-tile xcheck-top scan-shift-tile scan-shift-top equiv-tile equiv-top \
 	intertile-nets cell-mix-tile cell-mix-top array-skew ir-sum
 
 # KIT FILES
@@ -145,20 +145,20 @@ empty =
 space = $(empty) $(empty)
 yaml_list = $(subst $(space),$(comma)$(space),$(patsubst %,'%',$(strip $(1))))
 
-eqcheck-tile: $(CHECKS)/psu_tile/netlist.v
-	@$(call eqcheck_run,psu_tile,$(psu_tile_RTL),,clk,scan_en_in,on,$<,eqcheck)
+equiv-tile: $(CHECKS)/psu_tile/netlist.v
+	@$(call eqcheck_run,psu_tile,$(psu_tile_RTL),,clk,scan_en_in,on,$<,equiv)
 
-eqcheck-top: $(CHECKS)/psu/netlist.v
-	@$(call eqcheck_run,psu,$(psu_RTL),psu_tile,clk pclk,scan_en,off,$<,eqcheck)
+equiv-top: $(CHECKS)/psu/netlist.v
+	@$(call eqcheck_run,psu,$(psu_RTL),psu_tile,clk pclk,scan_en,off,$<,equiv)
 
 # The bad input is a copy of the top's last netlist in which the first
 # XOR2x2 is made an XNOR2x2. The proof must fail on it.
 BAD_NETLIST = $(CHECKS)/psu/netlist_bad.v
 
-eqcheck-bad: $(CHECKS)/psu/netlist.v
+equiv-bad: $(CHECKS)/psu/netlist.v
 	@sed '0,/ XOR2x2_ASAP7_75t_R /s// XNOR2x2_ASAP7_75t_R /' $< > $(BAD_NETLIST)
 	@diff $< $(BAD_NETLIST) | grep '^>' || { echo "no XOR2x2 in $<"; exit 1; }
-	@$(call eqcheck_run,psu,$(psu_RTL),psu_tile,clk pclk,scan_en,off,$(BAD_NETLIST),eqcheck_bad)
+	@$(call eqcheck_run,psu,$(psu_RTL),psu_tile,clk pclk,scan_en,off,$(BAD_NETLIST),equiv_bad)
 
 # LAYOUT TARGETS
 intertile-nets:

@@ -74,7 +74,8 @@ $(BUILD)/psu/route.md5: FORCE | $(BUILD)/psu/cts.odb
 	@$(call stamp,$@,$(BUILD)/psu/cts.odb flow/psu/route.tcl flow/psu/fences.tcl $(top_layout_common))
 
 $(BUILD)/psu/eco.md5: FORCE | $(BUILD)/psu/route.odb
-	@$(call stamp,$@,$(BUILD)/psu/route.odb flow/psu/eco.tcl flow/common/eco.tcl $(top_layout_common))
+	@$(call stamp,$@,$(BUILD)/psu/route.odb flow/psu/eco.tcl flow/common/eco.tcl tools/eco_repair.tcl \
+		$(top_layout_common))
 
 $(BUILD)/psu/final.md5: FORCE | $(BUILD)/psu/eco.odb
 	@$(call stamp,$@,$(BUILD)/psu/eco.odb flow/psu/finish.tcl flow/common/finish.tcl $(top_layout_common))
