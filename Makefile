@@ -80,8 +80,8 @@ $(BUILD)/%/route.md5: FORCE | $(BUILD)/%/cts.odb
 		$($*_FLOW_SDC) $(flow_common))
 
 $(BUILD)/%/eco.md5: FORCE | $(BUILD)/%/route.odb
-	@$(call stamp,$@,$(BUILD)/$*/route.odb flow/$*/eco.tcl flow/common/eco.tcl flow/$*/corners.tcl \
-		flow/common/summary.tcl $($*_FLOW_SDC) $(flow_common))
+	@$(call stamp,$@,$(BUILD)/$*/route.odb flow/$*/eco.tcl flow/common/eco.tcl tools/eco_repair.tcl \
+		flow/$*/corners.tcl flow/common/summary.tcl $($*_FLOW_SDC) $(flow_common))
 
 $(BUILD)/%/final.md5: FORCE | $(BUILD)/%/eco.odb
 	@$(call stamp,$@,$(BUILD)/$*/eco.odb flow/$*/finish.tcl flow/common/finish.tcl flow/$*/corners.tcl \

@@ -75,7 +75,7 @@ cell mix, top               PASS, SLVT 17.4%, hold buffers 2.99% of cell area  `
 array skew                  PASS, 25.4 ps (78.5 ps with OCV) against 120 ps    ``array-skew``
 scan shift                  PASS, 8 tile chains, 12 top chains                 ``scan-shift-*``
 reset values at the ports   PASS on the RTL and the top's netlist              ``xcheck-*``
-equivalence                 PASS, both levels' final netlists                  ``eqcheck-*``
+equivalence                 PASS, both levels' final netlists                  ``equiv-*``
 static drop of both levels  PASS, 1.66% against 3%                             ``ir-sum``
 flat timing, both modes     PASS, worst setup +9.1 ps, hold +2.8 ps            ``flat-compare``
 top's timing views          PASS at SS, TT and FF                              ``check-views-top``

@@ -57,8 +57,8 @@ The own scripts::
     scan-shift-top   PASS 12 chains of 188 to 3152 flops
     xcheck-rtl       PASS
     xcheck-top       PASS
-    eqcheck-tile     PASS
-    eqcheck-top      PASS
+    equiv-tile       PASS
+    equiv-top        PASS
     ir-sum           PASS 1.66%
     flat-compare     PASS flat setup 9.1 ps, hold 2.8 ps
     check-views-top  PASS at SS, TT and FF, worst 30.2 ps on tex_ready output hold

@@ -14,8 +14,8 @@ ECO stage
 
 ``make eco-tile`` and ``make eco-top`` read the routed database, extract it
 with the flow's rules, read the constraints after the parasitics, and repair
-with ``repair_routed_timing`` by cell sizes, threshold swaps and hold cells
-alone, with the margins of correlation-1 (``flow/psu/eco.tcl``,
+with the router's repair of a routed database by cell sizes, threshold swaps
+and hold cells alone, with the margins of correlation-1 (``flow/psu/eco.tcl``,
 ``flow/psu_tile/eco.tcl``). Each writes ``eco.odb``, its log, and
 ``reports/eco_before_summary.txt``, ``eco_summary.txt``, ``eco_classes.txt``
 and ``eco_changes.txt``. The finish stage starts from ``eco.odb``.

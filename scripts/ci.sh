@@ -51,14 +51,14 @@ step flow-tile make --no-print-directory tile
 step gate-tile python3 scripts/flow_gate.py psu_tile final
 step early-tile signoff_step build/ci/early-tile.log run signoff/psu_tile.toml \
     --early build/psu_tile/place.def --out build/ci/early-tile
-step eqcheck-tile make --no-print-directory eqcheck-tile
+step equiv-tile make --no-print-directory equiv-tile
 
 # TOP FLOW, THROUGH DETAILED ROUTING
 step flow-top make --no-print-directory top
 step gate-top python3 scripts/flow_gate.py psu final
 step early-top signoff_step build/ci/early-top.log run signoff/psu.toml \
     --early build/psu/place.def --out build/ci/early-top
-step eqcheck-top make --no-print-directory eqcheck-top
+step equiv-top make --no-print-directory equiv-top
 
 # FLOORPLAN, SCAN AND OWN TARGETS
 step floorplan make --no-print-directory check-floorplan

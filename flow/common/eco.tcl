@@ -84,11 +84,10 @@ close $class_report
 # REPAIR
 # Setup by cell sizes and threshold swaps, hold by hold cells, so the
 # function stays and the equivalence check reads the new netlist as before.
-# No net moves to other layers and slew repair adds no buffers.
-repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-    -extract_args [list -ext_model_file $rules] \
-    -repair_args {-sequence {size vt_swap} -skip_pin_swap -skip_gate_cloning -skip_buffering} \
-    -skip_design -skip_layers
+# No net moves to other layers and slew repair adds no buffers. The router's
+# repair of a routed database is a hook of the tool notes.
+source tools/eco_repair.tcl
+eco_repair $setup_margin $hold_margin $rules
 
 # CHANGES
 set after [cell_masters]
@@ -132,7 +131,7 @@ if {$category eq "NULL"} {
     error "the router's check left no DRC markers"
 }
 set router_markers [$category getMarkerCount]
-set wiring_faults [check_wiring]
+set wiring_faults [eco_wiring_faults]
 set summary [open $build/reports/eco_summary.txt a]
 puts $summary "router DRC markers $router_markers"
 puts $summary "wiring faults $wiring_faults"
