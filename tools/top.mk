@@ -64,7 +64,7 @@ $(BUILD)/psu/place.md5: FORCE | $(BUILD)/psu/pdn.odb
 
 # The clock tree, routing and finishing stages read both corners of the
 # tile's timing views, and the first two the fences' hold buffer rules.
-top_layout_common = flow/psu/corners.tcl flow/common/summary.tcl $(TILE_VIEWS)/psu_tile_ss.lib \
+top_layout_common = flow/psu/corners.tcl flow/common/summary.tcl tools/layout_hooks.tcl $(TILE_VIEWS)/psu_tile_ss.lib \
 	$(TILE_VIEWS)/psu_tile_ff.lib $(psu_FLOW_SDC) $(flow_common) tools/top.mk
 
 $(BUILD)/psu/cts.md5: FORCE | $(BUILD)/psu/place.odb
@@ -74,8 +74,7 @@ $(BUILD)/psu/route.md5: FORCE | $(BUILD)/psu/cts.odb
 	@$(call stamp,$@,$(BUILD)/psu/cts.odb flow/psu/route.tcl flow/psu/fences.tcl $(top_layout_common))
 
 $(BUILD)/psu/eco.md5: FORCE | $(BUILD)/psu/route.odb
-	@$(call stamp,$@,$(BUILD)/psu/route.odb flow/psu/eco.tcl flow/common/eco.tcl tools/eco_repair.tcl \
-		$(top_layout_common))
+	@$(call stamp,$@,$(BUILD)/psu/route.odb flow/psu/eco.tcl flow/common/eco.tcl $(top_layout_common))
 
 $(BUILD)/psu/final.md5: FORCE | $(BUILD)/psu/eco.odb
 	@$(call stamp,$@,$(BUILD)/psu/eco.odb flow/psu/finish.tcl flow/common/finish.tcl $(top_layout_common))
