@@ -80,7 +80,7 @@ $(BUILD)/%/route.md5: FORCE | $(BUILD)/%/cts.odb
 		$($*_FLOW_SDC) $(flow_common))
 
 $(BUILD)/%/eco.md5: FORCE | $(BUILD)/%/route.odb
-	@$(call stamp,$@,$(BUILD)/$*/route.odb flow/$*/eco.tcl flow/common/eco.tcl tools/eco_repair.tcl \
+	@$(call stamp,$@,$(BUILD)/$*/route.odb flow/$*/eco.tcl flow/common/eco.tcl tools/layout_hooks.tcl \
 		flow/$*/corners.tcl flow/common/summary.tcl $($*_FLOW_SDC) $(flow_common))
 
 $(BUILD)/%/final.md5: FORCE | $(BUILD)/%/eco.odb

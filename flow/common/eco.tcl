@@ -86,7 +86,7 @@ close $class_report
 # function stays and the equivalence check reads the new netlist as before.
 # No net moves to other layers and slew repair adds no buffers. The router's
 # repair of a routed database is a hook of the tool notes.
-source tools/eco_repair.tcl
+source tools/layout_hooks.tcl
 eco_repair $setup_margin $hold_margin $rules
 
 # CHANGES

@@ -506,8 +506,10 @@ foreach net [$block getNets] {
 # Chains 0 to 7 of scan_in go straight into tile 0, and the flow's
 # constraints give them the seed port's budget on top of the tile's own input
 # budget, which they cannot meet (they carry data in shift alone). Repair
-# closes every other end instead of stopping at them.
-set_opt_config -close_reachable 1
+# closes every other end instead of stopping at them. The router's options
+# for that and for the last setup pass are hooks of the tool notes.
+source tools/layout_hooks.tcl
+close_reachable_ends
 estimate_routes
 repair_design
 repair_timing -setup -setup_margin 10
@@ -515,7 +517,7 @@ set_dont_use {*_ASAP7_75t_R *_ASAP7_75t_L}
 repair_timing -hold -hold_margin 5
 unset_dont_use {*_ASAP7_75t_R *_ASAP7_75t_L}
 set_dont_use $cell_bar
-repair_timing -setup -setup_margin 0 -few_cells
+repair_setup_few_cells
 
 source flow/psu/fences.tcl
 fence_hold_buffers

@@ -20,14 +20,15 @@ global_route -congestion_iterations 100 -congestion_report_file $build/reports/r
 # them at 21% with the same slack.
 estimate_parasitics -global_routing
 global_route -start_incremental
-set_opt_config -close_reachable 1
+source tools/layout_hooks.tcl
+close_reachable_ends
 repair_design
 repair_timing -setup -setup_margin 5
 set_dont_use {*_ASAP7_75t_R *_ASAP7_75t_L}
 repair_timing -hold -hold_margin 5
 unset_dont_use {*_ASAP7_75t_R *_ASAP7_75t_L}
 set_dont_use $cell_bar
-repair_timing -setup -setup_margin 0 -few_cells
+repair_setup_few_cells
 
 source flow/psu/fences.tcl
 fence_hold_buffers
