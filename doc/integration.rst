@@ -14,7 +14,7 @@ These notes describe the release layout, the one that ``make tile`` and
 ``make top`` build with their ECO stage. The outline and pins are read from
 that layout, and every other figure names the run that gave it. The tile's
 whole sign-off run on it is tile-signoff-2, and the top's is top-signoff-3.
-The release runs release-1 and release-2 rebuilt the same layouts from a
+The release runs release-1 to release-3 rebuilt the same layouts from a
 fresh clone and signed both levels off with the same figures. The release notes give the
 commit and the verdict of each run.
 
@@ -358,7 +358,7 @@ What the chip must supply
 Open items
 ==========
 
-None. ``signoff/pending`` holds no row, and the release run release-2 ends
+None. ``signoff/pending`` holds no row, and the release run release-3 ends
 ``SIGNOFF PASS`` at both levels with every own check passing. The release
 notes list the known weaknesses that the integrator should weigh, chief among
 them the SRAM's typical-only view and missing layout.

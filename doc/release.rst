@@ -5,8 +5,8 @@ Schorl-PSU release 1.0
 Schorl-PSU is the ASTC partition-seed search unit of a mobile GPU's texture
 encoder, built in ASAP7 for 1.41 GHz as the tile ``psu_tile``, placed 16
 times, and the top ``psu`` with the control logic and three pattern SRAMs.
-Release 1.0 is commit 2ad99c2. The commits after it change only documents,
-comments and run records. It holds the RTL frozen at commit
+Release 1.0 is commit d6c816b. The commits after it change only documents
+and run records. It holds the RTL frozen at commit
 6b61a98, the flow of both levels with the ECO stage between routing and
 finish, the top's own abstract and timing views, and the scripts that sign
 off both levels and write the hand-off package. How the block goes into a
@@ -16,17 +16,17 @@ Sign-off
 ========
 
 The release layout is the one that ``make tile`` and ``make top`` build,
-ECO stage included. The release run release-2 rebuilt it from a fresh clone
-of commit 2ad99c2 with an empty ``build/`` and ran ``make signoff``, which
+ECO stage included. The release run release-3 rebuilt it from a fresh clone
+of commit d6c816b with an empty ``build/`` and ran ``make signoff``, which
 signs off each level with the installed sign-off command (``signoff`` 1.6d)
 and runs the project's own checks, and then ``make handoff``:
 
 ========  ==========  ========================================================
 level     run         verdict
 ========  ==========  ========================================================
-psu_tile  release-2   SIGNOFF PASS psu_tile: 28 passed; not applicable:
+psu_tile  release-3   SIGNOFF PASS psu_tile: 28 passed; not applicable:
                       frozen, macros, antenna, rebuilt, levels, faults
-psu       release-2   SIGNOFF PASS psu: 30 passed; not applicable: frozen,
+psu       release-3   SIGNOFF PASS psu: 30 passed; not applicable: frozen,
                       antenna, rebuilt, faults
 ========  ==========  ========================================================
 
@@ -64,7 +64,7 @@ tile-signoff-2, and each SRAM with its Liberty's power plus 4 mW. The top's
 DRC covers 143 of the die's 714 windows (see Known weaknesses).
 
 ``make signoff`` ran every own check on the release layout, and all 13
-passed (release-2):
+passed (release-3):
 
 ==========================  =================================================  ===================
 check                       result                                             target
@@ -85,7 +85,7 @@ SRAM paths (estimates)      worst setup +36.0 ps at SS, hold +11.8 ps at FF    `
 Closed
 ======
 
-Each item below passed in release-2.
+Each item below passed in release-3.
 
 - The full RTL of both levels at ``LANES`` = 4, the testbench with its ten
   runs, coverage and mutants at both levels, and the simulation of both

@@ -21,10 +21,9 @@ reports is the same, the simulation time aside. ``make signoff`` ended::
     own scripts: 13 passed, 0 failed
 
 with exit status 0, and ``make handoff`` wrote the 25 files of the package
-and its manifest (``runs/handoff_manifest.tsv``, commit 2ad99c2, clean
-tree). Against release-1 the timing views, netlists, LEFs and constraints
+and its manifest (commit 2ad99c2, clean tree), which was committed as
+``runs/handoff_manifest.tsv`` and has since been replaced by that of
+release-3. Against release-1 the timing views, netlists, LEFs and constraints
 have the same sha256. The GDS files, the SPEF files and the generated
 constraints note differ only in the dates and the commit written into them.
 
-The figures in the README, the release notes and the integration notes are
-those of this run.

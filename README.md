@@ -13,11 +13,11 @@ top `psu` with the control logic and three 256x128 pattern SRAMs.
 
 ## Targets and results
 
-Figures are from the release run `runs/release-2.rst`: a fresh clone at
-commit 2ad99c2 with an empty `build/`, rebuilt and signed off by
+Figures are from the release run `runs/release-3.rst`: a fresh clone at
+commit d6c816b with an empty `build/`, rebuilt and signed off by
 `make signoff`, which ran the whole sign-off of the tile and then the top and
 the project's own checks on the same layouts. Later commits change only
-documents, comments and run records. Figures that touch the SRAM
+documents and run records. Figures that touch the SRAM
 rest on its typical-only view and are estimates.
 
 | target | limit | tile | top |
