@@ -28,6 +28,10 @@ top it changed one cell::
 
 ``hold20539`` is the hold buffer ahead of ``capture_q[523]``. One round of
 incremental routing followed, with no router DRC marker and no wiring fault.
+Overflow is a measure of global routing: the incremental routes reported
+none, and the router refuses a global-route check of a routed database, so
+the stage's end is judged by the detailed router's check and the wiring
+check.
 The equivalence check reads the final netlist, which holds the change.
 
 =====================================  =============  =============
