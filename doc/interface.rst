@@ -174,7 +174,7 @@ Reset values are those after an APB reset.
 ========  ============  ======  ===========  ==========================================
 offset    name          access  reset        content
 ========  ============  ======  ===========  ==========================================
-0x000     ID            RO      0x50530104   [31:16] 0x5053, [15:8] 0x01, [7:0] ``LANES`` (4 shown)
+0x000     ID            RO      0x50530204   [31:16] 0x5053, [15:8] revision 0x02, [7:0] ``LANES`` (4 shown)
 0x004     STATUS        RO      see below    mode, handshake and core state
 0x008     COMMAND       WO      none         mode commands
 0x00C     BLOCKS_IN     RO      0            blocks accepted in block mode since core reset
@@ -182,7 +182,7 @@ offset    name          access  reset        content
 0x014     LOAD_BEATS    RO      0            load beats accepted since core reset
 0x018     STRAY_BEATS   RO      0            result beats dropped by the collector since core reset
 0x01C     IRQ_STATUS    RW1C    0            interrupt events
-0x020     IRQ_ENABLE    RW      0            interrupt enables, bits [2:0]
+0x020     IRQ_ENABLE    RW      0            interrupt enables, bits [3:0]
 ========  ============  ======  ===========  ==========================================
 
 The four counters are 32 bits wide and wrap. A stray beat is a result beat for
@@ -258,11 +258,64 @@ bit          name     set when
 [0]          MODE     LOAD_MODE changes
 [1]          RECORD   RECORDS_OUT changes
 [2]          STRAY    STRAY_BEATS changes
+[3]          DRAIN    IDLE is 1 in the new snapshot and was 0 in the one before
 ===========  =======  ==========================================
 
-Writing 1 to a bit of IRQ_STATUS clears it. ``apb_irq`` is the OR over the
-three bits of IRQ_STATUS AND IRQ_ENABLE, registered, so it follows a change of
-either register one ``pclk`` cycle later.
+Writing 1 to a bit of IRQ_STATUS clears it, and a 0 leaves it. ``apb_irq`` is
+the OR over the four bits of IRQ_STATUS AND IRQ_ENABLE, registered, so it
+follows a change of either register one ``pclk`` cycle later.
+
+DRAIN tells software that every accepted block has left as a record, or that a
+table load has finished, without polling STATUS. It is an edge of the
+snapshot's IDLE, so it inherits the snapshot's timing:
+
+- It is set in the ``pclk`` cycle after the snapshot that first shows IDLE at 1
+  is taken, which is at most about 10 ``pclk`` cycles after IDLE rises in the
+  core.
+- IDLE falling from 1 to 0 sets nothing.
+- Work that starts and ends between two snapshots is not seen. If IDLE falls
+  and rises again between them, both show 1 and DRAIN is not set. If it rises
+  and falls again, both show 0 and DRAIN is not set either. A snapshot is taken
+  about every 5 ``pclk`` cycles, and a lone block keeps IDLE at 0 for at least
+  one sweep (768 ``clk`` cycles), so only a load of a few beats can be missed.
+  Software that must count every block reads RECORDS_OUT.
+- A core reset empties the core. The first snapshot after it repeats the
+  values from before the reset and sets nothing. If the core was busy, the
+  second shows IDLE at 1 and sets DRAIN, together with RECORD when records had
+  been sent. STATUS.CORE_RESET and BLOCKS_IN tell this case from a drain.
+- After an APB reset the first snapshot is dropped and the second is kept
+  without a compare, so neither sets DRAIN, even where IDLE is 1 in both.
+
+Revisions
+---------
+
+ID[15:8] gives the revision. Revision 0x02 adds the DRAIN interrupt and
+differs from revision 0x01 only in these places:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - item
+     - revision 0x01
+     - revision 0x02
+   * - ID
+     - 0x50530104
+     - 0x50530204
+   * - IRQ_STATUS[3]
+     - reads 0, writes ignored
+     - DRAIN, write 1 to clear
+   * - IRQ_ENABLE[3]
+     - reads 0, writes ignored
+     - enable of DRAIN
+   * - ``apb_irq``
+     - OR over bits [2:0]
+     - OR over bits [3:0]
+   * - ``apb_pwdata[3]``
+     - ignored
+     - read by writes to IRQ_STATUS and IRQ_ENABLE
+
+Ports, timing, the other registers and the core are the same in both.
 
 Resets
 ======

@@ -417,7 +417,7 @@ Status crosses as a snapshot:
 - After an APB reset APB drops the first snapshot, since the core may send a
   hold register that was never loaded, and keeps the second without comparing
   it. From the third on, each snapshot is compared with the one before to set
-  IRQ_STATUS.
+  IRQ_STATUS (in revision 0x02 its bit 3 too, see Revision 0x02).
 
 Clock tree
 ----------
@@ -990,3 +990,31 @@ timing at the top: the tag queue takes its push through a register, and the
 collector registers the stray mark before it counts it. Since the freeze an
 RTL change needs a reason from a report, a review or a failing test, and its
 commit message names that reason.
+
+Release 1.0 (revision 0x01) was signed off from that RTL, and ``rtl/`` stays
+as released, so that the build still makes the 1.0 databases. Every later
+change is an ECO: a patch in ``eco/`` that the build applies to a copy of the
+RTL and testbench, and a script on the signed-off 1.0 top.
+
+Revision 0x02
+=============
+
+Revision 0x02 (release 1.1) adds one interrupt, DRAIN, at IRQ_STATUS[3] with
+its enable at IRQ_ENABLE[3], and reads 0x02 in ID[15:8]. The interface
+document gives what software sees and every difference from revision 0x01.
+No port, tile or other register changes. The patch is
+``eco/drain_irq/rtl.patch`` and touches only ``psu_apb_regs``.
+
+The compare is made on the APB side, like those of the other three bits. The
+snapshot already carries IDLE (``status_idle``), and APB keeps the last kept
+value in ``snap_idle_q``. A snapshot that is compared sets DRAIN when the new
+IDLE is 1 and ``snap_idle_q`` is 0. The new value is read from the core's hold
+register in the cycle in which the synchronized request is first seen, and
+the hold register stays still from the rise of the request until the
+acknowledge has fallen, so the crossing is the qualified one of the other
+snapshot fields and needs no new synchronizer.
+
+The ECO adds two flops in the ``pclk`` domain (IRQ_STATUS[3] and
+IRQ_ENABLE[3]) and changes the next-state logic of ``apb_irq``'s flop, of read
+data bits 3, 8 and 9 and of nothing else. Both new flops join scan chain 11
+(``pclk``), which grows by two.
