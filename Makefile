@@ -143,6 +143,7 @@ include tools/views_top.mk
 include tools/correlate.mk
 include reports.mk
 include release.mk
+include eco.mk
 
 # CONTINUOUS INTEGRATION
 # The test command: every CI step in order, ending with a count of passed and
