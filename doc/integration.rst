@@ -330,12 +330,13 @@ top's views check and the inter-tile net check, and stops on any failure.
 - The top's views are written after its sign-off run, on that run's
   parasitics (``make views-top``, which ``make signoff`` reaches through the
   views check). ``make check-views-top`` holds each port arc to sign-off's
-  slack on the same path, within 12 ps either way on inputs. Output arcs may
-  read up to 40 ps less slack than sign-off, or 20 ps more, and read 17 to
-  30 ps less than top-signoff-3, so chip-level timing with the views is
-  pessimistic at the outputs by that much. The exception is ``scan_out[11]``,
-  which reads up to 18 ps more slack in the view at SS (run record
-  top-views-1). The sign-off figures govern.
+  slack on the same path, within 12 ps below sign-off on inputs, 5 ps below
+  on outputs and 5 ps above on any arc. Every output arc agrees within
+  2.2 ps (run record top-views-2).
+- The clock-to-output arcs of both levels' views hold nominal delays, as a
+  cell's arcs do, and the chip's timer derates them with its cell derate.
+  The input setup and hold arcs already carry the block's 5% OCV. The
+  sign-off figures govern.
 
 What the chip must supply
 =========================

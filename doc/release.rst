@@ -151,20 +151,6 @@ figures above say.
   (1.4 ps at worst). The ECO stage repairs with margins that cover this
   (3.5 ps more setup on the input ports, 2.5 ps hold on every endpoint), as
   correlation-1 records. The correlation was not measured at TT.
-- **Tolerance of the top's views check.** The top's timing views are
-  written on sign-off's own parasitics, and ``scripts/check_views.py``
-  holds each port arc to sign-off's slack on the same path. An input arc may
-  differ by 12 ps either way. An output arc may read up to 40 ps less slack
-  than sign-off and up to 20 ps more. On the release layout the output arcs
-  read 17 to 30 ps less slack than sign-off, one amount for each corner and
-  check, so a chip-level run with these views is pessimistic at the outputs
-  by that much. Sign-off removes the clock reconvergence pessimism of the
-  tree that the launching register shares with the reference pin (36.3 ps
-  on ``tex_ready`` at SS), which a view cannot carry. The one output that
-  reads more slack in the view is ``scan_out[11]``, the pclk chain's output,
-  by 16 ps (setup) and 18 ps (hold) at SS, for a cause not found. A view with another corner's
-  delays is off by 90 ps or more, so the check still tells the corners
-  apart (run record top-views-1).
 - **Mutants that no port can see.** Sign-off's mutation runs leave survivors
   that change nothing at the ports, so no test of the ports can catch them.
   The testbench notes list them, each applied by hand and run through all

@@ -19,19 +19,26 @@ import sys
 #
 # The views are written on sign-off's own parasitics. On the release layout
 # the input arcs then agree with sign-off within 9.6 ps at SS and 4.3 ps at
-# FF, either way. The outputs read 17 to 30 ps less slack than sign-off gives,
-# one amount per corner and check across all 245 ports, always on the safe
-# side. Sign-off removes the clock reconvergence pessimism of the tree that
-# the launching register shares with the reference pin (36.3 ps on
-# tex_ready at SS, timed on sign-off's parasitics), which a view cannot
-# carry. The one exception is scan_out[11], the pclk chain's output, which
-# reads 16 ps (setup) and 18 ps (hold) more slack than sign-off at SS; its
-# path runs through nine slew buffers (554 ps) and shares little of the
-# pclk tree (6.3 ps of that credit), and the cause was not found. So an input arc may differ
-# by 12 ps, an output arc may read at most 20 ps more slack than sign-off
-# and at most 40 ps less.
+# FF, either way.
+#
+# A clock-to-output arc of the view holds the nominal delay, as a cell's arc
+# does, and a timer derates it like any cell (the top's sign-off scales the
+# tile's arcs by exactly 1.05 at SS). So the arc is read here times sign-off's
+# late derate for setup and its early derate for hold. Sign-off counts an
+# output budget from the reference pin's late arrival in setup and from its
+# early arrival in hold, with no reconvergence credit, and the expected slack
+# does the same. The two arrivals lie 55.0 ps apart for clk and 11.7 ps for
+# pclk at SS. Every output arc then agrees with sign-off within 2.2 ps at SS,
+# TT and FF. The largest part is the wire from pclk to its first buffer,
+# which sign-off counts into the port driver's delay and the view into its
+# arc. Read without the derate, scan_out[11] gives 28 ps (setup) and 30 ps
+# (hold) more slack than sign-off at SS, and a view derated twice gives up
+# to 33 ps less.
+#
+# So an input arc may read up to 12 ps less slack than sign-off, an output
+# arc up to 5 ps less, and no arc more than 5 ps above sign-off.
 # A view with another corner's delays is off by 90 ps or more.
-TOLERANCE_PS = {"input": 12.0, "output": 40.0, "optimistic": 20.0}
+TOLERANCE_PS = {"input": 12.0, "output": 5.0, "optimistic": 5.0}
 MINIMUM_JUDGED = 10
 KINDS = (("input", "setup"), ("input", "hold"), ("output", "setup"), ("output", "hold"))
 TRANSITIONS = ("rise", "fall")
@@ -574,13 +581,13 @@ def check_corner(args, corner):
                     launch = "late" if check == "setup" else "early"
                     clock_delay, clock_slew = clock_terms(clock, launch)
                     source = "load"
-                    value = view_value(arc, f"cell_{transition}",
-                                       {"input_net_transition": clock_slew,
-                                        "total_output_net_capacitance": sdc["loads"][port]})
+                    value = derates[launch] * view_value(arc, f"cell_{transition}",
+                                                         {"input_net_transition": clock_slew,
+                                                          "total_output_net_capacitance": sdc["loads"][port]})
                     if check == "setup":
-                        expected = period - margin - budget + early - clock_delay - value
+                        expected = period - margin - budget + late - clock_delay - value
                     else:
-                        expected = clock_delay + value + budget - late - margin
+                        expected = clock_delay + value + budget - early - margin
                 options.append((expected, transition, value, source))
             expected, transition, value, source = min(options)
 
