@@ -165,6 +165,7 @@ A transfer completes with ``apb_pslverr`` at 1 and no effect for an unmapped
 address, an address with ``apb_paddr[1:0]`` not 0, a write to a read-only
 register, and the COMMAND cases below. A read with an error returns 0. A read of
 COMMAND returns 0 without an error. Unused bits read 0 and ignore writes.
+Software writes 0 to them, because a later revision may define them.
 
 Registers
 ---------
@@ -217,15 +218,20 @@ Status snapshot
 
 LOAD_MODE, IDLE, CHANGE_PENDING and the four counters come from a snapshot.
 The core holds them in a register while a handshake carries them to the APB
-side, and the APB side copies them when it sees the request. A new snapshot
-arrives every few ``pclk`` cycles, and the fields lag the core by at most
-about 10 ``pclk`` cycles. All fields read in one access come from one
+side, and the APB side copies them when it sees the request. One round of
+this handshake takes 43 to 64 ns (4 to 7 ``pclk`` cycles), and the core loads
+its register once a round. A value that holds in the core for a whole round
+is therefore always seen, and it reaches the registers at most 10 ``pclk``
+cycles after it arose in the core. Each synchronizer that resolves one edge
+late adds a cycle to both figures. All fields read in one access come from one
 snapshot, and a read may return an older value than the core holds.
 
 After an APB reset the snapshot fields read 0 until the second snapshot
 arrives, because the first is dropped. After a core reset the first snapshot
-repeats the values from before the reset, and values from after the reset
-show from the second.
+carries the values that the core loaded last before the reset, and values
+from after the reset show from the second. The values before the reset are
+usually the last ones that APB kept, but a round that the reset cut short can
+make them newer.
 
 Commands
 --------
@@ -247,10 +253,10 @@ force waits like any other and changes nothing.
 Interrupt
 ---------
 
-Each new snapshot is compared with the one before, and a field that differs
-sets its IRQ_STATUS bit. The drop of the counters to 0 at a core reset counts as
-a change. The first snapshot kept after an APB reset is not compared and sets
-no bit.
+Each new snapshot is compared with the one before. MODE, RECORD and STRAY are
+set when their field differs, and DRAIN when IDLE rises. The drop of the
+counters to 0 at a core reset counts as a change. The first snapshot kept
+after an APB reset is not compared and sets no bit.
 
 ===========  =======  ==========================================
 bit          name     set when
@@ -265,24 +271,32 @@ Writing 1 to a bit of IRQ_STATUS clears it, and a 0 leaves it. ``apb_irq`` is
 the OR over the four bits of IRQ_STATUS AND IRQ_ENABLE, registered, so it
 follows a change of either register one ``pclk`` cycle later.
 
-DRAIN tells software that every accepted block has left as a record, or that a
-table load has finished, without polling STATUS. It is an edge of the
+DRAIN tells software that every accepted block has left as a record, or that
+a table load has ended, without polling STATUS. It is an edge of the
 snapshot's IDLE, so it inherits the snapshot's timing:
 
-- It is set in the ``pclk`` cycle after the snapshot that first shows IDLE at 1
-  is taken, which is at most about 10 ``pclk`` cycles after IDLE rises in the
-  core.
+- IRQ_STATUS[3] reads 1 at most 10 ``pclk`` cycles after IDLE rises in the
+  core, and ``apb_irq`` rises one cycle later when IRQ_ENABLE[3] is 1,
+  provided IDLE stays 1 for a whole round.
 - IDLE falling from 1 to 0 sets nothing.
-- Work that starts and ends between two snapshots is not seen. If IDLE falls
-  and rises again between them, both show 1 and DRAIN is not set. If it rises
-  and falls again, both show 0 and DRAIN is not set either. A snapshot is taken
-  about every 5 ``pclk`` cycles, and a lone block keeps IDLE at 0 for at least
-  one sweep (768 ``clk`` cycles), so only a load of a few beats can be missed.
-  Software that must count every block reads RECORDS_OUT.
-- A core reset empties the core. The first snapshot after it repeats the
-  values from before the reset and sets nothing. If the core was busy, the
-  second shows IDLE at 1 and sets DRAIN, together with RECORD when records had
-  been sent. STATUS.CORE_RESET and BLOCKS_IN tell this case from a drain.
+- Work that starts and ends within one round can be missed. If IDLE falls and
+  rises again between two snapshots, both show 1, and if it rises and falls
+  again, both show 0. Neither sets DRAIN. A period of IDLE at 0 that lasts
+  longer than 91 ``clk`` cycles (one round at its longest) is always seen. A
+  lone block keeps IDLE at 0 for at least one sweep (768 cycles), but a load
+  of up to about 22 back-to-back beats can end unseen, and load beats spaced
+  further apart than a round can each give a DRAIN. Software that waits for
+  the end of a load reads LOAD_BEATS, and software that must count every
+  block reads RECORDS_OUT.
+- A core reset empties the core. The first snapshot after it sets DRAIN only
+  where the core had drained just before the reset and APB had not yet kept
+  that round (see Status snapshot). That drain is real and is reported once.
+  The second snapshot sets DRAIN when the core was busy at the reset and is
+  still idle when the second round is loaded, 4 to 7 ``pclk`` cycles after the
+  reset ends. A block or load beat accepted before then keeps IDLE at 0, and
+  DRAIN follows when that work ends. A DRAIN that comes from the reset itself
+  reads with BLOCKS_IN, RECORDS_OUT and LOAD_BEATS at 0, and with RECORD set
+  too where records had been sent before the reset.
 - After an APB reset the first snapshot is dropped and the second is kept
   without a compare, so neither sets DRAIN, even where IDLE is 1 in both.
 
@@ -314,8 +328,15 @@ differs from revision 0x01 only in these places:
    * - ``apb_pwdata[3]``
      - ignored
      - read by writes to IRQ_STATUS and IRQ_ENABLE
+   * - scan chain 11 (``pclk``)
+     - 188 flops
+     - 190 flops
 
-Ports, timing, the other registers and the core are the same in both.
+Ports, timing, the other registers and the core are the same in both. A
+driver written for revision 0x01 that writes 1 to every bit of IRQ_ENABLE
+enables DRAIN as well, and its interrupt stays high after the first drain
+unless it also clears bit 3. Such a driver writes 0x7 to IRQ_ENABLE, or
+clears every bit that it reads back as 1 in IRQ_STATUS.
 
 Resets
 ======
