@@ -29,6 +29,36 @@ def sha256(path):
     return digest.hexdigest()
 
 
+# A SPEF header gives the time that sign-off wrote the file. The package
+# holds each SPEF with this date line instead, so that another sign-off run of
+# the same layout gives the same bytes and hash.
+SPEF_DATE = b'*DATE ""\n'
+
+
+def spef_lines(path):
+    dated = True
+    with open(path, "rb") as data:
+        for line in data:
+            if dated and line.startswith(b"*DATE"):
+                line, dated = SPEF_DATE, False
+            yield line
+
+
+def spef_digest(path):
+    digest = hashlib.sha256()
+    for line in spef_lines(path):
+        digest.update(line)
+    return digest.hexdigest()
+
+
+def copy_part(source, target):
+    if not target.endswith(".spef"):
+        shutil.copyfile(source, target)
+        return
+    with open(target, "wb") as copy:
+        copy.writelines(spef_lines(source))
+
+
 def head(path, lines=40):
     with open(path, errors="replace") as text:
         return "".join(text.readline() for _ in range(lines))
@@ -57,6 +87,12 @@ def check_gds(path, level):
     with open(path, "rb") as data:
         if data.read(4) != b"\x00\x06\x00\x02":
             raise HandoffError("not a GDS stream")
+        data.read(2)
+        library = data.read(28)
+    if library[:4] != b"\x00\x1c\x01\x02":
+        raise HandoffError("no library record after the header")
+    if any(library[4:]):
+        raise HandoffError("its library record carries a date, so a rebuild will not repeat its hash")
 
 
 def check_netlist(path, level, def_path=None):
@@ -616,8 +652,9 @@ def main():
     for part, source, name, _, _ in parts:
         target = os.path.join(staging, name)
         os.makedirs(os.path.dirname(target), exist_ok=True)
-        shutil.copyfile(source, target)
-        if sha256(target) != digests[source]:
+        copy_part(source, target)
+        expected = spef_digest(source) if target.endswith(".spef") else digests[source]
+        if sha256(target) != expected:
             failures.append(f"{part}: the copy of {source} differs from it")
         rows.append((name, source))
     for name, text in generated.items():
@@ -637,6 +674,8 @@ def main():
         report = reports[level]
         note = "" if report["verdict"] == "PASS" else "\tNOT SIGNED OFF, written with --allow-open"
         lines.append(f"# signoff {level}\t{report['line']}\tsignoff {report['version']}\t{report['path']}{note}")
+    lines.append(f"# sha256\tof each file as the package holds it: a .spef is its source with the *DATE line "
+                 f"replaced by {SPEF_DATE.decode().strip()}, and a .gds carries zero dates")
     lines.append("file\tbytes\tsha256\tsource")
     for name, source in sorted(rows):
         path = os.path.join(staging, name)

@@ -50,7 +50,12 @@ def main():
         sys.exit(f"{len(empty)} cells have no layout: {' '.join(empty[:10])}")
 
     # OUTPUT
-    layout.write(args.gds_file)
+    # Every library and structure date is written as zero, so that a rebuild
+    # of the same DEF gives the same bytes and the hand-off hashes repeat.
+    output = db.SaveLayoutOptions()
+    output.format = "GDS2"
+    output.gds2_write_timestamps = False
+    layout.write(args.gds_file, output)
     print(f"{args.gds_file}: top cell {top.name}, {layout.cells()} cells")
 
 
