@@ -144,6 +144,8 @@ include tools/correlate.mk
 include reports.mk
 include release.mk
 include eco.mk
+include tools/eco.mk
+include tools/flat_signoff.mk
 
 # CONTINUOUS INTEGRATION
 # The test command: every CI step in order, ending with a count of passed and
