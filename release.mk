@@ -1,13 +1,16 @@
 # RELEASE
-# The whole sign-off of both levels and the hand-off package. Neither runs in
-# CI: sign-off takes about 7 minutes for the tile and 25 for the top.
+# The whole sign-off of the tile, the released top and its ECO, and the
+# hand-off package. Neither runs in CI: sign-off takes about 5 minutes for the
+# tile and 15 for each top.
 .PHONY: signoff handoff check-handoff-bad
 
 SIGNOFF_DIR = $(BUILD)/signoff
-SIGNOFF_LEVELS = psu_tile psu
-RELEASE_BUILD = tile top
+SIGNOFF_LEVELS = psu_tile psu psu_drain_irq
+RELEASE_BUILD = tile top eco flat-timing-eco
 RELEASE_SCRIPTS = intertile-nets cell-mix-tile cell-mix-top array-skew scan-shift-tile scan-shift-top \
-	xcheck-rtl xcheck-top equiv-tile equiv-top ir-sum flat-compare flat-signoff check-views-top
+	xcheck-rtl xcheck-top equiv-tile equiv-top ir-sum flat-compare flat-signoff check-views-top \
+	intertile-nets-eco cell-mix-eco array-skew-eco scan-shift-eco xcheck-eco equiv-eco ir-sum-eco \
+	flat-compare-eco flat-signoff-psu_drain_irq check-views-eco
 
 # SIGNOFF_FLAGS=--record adds each run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS =
@@ -18,8 +21,10 @@ RELEASE_MAKE = $(MAKE) --no-print-directory
 
 # SIGN-OFF
 # Everything runs even after a failure. The tile's run comes first, because
-# the top's levels check reads the tile's report in its folder, and ir-sum
-# reads both reports. Each level's verdict is the last line of its log.
+# each top's levels check reads the tile's report in its folder, and ir-sum
+# and ir-sum-eco read it with their top's. The own scripts run after all the
+# sign-offs, since the views and the flat comparisons read their results.
+# Each level's verdict is the last line of its log.
 signoff:
 	@mkdir -p $(SIGNOFF_DIR)/scripts; \
 	failed_levels=0; passed=0; failed=0; \
@@ -50,13 +55,21 @@ signoff:
 # HAND-OFF PACKAGE
 # Written to build/handoff from the signed-off layouts, with its manifest
 # also in runs/. HANDOFF_FLAGS=--allow-open writes it from runs that are not
-# PASS, with their verdicts in the manifest.
+# PASS, with their verdicts in the manifest. Release 1.1 holds the tile of
+# 1.0 and the top of the drain interrupt ECO, still named psu in the package.
+# Release 1.0 is written with HANDOFF_RELEASE=1.0 HANDOFF_TOP=psu
+# HANDOFF_VIEWS_CHECK=check-views-top HANDOFF_INTERTILE=intertile-nets.
 HANDOFF_FLAGS =
+HANDOFF_RELEASE = 1.1
+HANDOFF_TOP = $(ECO_NAME)
+HANDOFF_VIEWS_CHECK = check-views-eco
+HANDOFF_INTERTILE = intertile-nets-eco
 
 handoff:
-	$(PYTHON) scripts/handoff.py --build $(BUILD) $(HANDOFF_FLAGS) \
-		--views-check "$(RELEASE_MAKE) BUILD=$(BUILD) check-views-top" \
-		--intertile "$(RELEASE_MAKE) BUILD=$(BUILD) intertile-nets"
+	$(PYTHON) scripts/handoff.py --build $(BUILD) --release $(HANDOFF_RELEASE) \
+		--top-build $(HANDOFF_TOP) --top-signoff $(HANDOFF_TOP) $(HANDOFF_FLAGS) \
+		--views-check "$(RELEASE_MAKE) BUILD=$(BUILD) $(HANDOFF_VIEWS_CHECK)" \
+		--intertile "$(RELEASE_MAKE) BUILD=$(BUILD) $(HANDOFF_INTERTILE)"
 
 # The bad input is a copy of the build folder, made of links, in which the
 # tile's fast view is missing and the top's abstract is the hand-written
@@ -64,17 +77,18 @@ handoff:
 # even with --allow-open.
 HANDOFF_BAD = $(BUILD)/checks/handoff_bad
 HANDOFF_BAD_FILES = psu_tile/final.gds psu_tile/final.v psu_tile/final.def psu_tile/views/psu_tile.lef \
-	psu_tile/views/psu_tile_ss.lib psu_tile/views/psu_tile_tt.lib psu/final.gds psu/final.v psu/final.def \
-	psu/views/psu_ss.lib psu/views/psu_tt.lib psu/views/psu_ff.lib
+	psu_tile/views/psu_tile_ss.lib psu_tile/views/psu_tile_tt.lib $(addprefix $(HANDOFF_TOP)/,final.gds final.v \
+	final.def views/psu_ss.lib views/psu_tt.lib views/psu_ff.lib)
 
 check-handoff-bad:
-	@rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)/build/psu_tile/views $(HANDOFF_BAD)/build/psu/views
+	@rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)/build/psu_tile/views $(HANDOFF_BAD)/build/$(HANDOFF_TOP)/views
 	@for file in $(HANDOFF_BAD_FILES); do \
 		ln -s $(abspath $(BUILD))/$$file $(HANDOFF_BAD)/build/$$file || exit 1; \
 	done
 	@ln -s $(abspath $(SIGNOFF_DIR)) $(HANDOFF_BAD)/build/signoff
-	@cp tests/cases/checks/handoff_bad.lef $(HANDOFF_BAD)/build/psu/views/psu.lef
-	@$(PYTHON) scripts/handoff.py --build $(HANDOFF_BAD)/build --allow-open --manifest-copy '' \
+	@cp tests/cases/checks/handoff_bad.lef $(HANDOFF_BAD)/build/$(HANDOFF_TOP)/views/psu.lef
+	@$(PYTHON) scripts/handoff.py --build $(HANDOFF_BAD)/build --top-build $(HANDOFF_TOP) \
+		--top-signoff $(HANDOFF_TOP) --allow-open --manifest-copy '' \
 		> $(HANDOFF_BAD)/handoff.log 2>&1; \
 	status=$$?; cat $(HANDOFF_BAD)/handoff.log; \
 	if [ $$status -ne 0 ] && grep -q '^handoff: psu abstract: .* no MACRO psu' $(HANDOFF_BAD)/handoff.log \
