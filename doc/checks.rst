@@ -29,10 +29,24 @@ flat timing                   ``flat-compare``             flat timing reports, 
                                                            sign-off report
 top timing views              ``check-views-top``          the top's views, its sign-off    each compared arc within the
                                                            timing                           stated tolerance
+flat hold at FF on            ``flat-signoff``             both levels' sign-off SPEF and   no negative slack, endpoints
+sign-off's parasitics                                      the top's sign-off table         over 1 ps worse listed
 flow gate                     ``scripts/flow_gate.py``     a level's stage summary          slack >= 0, router DRC 0
+ECO edit                      ``edit-eco``                 released and patched netlists    exactly the expected registers
+                                                                                            change
+ECO difference                ``eco``                      released and ECO DEFs            no released cell moved
 ============================  ===========================  ===============================  ================================
 
 ``make checks`` runs them all, with the equivalence of both levels.
+
+The ECO top (``psu_drain_irq``, release 1.1) has the same checks on its own
+layout and sign-off, under the names ``xcheck-eco``, ``scan-shift-eco``,
+``equiv-eco``, ``intertile-nets-eco``, ``cell-mix-eco``, ``array-skew-eco``,
+``ir-sum-eco``, ``flat-compare-eco``, ``check-views-eco`` and
+``flat-signoff-psu_drain_irq`` (``tools/eco.mk``, ``tools/eco_checks.mk``).
+Its equivalence check proves the ECO netlist against the patched RTL in
+``build/psu_drain_irq/src``, and its bad input makes the first inverter of
+the change a buffer (``make equiv-eco-bad``).
 
 Reset values at the ports
 -------------------------
@@ -215,6 +229,40 @@ on a missing or unreadable file.
 
 Bad input: ``make check-views-top-bad`` writes the slow view under the fast
 name, the fault of a session with several corners loaded.
+
+Flat hold on sign-off's parasitics
+----------------------------------
+
+``make flat-signoff`` times hold at FF flat in both modes, with the top's
+final netlist and its sign-off SPEF and each tile instance with the tile's
+sign-off SPEF, and with sign-off's own reference pins for the port budgets
+(``flow/psu/flat_signoff.tcl``). ``scripts/flat_signoff.py`` compares every
+hold endpoint of the top's sign-off table with its flat slack. It fails on a
+missing or cut report, a sign-off endpoint with no flat slack, a net without
+parasitics and any negative flat slack. Endpoints that read more than 1 ps
+worse flat than in sign-off are listed, and fail the check only with
+``--fail-worse``. The sessions run in the open timer that sign-off runs (see
+``tools/README.rst``).
+
+Bad inputs: ``tests/cases/checks/flat_signoff/cut`` (a report cut mid-line)
+must fail, and ``signoff_better`` (one endpoint 5 ps better in sign-off) must
+be listed, and fail with ``--fail-worse`` (``make check-flat-signoff-bad``).
+
+ECO edit and difference
+-----------------------
+
+``scripts/eco_patch.py`` compares the patched RTL's netlist with the released
+one by function: every register and output by random simulation, and every
+one inside ``u_apb_regs`` exactly. It fails when a register outside that
+scope changes, or when the changed and added registers differ from
+``flow/psu_drain_irq/expected_change.txt``. ``scripts/eco_difference.py``
+compares the ECO top's DEF with the released one and fails when a released
+cell has moved.
+
+Bad inputs: ``tests/cases/checks/eco_expected_bad.txt`` leaves out one
+changed register, and a scope of ``u_core_bridge`` leaves out the change
+(``make check-eco-edit-bad``). ``eco_moved.def`` has one cell moved
+(``make check-eco-difference``).
 
 Flow gate
 ---------
