@@ -44,6 +44,20 @@ def main():
 
     design["files"] = [moved(path) for path in design["files"]]
     design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
+
+    # RUNS ADDED BY THE ECO
+    # One plusargs entry a line, appended to the released runs.
+    runs = pathlib.Path(args.patches) / "bench_runs.txt"
+    if runs.exists():
+        for line in runs.read_text().splitlines():
+            plusargs = line.strip()
+            if not plusargs:
+                continue
+            if not plusargs.startswith("+") or plusargs in design["bench"]["plusargs"]:
+                sys.exit(f"{runs}: '{plusargs}' is not a new run")
+            design["bench"]["plusargs"].append(plusargs)
+            print(f"added run {plusargs}")
+
     with open(out / "design.json", "w") as channel:
         json.dump(design, channel, indent=2)
         channel.write("\n")
