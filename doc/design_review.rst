@@ -153,3 +153,89 @@ sign-off check or flow script that covers the row.
      - A 6.48 um row channel puts the rows five M8 pitches of 12.096 um apart, and the tile is fed at the landing
        heights that follow.
      - floorplan report and the via stacks counted on tile 0, and sign-off ir of the tile at those heights (0.29%)
+
+Revision 0x02
+-------------
+
+Revision 0x02 (the DRAIN interrupt) was reviewed in the same way before its
+patch was applied. The reviewer had the requirements, the specification, the
+interface document and the RTL patch, and worked the snapshot handshake
+cycle by cycle. The patch itself needed no change. Every fault was in what
+the documents promised, and the documents were corrected.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - row
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - E1
+     - A core reset while blocks are in the core, with ``tex_valid`` held: the first block is taken at ``clk`` edge
+       25, and the second round after the reset, about 60 ``clk`` cycles later, already shows IDLE at 0. No DRAIN
+       follows the reset, where the interface said the second snapshot sets it.
+     - medium
+     - The interface says DRAIN follows the reset only if the core is still idle when the second round is loaded,
+       4 to 7 ``pclk`` cycles after the reset, and otherwise when the new work ends.
+     - bench run drain (core reset with three blocks in the core and no traffic after). With traffic after the
+       reset, only the model's later prediction checks it, since the model does not predict a spell that a reset
+       meets
+   * - E2
+     - The interface said STATUS.CORE_RESET tells a DRAIN that a reset caused from a drain. CORE_RESET reads 0 again
+       within 3 ``pclk`` cycles of the reset's end, at least 3 cycles before that DRAIN is set.
+     - medium
+     - The interface names the counters instead: BLOCKS_IN, RECORDS_OUT and LOAD_BEATS read 0 after a DRAIN from the
+       reset itself.
+     - bench run drain (DRAIN reads 0 beside every STATUS read that shows CORE_RESET, and is set afterwards)
+   * - E3
+     - The core loads a drained hold register and raises its request, and a core reset drops it within about 2 ns,
+       before any ``pclk`` edge copies it. The first round after the reset sends that register, and DRAIN and RECORD
+       are set, where the interface said the first snapshot after a core reset sets nothing.
+     - medium
+     - No change to the design, because the drain is real and is reported once. The interface says the first
+       snapshot carries the values last loaded before the reset, which can be newer than the last kept.
+     - not aimed at by a run: the window is a fraction of one ``pclk`` cycle. The bench model does not predict a
+       spell that a reset meets
+   * - E4
+     - A load of up to about 22 back-to-back beats keeps IDLE at 0 for less than one round and can end unseen, so
+       software that waits for DRAIN after a short load hangs. Beats spaced further apart than a round each give a
+       DRAIN before the load ends.
+     - medium
+     - The interface gives the bound (IDLE at 0 for more than 91 ``clk`` cycles is always seen) and points software
+       at LOAD_BEATS for the end of a load.
+     - the bench's DRAIN model in every run: a boot load of 192 beats must set DRAIN
+   * - E5
+     - The lag was given as "about 10 ``pclk`` cycles" in two places and did not cover ``apb_irq``, so no test could
+       check it. Worked out, one round takes 43 to 64 ns.
+     - low
+     - One bound, in Status snapshot: 10 cycles to the register, one more to ``apb_irq``, and one more for each
+       synchronizer that resolves late.
+     - bench run drain (``apb_irq`` within 13 ``pclk`` cycles of the last record at the port; 8 and 9 seen)
+   * - E6
+     - A driver for revision 0x01 writes 0xFFFFFFFF to IRQ_ENABLE and clears only bits [2:0]. On revision 0x02 the
+       first drain then holds ``apb_irq`` high.
+     - medium
+     - The register map asks for 0 in unused bits, and the Revisions table warns of this case.
+     - bench runs apb (IRQ_ENABLE reads back 0xF) and drain (bit 3 masks and clears)
+   * - E7
+     - Scan chain 11 grows from 188 to 190 flops, which the specification's scan section and the interface's
+       Revisions table left out.
+     - low
+     - Both now give 190 for revision 0x02.
+     - ``make scan-shift-eco`` (chain 11 shifts 190 flops)
+   * - E8
+     - The Interrupt section opened with "a field that differs sets its bit", which IDLE falling from 1 to 0 breaks.
+     - low
+     - MODE, RECORD and STRAY are set on a change, DRAIN on a rise of IDLE.
+     - bench run drain (DRAIN reads 0 while STATUS shows IDLE at 0 and records are held)
+   * - E9
+     - Cases worked through with no fault: a write of 1 to bit 3 in the cycle that sets it (the event wins), a write
+       to IRQ_ENABLE in that cycle, IDLE falling and rising or rising and falling between two snapshots (neither sets
+       DRAIN, as documented), an APB reset alone, during a handshake and with a core reset in either order, the
+       compare taken from the held snapshot without a new synchronizer, the ID value, reset values and read widths.
+     - none
+     - none needed
+     - bench run drain (the race of a clear with the setting cycle, APB resets), apb_reset and core_reset, and
+       sign-off's crossings check of the ECO top (the qualified snapshot crossing)
