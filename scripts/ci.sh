@@ -38,7 +38,7 @@ mkdir -p build/ci
 # PROJECT
 # The lock is compared by every sign-off run below.
 step model python3 model/test_model.py
-step own-checks make --no-print-directory check-scripts check-flow-gate
+step own-checks make --no-print-directory check-scripts check-flow-gate check-flat-signoff-bad
 
 # FUNCTION
 step bench-top signoff_step build/ci/bench-top.log run signoff/psu.toml \
@@ -60,10 +60,21 @@ step early-top signoff_step build/ci/early-top.log run signoff/psu.toml \
     --early build/psu/place.def --out build/ci/early-top
 step equiv-top make --no-print-directory equiv-top
 
+# DRAIN INTERRUPT ECO, THROUGH ROUTING
+# The patched copy's function checks, then the ECO stage on the routed top
+# just built, with the same gates and the equivalence with the patched RTL.
+step eco-source make --no-print-directory eco-source
+step bench-eco signoff_step build/ci/bench-eco.log run signoff/psu_drain_irq.toml \
+    --only lock,design,bench,coverage,mutants --out build/ci/bench-eco
+step flow-eco make --no-print-directory eco
+step gate-eco python3 scripts/flow_gate.py psu_drain_irq final
+step equiv-eco make --no-print-directory equiv-eco
+step eco-checks make --no-print-directory check-eco-edit-bad check-eco-difference equiv-eco-bad
+
 # FLOORPLAN, SCAN AND OWN TARGETS
 step floorplan make --no-print-directory check-floorplan
 step own-targets make -k --no-print-directory intertile-nets cell-mix-tile cell-mix-top array-skew \
-    scan-shift-tile scan-shift-top xcheck-rtl xcheck-top
+    scan-shift-tile scan-shift-top xcheck-rtl xcheck-top scan-shift-eco
 
 echo
 for name in "${failures[@]}"; do
