@@ -79,3 +79,17 @@ $(ECO_BENCH_BAD)/bench: $(ECO_BENCH_BAD)/bench.md5
 
 eco-bench-bad: $(ECO_BENCH_BAD)/bench
 	@$(call eco_bench_runs,$(ECO_BENCH_BAD),$(ECO_PATCHES)/bench_runs.txt,FAIL)
+
+# PICTURE
+# The APB corner of the ECO top, cells only, with the added cells outlined.
+ECO_PICTURE_AREA = 12 126 34 136
+ECO_PICTURE_LEFS = $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+.PHONY: picture-eco
+
+picture-eco: $(ECO_DIR)/final.odb
+	QT_QPA_PLATFORM=offscreen DEF=$(ECO_DIR)/final.def AREA="$(ECO_PICTURE_AREA)" \
+		IMAGE=$(ECO_DIR)/reports/eco_cells.png $(PICTURE_TOOL) -exit flow/psu_drain_irq/picture.tcl
+	python3 flow/psu_drain_irq/mark_picture.py $(ECO_DIR)/reports/eco_cells.png runs/psu_drain_irq_eco.png \
+		--def $(ECO_DIR)/final.def --lef $(ECO_PICTURE_LEFS) --area $(ECO_PICTURE_AREA) \
+		--match 'eco_.*' 'u_apb_regs\.irq_(status|enable)_q\[3\].*'
