@@ -15,6 +15,22 @@ psu,setup_slack_ns,0.012963
 psu,synth_cells,38844
 psu,timed_endpoints,44820
 psu,wire_length_um,415449
+psu_drain_irq,bench_block_cycles,48
+psu_drain_irq,bench_lanes,4
+psu_drain_irq,cell_area_um2,7976.22
+psu_drain_irq,core_area_um2,68662.7
+psu_drain_irq,die_area_um2,68662.7
+psu_drain_irq,excepted_endpoints,576
+psu_drain_irq,exceptions,14
+psu_drain_irq,hold_slack_ns,0.002199
+psu_drain_irq,lane_cycles_per_block,192
+psu_drain_irq,max_delays_ns,0.709
+psu_drain_irq,period_ns,0.709
+psu_drain_irq,power_mw,134.001
+psu_drain_irq,setup_slack_ns,0.012965
+psu_drain_irq,synth_cells,38601
+psu_drain_irq,timed_endpoints,44828
+psu_drain_irq,wire_length_um,415707
 psu_tile,bench_block_cycles,48
 psu_tile,bench_lanes,4
 psu_tile,cell_area_um2,1477.35
