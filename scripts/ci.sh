@@ -33,6 +33,18 @@ signoff_step() {
     [ $status -eq 0 ] && grep -Eq '^SIGNOFF (PASS|PARTIAL|OPEN)' "$log"
 }
 
+# A check on its bad input passes here when it fails with its own CHECK
+# line, not for any other error.
+must_fail() {
+    local name=$1
+    shift
+    local output
+    output=$("$@" 2>&1)
+    local status=$?
+    echo "$output" | tail -n 5
+    [ $status -ne 0 ] && echo "$output" | grep -q "^CHECK $name FAIL"
+}
+
 mkdir -p build/ci
 
 # PROJECT
@@ -63,13 +75,16 @@ step equiv-top make --no-print-directory equiv-top
 # DRAIN INTERRUPT ECO, THROUGH ROUTING
 # The patched copy's function checks, then the ECO stage on the routed top
 # just built, with the same gates and the equivalence with the patched RTL.
+# The mutants of the patched copy take about ten minutes, and run in
+# make signoff instead, so that CI stays near half an hour.
 step eco-source make --no-print-directory eco-source
 step bench-eco signoff_step build/ci/bench-eco.log run signoff/psu_drain_irq.toml \
-    --only lock,design,bench,coverage,mutants --out build/ci/bench-eco
+    --only lock,design,bench,coverage --out build/ci/bench-eco
 step flow-eco make --no-print-directory eco
 step gate-eco python3 scripts/flow_gate.py psu_drain_irq final
 step equiv-eco make --no-print-directory equiv-eco
-step eco-checks make --no-print-directory check-eco-edit-bad check-eco-difference equiv-eco-bad
+step eco-checks make --no-print-directory check-eco-edit-bad check-eco-difference
+step equiv-eco-bad must_fail equiv_eco_bad make --no-print-directory equiv-eco-bad
 
 # FLOORPLAN, SCAN AND OWN TARGETS
 step floorplan make --no-print-directory check-floorplan
