@@ -10,13 +10,17 @@ the APB port. The function, floorplan and clocking are described in the
 Schorl-PSU specification, and what is seen at the ports and registers in the
 Schorl-PSU interface document.
 
-These notes describe the release layout, the one that ``make tile`` and
-``make top`` build with their ECO stage. The outline and pins are read from
-that layout, and every other figure names the run that gave it. The tile's
-whole sign-off run on it is tile-signoff-2, and the top's is top-signoff-3.
-The release runs release-1 to release-3 rebuilt the same layouts from a
-fresh clone and signed both levels off with the same figures. The release notes give the
-commit and the verdict of each run.
+These notes describe release 1.1: the tile of release 1.0 and the top of
+revision 0x02, which ``make eco`` builds from the 1.0 top's routed layout by
+a functional ECO (run record eco-drain-irq-1). The ECO added 34 cells in
+free rows at the APB corner, removed 12 and moved none, so the outline,
+pins, clock tree, power grid and every figure below are those of the 1.0
+top unless a 1.1 figure is given. The 1.0 top's whole sign-off run is
+top-signoff-3, the ECO top's eco-signoff-2, and the tile's
+tile-signoff-2. The release run release-4 rebuilt all three from a fresh
+clone and signed them off with the same figures. The release notes give
+the commit and the verdict of each run, and the interface document what
+revision 0x02 changes for software.
 
 Outline and pins
 ================
@@ -253,7 +257,8 @@ left out. Every power and drop figure is an estimate, because of the SRAM.
 Scan
 ====
 
-The block has 12 chains of SDFH flops, 34,036 flops in all, chain n from
+The block has 12 chains of SDFH flops, 34,038 flops in all (34,036 in
+1.0), chain n from
 ``scan_in[n]`` to ``scan_out[n]``, each within one clock domain. These are
 traced through the routed netlists of both levels by
 ``scripts/scan_description.py``, whose description ``make handoff`` puts in
@@ -266,7 +271,7 @@ chains  clock     flops                                inverts
 1 to 7  ``clk``   3,152 each, 197 in each tile         no
 8       ``clk``   2,882 in the top                     no
 9, 10   ``clk``   2,883 each in the top                yes
-11      ``pclk``  188 in the top                       no
+11      ``pclk``  190 in the top (188 in 1.0)          no
 ======  ========  ===================================  =======
 
 A chain of L flops shows at its output the bit shifted in L rising edges
@@ -288,28 +293,35 @@ functional mode and shift, and no separate capture mode.
 Hand-off package
 ================
 
-``make signoff`` builds both levels from the committed files (``make tile
-top``), runs the whole sign-off of the tile and then of the top, and then the
-project's own checks on the same layouts (inter-tile nets, cell mix, array
-skew, scan shift, reset values, equivalence, the summed drop, flat timing
-and the top's views). Every step runs even after a failure, and the last
-lines give each level's verdict and the count of passing checks.
+``make signoff`` builds every level from the committed files (``make tile
+top eco``), runs the whole sign-off of the tile, the 1.0 top and the ECO top,
+and then the project's own checks on the same layouts (inter-tile nets, cell
+mix, array skew, scan shift, reset values, equivalence, the summed drop, flat
+timing, flat hold on sign-off's parasitics and the views of both tops).
+Every step runs even after a failure, and the last lines give each level's
+verdict and the count of passing checks.
 
-``make handoff`` then writes the package to ``build/handoff``, with a copy of
-its manifest in ``runs/handoff_manifest.tsv``. It stops unless both sign-off
-reports say PASS (``HANDOFF_FLAGS=--allow-open`` writes it anyway and marks
-each level in the manifest as not signed off). For each level it holds:
+``make handoff`` then writes release 1.1's package to ``build/handoff``,
+with a copy of its manifest in ``runs/handoff_manifest.tsv``. It holds the
+tile and the ECO top, whose files keep the module's name ``psu``. It stops
+unless both sign-off reports say PASS (``HANDOFF_FLAGS=--allow-open``
+writes it anyway and marks each level in the manifest as not signed off).
+For each level it holds:
 
-============  ================================================  =========================
+============  ================================================  ==========================================
 part          file in the package                               source
-============  ================================================  =========================
-GDS           ``LEVEL/LEVEL.gds``                               ``build/LEVEL/final.gds``
+============  ================================================  ==========================================
+GDS           ``LEVEL/LEVEL.gds``                               ``build/LEVEL/final.gds``, no dates
 netlist       ``LEVEL/LEVEL.v``                                 ``build/LEVEL/final.v``
 abstract      ``LEVEL/LEVEL.lef``                               ``build/LEVEL/views``
 timing views  ``LEVEL/LEVEL_ss.lib``, ``_tt.lib``, ``_ff.lib``  ``build/LEVEL/views``
-parasitics    ``LEVEL/LEVEL_SS.spef``, ``_TT``, ``_FF``         sign-off's own extraction
+parasitics    ``LEVEL/LEVEL_SS.spef``, ``_TT``, ``_FF``         sign-off's own extraction, ``*DATE ""``
 constraints   ``LEVEL/LEVEL.func.sdc``, ``.shift.sdc``          ``constraints/``
-============  ================================================  =========================
+============  ================================================  ==========================================
+
+Here LEVEL is ``psu_tile`` or ``psu``, and the top's files come from
+``build/psu_drain_irq``. The manifest names the release and revision, and
+each file's sign-off run.
 
 It also writes ``constraints.rst`` (the clock arrivals, reference pins, port
 budgets, resets, crossings and timing exceptions, as sign-off applied them),
@@ -359,7 +371,7 @@ What the chip must supply
 Open items
 ==========
 
-None. ``signoff/pending`` holds no row, and the release run release-3 ends
-``SIGNOFF PASS`` at both levels with every own check passing. The release
+None. ``signoff/pending`` holds no row, and the release run release-4 ends
+``SIGNOFF PASS`` at every level with every own check passing. The release
 notes list the known weaknesses that the integrator should weigh, chief among
 them the SRAM's typical-only view and missing layout.

@@ -1,113 +1,144 @@
 ======================
-Schorl-PSU release 1.0
+Schorl-PSU release 1.1
 ======================
 
 Schorl-PSU is the ASTC partition-seed search unit of a mobile GPU's texture
 encoder, built in ASAP7 for 1.41 GHz as the tile ``psu_tile``, placed 16
 times, and the top ``psu`` with the control logic and three pattern SRAMs.
-Release 1.0 is commit d6c816b. The commits after it change only documents
-and run records. It holds the RTL frozen at commit
-6b61a98, the flow of both levels with the ECO stage between routing and
-finish, the top's own abstract and timing views, and the scripts that sign
-off both levels and write the hand-off package. How the block goes into a
-chip is in the Schorl-PSU integration notes.
+Release 1.1 is commit 5d2da4d. The commits after it change only documents
+and run records. It holds the tile of release 1.0 and the top of revision
+0x02, made as a functional ECO on release 1.0's routed top. How the block
+goes into a chip is in the Schorl-PSU integration notes.
+
+What changed since 1.0
+======================
+
+- **DRAIN interrupt (revision 0x02).** IRQ_STATUS[3] is set when a new
+  status snapshot shows STATUS.IDLE at 1 where the one before showed 0,
+  IRQ_ENABLE[3] enables it, ``apb_irq`` includes it and a write of 1 clears
+  it. ID[15:8] reads 0x02. The interface document's Interrupt and Revisions
+  sections give the behaviour and every difference from 0x01, and the
+  design review's rows E1 to E9 the hazards that its review found.
+- **Made as an ECO.** ``rtl/`` and ``tb/`` keep 1.0's content, and
+  ``make tile top`` still builds 1.0's layouts byte for byte. The RTL and
+  testbench changes are patches in ``eco/drain_irq/`` that the build
+  applies to a copy. ``make eco`` synthesizes the patched RTL, compares it
+  with the released netlist by function, and patches the difference into a
+  copy of the released top's routed database: 34 cells added beside their
+  loads, 12 removed, no released cell moved or resized, 129 nets rerouted,
+  the two new flops clocked from their nearest ``pclk`` leaf buffers and
+  stitched into chain 11, which grows from 188 to 190 flops
+  (eco-drain-irq-1). Its sign-off configuration,
+  ``signoff/psu_drain_irq.toml``, has the top's locked limits, a
+  ``[frozen]`` table on the released top's routed DEF and goals set from the
+  edit.
+- **Repeatable hand-off hashes.** The GDS is written without dates, and the
+  package holds each sign-off SPEF with its ``*DATE`` line replaced by
+  ``*DATE ""``, so a rebuild repeats every hash of the manifest. The
+  manifest's header says which hash covers what.
+- **Views check.** The optimistic ``scan_out[11]`` arc of 1.0 was the
+  check's error, not the view's: the check now reads the view's nominal arcs
+  with sign-off's derate and takes the reference arrivals as sign-off does,
+  and every output arc agrees within 2.2 ps (top-views-2). The tolerances
+  tightened to 5 ps.
+- **Flat hold on sign-off's parasitics.** ``make signoff`` times hold at FF
+  flat with sign-off's own SPEF of both levels and lists every endpoint
+  that reads more than 1 ps worse than in the top's sign-off
+  (flat-signoff-1).
 
 Sign-off
 ========
 
-The release layout is the one that ``make tile`` and ``make top`` build,
-ECO stage included. The release run release-3 rebuilt it from a fresh clone
-of commit d6c816b with an empty ``build/`` and ran ``make signoff``, which
-signs off each level with the installed sign-off command (``signoff`` 1.6d)
-and runs the project's own checks, and then ``make handoff``:
+The release run release-4 rebuilt every level from a fresh clone of commit
+5d2da4d with an empty ``build/`` and ran ``make signoff``, which signs off
+each level with the installed sign-off command (``signoff`` 1.6d) and runs
+the project's own checks, and then ``make handoff``:
 
-========  ==========  ========================================================
-level     run         verdict
-========  ==========  ========================================================
-psu_tile  release-3   SIGNOFF PASS psu_tile: 28 passed; not applicable:
-                      frozen, macros, antenna, rebuilt, levels, faults
-psu       release-3   SIGNOFF PASS psu: 30 passed; not applicable: frozen,
-                      antenna, rebuilt, faults
-========  ==========  ========================================================
+=============  ==========  =====================================================
+level          run         verdict
+=============  ==========  =====================================================
+psu_tile       release-4   SIGNOFF PASS psu_tile: 28 passed; not applicable:
+                           frozen, macros, antenna, rebuilt, levels, faults
+psu (1.0)      release-4   SIGNOFF PASS psu: 30 passed; not applicable:
+                           frozen, antenna, rebuilt, faults
+psu_drain_irq  release-4   SIGNOFF PASS psu_drain_irq: 31 passed; not
+                           applicable: antenna, rebuilt, faults
+=============  ==========  =====================================================
 
-The runs tile-signoff-2 and top-signoff-3 had signed off the same layouts
-(the routed DEFs are byte for byte the same) and give the same figures; the
-top's run there failed only on two rows of ``signoff/pending`` that the ECO
-stage had made stale, which were then removed.
-
-The tile's ECO stage changed no cell. The top's resized one hold buffer on
-``tex_tag[11]``, which closed the hold miss of top-signoff-2 there (run
-record top-eco-1).
-
-======================================  =======================  ===========  ============
-target                                  limit                    tile         top
-======================================  =======================  ===========  ============
-setup at SS, func                       slack >= 0               +25.8 ps     +13.0 ps
-hold at SS and FF, both modes           slack >= 0               +9.5 ps      +2.2 ps
-setup at SS, shift                      slack >= 0               +48.6 ps     +205.0 ps
-throughput, block_cycles x lanes        192 at most                           48 x 4 = 192
-static drop, worst net                  0.5% tile, 2.5% top      0.29%        1.37%
-clock latency of ``clk`` at SS                                   138.0 ps     390.5 ps
-power at TT, workload                                            4.961 mW     134.2 mW
-DRC markers beyond a stock block's      none                     none         none
-LVS (traced metal and vias)             clean                    clean        clean
-lines and branches covered              90%                      100%, 100%   100%, 100%
-mutants caught, overall and in control  85%, 70%                 96.7%, 80%   90%, 100%
-synthesized cells                       36,000 tile, 60,000 top  8,720        38,844
-placed cells                                                     10,459       56,006
-die area                                69,500 um2 top           1,959.6 um2  68,662.7 um2
-======================================  =======================  ===========  ============
+======================================  =======================  ===========  ============  ============
+target                                  limit                    tile         top 1.0       top 1.1
+======================================  =======================  ===========  ============  ============
+setup at SS, func                       slack >= 0               +25.8 ps     +13.0 ps      +13.0 ps
+hold at SS, TT and FF, both modes       slack >= 0               +9.5 ps      +2.2 ps       +2.2 ps
+setup at SS, shift                      slack >= 0               +48.6 ps     +205.0 ps     +204.3 ps
+throughput, block_cycles x lanes        192 at most                           48 x 4 = 192  48 x 4 = 192
+static drop, worst net                  0.5% tile, 2.5% top      0.29%        1.37%         1.37%
+power at TT, workload                                            4.961 mW     134.2 mW      134.0 mW
+DRC markers beyond a stock block's      none                     none         none          none
+LVS (traced metal and vias)             clean                    clean        clean         clean
+lines and branches covered              90%                      100%, 100%   100%, 100%    100%, 100%
+mutants caught, overall and in control  85%, 70%                 96.7%, 80%   90%, 100%     93.3%, 100%
+placed cells                                                     10,459       56,006        56,028
+cells added, removed, moved (ECO)       34, 12, 0                                           34, 12, 0
+nets rerouted (ECO)                     150 at most                                         129
+die area                                69,500 um2 top           1,959.6 um2  68,662.7 um2  68,662.7 um2
+======================================  =======================  ===========  ============  ============
 
 Figures that touch the SRAM rest on its typical-only view and are
-estimates. The top's power and drop count each tile with the 4.961 mW of
-tile-signoff-2, and each SRAM with its Liberty's power plus 4 mW. The top's
-DRC covers 143 of the die's 714 windows (see Known weaknesses).
+estimates. The tops' power and drop count each tile with the 4.961 mW of
+the tile's run, and each SRAM with its Liberty's power plus 4 mW. The 1.1
+workload is 310 ns longer, since each run of the patched bench ends with a
+read of IRQ_STATUS, so its average power reads 0.2 mW lower. DRC covers 143
+of the top's 714 windows (see Known weaknesses).
 
-``make signoff`` ran every own check on the release layout, and all 13
-passed (release-3):
+``make signoff`` ran every own check on the release layouts, and all 24
+passed (release-4). The SRAM estimates of the last row were taken after it
+on the same build. Where a check has an ECO twin, the second figure is the
+ECO top's:
 
-==========================  =================================================  ===================
-check                       result                                             target
-==========================  =================================================  ===================
-inter-tile nets             PASS, longest 9.98 um against 11.94 um, one layer  ``intertile-nets``
-cell mix, tile              PASS, SLVT 16.1%, hold buffers 5.53% of cell area  ``cell-mix-tile``
-cell mix, top               PASS, SLVT 17.4%, hold buffers 2.99% of cell area  ``cell-mix-top``
-array skew                  PASS, 25.4 ps (78.5 ps with OCV) against 120 ps    ``array-skew``
-scan shift                  PASS, 8 tile chains, 12 top chains                 ``scan-shift-*``
-reset values at the ports   PASS on the RTL and the top's netlist              ``xcheck-*``
-equivalence                 PASS, both levels' final netlists                  ``equiv-*``
-static drop of both levels  PASS, 1.66% against 3%                             ``ir-sum``
-flat timing, both modes     PASS, worst setup +9.1 ps, hold +2.8 ps            ``flat-compare``
-top's timing views          PASS at SS, TT and FF                              ``check-views-top``
-SRAM paths (estimates)      worst setup +36.0 ps at SS, hold +11.8 ps at FF    ``sram-margin``
-==========================  =================================================  ===================
+==========================  ======================================================  ==============================
+check                       result                                                  target
+==========================  ======================================================  ==============================
+inter-tile nets             PASS, longest 9.98 um against 11.94 um, one layer       ``intertile-nets``, ``-eco``
+cell mix, tile              PASS, SLVT 16.1%, hold buffers 5.53% of cell area       ``cell-mix-tile``
+cell mix, tops              PASS, SLVT 17.4%, hold buffers 2.99%, both tops         ``cell-mix-top``, ``-eco``
+array skew                  PASS, 25.4 ps (78.5 ps with OCV) against 120 ps, both   ``array-skew``, ``-eco``
+scan shift                  PASS, 8 tile chains, 12 top chains (chain 11: 188,      ``scan-shift-*``
+                            190)
+reset values at the ports   PASS on the RTL and both tops' netlists                 ``xcheck-*``
+equivalence                 PASS, the tile's and both tops' final netlists, the     ``equiv-*``
+                            ECO top's against the patched RTL
+static drop of both levels  PASS, 1.66% and 1.65% against 3%                        ``ir-sum``, ``-eco``
+flat timing, both modes     PASS, worst setup +9.1 ps, hold +2.8 ps and +2.6 ps     ``flat-compare``, ``-eco``
+flat hold at FF on          PASS, +2.2 ps in both modes and both tops; 7,086        ``flat-signoff``,
+sign-off's parasitics       endpoints over 1 ps worse listed, at most 7.4 ps        ``flat-signoff-psu_drain_irq``
+views of both tops          PASS at SS, TT and FF, worst 9.6 ps and 6.6 ps          ``check-views-top``, ``-eco``
+SRAM paths (estimates)      worst setup +36.0 ps at SS, hold +11.8 ps and +11.7 ps  ``sram-margin``, ``-eco``
+                            at FF
+==========================  ======================================================  ==============================
 
 Closed
 ======
 
-Each item below passed in release-3.
+Each item below passed in release-4.
 
-- The full RTL of both levels at ``LANES`` = 4, the testbench with its ten
-  runs, coverage and mutants at both levels, and the simulation of both
-  netlists.
-- Both levels routed with no router violation, and the GDS of both levels
+- The full RTL of both levels at ``LANES`` = 4 (1.0) and revision 0x02 as a
+  patch, the testbench with its ten runs, coverage and mutants at both
+  levels, and the patched testbench's eleven runs, coverage and mutants on
+  the patched RTL.
+- Every level routed with no router violation, and the GDS of every level
   with no DRC marker beyond a stock block's in the windows that sign-off
   checks, and clean LVS as far as it traces.
 - Setup and hold of both modes at SS, TT and FF, with sign-off's own
-  extraction, with positive slack at every endpoint. The hold miss of
-  top-signoff-2 (-0.45 ps at FF on ``tex_tag[11]``) is closed by the ECO
-  stage: that endpoint reads +3.3 ps, and the worst +2.2 ps
-  (``tex_tag[13]``).
-- Static drop of both levels within their shares (0.29% and 1.37%) and the
-  3% sum (1.66%).
+  extraction, with positive slack at every endpoint of every level.
+- The ECO: equivalence of its netlist with the patched RTL, its ``[frozen]``
+  table (nothing changed but the listed cells) and its goals.
+- Static drop of every level within its share, and the 3% sum.
 - Crossings, structure, equivalence with the RTL, electrical limits, clocks
-  and constraints of both levels, and the outline goals (tile 1,959.6 um2,
-  top 68,662.7 um2).
-- The tile's and the top's abstracts and timing views, and the hand-off
-  package with its manifest (``runs/handoff_manifest.tsv``).
+  and constraints of every level, and the outline goals.
+- The abstracts and timing views of the tile and both tops, and release
+  1.1's hand-off package with its manifest (``runs/handoff_manifest.tsv``).
 - The project's own checks in the table above.
-- The flow's timing against sign-off's, measured and used for the ECO's
-  margins (correlation-1).
 
 Open
 ====
@@ -120,6 +151,33 @@ Known weaknesses
 These are known from tests, probes and reasoning, and each limits what the
 figures above say.
 
+- **No spare cells.** Neither level holds spare cells, so the ECO of
+  revision 0x02 placed its 34 new cells on the base layers, in free rows
+  beside their loads, and its GDS differs from 1.0's in every layer. No
+  later change can be made metal-only. A further ECO will again need new
+  masks for the base layers.
+- **DRAIN can miss short work.** DRAIN is an edge of the snapshot's IDLE.
+  A load of up to about 22 back-to-back beats can start and end between two
+  snapshots and set nothing, and beats spaced further apart than a snapshot
+  round can each set it (interface, Interrupt). Software that must see the
+  end of a load reads LOAD_BEATS.
+- **Testbench of the DRAIN bit.** The bench cannot aim a clearing write at
+  the cycle in which DRAIN is set: it retries up to eight times and judges
+  each attempt from ``apb_irq``. Its latency bound of 13 ``pclk`` cycles is
+  counted from the last record at the port, with two cycles allowed beyond
+  the interface's bound for steps that the ports cannot see. The draw of 30
+  mutants put none on the DRAIN bit or its enable. The patched bench takes
+  about 13 minutes to build outside sign-off, so ``make eco-bench`` is not
+  run in CI, where sign-off's own bench runs on the patched copy.
+- **Tile views on the flow's extraction.** The tile's timing views are
+  written on the flow's extraction. Timed flat on sign-off's parasitics of
+  both levels, 3,535 hold endpoints at tile inputs read 1 to 5.6 ps worse
+  than sign-off's top run, all with 49.8 ps or more of slack (flat-signoff-1),
+  and the worst hold of the top is the same either way.
+- **The flow's flat timing.** ``make top`` times flat in the router's timer,
+  which read up to 27 ps less hold than sign-off on some endpoints. The flat
+  check on sign-off's parasitics runs in the open timer that sign-off runs,
+  and the router's flat figures are compared only at the worst endpoint.
 - **Scan enable feedthrough.** ``scan_en`` reaches tile 15 through the
   feedthroughs of all 16 tiles in series. Each is bounded to 450 ps and takes
   228.7 ps at SS (tile-signoff-2), not the 100 ps or less that a plain buffer
@@ -189,16 +247,20 @@ empty ``build/`` (a link to a cache folder is fine):
 
 .. code-block:: text
 
-   make tile top     # both levels, synthesis to GDS, ECO stage included
-   make signoff      # brings the build up to date, signs off the tile, then
-                     # the top, then runs the project's own checks
-   make handoff      # the package in build/handoff, manifest in runs/
+   make tile top     # both levels of release 1.0, synthesis to GDS
+   make eco          # the release 1.1 top, from the 1.0 top's database
+   make signoff      # brings the build up to date, signs off the tile,
+                     # the 1.0 top and the ECO top, then runs every own check
+   make handoff      # release 1.1's package in build/handoff, manifest in runs/
 
-``make signoff`` takes about 7 minutes for the tile's sign-off and 25 for the
-top's, after the build. The last lines of its output give each level's
-verdict and the count of the project's own checks that passed. Each level's
-verdict is also the last line of ``build/signoff/LEVEL.log``. The tile is
-signed off first, because the top's run reads the tile's report.
-``SIGNOFF_FLAGS=--record`` adds each run's figures to ``runs/signoff.csv``.
-``make handoff`` stops unless both reports say PASS and every part is the
-file that sign-off read.
+``make signoff`` takes about 5 minutes for the tile's sign-off and 15 to 20
+for each top's, after the build. The last lines of its output give each
+level's verdict and the count of the project's own checks that passed.
+Each level's verdict is also the last line of ``build/signoff/LEVEL.log``.
+The tile is signed off first, because each top's run reads the tile's
+report. ``SIGNOFF_FLAGS=--record`` adds each run's figures to
+``runs/signoff.csv``. ``make handoff`` stops unless the reports of the
+tile and the ECO top say PASS and every part is the file that sign-off read.
+Release 1.0's package is written with ``HANDOFF_RELEASE=1.0
+HANDOFF_TOP=psu HANDOFF_VIEWS_CHECK=check-views-top
+HANDOFF_INTERTILE=intertile-nets``.
