@@ -105,6 +105,8 @@ Records
 - ``eco-drain-irq-1.rst``: revision 0x02 (the DRAIN interrupt) as an ECO on
   the released top, its edit, ``[frozen]`` report and sign-off against 1.0
   (eco-signoff-1 and eco-signoff-2).
+- ``eco-mutants-1.rst``: a mutant draw kept to the ECO's register file, its
+  survivors and the better tests that caught all but one.
 - ``flat-signoff-1.rst``: hold at FF, flat on sign-off's parasitics of both
   levels, against the top's sign-off, endpoint by endpoint.
 - ``top-views-2.rst``: the cause of the views check's optimistic

@@ -172,7 +172,7 @@
  
      // record interrupt
      write_expect(ADDR_IRQ_ENABLE, IRQ_RECORD, 1'b0, "IRQ_ENABLE.RECORD");
-@@ -1356,6 +1462,237 @@
+@@ -1356,6 +1462,248 @@
      finish_run();
    endtask
  
@@ -249,6 +249,7 @@
 +      @(posedge pclk);
 +      completed.push_back(apb_penable && apb_pready === 1'b1);
 +      if (apb_penable && apb_pready !== 1'b1) fail("wait state in a back-to-back write");
++      if (!apb_penable && apb_pready !== 1'b0) fail("apb_pready high in the setup cycle of a back-to-back write");
 +      @(negedge pclk);
 +      apb_penable = !apb_penable;
 +      if (rise == 0 && apb_irq === 1'b1) rise = n;
@@ -293,6 +294,11 @@
 +    wait_cycles(SWEEP_BEATS + 300);
 +    read_expect(ADDR_STATUS, STATUS_IDLE, '0, "STATUS.IDLE with records held back");
 +    read_expect(ADDR_IRQ_STATUS, IRQ_DRAIN, '0, "IRQ_STATUS.DRAIN with records held back");
++
++    // Once both sweeps have ended, only the records owed keep IDLE at 0.
++    wait_cycles(SWEEP_BEATS + 300);
++    read_expect(ADDR_STATUS, STATUS_IDLE, '0, "STATUS.IDLE with the sweeps ended and records held back");
++    read_expect(ADDR_IRQ_STATUS, IRQ_DRAIN, '0, "IRQ_STATUS.DRAIN with the sweeps ended and records held back");
 +    sink_hold = 1'b0;
 +    drain_to_irq("two blocks held back");
 +    read_expect(ADDR_IRQ_STATUS, IRQ_DRAIN, IRQ_DRAIN, "IRQ_STATUS.DRAIN after the drain");
@@ -359,6 +365,11 @@
 +    presetn = 1'b0;
 +    repeat (5) @(negedge pclk);
 +    release_apb_reset();
++
++    // A read set up in the release cycle is answered before the kept snapshot arrives.
++    apb_transfer(1'b0, ADDR_STATUS, '0, status, slverr, 1'b1);
++    if (slverr || (status & (STATUS_LOAD_MODE | STATUS_IDLE | STATUS_CHANGE_PENDING)) !== '0)
++      fail($sformatf("STATUS reads %08h (pslverr %b) before the first kept snapshot after an APB reset", status, slverr));
 +    write_expect(ADDR_IRQ_ENABLE, IRQ_ALL, 1'b0, "IRQ_ENABLE after an APB reset");
 +    settled = 1'b0;
 +    fork
@@ -410,7 +421,7 @@
    // Every run resets both domains and loads the tables first.
    task automatic start_common_reset();
      read_vectors();
-@@ -1377,6 +1714,7 @@
+@@ -1377,6 +1725,7 @@
        "gaps": limit = 40000;
        "ties": limit = 60000;
        "core_reset": limit = 60000;
@@ -418,7 +429,7 @@
        default: limit = 30000;
      endcase
      repeat (limit) @(posedge clk);
-@@ -1398,6 +1736,7 @@
+@@ -1398,6 +1747,7 @@
        "apb_reset": run_apb_reset();
        "port_reset": run_port_reset();
        "load_change": run_load_change();
