@@ -5,7 +5,7 @@ Schorl-PSU release 1.1
 Schorl-PSU is the ASTC partition-seed search unit of a mobile GPU's texture
 encoder, built in ASAP7 for 1.41 GHz as the tile ``psu_tile``, placed 16
 times, and the top ``psu`` with the control logic and three pattern SRAMs.
-Release 1.1 is commit 5d2da4d. The commits after it change only documents
+Release 1.1 is commit 308b12c. The commits after it change only documents
 and run records. It holds the tile of release 1.0 and the top of revision
 0x02, made as a functional ECO on release 1.0's routed top. How the block
 goes into a chip is in the Schorl-PSU integration notes.
@@ -49,19 +49,19 @@ What changed since 1.0
 Sign-off
 ========
 
-The release run release-4 rebuilt every level from a fresh clone of commit
-5d2da4d with an empty ``build/`` and ran ``make signoff``, which signs off
+The release run release-5 rebuilt every level from a fresh clone of commit
+308b12c with an empty ``build/`` and ran ``make signoff``, which signs off
 each level with the installed sign-off command (``signoff`` 1.6d) and runs
 the project's own checks, and then ``make handoff``:
 
 =============  ==========  =====================================================
 level          run         verdict
 =============  ==========  =====================================================
-psu_tile       release-4   SIGNOFF PASS psu_tile: 28 passed; not applicable:
+psu_tile       release-5   SIGNOFF PASS psu_tile: 28 passed; not applicable:
                            frozen, macros, antenna, rebuilt, levels, faults
-psu (1.0)      release-4   SIGNOFF PASS psu: 30 passed; not applicable:
+psu (1.0)      release-5   SIGNOFF PASS psu: 30 passed; not applicable:
                            frozen, antenna, rebuilt, faults
-psu_drain_irq  release-4   SIGNOFF PASS psu_drain_irq: 31 passed; not
+psu_drain_irq  release-5   SIGNOFF PASS psu_drain_irq: 31 passed; not
                            applicable: antenna, rebuilt, faults
 =============  ==========  =====================================================
 
@@ -92,7 +92,7 @@ read of IRQ_STATUS, so its average power reads 0.2 mW lower. DRC covers 143
 of the top's 714 windows (see Known weaknesses).
 
 ``make signoff`` ran every own check on the release layouts, and all 24
-passed (release-4). The SRAM estimates of the last row were taken after it
+passed (release-5). The SRAM estimates of the last row were taken after it
 on the same build. Where a check has an ECO twin, the second figure is the
 ECO top's:
 
@@ -120,7 +120,7 @@ SRAM paths (estimates)      worst setup +36.0 ps at SS, hold +11.8 ps and +11.7 
 Closed
 ======
 
-Each item below passed in release-4.
+Each item below passed in release-5.
 
 - The full RTL of both levels at ``LANES`` = 4 (1.0) and revision 0x02 as a
   patch, the testbench with its ten runs, coverage and mutants at both
@@ -165,8 +165,12 @@ figures above say.
   the cycle in which DRAIN is set: it retries up to eight times and judges
   each attempt from ``apb_irq``. Its latency bound of 13 ``pclk`` cycles is
   counted from the last record at the port, with two cycles allowed beyond
-  the interface's bound for steps that the ports cannot see. The draw of 30
-  mutants put none on the DRAIN bit or its enable. The patched bench takes
+  the interface's bound for steps that the ports cannot see. Sign-off's draw
+  of 30 mutants put none on the DRAIN bit or its enable. A draw kept to the
+  register file and the top module caught 29 of 30 once the bench had three
+  more checks (eco-mutants-1). Its survivor, a read of STRAY_BEATS that
+  returns 0, is invisible because no run makes a stray beat, so that
+  counter's read is untested at the ports. The patched bench takes
   about 13 minutes to build outside sign-off, so ``make eco-bench`` is not
   run in CI, where sign-off's own bench runs on the patched copy.
 - **Tile views on the flow's extraction.** The tile's timing views are

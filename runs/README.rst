@@ -53,6 +53,9 @@ eco-signoff-2, sign-off     ECO 1.1    13.0      0.0       2.2        0         
 release-4, tile sign-off    ECO        25.8      0.0       9.5        0          0    1,492       76.1%
 release-4, top sign-off     ECO        13.0      0.0       2.2        0          0    8,103       63.6%
 release-4, ECO top          ECO 1.1    13.0      0.0       2.2        0          0    8,105       63.6%
+release-5, tile sign-off    ECO        25.8      0.0       9.5        0          0    1,492       76.1%
+release-5, top sign-off     ECO        13.0      0.0       2.2        0          0    8,103       63.6%
+release-5, ECO top          ECO 1.1    13.0      0.0       2.2        0          0    8,105       63.6%
 ==========================  =========  ========  ========  =========  =========  ===  ==========  ===========
 
 Overflow is the global placer's final density overflow (gp) on placement
@@ -120,7 +123,9 @@ Records
 - ``release-3.rst``: the release run of release 1.0, from a fresh clone of
   commit d6c816b, after the router's own commands moved into the tool
   notes' hooks.
-- ``release-4.rst``: the release run of release 1.1, from a fresh clone of
-  commit 5d2da4d: the tile, the 1.0 top and the ECO top signed off, every
-  own check on each, and the package. ``handoff_manifest.tsv`` is this
-  run's.
+- ``release-4.rst``: the first release run of release 1.1, from a fresh
+  clone of commit 5d2da4d: the tile, the 1.0 top and the ECO top signed
+  off, every own check on each, and the package.
+- ``release-5.rst``: the release run of release 1.1, from a fresh clone of
+  commit 308b12c, after the bench's three checks of eco-mutants-1.
+  ``handoff_manifest.tsv`` is this run's.

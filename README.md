@@ -17,7 +17,7 @@ Release 1.1 is the tile of release 1.0 and the top of revision 0x02, which
 adds the DRAIN interrupt (IRQ_STATUS[3]) and reads 0x02 in ID[15:8]. The
 change was made as an ECO on the released top's routed layout: 34 cells
 added, 12 removed, none moved (`runs/eco-drain-irq-1.rst`). Figures are from
-the release run `runs/release-4.rst`: a fresh clone at commit 5d2da4d with
+the release run `runs/release-5.rst`: a fresh clone at commit 308b12c with
 an empty `build/`, rebuilt and signed off by `make signoff`, which ran the
 whole sign-off of the tile, the 1.0 top and the ECO top and the project's
 own checks on the same layouts. Later commits change only documents and run
