@@ -30,7 +30,7 @@ flat timing                   ``flat-compare``             flat timing reports, 
 top timing views              ``check-views-top``          the top's views, its sign-off    each compared arc within the
                                                            timing                           stated tolerance
 flat hold at FF on            ``flat-signoff``             both levels' sign-off SPEF and   no negative slack, endpoints
-sign-off's parasitics                                      the top's sign-off table         over 1 ps worse listed
+sign-off's parasitics                                      both levels' sign-off tables     over 1 ps worse listed
 flow gate                     ``scripts/flow_gate.py``     a level's stage summary          slack >= 0, router DRC 0
 ECO edit                      ``edit-eco``                 released and patched netlists    exactly the expected registers
                                                                                             change
@@ -237,16 +237,21 @@ Flat hold on sign-off's parasitics
 final netlist and its sign-off SPEF and each tile instance with the tile's
 sign-off SPEF, and with sign-off's own reference pins for the port budgets
 (``flow/psu/flat_signoff.tcl``). ``scripts/flat_signoff.py`` compares every
-hold endpoint of the top's sign-off table with its flat slack. It fails on a
-missing or cut report, a sign-off endpoint with no flat slack, a net without
-parasitics and any negative flat slack. Endpoints that read more than 1 ps
-worse flat than in sign-off are listed, and fail the check only with
-``--fail-worse``. The sessions run in the open timer that sign-off runs (see
+hold endpoint of the top's sign-off table with its flat slack, and every
+register endpoint inside a tile instance with the same endpoint in the
+tile's own sign-off table, since a block's hold can read worse in its
+parent than alone. It fails on a missing or cut report, a sign-off endpoint
+with no flat slack (in any of the 16 instances, for the tile's), a net
+without parasitics and any negative flat slack. Endpoints that read more
+than 1 ps worse flat than in sign-off are listed, and fail the check only
+with ``--fail-worse``. The sessions run in the open timer that sign-off runs (see
 ``tools/README.rst``).
 
 Bad inputs: ``tests/cases/checks/flat_signoff/cut`` (a report cut mid-line)
-must fail, and ``signoff_better`` (one endpoint 5 ps better in sign-off) must
-be listed, and fail with ``--fail-worse`` (``make check-flat-signoff-bad``).
+and ``tile_short`` (a tile register endpoint that the flat report lacks)
+must fail, and ``signoff_better`` and ``tile_better`` (one endpoint 5 ps
+better in the top's or the tile's sign-off) must be listed, and fail with
+``--fail-worse`` (``make check-flat-signoff-bad``).
 
 ECO edit and difference
 -----------------------

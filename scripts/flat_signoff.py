@@ -9,6 +9,7 @@ MODES = ("func", "shift")
 LIMIT_PS = 1.0
 SHOWN = 20
 
+TILE_ENDPOINT = re.compile(r"^(g_tile\[\d+\]\.u_tile)/(.+)$")
 TITLE_LINE = re.compile(r"^# flat hold of (\S+) in (\w+) at (\w+), (\d+) tiles read flat$")
 FIELDS = {"parasitics": 3, "unannotated": 2, "reference": 5, "slack": 4, "pin": 4, "worst": 2, "end": 3}
 
@@ -137,6 +138,37 @@ def compare(flat, signoff, mode):
     return rows, arrivals, errors
 
 
+# Inside a tile, every register endpoint is compared with the tile's own
+# sign-off. A tile's output ports are endpoints only there, so they are left
+# out, and every other endpoint of the tile's table must be found flat in
+# each instance.
+def compare_inside(flat, tile, mode):
+    errors = []
+    rows = []
+    instances = {}
+    for end, (flat_slack, start) in flat["ends"].items():
+        match = TILE_ENDPOINT.match(end)
+        if not match:
+            continue
+        instance, inner = match.groups()
+        instances.setdefault(instance, set()).add(inner)
+        if inner not in tile["ends"]:
+            errors.append(f"{mode}: flat endpoint {end} is not in the tile's sign-off table")
+            continue
+        tile_slack, tile_start = tile["ends"][inner]
+        rows.append((flat_slack - tile_slack, end, flat_slack, tile_slack, tile_start, start))
+    if not instances:
+        errors.append(f"{mode}: no flat endpoint inside a tile")
+    registers = {end for end in tile["ends"] if "/" in end}
+    for instance, found in sorted(instances.items()):
+        missing = registers - found
+        if missing:
+            errors.append(f"{mode}: {len(missing)} of the tile's register endpoints have no flat slack in {instance}, "
+                          f"such as {sorted(missing)[0]}")
+    rows.sort()
+    return rows, errors
+
+
 def simple_table(header, rows):
     widths = [max(len(str(cell)) for cell in column) for column in zip(header, *rows)]
     rule = "  ".join("=" * width for width in widths)
@@ -152,6 +184,7 @@ def main():
                                                  "top's sign-off hold, endpoint by endpoint.")
     parser.add_argument("--flat", required=True, help="folder of flat_hold_MODE_CORNER.tsv")
     parser.add_argument("--signoff", required=True, help="sign-off folder of the top")
+    parser.add_argument("--tile-signoff", help="sign-off folder of the tile, to compare the endpoints inside the tiles")
     parser.add_argument("--corner", default="FF")
     parser.add_argument("--modes", nargs="+", default=list(MODES))
     parser.add_argument("--limit", type=float, default=LIMIT_PS, help="list endpoints this much worse flat, in ps")
@@ -168,7 +201,15 @@ def main():
         figures = None
         errors.append(f"no figures in {signoff_folder / 'report.json'} ({error})")
 
+    tile_figures = None
+    if args.tile_signoff:
+        try:
+            tile_figures = json.loads((Path(args.tile_signoff) / "report.json").read_text())["figures"]
+        except (OSError, ValueError, KeyError) as error:
+            errors.append(f"no figures in {Path(args.tile_signoff) / 'report.json'} ({error})")
+
     summary = []
+    inside = []
     notes = []
     listed = []
     negative = []
@@ -178,11 +219,22 @@ def main():
             if figures is None:
                 continue
             signoff = read_signoff(signoff_folder, figures, mode, args.corner)
+            tile = None
+            if args.tile_signoff and tile_figures is not None:
+                tile = read_signoff(Path(args.tile_signoff), tile_figures, mode, args.corner)
         except (ReportError, OSError) as error:
             errors.append(str(error))
             continue
         rows, arrivals, found = compare(flat, signoff, mode)
         errors += found
+        if tile is not None:
+            inner_rows, found = compare_inside(flat, tile, mode)
+            errors += found
+            inner_over = [row for row in inner_rows if row[0] < -args.limit]
+            listed += [(mode,) + row for row in inner_over]
+            if inner_rows:
+                inside.append([mode, f"{min(row[2] for row in inner_rows):.1f}", f"{tile['worst']:.1f}",
+                               len(inner_rows), len(inner_over), f"{inner_rows[0][0]:+.2f} ps at {inner_rows[0][1]}"])
         notes.append(f"In {mode}, the reference pins are sign-off's, and their mean clock arrival reads "
                      f"{', '.join(arrivals)} flat against sign-off.")
 
@@ -207,6 +259,11 @@ def main():
         header += [simple_table(["mode", "worst flat", "at", "worst sign-off", "compared", "flat only",
                                  f"worse by over {args.limit:g}", "largest difference"], summary), ""]
         header += notes + [""]
+    if inside:
+        header += ["Endpoints inside the tiles against the tile's own sign-off, in ps. In the list below, the "
+                   "sign-off slack of such an endpoint is the tile's.", "",
+                   simple_table(["mode", "worst flat", "worst tile sign-off", "compared", f"worse by over {args.limit:g}",
+                                 "largest difference"], inside), ""]
     listed.sort(key=lambda row: row[1])
     if args.output:
         full = [simple_table(["mode", "flat - sign-off", "endpoint", "flat", "sign-off", "sign-off startpoint",
@@ -236,8 +293,11 @@ def main():
     if listed and args.fail_worse:
         print(f"CHECK flat_signoff FAIL worst {worst}; {over}")
         return 1
-    print(f"CHECK flat_signoff PASS worst flat hold {worst}; {over}"
-          + (f", largest {listed[0][1]:+.1f} ps, listed" if listed else ""))
+    if listed:
+        over += f", largest {listed[0][1]:+.1f} ps, listed"
+    if inside:
+        over += "; inside the tiles " + ", ".join(f"{row[0]} {row[1]} ps against the tile's {row[2]}" for row in inside)
+    print(f"CHECK flat_signoff PASS worst flat hold {worst}; {over}")
     return 0
 
 
