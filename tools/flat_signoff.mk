@@ -41,11 +41,13 @@ flat-signoff:
 		|| { grep -v '^Warning' $$log | tail -n 5; echo "the $$mode session stopped, see $$log"; }; \
 	done
 	@$(PYTHON) scripts/flat_signoff.py --flat $(FLAT_SIGNOFF_OUT) --signoff $(FLAT_SIGNOFF_RUNS)/$(LEVEL) \
-		-o $(FLAT_SIGNOFF_OUT)/flat_signoff.rst
+		--tile-signoff $(FLAT_SIGNOFF_RUNS)/psu_tile -o $(FLAT_SIGNOFF_OUT)/flat_signoff.rst
 
-# The bad inputs are a flat report cut short and a sign-off table in which
-# one endpoint reads 5 ps better than in the good one. The first must fail.
-# The second must be listed, and fail with --fail-worse.
+# The bad inputs are a flat report cut short, a sign-off table of the top
+# and one of the tile in which one endpoint reads 5 ps better than in the
+# good ones, and a tile table with a register endpoint that the flat report
+# lacks. The cut report and the short tile table must fail. The better
+# endpoints must be listed, and fail with --fail-worse.
 FLAT_CASES = $(CASES)/flat_signoff
 
 check-flat-signoff-bad:
@@ -59,6 +61,16 @@ check-flat-signoff-bad:
 		|| { cat $(CHECKS)/cases/flat_signoff_better.log; echo "flat_signoff_better: endpoint not listed"; exit 1; }
 	@$(call check_case,flat_signoff_better_fail,FAIL,$(PYTHON) scripts/flat_signoff.py --flat $(FLAT_CASES)/good \
 		--signoff $(FLAT_CASES)/signoff_better --modes func --fail-worse)
+	@$(call check_case,flat_signoff_tile_good,PASS,$(PYTHON) scripts/flat_signoff.py --flat $(FLAT_CASES)/good \
+		--signoff $(FLAT_CASES)/signoff --tile-signoff $(FLAT_CASES)/tile)
+	@$(call check_case,flat_signoff_tile_short,FAIL,$(PYTHON) scripts/flat_signoff.py --flat $(FLAT_CASES)/good \
+		--signoff $(FLAT_CASES)/signoff --tile-signoff $(FLAT_CASES)/tile_short)
+	@$(call check_case,flat_signoff_tile_better,PASS,$(PYTHON) scripts/flat_signoff.py --flat $(FLAT_CASES)/good \
+		--signoff $(FLAT_CASES)/signoff --tile-signoff $(FLAT_CASES)/tile_better --modes func)
+	@grep -q '^  func -5.0 g_tile\[3\].u_tile/g_lane\[3\].u_lane.upper_q\[2\]\[1\]' $(CHECKS)/cases/flat_signoff_tile_better.log \
+		|| { cat $(CHECKS)/cases/flat_signoff_tile_better.log; echo "flat_signoff_tile_better: endpoint not listed"; exit 1; }
+	@$(call check_case,flat_signoff_tile_better_fail,FAIL,$(PYTHON) scripts/flat_signoff.py --flat $(FLAT_CASES)/good \
+		--signoff $(FLAT_CASES)/signoff --tile-signoff $(FLAT_CASES)/tile_better --modes func --fail-worse)
 
 # flat-signoff-NAME is the same for the level NAME, as one target for the
 # release's list of own scripts.
