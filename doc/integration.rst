@@ -125,7 +125,10 @@ Resets
 ``rst_n`` (core) and ``presetn`` (APB) are active low and asynchronous at the
 pins. Each goes straight into a two-flop synchronizer in its own domain, so
 each needs its clock running to take effect and to be released. A reset must
-be held low for at least three cycles of its own clock. They may be asserted
+be held low for at least three cycles of its own clock. A shorter ``rst_n``
+pulse lets the texel port take beats at the first two edges after the
+release, which the reset then drops without a record (short-reset-1), so
+the reset controller must guarantee the minimum. The two resets may be asserted
 and released in any order, and each domain then behaves as if reset alone.
 The exact clock edge at which each port first accepts a transfer afterwards
 is given in the interface document, sections Ports and Resets. In the

@@ -43,8 +43,12 @@ The APB port follows APB3 and APB4 without ``pprot`` and ``pstrb``. No output
 depends combinationally on an input.
 
 A reset must be held low for at least three cycles of its own clock, with
-that clock running. A shorter pulse can let a transfer complete in the cycle
-in which the reset is first sampled. The scan chains are described in the Schorl-PSU specification,
+that clock running. Each reset pin passes a two-flop synchronizer, so
+``tex_ready`` falls only at the third edge that follows the first low
+sample of ``rst_n``, and a block taken before that is dropped by the reset.
+A pulse of one or two cycles therefore lets the texel port take a beat at
+the first and second edges after ``rst_n`` has risen again, and the reset
+then drops those blocks without a record or a count in BLOCKS_IN. The scan chains are described in the Schorl-PSU specification,
 section Scan.
 
 Texel input

@@ -173,6 +173,12 @@ figures above say.
   counter's read is untested at the ports. The patched bench takes
   about 13 minutes to build outside sign-off, so ``make eco-bench`` is not
   run in CI, where sign-off's own bench runs on the patched copy.
+- **Short core reset pulses.** A pulse of ``rst_n`` of one or two cycles,
+  below the interface's minimum of three, lets the texel port take a beat
+  at each of the first two edges after the release, and the reset then
+  drops those blocks without a record or a count (short-reset-1). The
+  testbench's model assumes the minimum, and no released run drives a
+  shorter pulse. Short ``presetn`` pulses were not probed.
 - **Tile views on the flow's extraction.** The tile's timing views are
   written on the flow's extraction. Timed flat on sign-off's parasitics of
   both levels, 3,535 hold endpoints at tile inputs read 1 to 5.6 ps worse

@@ -112,6 +112,8 @@ Records
   survivors and the better tests that caught all but one.
 - ``flat-signoff-1.rst``: hold at FF, flat on sign-off's parasitics of both
   levels, against the top's sign-off, endpoint by endpoint.
+- ``short-reset-1.rst``: core reset pulses of one and two cycles, below the
+  interface's minimum, and why the bench's checks failed on them.
 - ``top-views-2.rst``: the cause of the views check's optimistic
   ``scan_out[11]`` arc (the check's reference and derate), and the check's
   new tolerances.
