@@ -17,7 +17,7 @@ free rows at the APB corner, removed 12 and moved none, so the outline,
 pins, clock tree, power grid and every figure below are those of the 1.0
 top unless a 1.1 figure is given. The 1.0 top's whole sign-off run is
 top-signoff-3, the ECO top's eco-signoff-2, and the tile's
-tile-signoff-2. The release run release-5 rebuilt all three from a fresh
+tile-signoff-2. The release run release-6 rebuilt all three from a fresh
 clone and signed them off with the same figures. The release notes give
 the commit and the verdict of each run, and the interface document what
 revision 0x02 changes for software.
@@ -374,7 +374,7 @@ What the chip must supply
 Open items
 ==========
 
-None. ``signoff/pending`` holds no row, and the release run release-5 ends
+None. ``signoff/pending`` holds no row, and the release run release-6 ends
 ``SIGNOFF PASS`` at every level with every own check passing. The release
 notes list the known weaknesses that the integrator should weigh, chief among
 them the SRAM's typical-only view and missing layout.

@@ -5,7 +5,7 @@ Schorl-PSU release 1.1
 Schorl-PSU is the ASTC partition-seed search unit of a mobile GPU's texture
 encoder, built in ASAP7 for 1.41 GHz as the tile ``psu_tile``, placed 16
 times, and the top ``psu`` with the control logic and three pattern SRAMs.
-Release 1.1 is commit 308b12c. The commits after it change only documents
+Release 1.1 is commit e6a995a. The commits after it change only documents
 and run records. It holds the tile of release 1.0 and the top of revision
 0x02, made as a functional ECO on release 1.0's routed top. How the block
 goes into a chip is in the Schorl-PSU integration notes.
@@ -44,24 +44,25 @@ What changed since 1.0
 - **Flat hold on sign-off's parasitics.** ``make signoff`` times hold at FF
   flat with sign-off's own SPEF of both levels and lists every endpoint
   that reads more than 1 ps worse than in the top's sign-off
-  (flat-signoff-1).
+  (flat-signoff-1), or, inside a tile, than in the tile's own sign-off
+  (release-6).
 
 Sign-off
 ========
 
-The release run release-5 rebuilt every level from a fresh clone of commit
-308b12c with an empty ``build/`` and ran ``make signoff``, which signs off
+The release run release-6 rebuilt every level from a fresh clone of commit
+e6a995a with an empty ``build/`` and ran ``make signoff``, which signs off
 each level with the installed sign-off command (``signoff`` 1.6d) and runs
 the project's own checks, and then ``make handoff``:
 
 =============  ==========  =====================================================
 level          run         verdict
 =============  ==========  =====================================================
-psu_tile       release-5   SIGNOFF PASS psu_tile: 28 passed; not applicable:
+psu_tile       release-6   SIGNOFF PASS psu_tile: 28 passed; not applicable:
                            frozen, macros, antenna, rebuilt, levels, faults
-psu (1.0)      release-5   SIGNOFF PASS psu: 30 passed; not applicable:
+psu (1.0)      release-6   SIGNOFF PASS psu: 30 passed; not applicable:
                            frozen, antenna, rebuilt, faults
-psu_drain_irq  release-5   SIGNOFF PASS psu_drain_irq: 31 passed; not
+psu_drain_irq  release-6   SIGNOFF PASS psu_drain_irq: 31 passed; not
                            applicable: antenna, rebuilt, faults
 =============  ==========  =====================================================
 
@@ -92,7 +93,7 @@ read of IRQ_STATUS, so its average power reads 0.2 mW lower. DRC covers 143
 of the top's 714 windows (see Known weaknesses).
 
 ``make signoff`` ran every own check on the release layouts, and all 24
-passed (release-5). The SRAM estimates of the last row were taken after it
+passed (release-6). The SRAM estimates of the last row were taken after it
 on the same build. Where a check has an ECO twin, the second figure is the
 ECO top's:
 
@@ -111,7 +112,8 @@ equivalence                 PASS, the tile's and both tops' final netlists, the 
 static drop of both levels  PASS, 1.66% and 1.65% against 3%                        ``ir-sum``, ``-eco``
 flat timing, both modes     PASS, worst setup +9.1 ps, hold +2.8 ps and +2.6 ps     ``flat-compare``, ``-eco``
 flat hold at FF on          PASS, +2.2 ps in both modes and both tops; 7,086        ``flat-signoff``,
-sign-off's parasitics       endpoints over 1 ps worse listed, at most 7.4 ps        ``flat-signoff-psu_drain_irq``
+sign-off's parasitics       endpoints over 1 ps worse listed, at most 7.4 ps;       ``flat-signoff-psu_drain_irq``
+                            inside the tiles +9.5 ps, as in the tile alone
 views of both tops          PASS at SS, TT and FF, worst 9.6 ps and 6.6 ps          ``check-views-top``, ``-eco``
 SRAM paths (estimates)      worst setup +36.0 ps at SS, hold +11.8 ps and +11.7 ps  ``sram-margin``, ``-eco``
                             at FF
@@ -120,7 +122,7 @@ SRAM paths (estimates)      worst setup +36.0 ps at SS, hold +11.8 ps and +11.7 
 Closed
 ======
 
-Each item below passed in release-5.
+Each item below passed in release-6.
 
 - The full RTL of both levels at ``LANES`` = 4 (1.0) and revision 0x02 as a
   patch, the testbench with its ten runs, coverage and mutants at both

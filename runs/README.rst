@@ -56,6 +56,9 @@ release-4, ECO top          ECO 1.1    13.0      0.0       2.2        0         
 release-5, tile sign-off    ECO        25.8      0.0       9.5        0          0    1,492       76.1%
 release-5, top sign-off     ECO        13.0      0.0       2.2        0          0    8,103       63.6%
 release-5, ECO top          ECO 1.1    13.0      0.0       2.2        0          0    8,105       63.6%
+release-6, tile sign-off    ECO        25.8      0.0       9.5        0          0    1,492       76.1%
+release-6, top sign-off     ECO        13.0      0.0       2.2        0          0    8,103       63.6%
+release-6, ECO top          ECO 1.1    13.0      0.0       2.2        0          0    8,105       63.6%
 ==========================  =========  ========  ========  =========  =========  ===  ==========  ===========
 
 Overflow is the global placer's final density overflow (gp) on placement
@@ -130,4 +133,6 @@ Records
   off, every own check on each, and the package.
 - ``release-5.rst``: the release run of release 1.1, from a fresh clone of
   commit 308b12c, after the bench's three checks of eco-mutants-1.
-  ``handoff_manifest.tsv`` is this run's.
+- ``release-6.rst``: the release run of release 1.1 again, from a fresh
+  clone of commit e6a995a, with the flat hold check comparing the endpoints
+  inside the tiles. ``handoff_manifest.tsv`` is this run's.

@@ -17,7 +17,7 @@ Release 1.1 is the tile of release 1.0 and the top of revision 0x02, which
 adds the DRAIN interrupt (IRQ_STATUS[3]) and reads 0x02 in ID[15:8]. The
 change was made as an ECO on the released top's routed layout: 34 cells
 added, 12 removed, none moved (`runs/eco-drain-irq-1.rst`). Figures are from
-the release run `runs/release-5.rst`: a fresh clone at commit 308b12c with
+the release run `runs/release-6.rst`: a fresh clone at commit e6a995a with
 an empty `build/`, rebuilt and signed off by `make signoff`, which ran the
 whole sign-off of the tile, the 1.0 top and the ECO top and the project's
 own checks on the same layouts. Later commits change only documents and run
@@ -30,7 +30,7 @@ estimates.
 | hold at SS, TT and FF, both modes | slack >= 0 | +9.5 ps | +2.2 ps | +2.2 ps |
 | shift mode, setup at SS | 10 ns, slack >= 0 | +48.6 ps | +205.0 ps | +204.3 ps |
 | flat timing across both levels, SS and FF | slack >= 0 | | setup +9.1 ps, hold +2.8 ps | setup +9.1 ps, hold +2.6 ps |
-| hold at FF, flat on sign-off's parasitics of both levels | slack >= 0 | | +2.2 ps | +2.2 ps |
+| hold at FF, flat on sign-off's parasitics of both levels | slack >= 0 | +9.5 ps inside the tiles, as alone | +2.2 ps | +2.2 ps |
 | SRAM paths, setup at SS and hold at FF (estimates) | slack >= 0 | | +36.0 ps, +11.8 ps | +36.0 ps, +11.7 ps |
 | throughput, block_cycles x lanes | <= 192, lanes 2 to 4 | | 48 x 4 = 192 | 48 x 4 = 192 |
 | static drop per rail | 0.5% tile, 2.5% top, 3% summed | 0.29% | 1.37% (sum 1.66%) | 1.37% (sum 1.66%) |
@@ -84,7 +84,9 @@ Open: nothing in `signoff/pending`. The release notes list the known
 weaknesses, among them the lack of spare cells (the ECO's cells sit on the
 base layers, and no later change can be metal-only), the SRAM's
 typical-only view and missing layout (its cells are empty in the top's GDS,
-so DRC does not see inside them), and DRC of the top by sampled windows.
+so DRC does not see inside them), DRC of the top by sampled windows, and
+core reset pulses shorter than the interface's three cycles, which drop the
+beats taken just after the release (`runs/short-reset-1.rst`).
 
 ## Building and testing
 
