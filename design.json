@@ -48,7 +48,8 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=port_reset",
-      "+test=load_change"
+      "+test=load_change",
+      "+test=drain"
     ]
   },
   "spec": "doc/spec.rst",

@@ -72,24 +72,10 @@ step early-top signoff_step build/ci/early-top.log run signoff/psu.toml \
     --early build/psu/place.def --out build/ci/early-top
 step equiv-top make --no-print-directory equiv-top
 
-# DRAIN INTERRUPT ECO, THROUGH ROUTING
-# The patched copy's function checks, then the ECO stage on the routed top
-# just built, with the same gates and the equivalence with the patched RTL.
-# The mutants of the patched copy take about ten minutes, and run in
-# make signoff instead, so that CI stays near half an hour.
-step eco-source make --no-print-directory eco-source
-step bench-eco signoff_step build/ci/bench-eco.log run signoff/psu_drain_irq.toml \
-    --only lock,design,bench,coverage --out build/ci/bench-eco
-step flow-eco make --no-print-directory eco
-step gate-eco python3 scripts/flow_gate.py psu_drain_irq final
-step equiv-eco make --no-print-directory equiv-eco
-step eco-checks make --no-print-directory check-eco-edit-bad check-eco-difference
-step equiv-eco-bad must_fail equiv_eco_bad make --no-print-directory equiv-eco-bad
-
 # FLOORPLAN, SCAN AND OWN TARGETS
 step floorplan make --no-print-directory check-floorplan
 step own-targets make -k --no-print-directory intertile-nets cell-mix-tile cell-mix-top array-skew \
-    scan-shift-tile scan-shift-top xcheck-rtl xcheck-top scan-shift-eco
+    scan-shift-tile scan-shift-top xcheck-rtl xcheck-top
 
 echo
 for name in "${failures[@]}"; do
