@@ -67,9 +67,17 @@ $(BUILD)/%/scan.md5: FORCE | $(BUILD)/%/floorplan.odb
 $(BUILD)/%/pdn.md5: FORCE | $(BUILD)/%/scan.odb
 	@$(call stamp,$@,$(BUILD)/$*/scan.odb flow/$*/pdn.tcl $(flow_common))
 
-$(BUILD)/%/place.md5: FORCE | $(BUILD)/%/pdn.odb
-	@$(call stamp,$@,$(BUILD)/$*/pdn.odb flow/$*/place.tcl flow/$*/libraries.tcl flow/common/scan_stitch.tcl \
-		$($*_FLOW_SDC) $(flow_common))
+$(BUILD)/%/global_place.md5: FORCE | $(BUILD)/%/pdn.odb
+	@$(call stamp,$@,$(BUILD)/$*/pdn.odb flow/$*/global_place.tcl flow/$*/libraries.tcl \
+		flow/common/scan_stitch.tcl $($*_FLOW_SDC) $(flow_common))
+
+$(BUILD)/%/spares.md5: FORCE | $(BUILD)/%/global_place.odb
+	@$(call stamp,$@,$(BUILD)/$*/global_place.odb flow/$*/spares.tcl flow/$*/spares.txt flow/$*/libraries.tcl \
+		flow/common/spares.tcl flow/common/spare_group.txt $(flow_common))
+
+$(BUILD)/%/place.md5: FORCE | $(BUILD)/%/spares.odb
+	@$(call stamp,$@,$(BUILD)/$*/spares.odb flow/$*/place.tcl flow/$*/libraries.tcl $($*_FLOW_SDC) \
+		$(flow_common))
 
 $(BUILD)/%/cts.md5: FORCE | $(BUILD)/%/place.odb
 	@$(call stamp,$@,$(BUILD)/$*/place.odb flow/$*/cts.tcl flow/$*/corners.tcl flow/common/summary.tcl \
@@ -106,6 +114,12 @@ $(BUILD)/%/scan.odb: $(BUILD)/%/scan.md5
 
 $(BUILD)/%/pdn.odb: $(BUILD)/%/pdn.md5
 	$(call layout_recipe,$*,pdn)
+
+$(BUILD)/%/global_place.odb: $(BUILD)/%/global_place.md5
+	$(call layout_recipe,$*,global_place)
+
+$(BUILD)/%/spares.odb: $(BUILD)/%/spares.md5
+	$(call layout_recipe,$*,spares)
 
 $(BUILD)/%/place.odb: $(BUILD)/%/place.md5
 	$(call layout_recipe,$*,place)

@@ -155,6 +155,14 @@ foreach iterm [concat $tile_clocks $sram_clocks] {
 set tree_buffers [lmap size {4 6f 8 12f 16f} {string cat BUFx $size _ASAP7_75t_SL}]
 clock_tree_synthesis -max_skew 20 -buf_list $tree_buffers -root_buf BUFx16f_ASAP7_75t_SL
 set_propagated_clock [all_clocks]
+
+# SPARE FLOPS
+# Held from sizing and removal once they are sinks of the tree.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_g* [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+        $inst setDoNotTouch 1
+    }
+}
 set register_roots [$clock_net getITerms]
 
 # ARRAY TREES

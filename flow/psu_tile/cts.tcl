@@ -36,6 +36,14 @@ set tree_buffers [lmap size {4 6f 8 12f 16f} {string cat BUFx $size _ASAP7_75t_S
 clock_tree_synthesis -max_skew 15 -buf_list $tree_buffers -root_buf BUFx16f_ASAP7_75t_SL
 set_propagated_clock [all_clocks]
 
+# SPARE FLOPS
+# Held from sizing and removal once they are sinks of the tree.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_g* [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+        $inst setDoNotTouch 1
+    }
+}
+
 # PORT BUDGETS
 # Read again with the tree in place, so that the port delays count from the
 # mean clock arrival at the registers.
