@@ -58,9 +58,18 @@ $(BUILD)/psu/floorplan.md5: FORCE | $(BUILD)/psu/synth.v $(TILE_VIEWS)/psu_tile.
 	@$(call stamp,$@,$(BUILD)/psu/synth.v $(TILE_VIEWS)/psu_tile.lef flow/psu/floorplan.tcl \
 		flow/psu/libraries.tcl $(flow_common) tools/top.mk)
 
-$(BUILD)/psu/place.md5: FORCE | $(BUILD)/psu/pdn.odb
-	@$(call stamp,$@,$(BUILD)/psu/pdn.odb $(TILE_VIEWS)/psu_tile_ss.lib flow/psu/place.tcl \
+$(BUILD)/psu/global_place.md5: FORCE | $(BUILD)/psu/pdn.odb
+	@$(call stamp,$@,$(BUILD)/psu/pdn.odb $(TILE_VIEWS)/psu_tile_ss.lib flow/psu/global_place.tcl \
 		flow/psu/libraries.tcl flow/common/scan_stitch.tcl $(psu_FLOW_SDC) $(flow_common) tools/top.mk)
+
+$(BUILD)/psu/spares.md5: FORCE | $(BUILD)/psu/global_place.odb
+	@$(call stamp,$@,$(BUILD)/psu/global_place.odb $(TILE_VIEWS)/psu_tile_ss.lib flow/psu/spares.tcl \
+		flow/psu/spares.txt flow/psu/libraries.tcl flow/common/spares.tcl flow/common/spare_group.txt \
+		$(flow_common) tools/top.mk)
+
+$(BUILD)/psu/place.md5: FORCE | $(BUILD)/psu/spares.odb
+	@$(call stamp,$@,$(BUILD)/psu/spares.odb $(TILE_VIEWS)/psu_tile_ss.lib flow/psu/place.tcl \
+		flow/psu/libraries.tcl $(psu_FLOW_SDC) $(flow_common) tools/top.mk)
 
 # The clock tree, routing and finishing stages read both corners of the
 # tile's timing views, and the first two the fences' hold buffer rules.
