@@ -55,14 +55,26 @@ its range. The specification's Sizing section gives the counts.
 
 ## Status
 
-Release 1.1 is signed off: in the release run the tile, the 1.0 top and the
-ECO top each end SIGNOFF PASS, with the outline and ECO goals, every own
-check passes, and `signoff/pending` holds no row. The hand-off package of
-that run is described by its manifest, `runs/handoff_manifest.tsv`, and the
-release by the release notes (`doc/release.rst`). `make tile` and
-`make top` still build release 1.0's layouts byte for byte, and `rtl/` and
-`tb/` hold 1.0's RTL and testbench. Revision 0x02 is the patches in
-`eco/drain_irq/`, which the build applies to a copy.
+Release 1.1 is signed off at commit e6a995a and rebuilds from a worktree at
+that commit with `make signoff`; the figures above are from that release run
+(`runs/release-6.rst`). Release 2.0 is in progress on main and is not signed
+off:
+
+- `rtl/` and `tb/` hold revision 0x02 (the drain interrupt rolled in), and
+  the bench has eleven runs. The function checks of sign-off (lock, design,
+  bench, coverage, mutants) pass at both levels on it.
+- Placement now runs in three stages (global placement with scan
+  stitching, spare cells, repair and detailed placement). The spare stage
+  places 10 groups in the tile and 48 at the top; the tile builds through
+  GDS with them. The top has not yet been built with spares, and neither
+  level has been signed off with them.
+- Open: the spare-cell plan in the specification, its check in the
+  floorplan check, the spare-cell maps in the hand-off package, the removal
+  of the release 1.1 ECO stage (`make eco`, `eco-bench` and
+  `signoff/psu_drain_irq.toml` still apply the 0x02 patches, which no longer
+  apply to `rtl/`), and the sign-off and release run of 2.0.
+
+Release 1.1, as released:
 
 Closed: the full RTL of both levels at `LANES` = 4, frozen at commit 6b61a98
 (the specification's RTL freeze section says what a later change needs); the
