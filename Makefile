@@ -157,9 +157,6 @@ include tools/views_top.mk
 include tools/correlate.mk
 include reports.mk
 include release.mk
-include eco.mk
-include tools/eco.mk
-include tools/eco_checks.mk
 include tools/flat_signoff.mk
 
 # CONTINUOUS INTEGRATION

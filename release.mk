@@ -1,16 +1,14 @@
 # RELEASE
-# The whole sign-off of the tile, the released top and its ECO, and the
-# hand-off package. Neither runs in CI: sign-off takes about 5 minutes for the
-# tile and 15 for each top.
+# The whole sign-off of the tile and the top, and the hand-off package.
+# Neither runs in CI: sign-off takes about 5 minutes for the tile and 15 for
+# the top.
 .PHONY: signoff handoff check-handoff-bad
 
 SIGNOFF_DIR = $(BUILD)/signoff
-SIGNOFF_LEVELS = psu_tile psu psu_drain_irq
-RELEASE_BUILD = tile top eco flat-timing-eco
+SIGNOFF_LEVELS = psu_tile psu
+RELEASE_BUILD = tile top
 RELEASE_SCRIPTS = intertile-nets cell-mix-tile cell-mix-top array-skew scan-shift-tile scan-shift-top \
-	xcheck-rtl xcheck-top equiv-tile equiv-top ir-sum flat-compare flat-signoff check-views-top \
-	intertile-nets-eco cell-mix-eco array-skew-eco scan-shift-eco xcheck-eco equiv-eco ir-sum-eco \
-	flat-compare-eco flat-signoff-psu_drain_irq check-views-eco
+	xcheck-rtl xcheck-top equiv-tile equiv-top ir-sum flat-compare flat-signoff check-views-top
 
 # SIGNOFF_FLAGS=--record adds each run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS =
@@ -21,8 +19,8 @@ RELEASE_MAKE = $(MAKE) --no-print-directory
 
 # SIGN-OFF
 # Everything runs even after a failure. The tile's run comes first, because
-# each top's levels check reads the tile's report in its folder, and ir-sum
-# and ir-sum-eco read it with their top's. The own scripts run after all the
+# the top's levels check reads the tile's report in its folder, and ir-sum
+# reads it with the top's. The own scripts run after all the
 # sign-offs, since the views and the flat comparisons read their results.
 # Each level's verdict is the last line of its log.
 signoff:
@@ -55,15 +53,12 @@ signoff:
 # HAND-OFF PACKAGE
 # Written to build/handoff from the signed-off layouts, with its manifest
 # also in runs/. HANDOFF_FLAGS=--allow-open writes it from runs that are not
-# PASS, with their verdicts in the manifest. Release 1.1 holds the tile of
-# 1.0 and the top of the drain interrupt ECO, still named psu in the package.
-# Release 1.0 is written with HANDOFF_RELEASE=1.0 HANDOFF_TOP=psu
-# HANDOFF_VIEWS_CHECK=check-views-top HANDOFF_INTERTILE=intertile-nets.
+# PASS, with their verdicts in the manifest.
 HANDOFF_FLAGS =
-HANDOFF_RELEASE = 1.1
-HANDOFF_TOP = $(ECO_NAME)
-HANDOFF_VIEWS_CHECK = check-views-eco
-HANDOFF_INTERTILE = intertile-nets-eco
+HANDOFF_RELEASE = 2.0
+HANDOFF_TOP = psu
+HANDOFF_VIEWS_CHECK = check-views-top
+HANDOFF_INTERTILE = intertile-nets
 
 handoff:
 	$(PYTHON) scripts/handoff.py --build $(BUILD) --release $(HANDOFF_RELEASE) \

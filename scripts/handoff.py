@@ -545,18 +545,18 @@ def main():
     parser.add_argument("--manifest-copy", default="runs/handoff_manifest.tsv")
     parser.add_argument("--allow-open", action="store_true",
                         help="write the package from runs that are not PASS, with their verdicts in the manifest")
-    parser.add_argument("--release", default="1.1")
-    parser.add_argument("--top-build", default="psu_drain_irq", help="build folder of the top's layout and views")
-    parser.add_argument("--top-signoff", default="psu_drain_irq", help="sign-off run of that layout")
-    parser.add_argument("--views-check", default="make --no-print-directory check-views-eco")
-    parser.add_argument("--intertile", default="make --no-print-directory intertile-nets-eco")
+    parser.add_argument("--release", default="2.0")
+    parser.add_argument("--top-build", default="psu", help="build folder of the top's layout and views")
+    parser.add_argument("--top-signoff", default="psu", help="sign-off run of that layout")
+    parser.add_argument("--views-check", default="make --no-print-directory check-views-top")
+    parser.add_argument("--intertile", default="make --no-print-directory intertile-nets")
     args = parser.parse_args()
     build = args.build
     signoff_dir = args.signoff or os.path.join(build, "signoff")
     out = args.out or os.path.join(build, "handoff")
 
     # The package names each level by its module. The top's layout may come
-    # from an ECO, whose build folder and sign-off run carry the ECO's name.
+    # from another build folder and sign-off run (--top-build, --top-signoff).
     levels = {TILE: (TILE, TILE), TOP: (args.top_build, args.top_signoff)}
 
     failures = []
