@@ -2,8 +2,8 @@
 # The top is timed flat at FF in both modes, its own netlist with its sign-off
 # SPEF and each tile instance with the tile's, and every hold endpoint is
 # compared with the top's sign-off run. LEVEL names that run and the top's
-# build folder: psu for release 1.0, psu_drain_irq for the ECO. Sign-off
-# writes one extraction, under the name of each corner.
+# build folder (psu). Sign-off writes one extraction, under the name of each
+# corner.
 #
 # These sessions run in OpenSTA, the timer that sign-off itself runs, and not
 # in laypnr. On the release layout, with the tiles read as their timing views
