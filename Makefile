@@ -7,7 +7,7 @@ include tools/tools.mk
 
 .DELETE_ON_ERROR:
 .NOTINTERMEDIATE:
-.PHONY: tile synth-tile floorplan-tile place-tile cts-tile route-tile eco-tile gds-tile views-tile picture-tile \
+.PHONY: check-spares check-spares-bad tile synth-tile floorplan-tile place-tile cts-tile route-tile eco-tile gds-tile views-tile picture-tile \
 	route-picture-tile early-tile FORCE
 
 # LEVELS
@@ -158,6 +158,24 @@ include tools/correlate.mk
 include reports.mk
 include release.mk
 include tools/flat_signoff.mk
+
+# SPARE CELLS
+# The spare cells of each finished layout against the plan of the
+# specification (Spare cells and ECO provisions); CI runs it with the
+# floorplan check.
+SPARE_LEFS_psu_tile = $(CELL_LEFS)
+SPARE_LEFS_psu = $(CELL_LEFS) $(SRAM_LEF) $(BUILD)/psu_tile/views/psu_tile.lef
+spare_check = $(PYTHON) scripts/check_spares.py --def $(1) --lef $(2) --plan $(3) \
+	--mix flow/common/spare_group.txt --name $(4)
+
+check-spares: $(BUILD)/psu_tile/final.odb $(BUILD)/psu/final.odb
+	@$(call spare_check,$(BUILD)/psu_tile/final.def,$(SPARE_LEFS_psu_tile),flow/psu_tile/spares.txt,spares_psu_tile)
+	@$(call spare_check,$(BUILD)/psu/final.def,$(SPARE_LEFS_psu),flow/psu/spares.txt,spares_psu)
+
+check-spares-bad:
+	@$(call check_case,spares_good,PASS,$(call spare_check,$(CASES)/spares/good.def,$(CELL_LEFS),$(CASES)/spares/plan.txt,spares_case))
+	@$(call check_case,spares_short,FAIL,$(call spare_check,$(CASES)/spares/short.def,$(CELL_LEFS),$(CASES)/spares/plan.txt,spares_case))
+	@$(call check_case,spares_floating,FAIL,$(call spare_check,$(CASES)/spares/floating.def,$(CELL_LEFS),$(CASES)/spares/plan.txt,spares_case))
 
 # CONTINUOUS INTEGRATION
 # The test command: every CI step in order, ending with a count of passed and

@@ -8,7 +8,7 @@ SIGNOFF_DIR = $(BUILD)/signoff
 SIGNOFF_LEVELS = psu_tile psu
 RELEASE_BUILD = tile top
 RELEASE_SCRIPTS = intertile-nets cell-mix-tile cell-mix-top array-skew scan-shift-tile scan-shift-top \
-	xcheck-rtl xcheck-top equiv-tile equiv-top ir-sum flat-compare flat-signoff check-views-top
+	xcheck-rtl xcheck-top equiv-tile equiv-top ir-sum flat-compare flat-signoff check-views-top check-spares
 
 # SIGNOFF_FLAGS=--record adds each run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS =

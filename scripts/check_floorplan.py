@@ -287,8 +287,9 @@ def check_scan(report, level, design, macros):
                 pin_net[(component, pin)] = net
                 loads.setdefault(net, []).append((component, pin))
 
+    # Spare flops stay outside the chains by plan; check_spares.py holds them.
     flops = [name for name, entry in design['components'].items()
-             if entry['master'].startswith('SDF')]
+             if entry['master'].startswith('SDF') and not plain(name).startswith('spare_g')]
     loose = [plain(name) for name in flops if (name, 'SI') not in pin_net]
     tied = []
     for name in flops:

@@ -50,7 +50,7 @@ mkdir -p build/ci
 # PROJECT
 # The lock is compared by every sign-off run below.
 step model python3 model/test_model.py
-step own-checks make --no-print-directory check-scripts check-flow-gate check-flat-signoff-bad
+step own-checks make --no-print-directory check-scripts check-spares-bad check-flow-gate check-flat-signoff-bad
 
 # FUNCTION
 step bench-top signoff_step build/ci/bench-top.log run signoff/psu.toml \
@@ -73,7 +73,7 @@ step early-top signoff_step build/ci/early-top.log run signoff/psu.toml \
 step equiv-top make --no-print-directory equiv-top
 
 # FLOORPLAN, SCAN AND OWN TARGETS
-step floorplan make --no-print-directory check-floorplan
+step floorplan make --no-print-directory check-floorplan check-spares
 step own-targets make -k --no-print-directory intertile-nets cell-mix-tile cell-mix-top array-skew \
     scan-shift-tile scan-shift-top xcheck-rtl xcheck-top
 

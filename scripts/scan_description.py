@@ -4,7 +4,7 @@ import re
 import sys
 
 from netlist import Flat, NetlistError, read_modules
-from scan_harness import BUFFER, INVERTER, SCAN_FLOP, trace
+from scan_harness import BUFFER, INVERTER, SCAN_FLOP, SPARE, trace
 
 CLOCK_GATE = re.compile(r"^ICG")
 CLOCK_INVERTER = re.compile(r"^(INV|CKINV)")
@@ -152,7 +152,8 @@ def main():
                     raise NetlistError(f"a clock net is reached from both {clock_of[net]} and {clock}")
                 clock_of[net] = clock
         enable = spread(loads, flat, flat.find(flat.top_nets[args.scan_enable]), False)
-        scan_flops = [(path, pins) for path, master, pins in flat.cells if SCAN_FLOP.match(master)]
+        scan_flops = [(path, pins) for path, master, pins in flat.cells
+                      if SCAN_FLOP.match(master) and not SPARE.search(path)]
         gates = [(path, pins) for path, master, pins in flat.cells if CLOCK_GATE.match(master)]
         for kind, cells, pin in (("scan flop", scan_flops, "SE"), ("clock gate", gates, "SE")):
             for path, pins in cells:

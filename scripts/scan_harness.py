@@ -6,6 +6,9 @@ import sys
 from netlist import Flat, NetlistError, read_modules
 
 SCAN_FLOP = re.compile(r"^SDF")
+# Spare flops (the spare stage's prefix) are outside the chains by plan; the
+# floorplan check holds their ties and clock.
+SPARE = re.compile(r"(?:^|/)spare_g\d+_")
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 
@@ -164,7 +167,8 @@ def main():
     except (OSError, NetlistError, KeyError, ValueError, IndexError) as error:
         return fail(f"cannot trace the chains: {error}")
 
-    scan_flops = sum(1 for _, master, _ in flat.cells if SCAN_FLOP.match(master))
+    scan_flops = sum(1 for path, master, _ in flat.cells
+                     if SCAN_FLOP.match(master) and not SPARE.search(path))
     in_chains = sum(length for length, _ in chains.values())
     if in_chains != scan_flops:
         return fail(f"{in_chains} of {scan_flops} scan flops are on the chains")

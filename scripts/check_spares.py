@@ -1,0 +1,314 @@
+"""Holds the spare cells of a layout to the plan of the specification
+(Spare cells and ECO provisions): the count, mix and names of every group,
+each input tied by its own row's tie cell or, for a flop's clock, reached
+from the unit's clock port through buffers alone, no output connected, the
+two rows of a group together, and the reach from every register of each
+named unit to its nearest complete group."""
+import argparse
+import fnmatch
+import os
+import re
+import sys
+
+from check_floorplan import box_of, plain, read_def, read_lef
+
+NAME = re.compile(r'^spare_g(\d+)_(?:(tie)([01])|([a-z0-9]+)_(\d+))$')
+CLOCK_BUFFER = re.compile(r'^(BUF|INV|HB|CKINV|CLKBUF)')
+TOLERANCE = 1e-3
+
+
+class Report:
+    def __init__(self):
+        self.failed = 0
+        self.items = 0
+
+    def item(self, name, good, detail):
+        print(f"{'PASS' if good else 'FAIL'} {name}: {detail}")
+        self.failed += not good
+        self.items += 1
+
+
+def read_mix(path):
+    mix = []
+    for line in open(path):
+        line = line.split('#')[0].split()
+        if not line:
+            continue
+        row, master, count = line
+        mix.append((int(row), master, int(count)))
+    return mix
+
+
+def read_plan(path):
+    units = []
+    for line in open(path):
+        words = line.split('#')[0].split()
+        if not words:
+            continue
+        if len(words) != 5:
+            raise ValueError(f'{path}: cannot read the line {line.strip()!r}')
+        name, groups, clock, reach, pattern = words
+        units.append({'name': name, 'groups': int(groups), 'clock': clock,
+                      'reach': float(reach), 'pattern': pattern})
+    return units
+
+
+def kind_of(master):
+    return master.split('_')[0].lower()
+
+
+def fail(name, message):
+    print(f'CHECK {name} FAIL {message}')
+    sys.exit(1)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.split('\n')[0])
+    parser.add_argument('--def', dest='def_file', required=True)
+    parser.add_argument('--lef', nargs='+', required=True)
+    parser.add_argument('--plan', required=True, help="the level's spare plan (flow/LEVEL/spares.txt)")
+    parser.add_argument('--mix', required=True, help='the mix of a group (flow/common/spare_group.txt)')
+    parser.add_argument('--name', default='spares')
+    arguments = parser.parse_args()
+
+    for path in [arguments.def_file, arguments.plan, arguments.mix] + arguments.lef:
+        if not os.path.exists(path):
+            fail(arguments.name, f'{path} is missing')
+    try:
+        macros = read_lef(arguments.lef)
+        design = read_def(arguments.def_file)
+        mix = read_mix(arguments.mix)
+        units = read_plan(arguments.plan)
+    except (OSError, ValueError, AttributeError, IndexError) as error:
+        fail(arguments.name, f'cannot read the inputs: {error}')
+    if not mix or not units:
+        fail(arguments.name, 'the mix or the plan is empty')
+    unknown = sorted({entry['master'] for entry in design['components'].values()} - set(macros))
+    if unknown:
+        fail(arguments.name, f'no LEF for {", ".join(unknown[:5])}')
+    components = design['components']
+    print(f'{arguments.name}: {arguments.def_file}')
+    report = Report()
+
+    # EXPECTED GROUP
+    expected = {}
+    row_of = {}
+    row_width = {}
+    for row, master, count in mix:
+        if master.startswith('TIE'):
+            expected[f'tie{row}'] = master
+        else:
+            for index in range(count):
+                expected[f'{kind_of(master)}_{index}'] = master
+                row_of[f'{kind_of(master)}_{index}'] = row
+        row_width[row] = row_width.get(row, 0.0) + count * macros[master]['size'][0]
+    group_width = max(row_width.values())
+    row_height = macros[mix[0][1]]['size'][1]
+    planned = sum(unit['groups'] for unit in units)
+
+    # NAMES, COUNT AND MIX
+    groups = {}
+    bad_names = []
+    for name, entry in components.items():
+        text = plain(name)
+        if not text.startswith('spare_'):
+            continue
+        match = NAME.match(text)
+        if not match:
+            bad_names.append(text)
+            continue
+        number = int(match.group(1))
+        member = f'tie{match.group(3)}' if match.group(2) else f'{match.group(4)}_{match.group(5)}'
+        groups.setdefault(number, {})[member] = name
+    problems = []
+    if bad_names:
+        problems.append(f'{len(bad_names)} names outside the scheme, such as {bad_names[0]}')
+    if len(groups) != planned:
+        problems.append(f'{len(groups)} groups against {planned} planned')
+    if sorted(groups) != list(range(len(groups))):
+        problems.append('group numbers are not 0 to N-1')
+    for number, members in sorted(groups.items()):
+        missing = sorted(set(expected) - set(members))
+        extra = sorted(set(members) - set(expected))
+        wrong = sorted(member for member in set(members) & set(expected)
+                       if components[members[member]]['master'] != expected[member])
+        for label, found in (('misses', missing), ('has extra', extra), ('has the wrong master for', wrong)):
+            if found:
+                problems.append(f'spare_g{number:02d} {label} {", ".join(found[:4])}')
+    report.item('spare groups', not problems,
+                '; '.join(problems[:6]) or f'{len(groups)} groups of {len(expected)} cells, as planned')
+
+    # CONNECTIONS
+    pin_net = {}
+    for net, connections in design['nets'].items():
+        for component, pin in connections:
+            pin_net[(component, pin)] = net
+
+    def direction(component, pin):
+        return macros[components[component]['master']]['pins'].get(pin)
+
+    def drivers(net):
+        found = []
+        for component, pin in design['nets'].get(net, []):
+            if component == 'PIN' or direction(component, pin) == 'OUTPUT':
+                found.append((component, pin))
+        return found
+
+    def clock_port(net):
+        seen = set()
+        while net not in seen:
+            seen.add(net)
+            found = drivers(net)
+            if len(found) != 1:
+                return None
+            component, pin = found[0]
+            if component == 'PIN':
+                return pin
+            if not CLOCK_BUFFER.match(components[component]['master']):
+                return None
+            inputs = [name for name, way in macros[components[component]['master']]['pins'].items()
+                      if way == 'INPUT']
+            if len(inputs) != 1 or (component, inputs[0]) not in pin_net:
+                return None
+            net = pin_net[(component, inputs[0])]
+        return None
+
+    # Groups are numbered unit by unit in the plan's order.
+    clock_of_group = {}
+    for unit in units:
+        for _ in range(unit['groups']):
+            clock_of_group[len(clock_of_group)] = unit['clock']
+    tie_problems = []
+    output_problems = []
+    clock_problems = []
+    clock_counted = 0
+    tied_counted = 0
+    for number, members in sorted(groups.items()):
+        ties = {row: members.get(f'tie{row}') for row in (0, 1)}
+        tie_nets = {row: pin_net.get((tie, 'L')) if tie else None for row, tie in ties.items()}
+        for row, net in tie_nets.items():
+            if ties[row] is None:
+                continue
+            if net is None:
+                tie_problems.append(f'{plain(ties[row])} drives no net')
+                continue
+            loads = [(component, pin) for component, pin in design['nets'][net]
+                     if (component, pin) != (ties[row], 'L')]
+            member_of = {component: member for member, component in members.items()}
+            strangers = [f'{plain(component)}/{pin}' for component, pin in loads
+                         if row_of.get(member_of.get(component)) != row]
+            if strangers:
+                tie_problems.append(f'tie net {net} also reaches {strangers[0]}')
+        for member, component in members.items():
+            if member.startswith('tie'):
+                continue
+            master = components[component]['master']
+            for pin, way in macros[master]['pins'].items():
+                net = pin_net.get((component, pin))
+                if way == 'OUTPUT':
+                    if net is not None and len(design['nets'][net]) > 1:
+                        output_problems.append(f'{plain(component)}/{pin} drives {net}')
+                    continue
+                if way != 'INPUT':
+                    continue
+                if pin == 'CLK':
+                    port = clock_port(net) if net else None
+                    if port is None:
+                        clock_problems.append(f'{plain(component)}/CLK reaches no clock port'
+                                              + ('' if net else ' (unconnected)'))
+                    elif port != clock_of_group.get(number):
+                        clock_problems.append(f'{plain(component)}/CLK is on {port}, '
+                                              f'its unit\'s clock is {clock_of_group.get(number)}')
+                    else:
+                        clock_counted += 1
+                    continue
+                if net is None:
+                    tie_problems.append(f'{plain(component)}/{pin} is floating')
+                elif net != tie_nets.get(row_of.get(member)):
+                    tie_problems.append(f'{plain(component)}/{pin} is on {net}, not its row\'s tie')
+                else:
+                    tied_counted += 1
+    report.item('spare ties', not tie_problems,
+                '; '.join(tie_problems[:5]) + (f' ({len(tie_problems)} in all)' if tie_problems else '')
+                or f'{tied_counted} inputs, each on its own row\'s tie net, which reaches nothing else')
+    report.item('spare outputs', not output_problems,
+                '; '.join(output_problems[:5]) or 'no spare output is connected')
+    report.item('spare clocks', not clock_problems,
+                '; '.join(clock_problems[:5]) or f'{clock_counted} flop clocks reach their unit\'s clock port through buffers')
+
+    # PLACEMENT
+    complete = {}
+    place_problems = []
+    for number, members in sorted(groups.items()):
+        if set(members) != set(expected):
+            continue
+        boxes = {}
+        for member, component in members.items():
+            entry = components[component]
+            if entry['place'] is None:
+                place_problems.append(f'{plain(component)} is not placed')
+                break
+            boxes[member] = box_of(entry, macros)
+        else:
+            rows = {0: set(), 1: set()}
+            for member, box in boxes.items():
+                row = int(member[3]) if member.startswith('tie') else row_of[member]
+                rows[row].add(round(box[1], 3))
+            if len(rows[0]) != 1 or len(rows[1]) != 1 or \
+                    abs(abs(min(rows[0]) - min(rows[1])) - row_height) > TOLERANCE:
+                place_problems.append(f'spare_g{number:02d} is not in two adjacent rows')
+                continue
+            x0 = min(box[0] for box in boxes.values())
+            x1 = max(box[2] for box in boxes.values())
+            if x1 - x0 > group_width + TOLERANCE:
+                place_problems.append(f'spare_g{number:02d} spreads over {x1 - x0:.3f} um '
+                                      f'against {group_width:.3f}')
+                continue
+            y0 = min(box[1] for box in boxes.values())
+            y1 = max(box[3] for box in boxes.values())
+            complete[number] = ((x0 + x1) / 2, (y0 + y1) / 2)
+    report.item('spare placement', not place_problems,
+                '; '.join(place_problems[:5]) or f'{len(complete)} complete groups, each in two adjacent rows')
+
+    # REACH
+    registers_of = {}
+    for name, entry in components.items():
+        text = plain(name)
+        pins = macros[entry['master']]['pins']
+        if text.startswith('spare_') or 'CLK' not in pins or not ({'Q', 'QN'} & set(pins)):
+            continue
+        for unit in units:
+            if fnmatch.fnmatchcase(text, unit['pattern']):
+                registers_of.setdefault(unit['name'], []).append((text, entry))
+    for unit in units:
+        registers = registers_of.get(unit['name'], [])
+        if not registers:
+            report.item(f"reach {unit['name']}", False, f"no register matches {unit['pattern']}")
+            continue
+        if not complete:
+            report.item(f"reach {unit['name']}", False, 'no complete group')
+            continue
+        worst = 0.0
+        farthest = ''
+        for text, entry in registers:
+            if entry['place'] is None:
+                worst = float('inf')
+                farthest = f'{text} (not placed)'
+                break
+            box = box_of(entry, macros)
+            x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+            nearest = min(abs(x - gx) + abs(y - gy) for gx, gy in complete.values())
+            if nearest > worst:
+                worst = nearest
+                farthest = f'{text} ({x:.1f}, {y:.1f})'
+        report.item(f"reach {unit['name']}", worst <= unit['reach'],
+                    f"{worst:.2f} um against {unit['reach']:g} um over {len(registers)} registers, "
+                    f"farthest {farthest}")
+
+    if report.failed:
+        fail(arguments.name, f'{report.failed} of {report.items} items failed')
+    print(f'CHECK {arguments.name} PASS {len(groups)} groups, {report.items} items')
+
+
+if __name__ == '__main__':
+    main()
