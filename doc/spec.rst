@@ -982,6 +982,203 @@ of its cells.
 The planned sizes are corrected to these figures, never padded. The sign-off
 limits allow up to 36,000 cells in a tile and 60,000 at the top.
 
+Spare cells and ECO provisions
+==============================
+
+Both levels carry spare cells, so that a later change of a few gates can be
+made in the metal layers alone. Release 1.1's ECO had to place 34 new cells on
+the base layers because neither level held one. This section is the plan; the
+spare stage of the flow (``flow/common/spares.tcl``) and the floorplan check
+(``scripts/check_floorplan.py``) follow it.
+
+Kinds in use
+------------
+
+The kinds come from what the design already uses and from the last edit.
+Counted in the routed netlists of revision 0x02 before spares (tile, top):
+
+- inverters and buffers: ``INVx1`` (2,018, 8,005), ``INVx2`` (109, 515),
+  ``BUFx2`` (75, 10,106), ``BUFx3`` and wider mostly from repair;
+- two- and three-input NAND and NOR: ``NAND2x1`` (322, 458), ``NOR2x1``
+  (206, 986), ``NAND3x1`` and ``NOR3x1`` only in small numbers, since
+  synthesis prefers the non-inverting ``AND``, ``OR``, ``AO`` and ``OA``
+  gates;
+- AOI and OAI: ``AOI21x1`` (71, 337), ``OAI21x1`` (51, 298), ``OAI22x1``
+  (26, 1,910);
+- XOR and XNOR: ``XOR2x2`` (148, 418) and ``XNOR2x2`` (102, 311). In ASAP7
+  the x2 cells are smaller than the x1 ones (0.262 against 0.306 um2), so
+  the x2 is the spare;
+- scan flops: ``SDFHx1`` (1,454, 8,215), with ``SDFHx2`` and ``SDFHx4``
+  where repair sized them up.
+
+The edit of revision 0x02 (release 1.1) added 31 gates, an input buffer and
+two scan flops in the ``pclk`` domain: next-state logic of a few registers,
+built from two-input gates, AOI/OAI terms and one XOR-free compare, and two
+flops for new register bits. A group is sized to take one such edit of a
+register bit or two without borrowing from the next group.
+
+Mix of a group
+--------------
+
+A group is 18 spares and 2 tie cells in two abutting rows:
+
+====  ========================================================  =========
+row   cells, in order from the west                             width
+====  ========================================================  =========
+0     ``TIELOx1``, 2 ``SDFHx1``, 2 ``INVx2``, 2 ``BUFx2``,      4.914 um
+      ``AOI22x1``, ``OAI22x1``
+1     ``TIELOx1``, 2 ``NAND2x1``, ``NAND3x1``, 2 ``NOR2x1``,    4.698 um
+      ``NOR3x1``, ``AOI21x1``, ``OAI21x1``, ``XOR2x2``,
+      ``XNOR2x2``
+====  ========================================================  =========
+
+The NAND, NOR, AOI and OAI cells make any function of a few inputs, the
+inverters and buffers mend polarity and drive, and the flops add a register
+bit or a pipeline stage. The inverters and buffers are x2, so that a spare can
+drive a few hundred fF of new wire at speed. The gates are x1, the
+design's own size for these kinds.
+
+Every spare is LVT (``_ASAP7_75t_L``). The flops, clock buffers and most of
+the logic are LVT already, so a spare matches the delay of the cells it
+replaces or extends. SLVT is not used: its leakage is about 6.4 times LVT's
+(Liberty averages at SS), and each spare would raise the SLVT share, which
+stays at most 32% at each level. RVT would leak least but is about 30%
+slower, too slow for a cell that has to close a 709 ps path on a long new
+wire. The share of SLVT cells falls slightly with the spares, since they add
+to the count and not to the SLVT cells.
+
+Count and placement
+-------------------
+
+Groups are spread by the data flow, over the registers of the units that a
+change is most likely to touch, and not by a stock option. Each unit is named
+by its instance pattern in ``flow/LEVEL/spares.txt``, with its number of
+groups, its clock and its reach limit. The stage runs after global
+placement: it clusters the unit's registers by k-means (seeds spread along the
+unit's longer side, 40 rounds at most) and puts each group at the nearest
+legal two-row place to a cluster centre, within 30 um, clear of fixed cells,
+macros and their halos, blockages, fences and other groups.
+
+========  ====================  =========  ======  =======  ========
+level     unit                  pattern    groups  clock    reach
+========  ====================  =========  ======  =======  ========
+tile      lane logic            g_lane*    4       clk      18 um
+tile      label store           u_labels   1       clk      18 um
+tile      chain registers       u_chain    3       clk      18 um
+tile      best lists            u_lists    2       clk      18 um
+top       APB register file     u_apb_regs 5       pclk     40 um
+top       engine                u_cluster  16      clk      40 um
+                                _engine
+top       pattern reader        u_pattern  7       clk      40 um
+                                _reader
+top       texel buffer          u_input    9       clk      40 um
+                                _buffer
+top       seed output           u_result   11      clk      40 um
+                                _collector
+========  ====================  =========  ======  =======  ========
+
+That is 10 groups (180 spares) in each tile and 48 (864 spares) at the top.
+The counts follow each unit's registers: about one group for 150 to 250
+registers in the tile, and one for 40 to 270 at the top, where the APB
+register file gets five for its 186 registers because it is the unit that
+software-visible changes touch.
+
+Reach
+-----
+
+The reach of a unit is the largest Manhattan distance from the centre of any
+of its registers to the centre of the nearest complete group. The limit is
+18 um in the tile and 40 um at the top. The top's registers lie in a control
+region of about 125 x 140 um with three SRAMs and the launch and capture
+fences of the pin channels, which no group may enter, so some registers sit
+far from any free place.
+
+A metal-only change typically takes a register's output to a spare and the
+spare's output back to a register's input: at most twice the reach of new
+wire. At the slow corner the router's wire model gives about 32 ohm and
+0.173 fF per um (the signal layers' RC set in the flow). At the top's 40 um:
+
+- 80 um of wire is about 13.8 fF, which an LVT ``NAND2x1`` at SS drives at
+  about 5.2 ps per fF: about 72 ps;
+- the wire's own delay (half of r times c times the length squared, for each
+  40 um half) is about 9 ps;
+- with the cell's own delay (about 25 ps) and a second spare stage, the change
+  costs under 130 ps on top of the clock-to-output (about 60 ps) and setup
+  (about 20 ps) of the registers.
+
+That fits in ``clk``'s 709 ps with the uncertainty and OCV of the
+constraints, on a path that had at least 200 ps of slack, which most
+control paths have (the engine's and the lanes' arithmetic do not, and a
+change there needs a base-layer ECO or a respin). In the tile at 18 um the
+wire costs about 32 ps. The ``pclk`` domain (10 ns) is far from binding.
+A spare cannot mend a path with little slack; it can add a term, a gate or
+a register bit.
+
+Area, utilization and leakage
+-----------------------------
+
+A group covers 2.595 um2 of cells (18 spares 2.411 um2, 2 ties 0.184 um2).
+
+=====  ======  ==========  ========================  ==========================
+level  groups  area        share of 1.1 cell area    leakage at SS / TT (lib)
+=====  ======  ==========  ========================  ==========================
+tile   10      25.95 um2   1.76% of 1,477.3 um2      1.25 uW / 0.13 uW
+top    48      124.6 um2   1.56% of 7,973.9 um2      6.0 uW / 0.6 uW
+=====  ======  ==========  ========================  ==========================
+
+The outlines, core areas and pins are 1.0's. In the tile the spares add 1.3
+points of utilization (of 1,959.6 um2) and at the top 0.18 points of the
+core. Their leakage (Liberty averages, inputs held low) is under 0.01% of each
+level's power. The spare flops are on the clock, so their clock pins switch
+every cycle: 20 in the tile and 96 at the top, about 1.3% and 1.1% more
+clocked registers; sign-off's power figure of release 2.0 against 1.1 shows
+what that costs (see the release record).
+
+Tie-off and connection
+----------------------
+
+- Each row of a group has its own ``TIELOx1``, which holds every input of
+  that row low on the net ``spare_gNN_low0`` or ``spare_gNN_low1``. A tie net
+  has 18 or 24 inputs within 5 um and no other driver, so it is short and
+  drives gates only; the tie cell isolates the gates from the supply, as the
+  kit's rules want, and a tie net's metal is small against the tie's drain
+  area for the antenna rule. A metal-only change cuts one input's branch of
+  the tie net and wires that input to its new driver; the other inputs stay
+  tied.
+- Outputs are left open (no net). An open output drives nothing and needs no
+  load.
+- The spare flops' clock pins are on the unit's clock root net (``clk``, and
+  ``pclk`` for the APB register file's groups), so the clock-tree builder
+  takes them as sinks and balances them with the unit's registers. A flop is
+  ready for use at the unit's clock without touching the tree. Their D, SI
+  and SE pins are tied low, and they are outside the scan chains, so the
+  chains, their lengths and the shift test are 1.0's. In shift they capture 0
+  every cycle, in func they hold 0.
+- To use a spare flop, a change lifts D from the tie and connects Q or QN
+  (``SDFHx1`` has QN only, so the inverting output is the one wired). If the
+  new register must be scanned, the change also lifts SI and SE from the tie,
+  connects SE to the scan enable of its neighbours and splices the flop
+  into the nearest chain of its clock, and the chain description grows by
+  one, as release 1.1's chain 11 did. A constant 1 comes from a spare
+  inverter on the tie net.
+- Spares are named by the prefix ``spare_g``: ``spare_gNN_KIND_N`` (for
+  instance ``spare_g03_nand2x1_0``) and ties ``spare_gNN_tie0`` and
+  ``spare_gNN_tie1``, with NN the group number, so they are found by a
+  query of the instance names.
+
+Stage
+-----
+
+The stage runs on the globally placed database with the scan chains
+stitched, before repair and detailed placement. It creates the groups at their
+sites with placement status FIRM, ties them, and sets dont_touch on the
+gates, the ties and the tie nets, so that repair neither sizes nor removes
+them and the detailed placer leaves them where they are. The flops stay free
+until the clock tree is built, because a dont_touch flop stops the tree
+builder; the clock-tree stage sets dont_touch on them after it. The stage
+writes ``reports/spares.txt`` with each group's place and each unit's reach.
+The floorplan check holds the finished layout to this plan.
+
 RTL freeze
 ==========
 
@@ -991,19 +1188,20 @@ collector registers the stray mark before it counts it. Since the freeze an
 RTL change needs a reason from a report, a review or a failing test, and its
 commit message names that reason.
 
-Release 1.0 (revision 0x01) was signed off from that RTL, and ``rtl/`` stays
-as released, so that the build still makes the 1.0 databases. Every later
-change is an ECO: a patch in ``eco/`` that the build applies to a copy of the
-RTL and testbench, and a script on the signed-off 1.0 top.
+Release 1.0 (revision 0x01) was signed off from that RTL at commit d6c816b
+(release-3), and release 1.1 (revision 0x02) at commit e6a995a as an ECO on the
+1.0 top. Release 2.0 rolls revision 0x02 into ``rtl/``: the RTL is 1.0's with
+the change below and nothing else, and both levels are built from it.
 
 Revision 0x02
 =============
 
-Revision 0x02 (release 1.1) adds one interrupt, DRAIN, at IRQ_STATUS[3] with
-its enable at IRQ_ENABLE[3], and reads 0x02 in ID[15:8]. The interface
-document gives what software sees and every difference from revision 0x01.
-No port, tile or other register changes. The patch is
-``eco/drain_irq/rtl.patch`` and touches only ``psu_apb_regs``.
+Revision 0x02 is the design's revision. Against revision 0x01 it adds one
+interrupt, DRAIN, at IRQ_STATUS[3] with its enable at IRQ_ENABLE[3], and reads
+0x02 in ID[15:8]. The interface document gives what software sees and every
+difference from revision 0x01. No port, tile or other register changes; the
+change lies in ``psu_apb_regs`` alone. Release 1.1 made it as an ECO on the 1.0
+top; release 2.0 builds it from ``rtl/``.
 
 The compare is made on the APB side, like those of the other three bits. The
 snapshot already carries IDLE (``status_idle``), and APB keeps the last kept
@@ -1014,7 +1212,8 @@ the hold register stays still from the rise of the request until the
 acknowledge has fallen, so the crossing is the qualified one of the other
 snapshot fields and needs no new synchronizer.
 
-The ECO adds two flops in the ``pclk`` domain (IRQ_STATUS[3] and
-IRQ_ENABLE[3]) and changes the next-state logic of ``apb_irq``'s flop, of read
-data bits 3, 8 and 9 and of nothing else. Both new flops join scan chain 11
-(``pclk``), which grows by two.
+Against revision 0x01 the change adds two flops in the ``pclk`` domain
+(IRQ_STATUS[3] and IRQ_ENABLE[3]) and changes the next-state logic of
+``apb_irq``'s flop, of read data bits 3, 8 and 9 and of nothing else. Both
+new flops are in scan chain 11 (``pclk``), which is two flops longer than in
+1.0.

@@ -240,7 +240,8 @@ foreach unit $units {
                     }
                     foreach iterm [$inst getITerms] {
                         set mterm [$iterm getMTerm]
-                        if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} continue
+                        # A flop's clock pin has the signal type CLOCK.
+                        if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} continue
                         if {[$mterm getName] eq "CLK"} {
                             $iterm connect $clock_net
                         } else {
