@@ -7,7 +7,7 @@ include tools/tools.mk
 
 .DELETE_ON_ERROR:
 .NOTINTERMEDIATE:
-.PHONY: check-spares check-spares-bad tile synth-tile floorplan-tile place-tile cts-tile route-tile eco-tile gds-tile views-tile picture-tile \
+.PHONY: check-spares check-spares-bad spare-maps tile synth-tile floorplan-tile place-tile cts-tile route-tile eco-tile gds-tile views-tile picture-tile \
 	route-picture-tile early-tile FORCE
 
 # LEVELS
@@ -158,6 +158,16 @@ include tools/correlate.mk
 include reports.mk
 include release.mk
 include tools/flat_signoff.mk
+
+# SPARE-CELL MAP
+# Written from each finished database for the hand-off package.
+$(BUILD)/%/spare_map.md5: FORCE | $(BUILD)/%/final.odb
+	@$(call stamp,$@,$(BUILD)/$*/final.odb flow/$*/spare_map.tcl flow/common/spare_map.tcl $(flow_common))
+
+$(BUILD)/%/reports/spare_map.tsv: $(BUILD)/%/spare_map.md5
+	$(call layout_recipe,$*,spare_map)
+
+spare-maps: $(BUILD)/psu_tile/reports/spare_map.tsv $(BUILD)/psu/reports/spare_map.tsv
 
 # SPARE CELLS
 # The spare cells of each finished layout against the plan of the

@@ -53,14 +53,15 @@ signoff:
 # HAND-OFF PACKAGE
 # Written to build/handoff from the signed-off layouts, with its manifest
 # also in runs/. HANDOFF_FLAGS=--allow-open writes it from runs that are not
-# PASS, with their verdicts in the manifest.
+# PASS, with their verdicts in the manifest. It holds the spare-cell map of
+# each level, written from its finished database.
 HANDOFF_FLAGS =
 HANDOFF_RELEASE = 2.0
 HANDOFF_TOP = psu
 HANDOFF_VIEWS_CHECK = check-views-top
 HANDOFF_INTERTILE = intertile-nets
 
-handoff:
+handoff: spare-maps
 	$(PYTHON) scripts/handoff.py --build $(BUILD) --release $(HANDOFF_RELEASE) \
 		--top-build $(HANDOFF_TOP) --top-signoff $(HANDOFF_TOP) $(HANDOFF_FLAGS) \
 		--views-check "$(RELEASE_MAKE) BUILD=$(BUILD) $(HANDOFF_VIEWS_CHECK)" \

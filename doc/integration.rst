@@ -296,17 +296,16 @@ functional mode and shift, and no separate capture mode.
 Hand-off package
 ================
 
-``make signoff`` builds every level from the committed files (``make tile
-top eco``), runs the whole sign-off of the tile, the 1.0 top and the ECO top,
-and then the project's own checks on the same layouts (inter-tile nets, cell
-mix, array skew, scan shift, reset values, equivalence, the summed drop, flat
-timing, flat hold on sign-off's parasitics and the views of both tops).
+``make signoff`` builds both levels from the committed files (``make tile
+top``), runs the whole sign-off of the tile and the top, and then the
+project's own checks on the same layouts (inter-tile nets, cell mix, array
+skew, scan shift, reset values, equivalence, the summed drop, flat timing,
+flat hold on sign-off's parasitics, the top's views and the spare cells).
 Every step runs even after a failure, and the last lines give each level's
 verdict and the count of passing checks.
 
-``make handoff`` then writes release 1.1's package to ``build/handoff``,
-with a copy of its manifest in ``runs/handoff_manifest.tsv``. It holds the
-tile and the ECO top, whose files keep the module's name ``psu``. It stops
+``make handoff`` then writes release 2.0's package to ``build/handoff``,
+with a copy of its manifest in ``runs/handoff_manifest.tsv``. It stops
 unless both sign-off reports say PASS (``HANDOFF_FLAGS=--allow-open``
 writes it anyway and marks each level in the manifest as not signed off).
 For each level it holds:
@@ -318,13 +317,24 @@ GDS           ``LEVEL/LEVEL.gds``                               ``build/LEVEL/fi
 netlist       ``LEVEL/LEVEL.v``                                 ``build/LEVEL/final.v``
 abstract      ``LEVEL/LEVEL.lef``                               ``build/LEVEL/views``
 timing views  ``LEVEL/LEVEL_ss.lib``, ``_tt.lib``, ``_ff.lib``  ``build/LEVEL/views``
-parasitics    ``LEVEL/LEVEL_SS.spef``, ``_TT``, ``_FF``         sign-off's own extraction, ``*DATE ""``
+parasitics    ``LEVEL/LEVEL.spef``, for SS, TT and FF           sign-off's own extraction, ``*DATE ""``
 constraints   ``LEVEL/LEVEL.func.sdc``, ``.shift.sdc``          ``constraints/``
+spare cells   ``LEVEL/LEVEL_spares.tsv``                        ``build/LEVEL/reports/spare_map.tsv``
 ============  ================================================  ==========================================
 
-Here LEVEL is ``psu_tile`` or ``psu``, and the top's files come from
-``build/psu_drain_irq``. The manifest names the release and revision, and
-each file's sign-off run.
+Here LEVEL is ``psu_tile`` or ``psu``. The manifest names the release and
+revision, and each file's sign-off run.
+
+Sign-off extracts one set of parasitics and writes the same file under each
+corner's name, so the package holds one SPEF a level for all three corners.
+The hand-off checks that the three files are identical, and the manifest
+says which corners the file serves.
+
+The spare-cell map lists each spare cell of the level (its group, instance
+name, master, lower-left corner in um, orientation, and the net on each
+input: the row's tie net, or the clock net of a spare flop). It is written
+from the finished database, and the package checks that no input is open.
+The specification (Spare cells and ECO provisions) gives the plan.
 
 It also writes ``constraints.rst`` (the clock arrivals, reference pins, port
 budgets, resets, crossings and timing exceptions, as sign-off applied them),

@@ -1011,11 +1011,17 @@ Counted in the routed netlists of revision 0x02 before spares (tile, top):
 - scan flops: ``SDFHx1`` (1,454, 8,215), with ``SDFHx2`` and ``SDFHx4``
   where repair sized them up.
 
-The edit of revision 0x02 (release 1.1) added 31 gates, an input buffer and
-two scan flops in the ``pclk`` domain: next-state logic of a few registers,
-built from two-input gates, AOI/OAI terms and one XOR-free compare, and two
-flops for new register bits. A group is sized to take one such edit of a
-register bit or two without borrowing from the next group.
+The edit of revision 0x02 (release 1.1) added, in the ``pclk`` domain, 31
+gates (9 ``INVx1``, 4 ``OA332x1``, 4 ``AND2x2``, 2 each of ``OA211x2``,
+``AO21x1``, ``AO32x1`` and ``NOR2x1``, and one each of ``OA33x2``,
+``OA22x2``, ``AO332x1`` and ``AND5x1``), one ``BUFx2`` for an input that
+1.0 did not read, and two ``SDFHx1``. A spare group holds inverting gates
+only, from which any of these is built: an AND or AO/OA gate is its
+NAND/NOR or AOI/OAI twin and an inverter, and the wide OA332, AO332 and
+AND5 take three or four gates each. So mapped, the edit needs about 61
+gates, a buffer and two flops, which is four groups' worth of logic (16
+logic gates a group) and one group's flops. The APB register file gets five
+groups for that reason.
 
 Mix of a group
 --------------
@@ -1078,10 +1084,13 @@ top       seed output           u_result   11      clk      40 um
 ========  ====================  =========  ======  =======  ========
 
 That is 10 groups (180 spares) in each tile and 48 (864 spares) at the top.
-The counts follow each unit's registers: about one group for 150 to 250
-registers in the tile, and one for 40 to 270 at the top, where the APB
-register file gets five for its 186 registers because it is the unit that
-software-visible changes touch.
+Elsewhere the counts follow each unit's registers and how far they spread,
+one group for 84 to 214 registers in the tile and for 61 to 268 at the top,
+so that every register lies within the reach. Spread-out units get more
+groups for their size (the chain registers along the tile's east edge and
+in its middle, the pattern reader beside the SRAMs). The APB register file gets five for
+its 186 registers, the size of a change like revision 0x02 (see Kinds in
+use).
 
 Reach
 -----

@@ -1,9 +1,3 @@
-"""Holds the spare cells of a layout to the plan of the specification
-(Spare cells and ECO provisions): the count, mix and names of every group,
-each input tied by its own row's tie cell or, for a flop's clock, reached
-from the unit's clock port through buffers alone, no output connected, the
-two rows of a group together, and the reach from every register of each
-named unit to its nearest complete group."""
 import argparse
 import fnmatch
 import os
@@ -63,7 +57,7 @@ def fail(name, message):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.split('\n')[0])
+    parser = argparse.ArgumentParser(description='Holds the spare cells of a layout to its spare plan.')
     parser.add_argument('--def', dest='def_file', required=True)
     parser.add_argument('--lef', nargs='+', required=True)
     parser.add_argument('--plan', required=True, help="the level's spare plan (flow/LEVEL/spares.txt)")

@@ -82,6 +82,24 @@ def check_spef(path, level):
         raise HandoffError(f'no *DESIGN "{level}" in its header')
 
 
+def check_spare_map(path, level):
+    rows = 0
+    with open(path) as text:
+        lines = [line.rstrip("\n") for line in text if not line.startswith("#")]
+    if not lines or lines[0].split("\t") != ["group", "cell", "master", "x_um", "y_um", "orient", "inputs"]:
+        raise HandoffError("no column header")
+    for line in lines[1:]:
+        fields = line.split("\t")
+        if len(fields) != 7 or not fields[1].startswith("spare_g"):
+            raise HandoffError(f"cannot read the line {line!r}")
+        float(fields[3]), float(fields[4])
+        if ":open" in fields[6]:
+            raise HandoffError(f"{fields[1]} has an open input")
+        rows += 1
+    if rows == 0:
+        raise HandoffError("lists no spare cell")
+
+
 def check_gds(path, level):
     with open(path, "rb") as data:
         if data.read(4) != b"\x00\x06\x00\x02":
@@ -601,10 +619,20 @@ def main():
         for corner in ("ss", "tt", "ff"):
             parts.append((f"{level} timing view {corner}", level, os.path.join(views, f"{level}_{corner}.lib"),
                           f"{level}/{level}_{corner}.lib", check_liberty, None))
-        for corner in reports[level]["corners"]:
-            parts.append((f"{level} parasitics {corner}", level,
-                          os.path.join(signoff_dir, run, "parasitics", f"{corner}.spef"),
-                          f"{level}/{level}_{corner}.spef", check_spef, None))
+        # Sign-off extracts one set of parasitics and writes it under each
+        # corner's name, so the package holds it once.
+        corners = reports[level]["corners"]
+        spefs = [os.path.join(signoff_dir, run, "parasitics", f"{corner}.spef") for corner in corners]
+        present = [path for path in spefs if os.path.isfile(path)]
+        if present and len(present) == len(spefs) and len({spef_digest(path) for path in present}) != 1:
+            failures.append(f"{level} parasitics: the corners' SPEFs of {run} differ, so one file cannot serve them all")
+        parts.append((f"{level} parasitics {', '.join(corners)}", level, spefs[0] if spefs else "",
+                      f"{level}/{level}.spef", check_spef, None))
+        for path in spefs[1:]:
+            if not os.path.isfile(path):
+                failures.append(f"{level} parasitics: {path} is missing")
+        parts.append((f"{level} spare-cell map", level, os.path.join(level_dir, "reports", "spare_map.tsv"),
+                      f"{level}/{level}_spares.tsv", check_spare_map, None))
         for mode in ("func", "shift"):
             parts.append((f"{level} constraints {mode}", level, f"constraints/{level}.{mode}.sdc",
                           f"{level}/{level}.{mode}.sdc", check_sdc, None))
@@ -726,6 +754,9 @@ def main():
         lines.append(f"# signoff {run}\t{report['line']}\tsignoff {report['version']}\t{report['path']}{note}")
     lines.append(f"# sha256\tof each file as the package holds it: a .spef is its source with the *DATE line "
                  f"replaced by {SPEF_DATE.decode().strip()}, and a .gds carries zero dates")
+    for level, (_, run) in levels.items():
+        lines.append(f"# parasitics\t{level}/{level}.spef serves the corners {', '.join(reports[level]['corners'])}: "
+                     f"sign-off extracts one set of parasitics, and its files of {run} for each corner are identical")
     lines.append(f"# run\tsign-off run of the layout that each file comes from, {TOP} being built as {top_build}")
     lines.append("file\tbytes\tsha256\tsource\trun")
     for name, source, run in sorted(rows):

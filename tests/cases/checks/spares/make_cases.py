@@ -1,10 +1,8 @@
-"""Writes the spare check's cases: good.def (one complete group and two
-registers of unit_a, clocked from clk through a buffer), short.def (the
-group misses its NAND3) and floating.def (one input of a NOR2 left
-floating). Run from the repository root; the DEFs are generated and
-committed with this script."""
 import os
 
+# GOOD, SHORT AND FLOATING CASES
+# Run from the repository root. good.def holds one complete group and two
+# registers of unit_a, clocked from clk through a buffer.
 HERE = os.path.dirname(os.path.abspath(__file__))
 MIX = 'flow/common/spare_group.txt'
 WIDTH = {'TIELOx1': 216, 'SDFHx1': 1080, 'INVx2': 216, 'BUFx2': 270, 'AOI22x1': 270,
