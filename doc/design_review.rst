@@ -7,7 +7,9 @@ worked from the requirements and the plan alone. Each row is a fault shown with
 a concrete case, and the plan was corrected before the RTL was written. Rows S1
 to S3 are further cases in the shift constraints, the mode change and the IR
 set-up. Rows I1 to I7 were found during implementation and layout, and their
-fixes are now part of the architecture. The last column names the testbench run,
+fixes are now part of the architecture. Rows SP1 to SP14 are the hazard
+review of the spare-cell plan (specification, Spare cells and ECO
+provisions), made from the requirements and the specification alone. The last column names the testbench run,
 sign-off check or flow script that covers the row.
 
 .. list-table::
@@ -224,7 +226,7 @@ the documents promised, and the documents were corrected.
        Revisions table left out.
      - low
      - Both now give 190 for revision 0x02.
-     - ``make scan-shift-eco`` (chain 11 shifts 190 flops)
+     - ``make scan-shift-top`` (chain 11 shifts 190 flops)
    * - E8
      - The Interrupt section opened with "a field that differs sets its bit", which IDLE falling from 1 to 0 breaks.
      - low
@@ -238,4 +240,74 @@ the documents promised, and the documents were corrected.
      - none
      - none needed
      - bench run drain (the race of a clear with the setting cycle, APB resets), apb_reset and core_reset, and
-       sign-off's crossings check of the ECO top (the qualified snapshot crossing)
+       sign-off's crossings check of the top (the qualified snapshot crossing)
+   * - SP1
+     - Sign-off's structure check could count 3,744 spare cells with open outputs and tied inputs, and 116 flops off every chain, as cells that serve no function, and block the pass.
+     - high
+     - None needed in the design: sign-off's structure, equiv and crossings checks pass at both levels with the spares in (tile-signoff-2, top-signoff-3). A spare is never connected or removed to pass a check.
+     - sign-off structure, equiv and crossings at both levels
+   * - SP2
+     - At the top a group may find no legal place within 30 um of a cluster centre (over an SRAM, or in the 93-site gap beside the launch fence), or a unit's pattern may match no register and pass its reach vacuously.
+     - high
+     - The spare stage stops when a group has no legal place within 30 um or a unit has fewer registers than groups. The spare check fails a unit whose pattern matches no register. The fenced launch registers belong to no unit (see SP9).
+     - spare stage errors; ``make check-spares`` (reach of each unit on the finished DEF)
+   * - SP3
+     - Each row's tie drives 18 or 24 inputs and is dont_touch, so a fanout or capacitance limit below that load could reach sign-off with no repair possible.
+     - medium
+     - None needed: the tie nets are about 5 um long and sign-off's electrical check passes at both levels.
+     - sign-off electrical at both levels; ``make check-spares`` (each tie net reaches its row's inputs only)
+   * - SP4
+     - The groups land FIRM on a globally placed design and displace about 16 cells each, with no second global placement, so the lanes' paths can lengthen. The top's 0.18 points of utilization divide by the whole core.
+     - medium
+     - Repair and detailed placement follow the stage and closed timing at both levels. The specification now gives the top's cost over the control region (about 1.05 points).
+     - sign-off slack at both levels; the release record's before-and-after table
+   * - SP5
+     - Spare flops sit on the clock root beside the clock gates. A later use on a short path into a gated register can miss hold at FF by up to about 20 ps, before any hold buffer can be added.
+     - medium
+     - The specification says that a use checks hold at FF against its gated neighbours, with the group's two BUFx2 as the hold reserve. No change can be tested before it exists.
+     - open until a metal-only change uses a spare flop; sign-off slack (hold) of that change
+   * - SP6
+     - A used spare flop left off the chains breaks full scan; a splice reverses the chain's inversion and, in the tile, lands in all 16 tiles. Shift constraints that hold SE at 1 on every scan flop would fight the tied SE of the spares.
+     - medium
+     - The plan now requires every used flop to be spliced, with the chain lengths updated. The shift constraints set SE on the scan-enable nets' loads (the Modes section), and the scan checks leave out only flops of the spare prefix, which the spare check holds tied.
+     - ``make scan-shift-tile``, ``scan-shift-top``, ``check-spares``; sign-off slack in shift mode
+   * - SP7
+     - A tie net routed pin to pin can float several inputs when one branch is cut, and nothing proves that a later change touched metal and vias only.
+     - medium
+     - Not fixed in this release. The next metal-only change must cut at the input's own stub and compare the base layers of its GDS with the released one. Listed in the release notes.
+     - open; listed as a weakness
+   * - SP8
+     - Spare flops have no RTL register, so equivalence may count them as unmatched, and a used flop holds the inverted value under another name.
+     - medium
+     - None needed for the base build: the project's equivalence check and sign-off's equiv pass with the spares in. A later change renames nothing; its equivalence is run on its own netlist.
+     - ``make equiv-tile``, ``equiv-top``; sign-off equiv at both levels
+   * - SP9
+     - Reach ignored the clock, so a clk register could meet its limit through a pclk group, and taking that flop would make an unsynchronized crossing. The core bridge, the reset synchronizers and the SRAM read-data registers have no reach limit.
+     - medium
+     - The spare check measures reach only to groups on the unit's own clock. The specification names the units left out and why.
+     - ``make check-spares`` (reach on the unit's clock)
+   * - SP10
+     - The wire-delay argument put all new wire on the spare and left out the load that a tap adds to the source register's other paths (35 to 50 ps at SS), and claimed that an x2 spare drives a few hundred fF at speed.
+     - medium
+     - The specification now states the tap rule (50 ps of slack on the tapped net's paths, or a spare BUFx2 at the source) and drops the claim.
+     - open until a metal-only change is made; sign-off slack of that change
+   * - SP11
+     - The 0x02 edit is 32 combinational cells, two groups' whole logic, which contradicts a group sized for one such edit.
+     - low
+     - The specification now maps the edit onto the spare mix (about 61 gates, four groups' logic) and gives the APB register file five groups for it.
+     - specification, Spare cells and ECO provisions
+   * - SP12
+     - The spare flops clock every cycle, which costs more than their leakage (an estimated 2 to 4 uW a flop at 1.41 GHz).
+     - low
+     - Accepted for flops that are ready at speed. The spares' clock power is not isolated by sign-off's figure, which changes with placement and tree too.
+     - sign-off power at both levels (release record)
+   * - SP13
+     - The LVT spares dilute the SLVT and hold-buffer shares, and the plan called the clock buffers LVT.
+     - low
+     - The specification now says the tree is SLVT. The shares with spares stay far under their limits.
+     - ``make cell-mix-tile``, ``cell-mix-top``
+   * - SP14
+     - A tie named ``spare_gNN_tie1`` reads as a tie-high, and a used spare keeps its prefix, which the scan checks leave out.
+     - low
+     - The ties are now ``spare_gNN_tielox1_0`` and ``_1``. The spare check holds every cell of the prefix tied, so a used spare fails it until the plan and the checks follow the change.
+     - ``make check-spares``

@@ -1041,12 +1041,13 @@ row   cells, in order from the west                             width
 The NAND, NOR, AOI and OAI cells make any function of a few inputs, the
 inverters and buffers mend polarity and drive, and the flops add a register
 bit or a pipeline stage. The inverters and buffers are x2, so that a spare can
-drive a few hundred fF of new wire at speed. The gates are x1, the
-design's own size for these kinds.
+drive the reach's wire (about 14 fF) and buffer a tap on a busy net. The
+gates are x1, the design's own size for these kinds.
 
-Every spare is LVT (``_ASAP7_75t_L``). The flops, clock buffers and most of
-the logic are LVT already, so a spare matches the delay of the cells it
-replaces or extends. SLVT is not used: its leakage is about 6.4 times LVT's
+Every spare is LVT (``_ASAP7_75t_L``). The flops and most of the logic are
+LVT already (the clock tree is SLVT), so a spare matches the delay of the
+cells it replaces or extends. A metal-only change cannot swap a threshold
+voltage, since the implants are base layers. SLVT is not used: its leakage is about 6.4 times LVT's
 (Liberty averages at SS), and each spare would raise the SLVT share, which
 stays at most 32% at each level. RVT would leak least but is about 30%
 slower, too slow for a cell that has to close a 709 ps path on a long new
@@ -1065,23 +1066,19 @@ unit's longer side, 40 rounds at most) and puts each group at the nearest
 legal two-row place to a cluster centre, within 30 um, clear of fixed cells,
 macros and their halos, blockages, fences and other groups.
 
-========  ====================  =========  ======  =======  ========
-level     unit                  pattern    groups  clock    reach
-========  ====================  =========  ======  =======  ========
-tile      lane logic            g_lane*    4       clk      18 um
-tile      label store           u_labels   1       clk      18 um
-tile      chain registers       u_chain    3       clk      18 um
-tile      best lists            u_lists    2       clk      18 um
-top       APB register file     u_apb_regs 5       pclk     40 um
-top       engine                u_cluster  16      clk      40 um
-                                _engine
-top       pattern reader        u_pattern  7       clk      40 um
-                                _reader
-top       texel buffer          u_input    9       clk      40 um
-                                _buffer
-top       seed output           u_result   11      clk      40 um
-                                _collector
-========  ====================  =========  ======  =======  ========
+=====  =================  ==========================  ======  =====  =====
+level  unit               registers                   groups  clock  reach
+=====  =================  ==========================  ======  =====  =====
+tile   lane logic         ``g_lane*``                 4       clk    18 um
+tile   label store        ``u_labels.*``              1       clk    18 um
+tile   chain registers    ``u_chain.*``               3       clk    18 um
+tile   best lists         ``u_lists.*``               2       clk    18 um
+top    APB register file  ``u_apb_regs.*``            5       pclk   40 um
+top    engine             ``u_cluster_engine.*``      16      clk    40 um
+top    pattern reader     ``u_pattern_reader.*``      7       clk    40 um
+top    texel buffer       ``u_input_buffer.*``        9       clk    40 um
+top    seed output        ``u_result_collector.*``    11      clk    40 um
+=====  =================  ==========================  ======  =====  =====
 
 That is 10 groups (180 spares) in each tile and 48 (864 spares) at the top.
 Elsewhere the counts follow each unit's registers and how far they spread,
@@ -1096,7 +1093,9 @@ Reach
 -----
 
 The reach of a unit is the largest Manhattan distance from the centre of any
-of its registers to the centre of the nearest complete group. The limit is
+of its registers to the centre of the nearest complete group on the unit's
+clock (a flop of a ``pclk`` group would make a new crossing for a ``clk``
+register). The limit is
 18 um in the tile and 40 um at the top. The top's registers lie in a control
 region of about 125 x 140 um with three SRAMs and the launch and capture
 fences of the pin channels, which no group may enter, so some registers sit
@@ -1116,12 +1115,20 @@ wire. At the slow corner the router's wire model gives about 32 ohm and
   (about 20 ps) of the registers.
 
 That fits in ``clk``'s 709 ps with the uncertainty and OCV of the
-constraints, on a path that had at least 200 ps of slack, which most
-control paths have (the engine's and the lanes' arithmetic do not, and a
-change there needs a base-layer ECO or a respin). In the tile at 18 um the
-wire costs about 32 ps. The ``pclk`` domain (10 ns) is far from binding.
-A spare cannot mend a path with little slack; it can add a term, a gate or
-a register bit.
+constraints, on a path that had at least 200 ps of slack (the engine's and
+the lanes' arithmetic do not have it, and a change there needs a
+base-layer ECO or a respin). In the tile at 18 um the wire costs about
+32 ps. The ``pclk`` domain (10 ns) is far from binding. A spare cannot mend
+a path with little slack; it can add a term, a gate or a register bit.
+
+The new wire also loads the net that it taps. Half the reach's wire on a
+register's output (about 7 fF) slows that register's other paths by 35 to
+50 ps at SS, so a change taps a net whose paths have 50 ps of slack, or
+buffers the tap with a spare ``BUFx2`` next to the source.
+
+The core bridge, the reset synchronizers and the read-data registers in the
+SRAM pin channels belong to no listed unit. They are few, sit in fences or
+next to the ports, and a change there is a base-layer ECO.
 
 Area, utilization and leakage
 -----------------------------
@@ -1136,8 +1143,9 @@ top    48      124.6 um2   1.56% of 7,973.9 um2      6.0 uW / 0.6 uW
 =====  ======  ==========  ========================  ==========================
 
 The outlines, core areas and pins are 1.0's. In the tile the spares add 1.3
-points of utilization (of 1,959.6 um2) and at the top 0.18 points of the
-core. Their leakage (Liberty averages, inputs held low) is under 0.01% of each
+points of utilization (of 1,959.6 um2). At the top they add 0.18 points of
+the whole core, but the top's cells sit in the control region outside the
+SRAM block (about 11,800 um2), where the spares take about 1.05 points. Their leakage (Liberty averages, inputs held low) is under 0.01% of each
 level's power. The spare flops are on the clock, so their clock pins switch
 every cycle: 20 in the tile and 96 at the top, about 1.3% and 1.1% more
 clocked registers; sign-off's power figure of release 2.0 against 1.1 shows
@@ -1163,17 +1171,27 @@ Tie-off and connection
   and SE pins are tied low, and they are outside the scan chains, so the
   chains, their lengths and the shift test are 1.0's. In shift they capture 0
   every cycle, in func they hold 0.
-- To use a spare flop, a change lifts D from the tie and connects Q or QN
-  (``SDFHx1`` has QN only, so the inverting output is the one wired). If the
-  new register must be scanned, the change also lifts SI and SE from the tie,
+- To use a spare flop, a change lifts D from the tie and wires QN
+  (``SDFHx1`` has QN only, so the change inverts where the RTL does not).
+  Full scan holds, so the change also lifts SI and SE from the tie,
   connects SE to the scan enable of its neighbours and splices the flop
-  into the nearest chain of its clock, and the chain description grows by
-  one, as release 1.1's chain 11 did. A constant 1 comes from a spare
-  inverter on the tie net.
-- Spares are named by the prefix ``spare_g``: ``spare_gNN_KIND_N`` (for
-  instance ``spare_g03_nand2x1_0``) and ties ``spare_gNN_tie0`` and
-  ``spare_gNN_tie1``, with NN the group number, so they are found by a
-  query of the instance names.
+  into the nearest chain of its clock. The splice reverses the chain's
+  inversion after it, and a splice in the tile lands in all 16 tiles, so
+  the chain description and the scan check's lengths change with it, as
+  release 1.1's chain 11 did. A constant 1 comes from a spare inverter on
+  the tie net.
+- The spare flops are balanced with the root's other sinks, the clock gates,
+  not with the gated registers behind them. A change that uses one on a
+  short path checks hold at FF against its gated neighbours; the group's
+  two ``BUFx2`` are the hold reserve.
+- Spares are named by the prefix ``spare_g`` as ``spare_gNN_KIND_N``, with
+  NN the group number and the kind in lower case (for instance
+  ``spare_g03_nand2x1_0``). The ties are ``spare_gNN_tielox1_0`` (row 0) and
+  ``spare_gNN_tielox1_1`` (row 1). They are found by a query of the
+  instance names. The scan checks leave flops of that prefix out of the
+  chains, and the spare check holds each of them tied, so a used spare
+  whose ties were lifted fails the spare check until the plan and the
+  checks are updated with the change.
 
 Stage
 -----

@@ -6,7 +6,7 @@ import sys
 
 from check_floorplan import box_of, plain, read_def, read_lef
 
-NAME = re.compile(r'^spare_g(\d+)_(?:(tie)([01])|([a-z0-9]+)_(\d+))$')
+NAME = re.compile(r'^spare_g(\d+)_([a-z0-9]+_\d+)$')
 CLOCK_BUFFER = re.compile(r'^(BUF|INV|HB|CKINV|CLKBUF)')
 TOLERANCE = 1e-3
 
@@ -85,17 +85,24 @@ def main():
     report = Report()
 
     # EXPECTED GROUP
+    # Cells are numbered by kind across both rows, in the mix's order.
     expected = {}
     row_of = {}
+    tie_of_row = {}
     row_width = {}
+    kind_count = {}
     for row, master, count in mix:
-        if master.startswith('TIE'):
-            expected[f'tie{row}'] = master
-        else:
-            for index in range(count):
-                expected[f'{kind_of(master)}_{index}'] = master
-                row_of[f'{kind_of(master)}_{index}'] = row
+        kind = kind_of(master)
+        for _ in range(count):
+            member = f'{kind}_{kind_count.get(kind, 0)}'
+            kind_count[kind] = kind_count.get(kind, 0) + 1
+            expected[member] = master
+            row_of[member] = row
+            if master.startswith('TIE'):
+                tie_of_row[row] = member
         row_width[row] = row_width.get(row, 0.0) + count * macros[master]['size'][0]
+    if sorted(tie_of_row) != [0, 1]:
+        fail(arguments.name, 'the mix does not give each row a tie cell')
     group_width = max(row_width.values())
     row_height = macros[mix[0][1]]['size'][1]
     planned = sum(unit['groups'] for unit in units)
@@ -111,9 +118,7 @@ def main():
         if not match:
             bad_names.append(text)
             continue
-        number = int(match.group(1))
-        member = f'tie{match.group(3)}' if match.group(2) else f'{match.group(4)}_{match.group(5)}'
-        groups.setdefault(number, {})[member] = name
+        groups.setdefault(int(match.group(1)), {})[match.group(2)] = name
     problems = []
     if bad_names:
         problems.append(f'{len(bad_names)} names outside the scheme, such as {bad_names[0]}')
@@ -178,7 +183,7 @@ def main():
     clock_counted = 0
     tied_counted = 0
     for number, members in sorted(groups.items()):
-        ties = {row: members.get(f'tie{row}') for row in (0, 1)}
+        ties = {row: members.get(tie_of_row[row]) for row in (0, 1)}
         tie_nets = {row: pin_net.get((tie, 'L')) if tie else None for row, tie in ties.items()}
         for row, net in tie_nets.items():
             if ties[row] is None:
@@ -194,7 +199,7 @@ def main():
             if strangers:
                 tie_problems.append(f'tie net {net} also reaches {strangers[0]}')
         for member, component in members.items():
-            if member.startswith('tie'):
+            if member in tie_of_row.values():
                 continue
             master = components[component]['master']
             for pin, way in macros[master]['pins'].items():
@@ -246,8 +251,7 @@ def main():
         else:
             rows = {0: set(), 1: set()}
             for member, box in boxes.items():
-                row = int(member[3]) if member.startswith('tie') else row_of[member]
-                rows[row].add(round(box[1], 3))
+                rows[row_of[member]].add(round(box[1], 3))
             if len(rows[0]) != 1 or len(rows[1]) != 1 or \
                     abs(abs(min(rows[0]) - min(rows[1])) - row_height) > TOLERANCE:
                 place_problems.append(f'spare_g{number:02d} is not in two adjacent rows')
@@ -279,8 +283,11 @@ def main():
         if not registers:
             report.item(f"reach {unit['name']}", False, f"no register matches {unit['pattern']}")
             continue
-        if not complete:
-            report.item(f"reach {unit['name']}", False, 'no complete group')
+        # Only a group on the unit's own clock serves it: a flop of another
+        # clock would make a new crossing.
+        centres = [centre for number, centre in complete.items() if clock_of_group.get(number) == unit['clock']]
+        if not centres:
+            report.item(f"reach {unit['name']}", False, f"no complete group on {unit['clock']}")
             continue
         worst = 0.0
         farthest = ''
@@ -291,12 +298,13 @@ def main():
                 break
             box = box_of(entry, macros)
             x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
-            nearest = min(abs(x - gx) + abs(y - gy) for gx, gy in complete.values())
+            nearest = min(abs(x - gx) + abs(y - gy) for gx, gy in centres)
             if nearest > worst:
                 worst = nearest
                 farthest = f'{text} ({x:.1f}, {y:.1f})'
         report.item(f"reach {unit['name']}", worst <= unit['reach'],
-                    f"{worst:.2f} um against {unit['reach']:g} um over {len(registers)} registers, "
+                    f"{worst:.2f} um against {unit['reach']:g} um over {len(registers)} registers on "
+                    f"{unit['clock']}, "
                     f"farthest {farthest}")
 
     if report.failed:

@@ -219,12 +219,8 @@ foreach unit $units {
                 set master [$db findMaster $master_name]
                 set kind [string tolower [lindex [split $master_name _] 0]]
                 for {set copy 0} {$copy < $count} {incr copy} {
-                    if {[string match TIE* $master_name]} {
-                        set name ${group}_tie$row
-                    } else {
-                        set name ${group}_${kind}_[expr {[dict exists $kind_count $kind] ? [dict get $kind_count $kind] : 0}]
-                        dict incr kind_count $kind
-                    }
+                    set name ${group}_${kind}_[expr {[dict exists $kind_count $kind] ? [dict get $kind_count $kind] : 0}]
+                    dict incr kind_count $kind
                     set inst [odb::dbInst_create $block $master $name]
                     $inst setOrient $orient
                     $inst setLocation $cell_x $cell_y
@@ -277,7 +273,7 @@ puts $spares_report ""
 puts $spares_report "unit registers reach_um limit_um farthest"
 set centres_um {}
 foreach inst [$block getInsts] {
-    if {![string match spare_g*_tie0 [plain_name $inst]]} continue
+    if {![string match spare_g*_tielox1_0 [plain_name $inst]]} continue
     set box [$inst getBBox]
     lappend centres_um [list [expr {[$box xMin] + $group_width / 2}] [expr {[$box yMin] + $row_height}]]
 }

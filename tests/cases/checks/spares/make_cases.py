@@ -17,7 +17,7 @@ INPUTS = {'SDFHx1': ['D', 'SE', 'SI'], 'INVx2': ['A'], 'BUFx2': ['A'],
 
 def write(name, drop=None, float_pin=None, bad=''):
     components = []
-    nets = {'spare_g00_low0': ['( spare_g00_tie0 L )'], 'spare_g00_low1': ['( spare_g00_tie1 L )'],
+    nets = {'spare_g00_low0': ['( spare_g00_tielox1_0 L )'], 'spare_g00_low1': ['( spare_g00_tielox1_1 L )'],
             'clk': ['( PIN clk )', '( clkbuf A )'], 'clk_leaf': ['( clkbuf Y )']}
     counts = {}
     x = {0: 4320, 1: 4320}
@@ -28,12 +28,9 @@ def write(name, drop=None, float_pin=None, bad=''):
         row, master, count = int(words[0]), words[1], int(words[2])
         base = master.split('_')[0]
         for _ in range(count):
-            if base.startswith('TIE'):
-                cell = f'spare_g00_tie{row}'
-            else:
-                index = counts.get(base, 0)
-                counts[base] = index + 1
-                cell = f'spare_g00_{base.lower()}_{index}'
+            index = counts.get(base, 0)
+            counts[base] = index + 1
+            cell = f'spare_g00_{base.lower()}_{index}'
             y = 10800 + row * 270
             orient = 'N' if row == 0 else 'FS'
             placed_x = x[row]
