@@ -7,7 +7,7 @@ include tools/tools.mk
 
 .DELETE_ON_ERROR:
 .NOTINTERMEDIATE:
-.PHONY: check-spares check-spares-bad spare-maps tile synth-tile floorplan-tile place-tile cts-tile route-tile eco-tile gds-tile views-tile picture-tile \
+.PHONY: check-spares check-spares-bad spare-maps compare-lef check-compare-lef-bad tile synth-tile floorplan-tile place-tile cts-tile route-tile eco-tile gds-tile views-tile picture-tile \
 	route-picture-tile early-tile FORCE
 
 # LEVELS
@@ -158,6 +158,25 @@ include tools/correlate.mk
 include reports.mk
 include release.mk
 include tools/flat_signoff.mk
+
+# ABSTRACTS AGAINST AN EARLIER RELEASE
+# LEF_BEFORE is a folder with that release's psu_tile.lef and psu.lef, for
+# instance from a worktree at its commit; the outline, pins and pin order
+# must be the same.
+LEF_BEFORE =
+
+compare-lef: $(psu_tile_VIEWS)
+	@test -n "$(LEF_BEFORE)" || { echo "CHECK lef_compare FAIL no LEF_BEFORE folder given"; exit 1; }
+	@$(PYTHON) scripts/compare_lef.py $(LEF_BEFORE)/psu_tile.lef $(BUILD)/psu_tile/views/psu_tile.lef \
+		--macro psu_tile --name lef_compare_psu_tile
+	@$(PYTHON) scripts/compare_lef.py $(LEF_BEFORE)/psu.lef $(BUILD)/psu/views/psu.lef \
+		--macro psu --name lef_compare_psu
+
+check-compare-lef-bad:
+	@$(call check_case,lef_compare_same,PASS,$(PYTHON) scripts/compare_lef.py $(CASES)/tile.lef $(CASES)/tile.lef \
+		--macro psu_tile)
+	@$(call check_case,lef_compare_moved,FAIL,$(PYTHON) scripts/compare_lef.py $(CASES)/tile.lef \
+		$(CASES)/tile_moved_pin.lef --macro psu_tile)
 
 # SPARE-CELL MAP
 # Written from each finished database for the hand-off package.

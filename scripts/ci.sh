@@ -50,7 +50,7 @@ mkdir -p build/ci
 # PROJECT
 # The lock is compared by every sign-off run below.
 step model python3 model/test_model.py
-step own-checks make --no-print-directory check-scripts check-spares-bad check-flow-gate check-flat-signoff-bad
+step own-checks make --no-print-directory check-scripts check-spares-bad check-compare-lef-bad check-flow-gate check-flat-signoff-bad
 
 # FUNCTION
 step bench-top signoff_step build/ci/bench-top.log run signoff/psu.toml \
