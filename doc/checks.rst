@@ -35,7 +35,7 @@ flow gate                     ``scripts/flow_gate.py``     a level's stage summa
 spare cells                   ``check-spares``             both levels' final DEFs, cell    the plan's groups, mix, names,
                                                            and macro LEFs, spare plans      ties, open outputs, clocks and
                                                                                             reach
-abstracts against a release    ``compare-lef``              both levels' LEFs and those of   same SIZE, ORIGIN, pins, pin
+abstracts against a release   ``compare-lef``              both levels' LEFs and those of   same SIZE, ORIGIN, pins, pin
                                                            an earlier release               order and pin shapes
 ============================  ===========================  ===============================  ================================
 
