@@ -7,7 +7,7 @@ include tools/tools.mk
 
 .DELETE_ON_ERROR:
 .NOTINTERMEDIATE:
-.PHONY: check-spares check-spares-bad spare-maps compare-lef check-compare-lef-bad tile synth-tile floorplan-tile place-tile cts-tile route-tile eco-tile gds-tile views-tile picture-tile \
+.PHONY: check-spares check-spares-bad spare-maps spare-pictures compare-lef check-compare-lef-bad tile synth-tile floorplan-tile place-tile cts-tile route-tile eco-tile gds-tile views-tile picture-tile \
 	route-picture-tile early-tile FORCE
 
 # LEVELS
@@ -187,6 +187,26 @@ $(BUILD)/%/reports/spare_map.tsv: $(BUILD)/%/spare_map.md5
 	$(call layout_recipe,$*,spare_map)
 
 spare-maps: $(BUILD)/psu_tile/reports/spare_map.tsv $(BUILD)/psu/reports/spare_map.tsv
+
+# SPARE-CELL PICTURES
+# The tile whole and the top's control region, cells only, with every spare
+# cell outlined.
+SPARE_PICTURE_AREA_psu_tile = 0 0 36.288 54
+SPARE_PICTURE_AREA_psu = 0 0 140 140
+SPARE_PICTURE_RESOLUTION_psu_tile = 0.04
+SPARE_PICTURE_RESOLUTION_psu = 0.1
+
+spare-pictures: $(BUILD)/psu_tile/final.odb $(BUILD)/psu/final.odb
+	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/psu_tile/final.def AREA="$(SPARE_PICTURE_AREA_psu_tile)" \
+		RESOLUTION=$(SPARE_PICTURE_RESOLUTION_psu_tile) IMAGE=$(BUILD)/psu_tile/reports/spares_full.png \
+		$(PICTURE_TOOL) -exit flow/common/area_picture.tcl
+	$(PYTHON) flow/common/mark_picture.py $(BUILD)/psu_tile/reports/spares_full.png runs/psu_tile_spares.png \
+		--def $(BUILD)/psu_tile/final.def --lef $(CELL_LEFS) --area $(SPARE_PICTURE_AREA_psu_tile) --match 'spare_g.*'
+	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/psu/final.def AREA="$(SPARE_PICTURE_AREA_psu)" TILE_VIEWS=$(BUILD)/psu_tile/views \
+		RESOLUTION=$(SPARE_PICTURE_RESOLUTION_psu) IMAGE=$(BUILD)/psu/reports/spares_full.png \
+		$(PICTURE_TOOL) -exit flow/common/area_picture.tcl
+	$(PYTHON) flow/common/mark_picture.py $(BUILD)/psu/reports/spares_full.png runs/psu_spares.png \
+		--def $(BUILD)/psu/final.def --lef $(CELL_LEFS) --area $(SPARE_PICTURE_AREA_psu) --match 'spare_g.*'
 
 # SPARE CELLS
 # The spare cells of each finished layout against the plan of the
