@@ -585,8 +585,9 @@ are tied to 0 in the RTL. The flops are swapped for scan flops after the
 floorplan, and the chains are stitched by location after a first global
 placement. In the routed layouts tile chain 0 holds 196 flops in every tile
 and chains 1 to 7 hold 197, so chain 0 is 3,136 flops long and chains 1 to 7
-are 3,152. The top's three ``clk`` chains hold 2,876, 2,877 and 2,877 flops
-and its ``pclk`` chain 188 (190 in revision 0x02). The flow writes the lengths to
+are 3,152. The top's three ``clk`` chains hold 2,882, 2,883 and 2,883 flops
+and its ``pclk`` chain 190 (188 in revision 0x01). The spare flops are on no
+chain (see Spare cells and ECO provisions). The flow writes the lengths to
 ``reports/scan_chains.txt`` of each level.
 
 The scan ports carry no function in func but are still timed, because
