@@ -269,7 +269,7 @@ the documents promised, and the documents were corrected.
    * - SP6
      - A used spare flop left off the chains breaks full scan; a splice reverses the chain's inversion and, in the tile, lands in all 16 tiles. Shift constraints that hold SE at 1 on every scan flop would fight the tied SE of the spares.
      - medium
-     - The plan now requires every used flop to be spliced, with the chain lengths updated. The shift constraints set SE on the scan-enable nets' loads (the Modes section), and the scan checks leave out only flops of the spare prefix, which the spare check holds tied.
+     - The plan now requires every used flop to be spliced, with the chain lengths updated. The shift constraints still set SE to 1 on every SDFH cell, the spares' tied SE pins included. Only tie cells drive those flops' D and SI, so the case value opens no timed path, and sign-off's constraint checks pass in shift mode. The scan checks leave out only flops of the spare prefix, which the spare check holds tied.
      - ``make scan-shift-tile``, ``scan-shift-top``, ``check-spares``; sign-off slack in shift mode
    * - SP7
      - A tie net routed pin to pin can float several inputs when one branch is cut, and nothing proves that a later change touched metal and vias only.

@@ -307,8 +307,9 @@ snapshot's IDLE, so it inherits the snapshot's timing:
 Revisions
 ---------
 
-ID[15:8] gives the revision. Revision 0x02 adds the DRAIN interrupt and
-differs from revision 0x01 only in these places:
+ID[15:8] gives the revision. Release 1.0 is revision 0x01, and releases 1.1
+and 2.0 are revision 0x02. Revision 0x02 adds the DRAIN interrupt and differs
+from revision 0x01 only in these places:
 
 .. list-table::
    :header-rows: 1
