@@ -284,7 +284,7 @@ the documents promised, and the documents were corrected.
    * - SP9
      - Reach ignored the clock, so a clk register could meet its limit through a pclk group, and taking that flop would make an unsynchronized crossing. The core bridge, the reset synchronizers and the SRAM read-data registers have no reach limit.
      - medium
-     - The spare check measures reach only to groups on the unit's own clock. The specification names the units left out and why.
+     - The spare check measures reach only to groups on the unit's own clock. Measured so, the pattern reader's SRAM enables between the SRAM columns lie 44.8 um from a clk group, and its limit became 46 um with the wire-delay argument redone. The specification names the units left out and why.
      - ``make check-spares`` (reach on the unit's clock)
    * - SP10
      - The wire-delay argument put all new wire on the spare and left out the load that a tap adds to the source register's other paths (35 to 50 ps at SS), and claimed that an x2 spare drives a few hundred fF at speed.

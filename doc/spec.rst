@@ -1076,7 +1076,7 @@ tile   chain registers    ``u_chain.*``               3       clk    18 um
 tile   best lists         ``u_lists.*``               2       clk    18 um
 top    APB register file  ``u_apb_regs.*``            5       pclk   40 um
 top    engine             ``u_cluster_engine.*``      16      clk    40 um
-top    pattern reader     ``u_pattern_reader.*``      7       clk    40 um
+top    pattern reader     ``u_pattern_reader.*``      7       clk    46 um
 top    texel buffer       ``u_input_buffer.*``        9       clk    40 um
 top    seed output        ``u_result_collector.*``    11      clk    40 um
 =====  =================  ==========================  ======  =====  =====
@@ -1100,7 +1100,11 @@ register). The limit is
 18 um in the tile and 40 um at the top. The top's registers lie in a control
 region of about 125 x 140 um with three SRAMs and the launch and capture
 fences of the pin channels, which no group may enter, so some registers sit
-far from any free place.
+far from any free place. The pattern reader's limit is 46 um: its SRAM
+enables sit in the channels between the SRAM columns at the top edge, where
+no row is free, and the nearest ``clk`` group lies around the column. At
+46 um the wire below costs about 95 ps, which the argument still
+covers.
 
 A metal-only change typically takes a register's output to a spare and the
 spare's output back to a register's input: at most twice the reach of new
