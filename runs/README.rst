@@ -58,6 +58,8 @@ release-5, top sign-off     ECO        13.0      0.0       2.2        0         
 release-5, ECO top          ECO 1.1    13.0      0.0       2.2        0          0    8,105       63.6%
 release-6, tile sign-off    ECO        25.8      0.0       9.5        0          0    1,492       76.1%
 release-6, top sign-off     ECO        13.0      0.0       2.2        0          0    8,103       63.6%
+spares-1, tile sign-off     ECO 2.0    31.9      0.0       9.3        0          0    1,513       77.2%
+spares-1, top sign-off      ECO 2.0    4.6       0.0       5.3        0          0    8,273       63.8%
 release-6, ECO top          ECO 1.1    13.0      0.0       2.2        0          0    8,105       63.6%
 ==========================  =========  ========  ========  =========  =========  ===  ==========  ===========
 
@@ -135,4 +137,7 @@ Records
   commit 308b12c, after the bench's three checks of eco-mutants-1.
 - ``release-6.rst``: the release run of release 1.1 again, from a fresh
   clone of commit e6a995a, with the flat hold check comparing the endpoints
-  inside the tiles. ``handoff_manifest.tsv`` is this run's.
+  inside the tiles.
+- ``spares-1.rst``: both levels of release 2.0 rebuilt from the 0x02 RTL with
+  spare cells and signed off, what the first runs found, the abstracts
+  against 1.1's, and the before-and-after table against release 1.1.
