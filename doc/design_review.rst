@@ -9,7 +9,8 @@ to S3 are further cases in the shift constraints, the mode change and the IR
 set-up. Rows I1 to I7 were found during implementation and layout, and their
 fixes are now part of the architecture. Rows SP1 to SP14 are the hazard
 review of the spare-cell plan (specification, Spare cells and ECO
-provisions), made from the requirements and the specification alone. The last column names the testbench run,
+provisions), made from the requirements and the specification alone, and
+SP15 was found after sign-off. The last column names the testbench run,
 sign-off check or flow script that covers the row.
 
 .. list-table::
@@ -299,7 +300,7 @@ the documents promised, and the documents were corrected.
    * - SP12
      - The spare flops clock every cycle, which costs more than their leakage (an estimated 2 to 4 uW a flop at 1.41 GHz).
      - low
-     - Accepted for flops that are ready at speed. The spares' clock power is not isolated by sign-off's figure, which changes with placement and tree too.
+     - Accepted for flops that are ready at speed. Sign-off's clock power of the top rose by 0.04 mW with its 96 spare flops, and the tile's fell by 0.01 mW, so the cost is well under the estimate; neither figure isolates the spares, since placement and the tree changed too.
      - sign-off power at both levels (release record)
    * - SP13
      - The LVT spares dilute the SLVT and hold-buffer shares, and the plan called the clock buffers LVT.
@@ -311,3 +312,12 @@ the documents promised, and the documents were corrected.
      - low
      - The ties are now ``spare_gNN_tielox1_0`` and ``_1``. The spare check holds every cell of the prefix tied, so a used spare fails it until the plan and the checks follow the change.
      - ``make check-spares``
+   * - SP15
+     - The port budgets count from the register clock pin nearest the mean arrival of the clock. In the 2.0 tile
+       that pin is a spare flop's (``spare_g03_sdfhx1_0/CLK``), so the tile's budgets depend on a cell that a
+       later change may use.
+     - low
+     - None needed while every spare flop stays on the tree, as the plan keeps it; a change that moves a spare
+       flop to another clock net must check the reference pin again. Found by reading the tile's effective
+       constraints after sign-off.
+     - sign-off constraints and clocks checks of the tile; ``make check-spares`` (spare clocks)

@@ -10,23 +10,19 @@ the APB port. The function, floorplan and clocking are described in the
 Schorl-PSU specification, and what is seen at the ports and registers in the
 Schorl-PSU interface document.
 
-These notes describe release 1.1: the tile of release 1.0 and the top of
-revision 0x02, which ``make eco`` builds from the 1.0 top's routed layout by
-a functional ECO (run record eco-drain-irq-1). The ECO added 34 cells in
-free rows at the APB corner, removed 12 and moved none, so the outline,
-pins, clock tree, power grid and every figure below are those of the 1.0
-top unless a 1.1 figure is given. The 1.0 top's whole sign-off run is
-top-signoff-3, the ECO top's eco-signoff-2, and the tile's
-tile-signoff-2. The release run release-6 rebuilt all three from a fresh
-clone and signed them off with the same figures. The release notes give
-the commit and the verdict of each run, and the interface document what
-revision 0x02 changes for software.
+These notes describe release 2.0: revision 0x02, with both levels built
+from the RTL with spare cells. The outline, pins and pin order of both
+levels are release 1.0's and 1.1's (spares-1 compares the abstracts). The
+figures below are those of the sign-off runs of spares-1, which the release
+run release-7 repeated from a fresh clone. The release notes give the commit
+and the verdict of each run, and the interface document what revision 0x02
+changes for software.
 
 Outline and pins
 ================
 
 The block is 504.576 x 136.080 um, 68,662.7 um2 (``DIEAREA`` of the routed
-DEF, and top-signoff-3). The specification's first floorplan gave
+DEF, and the top's sign-off). The specification's first floorplan gave
 503.712 um. The control region is sized from the cell area when the
 floorplan is made, and came out at 134.352 um instead of 133.488 um. The
 array (359.856 um), the east margin (10.368 um) and the height are as
@@ -71,22 +67,23 @@ clock       func        shift       drives
 Every crossing between the two clocks is inside the block, so the chip needs
 no relation between them. The block builds its own trees from the two clock
 pins, and the latency from pin to register lies inside it. Sign-off
-(top-signoff-3) reads these mean arrivals of the rising edge at the top's
+(spares-1) reads these mean arrivals of the rising edge at the top's
 own registers in func, in ps. The tiles' registers and the SRAM clock pins
 are not in the mean. Shift gives the same figures.
 
 ==========  ======  ======  ======
 clock       SS      TT      FF
 ==========  ======  ======  ======
-``clk``     390.5   289.6   235.3
-``pclk``    65.2    48.4    40.1
+``clk``     386.7   290.5   239.8
+``pclk``    65.0    48.6    40.3
 ==========  ======  ======  ======
 
-The report's single ``clock_latency_ns`` (390.5 ps) is the SS arrival of
-``clk``. Its ``clock_skew_ns`` is 23.7 ps, a figure for which the report
+The report's single ``clock_latency_ns`` (386.7 ps) is the SS arrival of
+``clk``. Its ``clock_skew_ns`` is 11.2 ps, a figure for which the report
 names no corner. Across the array, at the register pins of the top and all
-16 tiles, the flat clock report of the release layout gives 25.4 ps at SS
-(78.5 ps with 5% OCV) against the specification's 120 ps (``array-skew``).
+16 tiles, the flat clock report of the release layout gives 19.7 ps at SS
+(72.5 ps with 5% OCV) against the specification's 120 ps (``array-skew``).
+The spare flops are sinks of these trees.
 
 Reference of the port budgets
 -----------------------------
@@ -94,18 +91,17 @@ Reference of the port budgets
 The budgets at the pins count from a reference pin, the register clock pin
 nearest the mean arrival of its clock, and not from the clock pin. Sign-off
 times each corner in a session of its own, so each corner has its own
-reference pin (effective constraints of top-signoff-3, func and shift
-alike):
+reference pin (effective constraints of spares-1, func and shift alike):
 
 ========  ======  ==================================================
 clock     corner  reference pin
 ========  ======  ==================================================
-``clk``   SS      ``u_cluster_engine.u_datapath.s3_texels[193]``
-``clk``   TT      ``u_result_collector.u_tag_queue.entry_q[37][10]``
-``clk``   FF      ``u_result_collector.req_valid_q``
-``pclk``  SS      ``u_apb_regs.snap_records_out_q[3]``
-``pclk``  TT      ``u_apb_regs.snap_records_out_q[4]``
-``pclk``  FF      ``u_apb_regs.prdata_q[10]``
+``clk``   SS      ``u_cluster_engine.u_datapath.s2_pair_distance[397]``
+``clk``   TT      ``u_result_collector.u_tag_queue.entry_q[11][9]``
+``clk``   FF      ``u_input_buffer.load_beats_q[19]``
+``pclk``  SS      ``u_apb_regs.snap_stray_beats_q[31]``
+``pclk``  TT      ``u_apb_regs.snap_stray_beats_q[20]``
+``pclk``  FF      ``u_apb_regs.prdata_q[8]``
 ========  ======  ==================================================
 
 Counted from the clock edge at the block's clock pin, a budget is therefore
@@ -171,10 +167,11 @@ every port                                     shift  4 ns         4 ns
 
 ``scan_in[7:0]`` get 100 ps because they run straight into tile 0, whose own
 input path takes the rest of the cycle (specification, section Port
-budgets). In top-signoff-3 the worst slack in func is +13.0 ps for setup at
-SS, on a register path of the clustering engine, and +2.2 ps for hold at FF,
-on ``tex_tag[13]`` into the texel capture register. Shift has +205.0 ps of
-setup at SS.
+budgets). In the top's sign-off of spares-1 the worst slack in func is
++4.6 ps for setup at SS, on ``tex_data[352]`` into the texel capture
+register, and +5.3 ps for hold at FF, on the scan input of
+``u_cluster_engine.u_datapath.s3_texels[118]``. Shift has +222.5 ps of setup
+at SS.
 
 SRAM
 ====
@@ -183,17 +180,17 @@ The platform's Liberty for ``fakeram_256x128`` is typical only (218 ps clock
 to output, 50 ps setup and hold), and the constraints derate it by 10% at
 every corner instead of 5%. Every figure that rests on it is an estimate:
 the slack of the SRAM paths, the SRAM clock lead, and the power and drop
-(see Power). ``make sram-margin`` gives the worst SRAM paths of
-top-signoff-3 in func, in ps. Shift has the same hold slack and more setup
+(see Power). ``make sram-margin`` gives the worst SRAM paths of the top's
+sign-off (spares-1) in func, in ps. Shift has the same hold slack and more setup
 slack.
 
 ======  ==============  =====  =====  ================================================
 corner  paths           setup  hold   worst pins (setup, hold)
 ======  ==============  =====  =====  ================================================
-SS      SRAM inputs     36.0   65.1   ``wd_in[58]`` of RAM 2, ``wd_in[59]`` of RAM 0
-SS      SRAM read data  184.5  89.0   ``rd_out[65]`` of RAM 2, ``rd_out[35]`` of RAM 1
-FF      SRAM inputs     312.0  11.8   ``wd_in[58]`` of RAM 2, ``wd_in[94]`` of RAM 0
-FF      SRAM read data  326.2  124.4  ``rd_out[65]`` of RAM 2, ``rd_out[83]`` of RAM 1
+SS      SRAM inputs     71.6   77.2   ``wd_in[53]`` of RAM 2, ``wd_in[64]`` of RAM 2
+SS      SRAM read data  219.9  70.6   ``rd_out[55]`` of RAM 1, ``rd_out[10]`` of RAM 1
+FF      SRAM inputs     312.1  29.2   ``wd_in[23]`` of RAM 2, ``wd_in[64]`` of RAM 2
+FF      SRAM read data  346.9  105.1  ``rd_out[55]`` of RAM 1, ``rd_out[32]`` of RAM 1
 ======  ==============  =====  =====  ================================================
 
 RAM i is ``g_ram[i].u_ram.u_macro``. The inputs are the SRAM pins, and read
@@ -244,14 +241,14 @@ specification's 4 mW for each SRAM.
 ==================================  ==============  ==============
 figure                              value           run
 ==================================  ==============  ==============
-power of the block at TT, workload  134.2 mW        top-signoff-3
-16 tiles, 4.961 mW each             79.4 mW         tile-signoff-2
-3 SRAMs                             23.8 mW         top-signoff-3
-workload                            10,952.6 ns     top-signoff-3
-energy over the workload            1,470.3 nJ      top-signoff-3
-static drop, top, worst net         1.37% (9.6 mV)  top-signoff-3
-static drop, tile, worst net        0.29%           tile-signoff-2
-static drop, both levels            1.66% of 3%     ``ir-sum``
+power of the block at TT, workload  132.7 mW        spares-1
+16 tiles, 4.858 mW each             77.7 mW         spares-1
+3 SRAMs                             23.8 mW         spares-1
+workload                            11,262.5 ns     spares-1
+energy over the workload            1,495.0 nJ      spares-1
+static drop, top, worst net         1.29% (9.1 mV)  spares-1
+static drop, tile, worst net        0.24%           spares-1
+static drop, both levels            1.54% of 3%     ``ir-sum``
 ==================================  ==============  ==============
 
 The activity comes from a simulation without cell delays, so glitch power is
@@ -287,9 +284,11 @@ has an asynchronous reset. ``scan_en`` reaches the SE pin of every scan flop
 and the test enable of all 208 clock gates, so every gated register is
 clocked while it is 1. It reaches tiles 1 to 15 through the feedthroughs of
 the tiles before them in series. Each feedthrough is bounded to 450 ps and
-takes 228.7 ps at SS (tile-signoff-2). Timed flat on the release layout,
-``scan_en`` reaches the last clock gate of tile 15 with 1,812.8 ps to spare
-in the 10 ns period at SS (flat timing of ``make top``). ``scan_en`` must be
+took 228.7 ps at SS in release 1.0 (tile-signoff-2). Timed flat on the 1.0
+layout, ``scan_en`` reached the last clock gate of tile 15 with 1,812.8 ps to
+spare in the 10 ns period at SS (flat timing of ``make top``). These two
+figures were not taken again on the 2.0 layouts, whose shift timing passes
+sign-off and flat timing with +222.5 ps and +4.9 ps or more. ``scan_en`` must be
 held at 0 in functional mode. The constraints cover
 functional mode and shift, and no separate capture mode.
 
@@ -384,7 +383,7 @@ What the chip must supply
 Open items
 ==========
 
-None. ``signoff/pending`` holds no row, and the release run release-6 ends
+None. ``signoff/pending`` holds no row, and the release run release-7 ends
 ``SIGNOFF PASS`` at every level with every own check passing. The release
 notes list the known weaknesses that the integrator should weigh, chief among
 them the SRAM's typical-only view and missing layout.
