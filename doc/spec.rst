@@ -942,7 +942,8 @@ Cell limits
 ===========
 
 SLVT cells are at most 32% of the cells at each level, and hold buffers under
-7% of the cell area. The routed tile has 16.1% SLVT cells. The deepest logic
+7% of the cell area. The routed tile of release 2.0 has 14.0% SLVT cells and
+the top 22.4% (spares-1). The deepest logic
 is in the lanes (popcounts, split sums and their maximum), then the best-list
 merge and the engine's distance, argmin and group sums. The RTL is pipelined
 until placed timing at SS, with scan flops, clock gates, OCV and uncertainty,
@@ -957,20 +958,20 @@ synthesized with the tiles as black boxes.
 =========================  ===============  ==================================  ========================
 quantity                   plan             first synthesis                     layout
 =========================  ===============  ==================================  ========================
-tile cells                 about 18,000     8,720 (8,711 logic cells by         10,459 routed
+tile cells                 about 18,000     8,720 (8,711 logic cells by         10,572 routed
                                             sign-off's count)
 tile flops                                  1,575
-tile cell area             about 1,900 um2  1,200 um2 (1,315 um2 with scan      1,477 um2 routed
+tile cell area             about 1,900 um2  1,200 um2 (1,315 um2 with scan      1,498 um2 routed
                                             flops)
-top cells                  about 30,000     38,626                              about 50,000 placed
+top cells                  about 30,000     38,626                              57,879 placed
 clustering engine                           about 23,000
 top registers                               8,818
 top cell area                               5,716 um2 (6,359 um2 with scan
                                             flops)
 =========================  ===============  ==================================  ========================
 
-All levels together come to 16 x 10,459 + 50,000, about 217,000 placed cells,
-against the planned 318,000.
+All levels together come to 16 x 10,572 + 57,879 = 227,031 placed cells in
+release 2.0, spare cells included, against the planned 318,000.
 
 ``LANES`` is planned at 4 and accepted from 2 to 4. The RTL supports 2 and 4,
 because a word holds four patterns and 3 lanes would leave a partial beat at
