@@ -104,7 +104,7 @@ the tile's run, and each SRAM with its Liberty's power plus 4 mW. DRC
 covers a sample of the top's windows (see Known weaknesses).
 runs/spares-1.rst compares every figure with release 1.1.
 
-``make signoff`` ran every own check on the release layouts, and all 16
+``make signoff`` ran every own check on the release layouts, and all 15
 passed (release-7):
 
 ==========================  ======================================================  ==============================
@@ -128,7 +128,8 @@ spare cells                 PASS, 10 groups in the tile, 48 at the top, reach   
 ==========================  ======================================================  ==============================
 
 Abstracts: both 2.0 LEFs have release 1.1's SIZE, pins, pin order and pin
-shapes (``make compare-lef``, spares-1).
+shapes (``make compare-lef``, spares-1), and are byte for byte 1.1's files
+(release-7).
 
 Closed
 ======

@@ -60,6 +60,8 @@ release-6, tile sign-off    ECO        25.8      0.0       9.5        0         
 release-6, top sign-off     ECO        13.0      0.0       2.2        0          0    8,103       63.6%
 spares-1, tile sign-off     ECO 2.0    31.9      0.0       9.3        0          0    1,513       77.2%
 spares-1, top sign-off      ECO 2.0    4.6       0.0       5.3        0          0    8,273       63.8%
+release-7, tile sign-off    ECO 2.0    31.9      0.0       9.3        0          0    1,513       77.2%
+release-7, top sign-off     ECO 2.0    4.6       0.0       5.3        0          0    8,273       63.8%
 release-6, ECO top          ECO 1.1    13.0      0.0       2.2        0          0    8,105       63.6%
 ==========================  =========  ========  ========  =========  =========  ===  ==========  ===========
 
@@ -141,3 +143,6 @@ Records
 - ``spares-1.rst``: both levels of release 2.0 rebuilt from the 0x02 RTL with
   spare cells and signed off, what the first runs found, the abstracts
   against 1.1's, and the before-and-after table against release 1.1.
+- ``release-7.rst``: the release run of release 2.0, from a fresh clone of
+  commit 636950a: SIGNOFF PASS at both levels, the 15 own scripts, and the
+  package. ``handoff_manifest.tsv`` is this run's.
