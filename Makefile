@@ -157,6 +157,8 @@ include tools/views_top.mk
 include tools/correlate.mk
 include reports.mk
 include release.mk
+include eco.mk
+include tools/eco.mk
 include tools/flat_signoff.mk
 
 # ABSTRACTS AGAINST AN EARLIER RELEASE

@@ -1250,3 +1250,83 @@ Against revision 0x01 the change adds two flops in the ``pclk`` domain
 ``apb_irq``'s flop, of read data bits 3, 8 and 9 and of nothing else. Both
 new flops are in scan chain 11 (``pclk``), which is two flops longer than in
 1.0.
+
+Revision 0x03
+=============
+
+Revision 0x03 adds CMD_DONE at IRQ_STATUS[4], set when STATUS.CMD_BUSY falls,
+with its enable at IRQ_ENABLE[4], and reads 0x03 in ID[15:8]. The interface
+document gives what software sees. The change lies in ``psu_apb_regs`` alone.
+Release 2.1 makes it as a metal-only ECO on the 2.0 top, in the top's spare
+cells, while ``rtl/`` keeps revision 0x02 (see ``eco/cmd_done``).
+
+The RTL adds three ``pclk`` flops: ``irq_status_q[4]``, ``irq_enable_q[4]``
+and ``cmd_rest_q``, which holds ``~cmd_busy`` of the previous cycle and has no
+reset. The setting event is ``~cmd_rest_q & ~cmd_busy``, one cycle after the
+fall, and the clear and reset follow bits 3:0. ``cmd_busy`` is an OR of two
+``pclk`` flops (``cmd_req_q`` and the synchronized acknowledge), so the
+change makes no new crossing. ``cmd_rest_q`` keeps the complement so that
+the spare flop's QN gives CMD_BUSY of the previous cycle without an
+inverter.
+
+Mapping onto the spares
+-----------------------
+
+The mapping comes from the 0x02 top's routed netlist, whose gates are named
+below as they stand in it. Every new term is built from the spares of the
+APB register file's groups 0 to 2 (``spare_g00`` to ``spare_g02``), which lie
+at y = 131 to 133 um and x = 14, 20 and 29 um, next to the register file's
+decode and the IRQ flops (x = 10 to 26 um). The polarities use the flops' QN
+outputs where they can, so that a term needs no inverter.
+
+========================  =========================================================  ==================
+spare                     function (QN: a flop's output)                             drives
+========================  =========================================================  ==================
+``spare_g00_sdfhx1_0``    ``cmd_rest_q``, D = ``_13779_`` (``~cmd_busy``, an AND2   ``cmd_done_busy_q``
+                          of the request and acknowledge flops' QN)
+``spare_g01_sdfhx1_0``    ``irq_status_q[4]``                                        ``cmd_done_status_n``
+``spare_g01_sdfhx1_1``    ``irq_enable_q[4]``                                        ``cmd_done_enable_n``
+``spare_g02_bufx2_0``     input buffer of ``apb_pwdata[4]``, read for the first      ``cmd_done_pwdata``
+                          time
+``spare_g01_invx2_0``     status = NOT status_n                                      AOI22
+``spare_g01_nand2x1_0``   keep = NAND(IRQ_STATUS write ``_13939_``, pwdata[4])       AOI22
+``spare_g01_aoi22x1_0``   hold_n = NOT((status AND keep) OR (busy_q AND              NOR2
+                          ``_13779_``))
+``spare_g01_nor2x1_0``    status D = NOR(rst ``_13719_``, hold_n)                     status flop D
+``spare_g01_nand3x1_0``   write_n = NAND(IRQ_ENABLE write or reset ``_13920_``,      OAI21
+                          pwdata[4], not reset ``_08761_``)
+``spare_g01_oai21x1_0``   enable D = NOT((enable_n OR ``_13920_``) AND write_n)      enable flop D
+``spare_g00_oai22x1_0``   read = NOT((``_13733_`` OR status_n) AND (``net12838``     NAND2
+                          OR enable_n)), the two registers' selects active low
+``spare_g00_nand2x1_1``   read_n = NAND(not reset ``_08761_``, read)                 NAND2
+``spare_g00_nand2x1_0``   bit 4 = NAND(``_13810_``, read_n), in place of the         ``_13811_``
+                          inverter ``_45993_``
+``spare_g00_invx2_1``     high_n = NOT(the AO32 ``_75355_`` of IRQ bits 2 and 3)      OAI21
+``spare_g00_oai21x1_0``   NOT((status_n OR enable_n) AND high_n), the AO332's        ``_45452_``
+                          third term of ``irq_q``
+``spare_g02_oai21x1_0``   bit 8 = NOT((hold ``_13788_`` OR ID select_n ``net8162``)  ``_13830_``
+                          AND ``_13829_``), in place of the inverter ``_46012_``
+========================  =========================================================  ==================
+
+- Read data bit 4 takes the two registers' bits into the AO32 of
+  ``prdata_q[4]`` at its input ``_13811_``, which already carries the other
+  registers' bit 4 and the reset. Bit 8 takes ID[8] into the AO21 of
+  ``prdata_q[8]`` at ``_13830_``. The ID select ``net8162`` already holds the
+  read's error, write and reset terms.
+- ``apb_irq``'s flop keeps its AO332. Its third term, the reset-gated OR of
+  bits 2 and 3, now also takes status AND enable of bit 4.
+- The two inverters whose function the edit replaces (``_45993_`` and
+  ``_46012_``) stay in place with their inputs on their nets and their outputs
+  open, as a spare's are.
+- The flops are spliced into chain 11 between ``u_sync.sync_q[1]`` and
+  ``snap_stray_beats_q[1]`` (``spare_g00`` then ``spare_g01``'s two), with SE
+  on the scan enable nets of their neighbours (``net15605`` and
+  ``net22354``). The chain grows from 190 to 193 flops.
+- The taps are on small nets near the groups: the reset is taken from the
+  inverter ``_13719_`` and the reset flop's QN ``_08761_`` rather than from
+  their buffered copies of 14 and 17 loads, and the read hold from the
+  inverter ``_13788_`` rather than its 23-load buffer.
+
+The edit uses 16 of the 54 spares of groups 0 to 2 and 3 of their 6 flops, and
+changes the pins of 38 nets. Groups 3 and 4 stay complete. The unused cells
+of groups 0 to 2 stay tied.

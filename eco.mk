@@ -1,0 +1,95 @@
+# ECO LEVELS
+# An ECO is built as a level of its own, psu_cmd_done, from the released top.
+# Its RTL and testbench are copies of rtl/ and tb/ with the patches in
+# eco/cmd_done applied, so rtl/ and tb/ keep their 1.0 content and the 1.0
+# databases rebuild unchanged.
+ECO_NAME = psu_cmd_done
+ECO_PATCHES = eco/cmd_done
+ECO_DIR = $(BUILD)/$(ECO_NAME)
+ECO_SRC = $(ECO_DIR)/src
+
+.PHONY: eco-source eco-bench eco-bench-bad
+
+eco-source: $(ECO_SRC)/design.json
+
+$(ECO_DIR)/source.md5: FORCE
+	@$(call stamp,$@,$(wildcard rtl/*.sv) tb/psu_tb.sv design.json $(wildcard $(ECO_PATCHES)/*.patch) \
+		$(wildcard $(ECO_PATCHES)/bench_runs.txt) scripts/eco_source.py)
+
+$(ECO_SRC)/design.json: $(ECO_DIR)/source.md5
+	python3 scripts/eco_source.py --patches $(ECO_PATCHES) --out $(ECO_SRC)
+
+# TESTBENCH
+# The patched bench is built with Verilator from the RTL, the SRAM model and
+# then the bench files, in that order. Every run of the patched design
+# description must end in BENCH PASS.
+ECO_BENCH = $(ECO_DIR)/bench
+ECO_BENCH_BAD = $(ECO_DIR)/bench_bad
+ECO_BENCH_MODELS = tb/models/fakeram_256x128.sv
+ECO_BENCH_JOBS = 4
+
+# $(1) design description that gives the RTL, $(2) build folder
+eco_bench_build = python3 -c 'import json, sys; rtl, patched = (json.load(open(name)) for name in sys.argv[1:3]); \
+		print("\n".join(["--top-module", patched["bench"]["top"]] + rtl["files"] + sys.argv[3:] \
+		+ patched["bench"]["files"]))' $(1) $(ECO_SRC)/design.json $(ECO_BENCH_MODELS) > $(2)/files.f && \
+	verilator --binary --timing -Wno-fatal -j $(ECO_BENCH_JOBS) --Mdir $(2) -o bench -f $(2)/files.f \
+		> $(2)/build.log 2>&1 || { tail -n 20 $(2)/build.log; exit 1; }
+
+# A run passes when it exits normally and its last BENCH line is BENCH PASS,
+# and fails as the bad input must when a BENCH FAIL line names CMD_DONE.
+# $(1) build folder, $(2) file of runs (one plusargs entry a line), $(3) PASS or FAIL
+eco_bench_runs = period=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' \
+		$(ECO_SRC)/design.json) && count=0 && wrong=0 && \
+	while read -r run; do \
+		test -n "$$run" || continue; \
+		name=$$(echo $$run | tr -d + | tr ' ' ,); \
+		count=$$((count + 1)); \
+		$(1)/bench $$run +period_ns=$$period < /dev/null > $(1)/$$name.log 2>&1; \
+		status=$$?; \
+		if [ $$status -eq 0 ] && ! grep -q '^BENCH FAIL' $(1)/$$name.log \
+			&& [ "$$(grep '^BENCH' $(1)/$$name.log | tail -n 1)" = "BENCH PASS" ]; then verdict=PASS; \
+		elif [ $$status -eq 0 ] && grep -q '^BENCH FAIL.*CMD_DONE' $(1)/$$name.log; then verdict=FAIL; \
+		else verdict=ERROR; fi; \
+		echo "CHECK bench $$name $$verdict$$(grep -m 1 '^BENCH FAIL' $(1)/$$name.log | sed 's/^/ /')"; \
+		[ $$verdict = $(3) ] || wrong=$$((wrong + 1)); \
+	done < $(2); \
+	echo "$$count runs, $$wrong not $(3)"; \
+	test $$count -gt 0 && test $$wrong -eq 0
+
+$(ECO_BENCH)/bench.md5: FORCE | $(ECO_SRC)/design.json
+	@$(call stamp,$@,$(ECO_SRC)/design.json $(ECO_SRC)/rtl/*.sv $(ECO_SRC)/tb/psu_tb.sv $(ECO_BENCH_MODELS) \
+		tb/cells/*.sv)
+
+$(ECO_BENCH)/bench: $(ECO_BENCH)/bench.md5
+	$(call eco_bench_build,$(ECO_SRC)/design.json,$(ECO_BENCH))
+
+eco-bench: $(ECO_BENCH)/bench
+	@python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' \
+		$(ECO_SRC)/design.json > $(ECO_BENCH)/runs.txt
+	@$(call eco_bench_runs,$(ECO_BENCH),$(ECO_BENCH)/runs.txt,PASS)
+
+# The bad input is the released 1.0 RTL under the patched bench: the runs
+# that the ECO adds must fail on its CMD_DONE checks.
+$(ECO_BENCH_BAD)/bench.md5: FORCE | $(ECO_SRC)/design.json
+	@$(call stamp,$@,design.json rtl/*.sv $(ECO_SRC)/design.json $(ECO_SRC)/tb/psu_tb.sv $(ECO_BENCH_MODELS) \
+		tb/cells/*.sv)
+
+$(ECO_BENCH_BAD)/bench: $(ECO_BENCH_BAD)/bench.md5
+	$(call eco_bench_build,design.json,$(ECO_BENCH_BAD))
+
+eco-bench-bad: $(ECO_BENCH_BAD)/bench
+	@$(call eco_bench_runs,$(ECO_BENCH_BAD),$(ECO_PATCHES)/bench_runs.txt,FAIL)
+
+# PICTURE
+# The APB corner of the ECO top, cells only, with the spares that the edit
+# uses outlined.
+ECO_PICTURE_AREA = 8 126 36 136
+
+.PHONY: picture-eco
+
+picture-eco: $(ECO_DIR)/final.odb
+	QT_QPA_PLATFORM=offscreen DEF=$(ECO_DIR)/final.def AREA="$(ECO_PICTURE_AREA)" TILE_VIEWS=$(TILE_VIEWS) \
+		RESOLUTION=0.02 IMAGE=$(ECO_DIR)/reports/eco_cells.png $(PICTURE_TOOL) -exit flow/common/area_picture.tcl
+	$(PYTHON) flow/common/mark_picture.py $(ECO_DIR)/reports/eco_cells.png runs/psu_cmd_done_spares.png \
+		--def $(ECO_DIR)/final.def --lef $(CELL_LEFS) --area $(ECO_PICTURE_AREA) \
+		--match $$(grep -v '^#' flow/psu_cmd_done/used_spares.txt | awk '{print $$1}')
