@@ -221,3 +221,4 @@ check-scripts:
 		--signoff $(CASES)/flat_compare/signoff --pending $(CASES)/flat_compare/pending)
 	@$(call check_case,flat_compare_bad,FAIL,$(PYTHON) scripts/flat_compare.py --flat $(CASES)/flat_compare/bad \
 		--signoff $(CASES)/flat_compare/signoff --pending $(CASES)/flat_compare/pending)
+	@$(MAKE) --no-print-directory scan-shift-spares-bad check-spares-eco-bad compare-masks-bad

@@ -85,17 +85,24 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/gds.md5
 
 # EQUIVALENCE
 # As equiv-top: a netlist of the ECO top, scan stitched, against the patched
-# RTL, with the synthesis stages of the patched RTL as hints.
+# RTL, with the synthesis stages of the patched RTL as hints. The checker's
+# copy of the netlist gives the three used spare flops the names of the
+# registers they hold (flow/psu_cmd_done/registers.txt); under their spare
+# names the search found no relation between the registers in 300 s, with
+# either synthesis's stages as hints.
+ECO_STAGES = $(ECO_DIR)/synth_stages
+
 # $(1) netlist, $(2) check name
 eco_equiv_run = work=$(ECO_CHECKS)/$(2) && rm -rf $$work && mkdir -p $$work/in && \
-	test -d $(ECO_DIR)/synth_stages || { echo "CHECK $(2) FAIL no $(ECO_DIR)/synth_stages"; exit 1; }; \
-	cp -r $(ECO_DIR)/synth_stages $$work/in/stages && \
+	test -d $(ECO_STAGES) || { echo "CHECK $(2) FAIL no $(ECO_STAGES)"; exit 1; }; \
+	cp -r $(ECO_STAGES) $$work/in/stages && \
 	cp $(TILE_VIEWS)/psu_tile_ss.lib $$work/in/ || { echo "CHECK $(2) FAIL no Liberty for psu_tile"; exit 1; }; \
 	$(SYNTH_TOOL) ref --top psu --threads $(CHECK_THREADS) $(addprefix --lib ,$(CELL_LIBERTY) $(SRAM_LIBERTY)) \
 		--blackbox psu_tile --remove-port scan_out \
 		--findings $$work/in/ref.findings -o $$work/in/ref.v $(ECO_RTL) > $$work/ref.log 2>&1 \
 		|| { tail -n 20 $$work/ref.log; echo "CHECK $(2) FAIL no reference"; exit 1; }; \
 	$(PYTHON) scripts/strip_ports.py $(1) --top psu --ports scan_out -o $$work/in/net.v || exit 1; \
+	$(PYTHON) scripts/rename_cells.py $$work/in/net.v --map $(ECO_FLOW)/registers.txt || exit 1; \
 	golden_x=free; grep -qE '^(x|undriven|full_case|parallel_case) ' $$work/in/ref.findings && golden_x=dont_care; \
 	sed -e "s|@TOP@|psu|g" -e "s|@CLOCKS@|'clk', 'pclk'|" -e "s|@SCAN_ENABLE@|scan_en|" -e "s|@CONTROL_RULE@|off|" \
 		-e "s|@GOLDEN_X@|$$golden_x|" -e "s|@BUDGET@|$(EQUIV_BUDGET_S)|" -e "s|@THREADS@|$(CHECK_THREADS)|" \
@@ -124,3 +131,78 @@ equiv-eco-bad: $(ECO_DIR)/final.odb $(ECO_DIR)/synth.v
 		$(ECO_DIR)/final.v > $(ECO_CHECKS)/final_bad.v
 	@diff $(ECO_DIR)/final.v $(ECO_CHECKS)/final_bad.v | grep '^>' || { echo "no spare_g01_aoi22x1_0 in the netlist"; exit 1; }
 	@$(call eco_equiv_run,$(ECO_CHECKS)/final_bad.v,equiv_eco_bad)
+
+# ECO TOP CHECKS
+# The own scripts that judge the top's layout, run on the ECO level's layout
+# and on its sign-off run. Everything they write stays in the level's folder.
+ECO_SIGNOFF = $(BUILD)/signoff/$(ECO_NAME)
+ECO_REPORTS = $(ECO_DIR)/reports
+
+.PHONY: views-eco check-views-eco check-views-eco-bad intertile-nets-eco cell-mix-eco \
+	flat-timing-eco array-skew-eco flat-compare-eco ir-sum-eco
+
+# TIMING AND ABSTRACT VIEWS
+# As the top's views, one corner a session, on the parasitics of the ECO's
+# own sign-off run.
+ECO_VIEW_SPEF = $(ECO_SIGNOFF)/parasitics
+ECO_VIEWS = $(addprefix $(ECO_DIR)/views/psu,.lef _ss.lib _ff.lib _tt.lib)
+
+views-eco: $(ECO_VIEWS)
+
+$(ECO_DIR)/views/views.md5: FORCE | $(ECO_DIR)/final.odb $(psu_tile_VIEWS)
+	@test -f $(ECO_VIEW_SPEF)/SS.spef \
+		|| { echo "no parasitics in $(ECO_VIEW_SPEF): run the sign-off of $(ECO_NAME) first"; exit 1; }
+	@$(call stamp,$@,$(ECO_DIR)/final.odb $(addprefix $(ECO_VIEW_SPEF)/,SS.spef FF.spef TT.spef) \
+		flow/psu/views.tcl $(psu_VIEW_SDC) $(addprefix $(TILE_VIEWS)/psu_tile,_ss.lib _ff.lib _tt.lib) \
+		$(flow_common))
+
+$(ECO_VIEWS) &: $(ECO_DIR)/views/views.md5
+	mkdir -p $(ECO_REPORTS) && \
+	$(foreach corner,SS FF TT,BUILD_DIR=$(ECO_DIR) CORNER=$(corner) VIEW_SOURCE=final \
+		VIEW_SDC=$(psu_VIEW_SDC) VIEW_SPEF=$(ECO_VIEW_SPEF)/$(corner).spef THREADS=$(THREADS) \
+		$(LAYOUT_TOOL) -exit flow/psu/views.tcl > $(ECO_REPORTS)/views_$(corner).log 2>&1 \
+	|| { tail -n 20 $(ECO_REPORTS)/views_$(corner).log; exit 1; };) true
+
+check-views-eco: $(ECO_VIEWS)
+	@$(PYTHON) scripts/check_views.py --views $(ECO_DIR)/views --timing $(ECO_SIGNOFF)/timing \
+		--liberty $(VIEW_CHECK_LIBERTY) --mode $(psu_VIEW_MODE) --corners SS TT FF
+
+# The bad input is the slow view under the fast name, as for the top.
+check-views-eco-bad: $(ECO_VIEWS)
+	@rm -rf $(ECO_CHECKS)/views_bad && mkdir -p $(ECO_CHECKS)/views_bad
+	@cp $(ECO_DIR)/views/psu_ss.lib $(ECO_CHECKS)/views_bad/psu_ss.lib
+	@sed 's/^library (psu_ss)/library (psu_ff)/' $(ECO_DIR)/views/psu_ss.lib > $(ECO_CHECKS)/views_bad/psu_ff.lib
+	@$(PYTHON) scripts/check_views.py --views $(ECO_CHECKS)/views_bad --timing $(ECO_SIGNOFF)/timing \
+		--liberty $(VIEW_CHECK_LIBERTY) --mode $(psu_VIEW_MODE) --corners SS FF
+
+# LAYOUT
+intertile-nets-eco: $(ECO_DIR)/final.odb
+	@$(PYTHON) scripts/intertile_nets.py --def $(ECO_DIR)/final.def --lef $(TILE_LEF)
+
+cell-mix-eco: $(ECO_DIR)/final.odb
+	@$(PYTHON) scripts/cell_mix.py --name cell_mix_$(ECO_NAME) --def $(ECO_DIR)/final.def \
+		--lef $(CELL_LEFS) $(SRAM_LEF) $(TILE_LEF)
+
+# FLAT TIMING
+# The top's sessions on the ECO layout, with the same tiles.
+flat-timing-eco: $(ECO_REPORTS)/array_clock.txt
+
+$(ECO_REPORTS)/array_clock.txt: $(ECO_DIR)/final.odb $(BUILD)/psu_tile/final.odb flow/psu/flat_timing.tcl \
+		constraints/psu.func.sdc constraints/psu.shift.sdc
+	mkdir -p $(ECO_REPORTS) && \
+	$(foreach run,$(FLAT_RUNS),BUILD_DIR=$(ECO_DIR) TILE_BUILD_DIR=$(BUILD)/psu_tile THREADS=$(THREADS) \
+		MODE=$(word 1,$(subst _, ,$(run))) CORNER=$(word 2,$(subst _, ,$(run))) \
+		$(LAYOUT_TOOL) -exit flow/psu/flat_timing.tcl > $(ECO_REPORTS)/flat_$(run).log 2>&1 \
+	|| { tail -n 20 $(ECO_REPORTS)/flat_$(run).log; exit 1; };) true
+
+array-skew-eco: $(ECO_REPORTS)/array_clock.txt
+	@$(PYTHON) scripts/array_skew.py --name array_skew_eco $<
+
+flat-compare-eco: $(ECO_REPORTS)/array_clock.txt
+	@$(PYTHON) scripts/flat_compare.py --flat $(ECO_REPORTS) --signoff $(ECO_SIGNOFF) \
+		--pending signoff/pending -o $(ECO_REPORTS)/flat_compare.rst
+
+# SIGN-OFF REPORTS
+ir-sum-eco:
+	@$(PYTHON) scripts/ir_sum.py --name ir_sum_eco --tile $(BUILD)/signoff/psu_tile/report.json \
+		--top $(ECO_SIGNOFF)/report.json
