@@ -159,6 +159,7 @@ include reports.mk
 include release.mk
 include eco.mk
 include tools/eco.mk
+include tools/eco_checks.mk
 include tools/flat_signoff.mk
 
 # ABSTRACTS AGAINST AN EARLIER RELEASE

@@ -93,3 +93,63 @@ picture-eco: $(ECO_DIR)/final.odb
 	$(PYTHON) flow/common/mark_picture.py $(ECO_DIR)/reports/eco_cells.png runs/psu_cmd_done_spares.png \
 		--def $(ECO_DIR)/final.def --lef $(CELL_LEFS) --area $(ECO_PICTURE_AREA) \
 		--match $$(grep -v '^#' flow/psu_cmd_done/used_spares.txt | awk '{print $$1}')
+
+# ECO CHECKS
+# The ECO top against its spare plan and the released top's masks. The top
+# is read from ECO_STAGE, final once the ECO is routed; edit reads the edited
+# netlist and DEF before routing. The targets that run the simulator or the
+# router are in tools/eco_checks.mk.
+ECO_USED_SPARES = flow/$(ECO_NAME)/used_spares.txt
+ECO_STAGE = final
+ECO_GDS_BEFORE = $(BUILD)/psu/final.gds
+ECO_GDS = $(ECO_DIR)/final.gds
+LAYER_PROPERTIES = $(PLATFORM)/KLayout/asap7.lyp
+MASK_CASES = $(CHECKS)/cases/masks
+
+.PHONY: check-spares-eco check-spares-eco-bad compare-masks compare-masks-bad
+
+# Reach figures over the plan's limit are printed as MISS lines and do not
+# fail the check, since they follow from the cells that the edit took.
+check-spares-eco: $(ECO_DIR)/$(ECO_STAGE).odb
+	@$(call spare_check,$(ECO_DIR)/$(ECO_STAGE).def,$(SPARE_LEFS_psu),flow/psu/spares.txt,spares_$(ECO_NAME)) \
+		--used $(ECO_USED_SPARES)
+
+spare_used_case = $(call spare_check,$(CASES)/spares/$(1).def,$(CELL_LEFS),$(CASES)/spares/plan_used.txt,spares_case) \
+	--used $(CASES)/spares/$(2).txt
+
+# Each bad case must also fail on the item that it was made for.
+# $(1) case name, $(2) the start of the item's FAIL line
+spare_reason = grep -q '^FAIL $(2)' $(CHECKS)/cases/$(1).log || { echo "$(1): no line FAIL $(2)"; exit 1; }
+
+check-spares-eco-bad:
+	@$(call check_case,spares_used_good,PASS,$(call spare_used_case,used_good,used))
+	@grep -q '^MISS reach unit_a to a complete group' $(CHECKS)/cases/spares_used_good.log \
+		|| { echo "spares_used_good: no MISS line"; exit 1; }
+	@$(call check_case,spares_used_tied,FAIL,$(call spare_used_case,used_tied,used))
+	@$(call spare_reason,spares_used_tied,spare used: spare_g00_nand2x1_0/B is on the tie net)
+	@$(call check_case,spares_used_untied,FAIL,$(call spare_used_case,used_untied,used))
+	@$(call spare_reason,spares_used_untied,spare ties: spare_g01_nor2x1_0/A is on eco_a)
+	@$(call check_case,spares_used_open,FAIL,$(call spare_used_case,used_open,used))
+	@$(call spare_reason,spares_used_open,spare used: spare_g00_sdfhx1_0/QN drives nothing)
+	@$(call check_case,spares_used_unknown,FAIL,$(call spare_used_case,used_good,used_unknown))
+	@$(call spare_reason,spares_used_unknown,spare used: spare_g00_nand4x1_0 is not a spare cell)
+
+mask_compare = test -n "$(GDS_PYTHON)" || { echo "CHECK $(1) FAIL PYTHON_EXE must name a Python with the klayout module"; \
+		exit 1; }; \
+	$(GDS_PYTHON) scripts/compare_gds_layers.py $(2) $(3) --layers $(LAYER_PROPERTIES) --name $(1)
+
+compare-masks: $(ECO_GDS_BEFORE) $(ECO_GDS)
+	@$(call mask_compare,masks_$(ECO_NAME),$(ECO_GDS_BEFORE),$(ECO_GDS))
+
+# The cases are written by their generator, since no GDS is kept in the
+# repository.
+compare-masks-bad:
+	@test -n "$(GDS_PYTHON)" || { echo "CHECK masks_case FAIL PYTHON_EXE must name a Python with the klayout module"; \
+		exit 1; }
+	@rm -rf $(MASK_CASES) && $(GDS_PYTHON) tests/cases/checks/masks/make_cases.py $(MASK_CASES) > /dev/null
+	@$(call check_case,masks_metal,PASS,$(call mask_compare,masks_case,$(MASK_CASES)/base.gds,$(MASK_CASES)/metal.gds))
+	@$(call check_case,masks_moved,FAIL,$(call mask_compare,masks_case,$(MASK_CASES)/base.gds,$(MASK_CASES)/moved.gds))
+	@$(call check_case,masks_base_shape,FAIL,$(call mask_compare,masks_case,$(MASK_CASES)/base.gds,\
+		$(MASK_CASES)/base_shape.gds))
+	@$(call check_case,masks_cell_changed,FAIL,$(call mask_compare,masks_case,$(MASK_CASES)/base.gds,\
+		$(MASK_CASES)/cell_changed.gds))

@@ -37,9 +37,17 @@ spare cells                   ``check-spares``             both levels' final DE
                                                                                             reach
 abstracts against a release   ``compare-lef``              both levels' LEFs and those of   same SIZE, ORIGIN, pins, pin
                                                            an earlier release               order and pin shapes
+scan shift of the ECO top     ``scan-shift-eco``           ECO netlist, tile netlist, list  as ``scan-shift-top``, with the
+                                                           of used spares                   used spare flops on the chains
+spare cells of the ECO top    ``check-spares-eco``         ECO DEF, LEFs, spare plan, list  used spares connected, the rest
+                                                           of used spares                   as ``check-spares``
+masks of the ECO top          ``compare-masks``            both tops' GDS, the kit's        only metal and via shapes of
+                                                           KLayout layer properties         the top cell differ
 ============================  ===========================  ===============================  ================================
 
-``make checks`` runs them all, with the equivalence of both levels.
+``make checks`` runs them all, with the equivalence of both levels. The
+checks of an ECO level are in ``eco.mk``, and in ``tools/eco_checks.mk``
+where they run the simulator or the router.
 
 Reset values at the ports
 -------------------------
@@ -87,6 +95,38 @@ QN) and each inverter on the way.
 
 Bad input: ``tests/cases/checks/scan_bad.v`` is a small netlist in which one
 flop has its scan enable tied low.
+
+Spare flops (names starting ``spare_g``) are left out of the count, since
+the plan keeps them off the chains. An ECO that puts spare flops to use lists
+them in its ``used_spares.txt`` (instance name first on a line, then its use,
+``#`` for comments), and ``--used-spares FILE`` makes each listed flop an
+ordinary scan flop. It must then be on a chain, and
+``scripts/scan_description.py`` also requires its SE pin to follow
+``scan_en``. Listed spares that are not flops are ignored, and a listed name
+that is not a spare or that the netlist lacks fails the check. Unlisted spare flops are still left
+out, and one found on a chain fails the check with its name. Without the
+option the results are those of release 2.0.
+
+``make scan-shift-eco`` runs the bench on the ECO top with
+``flow/psu_cmd_done/used_spares.txt`` and writes the scan description of the
+ECO top to ``build/checks/psu_cmd_done/scan_chains.rst``. The release 2.1
+edit splices three spare flops into chain 11 (``pclk``) between
+``u_apb_regs.u_sync.sync_q[1]`` and ``u_apb_regs.snap_stray_beats_q[1]``,
+so that chain grows from 190 to 193 flops and now inverts. The target reads
+``build/psu_cmd_done/final.v``, and ``ECO_STAGE=edit`` reads the netlist
+that the edit writes before routing.
+
+Bad inputs:
+
+- ``tests/cases/checks/scan_spares.v``, a chain through a used spare flop
+  beside an unused group, without the list (the spare is on a chain
+  unlisted), with ``scan_spares_off_chain.txt`` (a listed flop is on no
+  chain) and with ``scan_spares_unknown.txt`` (a listed flop is not in the
+  netlist). With ``scan_spares_used.txt`` the case must pass
+  (``make scan-shift-spares-bad``).
+- The ECO netlist without the list, and with the list plus
+  ``spare_g02_sdfhx1_0``, which the edit left off the chains
+  (``make scan-shift-eco-bad``).
 
 Equivalence
 -----------
@@ -273,6 +313,56 @@ The scan checks (``check_floorplan.py``'s chain trace and ``scan-shift``)
 leave the spare flops out by their prefix, since the plan keeps them off the
 chains; this check holds their ties and clock instead.
 
+After an ECO
+~~~~~~~~~~~~
+
+``--used FILE`` gives the ECO's list of used spares (instance name first on
+a line, then its use). A used spare keeps its place and master, so the
+groups, clocks and placement are checked as before. The check then prints a
+``USED`` line with each used spare's use, and it fails when:
+
+- a listed name is not a cell of a planned group, is a tie cell, or is
+  listed twice;
+- an input of a used spare is floating or on a net driven by a tie cell;
+- an output of a used spare drives no other pin;
+- a spare that is not listed has lost a tie or drives a net, as above.
+
+The rest is reported and fails nothing, because it follows from the cells
+that the edit took:
+
+- ``FREE`` lines count the cells left of each kind that the edit used, out of
+  the plan's;
+- for each unit of the plan, the reach to the nearest group that is still
+  complete (no cell used), and to the nearest group that still has a free
+  cell of each kind that the edit used. A kind's line is left out where its
+  groups are the complete ones. Only groups on the unit's own clock count,
+  as before. A figure within the unit's reach is printed as ``MET``, one
+  beyond it as ``MISS``, and the result line gives the number of misses.
+
+The used spare flops are not counted as registers of their unit.
+
+``make check-spares-eco`` runs it on the ECO top. On the edited DEF of
+release 2.1 (16 spares used in groups 0 to 2, all on ``pclk``) it passes,
+and the APB register file's reach to a complete group is 31.43 um (groups 3
+and 4) against 40 um, with no miss.
+
+Bad inputs, generated by ``make_cases.py`` with two groups on ``clk`` and
+``plan_used.txt``: ``used_tied.def`` (an input of a used NAND2 still on its
+tie net), ``used_untied.def`` (an unlisted NOR2 with an input on a signal
+net), ``used_open.def`` (a used flop that drives nothing) and
+``used_unknown.txt`` (a NAND4, which no group holds) must fail on those
+items. ``used_good.def`` must pass with a ``MISS`` line for the complete
+group, since its only complete group is beyond the unit's reach
+(``make check-spares-eco-bad``).
+
+The spare-cell map of the ECO top (``make spare-map-eco``) is written by the
+same script as the released top's, with ``USED_SPARES`` naming the list. It
+then has a last column ``use``, with the use from the list or ``free``.
+Without ``USED_SPARES`` the maps are byte for byte those of release 2.0. A
+listed name that is not a spare of the layout stops the script before the
+map is written, which ``make spare-map-eco-bad`` checks on the released
+top.
+
 Bad inputs: ``tests/cases/checks/spares/short.def`` (a group without its
 NAND3) and ``floating.def`` (one NOR2 input left floating) must fail, and
 ``good.def`` must pass (``make check-spares-bad``). The three DEFs are
@@ -287,6 +377,43 @@ each pin's direction, use, layers and rectangles. Obstructions may differ.
 ``make compare-lef LEF_BEFORE=DIR`` runs it on both levels. The bad input
 ``tests/cases/checks/tile_moved_pin.lef`` moves one pin of ``tile.lef`` up
 by 0.2 um and must fail (``make check-compare-lef-bad``).
+
+Masks of an ECO
+---------------
+
+A metal-only ECO must leave every base layer as it was.
+``scripts/compare_gds_layers.py`` reads the released top's GDS and the ECO
+top's with KLayout's Python module (``PYTHON_EXE``) and fails when:
+
+- an instance that the top places with a name (a standard cell, SRAM or
+  tile) is new, gone, or placed with another cell or transformation, or an
+  unnamed instance that is not a via differs;
+- a cell below the top differs in its shapes on any layer or in its
+  instances, or is in one file only;
+- a shape of the top cell itself differs on a layer that is neither metal
+  nor via.
+
+Layer names come from the kit's KLayout layer properties. A layer whose name
+is ``Mn`` or ``Vn`` (any purpose, such as pin or label) is a metal or via
+layer. Every other layer, and any layer that the file does not name, is a
+base layer. The router's vias are cells placed without a name and holding
+metal and via shapes alone, so each via instance counts as shapes of the top
+on its layers. The script prints a table of the top's shapes for each layer
+and datatype (before, after, added, removed), and names the first
+differences when it fails. It takes about a minute on the full top.
+
+``make compare-masks`` compares ``build/psu/final.gds`` with
+``build/psu_cmd_done/final.gds``. Until the ECO top has its GDS, it was run
+on copies of the released top that ``make_cases.py --from`` had edited: an
+M2 box added and one power-grid via array removed passed (1 shape added,
+10,571 removed on M1, M2 and V1), and an Active box added to the top cell
+failed.
+
+Bad inputs: ``tests/cases/checks/masks/make_cases.py`` writes a small top to
+``build/checks/cases/masks`` and three edits of it that must fail (an
+instance moved by one site, an Active box in the top cell, a Gate box in a
+child cell) and one that must pass (an M2 box added and a via removed).
+No GDS is kept in the repository (``make compare-masks-bad``).
 
 Flow gate
 ---------
@@ -305,6 +432,9 @@ Tests of the checks
 -------------------
 
 ``make check-scripts`` runs each check on its bad input, which must fail with
-a ``CHECK`` line, and on its good input, which must pass. The inputs are in
+a ``CHECK`` line, and on its good input, which must pass. It also runs
+``scan-shift-spares-bad``, ``check-spares-eco-bad`` and
+``compare-masks-bad``. ``scan-shift-eco-bad`` and ``spare-map-eco-bad``
+need the built tops and are run by hand. The inputs are in
 ``tests/cases/checks``. Each is hand-written or generated by a script beside
 it, and each bad one says on its first line that it is deliberately bad.

@@ -15,11 +15,17 @@ class Report:
     def __init__(self):
         self.failed = 0
         self.items = 0
+        self.missed = 0
 
     def item(self, name, good, detail):
         print(f"{'PASS' if good else 'FAIL'} {name}: {detail}")
         self.failed += not good
         self.items += 1
+
+    # A figure against the plan that is reported and never fails the check.
+    def figure(self, name, good, detail):
+        print(f"{'MET' if good else 'MISS'} {name}: {detail}")
+        self.missed += not good
 
 
 def read_mix(path):
@@ -47,6 +53,20 @@ def read_plan(path):
     return units
 
 
+def read_used(path):
+    used = {}
+    for number, line in enumerate(open(path), 1):
+        words = line.split('#')[0].split(None, 1)
+        if not words:
+            continue
+        if words[0] in used:
+            raise ValueError(f'{path} line {number}: {words[0]} is listed twice')
+        used[words[0]] = words[1].strip() if len(words) > 1 else ''
+    if not used:
+        raise ValueError(f'{path} lists no spare cell')
+    return used
+
+
 def kind_of(master):
     return master.split('_')[0].lower()
 
@@ -62,10 +82,12 @@ def main():
     parser.add_argument('--lef', nargs='+', required=True)
     parser.add_argument('--plan', required=True, help="the level's spare plan (flow/LEVEL/spares.txt)")
     parser.add_argument('--mix', required=True, help='the mix of a group (flow/common/spare_group.txt)')
+    parser.add_argument('--used', help='spare cells that an ECO uses, one instance name and its use a line')
     parser.add_argument('--name', default='spares')
     arguments = parser.parse_args()
 
-    for path in [arguments.def_file, arguments.plan, arguments.mix] + arguments.lef:
+    for path in [arguments.def_file, arguments.plan, arguments.mix] + arguments.lef + \
+            ([arguments.used] if arguments.used else []):
         if not os.path.exists(path):
             fail(arguments.name, f'{path} is missing')
     try:
@@ -73,6 +95,7 @@ def main():
         design = read_def(arguments.def_file)
         mix = read_mix(arguments.mix)
         units = read_plan(arguments.plan)
+        used = read_used(arguments.used) if arguments.used else {}
     except (OSError, ValueError, AttributeError, IndexError) as error:
         fail(arguments.name, f'cannot read the inputs: {error}')
     if not mix or not units:
@@ -137,6 +160,25 @@ def main():
     report.item('spare groups', not problems,
                 '; '.join(problems[:6]) or f'{len(groups)} groups of {len(expected)} cells, as planned')
 
+    # USED SPARES
+    # A used spare keeps its place and master, so the groups above are
+    # still complete. What is left for a later edit is the plan's mix minus
+    # the used cells.
+    member_of_name = {}
+    for number, members in groups.items():
+        for member, component in members.items():
+            member_of_name[plain(component)] = (number, member, component)
+    used_cells = {}
+    used_problems = []
+    for text in used:
+        found = member_of_name.get(text)
+        if found is None:
+            used_problems.append(f'{text} is not a spare cell of the plan in {arguments.def_file}')
+        elif found[1] in tie_of_row.values():
+            used_problems.append(f'{text} is a tie cell')
+        else:
+            used_cells[found[2]] = found[:2]
+
     # CONNECTIONS
     pin_net = {}
     for net, connections in design['nets'].items():
@@ -145,6 +187,11 @@ def main():
 
     def direction(component, pin):
         return macros[components[component]['master']]['pins'].get(pin)
+
+    tie_masters = {master for master in macros if master.startswith('TIE')}
+    tied_nets = {net for net, connections in design['nets'].items()
+                if any(component != 'PIN' and components[component]['master'] in tie_masters
+                       for component, _ in connections)}
 
     def drivers(net):
         found = []
@@ -204,6 +251,8 @@ def main():
             master = components[component]['master']
             for pin, way in macros[master]['pins'].items():
                 net = pin_net.get((component, pin))
+                if component in used_cells and pin != 'CLK':
+                    continue
                 if way == 'OUTPUT':
                     if net is not None and len(design['nets'][net]) > 1:
                         output_problems.append(f'{plain(component)}/{pin} drives {net}')
@@ -227,11 +276,30 @@ def main():
                     tie_problems.append(f'{plain(component)}/{pin} is on {net}, not its row\'s tie')
                 else:
                     tied_counted += 1
+    for component in sorted(used_cells, key=plain):
+        master = components[component]['master']
+        detail = used[plain(component)] or 'no use given'
+        print(f'USED {plain(component)} ({master.split("_")[0]}): {detail}')
+        for pin, way in macros[master]['pins'].items():
+            net = pin_net.get((component, pin))
+            if way == 'OUTPUT' and (net is None or len(design['nets'][net]) < 2):
+                used_problems.append(f'{plain(component)}/{pin} drives nothing')
+            elif way == 'INPUT' and net is None:
+                used_problems.append(f'{plain(component)}/{pin} is floating')
+            elif way == 'INPUT' and net in tied_nets:
+                used_problems.append(f'{plain(component)}/{pin} is on the tie net {net}')
+    if arguments.used:
+        report.item('spare used', not used_problems,
+                    '; '.join(used_problems[:5]) + (f' ({len(used_problems)} in all)' if used_problems else '')
+                    or f'{len(used_cells)} spares from {arguments.used}, every input on a signal net '
+                    f'and every output driving one')
     report.item('spare ties', not tie_problems,
                 '; '.join(tie_problems[:5]) + (f' ({len(tie_problems)} in all)' if tie_problems else '')
-                or f'{tied_counted} inputs, each on its own row\'s tie net, which reaches nothing else')
+                or f'{tied_counted} inputs, each on its own row\'s tie net, which reaches nothing else'
+                + (', on every spare not used' if arguments.used else ''))
     report.item('spare outputs', not output_problems,
-                '; '.join(output_problems[:5]) or 'no spare output is connected')
+                '; '.join(output_problems[:5])
+                or ('no output of a spare not used is connected' if arguments.used else 'no spare output is connected'))
     report.item('spare clocks', not clock_problems,
                 '; '.join(clock_problems[:5]) or f'{clock_counted} flop clocks reach their unit\'s clock port through buffers')
 
@@ -278,6 +346,36 @@ def main():
         for unit in units:
             if fnmatch.fnmatchcase(text, unit['pattern']):
                 registers_of.setdefault(unit['name'], []).append((text, entry))
+
+    def reach(registers, centres):
+        worst = 0.0
+        farthest = ''
+        for text, entry in registers:
+            if entry['place'] is None:
+                return float('inf'), f'{text} (not placed)'
+            box = box_of(entry, macros)
+            x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+            nearest = min(abs(x - gx) + abs(y - gy) for gx, gy in centres)
+            if nearest > worst:
+                worst = nearest
+                farthest = f'{text} ({x:.1f}, {y:.1f})'
+        return worst, farthest
+
+    # After an ECO the reach is a consequence of the edit, so it is
+    # reported against the plan's limit and fails nothing.
+    used_members = set(used_cells.values())
+    used_groups = {number for number, _ in used_members}
+    used_masters = []
+    for _, master, _ in mix:
+        if any(expected[member] == master for _, member in used_cells.values()) and master not in used_masters:
+            used_masters.append(master)
+    for master in used_masters:
+        planned_cells = [(number, member) for number, members in groups.items() for member in members
+                         if expected.get(member) == master]
+        taken = sorted({f'g{number:02d}' for number, member in used_cells.values() if expected[member] == master})
+        free = sum(1 for number, member in planned_cells if (number, member) not in used_members)
+        print(f"FREE {master.split('_')[0]}: {free} of {len(planned_cells)}, used in {', '.join(taken)}")
+
     for unit in units:
         registers = registers_of.get(unit['name'], [])
         if not registers:
@@ -285,31 +383,45 @@ def main():
             continue
         # Only a group on the unit's own clock serves it: a flop of another
         # clock would make a new crossing.
-        centres = [centre for number, centre in complete.items() if clock_of_group.get(number) == unit['clock']]
-        if not centres:
-            report.item(f"reach {unit['name']}", False, f"no complete group on {unit['clock']}")
+        on_clock = [number for number in complete if clock_of_group.get(number) == unit['clock']]
+        if not arguments.used:
+            centres = [complete[number] for number in on_clock]
+            if not centres:
+                report.item(f"reach {unit['name']}", False, f"no complete group on {unit['clock']}")
+                continue
+            worst, farthest = reach(registers, centres)
+            report.item(f"reach {unit['name']}", worst <= unit['reach'],
+                        f"{worst:.2f} um against {unit['reach']:g} um over {len(registers)} registers on "
+                        f"{unit['clock']}, "
+                        f"farthest {farthest}")
             continue
-        worst = 0.0
-        farthest = ''
-        for text, entry in registers:
-            if entry['place'] is None:
-                worst = float('inf')
-                farthest = f'{text} (not placed)'
-                break
-            box = box_of(entry, macros)
-            x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
-            nearest = min(abs(x - gx) + abs(y - gy) for gx, gy in centres)
-            if nearest > worst:
-                worst = nearest
-                farthest = f'{text} ({x:.1f}, {y:.1f})'
-        report.item(f"reach {unit['name']}", worst <= unit['reach'],
-                    f"{worst:.2f} um against {unit['reach']:g} um over {len(registers)} registers on "
-                    f"{unit['clock']}, "
-                    f"farthest {farthest}")
+        targets = [('complete group', [number for number in on_clock if number not in used_groups])]
+        for master in used_masters:
+            targets.append((f"free {master.split('_')[0]}",
+                            [number for number in on_clock
+                             if any(expected[member] == master and (number, member) not in used_members
+                                    for member in groups[number])]))
+        # A kind's line is left out where its groups are the complete ones.
+        for label, numbers in targets:
+            if label != 'complete group' and numbers == targets[0][1]:
+                continue
+            name = f"reach {unit['name']} to a {label}"
+            if not numbers:
+                report.figure(name, False, f"none left on {unit['clock']}")
+                continue
+            worst, farthest = reach(registers, [complete[number] for number in numbers])
+            report.figure(name, worst <= unit['reach'],
+                          f"{worst:.2f} um against {unit['reach']:g} um over {len(registers)} registers, "
+                          f"{len(numbers)} group{'s' if len(numbers) > 1 else ''} on {unit['clock']}, "
+                          f"farthest {farthest}")
 
     if report.failed:
         fail(arguments.name, f'{report.failed} of {report.items} items failed')
-    print(f'CHECK {arguments.name} PASS {len(groups)} groups, {report.items} items')
+    if arguments.used:
+        print(f'CHECK {arguments.name} PASS {len(groups)} groups, {report.items} items, {len(used_cells)} used spares, '
+              f'{report.missed} reach figures over the plan\'s limit reported')
+    else:
+        print(f'CHECK {arguments.name} PASS {len(groups)} groups, {report.items} items')
 
 
 if __name__ == '__main__':

@@ -4,7 +4,7 @@ import re
 import sys
 
 from netlist import Flat, NetlistError, read_modules
-from scan_harness import BUFFER, INVERTER, SCAN_FLOP, SPARE, trace
+from scan_harness import BUFFER, SPARE, check_spares_on_chains, read_used_spares, scan_flops_of, trace
 
 CLOCK_GATE = re.compile(r"^ICG")
 CLOCK_INVERTER = re.compile(r"^(INV|CKINV)")
@@ -122,6 +122,8 @@ def main():
     parser.add_argument("--scan-in", default="scan_in")
     parser.add_argument("--scan-out", default="scan_out")
     parser.add_argument("--shift-sdc", required=True, help="the level's shift constraints")
+    parser.add_argument("--used-spares", help="spare cells that an ECO uses, one instance name first on a line; "
+                        "their flops count as scan flops")
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
 
@@ -152,8 +154,9 @@ def main():
                     raise NetlistError(f"a clock net is reached from both {clock_of[net]} and {clock}")
                 clock_of[net] = clock
         enable = spread(loads, flat, flat.find(flat.top_nets[args.scan_enable]), False)
-        scan_flops = [(path, pins) for path, master, pins in flat.cells
-                      if SCAN_FLOP.match(master) and not SPARE.search(path)]
+        used = read_used_spares(args.used_spares) if args.used_spares else {}
+        chain_members = scan_flops_of(flat, used)
+        scan_flops = [(path, pins) for path, master, pins in flat.cells if path in chain_members]
         gates = [(path, pins) for path, master, pins in flat.cells if CLOCK_GATE.match(master)]
         for kind, cells, pin in (("scan flop", scan_flops, "SE"), ("clock gate", gates, "SE")):
             for path, pins in cells:
@@ -164,7 +167,7 @@ def main():
         # CHAINS
         chain_outs = {flat.find(flat.top_nets[bit]): bit for bit in top.bits(args.scan_out)}
         chains = []
-        flop_pins = dict(scan_flops)
+        flop_pins = {path: pins for path, _, pins in flat.cells}
         for bit in sorted(top.bits(args.scan_in), key=index_of):
             flops, end, inverted = trace(flat, flat.find(flat.top_nets[bit]), chain_outs)
             if not flops:
@@ -177,6 +180,11 @@ def main():
             chains.append((bit, end, clocks.pop(), flops, inverted))
     except (OSError, NetlistError, KeyError, ValueError, IndexError) as error:
         return fail(f"cannot trace the chains: {error}")
+
+    try:
+        check_spares_on_chains({bit: flops for bit, _, _, flops, _ in chains}, chain_members)
+    except NetlistError as error:
+        return fail(str(error))
 
     in_chains = sum(len(flops) for _, _, _, flops, _ in chains)
     if in_chains != len(scan_flops):
@@ -206,6 +214,16 @@ def main():
         f"included. They were traced through the routed netlists {sources}. Chain n runs from "
         f"``{args.scan_in}[n]`` to ``{args.scan_out}[n]`` and stays within one clock domain.",
         "",
+    ]
+    spares = sorted(flop for flop in chain_members if SPARE.search(flop))
+    if spares:
+        lines += [
+            f"The count includes {len(spares)} spare flops that an ECO has put to use "
+            f"({', '.join(f'``{flop}``' for flop in spares)}), as listed in ``{args.used_spares}``. "
+            "The other spare flops are left off the chains.",
+            "",
+        ]
+    lines += [
         table(("chain", "scan in", "scan out", "clock", "flops", "inverts"), chain_rows),
         "",
         "A chain of L flops shows at its scan output the bit shifted in L rising edges earlier. The "

@@ -13,6 +13,52 @@ BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 
 
+def read_used_spares(path):
+    """Spare cells that an ECO has put to use, by instance name, with what each now does."""
+    used = {}
+    with open(path) as listing:
+        for number, line in enumerate(listing, 1):
+            words = line.split("#")[0].split(None, 1)
+            if not words:
+                continue
+            if not SPARE.search(words[0]):
+                raise NetlistError(f"{path} line {number}: {words[0]} is not a spare cell")
+            if words[0] in used:
+                raise NetlistError(f"{path} line {number}: {words[0]} is listed twice")
+            used[words[0]] = words[1].strip() if len(words) > 1 else ""
+    if not used:
+        raise NetlistError(f"{path} lists no spare cell")
+    return used
+
+
+def scan_flops_of(flat, used):
+    """Scan flops that must be on a chain: all but the spares that no ECO uses."""
+    found = set()
+    names = set()
+    for path, master, _ in flat.cells:
+        names.add(path)
+        if SCAN_FLOP.match(master) and (not SPARE.search(path) or path in used):
+            found.add(path)
+    missing = sorted(set(used) - names)
+    if missing:
+        raise NetlistError(f"the used spare {missing[0]} is not in the netlist"
+                           + (f" ({len(missing)} in all)" if len(missing) > 1 else ""))
+    return found
+
+
+def check_spares_on_chains(chains, scan_flops):
+    """Fails on a spare flop that is on a chain unlisted, and on a listed one that is not."""
+    chained = set()
+    for bit, flops in chains.items():
+        for flop in flops:
+            if SPARE.search(flop) and flop not in scan_flops:
+                raise NetlistError(f"the spare flop {flop} is on the chain from {bit} but is not listed as used")
+            chained.add(flop)
+    off_chain = sorted(flop for flop in scan_flops if SPARE.search(flop) and flop not in chained)
+    if off_chain:
+        raise NetlistError(f"the used spare flop {off_chain[0]} is on no chain")
+
+
 def trace(flat, chain_in, chain_outs):
     """Flops of one chain in shift order, and the inversions between its ports."""
     loads = {}
@@ -135,6 +181,8 @@ def main():
     parser.add_argument("--scan-in", default="scan_in")
     parser.add_argument("--scan-out", default="scan_out")
     parser.add_argument("--lengths", help="the flow's report of chain lengths, one 'PORT LENGTH' a line")
+    parser.add_argument("--used-spares", help="spare cells that an ECO uses, one instance name first on a line; "
+                        "their flops count as scan flops")
     parser.add_argument("--name", default="scan_shift")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("-o", "--output", required=True)
@@ -154,9 +202,12 @@ def main():
             if port not in top.directions:
                 raise NetlistError(f"{args.top} has no port {port}")
         chain_outs = {flat.find(flat.top_nets[bit]): bit for bit in outs}
+        used = read_used_spares(args.used_spares) if args.used_spares else {}
+        scan_flops = scan_flops_of(flat, used)
 
         # CHAINS
         chains = {}
+        traced = {}
         for bit in ins:
             flops, end, inverted = trace(flat, flat.find(flat.top_nets[bit]), chain_outs)
             if end != bit.replace(args.scan_in, args.scan_out, 1):
@@ -164,14 +215,17 @@ def main():
             if not flops:
                 raise NetlistError(f"the chain from {bit} holds no scan flop")
             chains[bit] = (len(flops), inverted)
+            traced[bit] = flops
     except (OSError, NetlistError, KeyError, ValueError, IndexError) as error:
         return fail(f"cannot trace the chains: {error}")
 
-    scan_flops = sum(1 for path, master, _ in flat.cells
-                     if SCAN_FLOP.match(master) and not SPARE.search(path))
+    try:
+        check_spares_on_chains(traced, scan_flops)
+    except NetlistError as error:
+        return fail(str(error))
     in_chains = sum(length for length, _ in chains.values())
-    if in_chains != scan_flops:
-        return fail(f"{in_chains} of {scan_flops} scan flops are on the chains")
+    if in_chains != len(scan_flops):
+        return fail(f"{in_chains} of {len(scan_flops)} scan flops are on the chains")
 
     if args.lengths:
         try:
@@ -210,8 +264,11 @@ def main():
         shortest=min(lengths), longest=max(lengths))
     with open(args.output, "w") as harness:
         harness.write(text)
+    spares = sum(1 for flop in scan_flops if SPARE.search(flop))
     print(f"{args.name}: {len(order)} chains of {min(lengths)} to {max(lengths)} flops, "
           f"{sum(inverts)} inverting, harness in {args.output}")
+    if args.used_spares:
+        print(f"{args.name}: {spares} used spare flops on the chains, from {args.used_spares}")
     return 0
 
 

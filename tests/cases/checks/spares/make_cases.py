@@ -15,39 +15,49 @@ INPUTS = {'SDFHx1': ['D', 'SE', 'SI'], 'INVx2': ['A'], 'BUFx2': ['A'],
           'XOR2x2': ['A', 'B'], 'XNOR2x2': ['A', 'B']}
 
 
-def write(name, drop=None, float_pin=None, bad=''):
+def write(name, drop=None, float_pin=None, bad='', groups=((4320, 10800),), wiring=None):
+    wiring = wiring or {}
     components = []
-    nets = {'spare_g00_low0': ['( spare_g00_tielox1_0 L )'], 'spare_g00_low1': ['( spare_g00_tielox1_1 L )'],
-            'clk': ['( PIN clk )', '( clkbuf A )'], 'clk_leaf': ['( clkbuf Y )']}
-    counts = {}
-    x = {0: 4320, 1: 4320}
-    for line in open(MIX):
-        words = line.split('#')[0].split()
-        if not words:
-            continue
-        row, master, count = int(words[0]), words[1], int(words[2])
-        base = master.split('_')[0]
-        for _ in range(count):
-            index = counts.get(base, 0)
-            counts[base] = index + 1
-            cell = f'spare_g00_{base.lower()}_{index}'
-            y = 10800 + row * 270
-            orient = 'N' if row == 0 else 'FS'
-            placed_x = x[row]
-            x[row] += WIDTH[base]
-            if cell == drop:
+    nets = {}
+    for number in range(len(groups)):
+        for row in (0, 1):
+            nets[f'spare_g{number:02d}_low{row}'] = [f'( spare_g{number:02d}_tielox1_{row} L )']
+    nets.update({'clk': ['( PIN clk )', '( clkbuf A )'], 'clk_leaf': ['( clkbuf Y )']})
+    for number, (origin_x, origin_y) in enumerate(groups):
+        counts = {}
+        x = {0: origin_x, 1: origin_x}
+        for line in open(MIX):
+            words = line.split('#')[0].split()
+            if not words:
                 continue
-            components.append(f'    - {cell} {master} + FIXED ( {placed_x} {y} ) {orient} ;')
-            if base == 'SDFHx1':
-                nets['clk_leaf'].append(f'( {cell} CLK )')
-            for pin in INPUTS.get(base, []):
-                if (cell, pin) == float_pin:
+            row, master, count = int(words[0]), words[1], int(words[2])
+            base = master.split('_')[0]
+            for _ in range(count):
+                index = counts.get(base, 0)
+                counts[base] = index + 1
+                cell = f'spare_g{number:02d}_{base.lower()}_{index}'
+                y = origin_y + row * 270
+                orient = 'N' if row == 0 else 'FS'
+                placed_x = x[row]
+                x[row] += WIDTH[base]
+                if cell == drop:
                     continue
-                nets[f'spare_g00_low{row}'].append(f'( {cell} {pin} )')
+                components.append(f'    - {cell} {master} + FIXED ( {placed_x} {y} ) {orient} ;')
+                if base == 'SDFHx1':
+                    nets['clk_leaf'].append(f'( {cell} CLK )')
+                for pin in INPUTS.get(base, []):
+                    if (cell, pin) == float_pin:
+                        continue
+                    net = wiring.get((cell, pin), f'spare_g{number:02d}_low{row}')
+                    nets.setdefault(net, []).append(f'( {cell} {pin} )')
     components.append('    - clkbuf BUFx4_ASAP7_75t_L + PLACED ( 2160 8100 ) N ;')
     for index, place in enumerate([(1080, 12960), (8640, 8640)]):
         components.append(f'    - u_a.r{index} SDFHx1_ASAP7_75t_L + PLACED ( {place[0]} {place[1]} ) N ;')
         nets['clk_leaf'].append(f'( u_a.r{index} CLK )')
+    # Outputs and register pins of an edit, after the inputs above.
+    for (cell, pin), net in wiring.items():
+        if cell.startswith('u_a.') or pin in ('QN', 'Y'):
+            nets.setdefault(net, []).append(f'( {cell} {pin} )')
     lines = ['VERSION 5.8 ;', 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', f'DESIGN {name} ;',
              'UNITS DISTANCE MICRONS 1000 ;', 'DIEAREA ( 0 0 ) ( 21600 21600 ) ;',
              f'COMPONENTS {len(components)} ;', *components, 'END COMPONENTS',
@@ -64,3 +74,24 @@ def write(name, drop=None, float_pin=None, bad=''):
 write('good')
 write('short', drop='spare_g00_nand3x1_0', bad='the group misses its NAND3')
 write('floating', float_pin=('spare_g00_nor2x1_1', 'B'), bad='input B of a NOR2 is floating')
+
+# USED SPARES
+# Two groups on clk for plan_used.txt: g00 beside the registers and g01 in
+# the far corner. The edit of used.txt takes a flop and a NAND2 of g00, so
+# the nearest complete group is g01, beyond the unit's reach.
+GROUPS = ((4320, 10800), (12960, 18900))
+EDIT = {('u_a.r0', 'QN'): 'eco_a', ('u_a.r1', 'QN'): 'eco_b',
+        ('spare_g00_nand2x1_0', 'A'): 'eco_a', ('spare_g00_nand2x1_0', 'B'): 'eco_b',
+        ('spare_g00_nand2x1_0', 'Y'): 'eco_nand',
+        ('spare_g00_sdfhx1_0', 'D'): 'eco_nand', ('spare_g00_sdfhx1_0', 'SE'): 'eco_b',
+        ('spare_g00_sdfhx1_0', 'SI'): 'eco_a', ('spare_g00_sdfhx1_0', 'QN'): 'eco_q',
+        ('u_a.r1', 'D'): 'eco_q'}
+write('used_good', groups=GROUPS, wiring=EDIT)
+write('used_tied', groups=GROUPS,
+      wiring={key: net for key, net in EDIT.items() if key != ('spare_g00_nand2x1_0', 'B')},
+      bad='input B of the used NAND2 is still on its tie net')
+write('used_untied', groups=GROUPS, wiring={**EDIT, ('spare_g01_nor2x1_0', 'A'): 'eco_a'},
+      bad='input A of spare_g01_nor2x1_0, which used.txt does not list, is on a signal net')
+write('used_open', groups=GROUPS,
+      wiring={key: net for key, net in EDIT.items() if key not in (('spare_g00_sdfhx1_0', 'QN'), ('u_a.r1', 'D'))},
+      bad='the used flop drives nothing')
