@@ -89,3 +89,10 @@ spare-map-eco-bad:
 		&& [ ! -e $(SPARE_MAP_BAD)/reports/spare_map.tsv ]; then \
 		echo "spare_map_unknown: FAIL as expected: $$(grep -m 1 'is not a spare cell' $(SPARE_MAP_BAD)/spare_map.log)"; \
 	else tail -n 20 $(SPARE_MAP_BAD)/spare_map.log; echo "spare_map_unknown: FAIL expected"; exit 1; fi
+
+# FOUR-STATE RESET CHECK
+# As xcheck-top, with the ECO's netlist and the tile's.
+.PHONY: xcheck-eco
+
+xcheck-eco: $(CHECKS)/$(ECO_NAME)/netlist_sim.v $(CHECKS)/psu_tile/netlist_sim.v | $(ECO_SRC)/design.json
+	@$(call xcheck_run,$(firstword $(ECO_RTL)) $(SIM_MODELS) $^ $(CELL_MODELS),eco)
