@@ -138,8 +138,11 @@ mask_compare = test -n "$(GDS_PYTHON)" || { echo "CHECK $(1) FAIL PYTHON_EXE mus
 		exit 1; }; \
 	$(GDS_PYTHON) scripts/compare_gds_layers.py $(2) $(3) --layers $(LAYER_PROPERTIES) --name $(1)
 
+# The table is also kept as the hand-off's mask list.
 compare-masks: $(ECO_GDS_BEFORE) $(ECO_GDS)
-	@$(call mask_compare,masks_$(ECO_NAME),$(ECO_GDS_BEFORE),$(ECO_GDS))
+	@mkdir -p $(ECO_DIR)/reports
+	@$(call mask_compare,masks_$(ECO_NAME),$(ECO_GDS_BEFORE),$(ECO_GDS)) > $(ECO_DIR)/reports/mask_layers.txt; \
+	status=$$?; cat $(ECO_DIR)/reports/mask_layers.txt; exit $$status
 
 # The cases are written by their generator, since no GDS is kept in the
 # repository.
@@ -153,3 +156,23 @@ compare-masks-bad:
 		$(MASK_CASES)/base_shape.gds))
 	@$(call check_case,masks_cell_changed,FAIL,$(call mask_compare,masks_case,$(MASK_CASES)/base.gds,\
 		$(MASK_CASES)/cell_changed.gds))
+
+# FLOORPLAN
+# The floorplan check on the ECO top's finished DEF, with the used spare
+# flops on chain 11. Utilization is a placement figure, and the placement is
+# the 2.0 top's, which [frozen] base_layers holds, so it is left out here.
+# The bad input is the same DEF without the list of used spares: chain 11
+# then holds three flops that the check does not count.
+floorplan_eco = $(PYTHON) scripts/check_floorplan.py psu --def $(ECO_DIR)/final.def --no-utilization
+
+.PHONY: check-floorplan-eco check-floorplan-eco-bad
+
+check-floorplan-eco: $(ECO_DIR)/final.odb
+	@$(floorplan_eco) --used-spares $(ECO_USED_SPARES)
+
+check-floorplan-eco-bad: $(ECO_DIR)/final.odb
+	@mkdir -p $(CHECKS)/cases
+	@$(floorplan_eco) > $(CHECKS)/cases/floorplan_eco_unlisted.log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && grep -q '^FAIL scan chains: -3 of' $(CHECKS)/cases/floorplan_eco_unlisted.log; then \
+		echo "floorplan_eco_unlisted: FAIL as expected: $$(grep -m 1 '^FAIL scan' $(CHECKS)/cases/floorplan_eco_unlisted.log)"; \
+	else cat $(CHECKS)/cases/floorplan_eco_unlisted.log; echo "floorplan_eco_unlisted: FAIL expected"; exit 1; fi

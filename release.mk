@@ -1,14 +1,16 @@
 # RELEASE
-# The whole sign-off of the tile and the top, and the hand-off package.
-# Neither runs in CI: sign-off takes about 5 minutes for the tile and 15 for
-# the top.
+# The whole sign-off of the tile, the 2.0 top and the ECO top of revision
+# 0x03, and the hand-off package. Neither runs in CI: sign-off takes about 5
+# minutes for the tile and 25 for each top.
 .PHONY: signoff handoff check-handoff-bad
 
 SIGNOFF_DIR = $(BUILD)/signoff
-SIGNOFF_LEVELS = psu_tile psu
-RELEASE_BUILD = tile top
+SIGNOFF_LEVELS = psu_tile psu $(ECO_NAME)
+RELEASE_BUILD = tile top eco eco-source flat-timing-eco
 RELEASE_SCRIPTS = intertile-nets cell-mix-tile cell-mix-top array-skew scan-shift-tile scan-shift-top \
-	xcheck-rtl xcheck-top equiv-tile equiv-top ir-sum flat-compare flat-signoff check-views-top check-spares
+	xcheck-rtl xcheck-top equiv-tile equiv-top ir-sum flat-compare flat-signoff check-views-top check-spares \
+	intertile-nets-eco cell-mix-eco array-skew-eco scan-shift-eco xcheck-eco equiv-eco ir-sum-eco \
+	flat-compare-eco flat-signoff-$(ECO_NAME) check-views-eco check-spares-eco check-floorplan-eco compare-masks
 
 # SIGNOFF_FLAGS=--record adds each run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS =
@@ -19,8 +21,8 @@ RELEASE_MAKE = $(MAKE) --no-print-directory
 
 # SIGN-OFF
 # Everything runs even after a failure. The tile's run comes first, because
-# the top's levels check reads the tile's report in its folder, and ir-sum
-# reads it with the top's. The own scripts run after all the
+# each top's levels check reads the tile's report in its folder, and ir-sum
+# and ir-sum-eco read it with their top's. The own scripts run after all the
 # sign-offs, since the views and the flat comparisons read their results.
 # Each level's verdict is the last line of its log.
 signoff:
@@ -54,16 +56,24 @@ signoff:
 # Written to build/handoff from the signed-off layouts, with its manifest
 # also in runs/. HANDOFF_FLAGS=--allow-open writes it from runs that are not
 # PASS, with their verdicts in the manifest. It holds the spare-cell map of
-# each level, written from its finished database.
+# each level, written from its finished database. Release 2.1 holds the tile
+# of 2.0 and the ECO top of revision 0x03, still named psu in the package,
+# with the list of its changed masks. Release 2.0 is written with
+# HANDOFF_RELEASE=2.0 HANDOFF_TOP=psu HANDOFF_VIEWS_CHECK=check-views-top
+# HANDOFF_INTERTILE=intertile-nets HANDOFF_ECO=.
 HANDOFF_FLAGS =
-HANDOFF_RELEASE = 2.0
-HANDOFF_TOP = psu
-HANDOFF_VIEWS_CHECK = check-views-top
-HANDOFF_INTERTILE = intertile-nets
+HANDOFF_RELEASE = 2.1
+HANDOFF_TOP = $(ECO_NAME)
+HANDOFF_VIEWS_CHECK = check-views-eco
+HANDOFF_INTERTILE = intertile-nets-eco
+HANDOFF_ECO = --used-spares $(ECO_USED_SPARES) --mask-list $(ECO_DIR)/reports/mask_layers.txt
 
-handoff: spare-maps
+handoff:
+	$(RELEASE_MAKE) spare-maps $(if $(HANDOFF_ECO),spare-map-eco)
+	@test -z "$(HANDOFF_ECO)" || test -f $(ECO_DIR)/reports/mask_layers.txt \
+		|| { echo "no $(ECO_DIR)/reports/mask_layers.txt: run make compare-masks (make signoff runs it)"; exit 1; }
 	$(PYTHON) scripts/handoff.py --build $(BUILD) --release $(HANDOFF_RELEASE) \
-		--top-build $(HANDOFF_TOP) --top-signoff $(HANDOFF_TOP) $(HANDOFF_FLAGS) \
+		--top-build $(HANDOFF_TOP) --top-signoff $(HANDOFF_TOP) $(HANDOFF_FLAGS) $(HANDOFF_ECO) \
 		--views-check "$(RELEASE_MAKE) BUILD=$(BUILD) $(HANDOFF_VIEWS_CHECK)" \
 		--intertile "$(RELEASE_MAKE) BUILD=$(BUILD) $(HANDOFF_INTERTILE)"
 

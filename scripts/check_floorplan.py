@@ -275,7 +275,7 @@ def check_keep_outs(report, level, design, macros):
                 else f"{len(design['blockages'])} hard blockages are empty")
 
 
-def check_scan(report, level, design, macros):
+def check_scan(report, level, design, macros, used_spares=frozenset()):
     pin_net = {}
     loads = {}
     ports = {}
@@ -288,8 +288,10 @@ def check_scan(report, level, design, macros):
                 loads.setdefault(net, []).append((component, pin))
 
     # Spare flops stay outside the chains by plan; check_spares.py holds them.
+    # Those that an ECO put on a chain are listed as used.
     flops = [name for name, entry in design['components'].items()
-             if entry['master'].startswith('SDF') and not plain(name).startswith('spare_g')]
+             if entry['master'].startswith('SDF') and
+             (not plain(name).startswith('spare_g') or plain(name) in used_spares)]
     loose = [plain(name) for name in flops if (name, 'SI') not in pin_net]
     tied = []
     for name in flops:
@@ -388,7 +390,21 @@ def main():
     parser.add_argument('level', choices=['psu_tile', 'psu'])
     parser.add_argument('--def', dest='def_file')
     parser.add_argument('--build', default='build')
+    parser.add_argument('--used-spares', help="spares that an ECO uses, one a line in the first column")
+    parser.add_argument('--no-utilization', action='store_true',
+                        help="for a finished layout whose placement is an earlier release's")
     arguments = parser.parse_args()
+
+    used_spares = set()
+    if arguments.used_spares:
+        if not os.path.exists(arguments.used_spares):
+            sys.exit(f'FAIL {arguments.level}: {arguments.used_spares} is missing')
+        for line in open(arguments.used_spares):
+            words = line.split('#')[0].split()
+            if words:
+                used_spares.add(words[0])
+        if not used_spares:
+            sys.exit(f'FAIL {arguments.level}: {arguments.used_spares} names no spare')
 
     level = arguments.level
     def_file = arguments.def_file or f'{arguments.build}/{level}/place.def'
@@ -411,11 +427,14 @@ def main():
 
     print(f'{level}: {def_file}')
     report = Report()
-    check_utilization(report, level, design, macros, utilization)
+    if arguments.no_utilization:
+        print('utilization not checked: the placement is that of the layout the ECO started from')
+    else:
+        check_utilization(report, level, design, macros, utilization)
     check_pins(report, level, design)
     check_macros(report, level, design, macros)
     check_keep_outs(report, level, design, macros)
-    check_scan(report, level, design, macros)
+    check_scan(report, level, design, macros, used_spares)
     check_layers(report, design, layers, routing)
     if report.failed:
         sys.exit(f'FAIL {level}: {report.failed} checks failed')

@@ -86,11 +86,13 @@ def check_spare_map(path, level):
     rows = 0
     with open(path) as text:
         lines = [line.rstrip("\n") for line in text if not line.startswith("#")]
-    if not lines or lines[0].split("\t") != ["group", "cell", "master", "x_um", "y_um", "orient", "inputs"]:
+    header = ["group", "cell", "master", "x_um", "y_um", "orient", "inputs"]
+    if not lines or lines[0].split("\t") not in (header, header + ["use"]):
         raise HandoffError("no column header")
+    columns = len(lines[0].split("\t"))
     for line in lines[1:]:
         fields = line.split("\t")
-        if len(fields) != 7 or not fields[1].startswith("spare_g"):
+        if len(fields) != columns or not fields[1].startswith("spare_g"):
             raise HandoffError(f"cannot read the line {line!r}")
         float(fields[3]), float(fields[4])
         if ":open" in fields[6]:
@@ -98,6 +100,13 @@ def check_spare_map(path, level):
         rows += 1
     if rows == 0:
         raise HandoffError("lists no spare cell")
+
+
+def check_mask_list(path, level):
+    with open(path) as text:
+        results = [line for line in text if line.startswith("CHECK masks_")]
+    if len(results) != 1 or " PASS " not in results[0]:
+        raise HandoffError("no passing result line of the mask comparison")
 
 
 def check_gds(path, level):
@@ -568,6 +577,8 @@ def main():
     parser.add_argument("--top-signoff", default="psu", help="sign-off run of that layout")
     parser.add_argument("--views-check", default="make --no-print-directory check-views-top")
     parser.add_argument("--intertile", default="make --no-print-directory intertile-nets")
+    parser.add_argument("--used-spares", help="spares that an ECO of the top put to use, for the scan description")
+    parser.add_argument("--mask-list", help="layer comparison of an ECO top's GDS with its start's")
     args = parser.parse_args()
     build = args.build
     signoff_dir = args.signoff or os.path.join(build, "signoff")
@@ -636,6 +647,8 @@ def main():
         for mode in ("func", "shift"):
             parts.append((f"{level} constraints {mode}", level, f"constraints/{level}.{mode}.sdc",
                           f"{level}/{level}.{mode}.sdc", check_sdc, None))
+    if args.mask_list:
+        parts.append((f"{TOP} changed masks", TOP, args.mask_list, f"{TOP}/{TOP}_masks.txt", check_mask_list, None))
 
     # Every part that a sign-off run read must be the file that it read. The
     # runs name the build folder as build/, which may stand elsewhere here.
@@ -716,7 +729,8 @@ def main():
     try:
         run_command(f"{sys.executable} scripts/scan_description.py {os.path.join(build, top_build, 'final.v')} "
                     f"{os.path.join(build, TILE, 'final.v')} --top {TOP} --shift-sdc constraints/{TOP}.shift.sdc "
-                    f"-o {scan_path}", "scan description")
+                    + (f"--used-spares {args.used_spares} " if args.used_spares else "")
+                    + f"-o {scan_path}", "scan description")
         runs["scan.rst"] = f"{top_run},{tile_run}"
     except HandoffError as error:
         failures.append(str(error))
