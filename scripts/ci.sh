@@ -72,10 +72,24 @@ step early-top signoff_step build/ci/early-top.log run signoff/psu.toml \
     --early build/psu/place.def --out build/ci/early-top
 step equiv-top make --no-print-directory equiv-top
 
+# REVISION 0x03 ECO, THROUGH ROUTING
+# The metal-only edit on the top just built, its router gate, the sign-off's
+# frozen check against that top and the equivalence with the patched RTL.
+# The patched copy's bench, coverage and mutants take about a quarter of an
+# hour more and run in make signoff, so that CI stays near half an hour.
+step eco-source make --no-print-directory eco-source
+step flow-eco make --no-print-directory eco
+step gate-eco python3 scripts/flow_gate.py psu_cmd_done final
+step frozen-eco signoff_step build/ci/frozen-eco.log run signoff/psu_cmd_done.toml \
+    --only lock,frozen --out build/ci/frozen-eco
+step equiv-eco make --no-print-directory equiv-eco
+step equiv-eco-bad must_fail equiv_eco_bad make --no-print-directory equiv-eco-bad
+
 # FLOORPLAN, SCAN AND OWN TARGETS
-step floorplan make --no-print-directory check-floorplan check-spares
+step floorplan make --no-print-directory check-floorplan check-spares check-floorplan-eco check-spares-eco \
+    check-floorplan-eco-bad
 step own-targets make -k --no-print-directory intertile-nets cell-mix-tile cell-mix-top array-skew \
-    scan-shift-tile scan-shift-top xcheck-rtl xcheck-top
+    scan-shift-tile scan-shift-top xcheck-rtl xcheck-top scan-shift-eco xcheck-eco
 
 echo
 for name in "${failures[@]}"; do
