@@ -82,7 +82,8 @@ eco-bench-bad: $(ECO_BENCH_BAD)/bench
 
 # PICTURE
 # The APB corner of the ECO top, cells only, with the spares that the edit
-# uses outlined.
+# uses outlined and the wiring of the changed nets drawn by layer (M1 and M2
+# blue, M3 red, M4 orange, M5 green).
 ECO_PICTURE_AREA = 8 126 36 136
 
 .PHONY: picture-eco
@@ -90,9 +91,11 @@ ECO_PICTURE_AREA = 8 126 36 136
 picture-eco: $(ECO_DIR)/final.odb
 	QT_QPA_PLATFORM=offscreen DEF=$(ECO_DIR)/final.def AREA="$(ECO_PICTURE_AREA)" TILE_VIEWS=$(TILE_VIEWS) \
 		RESOLUTION=0.02 IMAGE=$(ECO_DIR)/reports/eco_cells.png $(PICTURE_TOOL) -exit flow/common/area_picture.tcl
-	$(PYTHON) flow/common/mark_picture.py $(ECO_DIR)/reports/eco_cells.png runs/psu_cmd_done_spares.png \
+	$(PYTHON) flow/common/mark_picture.py $(ECO_DIR)/reports/eco_cells.png $(ECO_DIR)/reports/eco_spares.png \
 		--def $(ECO_DIR)/final.def --lef $(CELL_LEFS) --area $(ECO_PICTURE_AREA) \
 		--match $$(grep -v '^#' flow/psu_cmd_done/used_spares.txt | awk '{print $$1}')
+	$(PYTHON) flow/psu_cmd_done/mark_wires.py --def $(ECO_DIR)/final.def --nets $(ECO_DIR)/reports/changed_nets.txt \
+		--area $(ECO_PICTURE_AREA) $(ECO_DIR)/reports/eco_spares.png runs/psu_cmd_done_eco.png
 
 # ECO CHECKS
 # The ECO top against its spare plan and the released top's masks. The top

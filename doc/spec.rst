@@ -588,7 +588,11 @@ and chains 1 to 7 hold 197, so chain 0 is 3,136 flops long and chains 1 to 7
 are 3,152. The top's three ``clk`` chains hold 2,882, 2,883 and 2,883 flops
 and its ``pclk`` chain 190 (188 in revision 0x01). The spare flops are on no
 chain (see Spare cells and ECO provisions). The flow writes the lengths to
-``reports/scan_chains.txt`` of each level.
+``reports/scan_chains.txt`` of each level. In the ECO top of revision 0x03
+(release 2.1) chain 11 holds 193 flops, three of them spare flops that the
+change uses, and since each adds an inversion the chain's end-to-end
+polarity is the opposite of 2.0's. The scan checks take those three from
+``flow/psu_cmd_done/used_spares.txt``.
 
 The scan ports carry no function in func but are still timed, because
 sign-off needs a delay on every port. At the tile they take the chain budgets,
