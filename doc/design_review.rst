@@ -10,7 +10,13 @@ set-up. Rows I1 to I7 were found during implementation and layout, and their
 fixes are now part of the architecture. Rows SP1 to SP14 are the hazard
 review of the spare-cell plan (specification, Spare cells and ECO
 provisions), made from the requirements and the specification alone, and
-SP15 was found after sign-off. The last column names the testbench run,
+SP15 was found after sign-off. Rows CD1 to CD9 are the hazard review of
+revision 0x03 and its mapping onto the spares (specification, Revision
+0x03), made from the requirements, the specification, the interface
+document and the planned edit before the edit was made; 16 further cases
+worked through there (the next-state logic of the three flops, read data,
+both resets, a refused write, the first access after a reset, the loads of
+the taps and the edit list's drivers and inputs) held. The last column names the testbench run,
 sign-off check or flow script that covers the row.
 
 .. list-table::
@@ -321,3 +327,68 @@ the documents promised, and the documents were corrected.
        flop to another clock net must check the reference pin again. Found by reading the tile's effective
        constraints after sign-off.
      - sign-off constraints and clocks checks of the tile; ``make check-spares`` (spare clocks)
+   * - CD1
+     - CMD_DONE is set about six ``pclk`` cycles after the COMMAND write, and the snapshot can show the new
+       LOAD_MODE only up to ten or eleven cycles after it. A command dropped by a core reset shows STATUS.CORE_RESET
+       at 1 for a cycle or two, before CMD_DONE. So at CMD_DONE software cannot tell a command taken but not yet
+       in the snapshot from one dropped, and the first wording's advice to read LOAD_MODE or CORE_RESET then fails.
+     - medium
+     - No logic change. The interface says that CMD_DONE only means that the handshake ended and COMMAND can be
+       written again, that the snapshot follows it in either order, and how long to wait before reading STATUS
+       for the command's effect; CORE_RESET is not offered as a way to see a dropped command.
+     - interface, Interrupts (CMD_DONE); bench run ``cmd_done``
+   * - CD2
+     - Each used SDFHx1 adds an inversion to chain 11, so three of them flip the chain's end-to-end polarity, and
+       the scan checks, which skip every flop of the spare prefix, would find the chain broken or 190 long.
+     - low
+     - The scan harness, the scan description and the floorplan check take the list of used spares, so those
+       three count as chain flops and others stay off the chains; the specification's Scan section gives 193
+       flops and the inversion.
+     - ``make scan-shift-eco``, ``check-floorplan-eco`` and their bad inputs
+   * - CD3
+     - After a power-up APB reset of minimum length both sides of the command handshake may still be unknown in
+       the last reset cycle, so ``cmd_rest_q`` (no reset) can leave IRQ_STATUS[4] unknown, or set at random in
+       silicon, from the second cycle after the reset.
+     - low
+     - The interface tells software to clear IRQ_STATUS[4] before it enables the bit after any APB reset, which
+       always takes effect (the first transfer completes after the possible setting). IRQ_ENABLE[4] resets to 0,
+       so ``apb_irq`` stays known.
+     - ``make xcheck-eco`` (control outputs known after reset); interface, Interrupts
+   * - CD4
+     - A driver written for revision 0x02 that enables every bit (0xFFFFFFFF) and clears only bits 3:0 sees
+       ``apb_irq`` stay at 1 after its first command.
+     - low
+     - The Revisions section of the interface states it, as it did for 0x01 drivers on 0x02.
+     - interface, Revisions
+   * - CD5
+     - The used spares and their tie nets carry dont_touch, and the database refuses to rewire them.
+     - low
+     - The edit stage lifts the mark from each cell and net that it rewires (no repair runs after the edit),
+       and stops on any other refusal.
+     - ``make edit-eco``; sign-off frozen (no cell added, removed, moved or resized)
+   * - CD6
+     - With groups 0 to 2 partly used, the reach of the APB register file to a complete group could not be
+       computed from the documents.
+     - open at review
+     - The spare check reports reach per unit to the nearest complete group and to the nearest group with a free
+       cell of each kind the edit used: 31.4 um to a complete group (limit 40).
+     - ``make check-spares-eco``
+   * - CD7
+     - Whether read data bit 4 is held at 0 on an erroneous or write access depends on the other inputs of the
+       AO32 that the edit feeds, which the documents did not give.
+     - open at review
+     - The AO32 of ``prdata_q[4]`` takes the no-error, no-write select on its first input, so the new term is
+       gated with the others. The equivalence with the patched RTL proves it.
+     - ``make equiv-eco``; sign-off equiv and rtl of ``psu_cmd_done``
+   * - CD8
+     - The interface still described revision 0x02 (ID, IRQ_ENABLE bits, ``apb_irq`` over four bits).
+     - low
+     - The interface now gives revision 0x03 in its tables, interrupt section and Revisions.
+     - interface; bench runs on the patched RTL and the ECO netlist
+   * - CD9
+     - The hold of each new functional path and of the four scan-splice hops at FF was not shown by the
+       documents.
+     - open at review
+     - Measured on the routed ECO top: the smallest hold slack through a changed net at FF is 13.8 ps
+       (``apb_pwdata[4]`` into ``irq_enable_q[4]``), and sign-off's hold of the ECO top equals 2.0's.
+     - ``make edit-slack-eco``; sign-off slack of ``psu_cmd_done``

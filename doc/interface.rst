@@ -179,7 +179,7 @@ Reset values are those after an APB reset.
 ========  ============  ======  ===========  ==========================================
 offset    name          access  reset        content
 ========  ============  ======  ===========  ==========================================
-0x000     ID            RO      0x50530204   [31:16] 0x5053, [15:8] revision 0x02, [7:0] ``LANES`` (4 shown)
+0x000     ID            RO      0x50530304   [31:16] 0x5053, [15:8] revision 0x03, [7:0] ``LANES`` (4 shown)
 0x004     STATUS        RO      see below    mode, handshake and core state
 0x008     COMMAND       WO      none         mode commands
 0x00C     BLOCKS_IN     RO      0            blocks accepted in block mode since core reset
@@ -187,7 +187,7 @@ offset    name          access  reset        content
 0x014     LOAD_BEATS    RO      0            load beats accepted since core reset
 0x018     STRAY_BEATS   RO      0            result beats dropped by the collector since core reset
 0x01C     IRQ_STATUS    RW1C    0            interrupt events
-0x020     IRQ_ENABLE    RW      0            interrupt enables, bits [3:0]
+0x020     IRQ_ENABLE    RW      0            interrupt enables, bits [4:0]
 ========  ============  ======  ===========  ==========================================
 
 The four counters are 32 bits wide and wrap. A stray beat is a result beat for
@@ -260,19 +260,21 @@ Interrupt
 Each new snapshot is compared with the one before. MODE, RECORD and STRAY are
 set when their field differs, and DRAIN when IDLE rises. The drop of the
 counters to 0 at a core reset counts as a change. The first snapshot kept
-after an APB reset is not compared and sets no bit.
+after an APB reset is not compared and sets no bit. CMD_DONE comes from the
+command handshake on the APB side and does not wait for a snapshot.
 
-===========  =======  ==========================================
-bit          name     set when
-===========  =======  ==========================================
-[0]          MODE     LOAD_MODE changes
-[1]          RECORD   RECORDS_OUT changes
-[2]          STRAY    STRAY_BEATS changes
-[3]          DRAIN    IDLE is 1 in the new snapshot and was 0 in the one before
-===========  =======  ==========================================
+===========  ========  ==========================================
+bit          name      set when
+===========  ========  ==========================================
+[0]          MODE      LOAD_MODE changes
+[1]          RECORD    RECORDS_OUT changes
+[2]          STRAY     STRAY_BEATS changes
+[3]          DRAIN     IDLE is 1 in the new snapshot and was 0 in the one before
+[4]          CMD_DONE  STATUS.CMD_BUSY falls
+===========  ========  ==========================================
 
 Writing 1 to a bit of IRQ_STATUS clears it, and a 0 leaves it. ``apb_irq`` is
-the OR over the four bits of IRQ_STATUS AND IRQ_ENABLE, registered, so it
+the OR over the five bits of IRQ_STATUS AND IRQ_ENABLE, registered, so it
 follows a change of either register one ``pclk`` cycle later.
 
 DRAIN tells software that every accepted block has left as a record, or that
@@ -304,12 +306,68 @@ snapshot's IDLE, so it inherits the snapshot's timing:
 - After an APB reset the first snapshot is dropped and the second is kept
   without a compare, so neither sets DRAIN, even where IDLE is 1 in both.
 
+CMD_DONE tells software that a command's handshake has returned to rest, so
+that the next command can be written without polling STATUS. Let busy(t) be
+the value of STATUS.CMD_BUSY that a read set up in ``pclk`` cycle t returns.
+When busy(t-1) is 1 and busy(t) is 0, CMD_DONE is set in cycle t. A read set
+up in cycle t+1 or later returns it at 1, and ``apb_irq`` rises in cycle t+2
+when IRQ_ENABLE[4] is 1. Every accepted command sets it once, also one that
+asks for the mode already in force.
+
+- A write of 1 to IRQ_STATUS[4] that completes in cycle t loses to the event,
+  and the bit stays 1, as for the other bits.
+- A COMMAND write refused with ``apb_pslverr`` starts no handshake, so
+  CMD_BUSY does not rise for it and it sets nothing. The fall of an earlier
+  command still sets CMD_DONE when a refused write completes in the same
+  cycle.
+- A command that reaches the core during a core reset is dropped, but its
+  handshake completes. CMD_BUSY falls and CMD_DONE is set as usual.
+  CMD_DONE therefore says that the handshake has ended and that COMMAND can
+  be written again, not that the command took effect.
+- The snapshot and CMD_DONE come in either order. CMD_DONE can be set about
+  six cycles after the COMMAND write completes, and the new LOAD_MODE
+  reaches STATUS within ten to eleven cycles of it (section Status
+  snapshot). A STATUS read set up five cycles or more after IRQ_STATUS[4]
+  first reads 1 shows the command's effect: LOAD_MODE at its new value, or
+  CHANGE_PENDING at 1 while a load-mode change waits. A command that asks
+  for the mode in force, or that a core reset dropped, leaves LOAD_MODE as
+  it was. STATUS.CORE_RESET is a level that may already be 0 again when
+  CMD_DONE is set, so it does not show a dropped command; software that must
+  know reads LOAD_MODE after that wait and writes the command again.
+- An APB reset holds IRQ_STATUS[4] and IRQ_ENABLE[4] at 0. The register that
+  holds CMD_BUSY of the previous cycle has no reset and follows CMD_BUSY in
+  every cycle. A fall inside the APB logic reset therefore sets nothing. The
+  logic reset ends with the cycle that ends at edge 3 (edges counted as in
+  section Resets), and a fall in the next cycle, which ends at edge 4, sets
+  CMD_DONE. A read set up in the first cycle after edge 1 completes at
+  edge 6 and already returns that bit at 1.
+- An APB reset with a command in its handshake drops the request at the
+  first edge of the logic reset, while the core's acknowledge may still be
+  up. CMD_BUSY stays 1 until the acknowledge has fallen, which the APB side
+  sees two cycles later. With ``presetn`` low for three edges from the setup
+  or access cycle of the COMMAND write, CMD_BUSY falls in the first cycle
+  after the reset and sets CMD_DONE, although software has started no
+  command since. With four edges or more it falls inside the reset and sets
+  nothing. Software that enables CMD_DONE after an APB reset clears
+  IRQ_STATUS[4] first, or expects this. The same holds after the power-up
+  reset: with a reset of the minimum length the handshake may still be
+  settling in its last cycle, so IRQ_STATUS[4] can read 1 from the second
+  cycle after it. A clear written by the first transfer after any APB reset
+  always takes effect, since that transfer completes after the last cycle in
+  which the bit can be set this way.
+- When both resets meet a command, each domain behaves as if reset alone.
+  The core drops the command if it arrives during the core reset, and
+  CMD_DONE follows the APB reset's rule above, whichever reset ends first.
+- A core reset leaves the APB side running, so a read in the first ``pclk``
+  cycle after it returns CMD_DONE as usual.
+
 Revisions
 ---------
 
-ID[15:8] gives the revision. Release 1.0 is revision 0x01, and releases 1.1
-and 2.0 are revision 0x02. Revision 0x02 adds the DRAIN interrupt and differs
-from revision 0x01 only in these places:
+ID[15:8] gives the revision. Release 1.0 is revision 0x01, releases 1.1
+and 2.0 are revision 0x02, and revision 0x03 is an ECO on release 2.0.
+Revision 0x02 adds the DRAIN interrupt and differs from revision 0x01 only in
+these places:
 
 .. list-table::
    :header-rows: 1
@@ -342,6 +400,39 @@ driver written for revision 0x01 that writes 1 to every bit of IRQ_ENABLE
 enables DRAIN as well, and its interrupt stays high after the first drain
 unless it also clears bit 3. Such a driver writes 0x7 to IRQ_ENABLE, or
 clears every bit that it reads back as 1 in IRQ_STATUS.
+
+Revision 0x03 adds the CMD_DONE interrupt and differs from revision 0x02 only
+in these places:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - item
+     - revision 0x02
+     - revision 0x03
+   * - ID
+     - 0x50530204
+     - 0x50530304
+   * - IRQ_STATUS[4]
+     - reads 0, writes ignored
+     - CMD_DONE, write 1 to clear
+   * - IRQ_ENABLE[4]
+     - reads 0, writes ignored
+     - enable of CMD_DONE
+   * - ``apb_irq``
+     - OR over bits [3:0]
+     - OR over bits [4:0]
+   * - ``apb_pwdata[4]``
+     - ignored
+     - read by writes to IRQ_STATUS and IRQ_ENABLE
+
+Ports, timing, STATUS, COMMAND, the counters, the snapshot bits and the core
+are the same in both. Every command sets CMD_DONE, so a driver for revision
+0x02 that writes 1 to every bit of IRQ_ENABLE gets an interrupt that stays
+high after its first command unless it also clears bit 4. Such a driver
+writes 0xF to IRQ_ENABLE, or clears every bit that it reads back as 1 in
+IRQ_STATUS.
 
 Resets
 ======
@@ -391,8 +482,8 @@ follows.
    * - ENTER_LOAD and LEAVE_LOAD in one write
      - ``apb_pslverr`` is 1 and no command is sent.
    * - a command reaching the core during a core reset
-     - The command is dropped. The handshake completes, CMD_BUSY returns to 0
-       and LOAD_MODE stays 0.
+     - The command is dropped. The handshake completes, CMD_BUSY returns to 0,
+       CMD_DONE is set and LOAD_MODE stays 0.
    * - a second command while a change is pending
      - The later command sets the target, and the change is applied under the
        same conditions.
@@ -420,7 +511,11 @@ follows.
      - The load goes on unchanged and load mode stays on.
    * - APB reset with a command in its handshake
      - The command is taken at most once. A new command may be written once
-       CMD_BUSY reads 0.
+       CMD_BUSY reads 0. CMD_DONE is set when CMD_BUSY falls after the reset
+       (see Interrupt).
+   * - COMMAND write refused while CMD_BUSY falls
+     - The refused write starts nothing, and the earlier command's fall sets
+       CMD_DONE.
    * - core and APB reset at once
      - Each domain behaves as if reset alone, and the order of release is
        free. Afterwards the unit is in block mode with register reset values
