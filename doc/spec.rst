@@ -1283,34 +1283,61 @@ at y = 131 to 133 um and x = 14, 20 and 29 um, next to the register file's
 decode and the IRQ flops (x = 10 to 26 um). The polarities use the flops' QN
 outputs where they can, so that a term needs no inverter.
 
-========================  =========================================================  ==================
-spare                     function (QN: a flop's output)                             drives
-========================  =========================================================  ==================
-``spare_g00_sdfhx1_0``    ``cmd_rest_q``, D = ``_13779_`` (``~cmd_busy``, an AND2   ``cmd_done_busy_q``
-                          of the request and acknowledge flops' QN)
-``spare_g01_sdfhx1_0``    ``irq_status_q[4]``                                        ``cmd_done_status_n``
-``spare_g01_sdfhx1_1``    ``irq_enable_q[4]``                                        ``cmd_done_enable_n``
-``spare_g02_bufx2_0``     input buffer of ``apb_pwdata[4]``, read for the first      ``cmd_done_pwdata``
-                          time
-``spare_g01_invx2_0``     status = NOT status_n                                      AOI22
-``spare_g01_nand2x1_0``   keep = NAND(IRQ_STATUS write ``_13939_``, pwdata[4])       AOI22
-``spare_g01_aoi22x1_0``   hold_n = NOT((status AND keep) OR (busy_q AND              NOR2
-                          ``_13779_``))
-``spare_g01_nor2x1_0``    status D = NOR(rst ``_13719_``, hold_n)                     status flop D
-``spare_g01_nand3x1_0``   write_n = NAND(IRQ_ENABLE write or reset ``_13920_``,      OAI21
-                          pwdata[4], not reset ``_08761_``)
-``spare_g01_oai21x1_0``   enable D = NOT((enable_n OR ``_13920_``) AND write_n)      enable flop D
-``spare_g00_oai22x1_0``   read = NOT((``_13733_`` OR status_n) AND (``net12838``     NAND2
-                          OR enable_n)), the two registers' selects active low
-``spare_g00_nand2x1_1``   read_n = NAND(not reset ``_08761_``, read)                 NAND2
-``spare_g00_nand2x1_0``   bit 4 = NAND(``_13810_``, read_n), in place of the         ``_13811_``
-                          inverter ``_45993_``
-``spare_g00_invx2_1``     high_n = NOT(the AO32 ``_75355_`` of IRQ bits 2 and 3)      OAI21
-``spare_g00_oai21x1_0``   NOT((status_n OR enable_n) AND high_n), the AO332's        ``_45452_``
-                          third term of ``irq_q``
-``spare_g02_oai21x1_0``   bit 8 = NOT((hold ``_13788_`` OR ID select_n ``net8162``)  ``_13830_``
-                          AND ``_13829_``), in place of the inverter ``_46012_``
-========================  =========================================================  ==================
+.. list-table::
+   :header-rows: 1
+   :widths: 24 56 20
+
+   * - spare
+     - function (QN: a flop's output)
+     - drives
+   * - ``spare_g00_sdfhx1_0``
+     - ``cmd_rest_q``, D = ``_13779_`` (``~cmd_busy``, an AND2 of the request and acknowledge flops' QN)
+     - ``cmd_done_busy_q``
+   * - ``spare_g01_sdfhx1_0``
+     - ``irq_status_q[4]``
+     - ``cmd_done_status_n``
+   * - ``spare_g01_sdfhx1_1``
+     - ``irq_enable_q[4]``
+     - ``cmd_done_enable_n``
+   * - ``spare_g02_bufx2_0``
+     - input buffer of ``apb_pwdata[4]``, read for the first time
+     - ``cmd_done_pwdata``
+   * - ``spare_g01_invx2_0``
+     - status = NOT status_n
+     - AOI22
+   * - ``spare_g01_nand2x1_0``
+     - keep = NAND(IRQ_STATUS write ``_13939_``, pwdata[4])
+     - AOI22
+   * - ``spare_g01_aoi22x1_0``
+     - hold_n = NOT((status AND keep) OR (busy_q AND ``_13779_``))
+     - NOR2
+   * - ``spare_g01_nor2x1_0``
+     - status D = NOR(rst ``_13719_``, hold_n)
+     - status flop D
+   * - ``spare_g01_nand3x1_0``
+     - write_n = NAND(IRQ_ENABLE write or reset ``_13920_``, pwdata[4], not reset ``_08761_``)
+     - OAI21
+   * - ``spare_g01_oai21x1_0``
+     - enable D = NOT((enable_n OR ``_13920_``) AND write_n)
+     - enable flop D
+   * - ``spare_g00_oai22x1_0``
+     - read = NOT((``_13733_`` OR status_n) AND (``net12838`` OR enable_n)), the two registers' selects active low
+     - NAND2
+   * - ``spare_g00_nand2x1_1``
+     - read_n = NAND(not reset ``_08761_``, read)
+     - NAND2
+   * - ``spare_g00_nand2x1_0``
+     - bit 4 = NAND(``_13810_``, read_n), in place of the inverter ``_45993_``
+     - ``_13811_``
+   * - ``spare_g00_invx2_1``
+     - high_n = NOT(the AO32 ``_75355_`` of IRQ bits 2 and 3)
+     - OAI21
+   * - ``spare_g00_oai21x1_0``
+     - NOT((status_n OR enable_n) AND high_n), the AO332's third term of ``irq_q``
+     - ``_45452_``
+   * - ``spare_g02_oai21x1_0``
+     - bit 8 = NOT((hold ``_13788_`` OR ID select_n ``net8162``) AND ``_13829_``), in place of the inverter ``_46012_``
+     - ``_13830_``
 
 - Read data bit 4 takes the two registers' bits into the AO32 of
   ``prdata_q[4]`` at its input ``_13811_``, which already carries the other
