@@ -1,7 +1,7 @@
 # ECO LEVELS
 # An ECO is built as a level of its own, psu_cmd_done, from the released top.
 # Its RTL and testbench are copies of rtl/ and tb/ with the patches in
-# eco/cmd_done applied, so rtl/ and tb/ keep their 1.0 content and the 1.0
+# eco/cmd_done applied, so rtl/ and tb/ keep their 2.0 content and the 2.0
 # databases rebuild unchanged.
 ECO_NAME = psu_cmd_done
 ECO_PATCHES = eco/cmd_done
@@ -68,7 +68,7 @@ eco-bench: $(ECO_BENCH)/bench
 		$(ECO_SRC)/design.json > $(ECO_BENCH)/runs.txt
 	@$(call eco_bench_runs,$(ECO_BENCH),$(ECO_BENCH)/runs.txt,PASS)
 
-# The bad input is the released 1.0 RTL under the patched bench: the runs
+# The bad input is the released 2.0 RTL under the patched bench: the runs
 # that the ECO adds must fail on its CMD_DONE checks.
 $(ECO_BENCH_BAD)/bench.md5: FORCE | $(ECO_SRC)/design.json
 	@$(call stamp,$@,design.json rtl/*.sv $(ECO_SRC)/design.json $(ECO_SRC)/tb/psu_tb.sv $(ECO_BENCH_MODELS) \

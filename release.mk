@@ -1,12 +1,14 @@
 # RELEASE
 # The whole sign-off of the tile, the 2.0 top and the ECO top of revision
-# 0x03, and the hand-off package. Neither runs in CI: sign-off takes about 5
+# 0x03, and the hand-off package. The ECO top's sign-off reads the synthesis
+# of the patched RTL (synth-eco) for its equivalence, gate simulation and
+# size checks. Neither runs in CI: sign-off takes about 5
 # minutes for the tile and 25 for each top.
 .PHONY: signoff handoff check-handoff-bad
 
 SIGNOFF_DIR = $(BUILD)/signoff
 SIGNOFF_LEVELS = psu_tile psu $(ECO_NAME)
-RELEASE_BUILD = tile top eco eco-source flat-timing-eco
+RELEASE_BUILD = tile top eco eco-source synth-eco flat-timing-eco
 RELEASE_SCRIPTS = intertile-nets cell-mix-tile cell-mix-top array-skew scan-shift-tile scan-shift-top \
 	xcheck-rtl xcheck-top equiv-tile equiv-top ir-sum flat-compare flat-signoff check-views-top check-spares \
 	intertile-nets-eco cell-mix-eco array-skew-eco scan-shift-eco xcheck-eco equiv-eco ir-sum-eco \
