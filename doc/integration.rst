@@ -10,13 +10,25 @@ the APB port. The function, floorplan and clocking are described in the
 Schorl-PSU specification, and what is seen at the ports and registers in the
 Schorl-PSU interface document.
 
-These notes describe release 2.0: revision 0x02, with both levels built
-from the RTL with spare cells. The outline, pins and pin order of both
-levels are release 1.0's and 1.1's (spares-1 compares the abstracts). The
-figures below are those of the sign-off runs of spares-1, which the release
-run release-7 repeated from a fresh clone. The release notes give the commit
-and the verdict of each run, and the interface document what revision 0x02
-changes for software.
+These notes describe release 2.1: revision 0x03, made as a metal-only ECO
+in the spare cells of release 2.0's top, with 2.0's tile. The outline, pins
+and pin order of both levels are release 1.0's, and the ECO changed only
+metal and vias, so every figure of the layout below is 2.0's unless it says
+otherwise (spares-1 and release-7 for 2.0, release-8 for 2.1). The release
+notes give the commit and the verdict of each run, and the interface
+document what revisions 0x02 and 0x03 change for software.
+
+For a chip that took release 2.0, release 2.1 changes:
+
+- ``apb_pwdata[4]`` is now read, through a BUFx2 input buffer (a spare
+  cell) at the same pin; it was unconnected in 2.0.
+- IRQ_STATUS[4] and IRQ_ENABLE[4] (CMD_DONE), ``apb_irq`` over bits 4:0,
+  and ID 0x50530304. Software written for 0x02 should read the interface's
+  driver note.
+- Scan chain 11 holds 193 flops and its output is inverted against 2.0's
+  (table below).
+- The package's ``psu`` files are the ECO top's, and ``psu/psu_masks.txt``
+  lists the mask layers that differ from 2.0's (M1 to M5, V1 to V4).
 
 Outline and pins
 ================
@@ -271,12 +283,15 @@ chains  clock     flops                                inverts
 1 to 7  ``clk``   3,152 each, 197 in each tile         no
 8       ``clk``   2,882 in the top                     no
 9, 10   ``clk``   2,883 each in the top                yes
-11      ``pclk``  190 in the top (188 in 1.0)          no
+11      ``pclk``  193 in the top (190 in 2.0, 188 in   yes (no in 2.0)
+                  1.0)
 ======  ========  ===================================  =======
 
 A chain of L flops shows at its output the bit shifted in L rising edges
-earlier, inverted on chains 9 and 10, because the SDFH flops have only an
-inverted output.
+earlier, inverted on chains 9, 10 and 11, because the SDFH flops have only an
+inverted output. Chain 11 holds the three spare flops that revision 0x03
+uses, between ``u_apb_regs.u_sync.sync_q[1]`` and
+``u_apb_regs.snap_stray_beats_q[1]``.
 
 To shift, ``scan_en`` is held at 1 and both clocks run at 10 ns. No other
 input needs a constant, and the resets need not be held, since no scan flop
@@ -295,16 +310,18 @@ functional mode and shift, and no separate capture mode.
 Hand-off package
 ================
 
-``make signoff`` builds both levels from the committed files (``make tile
-top``), runs the whole sign-off of the tile and the top, and then the
+``make signoff`` builds the tile, the 2.0 top and the ECO top from the
+committed files, runs the whole sign-off of all three, and then the
 project's own checks on the same layouts (inter-tile nets, cell mix, array
 skew, scan shift, reset values, equivalence, the summed drop, flat timing,
-flat hold on sign-off's parasitics, the top's views and the spare cells).
+flat hold on sign-off's parasitics, the tops' views, the spare cells, and
+for the ECO top the floorplan check and the mask comparison).
 Every step runs even after a failure, and the last lines give each level's
 verdict and the count of passing checks.
 
-``make handoff`` then writes release 2.0's package to ``build/handoff``,
-with a copy of its manifest in ``runs/handoff_manifest.tsv``. It stops
+``make handoff`` then writes release 2.1's package to ``build/handoff``,
+with a copy of its manifest in ``runs/handoff_manifest.tsv``. It takes the
+tile and the ECO top, which the package names ``psu``. It stops
 unless both sign-off reports say PASS (``HANDOFF_FLAGS=--allow-open``
 writes it anyway and marks each level in the manifest as not signed off).
 For each level it holds:
@@ -321,7 +338,9 @@ constraints   ``LEVEL/LEVEL.func.sdc``, ``.shift.sdc``          ``constraints/``
 spare cells   ``LEVEL/LEVEL_spares.tsv``                        ``build/LEVEL/reports/spare_map.tsv``
 ============  ================================================  ==========================================
 
-Here LEVEL is ``psu_tile`` or ``psu``. The manifest names the release and
+Here LEVEL is ``psu_tile`` or ``psu``, whose files come from
+``build/psu_cmd_done``. The package also holds ``psu/psu_masks.txt``, the
+layer-by-layer comparison of the ECO top's GDS with 2.0's. The manifest names the release and
 revision, and each file's sign-off run.
 
 Sign-off extracts one set of parasitics and writes the same file under each
@@ -333,6 +352,8 @@ The spare-cell map lists each spare cell of the level (its group, instance
 name, master, lower-left corner in um, orientation, and the net on each
 input: the row's tie net, or the clock net of a spare flop). It is written
 from the finished database, and the package checks that no input is open.
+The ECO top's map has a last column with what each used spare now does, or
+``free``.
 The specification (Spare cells and ECO provisions) gives the plan.
 
 It also writes ``constraints.rst`` (the clock arrivals, reference pins, port
@@ -383,7 +404,7 @@ What the chip must supply
 Open items
 ==========
 
-None. ``signoff/pending`` holds no row, and the release run release-7 ends
+None. ``signoff/pending`` holds no row, and the release run release-8 ends
 ``SIGNOFF PASS`` at every level with every own check passing. The release
 notes list the known weaknesses that the integrator should weigh, chief among
 them the SRAM's typical-only view and missing layout.

@@ -348,7 +348,9 @@ asks for the mode already in force.
   or access cycle of the COMMAND write, CMD_BUSY falls in the first cycle
   after the reset and sets CMD_DONE, although software has started no
   command since. With four edges or more it falls inside the reset and sets
-  nothing. Software that enables CMD_DONE after an APB reset clears
+  nothing. A synchronizer that resolves an edge late moves the fall one
+  cycle later, so that a reset of four edges can set CMD_DONE as well.
+  Software that enables CMD_DONE after an APB reset clears
   IRQ_STATUS[4] first, or expects this. The same holds after the power-up
   reset: with a reset of the minimum length the handshake may still be
   settling in its last cycle, so IRQ_STATUS[4] can read 1 from the second

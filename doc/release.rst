@@ -1,16 +1,17 @@
 ======================
-Schorl-PSU release 2.0
+Schorl-PSU release 2.1
 ======================
 
 Schorl-PSU is the ASTC partition-seed search unit of a mobile GPU's texture
 encoder, built in ASAP7 for 1.41 GHz as the tile ``psu_tile``, placed 16
 times, and the top ``psu`` with the control logic and three pattern SRAMs.
-Release 2.0 is the next base of the block: revision 0x02 in the RTL, spare
-cells in both levels, and both levels rebuilt from the RTL and signed off.
-It is commit 636950a; the commits after it change only documents and run
-records.
-The outlines, pins and pin order of both abstracts are release 1.0's. How
-the block goes into a chip is in the Schorl-PSU integration notes.
+Release 2.1 is revision 0x03, which adds the CMD_DONE interrupt, made as a
+metal-only ECO on release 2.0's top with the top's spare cells. The tile is
+2.0's. It is commit b448b50; the commits after it change only documents
+and run records. A whole ``make signoff`` of b448b50 from a fresh clone is
+not yet on record (release-8). The outlines, pins and pin order of both abstracts are
+release 1.0's. How the block goes into a chip is in the Schorl-PSU
+integration notes.
 
 Earlier releases
 ================
@@ -22,137 +23,180 @@ release  revision  commit    made as
 1.1      0x02      e6a995a   1.0's tile and a functional ECO on 1.0's routed top
                              (release runs release-4 to release-6)
 2.0      0x02      636950a   both levels from the RTL, with spare cells
+                             (release run release-7)
+2.1      0x03      b448b50   2.0's tile and a metal-only ECO on 2.0's routed top
+                             (release run release-8)
 =======  ========  ========  ===================================================
 
-Release 1.0 and 1.1 rebuild from their own commits, in a worktree with an
-empty ``build/``:
+Release 1.0, 1.1 and 2.0 rebuild from their own commits, in a worktree with
+an empty ``build/``:
 
 .. code-block:: text
 
-   git worktree add ../psu-1.1 e6a995a    # or d6c816b for release 1.0
-   cd ../psu-1.1 && make signoff && make handoff
+   git worktree add ../psu-2.0 636950a    # e6a995a for 1.1, d6c816b for 1.0
+   cd ../psu-2.0 && make signoff && make handoff
 
-release-6 is the record of that rebuild for release 1.1: the routed DEFs
-and every sign-off figure were release-5's, and the package's hashes too,
-but for the note that names the commit.
+release-6 is the record of that rebuild for release 1.1. The 2.0 top that
+release 2.1 starts from is rebuilt by this commit's own ``make``, since
+``rtl/`` and the scripts that build it are 2.0's.
 
-What changed since 1.1
+What changed since 2.0
 ======================
 
-- **Revision 0x02 in the RTL.** ``rtl/`` is 1.0's RTL with the drain
-  interrupt change and nothing else, and ``tb/`` has the ``drain`` run, so
-  the bench has eleven runs at both levels. The change is the one that 1.1
-  signed off as an ECO. The interface document keeps its Revisions section.
-- **Spare cells.** Both levels carry spare groups of 18 LVT cells (inverters,
-  buffers, NAND, NOR, AOI, OAI, XOR, XNOR and two scan flops) with their
-  inputs tied low by a tie cell per row and their outputs open, so that
-  the next change of a few gates can be metal-only: 10 groups in each tile
-  and 48 at the top, 1.8% and 1.6% of the cell area. The specification's
-  section on spare cells and ECO provisions derives the mix, count,
-  placement, reach and cost, and the design review's rows SP1 to SP14 give
-  the hazards that its review found. A stage after global placement places
-  them, and the floorplan check holds the finished layouts to the plan.
-- **The 1.1 ECO leaves main.** ``eco/drain_irq/``, the ECO's make targets,
-  its patch and compare scripts and its sign-off configuration rebuild from
-  release 1.1's commit. The timing ECO stages of both levels stay.
-- **Hand-off.** The package holds each level's spare-cell map
-  (``LEVEL/LEVEL_spares.tsv``) and one SPEF a level, which serves SS, TT and
-  FF, since sign-off extracts one set of parasitics and writes it under each
-  corner's name; the manifest says so.
-- **Checks.** ``make check-spares`` (spare groups, ties, open outputs,
-  clocks and reach on the final DEFs) and ``make compare-lef`` (both
-  abstracts against an earlier release's) are new. The scan checks leave the
-  spare flops out of the chains by their prefix.
+- **Revision 0x03, CMD_DONE.** IRQ_STATUS[4] is set one ``pclk`` cycle
+  after STATUS.CMD_BUSY falls, IRQ_ENABLE[4] enables it, ``apb_irq`` is the
+  OR over bits 4:0, and ID reads 0x50530304. The interface document gives
+  what software sees in each case, and a driver note for revision 0x02
+  drivers. ``rtl/`` stays revision 0x02 and equal to the locked RTL; the
+  change is ``eco/cmd_done/rtl.patch`` with the bench's ``tb.patch``, which
+  adds the run ``cmd_done`` (twelve runs).
+- **Metal-only ECO.** The specification's section Revision 0x03 maps every
+  new term onto 16 spares of the APB register file's groups 0 to 2, three
+  of them flops, written from the 0x02 netlist before the edit script. The
+  edit stage rewires them (``flow/psu_cmd_done/edit.txt``), the route stage
+  routes the 38 changed nets with every other net held as fixed wiring, and
+  a splice puts their wiring into the 2.0 top's DEF. Sign-off's frozen check
+  against the 2.0 top's DEF finds no cell added, removed, moved or resized,
+  no change of ports, pins, pin order, outline, clock tree or base layers,
+  and 38 nets rerouted, the count that the edit gives. The three flops are
+  spliced into chain 11 (193 flops), and the design review's rows CD1 to
+  CD9 give the hazards that the review of the change found.
+- **Changed masks.** A layer-by-layer comparison of the 2.0 and 2.1 top GDS
+  (``make compare-masks``, KLayout's Python module) finds differences on
+  nine layers, all metal and via; every base layer and every cell is 2.0's:
+
+  ==========  ============  ============  ============
+  layer       shapes 2.0    added         removed
+  ==========  ============  ============  ============
+  M1          179,783       102           83
+  V1          2,321,722     102           83
+  M2          637,824       622           322
+  V2          303,563       272           87
+  M3          533,532       623           228
+  V3          125,490       123           49
+  M4          217,514       203           91
+  V4          95,993        8             6
+  M5          116,002       13            9
+  ==========  ============  ============  ============
+
+  M6 to M9 and V5 to V8 are unchanged. Sign-off's ``base_layers`` is the
+  judge; the list is the hand-off's record (``psu/psu_masks.txt``).
+- **Checks.** The scan checks, the floorplan check and the spare check take
+  the list of used spares (``flow/psu_cmd_done/used_spares.txt``): those
+  three flops count as chain flops, used spares must be wired off their
+  ties, unused ones stay tied, and the reach of what remains is reported
+  per unit. The equivalence checker's copy of the ECO netlist names the
+  three flops as the registers they hold. Each new check has bad inputs.
+- **Hand-off.** The package holds the ECO top under the name ``psu``: its
+  GDS, netlist, SPEF, abstract and timing views, the tile's unchanged ones,
+  both spare maps (the top's with a use column for each spare) and the mask
+  list.
 
 Sign-off
 ========
 
-The release run release-7 rebuilt both levels from a fresh clone of commit
-636950a with an empty ``build/`` and ran ``make signoff``, which signs off
-each level with the installed sign-off command (``signoff`` 1.6d) and runs
-the project's own checks, and then ``make handoff``:
+The release run release-8 rebuilt the tile, the 2.0 top and the ECO top
+from a fresh clone of commit 1a69155 with an empty ``build/`` and ran
+``make signoff``, which signs off each level with the installed sign-off
+command (``signoff`` 1.6d) and runs the project's own checks. The ECO top
+was signed off again in the same clone at b448b50 (below), and ``make
+handoff`` then wrote the package:
 
-=========  ==========  =====================================================
-level      run         verdict
-=========  ==========  =====================================================
-psu_tile   release-7   SIGNOFF PASS psu_tile: 28 passed; not applicable:
-                       frozen, macros, antenna, rebuilt, levels, faults
-psu        release-7   SIGNOFF PASS psu: 30 passed; not applicable:
-                       frozen, antenna, rebuilt, faults
-=========  ==========  =====================================================
+==============  ==========  =====================================================
+level           run         verdict
+==============  ==========  =====================================================
+psu_tile        release-8   SIGNOFF PASS psu_tile: 27 passed; not applicable:
+                            frozen, macros, antenna, rebuilt, levels, faults,
+                            record
+psu (2.0 top)   release-8   SIGNOFF PASS psu: 29 passed; not applicable:
+                            frozen, antenna, rebuilt, faults, record
+psu_cmd_done    release-8   SIGNOFF PASS psu_cmd_done: 30 passed; not
+                            applicable: antenna, rebuilt, faults, record
+==============  ==========  =====================================================
 
-======================================  =======================  ===========  ============
-target                                  limit                    tile         top
-======================================  =======================  ===========  ============
-setup at SS, func                       slack >= 0               +31.9 ps     +4.6 ps
-hold at SS, TT and FF, both modes       slack >= 0               +9.3 ps      +5.3 ps
-setup at SS, shift                      slack >= 0               +49.9 ps     +222.5 ps
-throughput, block_cycles x lanes        192 at most                           48 x 4 = 192
-static drop, worst net                  0.5% tile, 2.5% top      0.24%        1.29%
-power at TT, workload                                            4.858 mW     132.7 mW
-DRC markers beyond a stock block's      none                     none         none
-LVS (traced metal and vias)             clean                    clean        clean
-lines and branches covered              90%                      100%, 100%   100%, 100%
-mutants caught, overall and in control  85%, 70%                 96.7%, 80%   93.3%, 100%
-placed cells, of them spare cells                                10,572, 200  57,879, 960
-die area                                69,500 um2 top           1,959.6 um2  68,662.7 um2
-======================================  =======================  ===========  ============
+``record`` was not applicable because the run wrote the figures of
+``runs/signoff.csv``. The first pass of ``make signoff``, at commit
+1a69155, failed the ECO top's equiv, gatesim and size checks on a missing
+``synth.v``, since the release build did not make the patched RTL's
+synthesis; b448b50 adds it, and the ECO top was signed off again in the
+same clone at that commit (release-8).
+
+=======================================  =======================  ===========  ============  ============
+target                                   limit                    tile         2.0 top       ECO top
+=======================================  =======================  ===========  ============  ============
+setup at SS, func                        slack >= 0               +31.9 ps     +4.6 ps       +4.4 ps
+hold at SS, TT and FF, both modes        slack >= 0               +9.3 ps      +5.3 ps       +5.3 ps
+setup at SS, shift                       slack >= 0               +49.9 ps     +222.5 ps     +222.5 ps
+throughput, block_cycles x lanes         192 at most                           48 x 4        48 x 4
+static drop, worst net                   0.5% tile, 2.5% top      0.24%        1.29%         1.29%
+power at TT, workload                                             4.858 mW     132.7 mW      132.7 mW
+DRC markers beyond a stock block's       none                     none         none          none
+LVS (traced metal and vias)              clean                    clean        clean         clean
+lines and branches covered               90%                      100%, 100%   100%, 100%    100%, 100%
+mutants caught, overall and in control   85%, 70%                 96.7%, 80%   93.3%, 100%   90.0%, 100%
+cells added, removed, moved, resized     0 each (ECO)                                        0, 0, 0, 0
+nets rerouted                            38 (ECO)                                            38
+placed cells, of them spare cells                                 10,572, 200  57,879, 960   57,879, 944 free
+=======================================  =======================  ===========  ============  ============
 
 Figures that touch the SRAM rest on its typical-only view and are
-estimates. The top's power and drop count each tile with the 4.858 mW of
+estimates. The tops' power and drop count each tile with the 4.858 mW of
 the tile's run, and each SRAM with its Liberty's power plus 4 mW. DRC
-covers a sample of the top's windows (see Known weaknesses).
-runs/spares-1.rst compares every figure with release 1.1.
+covers a sample of the top's windows (see Known weaknesses). The ECO top's
+setup at SS is 0.2 ps below 2.0's on the same path with the same cells and
+wires: the input budgets count from the register clock pin nearest the mean
+clock arrival, and with three more registers that pin moved by 0.1 ps
+(cmd-done-1). Every path through the edit is in the ``pclk`` domain, with
+at least 5 ns of setup slack; the smallest hold slack on a changed net is
+13.8 ps at FF in the flow's timing (``apb_pwdata[4]`` into
+``irq_enable_q[4]``), and the used flops hold by 13.8 to 101.6 ps
+(cmd-done-1).
 
-``make signoff`` ran every own check on the release layouts, and all 15
-passed (release-7):
+``make signoff`` ran every own check on the release layouts, and all 28
+passed (release-8); the 15 of release 2.0 on the tile and the 2.0 top gave
+release-7's lines, and the ECO top's gave:
 
 ==========================  ======================================================  ==============================
 check                       result                                                  target
 ==========================  ======================================================  ==============================
-inter-tile nets             PASS, longest 9.98 um against 11.94 um, one layer       ``intertile-nets``
-cell mix, tile              PASS, SLVT 14.0%, hold buffers 5.27% of cell area       ``cell-mix-tile``
-cell mix, top               PASS, SLVT 22.4%, hold buffers 3.59%                    ``cell-mix-top``
-array skew                  PASS, 19.7 ps (72.5 ps with OCV) against 120 ps         ``array-skew``
-scan shift                  PASS, 8 tile chains, 12 top chains                      ``scan-shift-*``
-reset values at the ports   PASS on the RTL and the top's netlists                  ``xcheck-*``
-equivalence                 PASS, the tile's and the top's final netlists           ``equiv-*``
-static drop of both levels  PASS, 1.54% against 3%                                  ``ir-sum``
-flat timing, both modes     PASS, worst setup +4.9 ps, hold +4.8 ps                 ``flat-compare``
-flat hold at FF on          PASS, +5.3 ps in both modes; 7,136 endpoints over 1 ps  ``flat-signoff``
-sign-off's parasitics       worse listed, at most 11.4 ps; inside the tiles
-                            +9.3 ps, as in the tile alone
-views of the top            PASS at SS, TT and FF, worst 2.1 ps off                 ``check-views-top``
-spare cells                 PASS, 10 groups in the tile, 48 at the top, reach       ``check-spares``
-                            within the plan
+inter-tile nets             PASS, longest 9.98 um against 11.94 um                  ``intertile-nets-eco``
+cell mix                    PASS, SLVT 22.4%, hold buffers 3.59% of cell area       ``cell-mix-eco``
+array skew                  PASS, 19.7 ps (72.5 ps with OCV) against 120 ps         ``array-skew-eco``
+scan shift                  PASS, 12 chains, chain 11 of 193 flops with the three   ``scan-shift-eco``
+                            used spare flops
+reset values at the ports   PASS on the ECO top's netlist                           ``xcheck-eco``
+equivalence                 PASS, the ECO netlist against the patched RTL           ``equiv-eco``
+static drop of both levels  PASS, 1.54% against 3%                                  ``ir-sum-eco``
+flat timing, both modes     PASS, worst setup +4.8 ps, hold +4.8 ps                 ``flat-compare-eco``
+flat hold at FF on          PASS, +5.3 ps in both modes; inside the tiles +9.3 ps   ``flat-signoff-psu_cmd_done``
+sign-off's parasitics
+views of the ECO top        PASS at SS, TT and FF, worst 2.3 ps off                 ``check-views-eco``
+spare cells                 PASS, 16 used, every unused spare tied, reach within    ``check-spares-eco``
+                            the plan
+floorplan and chains        PASS, chain 11 with the used spares                     ``check-floorplan-eco``
+masks                       PASS, only metal and via shapes differ (9 layers)       ``compare-masks``
 ==========================  ======================================================  ==============================
 
-Abstracts: both 2.0 LEFs have release 1.1's SIZE, pins, pin order and pin
-shapes (``make compare-lef``, spares-1), and are byte for byte 1.1's files
-(release-7).
+Abstracts: the ECO top's abstract has 2.0's outline, pins and pin order,
+since the ECO moved no pin.
 
 Closed
 ======
 
-Each item below passed in release-7.
+Each item below passed in release-8.
 
-- The full RTL of both levels at ``LANES`` = 4 with revision 0x02, equal to
-  the locked RTL, and the testbench with its eleven runs, coverage and
-  mutants at both levels.
-- The spare cells of both levels: the plan in the specification, its hazard
-  review, the spare stage and the spare check on the finished layouts.
-- Both levels routed with no router violation, the GDS of both with no DRC
-  marker beyond a stock block's in the windows that sign-off checks, and
-  clean LVS as far as it traces.
-- Setup and hold of both modes at SS, TT and FF, with sign-off's own
-  extraction, with positive slack at every endpoint of both levels.
-- Static drop of both levels within its share, and the 3% sum.
-- Crossings, structure, equivalence with the RTL, electrical limits, clocks
-  and constraints of both levels, and the outline goals.
-- The abstracts and timing views of both levels, and release 2.0's hand-off
-  package with its manifest (``runs/handoff_manifest.tsv``) and spare-cell
-  maps.
-- The project's own checks in the table above.
+- Revision 0x03 made in the 2.0 top's metal and vias alone, with sign-off's
+  frozen check, the mask comparison and the spare check to show it.
+- The RTL of both levels equal to the locked RTL (revision 0x02), and the
+  patched copy of revision 0x03 with the bench's twelve runs, coverage and
+  mutants, and the equivalence of the ECO netlist with it.
+- The tile and the 2.0 top as in release 2.0, signed off again.
+- Setup and hold of both modes at SS, TT and FF with sign-off's own
+  extraction at every level, flat timing and flat hold across the levels,
+  drop, crossings, structure, electrical limits, clocks and constraints.
+- The abstracts and timing views of every level, and release 2.1's hand-off
+  package with its manifest (``runs/handoff_manifest.tsv``), spare-cell maps
+  and mask list.
 
 Open
 ====
@@ -165,15 +209,32 @@ Known weaknesses
 These are known from tests, probes and reasoning, and each limits what the
 figures above say.
 
-- **Spare cells not yet used.** No change has been made with the spares,
-  so the plan's use of them is reasoned, not tried. A metal-only change
-  must cut each tie at the input's own branch (a tie net routed pin to pin
-  could float several inputs at one cut), check hold at FF where it uses a
-  spare flop next to gated registers, and tap busy nets through a spare
-  buffer (design review SP5, SP7, SP10). Nothing yet compares the base
-  layers of a changed GDS with the released one. The core bridge, the reset
-  synchronizers and the SRAM read-data registers have no group within
-  reach.
+- **The metal-only procedure, tried once.** Revision 0x03 is the first
+  change made with the spares, in the ``pclk`` domain, where every path has
+  nanoseconds to spare. A change in the ``clk`` domain (709 ps) has not been
+  tried, and the route stage holds every other net fixed, so a change in a
+  crowded place may not route: the first two routing runs of this one did
+  not (cmd-done-1). The route stage reroutes each changed net whole rather
+  than cutting a tie at its own branch, so a tie net is routed again, not
+  cut; the spare check shows that every unused input is still tied. The
+  core bridge, the reset synchronizers and the SRAM read-data registers
+  have no group within reach.
+- **Spares left after 0x03.** Groups 0 and 1 of the APB register file keep
+  12 and 10 of their 18 cells and group 1 no flop; the register file's
+  reach to a complete group is 31.4 um (limit 40), and to a free flop
+  12.0 um.
+- **CMD_DONE and the snapshot.** CMD_DONE says that the handshake ended,
+  not that the command took effect: a command dropped by a core reset sets
+  it too, and the snapshot can show the new LOAD_MODE after it. The
+  interface gives a wait of five cycles before reading STATUS for the
+  effect, derived from the snapshot's documented latency; the bench does
+  not test that bound. After any APB reset, power-up included, IRQ_STATUS[4]
+  can read 1 without a command, and software clears it before enabling it.
+- **Equivalence under renamed flops.** The project's equivalence check of
+  the ECO netlist renames the three used spare flops, in its own copy, to
+  the registers they hold, because under the spare names the checker found
+  no relation between the registers within its budget. Sign-off's own
+  equivalence and rtl checks pass on the netlist as it is.
 - **Reference pin on a spare flop.** The tile's port budgets count from
   ``spare_g03_sdfhx1_0/CLK``, the clock pin nearest the mean arrival
   (design review SP15). A change that takes that flop off the tree must
@@ -278,17 +339,18 @@ figures above say.
   serves the slow and the fast corner.
 
 - **Thinner setup margin at the top.** The 2.0 top meets setup at SS with
-  +4.6 ps, against +13.0 ps in 1.1. Its worst path is a texel input
+  +4.6 ps, and the ECO top with +4.4 ps, against +13.0 ps in 1.1. Its worst path is a texel input
   (``tex_data[352]`` into ``u_input_buffer.capture_q[352]``), which holds
   six hold buffers for the port's hold budget at FF, so that setup and hold
   of the port leave about 10 ps between them. Every corner and mode is
-  positive.
+  positive. It is the first thing that a faster grade must solve.
 - **Reach of the pattern reader.** The reader's SRAM enables in the
   channels between the SRAM columns lie up to 44.8 um from the nearest
   ``clk`` group (``ram_ce_q[1]``), over the top's 40 um, and the reader has
   a limit of 46 um. The SRAM columns and their halos leave no place for a
   group there; a group kept at the top end of the first column's west
-  side would bring them within 40 um.
+  side would bring them within 40 um. The next base keeps one there and
+  returns to 40 um; an ECO cannot move a cell.
 
 Rebuilding and signing off
 ==========================
@@ -298,17 +360,20 @@ empty ``build/`` (a link to a cache folder is fine):
 
 .. code-block:: text
 
-   make signoff      # builds both levels, signs off the tile and the top,
-                     # then runs every own check
-   make handoff      # release 2.0's package in build/handoff, manifest in runs/
+   make signoff      # builds the tile, the 2.0 top and the ECO top, signs
+                     # off all three, then runs every own check
+   make handoff      # release 2.1's package in build/handoff, manifest in runs/
 
-``make signoff`` takes about 5 minutes for the tile's build, 10 for the
-top's, 12 for the tile's sign-off and 30 for the top's. The last lines of
-its output give each level's verdict and the count of the project's own
+``make signoff`` took 97 minutes in release-8's first pass at 8 threads,
+beside other runs, and the ECO top's sign-off alone 46 minutes. The last lines
+of its output give each level's verdict and the count of the project's own
 checks that passed. Each level's verdict is also the last line of
-``build/signoff/LEVEL.log``. The tile is signed off first, because the top's
-run reads the tile's report. ``SIGNOFF_FLAGS=--record`` writes each run's
+``build/signoff/LEVEL.log``. The tile is signed off first, because both
+tops' runs read its report. ``SIGNOFF_FLAGS=--record`` writes each run's
 figures to ``runs/signoff.csv``. ``make handoff`` stops unless the reports
-of both levels say PASS and every part is the file that sign-off read.
-``make compare-lef LEF_BEFORE=DIR`` compares both abstracts with those of
-an earlier release in DIR.
+of the tile and the ECO top say PASS and every part is the file that
+sign-off read. Release 2.0's package is written with ``make handoff
+HANDOFF_RELEASE=2.0 HANDOFF_TOP=psu HANDOFF_VIEWS_CHECK=check-views-top
+HANDOFF_INTERTILE=intertile-nets HANDOFF_ECO=``. The register file's own
+mutant draw runs with ``signoff run signoff/psu_cmd_done_regs.toml --only
+mutants``.

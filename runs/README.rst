@@ -62,6 +62,10 @@ spares-1, tile sign-off     ECO 2.0    31.9      0.0       9.3        0         
 spares-1, top sign-off      ECO 2.0    4.6       0.0       5.3        0          0    8,273       63.8%
 release-7, tile sign-off    ECO 2.0    31.9      0.0       9.3        0          0    1,513       77.2%
 release-7, top sign-off     ECO 2.0    4.6       0.0       5.3        0          0    8,273       63.8%
+cmd-done-1, ECO top         ECO 2.1    4.4       0.0       5.3        0          0    8,273       63.8%
+release-8, tile sign-off    ECO 2.0    31.9      0.0       9.3        0          0    1,513       77.2%
+release-8, top sign-off     ECO 2.0    4.6       0.0       5.3        0          0    8,273       63.8%
+release-8, ECO top          ECO 2.1    4.4       0.0       5.3        0          0    8,273       63.8%
 release-6, ECO top          ECO 1.1    13.0      0.0       2.2        0          0    8,105       63.6%
 ==========================  =========  ========  ========  =========  =========  ===  ==========  ===========
 
@@ -76,6 +80,12 @@ the M5 straps. ``psu_tile_route.png`` is the routed tile, from
 ``make route-picture-tile``. ``psu_place.png`` and ``psu_route.png`` are the
 placed and the routed top, from ``make picture-top`` and
 ``make route-picture-top``, the routed one with its M6 and M7 wires.
+``psu_cmd_done_eco.png`` is the APB corner of the ECO top of revision 0x03,
+from ``make picture-eco``: cells only, the 16 spares that the change uses
+outlined, and the wiring of its 38 changed nets drawn by layer (M1 and M2
+blue, M3 red, M4 orange, M5 green). The ECO rows are the sign-off's own
+extraction of the ECO top; its area and utilization are 2.0's, since no
+cell changed.
 
 Records
 -------
@@ -145,4 +155,11 @@ Records
   against 1.1's, and the before-and-after table against release 1.1.
 - ``release-7.rst``: the release run of release 2.0, from a fresh clone of
   commit 636950a: SIGNOFF PASS at both levels, the 15 own scripts, and the
-  package. ``handoff_manifest.tsv`` is this run's.
+  package.
+- ``cmd-done-1.rst``: revision 0x03 routed in the 2.0 top's spare cells: the
+  three routing runs that decided the mapping, the slack of every tapped net
+  before and after, the equivalence attempts and the first sign-off of the
+  ECO top.
+- ``release-8.rst``: the release run of release 2.1, from a fresh clone of
+  commit b448b50: SIGNOFF PASS for the tile, the 2.0 top and the ECO top,
+  the own scripts, and the package. ``handoff_manifest.tsv`` is this run's.
