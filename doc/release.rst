@@ -8,8 +8,7 @@ times, and the top ``psu`` with the control logic and three pattern SRAMs.
 Release 2.1 is revision 0x03, which adds the CMD_DONE interrupt, made as a
 metal-only ECO on release 2.0's top with the top's spare cells. The tile is
 2.0's. It is commit b448b50; the commits after it change only documents
-and run records. A whole ``make signoff`` of b448b50 from a fresh clone is
-not yet on record (release-8). The outlines, pins and pin order of both abstracts are
+and run records. The outlines, pins and pin order of both abstracts are
 release 1.0's. How the block goes into a chip is in the Schorl-PSU
 integration notes.
 
@@ -100,7 +99,9 @@ from a fresh clone of commit 1a69155 with an empty ``build/`` and ran
 ``make signoff``, which signs off each level with the installed sign-off
 command (``signoff`` 1.6d) and runs the project's own checks. The ECO top
 was signed off again in the same clone at b448b50 (below), and ``make
-handoff`` then wrote the package:
+handoff`` then wrote the package. A whole ``make signoff`` and ``make
+handoff`` from a second fresh clone of b448b50 gave the same verdicts,
+routed DEFs, figures and package hashes in 106 minutes:
 
 ==============  ==========  =====================================================
 level           run         verdict
@@ -364,8 +365,8 @@ empty ``build/`` (a link to a cache folder is fine):
                      # off all three, then runs every own check
    make handoff      # release 2.1's package in build/handoff, manifest in runs/
 
-``make signoff`` took 97 minutes in release-8's first pass at 8 threads,
-beside other runs, and the ECO top's sign-off alone 46 minutes. The last lines
+``make signoff`` took 106 minutes in release-8's fresh clone of b448b50 at 8
+threads, beside other runs; the ECO top's sign-off alone takes about 30. The last lines
 of its output give each level's verdict and the count of the project's own
 checks that passed. Each level's verdict is also the last line of
 ``build/signoff/LEVEL.log``. The tile is signed off first, because both

@@ -73,10 +73,23 @@ the tile's files, the ECO top's as ``psu``, both spare maps and the mask
 list. The manifest names b448b50 as not clean, since ``runs/signoff.csv``
 had just been written.
 
-Not done here: a whole ``make signoff`` of b448b50 from a fresh clone. One
-was started beside the second pass (it had passed the tile's and was in
-the 2.0 top's sign-off when these notes were written), and it is not part
-of this record. A CI trial of commit 7e284c9 (the release's scripts before
+Third pass, a fresh clone of b448b50
+------------------------------------
+
+A second fresh clone of b448b50 with an empty ``build/`` ran ``make signoff
+SIGNOFF_FLAGS=--record`` whole, in 106 minutes at 8 threads beside the
+second pass, and then ``make handoff``::
+
+    psu_tile: SIGNOFF PASS psu_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    psu: SIGNOFF PASS psu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    psu_cmd_done: SIGNOFF PASS psu_cmd_done: 30 passed; not applicable: antenna, rebuilt, faults, record
+    own scripts: 28 passed, 0 failed
+
+The three routed DEFs (``59336a68``, ``c725a002``, ``d9e15ea9``), the
+``runs/signoff.csv`` that it wrote and every file hash of its package equal
+the second pass's.
+
+A CI trial of commit 7e284c9 (the release's scripts before
 the b448b50 fix, which CI does not use) from a fresh clone with an empty
 home folder ended ``20 passed, 0 failed`` in 46 minutes, beside the first
 pass; the 2.0 release's trial took 30 minutes on a quiet machine, and the

@@ -23,8 +23,9 @@ by `make signoff`, which ran the whole sign-off of the tile, the 2.0 top and
 the ECO top and the project's own checks on the same layouts; its ECO top
 sign-off stopped on a missing synthesis of the patched RTL, which b448b50
 adds to the release build, and the ECO top was signed off again in that
-clone at b448b50. No whole fresh-clone `make signoff` of b448b50 is on
-record yet. Later commits
+clone at b448b50. A whole `make signoff` of b448b50 from a second fresh
+clone then gave the same verdicts, the same routed DEFs, the same recorded
+figures and the same hand-off hashes. Later commits
 change only documents and run records. Figures that touch the SRAM rest on
 its typical-only view and are estimates.
 
@@ -67,7 +68,7 @@ the change and the slack of every tapped net before and after.
 ## Status
 
 Release 2.1 is signed off at commit b448b50 (release run
-`runs/release-8.rst`, in two passes as above). Earlier releases rebuild from their own commits in a
+`runs/release-8.rst`). Earlier releases rebuild from their own commits in a
 worktree with `make signoff`: release 1.0 at d6c816b, 1.1 at e6a995a and
 2.0 at 636950a. The 2.0 top that 2.1 starts from is rebuilt by this
 commit's own `make`.
