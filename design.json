@@ -39,7 +39,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "plusargs": [
-      "+test=boot",
+      "+test=stray",
       "+test=workload",
       "+test=backpressure",
       "+test=gaps",

@@ -39,7 +39,7 @@
     "instance": "dut.g_tile[0].u_tile",
     "data": ["tests/cases"],
     "plusargs": [
-      "+test=boot",
+      "+test=stray",
       "+test=workload",
       "+test=backpressure",
       "+test=gaps",

@@ -530,6 +530,19 @@ module psu_tb;
     seed_ready <= !sink_hold && $urandom_range(99) < sink_rate;
   end
 
+  // STRAY BEATS
+  // No run at the ports can make a stray beat. Where tb/psu_stray_source.sv
+  // is compiled in, a source bound into tile 0 forces result beats into the
+  // tile's result input, which the top ties to 0, as many as the bench asks
+  // for. Each beat reaches the collector through 16 tile registers and its
+  // link register.
+  localparam logic [31:0] IRQ_STRAY = 32'h4;
+
+  int stray_sources = 0;              // sources that take part, one where compiled in
+  int stray_wanted = 0;               // beats still to send
+  int stray_spacing = 0;              // most idle cycles between two beats
+  int stray_sent = 0;
+
   // APB MASTER
   // Signals change at falling pclk edges and pready is sampled at rising ones.
   task automatic apb_transfer(input logic write, input logic [11:0] address, input logic [31:0] wdata,
@@ -803,7 +816,7 @@ module psu_tb;
     wait_register(ADDR_BLOCKS_IN, '1, blocks_since_reset, "BLOCKS_IN at the end");
     wait_register(ADDR_RECORDS_OUT, '1, records_since_reset, "RECORDS_OUT at the end");
     read_expect(ADDR_LOAD_BEATS, '1, loads_since_reset, "LOAD_BEATS at the end");
-    if (core_resets == 0) read_expect(ADDR_STRAY_BEATS, '1, '0, "STRAY_BEATS at the end");
+    if (core_resets == 0) read_expect(ADDR_STRAY_BEATS, '1, stray_sent, "STRAY_BEATS at the end");
     wait_register(ADDR_STATUS, STATUS_ALL, STATUS_IDLE, "STATUS at the end");
     wait_cycles(QUIET_CYCLES);
     apb_read(ADDR_IRQ_STATUS, data, slverr);
@@ -900,12 +913,95 @@ module psu_tb;
   endfunction
 
   // RUNS
-  task automatic run_boot();
+
+  // A stray beat must never meet a request, so beats are sent only with every
+  // record out, or within the first sweep after blocks are sent from idle. A
+  // request waits for the end of a sweep, which cannot come sooner than
+  // SWEEP_BEATS cycles after the first block is taken.
+  localparam int STRAY_IDLE_BEATS = 6;
+  localparam int STRAY_FLIGHT_BEATS = 40;
+  localparam int STRAY_LONG_BEATS = 32768;
+
+  task automatic send_strays(input int count, input int spacing, input string what);
+    longint start = cycle;
+    stray_spacing = spacing;
+    stray_wanted = count;
+    while (stray_wanted > 0) begin
+      @(negedge clk);
+      if (cycle - start > longint'(count) * longint'(spacing + 1) + 100) begin
+        fail($sformatf("%s: %0d stray beats not sent", what, stray_wanted));
+        stray_wanted = 0;
+      end
+    end
+    wait_cycles(TILES + 8);
+  endtask
+
+  // +stray_source makes a build without the source fail instead of leaving
+  // the strays out.
+  task automatic run_stray();
     start_common();
     read_expect(ADDR_ID, '1, ID_VALUE, "ID");
     queue_random(6);
     drain("boot blocks");
+    read_expect(ADDR_STRAY_BEATS, '1, '0, "STRAY_BEATS before any stray beat");
+    read_expect(ADDR_IRQ_STATUS, IRQ_STRAY, '0, "IRQ_STATUS.STRAY before any stray beat");
+    if (stray_sources == 0 && !$test$plusargs("stray_source")) begin
+      $display("run %s: no stray source compiled in, no beat sent", test_name);
+    end else if (stray_sources != 1) begin
+      fail($sformatf("%0d stray sources in tile 0, expected 1", stray_sources));
+    end else begin
+      send_all_strays();
+      queue_random(2);
+    end
     finish_run();
+  endtask
+
+  task automatic send_all_strays();
+    int blocks_before;
+    longint first_cycle;
+
+    // strays while idle, with STRAY masked
+    send_strays(STRAY_IDLE_BEATS, 2, "strays while idle");
+    wait_register(ADDR_STRAY_BEATS, '1, stray_sent, "STRAY_BEATS after strays while idle");
+    read_expect(ADDR_IRQ_STATUS, IRQ_STRAY, IRQ_STRAY, "IRQ_STATUS.STRAY after strays while idle");
+    repeat (2) @(negedge pclk);
+    if (apb_irq !== 1'b0) fail("apb_irq high with STRAY pending and masked");
+
+    // STRAY enabled alone, then cleared
+    write_irq_follows(ADDR_IRQ_ENABLE, IRQ_STRAY, 1'b0, 1'b1, "IRQ_ENABLE.STRAY alone");
+    write_irq_follows(ADDR_IRQ_STATUS, IRQ_STRAY, 1'b1, 1'b0, "IRQ_STATUS.STRAY clear");
+    read_expect(ADDR_IRQ_STATUS, IRQ_STRAY, '0, "IRQ_STATUS.STRAY cleared");
+    repeat (24) @(negedge pclk);
+    read_expect(ADDR_IRQ_STATUS, IRQ_STRAY, '0, "IRQ_STATUS.STRAY with no new stray beat");
+    if (apb_irq !== 1'b0) fail("apb_irq high with no new stray beat");
+
+    // strays in the first sweep of blocks sent from idle
+    blocks_before = blocks_accepted;
+    queue_random(3);
+    first_cycle = cycle;
+    while (blocks_accepted == blocks_before && cycle - first_cycle < 400) @(negedge clk);
+    first_cycle = last_block_cycle;
+    wait_cycles(16);
+    send_strays(STRAY_FLIGHT_BEATS, 3, "strays with blocks in flight");
+    if (blocks_accepted == blocks_before || cycle - first_cycle >= longint'(SWEEP_BEATS))
+      fail($sformatf("strays with blocks in flight arrived %0d cycles after the first block, beyond its sweep",
+                     cycle - first_cycle));
+    if (outstanding() == 0) fail("no record owed while strays were sent with blocks in flight");
+    $display("run %s: %0d strays with blocks in flight, all in by cycle %0d after the first block was taken",
+             test_name, STRAY_FLIGHT_BEATS, cycle - first_cycle);
+    wait_register(ADDR_STRAY_BEATS, '1, stray_sent, "STRAY_BEATS after strays with blocks in flight");
+    read_expect(ADDR_IRQ_STATUS, IRQ_STRAY, IRQ_STRAY, "IRQ_STATUS.STRAY after strays with blocks in flight");
+    repeat (2) @(negedge pclk);
+    if (apb_irq !== 1'b1) fail("apb_irq low with STRAY pending and enabled");
+    drain("blocks in flight with strays");
+    write_irq_follows(ADDR_IRQ_STATUS, IRQ_STRAY, 1'b1, 1'b0, "IRQ_STATUS.STRAY clear after blocks in flight");
+
+    // a long run while idle, so that bit 15 of STRAY_BEATS is set
+    send_strays(STRAY_LONG_BEATS, 0, "long run of strays");
+    wait_register(ADDR_STRAY_BEATS, '1, stray_sent, "STRAY_BEATS after the long run of strays");
+    read_expect(ADDR_IRQ_STATUS, IRQ_STRAY, IRQ_STRAY, "IRQ_STATUS.STRAY after the long run of strays");
+    write_irq_follows(ADDR_IRQ_STATUS, IRQ_STRAY, 1'b1, 1'b0, "IRQ_STATUS.STRAY clear after the long run");
+    $display("run %s: %0d stray beats sent", test_name, stray_sent);
   endtask
 
   function automatic real block_cycles();
@@ -1246,6 +1342,77 @@ module psu_tb;
     finish_run();
   endtask
 
+  // After an APB reset the snapshot fields read 0 until the second snapshot
+  // arrives. The first can be taken in the cycle that ends at edge 4, and the
+  // second a round (at least 43 ns) later, so a read set up in the cycle that
+  // ends at edge 8 must still show them at 0. The APB reset is long enough for
+  // the core to wait with its request up, so the first snapshot comes as
+  // early as it can.
+  task automatic apb_reset_snapshot(input logic [11:0] address, input string what);
+    logic [31:0] data;
+    logic slverr;
+    @(negedge pclk);
+    presetn = 1'b0;
+    repeat (8) @(negedge pclk);
+    apb_releases_required++;
+    release_apb_reset();
+    apb_read(address, data, slverr);
+    if (slverr || data !== '0)
+      fail($sformatf("%s reads %08h (pslverr %b) in the first cycle after an APB reset", what, data, slverr));
+    apb_read(ADDR_STATUS, data, slverr);
+    if (slverr || (data & (STATUS_LOAD_MODE | STATUS_IDLE | STATUS_CHANGE_PENDING)) !== '0)
+      fail($sformatf("STATUS reads %08h (pslverr %b) before the first kept snapshot after an APB reset", data, slverr));
+  endtask
+
+  // A COMMAND write set up inside an APB reset waits for its end, then
+  // completes without an error and starts its command.
+  task automatic command_in_apb_reset();
+    int waits = 0;
+    logic slverr;
+    @(negedge pclk);
+    presetn = 1'b0;
+    repeat (3) @(negedge pclk);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b1;
+    apb_paddr = ADDR_COMMAND;
+    apb_pwdata = COMMAND_LEAVE;
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    repeat (2) @(negedge pclk);
+    release_apb_reset();
+    forever begin
+      @(posedge pclk);
+      if (apb_pready === 1'b1 || waits > 12) break;
+      waits++;
+    end
+    slverr = apb_pslverr;
+    @(negedge pclk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    if (waits > 12) fail("COMMAND write held by an APB reset never completed");
+    else if (slverr !== 1'b0) fail("pslverr on a COMMAND write held by an APB reset");
+    wait_register(ADDR_STATUS, STATUS_LOAD_MODE | STATUS_CHANGE_PENDING | STATUS_CMD_BUSY, '0,
+                  "command written during an APB reset");
+  endtask
+
+  // An APB reset leaves the command handshake at rest, so with no command
+  // written CMD_BUSY reads 0 from the first transfer after it.
+  task automatic apb_reset_no_command();
+    logic [31:0] data;
+    logic slverr;
+    @(negedge pclk);
+    presetn = 1'b0;
+    repeat (8) @(negedge pclk);
+    apb_releases_required++;
+    release_apb_reset();
+    repeat (4) begin
+      apb_read(ADDR_STATUS, data, slverr);
+      if (slverr || (data & STATUS_CMD_BUSY) !== '0)
+        fail($sformatf("STATUS reads %08h (pslverr %b) after an APB reset with no command written", data, slverr));
+    end
+  endtask
+
   task automatic run_apb_reset();
     int low_cycles [3] = '{2, 3, 7};
     logic [31:0] data;
@@ -1290,6 +1457,27 @@ module psu_tb;
     wait_register(ADDR_STATUS, STATUS_LOAD_MODE | STATUS_CHANGE_PENDING, '0, "load mode left");
 
     queue_random(24);
+    drain("blocks after the short APB resets");
+
+    // a short load and two blocks, so that each counter has low bits set
+    send_command(COMMAND_ENTER);
+    wait_register(ADDR_STATUS, STATUS_LOAD_MODE, STATUS_LOAD_MODE, "load mode entered for a short load");
+    load_tables(0, 7);
+    wait_sent("short load");
+    send_command(COMMAND_LEAVE);
+    wait_register(ADDR_STATUS, STATUS_LOAD_MODE | STATUS_CHANGE_PENDING, '0, "load mode left after a short load");
+    queue_random(2);
+    drain("blocks before the snapshot resets");
+    wait_register(ADDR_LOAD_BEATS, '1, loads_since_reset, "LOAD_BEATS after a short load");
+    wait_register(ADDR_BLOCKS_IN, '1, blocks_since_reset, "BLOCKS_IN after a short load");
+    wait_register(ADDR_RECORDS_OUT, '1, records_since_reset, "RECORDS_OUT after a short load");
+
+    // counters and snapshot fields after APB resets, and commands around them
+    apb_reset_snapshot(ADDR_LOAD_BEATS, "LOAD_BEATS");
+    apb_reset_snapshot(ADDR_BLOCKS_IN, "BLOCKS_IN");
+    apb_reset_snapshot(ADDR_RECORDS_OUT, "RECORDS_OUT");
+    command_in_apb_reset();
+    apb_reset_no_command();
     finish_run();
   endtask
 
@@ -1721,6 +1909,7 @@ module psu_tb;
     int limit;
     void'($value$plusargs("test=%s", test_name));
     case (test_name)
+      "stray": limit = 60000;
       "workload": limit = 40000;
       "gaps": limit = 40000;
       "ties": limit = 60000;
@@ -1737,7 +1926,7 @@ module psu_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     case (test_name)
-      "boot": run_boot();
+      "stray": run_stray();
       "workload": run_workload();
       "backpressure": run_backpressure();
       "gaps": run_gaps();

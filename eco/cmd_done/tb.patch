@@ -14,7 +14,7 @@
  
    // VECTORS
    localparam int BEAT_BITS = TAG_BITS + BLOCK_BITS;
-@@ -634,8 +636,8 @@
+@@ -647,8 +649,8 @@
    logic drain_owed = 1'b0;            // IRQ_STATUS[3] must read 1
    logic drain_barred = 1'b0;          // IRQ_STATUS[3] must read 0
    int drain_predictions = 0;
@@ -25,7 +25,7 @@
    int model_age = 0;                  // pclk edges since the prediction or the enables changed
    logic irq_reported = 1'b0;          // apb_irq already failed against this prediction
  
-@@ -675,7 +677,7 @@
+@@ -688,7 +690,7 @@
        drain_barred = quiet();
        enable_model = '0;
      end else if (apb_psel && apb_penable && apb_pready === 1'b1 && apb_pslverr === 1'b0) begin
@@ -34,7 +34,7 @@
        if (apb_pwrite && apb_paddr == ADDR_IRQ_STATUS && apb_pwdata[3]) begin
          drain_owed = 1'b0;
          drain_barred = quiet();
-@@ -703,13 +705,113 @@
+@@ -716,13 +718,113 @@
          fail("apb_irq low with DRAIN owed and enabled");
          irq_reported = 1'b1;
        end
@@ -149,7 +149,7 @@
    // SEQUENCES
    task automatic wait_cycles(input int count);
      repeat (count) @(negedge clk);
-@@ -817,6 +919,7 @@
+@@ -830,6 +932,7 @@
      $display("run %s: %0d blocks, %0d load beats, %0d records, %0d records lost to core resets",
               test_name, blocks_accepted, loads_accepted, records_received, lost_records);
      $display("run %s: %0d IRQ_STATUS reads with DRAIN predicted", test_name, drain_predictions);
@@ -157,7 +157,7 @@
      if (failures == 0) $display("BENCH PASS");
      else $display("BENCH FAIL %0d errors", failures);
      $finish;
-@@ -1042,7 +1145,7 @@
+@@ -1138,7 +1241,7 @@
      // interrupt enable
      read_expect(ADDR_IRQ_ENABLE, '1, '0, "IRQ_ENABLE after reset");
      write_expect(ADDR_IRQ_ENABLE, '1, 1'b0, "IRQ_ENABLE write");
@@ -166,7 +166,7 @@
      write_expect(ADDR_IRQ_ENABLE, '0, 1'b0, "IRQ_ENABLE write");
      read_expect(ADDR_IRQ_ENABLE, '1, '0, "IRQ_ENABLE cleared");
  
-@@ -1061,7 +1164,7 @@
+@@ -1157,7 +1260,7 @@
      repeat (2) @(negedge pclk);
      if (apb_irq !== 1'b0) fail("apb_irq still high after the clear");
      write_expect(ADDR_IRQ_STATUS, 32'h7, 1'b0, "IRQ_STATUS clear all");
@@ -175,7 +175,22 @@
  
      // record interrupt
      write_expect(ADDR_IRQ_ENABLE, IRQ_RECORD, 1'b0, "IRQ_ENABLE.RECORD");
-@@ -1570,8 +1673,8 @@
+@@ -1390,10 +1493,10 @@
+     @(negedge pclk);
+     apb_psel = 1'b0;
+     apb_penable = 1'b0;
+-    if (waits > 12) fail("COMMAND write held by an APB reset never completed");
+-    else if (slverr !== 1'b0) fail("pslverr on a COMMAND write held by an APB reset");
+-    wait_register(ADDR_STATUS, STATUS_LOAD_MODE | STATUS_CHANGE_PENDING | STATUS_CMD_BUSY, '0,
+-                  "command written during an APB reset");
++    if (waits > 12) fail("CMD_DONE check: COMMAND write held by an APB reset never completed");
++    else if (slverr !== 1'b0) fail("CMD_DONE check: pslverr on a COMMAND write held by an APB reset");
++    wait_mode('0, "CMD_DONE check: command written during an APB reset");
++    read_expect(ADDR_IRQ_STATUS, IRQ_CMD_DONE, IRQ_CMD_DONE, "IRQ_STATUS.CMD_DONE for a command written during an APB reset");
+   endtask
+ 
+   // An APB reset leaves the command handshake at rest, so with no command
+@@ -1758,8 +1861,8 @@
  
      // set when the last record leaves, not when work starts
      write_expect(ADDR_IRQ_ENABLE, IRQ_DRAIN, 1'b0, "IRQ_ENABLE.DRAIN");
@@ -186,7 +201,7 @@
      if (apb_irq !== 1'b0) fail("apb_irq high after the clear");
      sink_hold = 1'b1;
      queue_random(2);
-@@ -1591,19 +1694,19 @@
+@@ -1779,19 +1882,19 @@
      wait_register(ADDR_STATUS, STATUS_IDLE, STATUS_IDLE, "STATUS.IDLE after the drain");
  
      // write 0 keeps, write 1 clears, IRQ_ENABLE[3] masks, apb_irq a cycle behind
@@ -211,7 +226,7 @@
      core_resets++;
      pulse_core_reset(4);
      wait_tex_ready("a core reset of a quiet core");
-@@ -1614,7 +1717,7 @@
+@@ -1802,7 +1905,7 @@
      if (apb_irq !== 1'b0) fail("apb_irq high after a core reset of a quiet core");
  
      // a core reset of a busy core sets DRAIN from the second snapshot after it
@@ -220,7 +235,7 @@
      queue_random(3);
      wait_sent("blocks before a busy core reset");
      wait_register(ADDR_STATUS, STATUS_IDLE, '0, "STATUS.IDLE before a busy core reset");
-@@ -1656,7 +1759,7 @@
+@@ -1844,7 +1947,7 @@
      apb_transfer(1'b0, ADDR_STATUS, '0, status, slverr, 1'b1);
      if (slverr || (status & (STATUS_LOAD_MODE | STATUS_IDLE | STATUS_CHANGE_PENDING)) !== '0)
        fail($sformatf("STATUS reads %08h (pslverr %b) before the first kept snapshot after an APB reset", status, slverr));
@@ -229,7 +244,7 @@
      settled = 1'b0;
      fork
        begin
-@@ -1688,7 +1791,7 @@
+@@ -1876,7 +1979,7 @@
      drain_to_irq("a block across an APB reset");
  
      // a clearing write in the cycle that sets DRAIN loses
@@ -238,7 +253,7 @@
      for (int attempt = 0; attempt < RACE_ATTEMPTS && (hits == 0 || misses == 0); attempt++) begin
        wait_quiet("block of a clear race");
        if (apb_irq !== 1'b0) fail("apb_irq high before a clear race");
-@@ -1704,6 +1807,525 @@
+@@ -1892,6 +1995,594 @@
      finish_run();
    endtask
  
@@ -446,6 +461,89 @@
 +                     width, hit ? "with" : "between", hit ? 2 : 1));
 +  endtask
 +
++  // A command followed by STATUS reads back to back. IRQ_STATUS[4] first
++  // reads 1 in cycle t + 1, and every read set up EFFECT_WAIT cycles or more
++  // after that must show the command's effect: LOAD_MODE at the commanded
++  // value, or CHANGE_PENDING while the change waits. Reads come every second
++  // cycle, so a stream has either the read at the wait or the one a cycle
++  // before it, which may show either value. at_wait and before_wait give 1
++  // where that read showed the effect, 0 for the old value and -1 where the
++  // stream has no such read.
++  localparam int EFFECT_WAIT = 5;
++
++  task automatic done_effect_stream(input logic [31:0] command, input logic waiting, input int idle,
++                                    output int at_wait, output int before_wait);
++    string what;
++    int phase;
++    longint rise;
++    longint first_set;                // first setup cycle whose read returns CMD_DONE at 1
++    longint offset;
++    logic shown;
++    longint first_shown = -1;
++    string result = "no STATUS read at the wait or a cycle before it";
++    at_wait = -1;
++    before_wait = -1;
++    what = command == COMMAND_ENTER ? "ENTER_LOAD" : "LEAVE_LOAD";
++    if (waiting) what = {what, " with blocks in the sweep"};
++    stream.delete();
++    stream_add(1'b1, ADDR_COMMAND, command);
++    for (int n = 0; n < DONE_READS; n++) stream_add(1'b0, ADDR_STATUS, '0, n == 0 ? idle : 0);
++    run_stream();
++    check_done_stream(what, phase);
++    rise = irq_rise(stream[0].setup + 2);
++    if (rise < 0) return;
++    first_set = rise - 1;
++
++    foreach (stream[i]) begin
++      if (i == 0) continue;
++      offset = stream[i].setup - first_set;
++      shown = stream[i].rdata[0] === command[0] || stream[i].rdata[4] === 1'b1;
++      if (offset >= EFFECT_WAIT && !shown)
++        fail($sformatf("%s: STATUS reads %08h, set up %0d cycles after IRQ_STATUS.CMD_DONE first reads 1, without the command's effect",
++                       what, stream[i].rdata, offset));
++      if (offset == EFFECT_WAIT) begin
++        at_wait = shown;
++        if (waiting && stream[i].rdata[4] !== 1'b1)
++          fail($sformatf("%s: STATUS reads %08h at the wait, no CHANGE_PENDING", what, stream[i].rdata));
++      end
++      if (offset == EFFECT_WAIT - 1) before_wait = shown;
++      if (offset == EFFECT_WAIT - 1 || offset == EFFECT_WAIT) begin
++        result = $sformatf("STATUS set up %0d cycles after it reads %08h", offset, stream[i].rdata);
++        result = {result, shown ? " (effect)" : " (old value)"};
++      end
++      if (shown && first_shown < 0) first_shown = offset;
++    end
++    $display("run %s: %s, IRQ_STATUS.CMD_DONE first reads 1 in cycle %0d after the write completes, %s, effect first shown %0d cycles after it",
++             test_name, what, first_set - stream[0].setup - 2, result, first_shown);
++  endtask
++
++  // The first transfer after an APB reset of three edges that met a command
++  // clears CMD_DONE. The fall sets the bit at edge 4 and the clear completes
++  // at edge 6, so the bit must read 0 from then on.
++  task automatic apb_reset_then_clear(input logic late, input logic [31:0] command);
++    string phase = "setup";
++    string what;
++    if (late) phase = "access";
++    what = $sformatf("the first transfer after an APB reset of 3 edges from the %s cycle of a command", phase);
++    stream.delete();
++    stream_add(1'b1, ADDR_COMMAND, command);
++    stream[0].apb_reset = 1'b1;
++    stream[0].late = late;
++    run_stream(1'b0, 0);
++    if (stream[0].slverr) fail($sformatf("CMD_DONE check, APB reset from the %s cycle: pslverr on the command", phase));
++    while (apb_low_edges < 3) @(negedge pclk);
++    if (apb_low_edges != 3) fail($sformatf("CMD_DONE check, APB reset from the %s cycle: presetn held too long", phase));
++    apb_releases_required++;
++    release_apb_reset();
++    write_expect(ADDR_IRQ_STATUS, IRQ_CMD_DONE, 1'b0, {"IRQ_STATUS.CMD_DONE clear as ", what});
++    read_expect(ADDR_IRQ_STATUS, IRQ_CMD_DONE, '0, {"IRQ_STATUS.CMD_DONE after a clear as ", what});
++    write_irq_follows(ADDR_IRQ_ENABLE, IRQ_CMD_DONE, 1'b0, 1'b0, {"IRQ_ENABLE.CMD_DONE after a clear as ", what});
++    stream.delete();
++    stream_reads(8, 0);
++    run_stream();
++    check_quiet_stream({"reads after a clear as ", what});
++  endtask
++
 +  // An APB reset that meets a command just after its write. The request
 +  // falls at the first edge of the logic reset and the acknowledge two
 +  // cycles later, so with presetn low for three edges the fall comes in the
@@ -496,60 +594,6 @@
 +    if (slverr) fail($sformatf("CMD_DONE check: pslverr on a STATUS read in the first cycle after %s", what));
 +  endtask
 +
-+  // After an APB reset the snapshot fields read 0 until the second snapshot
-+  // arrives. The first can be taken in the cycle that ends at edge 4, and the
-+  // second a round (at least 43 ns) later, so a read set up in the cycle that
-+  // ends at edge 8 must still show them at 0. The APB reset is long enough for
-+  // the core to wait with its request up, so the first snapshot comes as
-+  // early as it can.
-+  task automatic apb_reset_snapshot(input logic [11:0] address, input string what);
-+    logic [31:0] data;
-+    logic slverr;
-+    @(negedge pclk);
-+    presetn = 1'b0;
-+    repeat (8) @(negedge pclk);
-+    apb_releases_required++;
-+    release_apb_reset();
-+    apb_read(address, data, slverr);
-+    if (slverr || data !== '0)
-+      fail($sformatf("%s reads %08h (pslverr %b) in the first cycle after an APB reset", what, data, slverr));
-+    apb_read(ADDR_STATUS, data, slverr);
-+    if (slverr || (data & (STATUS_LOAD_MODE | STATUS_IDLE | STATUS_CHANGE_PENDING)) !== '0)
-+      fail($sformatf("STATUS reads %08h (pslverr %b) before the first kept snapshot after an APB reset", data, slverr));
-+  endtask
-+
-+  // A COMMAND write set up inside an APB reset waits for its end, then
-+  // completes without an error and starts its command.
-+  task automatic command_in_apb_reset();
-+    int waits = 0;
-+    logic slverr;
-+    @(negedge pclk);
-+    presetn = 1'b0;
-+    repeat (3) @(negedge pclk);
-+    apb_psel = 1'b1;
-+    apb_penable = 1'b0;
-+    apb_pwrite = 1'b1;
-+    apb_paddr = ADDR_COMMAND;
-+    apb_pwdata = COMMAND_LEAVE;
-+    @(negedge pclk);
-+    apb_penable = 1'b1;
-+    repeat (2) @(negedge pclk);
-+    release_apb_reset();
-+    forever begin
-+      @(posedge pclk);
-+      if (apb_pready === 1'b1 || waits > 12) break;
-+      waits++;
-+    end
-+    slverr = apb_pslverr;
-+    @(negedge pclk);
-+    apb_psel = 1'b0;
-+    apb_penable = 1'b0;
-+    if (waits > 12) fail("CMD_DONE check: COMMAND write held by an APB reset never completed");
-+    else if (slverr !== 1'b0) fail("CMD_DONE check: pslverr on a COMMAND write held by an APB reset");
-+    wait_mode('0, "CMD_DONE check: command written during an APB reset");
-+    read_expect(ADDR_IRQ_STATUS, IRQ_CMD_DONE, IRQ_CMD_DONE, "IRQ_STATUS.CMD_DONE for a command written during an APB reset");
-+  endtask
-+
 +  task automatic run_cmd_done();
 +    int phase;
 +    int phases [5] = '{default: 0};
@@ -560,6 +604,14 @@
 +    int misses = 0;
 +    int refused_hits = 0;
 +    logic [31:0] command;
++    int kind;
++    int at_wait;
++    int before_wait;
++    int effect_tries [3] = '{default: 0};
++    int effect_at_wait [3] = '{default: -1};
++    int effect_before_wait [3] = '{default: -1};
++    string effect_names [3] = '{"ENTER_LOAD", "LEAVE_LOAD", "ENTER_LOAD with blocks in the sweep"};
++    logic effect_covered;
 +    start_common();
 +    read_expect(ADDR_ID, '1, ID_VALUE, "ID");
 +
@@ -626,6 +678,34 @@
 +    $display("run %s: %0d commands timed, setting cycle 1 to 4 cycles after the last busy read: %0d %0d %0d %0d",
 +             test_name, attempt, phases[1], phases[2], phases[3], phases[4]);
 +    if (covered < 4) fail($sformatf("CMD_DONE timing: the fall met only %0d of the 4 read phases", covered));
++
++    // ENTER_LOAD, LEAVE_LOAD and ENTER_LOAD while blocks are swept, each
++    // until it has had a STATUS read at the wait and one a cycle before it
++    effect_covered = 1'b0;
++    for (attempt = 0; attempt < 16 && (attempt % 2 == 1 || !effect_covered); attempt++) begin
++      kind = attempt % 4 == 2 ? 2 : attempt % 2;
++      command = kind == 1 ? COMMAND_LEAVE : COMMAND_ENTER;
++      if (kind == 2) begin
++        queue_random(4);
++        wait_sent("blocks before a waiting ENTER_LOAD");
++      end
++      done_effect_stream(command, kind == 2, effect_tries[kind] % 2, at_wait, before_wait);
++      effect_tries[kind]++;
++      if (at_wait >= 0) effect_at_wait[kind] = at_wait;
++      if (before_wait >= 0) effect_before_wait[kind] = before_wait;
++      write_irq_follows(ADDR_IRQ_STATUS, IRQ_CMD_DONE, 1'b1, 1'b0, "IRQ_STATUS.CMD_DONE clear after a command's effect");
++      if (kind == 2) drain("blocks of a waiting ENTER_LOAD");
++      wait_mode(kind == 1 ? '0 : STATUS_LOAD_MODE, "CMD_DONE check: mode after a command's effect");
++      effect_covered = 1'b1;
++      foreach (effect_at_wait[k])
++        if (effect_at_wait[k] < 0 || effect_before_wait[k] < 0) effect_covered = 1'b0;
++    end
++    $display("run %s: %0d commands for the effect's wait, read a cycle before it showed the effect (1) or the old value (0): ENTER_LOAD %0d, LEAVE_LOAD %0d, waiting ENTER_LOAD %0d",
++             test_name, attempt, effect_before_wait[0], effect_before_wait[1], effect_before_wait[2]);
++    foreach (effect_at_wait[k])
++      if (effect_at_wait[k] < 0 || effect_before_wait[k] < 0)
++        fail($sformatf("CMD_DONE effect: %0d times %s left out the STATUS read at the wait or a cycle before it",
++                       effect_tries[k], effect_names[k]));
 +
 +    // a clear in the setting cycle loses
 +    for (attempt = 0; attempt < 8 && (hits == 0 || misses == 0); attempt++) begin
@@ -707,6 +787,10 @@
 +    drain("block after a core reset that dropped a command");
 +    write_irq_follows(ADDR_IRQ_STATUS, IRQ_CMD_DONE, 1'b1, 1'b0, "IRQ_STATUS.CMD_DONE clear after a core reset");
 +
++    // APB resets of 3 edges that meet a command, each cleared by its first transfer
++    apb_reset_then_clear(1'b0, COMMAND_LEAVE);
++    apb_reset_then_clear(1'b1, COMMAND_LEAVE);
++
 +    // APB resets that meet a command, each with a read in its first cycle
 +    apb_reset_in_command(1'b0, 3, COMMAND_LEAVE);
 +    apb_reset_in_command(1'b0, 4, COMMAND_LEAVE);
@@ -764,7 +848,7 @@
    // Every run resets both domains and loads the tables first.
    task automatic start_common_reset();
      read_vectors();
-@@ -1726,6 +2348,7 @@
+@@ -1915,6 +2606,7 @@
        "ties": limit = 60000;
        "core_reset": limit = 60000;
        "drain": limit = 40000;
@@ -772,7 +856,7 @@
        default: limit = 30000;
      endcase
      repeat (limit) @(posedge clk);
-@@ -1748,6 +2371,7 @@
+@@ -1937,6 +2629,7 @@
        "port_reset": run_port_reset();
        "load_change": run_load_change();
        "drain": run_drain();
