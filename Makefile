@@ -48,9 +48,10 @@ early-tile: $(BUILD)/psu_tile/place.odb
 # CONTENT STAMPS
 # Each stage depends on a stamp that holds the md5 of its inputs and is
 # rewritten only when they change, so a stage runs again when the content of
-# its inputs changes, never for their dates alone.
-stamp = mkdir -p $(dir $(1)) && md5sum $(2) > $(1).new && \
-	{ cmp -s $(1).new $(1) && rm $(1).new || mv $(1).new $(1); }
+# its inputs changes, never for their dates alone. The new stamp is written
+# under the shell's process number, so that two make runs can stamp at once.
+stamp = mkdir -p $(dir $(1)) && md5sum $(2) > $(1).new.$$$$ && \
+	{ cmp -s $(1).new.$$$$ $(1) && rm $(1).new.$$$$ || mv $(1).new.$$$$ $(1); }
 flow_common = tools/tools.mk
 
 $(BUILD)/%/synth.md5: FORCE
@@ -158,6 +159,7 @@ include tools/correlate.mk
 include reports.mk
 include release.mk
 include eco.mk
+include bench.mk
 include tools/eco.mk
 include tools/eco_checks.mk
 include tools/flat_signoff.mk

@@ -20,20 +20,18 @@ $(ECO_SRC)/design.json: $(ECO_DIR)/source.md5
 	python3 scripts/eco_source.py --patches $(ECO_PATCHES) --out $(ECO_SRC)
 
 # TESTBENCH
-# The patched bench is built with Verilator from the RTL, the SRAM model and
-# then the bench files, in that order. Every run of the patched design
-# description must end in BENCH PASS.
+# The patched bench is built from the RTL, the SRAM model and then the bench
+# files, in that order, as the bench builds of bench.mk are. Every run of the
+# patched design description must end in BENCH PASS.
 ECO_BENCH = $(ECO_DIR)/bench
 ECO_BENCH_BAD = $(ECO_DIR)/bench_bad
-ECO_BENCH_MODELS = tb/models/fakeram_256x128.sv
-ECO_BENCH_JOBS = 4
+ECO_BENCH_MODELS = $(BENCH_MODELS)
 
 # $(1) design description that gives the RTL, $(2) build folder
 eco_bench_build = python3 -c 'import json, sys; rtl, patched = (json.load(open(name)) for name in sys.argv[1:3]); \
 		print("\n".join(["--top-module", patched["bench"]["top"]] + rtl["files"] + sys.argv[3:] \
 		+ patched["bench"]["files"]))' $(1) $(ECO_SRC)/design.json $(ECO_BENCH_MODELS) > $(2)/files.f && \
-	verilator --binary --timing -Wno-fatal -j $(ECO_BENCH_JOBS) --Mdir $(2) -o bench -f $(2)/files.f \
-		> $(2)/build.log 2>&1 || { tail -n 20 $(2)/build.log; exit 1; }
+	$(call bench_build,$(2)/files.f,$(2))
 
 # A run passes when it exits normally and its last BENCH line is BENCH PASS,
 # and fails as the bad input must when a BENCH FAIL line names CMD_DONE.
@@ -179,3 +177,32 @@ check-floorplan-eco-bad: $(ECO_DIR)/final.odb
 	if [ $$status -ne 0 ] && grep -q '^FAIL scan chains: -3 of' $(CHECKS)/cases/floorplan_eco_unlisted.log; then \
 		echo "floorplan_eco_unlisted: FAIL as expected: $$(grep -m 1 '^FAIL scan' $(CHECKS)/cases/floorplan_eco_unlisted.log)"; \
 	else cat $(CHECKS)/cases/floorplan_eco_unlisted.log; echo "floorplan_eco_unlisted: FAIL expected"; exit 1; fi
+
+# BOUNDS OF REVISION 0x03
+# The cmd_done run on two bad copies of the patched RTL: one whose status
+# snapshot arrives a round late, which the check of the STATUS read five
+# cycles after CMD_DONE must catch, and one whose CMD_DONE is set two cycles
+# late, so that it can beat the clear by the first transfer after an APB
+# reset. Each must fail with a line that names its check.
+ECO_BOUND_BAD = $(ECO_DIR)/bench_bounds
+ECO_BOUND_CASES = cmd_done_snapshot_late:without.the.command.s.effect cmd_done_late_set:first.transfer.after.an.APB.reset
+
+.PHONY: eco-bench-bounds-bad
+
+eco-bench-bounds-bad: | $(ECO_SRC)/design.json
+	@for entry in $(ECO_BOUND_CASES); do \
+		name=$${entry%%:*}; phrase=$${entry#*:}; folder=$(ECO_BOUND_BAD)/$$name; \
+		rm -rf $$folder && mkdir -p $$folder && cp -r $(ECO_SRC)/rtl $$folder/rtl && \
+		patch -s -d $$folder -p1 < tests/cases/checks/$$name.patch \
+			|| { echo "CHECK eco_bench_bounds_$$name ERROR the patch does not apply"; exit 1; }; \
+		python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+			design["files"] = [sys.argv[2] + "/rtl/" + name.split("/")[-1] for name in design["files"]]; \
+			json.dump(design, open(sys.argv[2] + "/design.json", "w"))' $(ECO_SRC)/design.json $$folder && \
+		$(call eco_bench_build,$$folder/design.json,$$folder) || exit 1; \
+		$$folder/bench +test=cmd_done +period_ns=$(BENCH_PERIOD_NS) < /dev/null > $$folder/cmd_done.log 2>&1; \
+		status=$$?; line=$$(grep -m 1 "^BENCH FAIL.*$$phrase" $$folder/cmd_done.log); \
+		if [ $$status -eq 0 ] && [ -n "$$line" ]; then \
+			echo "CHECK eco_bench_bounds_$$name FAIL as expected: $$line"; \
+		else tail -n 20 $$folder/cmd_done.log; \
+			echo "CHECK eco_bench_bounds_$$name ERROR exit $$status, no failure of its check"; exit 1; fi; \
+	done
