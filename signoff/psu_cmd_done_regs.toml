@@ -40,3 +40,13 @@ reason = "unchanged since revision 0x02; mutants are drawn from psu and psu_apb_
 [[mutants.keep]]
 module = "psu_tile"
 reason = "unchanged since revision 0x02; mutants are drawn from psu and psu_apb_regs alone"
+
+# STRAY BEATS
+# The design's own bench may not reach inside the design, so the source of
+# stray result beats, which binds into psu_tile, runs with the patched bench
+# as a bench of its own. These draws keep psu_tile as a module, so the bind
+# finds it.
+[[extra_bench]]
+top = "psu_tb"
+files = ["tb/cells/ICGx1_ASAP7_75t_R.sv", "build/psu_cmd_done/src/tb/psu_tb.sv", "tb/psu_stray_source.sv"]
+plusargs = ["+test=stray +stray_source"]
