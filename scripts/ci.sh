@@ -1,24 +1,26 @@
 #!/bin/bash
-# Runs every CI step in order, goes on after a failure, and ends with a count.
+# Runs every CI step, goes on after a failure, and ends with a count. The
+# function steps and the layout steps run side by side, and each layout
+# sign-off step runs beside the next stage of the flow.
 set -u
 cd "$(dirname "$0")/.."
 
-passed=0
-failed=0
-failures=()
+STEPS=build/ci/steps
+rm -rf "$STEPS"
+mkdir -p "$STEPS"
+started=$SECONDS
+order=()
 
+# A step writes its output to its own log and its verdict, time and start to
+# a result file, so that steps can run in the background.
 step() {
     local name=$1
     shift
-    echo "=== $name"
     local start=$SECONDS
-    if "$@"; then
-        passed=$((passed + 1))
-        echo "--- $name passed in $((SECONDS - start)) s"
+    if "$@" > "$STEPS/$name.log" 2>&1; then
+        echo "passed $((SECONDS - start)) $((start - started))" > "$STEPS/$name.result"
     else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "--- $name FAILED in $((SECONDS - start)) s"
+        echo "FAILED $((SECONDS - start)) $((start - started))" > "$STEPS/$name.result"
     fi
 }
 
@@ -45,55 +47,92 @@ must_fail() {
     [ $status -ne 0 ] && echo "$output" | grep -q "^CHECK $name FAIL"
 }
 
-mkdir -p build/ci
-
 # PROJECT
 # The lock is compared by every sign-off run below.
+order+=(model own-checks)
 step model python3 model/test_model.py
 step own-checks make --no-print-directory check-scripts check-spares-bad check-compare-lef-bad check-flow-gate check-flat-signoff-bad
 
 # FUNCTION
-step bench-top signoff_step build/ci/bench-top.log run signoff/psu.toml \
-    --only lock,design,bench,coverage,mutants --out build/ci/bench-top
-step bench-tile signoff_step build/ci/bench-tile.log run signoff/psu_tile.toml \
-    --only lock,design,bench,coverage,mutants --out build/ci/bench-tile
+# Both levels run the same bench, each with its own draw of mutants. The
+# cores are shared out so that the flow keeps its eight threads.
+function_steps() {
+    step bench-top signoff_step build/ci/bench-top.log run -j 5 signoff/psu.toml \
+        --only lock,design,bench,coverage,mutants --out build/ci/bench-top &
+    step bench-tile signoff_step build/ci/bench-tile.log run -j 2 signoff/psu_tile.toml \
+        --only lock,design,bench,coverage,mutants --out build/ci/bench-tile &
+    wait
+}
+order+=(bench-top bench-tile)
 
-# TILE FLOW, THROUGH DETAILED ROUTING
-step flow-tile make --no-print-directory tile
-step gate-tile python3 scripts/flow_gate.py psu_tile final
-step early-tile signoff_step build/ci/early-tile.log run signoff/psu_tile.toml \
-    --early build/psu_tile/place.def --out build/ci/early-tile
-step equiv-tile make --no-print-directory equiv-tile
+# LAYOUT, THROUGH DETAILED ROUTING
+# The make steps run one after another, since they share stage stamps. The
+# early and frozen sign-off runs only read what the flow wrote, so each goes
+# on beside the make steps that follow it.
+layout_steps() {
+    step flow-tile make --no-print-directory tile
+    step gate-tile python3 scripts/flow_gate.py psu_tile final
+    step early-tile signoff_step build/ci/early-tile.log run -j 1 signoff/psu_tile.toml \
+        --early build/psu_tile/place.def --out build/ci/early-tile &
+    step equiv-tile make --no-print-directory equiv-tile
 
-# TOP FLOW, THROUGH DETAILED ROUTING
-step flow-top make --no-print-directory top
-step gate-top python3 scripts/flow_gate.py psu final
-step early-top signoff_step build/ci/early-top.log run signoff/psu.toml \
-    --early build/psu/place.def --out build/ci/early-top
-step equiv-top make --no-print-directory equiv-top
+    step flow-top make --no-print-directory top
+    step gate-top python3 scripts/flow_gate.py psu final
+    step early-top signoff_step build/ci/early-top.log run -j 1 signoff/psu.toml \
+        --early build/psu/place.def --out build/ci/early-top &
+    step equiv-top make --no-print-directory equiv-top
 
-# REVISION 0x03 ECO, THROUGH ROUTING
-# The metal-only edit on the top just built, its router gate, the sign-off's
-# frozen check against that top and the equivalence with the patched RTL.
-# The patched copy's bench, coverage and mutants take about a quarter of an
-# hour more and run in make signoff, so that CI stays near half an hour.
-step eco-source make --no-print-directory eco-source
-step flow-eco make --no-print-directory eco
-step gate-eco python3 scripts/flow_gate.py psu_cmd_done final
-step frozen-eco signoff_step build/ci/frozen-eco.log run signoff/psu_cmd_done.toml \
-    --only lock,frozen --out build/ci/frozen-eco
-step equiv-eco make --no-print-directory equiv-eco
-step equiv-eco-bad must_fail equiv_eco_bad make --no-print-directory equiv-eco-bad
+    # Revision 0x03: the metal-only edit on the top just built, its router
+    # gate, the sign-off's frozen check against that top and the equivalence
+    # with the patched RTL. The patched copy's bench, coverage and mutants run
+    # in make signoff.
+    step eco-source make --no-print-directory eco-source
+    step flow-eco make --no-print-directory eco
+    step gate-eco python3 scripts/flow_gate.py psu_cmd_done final
+    step frozen-eco signoff_step build/ci/frozen-eco.log run -j 1 signoff/psu_cmd_done.toml \
+        --only lock,frozen --out build/ci/frozen-eco &
+    step equiv-eco make --no-print-directory equiv-eco
+    step equiv-eco-bad must_fail equiv_eco_bad make --no-print-directory equiv-eco-bad
 
-# FLOORPLAN, SCAN AND OWN TARGETS
-step floorplan make --no-print-directory check-floorplan check-spares check-floorplan-eco check-spares-eco \
-    check-floorplan-eco-bad
-step own-targets make -k --no-print-directory intertile-nets cell-mix-tile cell-mix-top array-skew \
-    scan-shift-tile scan-shift-top xcheck-rtl xcheck-top scan-shift-eco xcheck-eco
+    # Floorplan, scan and own targets
+    step floorplan make --no-print-directory check-floorplan check-spares check-floorplan-eco check-spares-eco \
+        check-floorplan-eco-bad
+    step own-targets make -k --no-print-directory intertile-nets cell-mix-tile cell-mix-top array-skew \
+        scan-shift-tile scan-shift-top xcheck-rtl xcheck-top scan-shift-eco xcheck-eco
+    wait
+}
+order+=(flow-tile gate-tile early-tile equiv-tile flow-top gate-top early-top equiv-top eco-source flow-eco
+    gate-eco frozen-eco equiv-eco equiv-eco-bad floorplan own-targets)
+
+function_steps &
+layout_steps &
+wait
+
+# REPORT
+passed=0
+failed=0
+failures=()
+for name in "${order[@]}"; do
+    echo "=== $name"
+    cat "$STEPS/$name.log" 2>/dev/null
+    if [ -f "$STEPS/$name.result" ]; then
+        read -r verdict seconds offset < "$STEPS/$name.result"
+    else
+        verdict=FAILED seconds=0 offset=0
+        echo "no result"
+    fi
+    echo "--- $name $verdict in $seconds s, started at $offset s"
+    if [ "$verdict" = passed ]; then
+        passed=$((passed + 1))
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+    fi
+done
 
 echo
 for name in "${failures[@]}"; do
     echo "failed: $name"
 done
-echo "$passed passed, $failed failed"
+echo "$passed passed, $failed failed in $((SECONDS - started)) s"
 [ $failed -eq 0 ]
