@@ -54,16 +54,21 @@ step model python3 model/test_model.py
 step own-checks make --no-print-directory check-scripts check-spares-bad check-compare-lef-bad check-flow-gate check-flat-signoff-bad
 
 # FUNCTION
-# Both levels run the same bench, each with its own draw of mutants. The
-# cores are shared out so that the flow keeps its eight threads.
+# Both levels run the same bench, each with its own draw of mutants, and the
+# stray run with its source and the bench's bad copies follow the tile's. The
+# cores are shared out so that the top's mutants, the longest step, keep eight
+# and the flow eight, since the flow steps seldom use all of theirs.
 function_steps() {
-    step bench-top signoff_step build/ci/bench-top.log run -j 5 signoff/psu.toml \
+    step bench-top signoff_step build/ci/bench-top.log run -j 8 signoff/psu.toml \
         --only lock,design,bench,coverage,mutants --out build/ci/bench-top &
-    step bench-tile signoff_step build/ci/bench-tile.log run -j 2 signoff/psu_tile.toml \
-        --only lock,design,bench,coverage,mutants --out build/ci/bench-tile &
+    {
+        step bench-tile signoff_step build/ci/bench-tile.log run -j 3 signoff/psu_tile.toml \
+            --only lock,design,bench,coverage,mutants --out build/ci/bench-tile
+        step bench-stray make --no-print-directory BENCH_JOBS=2 bench-stray bench-stray-bad eco-bench-bounds-bad
+    } &
     wait
 }
-order+=(bench-top bench-tile)
+order+=(bench-top bench-tile bench-stray)
 
 # LAYOUT, THROUGH DETAILED ROUTING
 # The make steps run one after another, since they share stage stamps. The
