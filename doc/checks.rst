@@ -16,8 +16,9 @@ has no layout. Layout checks read the DEF of the same stage.
 check                         target                       reads                            limit
 ============================  ===========================  ===============================  ================================
 reset values at the ports     ``xcheck-rtl``,              RTL, tile and top netlists       no unknown control output in the
-                              ``xcheck-tile``,                                              200 pclk cycles after reset
-                              ``xcheck-top``
+                              ``xcheck-tile``,                                              200 pclk cycles after reset, and
+                              ``xcheck-top``                                                IRQ_STATUS[4:0] 0 after the
+                                                                                            first transfer's clear
 scan shift                    ``scan-shift-tile``,         stitched netlists                every chain shifts in exactly
                               ``scan-shift-top``                                            its length
 inter-tile nets               ``intertile-nets``           top DEF, tile LEF                channel + 2 um, one layer
@@ -43,6 +44,11 @@ spare cells of the ECO top    ``check-spares-eco``         ECO DEF, LEFs, spare 
                                                            of used spares                   as ``check-spares``
 masks of the ECO top          ``compare-masks``            both tops' GDS, the kit's        only metal and via shapes of
                                                            KLayout layer properties         the top cell differ
+stray beats injected          ``bench-stray``,             RTL, bench with the stray        run ``stray`` passes, and fails
+                              ``bench-stray-bad``          source, two bad copies           on each bad copy with a STRAY
+                                                                                            check
+bounds of revision 0x03       ``eco-bench-bounds-bad``     patched RTL with a late          run ``cmd_done`` fails on each
+                                                           snapshot or a late CMD_DONE      copy with the check of its bound
 ============================  ===========================  ===============================  ================================
 
 ``make checks`` runs them all, with the equivalence of both levels. The
@@ -53,16 +59,30 @@ Reset values at the ports
 -------------------------
 
 The bench ``tests/xcheck_tb.sv`` starts the unit from X and keeps every data
-input unknown for the whole run. Both resets are held for 10 pclk cycles,
-which lets the core reset reach tile 15 and return, and are then released
-together. For the next 200 pclk cycles (about 2,800 clk cycles) the bench
-samples ``tex_ready`` and ``seed_valid`` at each falling edge of ``clk``, and
-``apb_pready``, ``apb_irq`` and, while ``apb_pready`` is 1, ``apb_pslverr``
-at each falling edge of ``pclk``. Any X or Z fails the run. The inputs stay
-idle: no valid, no APB select, ``seed_ready`` at 1 and ``scan_en`` at 0.
+input unknown for the whole run. The core reset is held for 10 pclk cycles,
+which lets it reach tile 15 and return. The APB reset is held for three
+sampled edges, the interface's minimum, and released on its own, because
+that is the power-up case in which the command handshake may still settle
+after the reset. From the release of each reset to 200 pclk cycles after the
+core's (about 2,800 clk cycles) the bench samples ``tex_ready`` and
+``seed_valid`` at each falling edge of ``clk``, and ``apb_pready``,
+``apb_irq`` and, while ``apb_pready`` is 1, ``apb_pslverr`` at each falling
+edge of ``pclk``. Any X or Z fails the run, and so does ``apb_irq`` at 1.
+The other inputs stay idle: no valid, ``seed_ready`` at 1 and ``scan_en`` at
+0, and no command is written.
 
-It runs on the RTL, on the top RTL with the tile netlist, and on the top
-netlist with the tile netlist. Netlists use the kit's cell models without
+The APB transfers test the power-up case of revision 0x03. The first
+transfer after the APB reset, set up in the cycle after edge 1, writes 1 to
+every bit of IRQ_STATUS and must complete at edge 6. IRQ_STATUS[4:0] must
+then read known and 0, and with IRQ_ENABLE[4] set next, ``apb_irq`` must stay
+0. On the revision 0x03 RTL and netlist a read in place of that first write
+returns IRQ_STATUS[4] unknown (the handshake's X reaches the bit at edge 4,
+as the interface allows a 1 there) and ``apb_irq`` 0, and on 2.0 it returns
+0. The CHECK line gives ID, IRQ_STATUS[4:0] after the clear and ``apb_irq``.
+
+It runs on the RTL, on the top RTL with the tile netlist, on the top
+netlist with the tile netlist, and on the ECO top's netlist
+(``xcheck-eco``). Netlists use the kit's cell models without
 their timing. Those models exist for RVT only, so a copy of the netlist names
 each LVT and SLVT cell by its RVT twin.
 
@@ -75,6 +95,32 @@ are therefore the ones that count.
 Bad input: ``tests/cases/checks/xcheck_bad.patch`` takes the reset off the
 output buffer's record count in a scratch copy of the RTL, and ``seed_valid``
 stays unknown (``make xcheck-bad``).
+
+Bench checks on bad copies
+--------------------------
+
+These build the bench with Verilator as sign-off does (``bench.mk``) on a
+copy of the RTL with a patch from ``tests/cases/checks`` applied, and pass
+only when the named run fails with a ``BENCH FAIL`` line of the check that
+the copy is meant to break. Any other outcome, a patch that does not apply
+or a build that fails, fails the target. The patches are
+``stray_uncounted``, ``stray_irq_never``, ``cmd_done_snapshot_late`` and
+``cmd_done_late_set``.
+
+==============================  ==========================================  ===========================================
+bad copy                        change                                      the failure required
+==============================  ==========================================  ===========================================
+stray uncounted                 the collector never counts a stray beat     ``stray``: first failure names STRAY_BEATS
+STRAY never set                 IRQ_STATUS[2] never sets                    ``stray``: first failure names STRAY
+snapshot late                   the status snapshot reaches the APB side    ``cmd_done``: a STATUS read five cycles
+                                one round later                             after CMD_DONE without the command's effect
+CMD_DONE late                   CMD_BUSY reaches CMD_DONE two cycles later  ``cmd_done``: CMD_DONE after the clear by the
+                                                                            first transfer after an APB reset
+==============================  ==========================================  ===========================================
+
+``make bench-stray`` runs ``stray`` with the source on the clean RTL, which
+must pass with 32,814 beats counted. Sign-off's own bench runs ``stray``
+without the source (testbench notes, section Stray beats).
 
 Scan shift
 ----------

@@ -16,7 +16,9 @@ revision 0x03 and its mapping onto the spares (specification, Revision
 document and the planned edit before the edit was made; 16 further cases
 worked through there (the next-state logic of the three flops, read data,
 both resets, a refused write, the first access after a reset, the loads of
-the taps and the edit list's drivers and inputs) held. The last column names the testbench run,
+the taps and the edit list's drivers and inputs) held. Rows V1 and V2 were
+found by the probe of short ``presetn`` pulses (short-presetn-1) and change
+the design of the next base. The last column names the testbench run,
 sign-off check or flow script that covers the row.
 
 .. list-table::
@@ -392,3 +394,25 @@ the documents promised, and the documents were corrected.
      - Measured on the routed ECO top: the smallest hold slack through a changed net at FF is 13.8 ps
        (``apb_pwdata[4]`` into ``irq_enable_q[4]``), and sign-off's hold of the ECO top equals 2.0's.
      - ``make edit-slack-eco``; sign-off slack of ``psu_cmd_done``
+   * - V1
+     - A ``presetn`` pulse of one ``pclk`` cycle, with a write to IRQ_ENABLE set up in the cycle in which
+       ``presetn`` rises: ``apb_pready`` is a register and was decided before the port reset, so the write
+       completes at edge 2 without an error, and the logic reset at edge 3 undoes it. A COMMAND write in the same
+       slot is still sent and taken by the core. A pulse of two cycles does the same to a transfer set up during
+       the pulse, at edge 1.
+     - medium
+     - Pulses under three cycles are outside the interface, which now states what they do. Next base: the
+       first cycle of the port reset must also hold ``apb_pready`` at 0, so that no transfer completes once the
+       synchronized reset is up. Not changed in release 2.1.
+     - probe short-presetn-1 (scratch run, RTL, both simulators)
+   * - V2
+     - A legal APB reset of three cycles, with a write set up one cycle after ``presetn`` falls: it completes at
+       edge 0, while ``presetn`` is still low, and the logic reset undoes it. The interface's rows said that
+       ``apb_pready`` is 0 for one cycle around the logic reset and that a transfer set up in the reset
+       completes afterwards and takes effect.
+     - low
+     - The interface now says that a transfer can complete in the cycle before the logic reset and have its
+       write undone. With a synchronized reset some such cycle always remains, so software starts no transfer
+       while ``presetn`` is low.
+     - probe short-presetn-1; bench reset windows (``apb_pready`` may be 1 until the fifth edge after
+       ``presetn`` falls)

@@ -48,8 +48,21 @@ that clock running. Each reset pin passes a two-flop synchronizer, so
 sample of ``rst_n``, and a block taken before that is dropped by the reset.
 A pulse of one or two cycles therefore lets the texel port take a beat at
 the first and second edges after ``rst_n`` has risen again, and the reset
-then drops those blocks without a record or a count in BLOCKS_IN. The scan chains are described in the Schorl-PSU specification,
-section Scan.
+then drops those blocks without a record or a count in BLOCKS_IN.
+
+The APB port has the same delay. ``apb_pready`` comes from a register, so a
+transfer can still complete at the first edge of the port reset, one edge
+before the logic reset starts. The logic reset then returns the registers to
+their reset values, which undoes that transfer's write, while a COMMAND
+write has already been sent to the core. With ``presetn`` held for three
+cycles or more, only a transfer that completes while ``presetn`` is still low
+is affected. A pulse of two cycles lets a transfer set up during the pulse
+complete at edge 1 (edges counted as in section Resets), and a pulse of one
+cycle also lets a transfer set up in the cycle in which ``presetn`` rises
+complete at edge 2. Software therefore starts no transfer while it drives
+``presetn`` low, nor in the cycle in which it releases it.
+
+The scan chains are described in the Schorl-PSU specification, section Scan.
 
 Texel input
 ===========
@@ -449,8 +462,9 @@ A core reset alone, seen at the ports and registers:
 - STATUS.CORE_RESET reads 1, and the APB port goes on working.
 
 An APB reset alone returns the registers to their reset values and ``apb_irq``
-to 0, and holds ``apb_pready`` at 0 while the APB logic is in reset and for one
-cycle around it. Load mode, a pending change, the tables and the texel and seed
+to 0, and holds ``apb_pready`` at 0 while the APB logic is in reset and for the
+two cycles after it. A transfer can still complete in the cycle before the
+logic reset starts (section Ports). Load mode, a pending change, the tables and the texel and seed
 traffic are unchanged. The first block accepted after a core reset, and the
 first transfer after an APB reset, are handled normally.
 
@@ -533,6 +547,8 @@ follows.
        ``tex_ready`` at 1, and it goes to tile 0.
    * - an APB transfer whose setup cycle falls in the APB reset
      - ``apb_pready`` stays 0 until the port reset ends. The transfer then
-       completes and takes effect.
+       completes and takes effect. A transfer whose access cycle is the first
+       cycle of the port reset completes at its end instead, and the logic
+       reset then undoes its write (section Ports).
    * - ``tex_valid`` while ``tex_ready`` is 0
      - No transfer takes place and the beat stays on offer.

@@ -228,8 +228,10 @@ figures above say.
   not that the command took effect: a command dropped by a core reset sets
   it too, and the snapshot can show the new LOAD_MODE after it. The
   interface gives a wait of five cycles before reading STATUS for the
-  effect, derived from the snapshot's documented latency; the bench does
-  not test that bound. After any APB reset, power-up included, IRQ_STATUS[4]
+  effect, derived from the snapshot's documented latency. The ``cmd_done``
+  run tests a read at that wait, and the read a cycle earlier showed the
+  effect as well in all 20 cases, so simulation has not shown whether the
+  bound is tight (bench-gaps-1). After any APB reset, power-up included, IRQ_STATUS[4]
   can read 1 without a command, and software clears it before enabling it.
 - **Equivalence under renamed flops.** The project's equivalence check of
   the ECO netlist renames the three used spare flops, in its own copy, to
@@ -259,14 +261,33 @@ figures above say.
   of 30 mutants put none on the DRAIN bit or its enable. A draw kept to the
   register file and the top module caught 29 of 30 once the bench had three
   more checks (eco-mutants-1). Its survivor, a read of STRAY_BEATS that
-  returns 0, is invisible because no run makes a stray beat, so that
-  counter's read is untested at the ports.
+  returns 0, is caught by the stray run's injected beats (bench-gaps-1).
 - **Short core reset pulses.** A pulse of ``rst_n`` of one or two cycles,
   below the interface's minimum of three, lets the texel port take a beat
   at each of the first two edges after the release, and the reset then
   drops those blocks without a record or a count (short-reset-1). The
   testbench's model assumes the minimum, and no released run drives a
-  shorter pulse. Short ``presetn`` pulses were not probed.
+  shorter pulse.
+- **Short APB reset pulses.** ``apb_pready`` comes from a register, so a
+  transfer can complete at the first edge of the port reset and have its
+  write undone by the logic reset that follows. With a legal reset this hits
+  only a transfer that completes while ``presetn`` is low; a one-cycle pulse
+  also hits one set up in the cycle in which ``presetn`` rises, and a COMMAND
+  write there is still taken (short-presetn-1, design review V1 and V2). No
+  transfer completes while the APB logic is in reset. The next base holds
+  ``apb_pready`` at 0 in the first cycle of the port reset.
+- **Stray beats outside sign-off's bench.** Sign-off's bench may not reach
+  inside the design, so its ``stray`` run sends no beat, and the standard
+  mutant draw, which builds a flat top, cannot take the stray source. The
+  injection runs in ``make bench-stray`` and its bad copies, in the
+  register-file draws, and was run by hand on the 2.0 top's and the tile's
+  netlists; no make target runs it on a netlist, and the ECO top's netlists
+  were not run with it.
+- **Read data bit 15 and ``pslverr_q``.** Bit 15 is now read set (STRAY_BEATS
+  at 32,814) only where the stray source is compiled in. ``pslverr_q``
+  inverted while no transfer is set up survives every draw that puts a
+  mutant there: the interface defines ``apb_pslverr`` only with
+  ``apb_pready``, so nothing that a requester may read changes.
 - **Tile views on the flow's extraction.** The tile's timing views are
   written on the flow's extraction. Timed flat on sign-off's parasitics of
   both levels, 3,535 hold endpoints at tile inputs read 1 to 5.6 ps worse

@@ -543,7 +543,9 @@ An APB reset alone returns the APB registers to their defaults, clears
 IRQ_STATUS and IRQ_ENABLE (so ``apb_irq`` falls) and drops the command request.
 A command in flight is then taken at most once. Load mode, a pending change, the
 tables and all core traffic are unaffected. ``apb_pready`` is 0 while the APB
-logic is in reset and for one cycle around it.
+logic is in reset and for the two cycles after it. It comes from a register,
+so a transfer can still complete at the first edge of the port reset, and the
+logic reset then undoes its write (design review, rows V1 and V2).
 
 When both resets are asserted together, each domain behaves as if reset alone,
 and the order in which they end is free.
@@ -558,6 +560,31 @@ been held in reset for 16 cycles in a row. From a random power-up state any
 invariant can be broken, and the state can even look like a short reset,
 until the first real reset arrives. The chain latency assertion in ``psu`` is
 disabled while the core is in reset.
+
+Verification
+------------
+
+The testbench (see its notes) drives the top at its ports and checks every
+record against the reference model, in eleven runs that sign-off repeats on
+the RTL and on the synthesized and final netlists of each level. Two kinds
+of check need more than the ports:
+
+- Stray beats. No stimulus at the ports reaches the collector's drop of a
+  beat with no request outstanding, so the run ``stray`` injects such beats
+  into tile 0's result input from a source bound into the tile. Sign-off's
+  bench may not reach inside the design, so the source is compiled in by
+  ``make bench-stray`` (RTL) and the register-file mutant draws, and it was
+  run by hand on the netlists. Two bad copies of the RTL, one that never
+  counts a stray beat and one whose STRAY bit never sets, must fail it.
+- Reset values from an unknown state. The four-state check (Own checks)
+  starts every register unknown, applies an APB reset of the minimum length
+  and the first transfer after it, and requires every control output known.
+
+Revision 0x03 adds the bench run ``cmd_done`` (see the notes of its ECO),
+which also tests the interface's derived bounds: the STATUS read five cycles
+after CMD_DONE first reads 1, and the clear by the first transfer after an
+APB reset. A copy whose status snapshot arrives one round late must fail the
+first, and one whose CMD_DONE is set two cycles late the second.
 
 Modes, scan and clock gating
 ============================

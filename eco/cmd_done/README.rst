@@ -37,11 +37,11 @@ Running
    signoff run signoff/psu_cmd_done.toml --only bench,coverage,mutants --out DIR
    signoff run signoff/psu_cmd_done_regs.toml --only mutants --out DIR
 
-``make eco-bench`` builds the bench with Verilator as the bench notes of 2.0
-describe. Each of the two targets took 33 minutes here, nearly all of it in
-compiling the one generated file that holds every run's sequence, while
-sign-off builds the same sources in about 3 minutes. The 12 runs take 25 s
-of simulation together in sign-off.
+``make eco-bench`` builds the bench as sign-off does (``bench.mk``), with the
+one generated file that holds every run's sequence compiled without
+optimisation. The build and the 12 runs took 2 min 11 s here (33 minutes
+before, when that file was optimised). ``make eco-bench-bounds-bad`` runs
+``cmd_done`` on two bad copies of the patched RTL (section The cmd_done run).
 
 Changes to the released runs
 ----------------------------
@@ -120,6 +120,14 @@ exactly (it rises in cycle t+2), and each read is held against it.
        commands the setting cycle falls 1, 2, 3 and 4 cycles after the last
        STATUS read that showed CMD_BUSY at 1, so both the read at t-1 and the
        read at t occur
+   * - ENTER_LOAD, LEAVE_LOAD, and ENTER_LOAD just after four blocks were
+       accepted, each followed by STATUS reads back to back from 0 or 1 cycle
+       later, until each kind has had a read at the wait and one a cycle
+       before it
+     - every STATUS read set up 5 cycles or more after the first cycle in
+       which IRQ_STATUS[4] reads 1 shows LOAD_MODE at the new value or
+       CHANGE_PENDING, and the waiting ENTER_LOAD shows CHANGE_PENDING at the
+       wait; the value of the read a cycle earlier is printed
    * - a command followed by writes of 1 to IRQ_STATUS[4] back to back
      - ``apb_irq`` is high for 2 cycles where a clear completed in the
        setting cycle (the event wins) and for 1 where it did not, and both
@@ -137,6 +145,11 @@ exactly (it rises in cycle t+2), and each read is held against it.
      - the same timing as a normal command while STATUS.CORE_RESET reads 1,
        CMD_DONE still set after the release, LOAD_MODE stays 0, the block
        is taken at edge 25 and scored
+   * - LEAVE_LOAD with ``presetn`` falling in its setup or access cycle for 3
+       edges, with a write of 1 to IRQ_STATUS[4] as the first transfer after
+       the reset
+     - the write completes at edge 6, CMD_DONE reads 0 after it and in the 8
+       reads that follow, and ``apb_irq`` stays 0 with IRQ_ENABLE[4] set again
    * - LEAVE_LOAD with ``presetn`` falling in its setup cycle for 3 and 4
        edges, and in its access cycle for 3 and 6 edges, each with an
        IRQ_STATUS read set up in the first cycle after edge 1
@@ -152,8 +165,25 @@ exactly (it rises in cycle t+2), and each read is held against it.
      - the block on offer is taken at edge 25, IRQ_STATUS reads 0 in the
        first cycle after the APB reset and stays 0
 
-Every APB reset is released with a read set up in the cycle after edge 1, so
-the run times 9 APB releases and 3 core releases. The APB reset cases rest
+Every APB reset is released with a read or write set up in the cycle after
+edge 1, so the run times 11 APB releases and 3 core releases.
+
+The read a cycle before the wait showed the command's effect in every case
+(20 early reads over five clock periods), and the latest effect came 4 cycles
+after IRQ_STATUS[4] first read 1, so in simulation the wait of five cycles
+holds with a cycle to spare. On a copy whose status snapshot reaches the APB
+side a round later (``tests/cases/checks/cmd_done_snapshot_late.patch``) the
+run fails, and the released bench passes that copy::
+
+   BENCH FAIL ENTER_LOAD: STATUS reads 00000008, set up 6 cycles after IRQ_STATUS.CMD_DONE first reads 1, without the command's effect (cycle 8776, 6222.3 ns)
+
+On a copy whose CMD_DONE is set two cycles late
+(``cmd_done_late_set.patch``) the clear by the first transfer loses::
+
+   BENCH FAIL IRQ_STATUS.CMD_DONE after a clear as the first transfer after an APB reset of 3 edges from the setup cycle of a command: read 00000010 from 01c, expected 00000000 under 00000010 (cycle 18381, 13032.3 ns)
+
+The older reads in the first cycle after resets of 3 and 4 edges also fail on
+that copy. The APB reset cases rest
 on the handshake as the specification gives it: the request falls at the
 first edge of the logic reset, the core's acknowledge follows within three
 ``clk`` cycles, and the APB side sees it two ``pclk`` edges later.
@@ -248,10 +278,10 @@ These survivors remain:
 Not checked
 -----------
 
-- The bench's checks of the interface's wait of five cycles between
-  CMD_DONE and a STATUS read that shows the command's effect, of the clear
-  by the first transfer after an APB reset, and of the power-up case. They
-  are derived from the interface's documented latencies, not tested.
+- Whether the wait of five cycles is tight: simulation never showed the old
+  value a cycle before it. The power-up case is in the four-state check
+  (Own checks), where IRQ_STATUS[4] reads unknown before the first clear
+  and 0 after it.
 - The rule for an APB reset with a command is checked at the two edge counts
   around the boundary (3 against 4) and at 6 and 8 edges, and only with the
   reset falling in the setup or access cycle of the command write.
