@@ -262,13 +262,13 @@ were all in the register file's released logic, and each got a test in
    * - bit 2 of LOAD_BEATS stuck at 0
      - the short load gives 199 beats
 
-These survivors remain:
+Since then the stray run (bench notes of 2.0, section Stray beats) runs in
+these draws with its source as an extra bench, and catches the read of
+STRAY_BEATS returning 0, IRQ_STATUS[2] (STRAY) cleared in every cycle and
+bit 15 of the read data stuck at 0, since STRAY_BEATS reaches 32,814. The
+draws now give 30 of 30 in each (control 20, 19 and 20 of 20;
+bench-gaps-1). One survivor remains:
 
-- The read of STRAY_BEATS returning 0, and IRQ_STATUS[2] (STRAY) cleared in
-  every cycle. No run produces a stray beat, as the bench notes of release
-  1.1 explain, so STRAY_BEATS stays 0 and STRAY is never set.
-- Bit 15 of the read data stuck at 0. Only a counter of 32,768 or more has
-  it set, which no run reaches within the time that sign-off allows.
 - ``pslverr_q`` inverted in the cycles without a setup. It then toggles
   while the port is idle, but it is reloaded in every setup cycle, so it is
   still right in every completion cycle. The interface defines

@@ -25,9 +25,17 @@ sign-off stopped on a missing synthesis of the patched RTL, which b448b50
 adds to the release build, and the ECO top was signed off again in that
 clone at b448b50. A whole `make signoff` of b448b50 from a second fresh
 clone then gave the same verdicts, the same routed DEFs, the same recorded
-figures and the same hand-off hashes. Later commits
-change only documents and run records. Figures that touch the SRAM rest on
+figures and the same hand-off hashes. Figures that touch the SRAM rest on
 its typical-only view and are estimates.
+
+The bench was extended after the release (`runs/bench-gaps-1.rst`): a stray
+run with injected result beats, APB-reset checks in `apb_reset`, and the
+derived bounds of revision 0x03 in `cmd_done`. `rtl/` and every layout are
+unchanged, and the DEFs rebuild equal to release-8's. The coverage and
+mutant rows below come from the whole `make signoff` of commit 82fd0bc in
+that record (SIGNOFF PASS at all three levels, 28 of 28 own scripts), run on
+the release's layouts; every other figure is
+release-8's and equal in that run.
 
 | target | limit | tile | 2.0 top | ECO top (2.1) |
 |---|---|---|---|---|
@@ -85,8 +93,12 @@ project's own checks on every level (scan shift through every chain, with
 the three used spare flops on chain 11, the four-state reset check,
 equivalence, inter-tile nets, array skew, cell mix, the flat IR sum, the
 views checks, the floorplan check, the spare check and the mask
-comparison); and release 2.1's hand-off package with both spare-cell maps
-and the mask list.
+comparison); release 2.1's hand-off package with both spare-cell maps
+and the mask list; and, since the release, stray beats counted, signalled
+and cleared under injection with STRAY_BEATS past 32,768, the interface's
+wait of five cycles after CMD_DONE and the clear by the first transfer after
+an APB reset tested at their boundaries, the power-up case in the four-state
+check, and each new check seen to fail on a bad copy.
 
 Open: nothing in `signoff/pending`. The release notes list the known
 weaknesses: among them, the metal-only procedure has been tried once, in the
@@ -95,8 +107,14 @@ slack-rich `pclk` domain; the tops' setup margin is +4.6 ps (2.0) and
 against the plan's 40 um elsewhere, which an ECO cannot mend; CMD_DONE says
 that a command's handshake ended, not that it took effect; the SRAM's
 typical-only view and missing layout; DRC of the top by sampled windows;
-and core reset pulses shorter than the interface's three cycles
-(`runs/short-reset-1.rst`).
+core reset pulses shorter than the interface's three cycles
+(`runs/short-reset-1.rst`); APB reset pulses, with which a transfer can
+complete just before the logic reset and be undone (`runs/short-presetn-1.rst`,
+design review V1 and V2, a change for the next base); and the stray run's
+injection, which sign-off's own bench may not contain, so that it runs in
+own targets and the register-file draws, and on netlists only by hand.
+CI's step times after its change to side-by-side steps are not yet
+measured.
 
 ## Building and testing
 
@@ -110,6 +128,8 @@ Everything is rebuilt from the committed files by `make`. The build folder is
 | `make eco-tile`, `make eco-top` | a level up to its ECO stage on the routed database |
 | `make eco` | the ECO top of revision 0x03: edit, route of the changed nets, splice, finish, GDS (`build/psu_cmd_done`) |
 | `make eco-source`, `make eco-bench` | the patched copy of the RTL and bench, and the patched bench's runs |
+| `make bench-stray`, `make bench-stray-bad` | the stray run with injected result beats on the RTL, and on two bad copies that must fail it |
+| `make eco-bench-bounds-bad` | the `cmd_done` run on two bad copies of the patched RTL that must fail its bound checks |
 | `make equiv-eco`, `make compare-masks` | the ECO netlist against the patched RTL, and the ECO top's GDS against 2.0's by layer |
 | `make picture-eco` | `runs/psu_cmd_done_eco.png` |
 | `make signoff` | the tile, the 2.0 top and the ECO top, the whole sign-off of all three, the tops' views and every own check, with each level's verdict |
@@ -124,8 +144,10 @@ A release is reproduced from a clean clone with an empty `build/` by
 `make signoff` and then `make handoff`. The top's views are written from its
 sign-off parasitics, so they follow the top's sign-off.
 
-`make ci` is what `.ci/run` calls. It runs the sign-off command on the
+`make ci` is what `.ci/run` calls. It runs the function steps beside the
+layout steps. It runs the sign-off command on the
 function checks (lock, design, bench, coverage, mutants) of both levels, the
+stray run and the bench's bad copies, the
 flow of both levels through detailed routing and the ECO stage with a gate
 on router DRC and slack, the revision 0x03 ECO through routing with the same
 gate, sign-off's frozen check and its equivalence (the patched bench runs in
