@@ -64,3 +64,109 @@ bench-stray-bad:
 		else tail -n 20 $$folder/stray.log; \
 			echo "CHECK bench_stray_bad_$$name ERROR exit $$status, first failure: $${first:-none}"; exit 1; fi; \
 	done
+
+# STRAY BEATS ON THE NETLISTS
+# The stray run on each netlist that sign-off simulates the bench on: the
+# synthesized and routed netlists of the tile (in the RTL top), of the 2.0 top
+# and of the ECO top (each with the RTL tile). The netlist comes first and
+# the RTL after it, so that Verilator keeps the netlist's modules and drops
+# the RTL's of the same name (MODDUP). The ECO top runs with the patched RTL
+# and bench. Each netlist runs from the four starts that sign-off's gate
+# simulation uses: every register at 1, and random values from three seeds.
+#
+# The cells are functional models that Yosys writes from the kit's RVT
+# Liberty functions, since the kit's own Verilog models ran the tile's
+# netlist at 80 ns a second in Verilator. Liberty gives no function for the
+# clock gates, so the bench's model in tb/cells stands for ICGx1, the only
+# one the netlists use. Each netlist is renamed to RVT as for the own checks.
+STRAY_GATES = $(BUILD)/checks/bench_gates
+STRAY_GATE_NETLISTS = psu_tile/synth psu_tile/final psu/synth psu/final $(ECO_NAME)/synth $(ECO_NAME)/final
+STRAY_GATE_STARTS = ones:+verilator+rand+reset+1 seed1:+verilator+rand+reset+2:+verilator+seed+1 \
+	seed2:+verilator+rand+reset+2:+verilator+seed+2 seed3:+verilator+rand+reset+2:+verilator+seed+3
+STRAY_GATE_JOBS = 3
+STRAY_GATE_LIBERTY = $(sort $(wildcard $(foreach group,AO INVBUF OA SIMPLE SEQ,\
+	$(KIT)/lib/NLDM/asap7sc7p5t_$(group)_RVT_TT_nldm_2*.lib*)))
+STRAY_GATE_CELLS = $(STRAY_GATES)/cells.v
+
+# $(1) netlist as level/stage
+stray_gate_design = $(if $(filter $(ECO_NAME)/%,$(1)),$(ECO_SRC)/design.json,design.json)
+stray_gate_name = bench_stray_gate_$(subst /,_,$(1))
+stray_gate_dir = $(STRAY_GATES)/$(subst /,_,$(1))
+
+# $(1) netlist as level/stage, $(2) build folder
+stray_gate_files = python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+		print("\n".join(["--top-module", design["bench"]["top"], "-Wno-MODDUP", sys.argv[2]] \
+		+ design["files"] + sys.argv[3:] + design["bench"]["files"]))' \
+		$(call stray_gate_design,$(1)) $(2)/netlist_sim.v $(STRAY_GATE_CELLS) $(BENCH_MODELS) $(STRAY_SOURCE) \
+		> $(2)/files.f
+
+.PHONY: bench-stray-gates $(addprefix bench-stray-gate-,$(subst /,_,$(STRAY_GATE_NETLISTS)))
+
+# The cell models are remade on every call, so that they follow the kit.
+$(STRAY_GATE_CELLS): FORCE
+	@mkdir -p $(STRAY_GATES)
+	@test -n "$(STRAY_GATE_LIBERTY)" || { echo "CHECK bench_stray_gates FAIL no RVT Liberty in $(KIT)"; exit 1; }
+	@yosys -q -p 'read_liberty -ignore_miss_func -ignore_miss_dir $(STRAY_GATE_LIBERTY); write_verilog -noattr $@' \
+		> $(STRAY_GATES)/cells.log 2>&1 || { tail -n 20 $(STRAY_GATES)/cells.log; exit 1; }
+
+bench-stray-gates: $(STRAY_GATE_CELLS)
+	@$(MAKE) --no-print-directory -j $(STRAY_GATE_JOBS) $(addprefix bench-stray-gate-,$(subst /,_,$(STRAY_GATE_NETLISTS))) \
+		> $(STRAY_GATES)/all.log 2>&1; status=$$?; grep '^CHECK' $(STRAY_GATES)/all.log; \
+	count=$$(grep -c '^CHECK bench_stray_gate_.* PASS' $(STRAY_GATES)/all.log); \
+	if [ $$status -eq 0 ] && [ $$count -eq $(words $(STRAY_GATE_NETLISTS)) ]; then \
+		echo "CHECK bench_stray_gates PASS $$count of $(words $(STRAY_GATE_NETLISTS)) netlists, each from $(words $(STRAY_GATE_STARTS)) starts"; \
+	else tail -n 20 $(STRAY_GATES)/all.log; \
+		echo "CHECK bench_stray_gates FAIL $$count of $(words $(STRAY_GATE_NETLISTS)) netlists passed"; exit 1; fi
+
+# A start passes when the run exits normally, the source was bound, no check
+# failed and the last BENCH line is BENCH PASS.
+define stray_gate_rule
+bench-stray-gate-$(subst /,_,$(1)): | $(STRAY_GATE_CELLS) $(if $(filter $(ECO_NAME)/%,$(1)),$(ECO_SRC)/design.json)
+	@rm -rf $(call stray_gate_dir,$(1)) && mkdir -p $(call stray_gate_dir,$(1))
+	@test -f $(BUILD)/$(1).v || { echo "CHECK $(call stray_gate_name,$(1)) FAIL no $(BUILD)/$(1).v"; exit 1; }
+	@sed -E 's/_ASAP7_75t_(SL|L)\b/_ASAP7_75t_R/g' $(BUILD)/$(1).v > $(call stray_gate_dir,$(1))/netlist_sim.v
+	@$$(call stray_gate_files,$(1),$(call stray_gate_dir,$(1)))
+	@( $$(call bench_build,$(call stray_gate_dir,$(1))/files.f,$(call stray_gate_dir,$(1))) ) \
+		|| { echo "CHECK $(call stray_gate_name,$(1)) FAIL the build stopped"; exit 1; }
+	@folder=$(call stray_gate_dir,$(1)); passed=0; \
+	for entry in $(STRAY_GATE_STARTS); do \
+		start=$$$${entry%%:*}; options=$$$$(echo $$$${entry#*:} | tr : ' '); \
+		$$$$folder/bench +test=stray +stray_source +period_ns=$(BENCH_PERIOD_NS) $$$$options < /dev/null > $$$$folder/stray.$$$$start.log 2>&1; \
+		status=$$$$?; \
+		if [ $$$$status -eq 0 ] && ! grep -q '^BENCH FAIL' $$$$folder/stray.$$$$start.log \
+			&& [ "$$$$(grep -c '^stray source at ' $$$$folder/stray.$$$$start.log)" = 1 ] \
+			&& [ "$$$$(grep '^BENCH' $$$$folder/stray.$$$$start.log | tail -n 1)" = "BENCH PASS" ]; then \
+			passed=$$$$((passed + 1)); \
+		else tail -n 20 $$$$folder/stray.$$$$start.log; \
+			echo "CHECK $(call stray_gate_name,$(1)) FAIL start $$$$start, exit $$$$status"; exit 1; fi; \
+	done; \
+	echo "CHECK $(call stray_gate_name,$(1)) PASS $(BUILD)/$(1).v, $$$$passed starts: $$$$(grep -m 1 'stray beats sent' $$$$folder/stray.ones.log)"
+endef
+$(foreach netlist,$(STRAY_GATE_NETLISTS),$(eval $(call stray_gate_rule,$(netlist))))
+
+# The bad input is the 2.0 top's routed netlist with the D pin of the
+# collector's stray_q register tied to 0, so that the netlist never counts a
+# stray beat. The run must fail, and its first BENCH FAIL line must name STRAY
+# or STRAY_BEATS; a pass would also show that the RTL, not the netlist, had
+# been simulated.
+STRAY_GATE_BAD = $(STRAY_GATES)/bad_stray_uncounted
+STRAY_GATE_BAD_CELL = u_result_collector.stray_q$$
+
+.PHONY: bench-stray-gates-bad
+
+bench-stray-gates-bad: $(STRAY_GATE_CELLS)
+	@rm -rf $(STRAY_GATE_BAD) && mkdir -p $(STRAY_GATE_BAD)
+	@awk -v cell='$(STRAY_GATE_BAD_CELL)' 'index($$0, cell) { inside = 1 } \
+		inside && /\.D\(/ { sub(/\.D\([^)]*\)/, ".D(1'"'"'b0)"); cut++ } \
+		inside && /\);/ { inside = 0 } { print } END { if (cut != 1) exit 1 }' \
+		$(BUILD)/psu/final.v > $(STRAY_GATE_BAD)/netlist_cut.v \
+		|| { echo "CHECK bench_stray_gates_bad ERROR no single D pin of $(STRAY_GATE_BAD_CELL) in $(BUILD)/psu/final.v"; exit 1; }
+	@sed -E 's/_ASAP7_75t_(SL|L)\b/_ASAP7_75t_R/g' $(STRAY_GATE_BAD)/netlist_cut.v > $(STRAY_GATE_BAD)/netlist_sim.v
+	@$(call stray_gate_files,psu/final,$(STRAY_GATE_BAD))
+	@$(call bench_build,$(STRAY_GATE_BAD)/files.f,$(STRAY_GATE_BAD))
+	@$(call stray_run,$(STRAY_GATE_BAD)); status=$$?; \
+	first=$$(grep -m 1 '^BENCH FAIL' $(STRAY_GATE_BAD)/stray.log); \
+	if [ $$status -eq 0 ] && echo "$$first" | grep -q 'STRAY'; then \
+		echo "CHECK bench_stray_gates_bad FAIL as expected: $$first"; \
+	else tail -n 20 $(STRAY_GATE_BAD)/stray.log; \
+		echo "CHECK bench_stray_gates_bad ERROR exit $$status, first failure: $${first:-none}"; exit 1; fi

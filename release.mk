@@ -13,7 +13,7 @@ RELEASE_SCRIPTS = intertile-nets cell-mix-tile cell-mix-top array-skew scan-shif
 	xcheck-rtl xcheck-top equiv-tile equiv-top ir-sum flat-compare flat-signoff check-views-top check-spares \
 	intertile-nets-eco cell-mix-eco array-skew-eco scan-shift-eco xcheck-eco equiv-eco ir-sum-eco \
 	flat-compare-eco flat-signoff-$(ECO_NAME) check-views-eco check-spares-eco check-floorplan-eco compare-masks \
-	bench-stray bench-stray-bad eco-bench eco-bench-bounds-bad
+	bench-stray bench-stray-bad eco-bench eco-bench-bounds-bad bench-stray-gates bench-stray-gates-bad
 
 # SIGNOFF_FLAGS=--record adds each run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS =

@@ -47,6 +47,10 @@ masks of the ECO top          ``compare-masks``            both tops' GDS, the k
 stray beats injected          ``bench-stray``,             RTL, bench with the stray        run ``stray`` passes, and fails
                               ``bench-stray-bad``          source, two bad copies           on each bad copy with a STRAY
                                                                                             check
+stray beats on the netlists   ``bench-stray-gates``,       the six netlists that sign-off   run ``stray`` passes on each from
+                              ``bench-stray-gates-bad``    simulates, Liberty functions,    four starts, and fails on the bad
+                                                           a bad copy of the top's          copy with a STRAY check
+                                                           routed netlist
 bounds of revision 0x03       ``eco-bench-bounds-bad``     patched RTL with a late          run ``cmd_done`` fails on each
                                                            snapshot or a late CMD_DONE      copy with the check of its bound
 ============================  ===========================  ===============================  ================================
@@ -121,6 +125,18 @@ CMD_DONE late                   CMD_BUSY reaches CMD_DONE two cycles later  ``cm
 ``make bench-stray`` runs ``stray`` with the source on the clean RTL, which
 must pass with 32,814 beats counted. Sign-off's own bench runs ``stray``
 without the source (testbench notes, section Stray beats).
+
+``make bench-stray-gates`` runs ``stray`` with the source on the synthesized
+and routed netlists of the tile, the 2.0 top and the ECO top, as sign-off's
+gate simulation places them (a netlist within the other level's RTL), from
+sign-off's four starts. The cells are functional models that Yosys writes
+from the kit's RVT Liberty; the kit's own Verilog models ran 40 times slower
+in Verilator and, from the all-ones start, stalled the tile's netlist, so
+they are not used. The bench's model of ICGx1 stands for the clock gate,
+which Liberty gives no function. ``make bench-stray-gates-bad`` runs it on
+the 2.0 top's routed netlist with the D pin of the collector's ``stray_q``
+register tied to 0, and passes only when the first failure names STRAY or
+STRAY_BEATS.
 
 Scan shift
 ----------

@@ -280,9 +280,10 @@ figures above say.
   inside the design, so its ``stray`` run sends no beat, and the standard
   mutant draw, which builds a flat top, cannot take the stray source. The
   injection runs in ``make bench-stray`` and its bad copies, in the
-  register-file draws, and was run by hand on the 2.0 top's and the tile's
-  netlists; no make target runs it on a netlist, and the ECO top's netlists
-  were not run with it.
+  register-file draws, and on the six netlists that sign-off simulates in
+  ``make bench-stray-gates`` (with ``make signoff``, not in CI, where its
+  builds would take about 20 minutes), whose cell models are written from
+  Liberty rather than sign-off's.
 - **Read data bit 15 and ``pslverr_q``.** Bit 15 is now read set (STRAY_BEATS
   at 32,814) only where the stray source is compiled in. ``pslverr_q``
   inverted while no transfer is set up survives every draw that puts a
