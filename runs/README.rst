@@ -162,4 +162,12 @@ Records
   ECO top.
 - ``release-8.rst``: the release run of release 2.1, from a fresh clone of
   commit b448b50: SIGNOFF PASS for the tile, the 2.0 top and the ECO top,
-  the own scripts, and the package. ``handoff_manifest.tsv`` is this run's.
+  the own scripts, and the package.
+- ``short-presetn-1.rst``: the APB port in the cycles after ``presetn``
+  pulses of one and two ``pclk`` cycles, and what a requester sees.
+- ``bench-gaps-1.rst``: the bench gaps of release 2.1 closed before the next
+  base: the stray run on the RTL and the six netlists, the APB-reset and
+  bound checks with their bad copies, the register-file mutant draws before
+  and after, CI's step times before and after, and the whole ``make
+  signoff`` of commit 70352df from an empty build folder.
+  ``handoff_manifest.tsv`` is now this run's, written from the clean clone.

@@ -5,9 +5,8 @@ Release 2.1 left four parts of the bench open: no run made a stray beat, no
 counter reached bit 15 of the read data, the interface's derived bounds of
 revision 0x03 were not tested, and short ``presetn`` pulses were not probed.
 The next base holds the bench fixed, so these were closed first. No layout
-changed: the tile, the 2.0 top and the ECO top rebuild from their stamps
-without a stage run, and their routed DEFs are release-8's (59336a68,
-c725a002, d9e15ea9).
+changed: the tile, the 2.0 top and the ECO top rebuild from an empty build
+folder with routed DEFs equal to release-8's (59336a68, c725a002, d9e15ea9).
 
 Changes
 -------
@@ -48,11 +47,35 @@ The stray run
    run stray: 32814 stray beats sent
    CHECK bench_stray PASS run stray: 32814 stray beats sent
 
-The run simulates 29 us (about 41,000 cycles) in about 3 s. By hand, with
-sign-off's gate-level build of each netlist and the source added, it passed
-from four random starts on the 2.0 top's synthesized and final netlists and
-on the tile's final netlist in the RTL top, 7 to 13 s a run. No make target
-runs it on the netlists yet.
+The run simulates 29 us (about 41,000 cycles) in about 3 s.
+
+On the netlists, ``make bench-stray-gates`` (commit 70352df, working build
+of release-8's layouts) built each of the six netlists that sign-off
+simulates within the other level's RTL, with cell models that Yosys wrote
+from the kit's RVT Liberty, and ran ``stray`` from sign-off's four starts::
+
+   CHECK bench_stray_gate_psu_tile_synth PASS build/psu_tile/synth.v, 4 starts: run stray: 32814 stray beats sent
+   CHECK bench_stray_gate_psu_tile_final PASS build/psu_tile/final.v, 4 starts: run stray: 32814 stray beats sent
+   CHECK bench_stray_gate_psu_synth PASS build/psu/synth.v, 4 starts: run stray: 32814 stray beats sent
+   CHECK bench_stray_gate_psu_final PASS build/psu/final.v, 4 starts: run stray: 32814 stray beats sent
+   CHECK bench_stray_gate_psu_cmd_done_synth PASS build/psu_cmd_done/synth.v, 4 starts: run stray: 32814 stray beats sent
+   CHECK bench_stray_gate_psu_cmd_done_final PASS build/psu_cmd_done/final.v, 4 starts: run stray: 32814 stray beats sent
+   CHECK bench_stray_gates PASS 6 of 6 netlists, each from 4 starts
+
+A run took 9 to 22 s and a build 4 to 6 minutes; the six took 20.5 minutes
+two at a time beside a sign-off run. A first try with the kit's own Verilog
+cell models ran the tile's routed netlist at 80 ns of simulated time a
+second (against 3.5 us with the Liberty models) and, from the all-ones
+start, made no progress on the first blocks and read STRAY_BEATS as 4 before
+any beat; those models are not used. The bad copy ties the D pin of the
+collector's ``stray_q`` register in the 2.0 top's routed netlist to 0::
+
+   CHECK bench_stray_gates_bad FAIL as expected: BENCH FAIL STRAY_BEATS after strays while idle: 018 reads 00000000, expected 00000006 under ffffffff (cycle 5433, 3852.3 ns)
+
+A first bad copy that tied the tile's ``res_in_valid`` input buffer to 0
+cut the result chain of every tile, since all sixteen share the netlist, so
+its first failure was a stall of the first blocks and not a STRAY check; it
+was replaced by the copy above before it was committed.
 
 Bad copies (``make bench-stray-bad``, ``make eco-bench-bounds-bad``)::
 
@@ -92,8 +115,8 @@ the interface defines ``apb_pslverr`` only with ``apb_pready``. The standard
 draws of the make signoff run below are unchanged: tile 29/30 and 16/20, 2.0
 top 28/30 and 20/20, ECO top 27/30 and 20/20, with the survivors that the testbench
 notes list as invisible at the ports. Coverage stays at every line and branch
-(tile 247 and 66, top 972 and 357), and the eleven runs take 22.3 s together
-at RTL in sign-off (20.6 s at the tile).
+(tile 247 and 66, top 972 and 357), and the eleven runs took 24.1 s together
+at RTL in sign-off (19.5 s at the tile) in that run.
 
 Short presetn pulses
 --------------------
@@ -126,31 +149,75 @@ early and frozen sign-off runs (7 minutes) only read what the flow wrote, yet
 every step waited for the one before. No synthesis or routed database was
 built twice. CI now runs the function steps beside the layout steps, and
 each of those three sign-off runs beside the next make step, with
-``signoff -j`` sharing out the cores; the stray run's checks (about 8
-minutes) follow the tile's bench. The layout lane's steps sum to about 17
-minutes and the function lane's to about 20, so the run should end near 21
-minutes. The stage stamps are now written under the process number, since
-two make runs that stamped one stage at once failed in a trial here. Step
-times after the change were not measured in this job: the machine was
-running the sign-off below.
+``signoff -j`` sharing out the cores; the stray run's checks follow the
+tile's bench. The stage stamps are now written under the process number,
+since two make runs that stamped one stage at once failed in a trial here.
+
+After the change, the CI run of commit 2f53233 at the end of the previous
+job, with nothing else running on the machine, passed 21 of 21 steps in
+1168 s (19 min 28 s). Its step times, with the second at which each began:
+
+=============  ====  =====  =============  ====  =====  ==============  ====  =====
+step           s     start  step           s     start  step            s     start
+=============  ====  =====  =============  ====  =====  ==============  ====  =====
+model          23    0      gate-tile      1     37     flow-eco        18    109
+own-checks     14    23     early-tile     159   38     gate-eco        0     127
+bench-top      824   37     equiv-tile     9     38     frozen-eco      180   127
+bench-tile     544   37     flow-top       41    47     equiv-eco       28    127
+bench-stray    583   581    gate-top       0     88     equiv-eco-bad   84    155
+flow-tile      0     37     early-top      513   88     floorplan       49    239
+                            equiv-top      21    88     own-targets     137   288
+                            eco-source     0     109
+=============  ====  =====  =============  ====  =====  ==============  ====  =====
+
+The function lane sets the time: the tile's bench and then the stray run's
+checks end at 1164 s. The layout lane's make steps ended at 425 s and its
+last sign-off run (``early-top``) at 601 s. Its flow steps found their
+stages current in CI's build folder (0 to 41 s), where the run before
+rebuilt them (743 s in all); with those times, ``early-top`` would have
+begun near 670 s and ended near 1190 s, about 20 minutes. ``bench-stray`` took
+583 s with two cores a build beside the top's mutants.
+``make bench-stray-gates`` is not in CI: its six builds would add about
+20 minutes to a lane, and it runs in ``make signoff``.
 
 Sign-off run
 ------------
 
-``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of 82fd0bc, on the
-release's build folder (its stamps unchanged, so no layout stage ran), took
-85.6 min: ``psu_tile`` SIGNOFF PASS (27 passed), ``psu`` SIGNOFF PASS (29),
-``psu_cmd_done`` SIGNOFF PASS (30), own scripts 28 of 28. The four new
-targets ran in the same clone: bench-stray, bench-stray-bad, eco-bench (12
-of 12 runs) and eco-bench-bounds-bad all as required. ``runs/signoff.csv``
-is recorded from it.
+``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of 70352df with an
+empty ``build/`` (a link to a new folder under /var/cache), at 8 threads, took
+123.6 minutes: about 8 minutes to build the tile, the 2.0 top and the ECO top
+from synthesis to GDS, then the three sign-offs and the 34 own scripts::
+
+   psu_tile: SIGNOFF PASS psu_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   psu: SIGNOFF PASS psu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   psu_cmd_done: SIGNOFF PASS psu_cmd_done: 30 passed; not applicable: antenna, rebuilt, faults, record
+   own scripts: 34 passed, 0 failed
+
+   bench-stray passed: CHECK bench_stray PASS run stray: 32814 stray beats sent
+   eco-bench passed: CHECK bench test=stray PASS
+   bench-stray-gates-bad passed: CHECK bench_stray_gates_bad FAIL as expected: BENCH FAIL STRAY_BEATS after strays while idle: 018 reads 00000000, expected 00000006 under ffffffff (cycle 5433, 3852.3 ns)
+
+``bench-stray-gates`` passed on all six netlists, with 32,814 beats counted
+from each start. The routed DEFs are release-8's (md5 ``59336a68``,
+``c725a002``, ``d9e15ea9``). The figures that ``--record`` wrote to
+``runs/signoff.csv`` are byte for byte the committed ones. Coverage is 100%
+of lines and branches at every level; mutants caught are tile 96.7% (80% in
+control), 2.0 top 93.3% (100%), ECO top 90.0% (100%), with the survivors of
+release 2.1; the bench's runs took 19.5 s (tile), 24.1 s (2.0 top) and
+26.0 s (ECO top) at RTL in sign-off.
+
+``make handoff`` then wrote release 2.1's 24 files from that clone, clean at
+70352df. Every file hash of ``runs/handoff_manifest.tsv`` equals release-8's
+but that of ``constraints.rst``, which names the commit.
+
+An earlier whole run from an empty build folder, of 2f53233, was stopped
+during the 2.0 top's sign-off to take in 70352df; its tile had passed
+(SIGNOFF PASS, 27) and its DEFs were the same three.
 
 Not checked
 -----------
 
-- A whole ``make signoff`` from an empty build folder, and the hand-off
-  manifest written again from a clean tree.
-
-- The stray run on the netlists by a make target, and on the ECO top's
-  netlists at all.
-- CI's step times after the change.
+- ``make bench-stray-gates`` runs in ``make signoff`` and not in CI.
+- The kit's own Verilog cell models were not debugged in Verilator; the
+  stray run on the netlists uses models written from Liberty, and the
+  bench's own ICGx1 model for the clock gates.

@@ -29,12 +29,14 @@ figures and the same hand-off hashes. Figures that touch the SRAM rest on
 its typical-only view and are estimates.
 
 The bench was extended after the release (`runs/bench-gaps-1.rst`): a stray
-run with injected result beats, APB-reset checks in `apb_reset`, and the
-derived bounds of revision 0x03 in `cmd_done`. `rtl/` and every layout are
-unchanged, and the DEFs rebuild equal to release-8's. The coverage and
-mutant rows below come from the whole `make signoff` of commit 82fd0bc in
-that record (SIGNOFF PASS at all three levels, 28 of 28 own scripts), run on
-the release's layouts; every other figure is
+run with injected result beats, on the RTL and on the six netlists that
+sign-off simulates, APB-reset checks in `apb_reset`, and the derived bounds
+of revision 0x03 in `cmd_done`. `rtl/` and every layout are unchanged. The
+coverage and mutant rows below come from the whole `make signoff` of commit
+70352df in that record, from a fresh clone with an empty `build/` (SIGNOFF
+PASS at all three levels, 34 of 34 own scripts, routed DEFs equal to
+release-8's, `runs/signoff.csv` rewritten byte for byte, and the hand-off
+manifest written again from that clean clone); every other figure is
 release-8's and equal in that run.
 
 | target | limit | tile | 2.0 top | ECO top (2.1) |
@@ -98,7 +100,10 @@ and the mask list; and, since the release, stray beats counted, signalled
 and cleared under injection with STRAY_BEATS past 32,768, the interface's
 wait of five cycles after CMD_DONE and the clear by the first transfer after
 an APB reset tested at their boundaries, the power-up case in the four-state
-check, and each new check seen to fail on a bad copy.
+check, the stray run on the six netlists that sign-off simulates, each new
+check seen to fail on a bad copy, and CI in 19 min 28 s with its steps side
+by side (`runs/bench-gaps-1.rst`, from 46 min 25 s on a loaded machine and
+about 36 quiet).
 
 Open: nothing in `signoff/pending`. The release notes list the known
 weaknesses: among them, the metal-only procedure has been tried once, in the
@@ -112,9 +117,8 @@ core reset pulses shorter than the interface's three cycles
 complete just before the logic reset and be undone (`runs/short-presetn-1.rst`,
 design review V1 and V2, a change for the next base); and the stray run's
 injection, which sign-off's own bench may not contain, so that it runs in
-own targets and the register-file draws, and on netlists only by hand.
-CI's step times after its change to side-by-side steps are not yet
-measured.
+own targets and the register-file draws; on the netlists it runs in `make
+signoff` and not in CI, with cell models written from Liberty.
 
 ## Building and testing
 
@@ -129,6 +133,7 @@ Everything is rebuilt from the committed files by `make`. The build folder is
 | `make eco` | the ECO top of revision 0x03: edit, route of the changed nets, splice, finish, GDS (`build/psu_cmd_done`) |
 | `make eco-source`, `make eco-bench` | the patched copy of the RTL and bench, and the patched bench's runs |
 | `make bench-stray`, `make bench-stray-bad` | the stray run with injected result beats on the RTL, and on two bad copies that must fail it |
+| `make bench-stray-gates`, `make bench-stray-gates-bad` | the stray run on the synthesized and routed netlists of the tile, the 2.0 top and the ECO top, and on a copy of the top's routed netlist that must fail it |
 | `make eco-bench-bounds-bad` | the `cmd_done` run on two bad copies of the patched RTL that must fail its bound checks |
 | `make equiv-eco`, `make compare-masks` | the ECO netlist against the patched RTL, and the ECO top's GDS against 2.0's by layer |
 | `make picture-eco` | `runs/psu_cmd_done_eco.png` |
@@ -158,7 +163,8 @@ passes CI only when `signoff/pending` lists it.
 
 The project needs the installed `signoff` command (version 1.6d), which is its
 sign-off, the ASAP7 platform of the flow scripts under `$FLOW_HOME`, KLayout's
-Python module for the GDS merge, Verilator, and the synthesis, layout,
+Python module for the GDS merge, Verilator, Yosys (the cell models of the
+stray run on the netlists), and the synthesis, layout,
 simulation and equivalence tools named in `tools/README.rst`.
 
 ## Layout of the repository
