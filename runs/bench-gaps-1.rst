@@ -1,5 +1,5 @@
 bench-gaps-1: the bench gaps of release 2.1 closed before the next base
-======================================================================
+=======================================================================
 
 Release 2.1 left four parts of the bench open: no run made a stray beat, no
 counter reached bit 15 of the read data, the interface's derived bounds of
