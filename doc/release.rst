@@ -282,8 +282,8 @@ figures above say.
   injection runs in ``make bench-stray`` and its bad copies, in the
   register-file draws, and on the six netlists that sign-off simulates in
   ``make bench-stray-gates`` (with ``make signoff``, not in CI, where its
-  builds would take about 20 minutes), whose cell models are written from
-  Liberty rather than sign-off's.
+  builds would take about 20 minutes). Its cell models are written from the
+  kit's Liberty and are not the ones that sign-off's gate simulation uses.
 - **Read data bit 15 and ``pslverr_q``.** Bit 15 is now read set (STRAY_BEATS
   at 32,814) only where the stray source is compiled in. ``pslverr_q``
   inverted while no transfer is set up survives every draw that puts a
