@@ -64,7 +64,7 @@ function_steps() {
     {
         step bench-tile signoff_step build/ci/bench-tile.log run -j 3 signoff/psu_tile.toml \
             --only lock,design,bench,coverage,mutants --out build/ci/bench-tile
-        step bench-stray make --no-print-directory BENCH_JOBS=2 bench-stray bench-stray-bad eco-bench-bounds-bad
+        step bench-stray make --no-print-directory BENCH_JOBS=3 bench-stray bench-stray-bad
     } &
     wait
 }
@@ -104,10 +104,16 @@ layout_steps() {
         check-floorplan-eco-bad
     step own-targets make -k --no-print-directory intertile-nets cell-mix-tile cell-mix-top array-skew \
         scan-shift-tile scan-shift-top xcheck-rtl xcheck-top scan-shift-eco xcheck-eco
+
+    # The bad copies of revision 0x03's bound checks build the patched bench
+    # twice. They need only the patched source, but run here, where the
+    # cores are free by now, rather than after the tile's bench, which ends
+    # last.
+    step bench-bounds make --no-print-directory BENCH_JOBS=3 eco-bench-bounds-bad
     wait
 }
 order+=(flow-tile gate-tile early-tile equiv-tile flow-top gate-top early-top equiv-top eco-source flow-eco
-    gate-eco frozen-eco equiv-eco equiv-eco-bad floorplan own-targets)
+    gate-eco frozen-eco equiv-eco equiv-eco-bad floorplan own-targets bench-bounds)
 
 function_steps &
 layout_steps &
