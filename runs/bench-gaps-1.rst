@@ -180,6 +180,32 @@ begun near 670 s and ended near 1190 s, about 20 minutes. ``bench-stray`` took
 ``make bench-stray-gates`` is not in CI: its six builds would add about
 20 minutes to a lane, and it runs in ``make signoff``.
 
+A CI trial of commit 145822f here, from a fresh clone with an empty home
+folder, on a host about half as fast (the model step took 47 s against 23),
+ran 1801 s; its own-checks step failed only because the trial's environment
+left out ``PYTHON_EXE``, which the mask check needs. The tile's bench (854 s)
+and then the stray run's three parts (886 s) ended last. Commit 6569ecb
+moves the bound checks' bad copies to the layout lane, after its own
+targets, where the cores are free, and gives the stray run three cores a
+build. Its CI trial, in the same way with ``PYTHON_EXE`` set (model step
+37 s), passed 22 of 22 steps in 1141 s (19 min 1 s):
+
+=============  ====  =====  =============  ====  =====  ==============  ====  =====
+step           s     start  step           s     start  step            s     start
+=============  ====  =====  =============  ====  =====  ==============  ====  =====
+model          37    0      gate-tile      0     66     flow-eco        18    185
+own-checks     25    37     early-tile     192   66     gate-eco        0     203
+bench-top      961   62     equiv-tile     17    66     frozen-eco      201   203
+bench-tile     685   62     flow-top       73    83     equiv-eco       29    203
+bench-stray    394   747    gate-top       0     156    equiv-eco-bad   111   232
+flow-tile      4     62     early-top      634   156    floorplan       54    343
+                            equiv-top      27    156    own-targets     219   397
+                            eco-source     2     183    bench-bounds    304   616
+=============  ====  =====  =============  ====  =====  ==============  ====  =====
+
+The stray run ends last (1141 s), then the top's bench (1023 s) and the
+bound checks (920 s).
+
 Sign-off run
 ------------
 

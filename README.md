@@ -101,9 +101,10 @@ and cleared under injection with STRAY_BEATS past 32,768, the interface's
 wait of five cycles after CMD_DONE and the clear by the first transfer after
 an APB reset tested at their boundaries, the power-up case in the four-state
 check, the stray run on the six netlists that sign-off simulates, each new
-check seen to fail on a bad copy, and CI in 19 min 28 s with its steps side
-by side (`runs/bench-gaps-1.rst`, from 46 min 25 s on a loaded machine and
-about 36 quiet).
+check seen to fail on a bad copy, and CI with its steps side by side: 19 min
+28 s in the CI run of 2f53233 and 19 min 1 s in a trial of 6569ecb here
+(`runs/bench-gaps-1.rst`), from 46 min 25 s on a loaded machine and about
+36 quiet.
 
 Open: nothing in `signoff/pending`. The release notes list the known
 weaknesses: among them, the metal-only procedure has been tried once, in the
