@@ -217,6 +217,7 @@ check-scripts:
 	@$(call check_case,scan_shift_bad,FAIL,$(call case_harness,bad))
 	@$(call check_case,xcheck_good,PASS,$(MAKE) --no-print-directory xcheck-rtl)
 	@$(call check_case,xcheck_bad,FAIL,$(MAKE) --no-print-directory xcheck-bad)
+	@$(call check_case,xcheck_powerup_bad,FAIL,$(MAKE) --no-print-directory xcheck-powerup-bad)
 	@$(call check_case,flat_compare_good,PASS,$(PYTHON) scripts/flat_compare.py --flat $(CASES)/flat_compare/good \
 		--signoff $(CASES)/flat_compare/signoff --pending $(CASES)/flat_compare/pending)
 	@$(call check_case,flat_compare_bad,FAIL,$(PYTHON) scripts/flat_compare.py --flat $(CASES)/flat_compare/bad \

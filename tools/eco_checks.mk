@@ -96,3 +96,24 @@ spare-map-eco-bad:
 
 xcheck-eco: $(CHECKS)/$(ECO_NAME)/netlist_sim.v $(CHECKS)/psu_tile/netlist_sim.v | $(ECO_SRC)/design.json
 	@$(call xcheck_run,$(firstword $(ECO_RTL)) $(SIM_MODELS) $^ $(CELL_MODELS),eco)
+
+# The bad input of the four-state check's power-up case is the patched RTL
+# with CMD_DONE set two cycles late (tests/cases/checks/cmd_done_late_set.patch),
+# whose late path can still set the bit after the first transfer's clear. The
+# target passes on to check-scripts a CHECK xcheck FAIL line only when the
+# check failed on IRQ_STATUS[4] after that clear; any other outcome prints an
+# error line and stops.
+XCHECK_POWERUP_BAD = $(CHECKS)/xcheck/powerup_bad
+
+.PHONY: xcheck-powerup-bad
+
+xcheck-powerup-bad: | $(ECO_SRC)/design.json
+	@rm -rf $(XCHECK_POWERUP_BAD) && mkdir -p $(XCHECK_POWERUP_BAD) && cp -r $(ECO_SRC)/rtl $(XCHECK_POWERUP_BAD)/rtl
+	@patch -s -d $(XCHECK_POWERUP_BAD) -p1 < tests/cases/checks/cmd_done_late_set.patch \
+		|| { echo "CHECK xcheck_powerup_bad ERROR the patch does not apply"; exit 1; }
+	@( $(call xcheck_run,$(addprefix $(XCHECK_POWERUP_BAD)/rtl/,$(notdir $(ECO_RTL))) $(SIM_MODELS) \
+		tb/cells/ICGx1_ASAP7_75t_R.sv,powerup_bad) ) > /dev/null 2>&1; status=$$?; \
+	log=$(CHECKS)/xcheck/powerup_bad.log; \
+	if [ $$status -ne 0 ] && grep -q 'IRQ_STATUS\[4' $$log && grep -q '^CHECK xcheck FAIL' $$log; then \
+		grep -m 1 'IRQ_STATUS\[4' $$log; grep -m 1 '^CHECK xcheck FAIL' $$log; exit 1; \
+	else tail -n 20 $$log | sed "s/^CHECK/check/"; echo "CHECK xcheck_powerup_bad ERROR exit $$status without a check of IRQ_STATUS[4]"; exit 2; fi
