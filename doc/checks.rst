@@ -98,7 +98,11 @@ are therefore the ones that count.
 
 Bad input: ``tests/cases/checks/xcheck_bad.patch`` takes the reset off the
 output buffer's record count in a scratch copy of the RTL, and ``seed_valid``
-stays unknown (``make xcheck-bad``).
+stays unknown (``make xcheck-bad``). The power-up case has its own bad
+input: the patched RTL with ``cmd_done_late_set.patch`` applied, whose
+CMD_DONE path is two cycles later, reads IRQ_STATUS as ``000000X0`` after
+the first transfer's clear and must fail on IRQ_STATUS[4] (``make
+xcheck-powerup-bad``, run by ``check-scripts``).
 
 Bench checks on bad copies
 --------------------------

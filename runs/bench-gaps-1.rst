@@ -77,6 +77,12 @@ cut the result chain of every tile, since all sixteen share the netlist, so
 its first failure was a stall of the first blocks and not a STRAY check; it
 was replaced by the copy above before it was committed.
 
+The four-state check's power-up case fails on the patched RTL with
+CMD_DONE set two cycles late (``make xcheck-powerup-bad``, commit 61b6694)::
+
+   120000: IRQ_STATUS[4:0] unknown after the clear
+   CHECK xcheck FAIL 202 unknown values in 3152 samples, 1 APB errors
+
 Bad copies (``make bench-stray-bad``, ``make eco-bench-bounds-bad``)::
 
    CHECK bench_stray_bad_stray_uncounted FAIL as expected: BENCH FAIL STRAY_BEATS after strays while idle: 018 reads 00000000, expected 00000006 under ffffffff (cycle 5433, 3852.3 ns)
