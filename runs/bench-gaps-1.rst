@@ -210,7 +210,10 @@ flow-tile      4     62     early-top      634   156    floorplan       54    34
 =============  ====  =====  =============  ====  =====  ==============  ====  =====
 
 The stray run ends last (1141 s), then the top's bench (1023 s) and the
-bound checks (920 s).
+bound checks (920 s). A trial of e6344e8, which adds the four-state check's
+power-up bad input to own-checks, passed 22 of 22 steps in 1057 s (17 min
+37 s; model 38 s, own-checks 24 s, bench-top 898 s, bench-tile 626 s and
+then bench-stray 369 s, ending at 1057 s).
 
 Sign-off run
 ------------

@@ -102,9 +102,9 @@ wait of five cycles after CMD_DONE and the clear by the first transfer after
 an APB reset tested at their boundaries, the power-up case in the four-state
 check, the stray run on the six netlists that sign-off simulates, each new
 check seen to fail on a bad copy, and CI with its steps side by side: 19 min
-28 s in the CI run of 2f53233 and 19 min 1 s in a trial of 6569ecb here
-(`runs/bench-gaps-1.rst`), from 46 min 25 s on a loaded machine and about
-36 quiet.
+28 s in the CI run of 2f53233, and 19 min 1 s and 17 min 37 s in trials of
+6569ecb and e6344e8 here (`runs/bench-gaps-1.rst`), from 46 min 25 s on a
+loaded machine and about 36 quiet.
 
 Open: nothing in `signoff/pending`. The release notes list the known
 weaknesses: among them, the metal-only procedure has been tried once, in the
