@@ -49,7 +49,8 @@
       "+test=apb_reset",
       "+test=port_reset",
       "+test=load_change",
-      "+test=drain"
+      "+test=drain",
+      "+test=cmd_done"
     ]
   },
   "spec": "doc/spec.rst",
