@@ -26,7 +26,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.709, "target_ns": 0.709},
+    {"port": "clk", "period_ns": 0.667, "target_ns": 0.667},
     {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},

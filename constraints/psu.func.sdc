@@ -1,5 +1,5 @@
 # CLOCKS
-create_clock -name clk -period 709 [get_ports clk]
+create_clock -name clk -period 667 [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 21 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -79,7 +79,7 @@ set_output_delay {*}$apb -min 0 [get_ports {scan_out[11]}]
 # rst_n and presetn are asynchronous at the pins and go straight into the
 # two-flop synchronizers. Their wires are bounded to one core period, and hold
 # is meaningless for a signal with no clock.
-set_max_delay -ignore_clock_latency -from [get_ports {rst_n presetn}] 709
+set_max_delay -ignore_clock_latency -from [get_ports {rst_n presetn}] 667
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # CLOCK CROSSINGS
@@ -89,7 +89,7 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 # complete. Bounding each crossing to one core period keeps the skew between
 # the bits of a held word well inside that time. Hold has no meaning between
 # unrelated clocks.
-set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk] 709
-set_max_delay -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk] 709
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk] 667
+set_max_delay -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk] 667
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

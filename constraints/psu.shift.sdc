@@ -57,13 +57,13 @@ set_output_delay {*}$apb -min 0 $apb_outputs
 # rst_n and presetn are asynchronous at the pins and go straight into the
 # two-flop synchronizers. Their wires are bounded to one core period, and hold
 # is meaningless for a signal with no clock.
-set_max_delay -ignore_clock_latency -from [get_ports {rst_n presetn}] 709
+set_max_delay -ignore_clock_latency -from [get_ports {rst_n presetn}] 667
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # CLOCK CROSSINGS
 # The two clocks stay unrelated in shift. The bounds of functional mode are
 # kept, so that a crossing is held to the same wire in both modes.
-set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk] 709
-set_max_delay -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk] 709
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk] 667
+set_max_delay -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk] 667
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

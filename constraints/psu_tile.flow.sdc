@@ -1,5 +1,5 @@
 # CLOCK
-create_clock -name clk -period 709 [get_ports clk]
+create_clock -name clk -period 667 [get_ports clk]
 set_clock_uncertainty -setup 21 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -23,7 +23,7 @@ set_input_delay {*}$outside -max 220 $chain_inputs
 set_input_delay {*}$outside -min -50 $chain_inputs
 
 set chain_outputs [get_ports {fwd_out_* res_out_* scan_out*}]
-set_output_delay {*}$outside -max 540 $chain_outputs
+set_output_delay {*}$outside -max 498 $chain_outputs
 set_output_delay {*}$outside -min 0 $chain_outputs
 
 # SCAN ENABLE

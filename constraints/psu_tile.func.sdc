@@ -1,5 +1,5 @@
 # CLOCK
-create_clock -name clk -period 709 [get_ports clk]
+create_clock -name clk -period 667 [get_ports clk]
 set_clock_uncertainty -setup 21 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -20,7 +20,7 @@ set_load 10 [all_outputs]
 
 # CHAIN INTERFACE
 # Every hop is flop to flop across a 10 um channel. A tile drives its outputs
-# within 709 - 21 - 540 = 148 ps of its mean clock arrival. With about 5 ps of
+# within 667 - 21 - 498 = 148 ps of its mean clock arrival. With about 5 ps of
 # channel wire, 20 ps of skew between tile clock pins and 30 ps of OCV on the
 # unshared clock path (5% early and late on 300 ps) the data reach the next
 # tile by 203 ps, inside the 220 ps input budget. For hold the same 20 + 30 ps
@@ -37,5 +37,5 @@ set_input_delay {*}$outside -max 220 $chain_inputs
 set_input_delay {*}$outside -min -50 $chain_inputs
 
 set chain_outputs [get_ports {fwd_out_* res_out_* scan_out* scan_en_out}]
-set_output_delay {*}$outside -max 540 $chain_outputs
+set_output_delay {*}$outside -max 498 $chain_outputs
 set_output_delay {*}$outside -min 0 $chain_outputs

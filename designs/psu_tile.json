@@ -12,7 +12,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.709, "target_ns": 0.709}
+    {"port": "clk", "period_ns": 0.667, "target_ns": 0.667}
   ],
   "reset": {"port": "fwd_in_rst", "active": "high", "sync": true},
   "bench": {

@@ -453,3 +453,10 @@ sources.VSS = [
     ["M9", 475.200, 130.840],
     ["M9", 475.200, 134.840],
 ]
+
+# SPEED GRADE
+# Release 3.0 runs the core clock at 667 ps (1.5 GHz). The limits keep
+# 709 ps as the longest period allowed; this goal holds the level to 3.0's.
+[[goal]]
+figure = "period_ns"
+max = 0.667

@@ -26,7 +26,8 @@ sdc = ["constraints/psu_tile.shift.sdc"]
 # CHAIN PORTS
 # The tile's share of each hop between tiles. Inputs may change 50 ps ahead
 # of the mean clock arrival and settle 220 ps after it, and outputs must
-# settle 540 ps before the next edge.
+# settle 498 ps before the next edge, so that a tile launches within
+# 667 - 21 - 498 = 148 ps of its mean clock arrival.
 [[timing.port]]
 name = ["fwd_in_*", "res_in_*", "scan_in*", "scan_en_in"]
 modes = ["func"]
@@ -35,7 +36,7 @@ input_ns = [-0.050, 0.220]
 [[timing.port]]
 name = ["fwd_out_*", "res_out_*", "scan_out*", "scan_en_out"]
 modes = ["func"]
-output_ns = [0.0, 0.540]
+output_ns = [0.0, 0.498]
 
 [[timing.port]]
 name = ["fwd_in_*", "res_in_*", "scan_in*", "scan_en_in"]
@@ -77,3 +78,10 @@ sources.VSS = [
     ["M5", 2.100, 33.240], ["M5", 7.284, 33.240], ["M5", 12.468, 33.240], ["M5", 17.652, 33.240], ["M5", 22.836, 33.240], ["M5", 28.020, 33.240], ["M5", 33.204, 33.240],
     ["M5", 2.100, 45.336], ["M5", 7.284, 45.336], ["M5", 12.468, 45.336], ["M5", 17.652, 45.336], ["M5", 22.836, 45.336], ["M5", 28.020, 45.336], ["M5", 33.204, 45.336],
 ]
+
+# SPEED GRADE
+# Release 3.0 runs the core clock at 667 ps (1.5 GHz). The limits keep
+# 709 ps as the longest period allowed; this goal holds the level to 3.0's.
+[[goal]]
+figure = "period_ns"
+max = 0.667
