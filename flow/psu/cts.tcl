@@ -145,7 +145,32 @@ foreach inst [$block getInsts] {
 }
 set tile_clocks [lmap inst $tiles {$inst findITerm clk}]
 set sram_clocks [lmap inst $srams {$inst findITerm clk}]
-foreach iterm [concat $tile_clocks $sram_clocks] {
+
+# The texel capture registers get a branch of their own (see CAPTURE CLOCK),
+# so their pins leave the net as well. They are the registers that the texel
+# inputs reach through port buffers alone.
+proc capture_registers {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[$inst findITerm CLK] ne "NULL"} {
+            lappend found $inst
+        } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+            lappend found {*}[capture_registers [[$inst findITerm Y] getNet]]
+        }
+    }
+    return $found
+}
+set capture_insts {}
+foreach port [get_ports {tex_valid tex_data* tex_tag*}] {
+    lappend capture_insts {*}[capture_registers [[$block findBTerm [get_name $port]] getNet]]
+}
+set capture_insts [lsort -unique $capture_insts]
+set capture_clocks [lmap inst $capture_insts {$inst findITerm CLK}]
+puts "texel capture registers: [llength $capture_clocks]"
+
+foreach iterm [concat $tile_clocks $sram_clocks $capture_clocks] {
     $iterm disconnect
 }
 
@@ -324,7 +349,7 @@ proc mean {values} {
 set top_clocks {}
 foreach cell [get_cells [all_registers -clock clk -cells -edge_triggered]] {
     set inst [$block findInst [get_name $cell]]
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+    if {[string match SDFH* [[$inst getMaster] getName]] && [lsearch -exact $capture_insts $inst] < 0} {
         lappend top_clocks [$inst findITerm CLK]
     }
 }
@@ -456,14 +481,81 @@ foreach pass {1 2 3} {
         [lmap arrival $sram_arrivals {format %.1f $arrival}]]
 }
 
-# The tap loads the net that it hangs from, so the register tree is balanced
-# once more. A delay added now only adds to the SRAMs' lead.
+# CAPTURE CLOCK
+# The texel inputs have a 0 ps minimum delay from the mean clock arrival, and
+# the 5% derates act on the whole latency of both the reference and the
+# capture clock, so a capture register clocked at the mean needs about 35 ps
+# of delay cells on every input at FF. These registers are clocked ahead of
+# the mean instead, by the lead that the specification derives (Port budgets,
+# texel capture window): 70 ps at SS, about 42 ps at FF. Their tree is built
+# by halving the sinks into leaves of up to 16 and upper levels of up to 8,
+# and hangs from the register tree's net whose arrival gives that lead, taken
+# as for the SRAMs.
+set capture_lead 70.0
+set capture_buffers {}
+set items [lmap iterm $capture_clocks {list {*}[iterm_center $iterm] $iterm}]
+set level 0
+set cluster_size 16
+while {[llength $items] > 1} {
+    set next {}
+    foreach cluster [halve $items $cluster_size] {
+        lassign [centroid $cluster] x y
+        set input [tree_buffer clk_capture_${level}_[llength $next] BUFx6f_ASAP7_75t_SL $x $y \
+            [lmap item $cluster {lindex $item 2}]]
+        [[[$input getInst] findITerm Y] getNet] setSigType CLOCK
+        lappend capture_buffers [$input getInst]
+        lappend next [list $x $y $input]
+    }
+    set items $next
+    set cluster_size 8
+    incr level
+}
+set capture_root [lindex $items 0 2]
+puts "capture tree: [llength $capture_buffers] buffers in $level levels"
+
+set capture_delay 60.0
+foreach pass {1 2 3} {
+    set wanted [expr {$top_at - $capture_lead - $capture_delay}]
+    set best {}
+    set pending [list [$split_input getNet]]
+    while {[llength $pending] > 0} {
+        set pending [lassign $pending net]
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL"} {
+            set error [expr {abs([late_arrival $driver] - $wanted)}]
+            if {$best eq {} || $error < [lindex $best 0]} {
+                set best [list $error $net [late_arrival $driver]]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || [lsearch -exact $array_buffers $inst] >= 0
+                || $iterm eq $sram_feed || $iterm eq $capture_root} continue
+            if {[string match BUF* [[$inst getMaster] getName]]} {
+                lappend pending [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    lassign $best error tap_net tap_arrival
+    $capture_root disconnect
+    $capture_root connect $tap_net
+    estimate_routes
+    set capture_arrivals [lmap iterm $capture_clocks {late_arrival $iterm}]
+    set capture_delay [expr {[mean $capture_arrivals] - [late_arrival [$tap_net getFirstOutput]]}]
+    puts [format "capture clock from %s at %.1f ps, registers at %.1f to %.1f ps, mean %.1f ps" \
+        [$tap_net getName] $tap_arrival [tcl::mathfunc::min {*}$capture_arrivals] \
+        [tcl::mathfunc::max {*}$capture_arrivals] [mean $capture_arrivals]]
+}
+
+# The taps load the nets that they hang from, so the register tree is
+# balanced once more. A delay added now only adds to the SRAMs' and the
+# capture registers' lead.
 balance_registers
 
 # The trees keep their cells from here on, so that repair cannot undo the
 # balance. The hand-built cells also keep their places.
 set kept [concat $array_buffers [lmap name $delay_buffers {$block findInst [get_name $name]}] \
-    [$sram_tap getInst] [$sram_feed getInst]]
+    [$sram_tap getInst] [$sram_feed getInst] $capture_buffers]
 foreach inst $kept {
     $inst setPlacementStatus FIRM
 }
@@ -487,12 +579,10 @@ read_sdc $::env(FLOW_SDC)
 #
 # The port budgets count from the mean clock arrival, so every port path
 # carries the 5% OCV of the whole clock latency, which the tiles set at about
-# 450 ps at SS. On the texel inputs that leaves about 130 ps at SS for setup
-# against about 50 ps at FF for hold, and a hold cell must not slow down by
-# more than that ratio between the corners. The HB delay cells, which the
-# platform bars anyway, slow down 2.6 times and RVT buffers 2.3 times, which
-# closed that window on half of the inputs, so hold is repaired with SLVT
-# buffers alone. The margin is 5 ps for the same reason.
+# 450 ps at SS. The texel capture registers' lead covers that on their
+# inputs. Hold is repaired with SLVT buffers alone, which slow down least
+# between FF and SS (the HB delay cells, which the platform bars anyway, 2.6
+# times and RVT buffers 2.3 times), with a margin of 5 ps.
 #
 # The nets between tiles cross their channels as bare wires, since the
 # channels hold no cells, so repair leaves them alone.
@@ -577,6 +667,9 @@ puts $report [format "%-28s registers %6.1f to %6.1f, mean %6.1f" "control regis
 foreach iterm $sram_clocks {
     puts $report [format "%-28s pin %6.1f" [[$iterm getInst] getName] [late_arrival $iterm]]
 }
+set arrivals [lmap iterm $capture_clocks {late_arrival $iterm}]
+puts $report [format "%-28s registers %6.1f to %6.1f, mean %6.1f" "texel capture registers" \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [mean $arrivals]]
 close $report
 
 source flow/common/summary.tcl
