@@ -34,6 +34,19 @@ foreach region [$block getRegions] {
 
 repair_design
 
+# The port buffers keep their cells from here on. Without hold cells on the
+# texel inputs, setup repair took out the buffers of three texel inputs and of
+# seed_ready, and every port that switches must meet a buffer first.
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL" || [$bterm getNet] eq "NULL"} continue
+    foreach iterm [[$bterm getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            $inst setDoNotTouch 1
+        }
+    }
+}
+
 # DETAILED PLACEMENT
 detailed_placement
 optimize_mirroring
