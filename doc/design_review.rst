@@ -17,9 +17,13 @@ document and the planned edit before the edit was made; 16 further cases
 worked through there (the next-state logic of the three flops, read data,
 both resets, a refused write, the first access after a reset, the loads of
 the taps and the edit list's drivers and inputs) held. Rows V1 and V2 were
-found by the probe of short ``presetn`` pulses (short-presetn-1) and change
-the design of the next base. The last column names the testbench run,
-sign-off check or flow script that covers the row.
+found by the probe of short ``presetn`` pulses (short-presetn-1) and are
+closed in release 3.0. Rows V3 to V11 are the review of release 3.0's plan
+(resets that lose no transfer, the engine schedule and the texel capture
+window), made by a reviewer with no part in the plan from the requirements,
+the plan, the RTL and the kit's Liberty before the RTL was changed. The last
+column names the testbench run, sign-off check or flow script that covers the
+row.
 
 .. list-table::
    :header-rows: 1
@@ -401,18 +405,87 @@ the documents promised, and the documents were corrected.
        slot is still sent and taken by the core. A pulse of two cycles does the same to a transfer set up during
        the pulse, at edge 1.
      - medium
-     - Pulses under three cycles are outside the interface, which now states what they do. Next base: the
-       first cycle of the port reset must also hold ``apb_pready`` at 0, so that no transfer completes once the
-       synchronized reset is up. Not changed in release 2.1.
-     - probe short-presetn-1 (scratch run, RTL, both simulators)
+     - Closed in release 3.0. The synchronizer asserts with the pin, and ``apb_pready`` is its flop ANDed with
+       the synchronizer's output, so the port is closed from the fall. A write set up in the release cycle waits
+       and completes at edge 6, and takes effect.
+     - ``make reset-check`` (APB pulses of 1, 2, 3 and 20 cycles, a transfer set up in the release cycle and in
+       the cycle after), on the RTL and the final netlists; fails on release 2.1's RTL
    * - V2
      - A legal APB reset of three cycles, with a write set up one cycle after ``presetn`` falls: it completes at
        edge 0, while ``presetn`` is still low, and the logic reset undoes it. The interface's rows said that
        ``apb_pready`` is 0 for one cycle around the logic reset and that a transfer set up in the reset
        completes afterwards and takes effect.
      - low
-     - The interface now says that a transfer can complete in the cycle before the logic reset and have its
-       write undone. With a synchronized reset some such cycle always remains, so software starts no transfer
-       while ``presetn`` is low.
-     - probe short-presetn-1; bench reset windows (``apb_pready`` may be 1 until the fifth edge after
-       ``presetn`` falls)
+     - Closed in release 3.0, as V1: no transfer completes once the pin has fallen by the closing time. The
+       earlier reason (a synchronized reset always leaves such a cycle) held only for a synchronizer that also
+       asserts synchronously.
+     - ``make reset-check``; ``make reset-timing`` for the closing time
+   * - V3
+     - The port outputs fall asynchronously, in the middle of the neighbour's cycle. With ``rst_n`` falling
+       300 ps before edge k, ``tex_ready`` falls about 150 ps before k, inside the fetch unit's 460 ps budget,
+       which may then count the beat as sent or go metastable. ``seed_valid`` and ``apb_pready`` (window
+       about 4.1 ns) alike.
+     - high
+     - Kept, since a port that closes synchronously must complete transfers at the first edges after the fall,
+       which release 3.0 rules out. The interface defines the closing time (pin-to-port delay plus the port's
+       output budget): a reset counts as low at an edge that it precedes by that time, and a fall inside it
+       closes the port at that edge or the next. The partners take the same reset pins, so a transfer that
+       meets the fall is abandoned on both sides.
+     - interface, section Ports; ``make reset-timing``
+   * - V4
+     - The pin-to-port paths are not timed: sign-off's timer does not follow preset and clear arcs, so the
+       closing time is unknown.
+     - medium
+     - ``make reset-timing`` times the three pin-to-port paths on the routed top at SS and FF with those arcs
+       enabled and holds them to 200 ps (``clk`` ports) and 1 ns (``apb_pready``). The interface gives the
+       figures.
+     - ``make reset-timing`` and its bad table
+   * - V5
+     - A runt pulse shorter than the clear pin's minimum width (35 to 50 ps at SS) can leave the second flop
+       metastable, and the sequencer and the launch into the tile chain could resolve differently: the tiles
+       reset while the top takes blocks.
+     - medium
+     - The interface asks for at least 100 ps low at the pin, twice the Liberty's minimum pulse width at SS.
+     - interface, section Ports (not simulated: the netlist runs have no delays)
+   * - V6
+     - The plan took the three handshake flops off the scan chains with an asynchronous clear, against full
+       scan, and the top's synthesis script still barred the asynchronous flop.
+     - medium
+     - The handshake flops stay scan flops with their synchronous port reset, and each port output is the flop
+       ANDed with the synchronizer's output. Only the four synchronizer flops have an asynchronous clear and
+       stay off the chains; the scan swap fails on any other. The top's synthesis script allows that flop.
+     - the scan swap report (4 flops off the chains); ``make scan-shift-top``
+   * - V7
+     - The capture registers' lead (62 ps at SS) fails sign-off's clocks check, which holds registers on port
+       paths within 5% of the period of their mean arrival.
+     - medium
+     - A ``[[timing.offset]]`` entry for the capture registers, with the reason; the clocks check failed without
+       it (port_skew 65.6 ps at SS, 529 registers over).
+     - sign-off clocks at the top
+   * - V8
+     - The window's arithmetic used estimated terms: the FF bound is 25.6 to 31.5 ps, the lead does not scale
+       between SS and FF by the delay ratio of the corners (62.0 and 42.1 ps), the mean moves with the 529
+       capture registers, and the capture tree spreads 6.7 ps.
+     - medium
+     - The specification derives the window from the measured terms of the routed top at SS and FF, and gives
+       the lead and the worst texel slacks at both corners.
+     - specification, Port budgets; sign-off setup at SS and hold at FF on ``tex_*``
+   * - V9
+     - The hold cost moves to the paths that leave the capture registers (skid entries, head multiplexer, load
+       writer), about 2,100 endpoints.
+     - low
+     - Counted: the routed top has fewer hold cells than before the branch (runs/speed-grade-1).
+     - the flow's summary; sign-off hold at FF in both modes
+   * - V10
+     - The evidence that the engine needs no new stage had no record, no worst slack per unit and was taken
+       before the reset and capture changes.
+     - low
+     - runs/speed-grade-1 records the first route at 667 ps and the routed top of 3.0 with the worst slack by
+       unit.
+     - runs/speed-grade-1; sign-off setup at SS
+   * - V11
+     - The timing of the port flops was not shown (an x1 flop with an inverted output alone leaves little of
+       ``tex_ready``'s 186 ps).
+     - low
+     - The ports come from the scan flops through one AND gate and the port buffer.
+     - sign-off output setup of ``tex_ready`` at SS
