@@ -19,9 +19,11 @@ read_lef $platform/lef/fakeram_256x128.lef
 source $platform/setRC.tcl
 
 # CELLS
-# As for the tile: DFFHQN is the only flop, since scan flops replace it after
-# the floorplan.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
+# As for the tile, DFFHQN is the flop that scan flops replace after the
+# floorplan. The four flops of the two reset synchronizers are cleared by
+# their pins and take DFFASRHQN, the kit's only flop with an asynchronous
+# clear, which has no scan twin.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
 set_tie_cells -per_port -low {TIELOx1_ASAP7_75t_R L} -high {TIEHIx1_ASAP7_75t_R H}
 set_layout_estimate -figures {leak_price 0.25}
 
