@@ -76,9 +76,12 @@ set_output_delay {*}$apb -max 4000 [get_ports {scan_out[11]}]
 set_output_delay {*}$apb -min 0 [get_ports {scan_out[11]}]
 
 # RESETS
-# rst_n and presetn are asynchronous at the pins and go straight into the
-# two-flop synchronizers. Their wires are bounded to one core period, and hold
-# is meaningless for a signal with no clock.
+# rst_n and presetn are asynchronous at the pins and go straight to the clear
+# pins of their two-flop synchronizers. The bound of one core period holds
+# their wires and the recovery check on those pins. Removal has no meaning
+# there: the release is asynchronous by design, the first stage may go
+# metastable on it, and the second, whose D is still 0 at that edge, resolves
+# it a cycle later.
 set_max_delay -ignore_clock_latency -from [get_ports {rst_n presetn}] 667
 set_false_path -hold -from [get_ports {rst_n presetn}]
 

@@ -489,18 +489,53 @@ Resets
 ======
 
 ``rst_n`` (core) and ``presetn`` (APB) are active low and asynchronous at the
-pins. Each is synchronized by two flops of ``psu_reset_sync`` in its own
-domain, and all flops use a synchronous reset, because no ASAP7 scan flop has
-an asynchronous one. Datapath registers that need no reset may go without one.
+pins. Each goes to a two-flop synchronizer of ``psu_reset_sync`` in its own
+domain that asserts asynchronously and releases synchronously: the pin clears
+both flops at once (DFFASRHQNx1, the kit's flop with an asynchronous clear),
+and their D side is a constant 1, so the synchronized reset rises as soon as
+the pin falls, even for a pulse between two edges, and falls after the second
+edge that samples the pin high. These four flops are the only ones with an
+asynchronous clear. Every other flop uses a synchronous reset, because no
+ASAP7 scan flop has an asynchronous one, and datapath registers that need no
+reset may go without one.
 
 A sequencer follows each synchronizer. It forms a reset request from the
 synchronized reset, and in the core also from a wait counter and the returning
 reset. The logic reset is the request registered. The port reset is the
 request itself, ORed with the logic reset and with the logic reset one cycle
-later, so it rises one cycle before the logic reset and falls one cycle after
-it. The port handshake flops (``tex_ready``, ``seed_valid``, ``apb_pready``)
-take the port reset. No port accepts a transfer while the logic behind it is
-in reset, and the ready and valid outputs still come straight from flops.
+later, so it falls one cycle after the logic reset. The port handshake flops
+(``tex_ready``, ``seed_valid``, ``apb_pready``) take the port reset, and each
+port output is its flop ANDed with the synchronizer's output (``port_open``),
+which falls with the pin. The uses of a handshake inside the design (the
+capture of an accepted beat, a record's pop, an APB write) take the gated
+output, so they see the port close at the same edge as the other side.
+
+No port therefore completes a transfer at an edge at which its reset is low,
+for a pulse of any length, and the ports open at the edges that the interface
+gives for the release (texel edge 25, APB edge 6). The closing time from the
+pin to each port is a path through the clear arc, which sign-off's timer does
+not follow, so ``make reset-timing`` reports it on the routed top at SS and FF
+and holds it to 200 ps for ``tex_ready`` and ``seed_valid`` and 1 ns for
+``apb_pready``. The interface adds each port's output budget to give the
+closing time of the pin.
+
+The pin must stay low for at least 100 ps, twice the clear pin's minimum pulse
+width in the Liberty at SS. A shorter runt can leave the second flop
+metastable, and the sequencer flops and the launch into the tile chain could
+then resolve differently.
+
+Timing of the resets
+--------------------
+
+The pins reach only the clear pins of their synchronizers. The constraints
+bound those wires to one core period, which also bounds the recovery check
+at every corner, and the removal check has no meaning there: the release is
+asynchronous by design, the first flop may go metastable on it, and the
+second, whose D is still 0 at that edge, resolves it a cycle later. From the
+synchronizer on, the resets are ordinary synchronous paths of their domain,
+timed for setup and hold at every corner in both modes. In shift mode the
+scan harness holds both pins low, so both domains stay in reset and the scan
+muxes, which select SI while ``scan_en`` is 1, bypass the synchronous resets.
 
 Core reset
 ----------
@@ -527,13 +562,14 @@ A core reset alone:
   buffer,
 - clears the core counters and ends load mode and any pending change,
 - keeps the SRAM contents,
-- holds ``tex_ready`` and ``seed_valid`` at 0 from the first edge at which the
-  synchronized reset is seen until the core's port reset ends,
+- holds ``tex_ready`` and ``seed_valid`` at 0 from the fall of ``rst_n``
+  until the core's port reset ends,
 - makes the first block accepted afterwards go to tile 0.
 
 Handshakes in flight behave as follows. A texel beat on offer is not accepted.
-A record on offer is withdrawn and lost. A command handshake completes, but a
-command that reaches the core while it is in reset is dropped. The APB side
+A record on offer is withdrawn and lost. A command handshake between the two
+domains completes, but a command that reaches the core while it is in reset
+is dropped. The APB side
 keeps running and shows the reset in STATUS.CORE_RESET.
 
 APB reset
@@ -542,10 +578,10 @@ APB reset
 An APB reset alone returns the APB registers to their defaults, clears
 IRQ_STATUS and IRQ_ENABLE (so ``apb_irq`` falls) and drops the command request.
 A command in flight is then taken at most once. Load mode, a pending change, the
-tables and all core traffic are unaffected. ``apb_pready`` is 0 while the APB
-logic is in reset and for the two cycles after it. It comes from a register,
-so a transfer can still complete at the first edge of the port reset, and the
-logic reset then undoes its write (design review, rows V1 and V2).
+tables and all core traffic are unaffected. ``apb_pready`` is 0 from the fall
+of ``presetn`` until two cycles after the APB logic reset, so no transfer
+completes once the pin is low, and none is undone by the reset (design
+review, rows V1 and V2).
 
 When both resets are asserted together, each domain behaves as if reset alone,
 and the order in which they end is free.

@@ -48,6 +48,8 @@ module psu
   logic return_rst;
   logic apb_rst;
   logic apb_port_rst;
+  logic core_port_open;
+  logic apb_port_open;
 
   psu_reset_sync #(.RETURN_WAIT(RETURN_WAIT)) u_core_reset (
     .clk        (clk),
@@ -55,7 +57,8 @@ module psu
     .return_rst (return_rst),
     .launch_rst (core_launch_rst),
     .logic_rst  (core_rst),
-    .port_rst   (core_port_rst)
+    .port_rst   (core_port_rst),
+    .port_open  (core_port_open)
   );
 
   psu_reset_sync u_apb_reset (
@@ -64,7 +67,8 @@ module psu
     .return_rst (1'b0),
     .launch_rst (),
     .logic_rst  (apb_rst),
-    .port_rst   (apb_port_rst)
+    .port_rst   (apb_port_rst),
+    .port_open  (apb_port_open)
   );
 
   // APB REGISTERS
@@ -85,6 +89,7 @@ module psu
     .pclk                  (pclk),
     .rst                   (apb_rst),
     .port_rst              (apb_port_rst),
+    .port_open             (apb_port_open),
     .apb_psel              (apb_psel),
     .apb_penable           (apb_penable),
     .apb_pwrite            (apb_pwrite),
@@ -164,6 +169,7 @@ module psu
     .clk            (clk),
     .rst            (core_rst),
     .port_rst       (core_port_rst),
+    .port_open      (core_port_open),
     .tex_valid      (tex_valid),
     .tex_ready      (tex_ready),
     .tex_data       (tex_data),
@@ -351,6 +357,7 @@ module psu
     .clk           (clk),
     .rst           (core_rst),
     .port_rst      (core_port_rst),
+    .port_open     (core_port_open),
     .res_out_rst   (res_rst[TILES]),
     .res_out_valid (res_valid[TILES]),
     .res_out_k     (res_k[TILES]),

@@ -5,6 +5,7 @@ module psu_apb_regs
   input  logic        pclk,
   input  logic        rst,
   input  logic        port_rst,
+  input  logic        port_open,            // falls with the reset pin
 
   // APB
   input  logic        apb_psel,
@@ -202,7 +203,7 @@ module psu_apb_regs
   logic [31:0] prdata_q;
 
   assign start = apb_psel & ~(apb_penable & pready_q);
-  assign finish = apb_psel & apb_penable & pready_q;
+  assign finish = apb_psel & apb_penable & apb_pready;
 
   always_ff @(posedge pclk) begin
     if (port_rst) begin
@@ -222,7 +223,9 @@ module psu_apb_regs
     end
   end
 
-  assign apb_pready = pready_q;
+  // The reset holds off the transfer as soon as its pin falls, so that no
+  // write completes at an edge at which the reset is already low.
+  assign apb_pready = pready_q & port_open;
   assign apb_pslverr = pslverr_q;
   assign apb_prdata = prdata_q;
 

@@ -5,6 +5,7 @@ module psu_input_buffer
   input  logic                   clk,
   input  logic                   rst,
   input  logic                   port_rst,
+  input  logic                   port_open,       // falls with the reset pin
 
   // TEXEL PORT
   input  logic                   tex_valid,
@@ -63,7 +64,7 @@ module psu_input_buffer
     if (rst) begin
       ready_shown_q <= 1'b0;
     end else begin
-      ready_shown_q <= ready_q;
+      ready_shown_q <= tex_ready;
     end
   end
 
@@ -246,7 +247,9 @@ module psu_input_buffer
     end
   end
 
-  assign tex_ready = ready_q;
+  // The reset closes the port as soon as its pin falls, so that no beat is
+  // taken at an edge at which the reset is already low.
+  assign tex_ready = ready_q & port_open;
 
   // COUNTERS
   logic [31:0]  blocks_in_q;

@@ -7,20 +7,28 @@ module psu_reset_sync #(
   input  logic return_rst,         // reset coming back from the tile chain
   output logic launch_rst,         // synchronized pin reset alone
   output logic logic_rst,
-  output logic port_rst
+  output logic port_rst,
+  output logic port_open           // 0 from the pin's fall, asynchronously, to the release
 );
 
   // SYNCHRONIZER
+  // The pin clears both flops at once and they release on the second edge
+  // that samples it high, so even a pulse between two edges closes the ports
+  // and starts the sequencer.
   logic [1:0] pin_q;
   logic       synced;
 
-  always_ff @(posedge clk) begin
-    pin_q[0] <= rst_n_pin;
-    pin_q[1] <= pin_q[0];
+  always_ff @(posedge clk or negedge rst_n_pin) begin
+    if (!rst_n_pin) begin
+      pin_q <= 2'b00;
+    end else begin
+      pin_q <= {pin_q[0], 1'b1};
+    end
   end
 
   assign synced = ~pin_q[1];
   assign launch_rst = synced;
+  assign port_open = pin_q[1];
 
   // RETURN WAIT
   // A short pin reset ends before the wave has come back from the chain.

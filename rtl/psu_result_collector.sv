@@ -5,6 +5,7 @@ module psu_result_collector
   input  logic                     clk,
   input  logic                     rst,
   input  logic                     port_rst,
+  input  logic                     port_open,     // falls with the reset pin
 
   // TILE 15 OUTPUTS
   input  logic                     res_out_rst,
@@ -104,7 +105,7 @@ module psu_result_collector
   logic                        seed_valid_q;
   logic                        pop;
 
-  assign pop = seed_valid_q & seed_ready;
+  assign pop = seed_valid & seed_ready;
   assign target = done_q - SLOT_COUNT_BITS'(pop);
   assign done_next = done_q - SLOT_COUNT_BITS'(pop) + SLOT_COUNT_BITS'(record_done);
 
@@ -156,7 +157,8 @@ module psu_result_collector
     end
   end
 
-  assign seed_valid = seed_valid_q;
+  // The reset withdraws the record as soon as its pin falls.
+  assign seed_valid = seed_valid_q & port_open;
   assign seed_data = slot_q[0];
 
   // REQUESTS

@@ -36,9 +36,10 @@ repair_design
 
 # The port buffers keep their cells from here on. Without hold cells on the
 # texel inputs, setup repair took out the buffers of three texel inputs and of
-# seed_ready, and every port that switches must meet a buffer first.
+# seed_ready, and every port that switches must meet a buffer first. The
+# clock tree stage rebuilds the scan enable's buffers, so they stay free.
 foreach bterm [$block getBTerms] {
-    if {[$bterm getSigType] ne "SIGNAL" || [$bterm getNet] eq "NULL"} continue
+    if {[$bterm getSigType] ne "SIGNAL" || [$bterm getNet] eq "NULL" || [$bterm getName] eq "scan_en"} continue
     foreach iterm [[$bterm getNet] getITerms] {
         set inst [$iterm getInst]
         if {[string match BUF* [[$inst getMaster] getName]]} {

@@ -45,15 +45,27 @@ $tie setDoNotTouch 1
 $tie_net setDoNotTouch 1
 
 # CHECK
+# The reset synchronizers' flops are cleared by their pins, have no scan
+# twin and stay off the chains. No other flop may have an asynchronous clear.
+set unscanned {}
 foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
-    if {[regexp {^(DFF|DHL|DLL|SDFL)} $name]} {
+    if {[string match DFFASRHQN* $name]} {
+        if {![regexp {^u_(core|apb)_reset\.pin_q} [$inst getName]]} {
+            error "[$inst getName] ($name) has an asynchronous clear and no scan twin"
+        }
+        lappend unscanned [$inst getName]
+    } elseif {[regexp {^(DFF|DHL|DLL|SDFL)} $name]} {
         error "[$inst getName] ($name) has no scan twin"
     }
 }
 set report [open $build/reports/scan_swap.txt w]
 puts $report "scan flops: $swapped"
+puts $report "flops off the chains: [llength $unscanned]"
+foreach name [lsort $unscanned] {
+    puts $report "  $name"
+}
 close $report
-puts "scan flops: $swapped"
+puts "scan flops: $swapped, off the chains: [llength $unscanned]"
 
 write_db $build/scan.odb
