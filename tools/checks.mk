@@ -5,9 +5,9 @@ CHECK_THREADS = 4
 CHECKS = $(BUILD)/checks
 PYTHON = python3
 
-.PHONY: checks xcheck-rtl xcheck-tile xcheck-top xcheck-bad scan-shift-tile scan-shift-top \
-	equiv-tile equiv-top equiv-bad intertile-nets cell-mix-tile cell-mix-top array-skew ir-sum \
-	check-scripts
+.PHONY: checks xcheck-rtl xcheck-tile xcheck-top xcheck-bad xcheck-powerup-bad scan-shift-tile scan-shift-top \
+	scan-shift-spares-bad equiv-tile equiv-top equiv-bad intertile-nets cell-mix-tile cell-mix-top array-skew ir-sum \
+	spare-map-used-bad check-scripts
 
 checks: xcheck-rtl xcheck-tile xcheck-top scan-shift-tile scan-shift-top equiv-tile equiv-top \
 	intertile-nets cell-mix-tile cell-mix-top array-skew ir-sum
@@ -80,6 +80,28 @@ xcheck-bad:
 	@$(call xcheck_run,$(addprefix $(CHECKS)/xcheck/bad/,$(psu_RTL)) $(SIM_MODELS) \
 		tb/cells/ICGx1_ASAP7_75t_R.sv,bad)
 
+# The bad input of the power-up case is a copy of the RTL with CMD_DONE set
+# four cycles late (tests/cases/checks/cmd_done_later_set.patch), whose late
+# path can still set the bit after the first transfer's clear. Two cycles, as
+# in the bench's bound case, no longer reach past the power-up reset since
+# the synchronizer asserts with the pin. The target
+# passes on to check-scripts a CHECK xcheck FAIL line only when the check
+# failed on IRQ_STATUS[4] after that clear; any other outcome prints an error
+# line and stops.
+XCHECK_POWERUP_BAD = $(CHECKS)/xcheck/powerup_bad
+XCHECK_POWERUP_PATCH = cmd_done_later_set
+
+xcheck-powerup-bad:
+	@rm -rf $(XCHECK_POWERUP_BAD) && mkdir -p $(XCHECK_POWERUP_BAD) && cp -r rtl $(XCHECK_POWERUP_BAD)/
+	@patch -s -d $(XCHECK_POWERUP_BAD) -p1 < tests/cases/checks/$(XCHECK_POWERUP_PATCH).patch \
+		|| { echo "CHECK xcheck_powerup_bad ERROR the patch does not apply"; exit 1; }
+	@( $(call xcheck_run,$(addprefix $(XCHECK_POWERUP_BAD)/,$(psu_RTL)) $(SIM_MODELS) \
+		tb/cells/ICGx1_ASAP7_75t_R.sv,powerup_bad) ) > /dev/null 2>&1; status=$$?; \
+	log=$(CHECKS)/xcheck/powerup_bad.log; \
+	if [ $$status -ne 0 ] && grep -q 'IRQ_STATUS\[4' $$log && grep -q '^CHECK xcheck FAIL' $$log; then \
+		grep -m 1 'IRQ_STATUS\[4' $$log; grep -m 1 '^CHECK xcheck FAIL' $$log; exit 1; \
+	else tail -n 20 $$log | sed "s/^CHECK/check/"; echo "CHECK xcheck_powerup_bad ERROR exit $$status without a check of IRQ_STATUS[4]"; exit 2; fi
+
 # SCAN SHIFT
 # The harness is generated from the stitched netlist, with the chain lengths
 # and inversions traced through it.
@@ -98,6 +120,35 @@ scan-shift-tile: $(CHECKS)/psu_tile/netlist_sim.v
 
 scan-shift-top: $(CHECKS)/psu/netlist_sim.v $(CHECKS)/psu_tile/netlist_sim.v
 	@$(call scan_shift_run,$^,--top psu --clocks clk pclk --scan-enable scan_en,psu,$(SIM_MODELS))
+
+# USED SPARE FLOPS
+# After an ECO, --used-spares names the spare flops that it put on a chain.
+# The small cases are a chain through a used spare flop beside an unused
+# group.
+# $(1) case name, $(2) PASS or FAIL expected, $(3) command. The description
+# script has no CHECK line, so a case passes on its exit code and message.
+description_case = log=$(CHECKS)/cases/$(1).log; mkdir -p $(CHECKS)/cases; \
+	( $(3) ) > $$log 2>&1; status=$$?; \
+	if [ $(2) = PASS ]; then test $$status -eq 0 && grep -q '^scan_description: .* written to' $$log; \
+	else test $$status -eq 1 && grep -q '^scan_description: ' $$log && ! grep -q '^Traceback' $$log; fi \
+	&& echo "$(1): $(2) as expected: $$(grep -m 1 '^scan_description' $$log)" \
+	|| { cat $$log; echo "$(1): $(2) expected"; exit 1; }
+
+spares_harness = $(PYTHON) scripts/scan_harness.py $(CASES)/scan_spares.v --top scan_case --scan-enable scan_en \
+	--name scan_shift_case $(if $(1),--used-spares $(CASES)/$(1).txt) -o $(CHECKS)/cases/scan_spares.sv
+spares_description = $(PYTHON) scripts/scan_description.py $(CASES)/scan_spares.v --top scan_case --clocks clk \
+	--shift-sdc $(CASES)/scan_spares.sdc $(if $(1),--used-spares $(CASES)/$(1).txt) -o $(CHECKS)/cases/scan_spares.rst
+
+scan-shift-spares-bad:
+	@$(call check_case,scan_spares_used,PASS,$(call spares_harness,scan_spares_used) && \
+		$(SIM_TOOL) sim --top scan_shift_harness -nospecify --threads 1 \
+			$(CHECKS)/cases/scan_spares.sv $(CASES)/scan_spares.v $(CELL_MODELS))
+	@$(call check_case,scan_spares_unlisted,FAIL,$(call spares_harness,))
+	@$(call check_case,scan_spares_off_chain,FAIL,$(call spares_harness,scan_spares_off_chain))
+	@$(call check_case,scan_spares_unknown,FAIL,$(call spares_harness,scan_spares_unknown))
+	@$(call description_case,scan_description_spares_used,PASS,$(call spares_description,scan_spares_used))
+	@$(call description_case,scan_description_spares_unlisted,FAIL,$(call spares_description,))
+	@$(call description_case,scan_description_spares_off_chain,FAIL,$(call spares_description,scan_spares_off_chain))
 
 # EQUIVALENCE
 # The checker refuses paths through a symbolic link and inputs in its own
@@ -180,6 +231,24 @@ array-skew:
 ir-sum:
 	@$(PYTHON) scripts/ir_sum.py --tile $(BUILD)/signoff/psu_tile/report.json --top $(BUILD)/signoff/psu/report.json
 
+# SPARE MAP AFTER AN ECO
+# USED_SPARES names the ECO's list of used spares. The bad input is a list
+# naming a spare that the top lacks, on the top's finished database, and the
+# map must not be written.
+SPARE_MAP_BAD = $(CHECKS)/spare_map_bad
+
+spare-map-used-bad:
+	@test -f $(BUILD)/psu/final.odb || { echo "spare_map_unknown: no $(BUILD)/psu/final.odb"; exit 1; }
+	@rm -rf $(SPARE_MAP_BAD) && mkdir -p $(SPARE_MAP_BAD)/reports
+	@ln -s $(abspath $(BUILD)/psu/final.odb) $(SPARE_MAP_BAD)/final.odb
+	@USED_SPARES=$(CASES)/spares/used_unknown.txt BUILD_DIR=$(SPARE_MAP_BAD) THREADS=$(CHECK_THREADS) \
+		$(LAYOUT_TOOL) -exit flow/psu/spare_map.tcl > $(SPARE_MAP_BAD)/spare_map.log 2>&1; \
+	status=$$?; \
+	if [ $$status -ne 0 ] && grep -q 'spare_g00_nand4x1_0 is not a spare cell of psu' $(SPARE_MAP_BAD)/spare_map.log \
+		&& [ ! -e $(SPARE_MAP_BAD)/reports/spare_map.tsv ]; then \
+		echo "spare_map_unknown: FAIL as expected: $$(grep -m 1 'is not a spare cell' $(SPARE_MAP_BAD)/spare_map.log)"; \
+	else tail -n 20 $(SPARE_MAP_BAD)/spare_map.log; echo "spare_map_unknown: FAIL expected"; exit 1; fi
+
 # TESTS OF THE CHECKS
 # Each check runs on its deliberately bad input, which must fail with a
 # CHECK line, and on its good one where there is one, which must pass.
@@ -222,4 +291,5 @@ check-scripts:
 		--signoff $(CASES)/flat_compare/signoff --pending $(CASES)/flat_compare/pending)
 	@$(call check_case,flat_compare_bad,FAIL,$(PYTHON) scripts/flat_compare.py --flat $(CASES)/flat_compare/bad \
 		--signoff $(CASES)/flat_compare/signoff --pending $(CASES)/flat_compare/pending)
-	@$(MAKE) --no-print-directory scan-shift-spares-bad check-spares-eco-bad compare-masks-bad
+	@$(MAKE) --no-print-directory scan-shift-spares-bad check-spares-used-bad
+	@$(MAKE) --no-print-directory reset-timing-bad

@@ -71,8 +71,3 @@ check-flat-signoff-bad:
 		|| { cat $(CHECKS)/cases/flat_signoff_tile_better.log; echo "flat_signoff_tile_better: endpoint not listed"; exit 1; }
 	@$(call check_case,flat_signoff_tile_better_fail,FAIL,$(PYTHON) scripts/flat_signoff.py --flat $(FLAT_CASES)/good \
 		--signoff $(FLAT_CASES)/signoff --tile-signoff $(FLAT_CASES)/tile_better --modes func --fail-worse)
-
-# flat-signoff-NAME is the same for the level NAME, as one target for the
-# release's list of own scripts.
-flat-signoff-%:
-	@$(MAKE) --no-print-directory flat-signoff LEVEL=$*
