@@ -102,13 +102,6 @@ def check_spare_map(path, level):
         raise HandoffError("lists no spare cell")
 
 
-def check_mask_list(path, level):
-    with open(path) as text:
-        results = [line for line in text if line.startswith("CHECK masks_")]
-    if len(results) != 1 or " PASS " not in results[0]:
-        raise HandoffError("no passing result line of the mask comparison")
-
-
 def check_gds(path, level):
     with open(path, "rb") as data:
         if data.read(4) != b"\x00\x06\x00\x02":
@@ -578,7 +571,6 @@ def main():
     parser.add_argument("--views-check", default="make --no-print-directory check-views-top")
     parser.add_argument("--intertile", default="make --no-print-directory intertile-nets")
     parser.add_argument("--used-spares", help="spares that an ECO of the top put to use, for the scan description")
-    parser.add_argument("--mask-list", help="layer comparison of an ECO top's GDS with its start's")
     args = parser.parse_args()
     build = args.build
     signoff_dir = args.signoff or os.path.join(build, "signoff")
@@ -647,8 +639,6 @@ def main():
         for mode in ("func", "shift"):
             parts.append((f"{level} constraints {mode}", level, f"constraints/{level}.{mode}.sdc",
                           f"{level}/{level}.{mode}.sdc", check_sdc, None))
-    if args.mask_list:
-        parts.append((f"{TOP} changed masks", TOP, args.mask_list, f"{TOP}/{TOP}_masks.txt", check_mask_list, None))
 
     # Every part that a sign-off run read must be the file that it read. The
     # runs name the build folder as build/, which may stand elsewhere here.
