@@ -7,7 +7,7 @@ include tools/tools.mk
 
 .DELETE_ON_ERROR:
 .NOTINTERMEDIATE:
-.PHONY: check-spares check-spares-bad spare-maps spare-pictures compare-lef check-compare-lef-bad tile synth-tile floorplan-tile place-tile cts-tile route-tile eco-tile gds-tile views-tile picture-tile \
+.PHONY: check-spares check-spares-bad check-spares-used-bad spare-maps spare-pictures compare-lef check-compare-lef-bad tile synth-tile floorplan-tile place-tile cts-tile route-tile eco-tile gds-tile views-tile picture-tile \
 	route-picture-tile early-tile FORCE
 
 # LEVELS
@@ -158,11 +158,10 @@ include tools/views_top.mk
 include tools/correlate.mk
 include reports.mk
 include release.mk
-include eco.mk
 include bench.mk
-include tools/eco.mk
-include tools/eco_checks.mk
+include tests/reset_check.mk
 include tools/flat_signoff.mk
+include tools/reset_timing.mk
 
 # ABSTRACTS AGAINST AN EARLIER RELEASE
 # LEF_BEFORE is a folder with that release's psu_tile.lef and psu.lef, for
@@ -230,6 +229,27 @@ check-spares-bad:
 	@$(call check_case,spares_good,PASS,$(call spare_check,$(CASES)/spares/good.def,$(CELL_LEFS),$(CASES)/spares/plan.txt,spares_case))
 	@$(call check_case,spares_short,FAIL,$(call spare_check,$(CASES)/spares/short.def,$(CELL_LEFS),$(CASES)/spares/plan.txt,spares_case))
 	@$(call check_case,spares_floating,FAIL,$(call spare_check,$(CASES)/spares/floating.def,$(CELL_LEFS),$(CASES)/spares/plan.txt,spares_case))
+
+# USED SPARES
+# An ECO passes its list of used spares with --used. The bad cases must also
+# fail on the item that each was made for.
+# $(1) case name, $(2) the start of the item's FAIL line
+spare_used_case = $(call spare_check,$(CASES)/spares/$(1).def,$(CELL_LEFS),$(CASES)/spares/plan_used.txt,spares_case) \
+	--used $(CASES)/spares/$(2).txt
+spare_reason = grep -q '^FAIL $(2)' $(CHECKS)/cases/$(1).log || { echo "$(1): no line FAIL $(2)"; exit 1; }
+
+check-spares-used-bad:
+	@$(call check_case,spares_used_good,PASS,$(call spare_used_case,used_good,used))
+	@grep -q '^MISS reach unit_a to a complete group' $(CHECKS)/cases/spares_used_good.log \
+		|| { echo "spares_used_good: no MISS line"; exit 1; }
+	@$(call check_case,spares_used_tied,FAIL,$(call spare_used_case,used_tied,used))
+	@$(call spare_reason,spares_used_tied,spare used: spare_g00_nand2x1_0/B is on the tie net)
+	@$(call check_case,spares_used_untied,FAIL,$(call spare_used_case,used_untied,used))
+	@$(call spare_reason,spares_used_untied,spare ties: spare_g01_nor2x1_0/A is on eco_a)
+	@$(call check_case,spares_used_open,FAIL,$(call spare_used_case,used_open,used))
+	@$(call spare_reason,spares_used_open,spare used: spare_g00_sdfhx1_0/QN drives nothing)
+	@$(call check_case,spares_used_unknown,FAIL,$(call spare_used_case,used_good,used_unknown))
+	@$(call spare_reason,spares_used_unknown,spare used: spare_g00_nand4x1_0 is not a spare cell)
 
 # CONTINUOUS INTEGRATION
 # The test command: every CI step in order, ending with a count of passed and

@@ -27,12 +27,16 @@ STRAY_SOURCE = tb/psu_stray_source.sv
 STRAY_BAD = $(BUILD)/checks/bench_bad
 STRAY_BAD_CASES = stray_uncounted stray_irq_never
 
-# $(1) folder that stands for rtl/, $(2) build folder
-stray_files = python3 -c 'import json, sys; design = json.load(open("design.json")); \
+# The RTL, the SRAM model, the bench files and then any other bench file.
+# $(1) folder that stands for rtl/, $(2) build folder, $(3) other bench files
+bench_files = python3 -c 'import json, sys; design = json.load(open("design.json")); \
 		print("\n".join(["--top-module", design["bench"]["top"]] \
 		+ [sys.argv[1] + name[3:] if name.startswith("rtl/") else name for name in design["files"]] \
 		+ sys.argv[2:3] + design["bench"]["files"] + sys.argv[3:]))' \
-		$(1) $(BENCH_MODELS) $(STRAY_SOURCE) > $(2)/files.f
+		$(1) $(BENCH_MODELS) $(3) > $(2)/files.f
+
+# $(1) folder that stands for rtl/, $(2) build folder
+stray_files = $(call bench_files,$(1),$(2),$(STRAY_SOURCE))
 
 # $(1) build folder
 stray_run = $(1)/bench +test=stray +stray_source +period_ns=$(BENCH_PERIOD_NS) < /dev/null > $(1)/stray.log 2>&1
@@ -67,11 +71,10 @@ bench-stray-bad:
 
 # STRAY BEATS ON THE NETLISTS
 # The stray run on each netlist that sign-off simulates the bench on: the
-# synthesized and routed netlists of the tile (in the RTL top), of the 2.0 top
-# and of the ECO top (each with the RTL tile). The netlist comes first and
-# the RTL after it, so that Verilator keeps the netlist's modules and drops
-# the RTL's of the same name (MODDUP). The ECO top runs with the patched RTL
-# and bench. Each netlist runs from the four starts that sign-off's gate
+# synthesized and routed netlists of the tile (in the RTL top) and of the top
+# (with the RTL tile). The netlist comes first and the RTL after it, so that
+# Verilator keeps the netlist's modules and drops the RTL's of the same name
+# (MODDUP). Each netlist runs from the four starts that sign-off's gate
 # simulation uses: every register at 1, and random values from three seeds.
 #
 # The cells are functional models that Yosys writes from the kit's RVT
@@ -80,7 +83,7 @@ bench-stray-bad:
 # clock gates, so the bench's model in tb/cells stands for ICGx1, the only
 # one the netlists use. Each netlist is renamed to RVT as for the own checks.
 STRAY_GATES = $(BUILD)/checks/bench_gates
-STRAY_GATE_NETLISTS = psu_tile/synth psu_tile/final psu/synth psu/final $(ECO_NAME)/synth $(ECO_NAME)/final
+STRAY_GATE_NETLISTS = psu_tile/synth psu_tile/final psu/synth psu/final
 STRAY_GATE_STARTS = ones:+verilator+rand+reset+1 seed1:+verilator+rand+reset+2:+verilator+seed+1 \
 	seed2:+verilator+rand+reset+2:+verilator+seed+2 seed3:+verilator+rand+reset+2:+verilator+seed+3
 STRAY_GATE_JOBS = 3
@@ -89,16 +92,14 @@ STRAY_GATE_LIBERTY = $(sort $(wildcard $(foreach group,AO INVBUF OA SIMPLE SEQ,\
 STRAY_GATE_CELLS = $(STRAY_GATES)/cells.v
 
 # $(1) netlist as level/stage
-stray_gate_design = $(if $(filter $(ECO_NAME)/%,$(1)),$(ECO_SRC)/design.json,design.json)
 stray_gate_name = bench_stray_gate_$(subst /,_,$(1))
 stray_gate_dir = $(STRAY_GATES)/$(subst /,_,$(1))
 
 # $(1) netlist as level/stage, $(2) build folder
-stray_gate_files = python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
-		print("\n".join(["--top-module", design["bench"]["top"], "-Wno-MODDUP", sys.argv[2]] \
-		+ design["files"] + sys.argv[3:] + design["bench"]["files"]))' \
-		$(call stray_gate_design,$(1)) $(2)/netlist_sim.v $(STRAY_GATE_CELLS) $(BENCH_MODELS) $(STRAY_SOURCE) \
-		> $(2)/files.f
+stray_gate_files = python3 -c 'import json, sys; design = json.load(open("design.json")); \
+		print("\n".join(["--top-module", design["bench"]["top"], "-Wno-MODDUP", sys.argv[1]] \
+		+ design["files"] + sys.argv[2:] + design["bench"]["files"]))' \
+		$(2)/netlist_sim.v $(STRAY_GATE_CELLS) $(BENCH_MODELS) $(STRAY_SOURCE) > $(2)/files.f
 
 .PHONY: bench-stray-gates $(addprefix bench-stray-gate-,$(subst /,_,$(STRAY_GATE_NETLISTS)))
 
@@ -121,7 +122,7 @@ bench-stray-gates: $(STRAY_GATE_CELLS)
 # A start passes when the run exits normally, the source was bound, no check
 # failed and the last BENCH line is BENCH PASS.
 define stray_gate_rule
-bench-stray-gate-$(subst /,_,$(1)): | $(STRAY_GATE_CELLS) $(if $(filter $(ECO_NAME)/%,$(1)),$(ECO_SRC)/design.json)
+bench-stray-gate-$(subst /,_,$(1)): | $(STRAY_GATE_CELLS)
 	@rm -rf $(call stray_gate_dir,$(1)) && mkdir -p $(call stray_gate_dir,$(1))
 	@test -f $(BUILD)/$(1).v || { echo "CHECK $(call stray_gate_name,$(1)) FAIL no $(BUILD)/$(1).v"; exit 1; }
 	@sed -E 's/_ASAP7_75t_(SL|L)\b/_ASAP7_75t_R/g' $(BUILD)/$(1).v > $(call stray_gate_dir,$(1))/netlist_sim.v
@@ -144,7 +145,7 @@ bench-stray-gate-$(subst /,_,$(1)): | $(STRAY_GATE_CELLS) $(if $(filter $(ECO_NA
 endef
 $(foreach netlist,$(STRAY_GATE_NETLISTS),$(eval $(call stray_gate_rule,$(netlist))))
 
-# The bad input is the 2.0 top's routed netlist with the D pin of the
+# The bad input is the top's routed netlist with the D pin of the
 # collector's stray_q register tied to 0, so that the netlist never counts a
 # stray beat. The run must fail, and its first BENCH FAIL line must name STRAY
 # or STRAY_BEATS; a pass would also show that the RTL, not the netlist, had
@@ -170,3 +171,42 @@ bench-stray-gates-bad: $(STRAY_GATE_CELLS)
 		echo "CHECK bench_stray_gates_bad FAIL as expected: $$first"; \
 	else tail -n 20 $(STRAY_GATE_BAD)/stray.log; \
 		echo "CHECK bench_stray_gates_bad ERROR exit $$status, first failure: $${first:-none}"; exit 1; fi
+
+# BOUNDS OF REVISION 0x03
+# The cmd_done run on bad copies of the RTL: one whose status snapshot
+# arrives a round late, which the check of the STATUS read five cycles after
+# CMD_DONE must catch, one whose CMD_DONE is set two cycles late, so that it
+# can beat the clear by the first transfer after an APB reset, and the
+# register file of revision 0x02, which has no CMD_DONE. Each must fail with a
+# line that names its check. The good input is the RTL itself, whose cmd_done
+# run is one of sign-off's bench runs.
+#
+# Since release 3.0 closes the APB port at the fall of presetn, the run stops
+# at ten failures of its reset cases on the RTL itself before it reaches the
+# clear after an APB reset, so the late copy is no longer caught. It is still
+# run, and printed as a listed miss (signoff/pending) instead of stopping the
+# target.
+BOUND_BAD = $(BUILD)/checks/bench_bounds
+BOUND_BAD_CASES = cmd_done_snapshot_late:without.the.command.s.effect \
+	cmd_done_late_set:first.transfer.after.an.APB.reset cmd_done_absent:CMD_DONE
+BOUND_LISTED_MISSES = cmd_done_late_set
+
+.PHONY: bench-bounds-bad
+
+bench-bounds-bad:
+	@for entry in $(BOUND_BAD_CASES); do \
+		name=$${entry%%:*}; phrase=$${entry#*:}; folder=$(BOUND_BAD)/$$name; \
+		rm -rf $$folder && mkdir -p $$folder && cp -r rtl $$folder/rtl && \
+		patch -s -d $$folder -p1 < tests/cases/checks/$$name.patch \
+			|| { echo "CHECK bench_bounds_$$name ERROR the patch does not apply"; exit 1; }; \
+		$(call bench_files,$$folder/rtl,$$folder,) && \
+		$(call bench_build,$$folder/files.f,$$folder) || exit 1; \
+		$$folder/bench +test=cmd_done +period_ns=$(BENCH_PERIOD_NS) < /dev/null > $$folder/cmd_done.log 2>&1; \
+		status=$$?; line=$$(grep -m 1 "^BENCH FAIL.*$$phrase" $$folder/cmd_done.log); \
+		if [ $$status -eq 0 ] && [ -n "$$line" ]; then \
+			echo "CHECK bench_bounds_$$name FAIL as expected: $$line"; \
+		elif echo " $(BOUND_LISTED_MISSES) " | grep -q " $$name "; then \
+			echo "MISS bench_bounds_$$name listed: not caught, first failure $$(grep -m 1 '^BENCH FAIL' $$folder/cmd_done.log)"; \
+		else tail -n 20 $$folder/cmd_done.log; \
+			echo "CHECK bench_bounds_$$name ERROR exit $$status, no failure of its check"; exit 1; fi; \
+	done

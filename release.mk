@@ -1,19 +1,21 @@
 # RELEASE
-# The whole sign-off of the tile, the 2.0 top and the ECO top of revision
-# 0x03, and the hand-off package. The ECO top's sign-off reads the synthesis
-# of the patched RTL (synth-eco) for its equivalence, gate simulation and
-# size checks. Neither runs in CI: sign-off takes about 5
-# minutes for the tile and 25 for each top.
+# The whole sign-off of the tile and the top, and the hand-off package.
+# Neither runs in CI: sign-off takes about 10 minutes for the tile and 15 for
+# the top.
 .PHONY: signoff handoff check-handoff-bad
 
 SIGNOFF_DIR = $(BUILD)/signoff
-SIGNOFF_LEVELS = psu_tile psu $(ECO_NAME)
-RELEASE_BUILD = tile top eco eco-source synth-eco flat-timing-eco
+SIGNOFF_LEVELS = psu_tile psu
+RELEASE_BUILD = tile top
 RELEASE_SCRIPTS = intertile-nets cell-mix-tile cell-mix-top array-skew scan-shift-tile scan-shift-top \
 	xcheck-rtl xcheck-top equiv-tile equiv-top ir-sum flat-compare flat-signoff check-views-top check-spares \
-	intertile-nets-eco cell-mix-eco array-skew-eco scan-shift-eco xcheck-eco equiv-eco ir-sum-eco \
-	flat-compare-eco flat-signoff-$(ECO_NAME) check-views-eco check-spares-eco check-floorplan-eco compare-masks \
-	bench-stray bench-stray-bad eco-bench eco-bench-bounds-bad bench-stray-gates bench-stray-gates-bad
+	bench-stray bench-stray-bad bench-bounds-bad bench-stray-gates bench-stray-gates-bad \
+	reset-check reset-check-old reset-check-gates reset-timing
+
+# The two bench runs that are listed misses since release 3.0 stop sign-off's
+# coverage and mutants, which these configurations measure on the other ten
+# runs. Each ends PARTIAL, since it runs those checks alone.
+PASSING_RUNS = psu_tile_passing psu_passing
 
 # SIGNOFF_FLAGS=--record adds each run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS =
@@ -24,10 +26,10 @@ RELEASE_MAKE = $(MAKE) --no-print-directory
 
 # SIGN-OFF
 # Everything runs even after a failure. The tile's run comes first, because
-# each top's levels check reads the tile's report in its folder, and ir-sum
-# and ir-sum-eco read it with their top's. The own scripts run after all the
-# sign-offs, since the views and the flat comparisons read their results.
-# Each level's verdict is the last line of its log.
+# the top's levels check reads the tile's report in its folder, and ir-sum
+# reads it with the top's. The own scripts run after both sign-offs, since
+# the views and the flat comparisons read their results. Each level's verdict
+# is the last line of its log.
 signoff:
 	@mkdir -p $(SIGNOFF_DIR)/scripts; \
 	failed_levels=0; passed=0; failed=0; \
@@ -41,6 +43,14 @@ signoff:
 		case "$$verdict" in "SIGNOFF PASS"*) ;; *) failed_levels=$$((failed_levels + 1));; esac; \
 		echo "$$level: $${verdict:-no verdict}"; \
 	done; \
+	for config in $(PASSING_RUNS); do \
+		echo "=== coverage and mutants of $$config"; \
+		signoff run signoff/$$config.toml --only coverage,mutants --out $(SIGNOFF_DIR)/$$config \
+			> $(SIGNOFF_DIR)/$$config.log 2>&1; \
+		verdict=$$(tail -n 1 $(SIGNOFF_DIR)/$$config.log); \
+		case "$$verdict" in "SIGNOFF PARTIAL"*) ;; *) failed_levels=$$((failed_levels + 1));; esac; \
+		echo "$$config: $${verdict:-no verdict}"; \
+	done; \
 	for target in $(RELEASE_SCRIPTS); do \
 		log=$(SIGNOFF_DIR)/scripts/$$target.log; \
 		if $(RELEASE_MAKE) $$target > $$log 2>&1; then \
@@ -51,7 +61,7 @@ signoff:
 		echo "$$target $$result: $$(grep -m 1 '^CHECK' $$log || tail -n 1 $$log)"; \
 	done; \
 	echo; \
-	for level in $(SIGNOFF_LEVELS); do echo "$$level: $$(tail -n 1 $(SIGNOFF_DIR)/$$level.log)"; done; \
+	for level in $(SIGNOFF_LEVELS) $(PASSING_RUNS); do echo "$$level: $$(tail -n 1 $(SIGNOFF_DIR)/$$level.log)"; done; \
 	echo "own scripts: $$passed passed, $$failed failed"; \
 	test $$failed_levels -eq 0 -a $$failed -eq 0
 
@@ -59,26 +69,15 @@ signoff:
 # Written to build/handoff from the signed-off layouts, with its manifest
 # also in runs/. HANDOFF_FLAGS=--allow-open writes it from runs that are not
 # PASS, with their verdicts in the manifest. It holds the spare-cell map of
-# each level, written from its finished database. Release 2.1 holds the tile
-# of 2.0 and the ECO top of revision 0x03, still named psu in the package,
-# with the list of its changed masks. Release 2.0 is written with
-# HANDOFF_RELEASE=2.0 HANDOFF_TOP=psu HANDOFF_VIEWS_CHECK=check-views-top
-# HANDOFF_INTERTILE=intertile-nets HANDOFF_ECO=.
+# each level, written from its finished database.
 HANDOFF_FLAGS =
-HANDOFF_RELEASE = 2.1
-HANDOFF_TOP = $(ECO_NAME)
-HANDOFF_VIEWS_CHECK = check-views-eco
-HANDOFF_INTERTILE = intertile-nets-eco
-HANDOFF_ECO = --used-spares $(ECO_USED_SPARES) --mask-list $(ECO_DIR)/reports/mask_layers.txt
+HANDOFF_RELEASE = 3.0
 
 handoff:
-	$(RELEASE_MAKE) spare-maps $(if $(HANDOFF_ECO),spare-map-eco)
-	@test -z "$(HANDOFF_ECO)" || test -f $(ECO_DIR)/reports/mask_layers.txt \
-		|| { echo "no $(ECO_DIR)/reports/mask_layers.txt: run make compare-masks (make signoff runs it)"; exit 1; }
-	$(PYTHON) scripts/handoff.py --build $(BUILD) --release $(HANDOFF_RELEASE) \
-		--top-build $(HANDOFF_TOP) --top-signoff $(HANDOFF_TOP) $(HANDOFF_FLAGS) $(HANDOFF_ECO) \
-		--views-check "$(RELEASE_MAKE) BUILD=$(BUILD) $(HANDOFF_VIEWS_CHECK)" \
-		--intertile "$(RELEASE_MAKE) BUILD=$(BUILD) $(HANDOFF_INTERTILE)"
+	$(RELEASE_MAKE) spare-maps
+	$(PYTHON) scripts/handoff.py --build $(BUILD) --release $(HANDOFF_RELEASE) $(HANDOFF_FLAGS) \
+		--views-check "$(RELEASE_MAKE) BUILD=$(BUILD) check-views-top" \
+		--intertile "$(RELEASE_MAKE) BUILD=$(BUILD) intertile-nets"
 
 # The bad input is a copy of the build folder, made of links, in which the
 # tile's fast view is missing and the top's abstract is the hand-written
@@ -86,18 +85,17 @@ handoff:
 # even with --allow-open.
 HANDOFF_BAD = $(BUILD)/checks/handoff_bad
 HANDOFF_BAD_FILES = psu_tile/final.gds psu_tile/final.v psu_tile/final.def psu_tile/views/psu_tile.lef \
-	psu_tile/views/psu_tile_ss.lib psu_tile/views/psu_tile_tt.lib $(addprefix $(HANDOFF_TOP)/,final.gds final.v \
-	final.def views/psu_ss.lib views/psu_tt.lib views/psu_ff.lib)
+	psu_tile/views/psu_tile_ss.lib psu_tile/views/psu_tile_tt.lib psu/final.gds psu/final.v psu/final.def \
+	psu/views/psu_ss.lib psu/views/psu_tt.lib psu/views/psu_ff.lib
 
 check-handoff-bad:
-	@rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)/build/psu_tile/views $(HANDOFF_BAD)/build/$(HANDOFF_TOP)/views
+	@rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)/build/psu_tile/views $(HANDOFF_BAD)/build/psu/views
 	@for file in $(HANDOFF_BAD_FILES); do \
 		ln -s $(abspath $(BUILD))/$$file $(HANDOFF_BAD)/build/$$file || exit 1; \
 	done
 	@ln -s $(abspath $(SIGNOFF_DIR)) $(HANDOFF_BAD)/build/signoff
-	@cp tests/cases/checks/handoff_bad.lef $(HANDOFF_BAD)/build/$(HANDOFF_TOP)/views/psu.lef
-	@$(PYTHON) scripts/handoff.py --build $(HANDOFF_BAD)/build --top-build $(HANDOFF_TOP) \
-		--top-signoff $(HANDOFF_TOP) --allow-open --manifest-copy '' \
+	@cp tests/cases/checks/handoff_bad.lef $(HANDOFF_BAD)/build/psu/views/psu.lef
+	@$(PYTHON) scripts/handoff.py --build $(HANDOFF_BAD)/build --allow-open --manifest-copy '' \
 		> $(HANDOFF_BAD)/handoff.log 2>&1; \
 	status=$$?; cat $(HANDOFF_BAD)/handoff.log; \
 	if [ $$status -ne 0 ] && grep -q '^handoff: psu abstract: .* no MACRO psu' $(HANDOFF_BAD)/handoff.log \

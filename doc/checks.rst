@@ -38,26 +38,27 @@ spare cells                   ``check-spares``             both levels' final DE
                                                                                             reach
 abstracts against a release   ``compare-lef``              both levels' LEFs and those of   same SIZE, ORIGIN, pins, pin
                                                            an earlier release               order and pin shapes
-scan shift of the ECO top     ``scan-shift-eco``           ECO netlist, tile netlist, list  as ``scan-shift-top``, with the
-                                                           of used spares                   used spare flops on the chains
-spare cells of the ECO top    ``check-spares-eco``         ECO DEF, LEFs, spare plan, list  used spares connected, the rest
-                                                           of used spares                   as ``check-spares``
-masks of the ECO top          ``compare-masks``            both tops' GDS, the kit's        only metal and via shapes of
-                                                           KLayout layer properties         the top cell differ
 stray beats injected          ``bench-stray``,             RTL, bench with the stray        run ``stray`` passes, and fails
                               ``bench-stray-bad``          source, two bad copies           on each bad copy with a STRAY
                                                                                             check
-stray beats on the netlists   ``bench-stray-gates``,       the six netlists that sign-off   run ``stray`` passes on each from
+stray beats on the netlists   ``bench-stray-gates``,       the four netlists that sign-off  run ``stray`` passes on each from
                               ``bench-stray-gates-bad``    simulates, Liberty functions,    four starts, and fails on the bad
                                                            a bad copy of the top's          copy with a STRAY check
                                                            routed netlist
-bounds of revision 0x03       ``eco-bench-bounds-bad``     patched RTL with a late          run ``cmd_done`` fails on each
-                                                           snapshot or a late CMD_DONE      copy with the check of its bound
+bounds of revision 0x03       ``bench-bounds-bad``         copies of the RTL with a late    run ``cmd_done`` fails on each
+                                                           snapshot, a late CMD_DONE or     copy with the check of its bound
+                                                           the 0x02 register file
+resets at the ports           ``reset-check``,             RTL, both final netlists,        no transfer from the first edge
+                              ``reset-check-gates``,       Liberty functions, a copy of     after the fall to the stated
+                              ``reset-check-bad``          the RTL with the change of 3.0   release edge, first transfer
+                                                           undone                           exactly there
+reset pins to ports           ``reset-timing``,            the top's final database and     186 ps to ``tex_ready``,
+                              ``reset-timing-bad``         SPEF, the tile's timing views    326 ps to ``seed_valid``,
+                                                                                            5,979 ps to ``apb_pready``
 ============================  ===========================  ===============================  ================================
 
-``make checks`` runs them all, with the equivalence of both levels. The
-checks of an ECO level are in ``eco.mk``, and in ``tools/eco_checks.mk``
-where they run the simulator or the router.
+``make checks`` runs the checks of the RTL, the netlists and the layouts,
+with the equivalence of both levels. The bench checks are in ``bench.mk``.
 
 Reset values at the ports
 -------------------------
@@ -79,14 +80,13 @@ The APB transfers test the power-up case of revision 0x03. The first
 transfer after the APB reset, set up in the cycle after edge 1, writes 1 to
 every bit of IRQ_STATUS and must complete at edge 6. IRQ_STATUS[4:0] must
 then read known and 0, and with IRQ_ENABLE[4] set next, ``apb_irq`` must stay
-0. On the revision 0x03 RTL and netlist a read in place of that first write
-returns IRQ_STATUS[4] unknown (the handshake's X reaches the bit at edge 4,
-as the interface allows a 1 there) and ``apb_irq`` 0, and on 2.0 it returns
-0. The CHECK line gives ID, IRQ_STATUS[4:0] after the clear and ``apb_irq``.
+0. On the RTL a read in place of that first write returns IRQ_STATUS[4]
+unknown (the handshake's X reaches the bit at edge 4, as the interface
+allows a 1 there) and ``apb_irq`` 0. The CHECK line gives ID,
+IRQ_STATUS[4:0] after the clear and ``apb_irq``.
 
-It runs on the RTL, on the top RTL with the tile netlist, on the top
-netlist with the tile netlist, and on the ECO top's netlist
-(``xcheck-eco``). Netlists use the kit's cell models without
+It runs on the RTL, on the top RTL with the tile netlist, and on the top
+netlist with the tile netlist. Netlists use the kit's cell models without
 their timing. Those models exist for RVT only, so a copy of the netlist names
 each LVT and SLVT cell by its RVT twin.
 
@@ -99,10 +99,12 @@ are therefore the ones that count.
 Bad input: ``tests/cases/checks/xcheck_bad.patch`` takes the reset off the
 output buffer's record count in a scratch copy of the RTL, and ``seed_valid``
 stays unknown (``make xcheck-bad``). The power-up case has its own bad
-input: the patched RTL with ``cmd_done_late_set.patch`` applied, whose
-CMD_DONE path is two cycles later, reads IRQ_STATUS as ``000000X0`` after
-the first transfer's clear and must fail on IRQ_STATUS[4] (``make
-xcheck-powerup-bad``, run by ``check-scripts``).
+input: a copy of the RTL with ``cmd_done_later_set.patch`` applied, whose
+CMD_DONE path is four cycles later, reads IRQ_STATUS[4] unknown after the
+first transfer's clear and must fail on it (``make xcheck-powerup-bad``, run
+by ``check-scripts``). A copy two cycles later no longer fails since release
+3.0: the synchronizer asserts with the pin, so the power-up reset lasts two
+cycles longer and covers the late path.
 
 Bench checks on bad copies
 --------------------------
@@ -112,8 +114,8 @@ copy of the RTL with a patch from ``tests/cases/checks`` applied, and pass
 only when the named run fails with a ``BENCH FAIL`` line of the check that
 the copy is meant to break. Any other outcome, a patch that does not apply
 or a build that fails, fails the target. The patches are
-``stray_uncounted``, ``stray_irq_never``, ``cmd_done_snapshot_late`` and
-``cmd_done_late_set``.
+``stray_uncounted``, ``stray_irq_never``, ``cmd_done_snapshot_late``,
+``cmd_done_late_set`` and ``cmd_done_absent``.
 
 ==============================  ==========================================  ===========================================
 bad copy                        change                                      the failure required
@@ -124,23 +126,144 @@ snapshot late                   the status snapshot reaches the APB side    ``cm
                                 one round later                             after CMD_DONE without the command's effect
 CMD_DONE late                   CMD_BUSY reaches CMD_DONE two cycles later  ``cmd_done``: CMD_DONE after the clear by the
                                                                             first transfer after an APB reset
+CMD_DONE absent                 the register file of revision 0x02          ``cmd_done``: a check that names CMD_DONE
 ==============================  ==========================================  ===========================================
+
+``make bench-bounds-bad`` builds and runs the three ``cmd_done`` copies. Their
+good input is the RTL itself, since ``cmd_done`` is one of sign-off's bench
+runs. Since release 3.0 the ``cmd_done`` run fails on the RTL itself: its APB
+reset cases expect a COMMAND write to complete at the first edges after
+``presetn`` falls, which 3.0 rules out, and the run stops at ten such
+failures before it reaches the clear after an APB reset. The CMD_DONE late
+copy is therefore not caught. It is still run and printed as a ``MISS``
+line, and is listed in ``signoff/pending``.
 
 ``make bench-stray`` runs ``stray`` with the source on the clean RTL, which
 must pass with 32,814 beats counted. Sign-off's own bench runs ``stray``
 without the source (testbench notes, section Stray beats).
 
 ``make bench-stray-gates`` runs ``stray`` with the source on the synthesized
-and routed netlists of the tile, the 2.0 top and the ECO top, as sign-off's
+and routed netlists of the tile and the top, as sign-off's
 gate simulation places them (a netlist within the other level's RTL), from
 sign-off's four starts. The cells are functional models that Yosys writes
 from the kit's RVT Liberty; the kit's own Verilog models ran 40 times slower
 in Verilator and, from the all-ones start, stalled the tile's netlist, so
 they are not used. The bench's model of ICGx1 stands for the clock gate,
 which Liberty gives no function. ``make bench-stray-gates-bad`` runs it on
-the 2.0 top's routed netlist with the D pin of the collector's ``stray_q``
+the top's routed netlist with the D pin of the collector's ``stray_q``
 register tied to 0, and passes only when the first failure names STRAY or
 STRAY_BEATS.
+
+Resets at the ports
+-------------------
+
+The bench ``tests/reset_check_tb.sv`` holds each reset pin to the
+interface's rules (Ports, Resets) and observes the ports alone. It drives
+pulses of 1, 2, 3 and 20 sampled edges, which fall and rise 30% of a cycle
+after an edge, and a pulse that falls and rises between two edges. Each
+pulse meets its domain once idle and once in traffic. In traffic the texel
+port is offered a beat in every cycle (data from ``blocks_random.hex``, tags
+of the bench's own), ``seed_ready`` is random, and the APB master reads ID,
+STATUS and IRQ_ENABLE and writes IRQ_ENABLE back to back. The access that
+meets the release is set up in the cycle in which the pin rises, or in the
+cycle after edge 1, or is kept up through the pulse. In traffic the fall is
+placed in a cycle that would end in a transfer if the port stayed open, so
+that a port that closes late is seen.
+
+Edge 1 is the first edge of the domain's clock at which the pin is sampled
+high, and after a pulse between edges it is the next edge. The bench checks
+at every edge:
+
+====  ====================================================================
+rule  requirement
+====  ====================================================================
+a     From the first edge after the fall to ``clk`` edge 24 no texel beat
+      and no record is transferred, and to ``pclk`` edge 5 no APB transfer
+      completes.
+b     The access that meets the release completes exactly at ``clk`` edge
+      25 or ``pclk`` edge 6.
+c     The other domain goes on. APB transfers in the 20 ``pclk`` cycles
+      after a core reset take no wait state and return ID and the last
+      IRQ_ENABLE written, and a texel beat is taken between the fall of
+      ``presetn`` and its edge 6.
+d     The unit works after the release. Every block accepted after a core
+      reset leaves as a record, in order of tags, and after an APB reset
+      a write of IRQ_ENABLE reads back and ID reads 0x50530304.
+====  ====================================================================
+
+Three runs go side by side, each from seed 1, and each case prints a line
+``CASE name PASS|FAIL``. Each run also has a ``power_up`` case, and the
+traffic runs end with a drain, so that a pass needs 55 passing cases. A run
+that times out or stops fails the check.
+
+================  =====  =====================================================
+run               cases  pulses
+================  =====  =====================================================
+``core_traffic``  15     ``rst_n`` in traffic, access held, at the release
+                         or after edge 1
+``core_idle``     10     ``rst_n`` with the core idle, then four blocks from
+                         the release or after edge 1
+``apb``           25     ``presetn`` in traffic (held, release, after) and
+                         idle (release, after), with the texel stream running
+================  =====  =====================================================
+
+``make reset-check`` runs it on ``rtl/``, and ``make reset-check-gates`` on
+``final.v`` of both levels from ``RESET_NETLIST_DIR`` (``$(BUILD)`` by
+default), with the cell models of ``bench-stray-gates``. Release 3.0 uses
+DFFASRHQNx1 for its reset flops, and ``tests/reset_cell_tb.sv`` first holds
+the model of that cell to its asynchronous RESETN and SETN and its QN. A
+model in which RESETN acts as SETN fails 4 of its 11 checks. The targets are
+in ``tests/reset_check.mk``.
+
+Note that the simulation has no delays, so the time from a fall of the pin
+to a closed port is not tested, and a fall close to an edge is not driven.
+Record contents are not compared, and the SRAMs are not loaded.
+
+Bad input: ``make reset-check-bad`` runs the check on ``RESET_BAD_RTL``,
+by default a copy of ``rtl/`` with ``tests/cases/checks/reset_2_1.patch``,
+which undoes the reset change of release 3.0. It must fail. On the RTL and
+the final netlists of release 2.1 it fails 32 of the 55 cases on both,
+first in ``core_pulse1_traffic_held`` on rule a, a texel beat taken at the
+first edge with ``rst_n`` low.
+
+Reset pins to ports
+-------------------
+
+The fall of ``rst_n`` closes ``tex_ready`` and ``seed_valid``, and the fall
+of ``presetn`` closes ``apb_pready``, through the clear arc of the second
+synchronizer flop and one gate. Sign-off's timer does not time through clear
+arcs, so ``make reset-timing`` times these paths on the routed top with the
+arcs enabled (``flow/psu/reset_timing.tcl``), at SS and at FF in a session
+each. The session reads the top's final database and SPEF, the tile's timing
+views and the functional constraints. It takes back their hold exception on
+the reset pins, which would hide the shortest paths. Each path runs from the
+fall of the pin through the RESETN pin of the DFFASRHQN flop in both cones
+to the fall of the port. Its delay is counted from the pin, so the input's
+driving cell is left out, and the longest and shortest paths take the late
+and early derates.
+
+Each corner gives a table ``build/psu/reports/reset_timing_CORNER.txt``, one
+line a path:
+
+.. code-block:: text
+
+   rst_n tex_ready ss 182.2 148.9
+
+The fields are the pin, the port, the corner and the longest and shortest
+delay in ps, or ``none`` where no path was found. The paths themselves are in
+``reset_timing_CORNER_paths.txt`` beside it. Their slack is against the
+constraints' bound on the pin's wire less the port's output budget, and is
+not checked.
+
+``scripts/reset_timing.py`` holds each longest delay to its bound from the
+Schorl-PSU specification, section Resets, and ``--bound PORT=PS`` sets
+another. It fails on a missing table, a missing path or figure, a figure of
+0, a line that it cannot read and a path given twice.
+
+Bad input: ``tests/cases/checks/reset_timing_bad.txt``, a table at SS in
+which ``seed_valid`` takes 341 ps, must fail on that path alone (``make
+reset-timing-bad``, run by ``check-scripts``). Both targets are in
+``tools/reset_timing.mk``.
 
 Scan shift
 ----------
@@ -169,30 +292,16 @@ them in its ``used_spares.txt`` (instance name first on a line, then its use,
 ordinary scan flop. It must then be on a chain, and
 ``scripts/scan_description.py`` also requires its SE pin to follow
 ``scan_en``. Listed spares that are not flops are ignored, and a listed name
-that is not a spare or that the netlist lacks fails the check. Unlisted spare flops are still left
-out, and one found on a chain fails the check with its name. Without the
-option the results are those of release 2.0.
+that is not a spare or that the netlist lacks fails the check. Unlisted
+spare flops are still left out, and one found on a chain fails the check
+with its name. Without the option every spare flop is left out.
 
-``make scan-shift-eco`` runs the bench on the ECO top with
-``flow/psu_cmd_done/used_spares.txt`` and writes the scan description of the
-ECO top to ``build/checks/psu_cmd_done/scan_chains.rst``. The release 2.1
-edit splices three spare flops into chain 11 (``pclk``) between
-``u_apb_regs.u_sync.sync_q[1]`` and ``u_apb_regs.snap_stray_beats_q[1]``,
-so that chain grows from 190 to 193 flops and now inverts. The target reads
-``build/psu_cmd_done/final.v``, and ``ECO_STAGE=edit`` reads the netlist
-that the edit writes before routing.
-
-Bad inputs:
-
-- ``tests/cases/checks/scan_spares.v``, a chain through a used spare flop
-  beside an unused group, without the list (the spare is on a chain
-  unlisted), with ``scan_spares_off_chain.txt`` (a listed flop is on no
-  chain) and with ``scan_spares_unknown.txt`` (a listed flop is not in the
-  netlist). With ``scan_spares_used.txt`` the case must pass
-  (``make scan-shift-spares-bad``).
-- The ECO netlist without the list, and with the list plus
-  ``spare_g02_sdfhx1_0``, which the edit left off the chains
-  (``make scan-shift-eco-bad``).
+Bad inputs for the option: ``tests/cases/checks/scan_spares.v``, a chain
+through a used spare flop beside an unused group, without the list (the
+spare is on a chain unlisted), with ``scan_spares_off_chain.txt`` (a listed
+flop is on no chain) and with ``scan_spares_unknown.txt`` (a listed flop is
+not in the netlist). With ``scan_spares_used.txt`` the case must pass
+(``make scan-shift-spares-bad``).
 
 Equivalence
 -----------
@@ -407,11 +516,6 @@ that the edit took:
 
 The used spare flops are not counted as registers of their unit.
 
-``make check-spares-eco`` runs it on the ECO top. On the edited DEF of
-release 2.1 (16 spares used in groups 0 to 2, all on ``pclk``) it passes,
-and the APB register file's reach to a complete group is 31.43 um (groups 3
-and 4) against 40 um, with no miss.
-
 Bad inputs, generated by ``make_cases.py`` with two groups on ``clk`` and
 ``plan_used.txt``: ``used_tied.def`` (an input of a used NAND2 still on its
 tie net), ``used_untied.def`` (an unlisted NOR2 with an input on a signal
@@ -419,15 +523,13 @@ net), ``used_open.def`` (a used flop that drives nothing) and
 ``used_unknown.txt`` (a NAND4, which no group holds) must fail on those
 items. ``used_good.def`` must pass with a ``MISS`` line for the complete
 group, since its only complete group is beyond the unit's reach
-(``make check-spares-eco-bad``).
+(``make check-spares-used-bad``).
 
-The spare-cell map of the ECO top (``make spare-map-eco``) is written by the
-same script as the released top's, with ``USED_SPARES`` naming the list. It
-then has a last column ``use``, with the use from the list or ``free``.
-Without ``USED_SPARES`` the maps are byte for byte those of release 2.0. A
-listed name that is not a spare of the layout stops the script before the
-map is written, which ``make spare-map-eco-bad`` checks on the released
-top.
+After an ECO the spare-cell map is written by the same script, with
+``USED_SPARES`` naming the list. It then has a last column ``use``, with the
+use from the list or ``free``. A listed name that is not a spare of the
+layout stops the script before the map is written, which ``make
+spare-map-used-bad`` checks on the top's finished database.
 
 Bad inputs: ``tests/cases/checks/spares/short.def`` (a group without its
 NAND3) and ``floating.def`` (one NOR2 input left floating) must fail, and
@@ -443,43 +545,6 @@ each pin's direction, use, layers and rectangles. Obstructions may differ.
 ``make compare-lef LEF_BEFORE=DIR`` runs it on both levels. The bad input
 ``tests/cases/checks/tile_moved_pin.lef`` moves one pin of ``tile.lef`` up
 by 0.2 um and must fail (``make check-compare-lef-bad``).
-
-Masks of an ECO
----------------
-
-A metal-only ECO must leave every base layer as it was.
-``scripts/compare_gds_layers.py`` reads the released top's GDS and the ECO
-top's with KLayout's Python module (``PYTHON_EXE``) and fails when:
-
-- an instance that the top places with a name (a standard cell, SRAM or
-  tile) is new, gone, or placed with another cell or transformation, or an
-  unnamed instance that is not a via differs;
-- a cell below the top differs in its shapes on any layer or in its
-  instances, or is in one file only;
-- a shape of the top cell itself differs on a layer that is neither metal
-  nor via.
-
-Layer names come from the kit's KLayout layer properties. A layer whose name
-is ``Mn`` or ``Vn`` (any purpose, such as pin or label) is a metal or via
-layer. Every other layer, and any layer that the file does not name, is a
-base layer. The router's vias are cells placed without a name and holding
-metal and via shapes alone, so each via instance counts as shapes of the top
-on its layers. The script prints a table of the top's shapes for each layer
-and datatype (before, after, added, removed), and names the first
-differences when it fails. It takes about a minute on the full top.
-
-``make compare-masks`` compares ``build/psu/final.gds`` with
-``build/psu_cmd_done/final.gds``. Until the ECO top has its GDS, it was run
-on copies of the released top that ``make_cases.py --from`` had edited: an
-M2 box added and one power-grid via array removed passed (1 shape added,
-10,571 removed on M1, M2 and V1), and an Active box added to the top cell
-failed.
-
-Bad inputs: ``tests/cases/checks/masks/make_cases.py`` writes a small top to
-``build/checks/cases/masks`` and three edits of it that must fail (an
-instance moved by one site, an Active box in the top cell, a Gate box in a
-child cell) and one that must pass (an M2 box added and a via removed).
-No GDS is kept in the repository (``make compare-masks-bad``).
 
 Flow gate
 ---------
@@ -499,8 +564,8 @@ Tests of the checks
 
 ``make check-scripts`` runs each check on its bad input, which must fail with
 a ``CHECK`` line, and on its good input, which must pass. It also runs
-``scan-shift-spares-bad``, ``check-spares-eco-bad`` and
-``compare-masks-bad``. ``scan-shift-eco-bad`` and ``spare-map-eco-bad``
-need the built tops and are run by hand. The inputs are in
-``tests/cases/checks``. Each is hand-written or generated by a script beside
-it, and each bad one says on its first line that it is deliberately bad.
+``scan-shift-spares-bad`` and ``check-spares-used-bad``.
+``spare-map-used-bad`` needs the built top and is run by hand. The inputs
+are in ``tests/cases/checks``. Each is hand-written or generated by a script
+beside it, and each bad one says on its first line that it is deliberately
+bad.

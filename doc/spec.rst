@@ -514,9 +514,12 @@ No port therefore completes a transfer at an edge at which its reset is low,
 for a pulse of any length, and the ports open at the edges that the interface
 gives for the release (texel edge 25, APB edge 6). The closing time from the
 pin to each port is a path through the clear arc, which sign-off's timer does
-not follow, so ``make reset-timing`` reports it on the routed top at SS and FF
-and holds it to 200 ps for ``tex_ready`` and ``seed_valid`` and 1 ns for
-``apb_pready``. The interface adds each port's output budget to give the
+not follow, so ``make reset-timing`` reports it on the routed top at SS and FF.
+Each is held to what the port's own flop gets, the period less the output
+budget and the setup uncertainty: 667 - 460 - 21 = 186 ps for ``tex_ready``,
+667 - 320 - 21 = 326 ps for ``seed_valid`` and 10,000 - 4,000 - 21 = 5,979 ps
+for ``apb_pready``. A pin that is low at one edge has then closed its ports
+at the next. The interface adds each port's output budget to give the
 closing time of the pin.
 
 The pin must stay low for at least 100 ps, twice the clear pin's minimum pulse

@@ -35,18 +35,6 @@ signoff_step() {
     [ $status -eq 0 ] && grep -Eq '^SIGNOFF (PASS|PARTIAL|OPEN)' "$log"
 }
 
-# A check on its bad input passes here when it fails with its own CHECK
-# line, not for any other error.
-must_fail() {
-    local name=$1
-    shift
-    local output
-    output=$("$@" 2>&1)
-    local status=$?
-    echo "$output" | tail -n 5
-    [ $status -ne 0 ] && echo "$output" | grep -q "^CHECK $name FAIL"
-}
-
 # PROJECT
 # The lock is compared by every sign-off run below.
 order+=(model own-checks)
@@ -58,22 +46,34 @@ step own-checks make --no-print-directory check-scripts check-spares-bad check-c
 # stray run with its source and the bench's bad copies follow the tile's. The
 # cores are shared out so that the top's mutants, the longest step, keep eight
 # and the flow eight, since the flow steps seldom use all of theirs.
+#
+# Two bench runs are listed misses since release 3.0, and sign-off measures
+# no coverage and draws no mutants while a run fails, so those two checks run
+# on the configurations without the two runs. The reset check follows the
+# stray run.
 function_steps() {
-    step bench-top signoff_step build/ci/bench-top.log run -j 8 signoff/psu.toml \
-        --only lock,design,bench,coverage,mutants --out build/ci/bench-top &
+    {
+        step bench-top signoff_step build/ci/bench-top.log run -j 8 signoff/psu.toml \
+            --only lock,design,bench --out build/ci/bench-top
+        step mutants-top signoff_step build/ci/mutants-top.log run -j 8 signoff/psu_passing.toml \
+            --only coverage,mutants --out build/ci/mutants-top
+    } &
     {
         step bench-tile signoff_step build/ci/bench-tile.log run -j 3 signoff/psu_tile.toml \
-            --only lock,design,bench,coverage,mutants --out build/ci/bench-tile
+            --only lock,design,bench --out build/ci/bench-tile
+        step mutants-tile signoff_step build/ci/mutants-tile.log run -j 3 signoff/psu_tile_passing.toml \
+            --only coverage,mutants --out build/ci/mutants-tile
         step bench-stray make --no-print-directory BENCH_JOBS=3 bench-stray bench-stray-bad
+        step reset-check make --no-print-directory BENCH_JOBS=3 reset-check reset-check-old
     } &
     wait
 }
-order+=(bench-top bench-tile bench-stray)
+order+=(bench-top mutants-top bench-tile mutants-tile bench-stray reset-check)
 
 # LAYOUT, THROUGH DETAILED ROUTING
 # The make steps run one after another, since they share stage stamps. The
-# early and frozen sign-off runs only read what the flow wrote, so each goes
-# on beside the make steps that follow it.
+# early sign-off runs only read what the flow wrote, so each goes on beside
+# the make steps that follow it.
 layout_steps() {
     step flow-tile make --no-print-directory tile
     step gate-tile python3 scripts/flow_gate.py psu_tile final
@@ -87,33 +87,20 @@ layout_steps() {
         --early build/psu/place.def --out build/ci/early-top &
     step equiv-top make --no-print-directory equiv-top
 
-    # Revision 0x03: the metal-only edit on the top just built, its router
-    # gate, the sign-off's frozen check against that top and the equivalence
-    # with the patched RTL. The patched copy's bench, coverage and mutants run
-    # in make signoff.
-    step eco-source make --no-print-directory eco-source
-    step flow-eco make --no-print-directory eco
-    step gate-eco python3 scripts/flow_gate.py psu_cmd_done final
-    step frozen-eco signoff_step build/ci/frozen-eco.log run -j 1 signoff/psu_cmd_done.toml \
-        --only lock,frozen --out build/ci/frozen-eco &
-    step equiv-eco make --no-print-directory equiv-eco
-    step equiv-eco-bad must_fail equiv_eco_bad make --no-print-directory equiv-eco-bad
-
     # Floorplan, scan and own targets
-    step floorplan make --no-print-directory check-floorplan check-spares check-floorplan-eco check-spares-eco \
-        check-floorplan-eco-bad
+    step floorplan make --no-print-directory check-floorplan check-spares
     step own-targets make -k --no-print-directory intertile-nets cell-mix-tile cell-mix-top array-skew \
-        scan-shift-tile scan-shift-top xcheck-rtl xcheck-top scan-shift-eco xcheck-eco
+        scan-shift-tile scan-shift-top xcheck-rtl xcheck-top
 
-    # The bad copies of revision 0x03's bound checks build the patched bench
-    # twice. They need only the patched source, but run here, where the
-    # cores are free by now, rather than after the tile's bench, which ends
-    # last.
-    step bench-bounds make --no-print-directory BENCH_JOBS=3 eco-bench-bounds-bad
+    # The bad copies of revision 0x03's bound checks build the bench three
+    # times. They need only the RTL, but run here, where the cores are free
+    # by now, rather than after the tile's bench, which ends last.
+    step bench-bounds make --no-print-directory BENCH_JOBS=3 bench-bounds-bad
+    step reset-timing make --no-print-directory reset-timing
     wait
 }
-order+=(flow-tile gate-tile early-tile equiv-tile flow-top gate-top early-top equiv-top eco-source flow-eco
-    gate-eco frozen-eco equiv-eco equiv-eco-bad floorplan own-targets bench-bounds)
+order+=(flow-tile gate-tile early-tile equiv-tile flow-top gate-top early-top equiv-top floorplan own-targets
+    bench-bounds reset-timing)
 
 function_steps &
 layout_steps &

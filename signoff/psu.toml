@@ -66,13 +66,13 @@ stage = "layout"
 reason = "the flops are swapped for scan flops after the floorplan and stitched into chains after placement"
 
 # STRUCTURE
-# The writable fields of the register map lie in bits 3:0 (COMMAND bits 1:0,
-# IRQ_STATUS and IRQ_ENABLE bits 3:0), so the other write data bits are read
+# The writable fields of the register map lie in bits 4:0 (COMMAND bits 1:0,
+# IRQ_STATUS and IRQ_ENABLE bits 4:0), so the other write data bits are read
 # by nothing.
 [[allow]]
 what = "unread_input"
-names = ["apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
-reason = "the register map's writable fields are bits 3:0; the other write data bits are ignored"
+names = ["apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "the register map's writable fields are bits 4:0; the other write data bits are ignored"
 
 # CROSSINGS
 [[crossing]]
