@@ -14,15 +14,15 @@ Ports
 ================  ===  =====  =====  ===================================================
 port              dir  bits   clock  description
 ================  ===  =====  =====  ===================================================
-``clk``           in   1             core clock, 709 ps
+``clk``           in   1             core clock, 667 ps
 ``rst_n``         in   1             core reset, active low, asynchronous at the pin
 ``pclk``          in   1             APB clock, 10 ns, asynchronous to ``clk``
 ``presetn``       in   1             APB reset, active low, asynchronous at the pin
 ``tex_valid``     in   1      clk    texel beat offered
-``tex_ready``     out  1      clk    texel beat accepted, from a flop
+``tex_ready``     out  1      clk    texel beat accepted, from a flop gated by the reset
 ``tex_data``      in   512    clk    block texels or four SRAM words
 ``tex_tag``       in   16     clk    block tag in block mode, load address in load mode
-``seed_valid``    out  1      clk    record offered, from a flop
+``seed_valid``    out  1      clk    record offered, from a flop gated by the reset
 ``seed_ready``    in   1      clk    record accepted
 ``seed_data``     out  196    clk    seed record, from flops
 ``apb_psel``      in   1      pclk   APB select
@@ -31,7 +31,7 @@ port              dir  bits   clock  description
 ``apb_paddr``     in   12     pclk   byte address
 ``apb_pwdata``    in   32     pclk   write data
 ``apb_prdata``    out  32     pclk   read data, valid in the completion cycle of a read
-``apb_pready``    out  1      pclk   transfer complete, from a flop
+``apb_pready``    out  1      pclk   transfer complete, from a flop gated by the reset
 ``apb_pslverr``   out  1      pclk   error, valid with ``apb_pready``
 ``apb_irq``       out  1      pclk   interrupt, active high level, from a flop
 ``scan_en``       in   1             scan enable, 0 in functional mode
@@ -42,25 +42,22 @@ port              dir  bits   clock  description
 The APB port follows APB3 and APB4 without ``pprot`` and ``pstrb``. No output
 depends combinationally on an input.
 
-A reset must be held low for at least three cycles of its own clock, with
-that clock running. Each reset pin passes a two-flop synchronizer, so
-``tex_ready`` falls only at the third edge that follows the first low
-sample of ``rst_n``, and a block taken before that is dropped by the reset.
-A pulse of one or two cycles therefore lets the texel port take a beat at
-the first and second edges after ``rst_n`` has risen again, and the reset
-then drops those blocks without a record or a count in BLOCKS_IN.
+A reset pin may be held low for any number of cycles of its own clock, with
+that clock running, and for at least 100 ps. Its fall closes the ports of its
+domain at once: ``rst_n`` takes ``tex_ready`` and ``seed_valid`` to 0, and
+``presetn`` takes ``apb_pready`` to 0, through the reset synchronizer's
+asynchronous clear and one gate. The port stays closed until the logic
+behind it is out of reset (section Resets), so no transfer completes at an
+edge at which the reset is low, whatever the pulse length.
 
-The APB port has the same delay. ``apb_pready`` comes from a register, so a
-transfer can still complete at the first edge of the port reset, one edge
-before the logic reset starts. The logic reset then returns the registers to
-their reset values, which undoes that transfer's write, while a COMMAND
-write has already been sent to the core. With ``presetn`` held for three
-cycles or more, only a transfer that completes while ``presetn`` is still low
-is affected. A pulse of two cycles lets a transfer set up during the pulse
-complete at edge 1 (edges counted as in section Resets), and a pulse of one
-cycle also lets a transfer set up in the cycle in which ``presetn`` rises
-complete at edge 2. Software therefore starts no transfer while it drives
-``presetn`` low, nor in the cycle in which it releases it.
+A reset counts as low at an edge when the pin fell at least the closing time
+before it. The closing time is the pin-to-port delay plus the port's output
+budget, and is at most 646 ps for ``tex_ready`` and ``seed_valid`` and
+9.98 ns for ``apb_pready``, so a pin that is low at one edge of its clock has
+closed its ports by the next. A fall inside that window closes the port at
+that edge or the next one. The fetch unit, endpoint fitting and the APB master are reset
+by the same pins, so a transfer that meets the fall is abandoned on both
+sides.
 
 The scan chains are described in the Schorl-PSU specification, section Scan.
 
@@ -354,15 +351,14 @@ asks for the mode already in force.
   section Resets), and a fall in the next cycle, which ends at edge 4, sets
   CMD_DONE. A read set up in the first cycle after edge 1 completes at
   edge 6 and already returns that bit at 1.
-- An APB reset with a command in its handshake drops the request at the
-  first edge of the logic reset, while the core's acknowledge may still be
-  up. CMD_BUSY stays 1 until the acknowledge has fallen, which the APB side
-  sees two cycles later. With ``presetn`` low for three edges from the setup
-  or access cycle of the COMMAND write, CMD_BUSY falls in the first cycle
-  after the reset and sets CMD_DONE, although software has started no
-  command since. With four edges or more it falls inside the reset and sets
-  nothing. A synchronizer that resolves an edge late moves the fall one
-  cycle later, so that a reset of four edges can set CMD_DONE as well.
+- A COMMAND write that meets the fall of ``presetn`` does not complete and
+  sends nothing. An APB reset that falls while an earlier command is still
+  in its handshake drops the request at the first edge after the fall,
+  while the core's acknowledge may still be up. CMD_BUSY stays 1 until the
+  acknowledge has fallen, which the APB side sees two cycles later. If the
+  logic reset has ended by then (a short pulse), CMD_BUSY falls after it
+  and sets CMD_DONE, although software has started no command since. With
+  a longer reset it falls inside the reset and sets nothing.
   Software that enables CMD_DONE after an APB reset clears
   IRQ_STATUS[4] first, or expects this. The same holds after the power-up
   reset: with a reset of the minimum length the handshake may still be
@@ -454,19 +450,20 @@ Resets
 
 A core reset alone, seen at the ports and registers:
 
-- ``tex_ready`` and ``seed_valid`` are 0 from the first edge at which the
-  synchronized reset is seen until the reset has ended in every tile, at least
-  19 ``clk`` cycles after the synchronized reset falls,
+- ``tex_ready`` and ``seed_valid`` are 0 from the fall of ``rst_n`` until the
+  reset has ended in every tile, at least 19 ``clk`` cycles after the
+  synchronized reset falls, and a record on offer is withdrawn,
 - blocks and records in flight are discarded and the counters cleared,
 - load mode and any pending change end, and the tables are kept,
 - STATUS.CORE_RESET reads 1, and the APB port goes on working.
 
 An APB reset alone returns the registers to their reset values and ``apb_irq``
-to 0, and holds ``apb_pready`` at 0 while the APB logic is in reset and for the
-two cycles after it. A transfer can still complete in the cycle before the
-logic reset starts (section Ports). Load mode, a pending change, the tables and the texel and seed
-traffic are unchanged. The first block accepted after a core reset, and the
-first transfer after an APB reset, are handled normally.
+to 0, and holds ``apb_pready`` at 0 from the fall of ``presetn`` until two
+cycles after the APB logic reset ends. A transfer that is under way when the
+pin falls does not complete and has no effect, and a COMMAND write in it is
+not sent to the core. Load mode, a pending change, the tables and the texel
+and seed traffic are unchanged. The first block accepted after a core reset,
+and the first transfer after an APB reset, are handled normally.
 
 The release is exact. Edges are counted from the first rising edge of the
 domain's clock at which its reset pin is sampled high, which is edge 1:
@@ -475,7 +472,12 @@ domain's clock at which its reset pin is sampled high, which is edge 1:
   accepted at ``clk`` edge 25,
 - an APB transfer whose setup phase starts in the cycle after edge 1 of
   ``pclk`` completes at ``pclk`` edge 6, with ``apb_pready`` at 1 in the
-  cycle before it.
+  cycle before it, and so does one set up in the cycle that ends at edge 1,
+  after wait states.
+
+These edges hold for a pulse of any length, one cycle or less included,
+since the synchronizer holds its reset from the pin's fall until its second
+edge with the pin high. The ports close at the fall and open at these edges.
 
 A pin reset that is released close to a clock edge may be sampled one edge
 later, which moves both counts by one.
