@@ -15,22 +15,6 @@ psu,setup_slack_ns,0.00459
 psu,synth_cells,38883
 psu,timed_endpoints,44828
 psu,wire_length_um,414522
-psu_cmd_done,bench_block_cycles,48
-psu_cmd_done,bench_lanes,4
-psu_cmd_done,cell_area_um2,8143.43
-psu_cmd_done,core_area_um2,68662.7
-psu_cmd_done,die_area_um2,68662.7
-psu_cmd_done,excepted_endpoints,576
-psu_cmd_done,exceptions,14
-psu_cmd_done,hold_slack_ns,0.005345
-psu_cmd_done,lane_cycles_per_block,192
-psu_cmd_done,max_delays_ns,0.709
-psu_cmd_done,period_ns,0.709
-psu_cmd_done,power_mw,132.741
-psu_cmd_done,setup_slack_ns,0.004428
-psu_cmd_done,synth_cells,38669
-psu_cmd_done,timed_endpoints,44840
-psu_cmd_done,wire_length_um,414727
 psu_tile,bench_block_cycles,48
 psu_tile,bench_lanes,4
 psu_tile,cell_area_um2,1497.89
