@@ -67,7 +67,18 @@ release-8, tile sign-off    ECO 2.0    31.9      0.0       9.3        0         
 release-8, top sign-off     ECO 2.0    4.6       0.0       5.3        0          0    8,273       63.8%
 release-8, ECO top          ECO 2.1    4.4       0.0       5.3        0          0    8,273       63.8%
 release-6, ECO top          ECO 1.1    13.0      0.0       2.2        0          0    8,105       63.6%
+speed-grade-1, tile 667 ps  routed     19.4      0.0       9.0        0          0    1,530       78%
+speed-grade-1, tile s-o     routed     36.5      0.0       9.2        0          0    1,530       78%
+speed-grade-1, top first    routed     -15.7     -350.6    0.8        0          0    8,677       64%
+speed-grade-1, top capture  routed     8.5       0.0       4.6        0          0    8,291       64%
+speed-grade-1, top capture  sign-off   12.5      0.0       4.8        0          0    8,291       64%
+speed-grade-1, top 3.0      routed     15.1      0.0       4.6        0          0    7,990       64%
+speed-grade-1, top 3.0      sign-off   16.1      0.0       4.9        0          0    7,998       64%
 ==========================  =========  ========  ========  =========  =========  ===  ==========  ===========
+
+Rows from speed-grade-1 on are at 667 ps; the ones before are at 709 ps. In
+them area is the cell area of the flow's summary (sign-off's for the 3.0
+sign-off row) and utilization the flow's, rounded.
 
 Overflow is the global placer's final density overflow (gp) on placement
 rows and the global router's count of edges over capacity on the others. DRC
@@ -80,12 +91,12 @@ the M5 straps. ``psu_tile_route.png`` is the routed tile, from
 ``make route-picture-tile``. ``psu_place.png`` and ``psu_route.png`` are the
 placed and the routed top, from ``make picture-top`` and
 ``make route-picture-top``, the routed one with its M6 and M7 wires.
-``psu_cmd_done_eco.png`` is the APB corner of the ECO top of revision 0x03,
-from ``make picture-eco``: cells only, the 16 spares that the change uses
-outlined, and the wiring of its 38 changed nets drawn by layer (M1 and M2
-blue, M3 red, M4 orange, M5 green). The ECO rows are the sign-off's own
-extraction of the ECO top; its area and utilization are 2.0's, since no
-cell changed.
+``psu_cmd_done_eco.png`` is the APB corner of release 2.1's ECO top, drawn
+by that release's ``make picture-eco``: cells only, the 16 spares that the
+change uses outlined, and the wiring of its 38 changed nets drawn by layer
+(M1 and M2 blue, M3 red, M4 orange, M5 green). The ECO rows are the sign-off's
+own extraction of the ECO top; its area and utilization are 2.0's, since no
+cell changed. The routed pictures are release 3.0's.
 
 Records
 -------
@@ -171,3 +182,7 @@ Records
   and after, CI's step times before and after, and the whole ``make
   signoff`` of commit 70352df from an empty build folder.
   ``handoff_manifest.tsv`` is now this run's, written from the clean clone.
+- ``speed-grade-1.rst``: release 3.0 at 667 ps: the first route with the
+  current design (the texel capture registers alone failing), the capture
+  registers' own clock branch, the port buffers kept, the reset change, and
+  the routed top's worst path by unit, with the figures of each run.
