@@ -190,15 +190,20 @@ set block_width [expr {3 * $sram_pitch}]
 set block_height [expr {$die_height - $sram_y + $halo}]
 
 # CONTROL REGION
-# Wide enough for the placed top cells at 62% of the region less the SRAM
-# block. Timing-driven placement grows the scan netlist by about 15% at this
-# clock (buffers, upsizing and the port buffers, first placed run), which the
-# region is sized for.
-set utilization 0.62
+# Sized for the placed top cells at 62% of the region less the SRAM block.
+# Timing-driven placement grows the scan netlist by about 15% at this clock
+# (buffers, upsizing and the port buffers, first placed run).
 set placement_growth 1.15
 set block_area [expr {$block_width * $block_height}]
 set cell_area [expr {$scan_area * $placement_growth}]
-set region_width [snap_up [expr {($cell_area / $utilization + $block_area) / $die_height}] $x_step]
+# The outline is release 1.0's, which every later release keeps for the
+# chip's floorplan, so the region keeps its width of 134.352 um as long as
+# the grown cells fill it to at most 63%.
+set region_width 134.352
+set planned [expr {$cell_area / ($region_width * $die_height - $block_area)}]
+if {$planned > 0.63} {
+    error "the control region of the outline would be [format %.1f [expr {100 * $planned}]]% full"
+}
 set array_x $region_width
 set die_width [expr {$array_x + $array_width + $east_margin}]
 set first_sram_x [snap_down [expr {$array_x - $launch_gap - $halo - $sram_width - 2 * $sram_pitch}] $x_step]
