@@ -365,12 +365,15 @@ proc tile_register_arrival {} {
 }
 
 # BALANCE
-# The register tree is delayed until its registers are clocked with the
-# tiles' registers, so the links at both ends of the chains and every path
-# between the control logic and them see the skew of a hop between tiles. The
-# delay buffers stand along the way from the split to the register tree's
-# root. Should the tiles be the earlier ones, the array side is delayed at
-# the split instead.
+# The register tree is delayed until its registers are clocked within 60 ps
+# ahead of the tiles' registers, never after them. A delay buffer moves the
+# register tree by 35 to 90 ps, so an exact match would often take a delay on
+# the array side as well, which lengthens every clock path. At 667 ps each ps
+# of latency costs 0.1 ps of OCV on every port path and every path of the
+# control logic, while the hops at the chain ends, which see this offset,
+# keep over 100 ps of setup slack (speed-grade-1). The delay buffers stand
+# along the way from the split to the register tree's root. Should the tiles
+# be the earlier ones, the array side is delayed at the split instead.
 set register_root [lindex $register_roots 0]
 set root_location [[$register_root getInst] getLocation]
 set root_x [microns [lindex $root_location 0]]
@@ -380,6 +383,7 @@ set delay_spacing 8.0
 set delay_buffers {}
 
 set delay_step 0.0
+set register_lead 60.0
 
 proc balance_registers {} {
     global delay_buffers delay_step split_input split_x split_y root_x root_y register_root
@@ -391,7 +395,7 @@ proc balance_registers {} {
             set delay_step [expr {abs($last_gap - $gap)}]
         }
         puts [format "balance: tiles' registers at %.1f ps, control registers at %.1f ps" $tiles_at $top_at]
-        if {abs($gap) <= max(4.0, $delay_step / 2) || [llength $delay_buffers] >= 40} {
+        if {($gap >= -4.0 && $gap <= $::register_lead) || [llength $delay_buffers] >= 40} {
             return $top_at
         }
 
@@ -423,6 +427,12 @@ set top_at [balance_registers]
 # gets no long wire, and one in the pin channel nearest to the SRAM clock
 # pins, in that channel's fence, which drives the pins. Their delay is
 # estimated first, and the choice is made again with the delay they show.
+# The search starts at the clock port and passes the feed trunk: a delay that
+# the balance puts in front of the array split leaves the split's input net
+# with no path to the register tree.
+proc is_array_tree {inst} {
+    expr {[lsearch -exact $::array_buffers $inst] >= 0 && ![string match clk_feed_* [$inst getName]]}
+}
 set sram_lead 80.0
 set tap_delay 70.0
 set sram_x [mean [lmap iterm $sram_clocks {lindex [iterm_center $iterm] 0}]]
@@ -448,7 +458,7 @@ foreach iterm [list $sram_tap $sram_feed] {
 foreach pass {1 2 3} {
     set wanted [expr {$top_at - $sram_lead - $tap_delay}]
     set best {}
-    set pending [list [$split_input getNet]]
+    set pending [list $clock_net]
     while {[llength $pending] > 0} {
         set pending [lassign $pending net]
         set driver [$net getFirstOutput]
@@ -464,7 +474,7 @@ foreach pass {1 2 3} {
         }
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            if {![$iterm isInputSignal] || [lsearch -exact $array_buffers $inst] >= 0 || $iterm eq $sram_feed} continue
+            if {![$iterm isInputSignal] || [is_array_tree $inst] || $iterm eq $sram_feed} continue
             if {[string match BUF* [[$inst getMaster] getName]]} {
                 lappend pending [[$inst findITerm Y] getNet]
             }
@@ -513,44 +523,70 @@ while {[llength $items] > 1} {
 set capture_root [lindex $items 0 2]
 puts "capture tree: [llength $capture_buffers] buffers in $level levels"
 
-set capture_delay 60.0
-foreach pass {1 2 3} {
+# A feed buffer beside the tapped net's driver carries the branch, so that
+# the tapped net gets no long wire and the register tree keeps its balance.
+set capture_feed [tree_buffer clk_capture_feed BUFx16f_ASAP7_75t_SL 0 0 [list $capture_root]]
+[[[$capture_feed getInst] findITerm Y] getNet] setSigType CLOCK
+lappend capture_buffers [$capture_feed getInst]
+
+set capture_delay 100.0
+proc tap_capture {} {
+    global top_at capture_lead capture_delay capture_feed capture_clocks clock_net sram_feed dbu
     set wanted [expr {$top_at - $capture_lead - $capture_delay}]
     set best {}
-    set pending [list [$split_input getNet]]
+    set pending [list $clock_net]
     while {[llength $pending] > 0} {
         set pending [lassign $pending net]
         set driver [$net getFirstOutput]
         if {$driver ne "NULL"} {
             set error [expr {abs([late_arrival $driver] - $wanted)}]
             if {$best eq {} || $error < [lindex $best 0]} {
-                set best [list $error $net [late_arrival $driver]]
+                set best [list $error $net [late_arrival $driver] {*}[iterm_center $driver]]
             }
         }
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            if {![$iterm isInputSignal] || [lsearch -exact $array_buffers $inst] >= 0
-                || $iterm eq $sram_feed || $iterm eq $capture_root} continue
+            if {![$iterm isInputSignal] || [is_array_tree $inst]
+                || $iterm eq $sram_feed || $iterm eq $capture_feed} continue
             if {[string match BUF* [[$inst getMaster] getName]]} {
                 lappend pending [[$inst findITerm Y] getNet]
             }
         }
     }
-    lassign $best error tap_net tap_arrival
-    $capture_root disconnect
-    $capture_root connect $tap_net
+    lassign $best error tap_net tap_arrival x y
+    $capture_feed disconnect
+    $capture_feed connect $tap_net
+    [$capture_feed getInst] setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+
+    # The tapped nets lie 35 to 90 ps apart, so the feed buffer's own delay
+    # trims the lead: of the feed cells, the one that brings the lead nearest
+    # to its aim is kept.
+    set trims {}
+    foreach master {BUFx16f_ASAP7_75t_SL BUFx6f_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_R} {
+        [$capture_feed getInst] swapMaster [[ord::get_db] findMaster $master]
+        estimate_routes
+        set lead [expr {$top_at - [mean [lmap iterm $capture_clocks {late_arrival $iterm}]]}]
+        lappend trims [list [expr {abs($lead - $capture_lead)}] $master $lead]
+    }
+    lassign [lindex [lsort -real -index 0 $trims] 0] error master lead
+    [$capture_feed getInst] swapMaster [[ord::get_db] findMaster $master]
+    puts [format "capture feed %s, lead %.1f ps" $master $lead]
     estimate_routes
     set capture_arrivals [lmap iterm $capture_clocks {late_arrival $iterm}]
     set capture_delay [expr {[mean $capture_arrivals] - [late_arrival [$tap_net getFirstOutput]]}]
-    puts [format "capture clock from %s at %.1f ps, registers at %.1f to %.1f ps, mean %.1f ps" \
+    puts [format "capture clock from %s at %.1f ps, registers at %.1f to %.1f ps, mean %.1f ps, control registers at %.1f ps" \
         [$tap_net getName] $tap_arrival [tcl::mathfunc::min {*}$capture_arrivals] \
-        [tcl::mathfunc::max {*}$capture_arrivals] [mean $capture_arrivals]]
+        [tcl::mathfunc::max {*}$capture_arrivals] [mean $capture_arrivals] $top_at]
+}
+foreach pass {1 2 3} {
+    tap_capture
 }
 
 # The taps load the nets that they hang from, so the register tree is
-# balanced once more. A delay added now only adds to the SRAMs' and the
-# capture registers' lead.
-balance_registers
+# balanced once more, and the capture branch is moved to the net that gives
+# its lead against the balanced registers.
+set top_at [balance_registers]
+tap_capture
 
 # The trees keep their cells from here on, so that repair cannot undo the
 # balance. The hand-built cells also keep their places.
