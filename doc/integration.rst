@@ -10,35 +10,38 @@ the APB port. The function, floorplan and clocking are described in the
 Schorl-PSU specification, and what is seen at the ports and registers in the
 Schorl-PSU interface document.
 
-These notes describe release 2.1: revision 0x03, made as a metal-only ECO
-in the spare cells of release 2.0's top, with 2.0's tile. The outline, pins
-and pin order of both levels are release 1.0's, and the ECO changed only
-metal and vias, so every figure of the layout below is 2.0's unless it says
-otherwise (spares-1 and release-7 for 2.0, release-8 for 2.1). The release
-notes give the commit and the verdict of each run, and the interface
-document what revisions 0x02 and 0x03 change for software.
+These notes describe release 3.0: revision 0x03 built from the RTL, with
+``clk`` at 667 ps (1.5 GHz) and resets that close the ports at the fall of
+their pin. Release 2.1 had made revision 0x03 as an ECO in the spare cells
+of release 2.0's top. Both levels of 3.0 are new layouts from ``rtl/``. Sign-off
+figures below are from the release run release-9 and flow figures from the
+design runs speed-grade-1. The release notes give the commit and the verdict
+of each run, and the interface document what revisions 0x02 and 0x03 change
+for software.
 
-For a chip that took release 2.0, release 2.1 changes:
+For a chip that took release 2.1, release 3.0 changes:
 
-- ``apb_pwdata[4]`` is now read, through a BUFx2 input buffer (a spare
-  cell) at the same pin; it was unconnected in 2.0.
-- IRQ_STATUS[4] and IRQ_ENABLE[4] (CMD_DONE), ``apb_irq`` over bits 4:0,
-  and ID 0x50530304. Software written for 0x02 should read the interface's
-  driver note.
-- Scan chain 11 holds 193 flops and its output is inverted against 2.0's
-  (table below).
-- The package's ``psu`` files are the ECO top's, and ``psu/psu_masks.txt``
-  lists the mask layers that differ from 2.0's (M1 to M5, V1 to V4).
+- ``clk`` runs at 667 ps. The port budgets keep their values in ps, so the
+  chip's side of each ``clk`` port has 42 ps less of its cycle.
+- The fall of ``rst_n`` closes ``tex_ready`` and ``seed_valid`` at once, and
+  the fall of ``presetn`` closes ``apb_pready``, for a pulse of any length
+  (see Resets). The three-cycle minimum of 2.1 is gone.
+- Scan chains 8 to 10 hold 2,882 flops each and chain 11 holds 191, and only
+  chain 11 inverts (table below).
+- The die is 0.432 um wider (505.008 um), and the north and south pins of
+  the APB and scan groups have moved east with it (table below). The texel,
+  seed, clock and reset pins, the pin order and the tile are unchanged.
+- Every mask layer is new. The package's ``psu`` files are built from
+  ``rtl/`` again and hold no mask comparison.
 
 Outline and pins
 ================
 
-The block is 504.576 x 136.080 um, 68,662.7 um2 (``DIEAREA`` of the routed
-DEF, and the top's sign-off). The specification's first floorplan gave
-503.712 um. The control region is sized from the cell area when the
-floorplan is made, and came out at 134.352 um instead of 133.488 um. The
-array (359.856 um), the east margin (10.368 um) and the height are as
-planned. Signals route on M2 to M7, and M8 and M9 carry the power mesh.
+The block is 505.008 x 136.080 um, 68,721.5 um2 (``DIEAREA`` of the routed
+DEF, and the top's sign-off). The control region is sized from the cell area
+when the floorplan is made, and came out at 134.784 um in release 3.0
+(134.352 um in 2.0). The array (359.856 um), the east margin (10.368 um) and
+the height are as planned. Signals route on M2 to M7, and M8 and M9 carry the power mesh.
 
 The abstract ``psu.lef`` has the same outline and pins as the DEF. Every
 signal pin is 0.024 um wide and reaches 0.24 um into the block. Places are
@@ -50,9 +53,9 @@ interface             ports                                 side   layer  place 
 texel input           ``tex_*``, 530                        west   M4     y 69.084 to 135.036   0.096, 0.144
 core clock and reset  ``clk``, ``rst_n``                    west   M4     y 68.268, 67.788
 seed output           ``seed_*``, 198                       west   M4     y 1.164 to 66.876     0.288, 0.336
-APB                   ``pclk``, ``presetn``, ``apb_*``, 84  north  M5     x 1.308 to 50.220     0.576, 0.624
-scan inputs           ``scan_en``, ``scan_in``, 13          north  M5     x 125.724 to 133.068  0.576, 0.624
-scan outputs          ``scan_out``, 12                      south  M5     x 125.724 to 133.020  0.624, 0.672
+APB                   ``pclk``, ``presetn``, ``apb_*``, 84  north  M5     x 1.308 to 50.652     0.576, 0.624
+scan inputs           ``scan_en``, ``scan_in``, 13          north  M5     x 126.156 to 133.500  0.576, 0.624
+scan outputs          ``scan_out``, 12                      south  M5     x 126.156 to 133.452  0.624, 0.672
 supplies              ``VDD``, ``VSS``                      die    M9     straps, 1.6 um wide   24.8 each net
 ====================  ====================================  =====  =====  ====================  =============
 
@@ -72,30 +75,35 @@ Clocks
 ==========  ==========  ==========  =============================================
 clock       func        shift       drives
 ==========  ==========  ==========  =============================================
-``clk``     709 ps      10 ns       core logic, tiles and SRAMs
+``clk``     667 ps      10 ns       core logic, tiles and SRAMs
 ``pclk``    10 ns       10 ns       APB registers, asynchronous to ``clk``
 ==========  ==========  ==========  =============================================
 
 Every crossing between the two clocks is inside the block, so the chip needs
 no relation between them. The block builds its own trees from the two clock
 pins, and the latency from pin to register lies inside it. Sign-off
-(spares-1) reads these mean arrivals of the rising edge at the top's
+(release-9) reads these mean arrivals of the rising edge at the top's
 own registers in func, in ps. The tiles' registers and the SRAM clock pins
-are not in the mean. Shift gives the same figures.
+are not in the mean, and the texel capture registers are. Shift gives the
+same figures.
 
 ==========  ======  ======  ======
 clock       SS      TT      FF
 ==========  ======  ======  ======
-``clk``     386.7   290.5   239.8
-``pclk``    65.0    48.6    40.3
+``clk``     321.4   245.7   207.2
+``pclk``    66.3    49.6    41.2
 ==========  ======  ======  ======
 
-The report's single ``clock_latency_ns`` (386.7 ps) is the SS arrival of
-``clk``. Its ``clock_skew_ns`` is 11.2 ps, a figure for which the report
-names no corner. Across the array, at the register pins of the top and all
-16 tiles, the flat clock report of the release layout gives 19.7 ps at SS
-(72.5 ps with 5% OCV) against the specification's 120 ps (``array-skew``).
-The spare flops are sinks of these trees.
+The report's single ``clock_latency_ns`` (321.4 ps) is the SS arrival of
+``clk``. Its ``clock_skew_ns`` is 68.2 ps, a figure for which the report
+names no corner. The 529 texel capture registers are clocked 56.4 ps (SS)
+and 40.8 ps (FF) ahead of that mean on purpose (specification, section Port
+budgets, Texel capture window). Across the array, at the register pins of
+the top and all 16 tiles, the flat clock report of the routed top gives
+130.0 ps at SS (168.2 ps with 5% OCV), from the earliest capture register to
+a register of tile 0, which fails the specification's 120 ps
+(``array-skew``). Without the capture registers it is 73.4 ps (118.7 ps with
+OCV). The spare flops are sinks of these trees.
 
 Reference of the port budgets
 -----------------------------
@@ -103,17 +111,17 @@ Reference of the port budgets
 The budgets at the pins count from a reference pin, the register clock pin
 nearest the mean arrival of its clock, and not from the clock pin. Sign-off
 times each corner in a session of its own, so each corner has its own
-reference pin (effective constraints of spares-1, func and shift alike):
+reference pin (effective constraints of release-9, func and shift alike):
 
 ========  ======  ==================================================
 clock     corner  reference pin
 ========  ======  ==================================================
-``clk``   SS      ``u_cluster_engine.u_datapath.s2_pair_distance[397]``
-``clk``   TT      ``u_result_collector.u_tag_queue.entry_q[11][9]``
-``clk``   FF      ``u_input_buffer.load_beats_q[19]``
-``pclk``  SS      ``u_apb_regs.snap_stray_beats_q[31]``
-``pclk``  TT      ``u_apb_regs.snap_stray_beats_q[20]``
-``pclk``  FF      ``u_apb_regs.prdata_q[8]``
+``clk``   SS      ``u_result_collector.u_tag_queue.entry_q[38][4]``
+``clk``   TT      ``u_cluster_engine.u_divider.stage_divisor[1][3]``
+``clk``   FF      ``g_ram[2].u_ram.rd_data_q[25]``
+``pclk``  SS      ``u_apb_regs.snap_blocks_in_q[31]``
+``pclk``  TT      ``u_apb_regs.u_sync.sync_q[1]``
+``pclk``  FF      ``u_apb_regs.prdata_q[29]``
 ========  ======  ==================================================
 
 Counted from the clock edge at the block's clock pin, a budget is therefore
@@ -131,17 +139,29 @@ Resets
 ======
 
 ``rst_n`` (core) and ``presetn`` (APB) are active low and asynchronous at the
-pins. Each goes straight into a two-flop synchronizer in its own domain, so
-each needs its clock running to take effect and to be released. A reset must
-be held low for at least three cycles of its own clock. A shorter ``rst_n``
-pulse lets the texel port take beats at the first two edges after the
-release, which the reset then drops without a record (short-reset-1), so
-the reset controller must guarantee the minimum. The two resets may be asserted
-and released in any order, and each domain then behaves as if reset alone.
-The exact clock edge at which each port first accepts a transfer afterwards
-is given in the interface document, sections Ports and Resets. In the
-constraints the reset pins are bounded to 709 ps of wire, with no clock
-latency and no hold check.
+pins. Each pin goes only to the asynchronous clear of its two-flop
+synchronizer (two DFFASRHQNx1 flops in each domain, off the scan chains).
+The fall closes the ports of the domain at once, through that clear and one
+gate, and the release needs the domain's clock running: the synchronizer
+lets go at the second edge that samples the pin high. A pulse may last any
+number of cycles, or less than one, but at least 100 ps. The two resets may
+be asserted and released in any order, and each domain then behaves as if
+reset alone. The closing time of each port and the edge at which it first
+accepts a transfer afterwards are given in the interface document, sections
+Ports and Resets.
+
+In the constraints the reset pins are bounded to 667 ps of wire, with no
+clock latency and no hold check. Sign-off's timer does not follow a path
+through a clear arc, so ``make reset-timing`` times each pin to its port on
+the routed top (speed-grade-1), in ps:
+
+===============================  =====  =====  =====
+path                             SS     FF     bound
+===============================  =====  =====  =====
+``rst_n`` to ``tex_ready``       182.2  100.8  186
+``rst_n`` to ``seed_valid``      220.5  115.7  326
+``presetn`` to ``apb_pready``    272.3  133.1  5,979
+===============================  =====  =====  =====
 
 Constraints and budgets
 =======================
@@ -179,11 +199,12 @@ every port                                     shift  4 ns         4 ns
 
 ``scan_in[7:0]`` get 100 ps because they run straight into tile 0, whose own
 input path takes the rest of the cycle (specification, section Port
-budgets). In the top's sign-off of spares-1 the worst slack in func is
-+4.6 ps for setup at SS, on ``tex_data[352]`` into the texel capture
-register, and +5.3 ps for hold at FF, on the scan input of
-``u_cluster_engine.u_datapath.s3_texels[118]``. Shift has +222.5 ps of setup
-at SS.
+budgets). In the top's sign-off of release-9 the worst slack in func is
++16.1 ps for setup at SS, on ``u_cluster_engine.u_datapath.s2_pair_distance[476]``,
+and +4.9 ps for hold at FF, on the scan input of
+``u_cluster_engine.u_datapath.s2_pair_distance[90]``. The texel inputs have
++31.3 ps of setup at SS (``tex_data[289]``) and +7.7 ps of hold at FF
+(``tex_data[24]``). Shift has +152.8 ps of setup at SS.
 
 SRAM
 ====
@@ -193,16 +214,16 @@ to output, 50 ps setup and hold), and the constraints derate it by 10% at
 every corner instead of 5%. Every figure that rests on it is an estimate:
 the slack of the SRAM paths, the SRAM clock lead, and the power and drop
 (see Power). ``make sram-margin`` gives the worst SRAM paths of the top's
-sign-off (spares-1) in func, in ps. Shift has the same hold slack and more setup
+sign-off (release-9) in func, in ps. Shift has the same hold slack and more setup
 slack.
 
 ======  ==============  =====  =====  ================================================
 corner  paths           setup  hold   worst pins (setup, hold)
 ======  ==============  =====  =====  ================================================
-SS      SRAM inputs     71.6   77.2   ``wd_in[53]`` of RAM 2, ``wd_in[64]`` of RAM 2
-SS      SRAM read data  219.9  70.6   ``rd_out[55]`` of RAM 1, ``rd_out[10]`` of RAM 1
-FF      SRAM inputs     312.1  29.2   ``wd_in[23]`` of RAM 2, ``wd_in[64]`` of RAM 2
-FF      SRAM read data  346.9  105.1  ``rd_out[55]`` of RAM 1, ``rd_out[32]`` of RAM 1
+SS      SRAM inputs     90.8   96.5   ``wd_in[17]`` of RAM 2, ``wd_in[3]`` of RAM 0
+SS      SRAM read data  144.3  65.0   ``rd_out[36]`` of RAM 1, ``rd_out[122]`` of RAM 1
+FF      SRAM inputs     307.4  41.0   ``wd_in[55]`` of RAM 1, ``wd_in[3]`` of RAM 0
+FF      SRAM read data  289.6  99.4   ``rd_out[36]`` of RAM 1, ``rd_out[126]`` of RAM 1
 ======  ==============  =====  =====  ================================================
 
 RAM i is ``g_ram[i].u_ram.u_macro``. The inputs are the SRAM pins, and read
@@ -246,22 +267,27 @@ at the top, both taken from the bumps inward, and the two add on the way to
 a tile's cells. Power is at TT, with the activity of the testbench's
 sustained workload (256 blocks at full rate). The top counts each tile
 instance with the power of the tile's own run. Each SRAM counts with what
-its Liberty gives at that activity (3.94 mW) plus the 4 mW of the sign-off
-limits, about 7.9 mW, so the top's drop errs on the high side of the
+its Liberty gives at that activity (4.18 mW) plus the 4 mW of the sign-off
+limits, about 8.2 mW, so the top's drop errs on the high side of the
 specification's 4 mW for each SRAM.
 
 ==================================  ==============  ==============
 figure                              value           run
 ==================================  ==============  ==============
-power of the block at TT, workload  132.7 mW        spares-1
-16 tiles, 4.858 mW each             77.7 mW         spares-1
-3 SRAMs                             23.8 mW         spares-1
-workload                            11,262.5 ns     spares-1
-energy over the workload            1,495.0 nJ      spares-1
-static drop, top, worst net         1.29% (9.1 mV)  spares-1
-static drop, tile, worst net        0.24%           spares-1
-static drop, both levels            1.54% of 3%     ``ir-sum``
+power of the block at TT, workload  not measured    release-9
+16 tiles, 5.188 mW each             83.0 mW         release-9
+3 SRAMs                             24.6 mW         release-9
+workload                            10,632.6 ns     release-9
+energy of a tile over the workload  55.2 nJ         release-9
+static drop, top, worst net         not measured    release-9
+static drop, tile, worst net        0.39% (2.7 mV)  release-9
+static drop, both levels            not measured    ``ir-sum``
 ==================================  ==============  ==============
+
+The top's run of the 3.0 layout read the tiles at 0 mW, because the tile's
+report did not yet exist, so its total (57.5 mW) and its drop (1.30%) leave
+the tiles out, and neither they nor the sum of the two drops are given
+here.
 
 The activity comes from a simulation without cell delays, so glitch power is
 left out. Every power and drop figure is an estimate, because of the SRAM.
@@ -269,59 +295,57 @@ left out. Every power and drop figure is an estimate, because of the SRAM.
 Scan
 ====
 
-The block has 12 chains of SDFH flops, 34,038 flops in all (34,036 in
-1.0), chain n from
+The block has 12 chains of SDFH flops, 34,037 flops in all (34,038 in
+2.0 and 34,041 in 2.1), chain n from
 ``scan_in[n]`` to ``scan_out[n]``, each within one clock domain. These are
 traced through the routed netlists of both levels by
 ``scripts/scan_description.py``, whose description ``make handoff`` puts in
 the package as ``scan.rst``:
 
-======  ========  ===================================  =======
-chains  clock     flops                                inverts
-======  ========  ===================================  =======
-0       ``clk``   3,136, 196 in each of tiles 0 to 15  no
-1 to 7  ``clk``   3,152 each, 197 in each tile         no
-8       ``clk``   2,882 in the top                     no
-9, 10   ``clk``   2,883 each in the top                yes
-11      ``pclk``  193 in the top (190 in 2.0, 188 in   yes (no in 2.0)
-                  1.0)
-======  ========  ===================================  =======
+=======  ========  ===================================  ========================
+chains   clock     flops                                inverts
+=======  ========  ===================================  ========================
+0        ``clk``   3,136, 196 in each of tiles 0 to 15  no
+1 to 7   ``clk``   3,152 each, 197 in each tile         no
+8 to 10  ``clk``   2,882 each in the top                no (9 and 10 in 2.1)
+11       ``pclk``  191 in the top (193 in 2.1, 190 in   yes (no in 2.0)
+                   2.0)
+=======  ========  ===================================  ========================
 
 A chain of L flops shows at its output the bit shifted in L rising edges
-earlier, inverted on chains 9, 10 and 11, because the SDFH flops have only an
-inverted output. Chain 11 holds the three spare flops that revision 0x03
-uses, between ``u_apb_regs.u_sync.sync_q[1]`` and
-``u_apb_regs.snap_stray_beats_q[1]``.
+earlier, inverted on chain 11, because the SDFH flops have only an
+inverted output. The four reset synchronizer flops and the spare flops are
+on no chain.
 
 To shift, ``scan_en`` is held at 1 and both clocks run at 10 ns. No other
 input needs a constant, and the resets need not be held, since no scan flop
-has an asynchronous reset. ``scan_en`` reaches the SE pin of every scan flop
+has an asynchronous reset (the four flops that have one are off the
+chains). ``scan_en`` reaches the SE pin of every scan flop
 and the test enable of all 208 clock gates, so every gated register is
 clocked while it is 1. It reaches tiles 1 to 15 through the feedthroughs of
 the tiles before them in series. Each feedthrough is bounded to 450 ps and
-took 228.7 ps at SS in release 1.0 (tile-signoff-2). Timed flat on the 1.0
-layout, ``scan_en`` reached the last clock gate of tile 15 with 1,812.8 ps to
-spare in the 10 ns period at SS (flat timing of ``make top``). These two
-figures were not taken again on the 2.0 layouts, whose shift timing passes
-sign-off and flat timing with +222.5 ps and +4.9 ps or more. ``scan_en`` must be
-held at 0 in functional mode. The constraints cover
+takes 226.4 ps at SS (release-9). Timed flat on the 3.0 layout, ``scan_en``
+reaches the last clock gate of tile 15 with 2,047.7 ps to spare in the 10 ns
+period at SS (speed-grade-1). ``scan_en`` must be held at 0 in functional
+mode. The constraints cover
 functional mode and shift, and no separate capture mode.
 
 Hand-off package
 ================
 
-``make signoff`` builds the tile, the 2.0 top and the ECO top from the
-committed files, runs the whole sign-off of all three, and then the
-project's own checks on the same layouts (inter-tile nets, cell mix, array
-skew, scan shift, reset values, equivalence, the summed drop, flat timing,
-flat hold on sign-off's parasitics, the tops' views, the spare cells, and
-for the ECO top the floorplan check and the mask comparison).
+``make signoff`` builds the tile and the top from the committed files, runs
+the whole sign-off of both, coverage and mutants on the ten passing bench
+runs, and then the project's own checks on the same layouts (inter-tile
+nets, cell mix, array skew, scan shift, reset values, equivalence, the summed
+drop, flat timing, flat hold on sign-off's parasitics, the top's views, the
+spare cells, the stray-beat and bound checks, the reset check and the reset
+timing).
 Every step runs even after a failure, and the last lines give each level's
 verdict and the count of passing checks.
 
-``make handoff`` then writes release 2.1's package to ``build/handoff``,
+``make handoff`` then writes release 3.0's package to ``build/handoff``,
 with a copy of its manifest in ``runs/handoff_manifest.tsv``. It takes the
-tile and the ECO top, which the package names ``psu``. It stops
+tile and the top. It stops
 unless both sign-off reports say PASS (``HANDOFF_FLAGS=--allow-open``
 writes it anyway and marks each level in the manifest as not signed off).
 For each level it holds:
@@ -338,9 +362,7 @@ constraints   ``LEVEL/LEVEL.func.sdc``, ``.shift.sdc``          ``constraints/``
 spare cells   ``LEVEL/LEVEL_spares.tsv``                        ``build/LEVEL/reports/spare_map.tsv``
 ============  ================================================  ==========================================
 
-Here LEVEL is ``psu_tile`` or ``psu``, whose files come from
-``build/psu_cmd_done``. The package also holds ``psu/psu_masks.txt``, the
-layer-by-layer comparison of the ECO top's GDS with 2.0's. The manifest names the release and
+Here LEVEL is ``psu_tile`` or ``psu``. The manifest names the release and
 revision, and each file's sign-off run.
 
 Sign-off extracts one set of parasitics and writes the same file under each
@@ -352,8 +374,6 @@ The spare-cell map lists each spare cell of the level (its group, instance
 name, master, lower-left corner in um, orientation, and the net on each
 input: the row's tie net, or the clock net of a spare flop). It is written
 from the finished database, and the package checks that no input is open.
-The ECO top's map has a last column with what each used spare now does, or
-``free``.
 The specification (Spare cells and ECO provisions) gives the plan.
 
 It also writes ``constraints.rst`` (the clock arrivals, reference pins, port
@@ -386,12 +406,13 @@ top's views check and the inter-tile net check, and stops on any failure.
 What the chip must supply
 =========================
 
-- ``clk`` at 709 ps and ``pclk`` at 10 ns in func, both at 10 ns in shift,
+- ``clk`` at 667 ps and ``pclk`` at 10 ns in func, both at 10 ns in shift,
   with no relation between them. The chip's clock plan must add the block's
-  latency above (``clk`` 390.5 ps and ``pclk`` 65.2 ps at SS) to the port
+  latency above (``clk`` 321.4 ps and ``pclk`` 66.3 ps at SS) to the port
   budgets at each corner.
-- ``rst_n`` and ``presetn``, active low, each held for at least three cycles
-  of its running clock. They need no timing relation to the clocks.
+- ``rst_n`` and ``presetn``, active low, each low for at least 100 ps, and
+  released with its clock running. They need no timing relation to the
+  clocks.
 - Inputs driven and outputs loaded as the constraints assume (BUFx4, 10 fF),
   within the budgets above.
 - The 30 VDD and 40 VSS bumps at the places above.
@@ -404,7 +425,12 @@ What the chip must supply
 Open items
 ==========
 
-None. ``signoff/pending`` holds no row, and the release run release-8 ends
-``SIGNOFF PASS`` at every level with every own check passing. The release
-notes list the known weaknesses that the integrator should weigh, chief among
-them the SRAM's typical-only view and missing layout.
+``signoff/pending`` lists the locked testbench's runs ``port_reset`` and
+``cmd_done``, which expect release 2.1's reset timing, with the coverage and
+mutants that cannot be measured while they fail and one own check that the
+``cmd_done`` miss hides. The release run release-9 gives each level's
+verdict. The array skew check fails on the capture registers' lead (see
+Clocks), and the top's power and drop with the tiles counted are not yet
+measured (see Power). The release notes list the known weaknesses that the
+integrator should weigh, chief among them the SRAM's typical-only view and
+missing layout.
