@@ -72,8 +72,9 @@ speed-grade-1, tile s-o     routed     36.5      0.0       9.2        0         
 speed-grade-1, top first    routed     -15.7     -350.6    0.8        0          0    8,677       64%
 speed-grade-1, top capture  routed     8.5       0.0       4.6        0          0    8,291       64%
 speed-grade-1, top capture  sign-off   12.5      0.0       4.8        0          0    8,291       64%
-speed-grade-1, top 3.0      routed     15.1      0.0       4.6        0          0    7,990       64%
-speed-grade-1, top 3.0      sign-off   16.1      0.0       4.9        0          0    7,998       64%
+speed-grade-1, top resets   routed     15.1      0.0       4.6        0          0    7,990       64%
+speed-grade-1, top resets   sign-off   16.1      0.0       4.9        0          0    7,998       64%
+speed-grade-1, top outline  routed     4.5       0.0       4.5        0          0    8,039       64%
 ==========================  =========  ========  ========  =========  =========  ===  ==========  ===========
 
 Rows from speed-grade-1 on are at 667 ps; the ones before are at 709 ps. In

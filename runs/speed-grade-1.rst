@@ -100,23 +100,57 @@ the 529 texel inputs, each reaches its register through its port buffer alone.
 The engine's ``s2`` stage is the worst path at +16.1 ps, so no engine stage
 was added, and the schedule (a block every 32 cycles, labels out in 75) stays.
 
+The outline restored
+--------------------
+
+The layout above had a die one grid step wider than release 1.0's (505.008
+against 504.576 um): the floorplan sized the control region from the scan
+netlist's area, and 3.0's netlist rounded up a step. The region now keeps its
+134.352 um (commit 3b07750). That small shift changed the clock tree stage's
+course, and three runs failed before the fourth closed:
+
+- **-208.4 ps setup, -209.0 ps hold.** The balance put a delay in front of the
+  array split, and the searches for the SRAM and capture taps, which started
+  at the split's input net, found no path to the register tree and took that
+  net at 114 ps. The SRAM pins ended about 250 ps ahead of the registers and
+  the capture registers far from their window. The searches now start at the
+  clock port and pass the feed trunk.
+- **-91.6 ps.** The capture branch loaded the delay chain net that it hung
+  from, the registers moved 75 ps later, and the last balance added delay on
+  the array side: every register near 560 ps, the capture lead 124 ps, and
+  the capture, collector and engine paths failing. The branch now hangs from
+  a feed buffer beside the tapped net's driver.
+- **-80.0 ps.** The taps were right, but the balance still matched the tiles
+  exactly, which again took a delay on the array side (registers near
+  500 ps). The failing paths were the capture registers (lead 72 ps plus the
+  derates of the longer latency), the engine's ``s2`` and ``s3`` stages and
+  ``records_out_q`` behind ``seed_ready``.
+- **+4.5 ps setup, +4.5 ps hold (flow).** The register tree now stops within
+  60 ps ahead of the tiles (35.3 ps here, control registers at 390.8 ps,
+  tiles at 426.1 ps), and the feed buffer's cell trims the capture lead to
+  its aim: BUFx6f (RVT) gave 70.6 ps at SS, where the tapped nets alone
+  offered 7.6 or 99.7 ps. Sign-off's timing groups on this layout: +12.1 ps
+  setup at SS (``s3_nearest[12]``), +3.1 ps hold at FF (``capture_q[300]``),
+  texel setup +18.0 ps.
+
 Figures
 -------
 
-===================================  ==============  ==============  ==============
-top, flow after finish               first route     capture clock   3.0
-===================================  ==============  ==============  ==============
-commit                               c0b517b         71aef15         36f5075
-setup WNS at SS                      -15.7 ps        +8.5 ps         +15.1 ps
-setup TNS at SS                      -350.6 ps       0               0
-hold WNS (FF)                        +0.8 ps         +4.6 ps         +4.6 ps
-cells                                61,811          58,026          55,556
-cell area                            8,676.9 um2     8,291.1 um2     7,990.1 um2
-SLVT share of cells                  27.0%           23.2%           20.1%
-hold cells, share of cell area       6,834, 7.2%     3,173, 3.2%     2,124, 2.3%
-hold cells on texel input paths      about 4 each    0               0
-router DRC markers                   0               0               0
-===================================  ==============  ==============  ==============
+===================================  ==============  ==============  ==============  ==============
+top, flow after finish               first route     capture clock   resets          3.0, outline
+===================================  ==============  ==============  ==============  ==============
+commit                               c0b517b         71aef15         36f5075         905d7ad
+die width                            not recorded    not recorded    505.008 um      504.576 um
+setup WNS at SS                      -15.7 ps        +8.5 ps         +15.1 ps        +4.5 ps
+setup TNS at SS                      -350.6 ps       0               0               0
+hold WNS (FF)                        +0.8 ps         +4.6 ps         +4.6 ps         +4.5 ps
+cells                                61,811          58,026          55,556          56,468
+cell area                            8,676.9 um2     8,291.1 um2     7,990.1 um2     8,039.3 um2
+SLVT share of cells                  27.0%           23.2%           20.1%           20.8%
+hold cells, share of cell area       6,834, 7.2%     3,173, 3.2%     2,124, 2.3%     2,752, 2.7%
+hold cells on texel input paths      about 4 each    0               0               0
+router DRC markers                   0               0               0               0
+===================================  ==============  ==============  ==============  ==============
 
 The reset pins' paths to the ports, which sign-off's timer does not follow
 through the clear arcs, were timed by ``make reset-timing`` on the 3.0 layout:
@@ -124,5 +158,7 @@ through the clear arcs, were timed by ``make reset-timing`` on the 3.0 layout:
 220.5 ps (326), and ``presetn`` to ``apb_pready`` 272.3 ps (5,979); at FF
 100.8, 115.7 and 133.1 ps.
 
-Not run here: the full sign-off of these layouts, which is recorded as
-release-9 from a fresh clone.
+The layout of 36f5075 was signed off whole in the working build (+16.1 ps
+setup, +4.9 ps hold), but with the wider die it is not the release. The
+release layout is 905d7ad's, signed off whole from a fresh clone in
+release-9.
