@@ -304,6 +304,10 @@ def read_sta(path):
                 check = fields[2]
                 slack = float(fields[4]) * 1000
                 endpoint, startpoint = fields[5], fields[6]
+                # The reset pins reach only their synchronizers' clear pins,
+                # which the views leave as asynchronous inputs.
+                if check in ("recovery", "removal"):
+                    continue
                 if check in ("setup", "hold"):
                     key = (check, startpoint)
                 elif check in ("output setup", "output hold"):

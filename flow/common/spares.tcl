@@ -106,6 +106,51 @@ proc cluster_centres {points count} {
     return $centres
 }
 
+# K-means places the groups by the mass of a unit's registers, so a few
+# registers apart from the rest, such as those that placement puts between
+# the SRAM columns, can end beyond the reach. Where the level's script sets
+# cover_share, and while the farthest register lies beyond that share of the
+# reach (legalizing still moves registers), it becomes a centre in place of
+# the centre whose loss raises the worst distance least, as long as the worst
+# distance falls.
+proc farthest_point {points centres} {
+    set worst -1
+    set farthest {}
+    foreach point $points {
+        lassign $point x y
+        set nearest -1
+        foreach centre $centres {
+            set distance [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
+            if {$nearest < 0 || $distance < $nearest} {
+                set nearest $distance
+            }
+        }
+        if {$nearest > $worst} {
+            set worst $nearest
+            set farthest $point
+        }
+    }
+    list $worst $farthest
+}
+
+proc cover_farthest {points centres target} {
+    lassign [farthest_point $points $centres] worst farthest
+    for {set round 0} {$round < 8 && $worst > $target} {incr round} {
+        set best {}
+        for {set index 0} {$index < [llength $centres]} {incr index} {
+            set trial [lreplace $centres $index $index $farthest]
+            set trial_worst [lindex [farthest_point $points $trial] 0]
+            if {$best eq {} || $trial_worst < [lindex $best 0]} {
+                set best [list $trial_worst $trial]
+            }
+        }
+        if {[lindex $best 0] >= $worst} break
+        lassign $best worst centres
+        lassign [farthest_point $points $centres] worst farthest
+    }
+    return $centres
+}
+
 # LEGAL PLACES
 # A group takes two adjacent rows. It must stay clear of fixed cells, macros
 # and their halos, placement blockages, fences and other groups.
@@ -203,7 +248,11 @@ foreach unit $units {
         error "spare group: unit $unit_name has [llength $registers] registers for $groups groups"
     }
     set clock_net [[$block findBTerm $clock] getNet]
-    set centres [cluster_centres [lmap inst $registers {center $inst}] $groups]
+    set points [lmap inst $registers {center $inst}]
+    set centres [cluster_centres $points $groups]
+    if {[info exists cover_share]} {
+        set centres [cover_farthest $points $centres [expr {$cover_share * $reach_um * $dbu}]]
+    }
     foreach centre $centres {
         set group [format "spare_g%02d" $group_index]
         lassign [legal_place $centre] x y lower_orient upper_orient

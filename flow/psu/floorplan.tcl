@@ -193,15 +193,16 @@ set block_height [expr {$die_height - $sram_y + $halo}]
 # Sized for the placed top cells at 62% of the region less the SRAM block.
 # Timing-driven placement grows the scan netlist by about 15% at this clock
 # (buffers, upsizing and the port buffers, first placed run).
+set utilization 0.62
 set placement_growth 1.15
 set block_area [expr {$block_width * $block_height}]
 set cell_area [expr {$scan_area * $placement_growth}]
 # The outline is release 1.0's, which every later release keeps for the
 # chip's floorplan, so the region keeps its width of 134.352 um as long as
-# the grown cells fill it to at most 63%.
+# the grown cells fill it to at most a point over the aim.
 set region_width 134.352
 set planned [expr {$cell_area / ($region_width * $die_height - $block_area)}]
-if {$planned > 0.63} {
+if {$planned > $utilization + 0.01} {
     error "the control region of the outline would be [format %.1f [expr {100 * $planned}]]% full"
 }
 set array_x $region_width
