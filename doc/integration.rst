@@ -28,20 +28,20 @@ For a chip that took release 2.1, release 3.0 changes:
   (see Resets). The three-cycle minimum of 2.1 is gone.
 - Scan chains 8 to 10 hold 2,882 flops each and chain 11 holds 191, and only
   chain 11 inverts (table below).
-- The die is 0.432 um wider (505.008 um), and the north and south pins of
-  the APB and scan groups have moved east with it (table below). The texel,
-  seed, clock and reset pins, the pin order and the tile are unchanged.
+- The outline (504.576 x 136.080 um), every pin's place and the pin order
+  are unchanged, and so is the tile's outline.
 - Every mask layer is new. The package's ``psu`` files are built from
   ``rtl/`` again and hold no mask comparison.
 
 Outline and pins
 ================
 
-The block is 505.008 x 136.080 um, 68,721.5 um2 (``DIEAREA`` of the routed
-DEF, and the top's sign-off). The control region is sized from the cell area
-when the floorplan is made, and came out at 134.784 um in release 3.0
-(134.352 um in 2.0). The array (359.856 um), the east margin (10.368 um) and
-the height are as planned. Signals route on M2 to M7, and M8 and M9 carry the power mesh.
+The block is 504.576 x 136.080 um, 68,662.7 um2 (``DIEAREA`` of the routed
+DEF, and the top's sign-off), the outline of release 1.0. The control region
+keeps release 1.0's 134.352 um, and the floorplan stops rather than widen it
+(specification, section Control region). The array (359.856 um), the east
+margin (10.368 um) and the height are as planned. Signals route on M2 to M7,
+and M8 and M9 carry the power mesh.
 
 The abstract ``psu.lef`` has the same outline and pins as the DEF. Every
 signal pin is 0.024 um wide and reaches 0.24 um into the block. Places are
@@ -53,9 +53,9 @@ interface             ports                                 side   layer  place 
 texel input           ``tex_*``, 530                        west   M4     y 69.084 to 135.036   0.096, 0.144
 core clock and reset  ``clk``, ``rst_n``                    west   M4     y 68.268, 67.788
 seed output           ``seed_*``, 198                       west   M4     y 1.164 to 66.876     0.288, 0.336
-APB                   ``pclk``, ``presetn``, ``apb_*``, 84  north  M5     x 1.308 to 50.652     0.576, 0.624
-scan inputs           ``scan_en``, ``scan_in``, 13          north  M5     x 126.156 to 133.500  0.576, 0.624
-scan outputs          ``scan_out``, 12                      south  M5     x 126.156 to 133.452  0.624, 0.672
+APB                   ``pclk``, ``presetn``, ``apb_*``, 84  north  M5     x 1.308 to 50.220     0.576, 0.624
+scan inputs           ``scan_en``, ``scan_in``, 13          north  M5     x 125.724 to 133.068  0.576, 0.624
+scan outputs          ``scan_out``, 12                      south  M5     x 125.724 to 133.020  0.624, 0.672
 supplies              ``VDD``, ``VSS``                      die    M9     straps, 1.6 um wide   24.8 each net
 ====================  ====================================  =====  =====  ====================  =============
 
@@ -90,20 +90,22 @@ same figures.
 ==========  ======  ======  ======
 clock       SS      TT      FF
 ==========  ======  ======  ======
-``clk``     321.4   245.7   207.2
-``pclk``    66.3    49.6    41.2
+``clk``     335.4   249.8   203.7
+``pclk``    65.4    48.5    39.8
 ==========  ======  ======  ======
 
-The report's single ``clock_latency_ns`` (321.4 ps) is the SS arrival of
-``clk``. Its ``clock_skew_ns`` is 68.2 ps, a figure for which the report
-names no corner. The 529 texel capture registers are clocked 56.4 ps (SS)
-and 40.8 ps (FF) ahead of that mean on purpose (specification, section Port
-budgets, Texel capture window). Across the array, at the register pins of
-the top and all 16 tiles, the flat clock report of the routed top gives
-130.0 ps at SS (168.2 ps with 5% OCV), from the earliest capture register to
-a register of tile 0, which fails the specification's 120 ps
-(``array-skew``). Without the capture registers it is 73.4 ps (118.7 ps with
-OCV). The spare flops are sinks of these trees.
+The report's single ``clock_latency_ns`` (335.4 ps) is the SS arrival of
+``clk``. Its ``clock_skew_ns`` is 66.7 ps, a figure for which the report
+names no corner. The 529 texel capture registers are clocked 54.6 ps (SS)
+and 31.6 ps (FF) ahead of that mean on purpose (specification, section Port
+budgets, Texel capture window), and sign-off's port skew check leaves them
+out as listed registers. Across the array, at the register pins of the top
+and all 16 tiles less the capture registers, the flat clock report of the
+routed top gives 56.7 ps at SS (104.9 ps with 5% OCV) against the
+specification's 120 ps (``array-skew``, speed-grade-1). The capture
+registers lead the mean of those pins by 91.9 to 100.0 ps, and with them
+the spread is 116.3 ps (154.9 ps with OCV). The spare flops are sinks of
+these trees.
 
 Reference of the port budgets
 -----------------------------
@@ -116,12 +118,12 @@ reference pin (effective constraints of release-9, func and shift alike):
 ========  ======  ==================================================
 clock     corner  reference pin
 ========  ======  ==================================================
-``clk``   SS      ``u_result_collector.u_tag_queue.entry_q[38][4]``
-``clk``   TT      ``u_cluster_engine.u_divider.stage_divisor[1][3]``
-``clk``   FF      ``g_ram[2].u_ram.rd_data_q[25]``
-``pclk``  SS      ``u_apb_regs.snap_blocks_in_q[31]``
-``pclk``  TT      ``u_apb_regs.u_sync.sync_q[1]``
-``pclk``  FF      ``u_apb_regs.prdata_q[29]``
+``clk``   SS      ``u_cluster_engine.label_set[0][1][3]``
+``clk``   TT      ``u_input_buffer.hold_q[1][341]``
+``clk``   FF      ``u_result_collector.u_tag_queue.push_q``
+``pclk``  SS      ``u_apb_regs.snap_load_beats_q[15]``
+``pclk``  TT      ``u_apb_regs.snap_load_beats_q[6]``
+``pclk``  FF      ``u_apb_regs.snap_load_beats_q[9]``
 ========  ======  ==================================================
 
 Counted from the clock edge at the block's clock pin, a budget is therefore
@@ -153,14 +155,15 @@ Ports and Resets.
 In the constraints the reset pins are bounded to 667 ps of wire, with no
 clock latency and no hold check. Sign-off's timer does not follow a path
 through a clear arc, so ``make reset-timing`` times each pin to its port on
-the routed top (speed-grade-1), in ps:
+the routed top of the release layout, with the flow's parasitics
+(speed-grade-1), in ps:
 
 ===============================  =====  =====  =====
 path                             SS     FF     bound
 ===============================  =====  =====  =====
-``rst_n`` to ``tex_ready``       182.2  100.8  186
-``rst_n`` to ``seed_valid``      220.5  115.7  326
-``presetn`` to ``apb_pready``    272.3  133.1  5,979
+``rst_n`` to ``tex_ready``       174.5  98.9   186
+``rst_n`` to ``seed_valid``      211.5  112.6  326
+``presetn`` to ``apb_pready``    268.9  131.6  5,979
 ===============================  =====  =====  =====
 
 Constraints and budgets
@@ -200,11 +203,11 @@ every port                                     shift  4 ns         4 ns
 ``scan_in[7:0]`` get 100 ps because they run straight into tile 0, whose own
 input path takes the rest of the cycle (specification, section Port
 budgets). In the top's sign-off of release-9 the worst slack in func is
-+16.1 ps for setup at SS, on ``u_cluster_engine.u_datapath.s2_pair_distance[476]``,
-and +4.9 ps for hold at FF, on the scan input of
-``u_cluster_engine.u_datapath.s2_pair_distance[90]``. The texel inputs have
-+31.3 ps of setup at SS (``tex_data[289]``) and +7.7 ps of hold at FF
-(``tex_data[24]``). Shift has +152.8 ps of setup at SS.
++12.1 ps for setup at SS, on ``u_cluster_engine.u_datapath.s3_nearest[12]``,
+and +3.1 ps for hold at FF, on the texel input ``tex_data[300]``. The texel
+inputs have +18.0 ps of setup at SS (``tex_data[240]``), and the worst hold
+at FF away from them is +6.6 ps, on the scan input of
+``u_input_buffer.hold_q[0][149]``. Shift has +201.7 ps of setup at SS.
 
 SRAM
 ====
@@ -217,21 +220,25 @@ the slack of the SRAM paths, the SRAM clock lead, and the power and drop
 sign-off (release-9) in func, in ps. Shift has the same hold slack and more setup
 slack.
 
-======  ==============  =====  =====  ================================================
+======  ==============  =====  =====  ==================================================
 corner  paths           setup  hold   worst pins (setup, hold)
-======  ==============  =====  =====  ================================================
-SS      SRAM inputs     90.8   96.5   ``wd_in[17]`` of RAM 2, ``wd_in[3]`` of RAM 0
-SS      SRAM read data  144.3  65.0   ``rd_out[36]`` of RAM 1, ``rd_out[122]`` of RAM 1
-FF      SRAM inputs     307.4  41.0   ``wd_in[55]`` of RAM 1, ``wd_in[3]`` of RAM 0
-FF      SRAM read data  289.6  99.4   ``rd_out[36]`` of RAM 1, ``rd_out[126]`` of RAM 1
-======  ==============  =====  =====  ================================================
+======  ==============  =====  =====  ==================================================
+SS      SRAM inputs     63.2   53.7   ``wd_in[94]`` of RAM 1, ``wd_in[37]`` of RAM 0
+SS      SRAM read data  117.8  113.6  ``rd_out[45]`` of RAM 1, ``rd_out[93]`` of RAM 1
+FF      SRAM inputs     293.1  6.9    ``wd_in[94]`` of RAM 1, ``wd_in[37]`` of RAM 0
+FF      SRAM read data  267.9  135.6  ``rd_out[45]`` of RAM 1, ``rd_out[109]`` of RAM 1
+======  ==============  =====  =====  ==================================================
 
 RAM i is ``g_ram[i].u_ram.u_macro``. The inputs are the SRAM pins, and read
 data runs from the SRAM outputs to the read registers
 ``g_ram[i].u_ram.rd_data_q``. The SRAM clock is tapped
-early from the register tree to meet the 50 ps hold of the inputs without
-hold buffers (specification, section Clock tree), so hold at FF is the
-tightest SRAM figure.
+early to meet the 50 ps hold of the inputs without hold buffers
+(specification, section Clock tree), so hold at FF is the tightest SRAM
+figure. In this layout the tap leaves the SRAM clock pins 44.3 to 62.7 ps
+ahead of the registers at SS (speed-grade-1) instead of the 80 ps aimed at,
+and the SRAM inputs keep only +6.9 ps of hold at FF. The margin rests on
+the typical view, derated by 10%, so the chip should check it with the
+SRAM's own views first.
 
 The platform has no layout for the SRAM, so its three cells are empty in the
 top's GDS. Sign-off's DRC and LVS take them as their LEF pins, and nothing
@@ -274,20 +281,18 @@ specification's 4 mW for each SRAM.
 ==================================  ==============  ==============
 figure                              value           run
 ==================================  ==============  ==============
-power of the block at TT, workload  not measured    release-9
+power of the block at TT, workload  140.6 mW        release-9
 16 tiles, 5.188 mW each             83.0 mW         release-9
 3 SRAMs                             24.6 mW         release-9
 workload                            10,632.6 ns     release-9
-energy of a tile over the workload  55.2 nJ         release-9
-static drop, top, worst net         not measured    release-9
+energy over the workload            1,494.8 nJ      release-9
+static drop, top, worst net         1.35% (9.4 mV)  release-9
 static drop, tile, worst net        0.39% (2.7 mV)  release-9
-static drop, both levels            not measured    ``ir-sum``
+static drop, both levels            1.73% of 3%     ``ir-sum``
 ==================================  ==============  ==============
 
-The top's run of the 3.0 layout read the tiles at 0 mW, because the tile's
-report did not yet exist, so its total (57.5 mW) and its drop (1.30%) leave
-the tiles out, and neither they nor the sum of the two drops are given
-here.
+The top's worst drop is on VDD, beside the SRAM clock buffer in the pin
+channels (VSS reads 1.24%).
 
 The activity comes from a simulation without cell delays, so glitch power is
 left out. Every power and drop figure is an estimate, because of the SRAM.
@@ -325,7 +330,7 @@ and the test enable of all 208 clock gates, so every gated register is
 clocked while it is 1. It reaches tiles 1 to 15 through the feedthroughs of
 the tiles before them in series. Each feedthrough is bounded to 450 ps and
 takes 226.4 ps at SS (release-9). Timed flat on the 3.0 layout, ``scan_en``
-reaches the last clock gate of tile 15 with 2,047.7 ps to spare in the 10 ns
+reaches the last clock gate of tile 15 with 1,923.7 ps to spare in the 10 ns
 period at SS (speed-grade-1). ``scan_en`` must be held at 0 in functional
 mode. The constraints cover
 functional mode and shift, and no separate capture mode.
@@ -397,7 +402,8 @@ top's views check and the inter-tile net check, and stops on any failure.
   views check). ``make check-views-top`` holds each port arc to sign-off's
   slack on the same path, within 12 ps below sign-off on inputs, 5 ps below
   on outputs and 5 ps above on any arc. Every output arc agrees within
-  2.2 ps (run record top-views-2).
+  2.2 ps (run record top-views-2). On the release layout the check did not
+  run to its end (see Open items).
 - The clock-to-output arcs of both levels' views hold nominal delays, as a
   cell's arcs do, and the chip's timer derates them with its cell derate.
   The input setup and hold arcs already carry the block's 5% OCV. The
@@ -408,7 +414,7 @@ What the chip must supply
 
 - ``clk`` at 667 ps and ``pclk`` at 10 ns in func, both at 10 ns in shift,
   with no relation between them. The chip's clock plan must add the block's
-  latency above (``clk`` 321.4 ps and ``pclk`` 66.3 ps at SS) to the port
+  latency above (``clk`` 335.4 ps and ``pclk`` 65.4 ps at SS) to the port
   budgets at each corner.
 - ``rst_n`` and ``presetn``, active low, each low for at least 100 ps, and
   released with its clock running. They need no timing relation to the
@@ -426,11 +432,21 @@ Open items
 ==========
 
 ``signoff/pending`` lists the locked testbench's runs ``port_reset`` and
-``cmd_done``, which expect release 2.1's reset timing, with the coverage and
-mutants that cannot be measured while they fail and one own check that the
-``cmd_done`` miss hides. The release run release-9 gives each level's
-verdict. The array skew check fails on the capture registers' lead (see
-Clocks), and the top's power and drop with the tiles counted are not yet
-measured (see Power). The release notes list the known weaknesses that the
-integrator should weigh, chief among them the SRAM's typical-only view and
-missing layout.
+``cmd_done``, which expect release 2.1's reset timing, the gate-level run
+``core_reset``, which meets the ``port_reset`` miss from one of its starts,
+the coverage and mutants that cannot be measured while they fail, and one
+own check that the ``cmd_done`` miss hides. In release-9 both levels end
+SIGNOFF OPEN on these items, and the top also on the tile's verdict. The
+runs that measure coverage and mutants on the ten passing bench runs pass
+their items but end FAIL, because the pending rows for coverage and mutants
+also match them and nothing fails under those rows.
+
+The spare check fails on the release layout. The engine's reach is 46.1 um
+against the 40 um of the specification (section Reach), and
+``signoff/pending`` does not list it. The top's views check stops on
+release-9's timing tables, because they now hold recovery checks of the
+reset synchronizers, which its reader does not take, so the top's views of
+3.0 are not held to sign-off. The SRAM inputs keep only +6.9 ps of
+hold at FF, on the typical view (see SRAM). The release notes list the known
+weaknesses that the integrator should weigh, chief among them the SRAM's
+typical-only view and missing layout.

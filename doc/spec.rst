@@ -440,58 +440,83 @@ them, so every tile sees the same tree. The channels carry wires only. The
 feed, split, trunks and row trees are 37 buffers, all BUFx16f SLVT.
 
 The register tree is built by the tree builder from SLVT buffers after the
-tile, SRAM and texel capture clock pins have been taken off the net (five
-levels for 8,205 sinks, 20 ps skew target). The top's registers should be
-clocked with the tiles' registers, so that the link hops at both chain ends
-and every path between the control logic and a tile see the skew of a hop
-between tiles. A tile's registers are clocked at its pin's arrival plus the
-tile view's clock tree latency (130.1 to 130.6 ps at SS for pin slews of 17
-to 20 ps in speed-grade-1). Delay buffers are added between the split and
-the register tree's root until the mean arrival at the top's registers meets
-that time within 4 ps, or within half the step of the last buffer added. The
-balance is judged on global routes, because the placement's wire estimates
-read the trunks about 40 ps slow. In the 3.0 top one delay buffer moved the
-gap by 117 ps, so the balance stopped with the top's registers 41 ps ahead of
-the tiles' (the stage's own figures), and the clock tree report below shows
-them about 50 ps ahead. Sign-off passes with this offset, and the tile inputs
-keep +102.4 ps of setup at SS (speed-grade-1).
+tile, SRAM and texel capture clock pins have been taken off the net (344
+buffers, four levels deep, for 8,205 sinks, 20 ps skew target). The top's
+registers are clocked close to the tiles' registers, so that the link hops
+at both chain ends and every path between the control logic and a tile see
+little more than the skew of a hop between tiles. A tile's registers are
+clocked at its pin's arrival plus the tile view's clock tree latency (130.1
+to 130.6 ps at SS for pin slews of 17 to 20 ps in speed-grade-1).
+
+Delay buffers (BUFx4, RVT) are added between the split and the register
+tree's root until the mean arrival at the top's registers is at most 60 ps
+ahead of the tiles' registers and never more than 4 ps after them. The rule
+is a window rather than an exact match because one delay buffer moves the
+register tree by 35 to 90 ps, and an exact match would often need a delay on
+the array side as well, which lengthens every clock path. At 667 ps each ps
+of latency costs 0.1 ps of OCV on every port path and every path of the
+control logic, while the hops at the chain ends, which see the offset, keep
+over 100 ps of setup. Should the tiles be the earlier ones, the array side is
+delayed at the split instead. The balance is judged on global routes,
+because the placement's wire estimates read the trunks about 40 ps slow, and
+it is run again after the SRAM and capture taps have loaded their nets. In
+the release layout three delay buffers left the top's registers at 390.8 ps
+and the tiles' at 426.1 ps, 35.3 ps ahead (the stage's own figures). With
+this offset the launch hop into tile 0 keeps +113.0 ps of setup at SS
+(release-9).
 
 The SRAM inputs need 50 ps of hold (from the typical view, so an estimate).
 It is met by clocking the SRAMs early rather than with hold buffers. The
-SRAM clock is tapped at the output of the register tree's root buffer and
-carried by two buffers, one beside that net and one in the nearest pin
-channel, which drives the three clock pins. The tap aims at 80 ps ahead of
-the registers at SS, which leaves about 50 ps at FF, and the built tree puts
-the SRAM clock pins 98.5 to 108.2 ps ahead of the top's mean.
+SRAM clock is carried by two buffers, one beside the tapped net's driver and
+one in the nearest pin channel, which drives the three clock pins. The tap
+aims at 80 ps ahead of the registers at SS, which would leave about 50 ps at
+FF. It is searched from the clock port along the feed trunk, the delay
+buffers and the register tree, because a delay that the balance puts in
+front of the split leaves the split's input net with no path to the register
+tree. Of the nets within 8 ps of the aim, the one driven nearest to the SRAMs
+is taken, or else the nearest in arrival. In the release layout no net lies
+within 8 ps, and the tap on the delay buffers' net puts the SRAM clock pins
+44.3 to 62.7 ps ahead of the top's mean at SS, short of the aim. The SRAM
+inputs keep +6.9 ps of hold at FF (see the integration notes, section SRAM).
 
 The 529 texel capture registers hang from a tree of their own, 58 SLVT
 buffers in three levels with leaves of up to 16 sinks, built by halving the
-sinks along the longer side of their spread. It is tapped from the register
-tree's net whose arrival puts the registers 70 ps ahead of the mean at SS,
-taken as for the SRAMs. Port budgets, section Texel capture window, derives
-the lead and gives its measured value.
+sinks along the longer side of their spread. Its root is driven by a feed
+buffer placed beside the driver of the tapped net, so that the tapped net
+takes no long wire and the register tree keeps its balance. The tap is the
+net, searched as for the SRAMs, whose arrival puts the registers nearest to
+70 ps ahead of the mean at SS. The nets on the way lie 35 to 90 ps apart, so
+the feed buffer's cell trims the lead. Of BUFx16f (SLVT), BUFx6f, BUFx4 and
+BUFx2 (RVT), the cell that brings the lead nearest to 70 ps is kept. The tap
+and the feed cell are chosen again after the last balance. In the release
+layout the feed is a BUFx6f (RVT) on the delay buffers' net, and the stage
+puts the lead at 70.6 ps, where the two nearest taps alone gave 7.6 and
+99.7 ps (speed-grade-1). Port budgets, section Texel capture window, derives
+the lead and gives its value after extraction.
 
 Every tree buffer keeps its cell and place after this stage, so that repair
 cannot undo the balance.
 
-=========================================  ==========  ==================  ===============
-figure (SS, late arrivals)                 target      measured            run
-=========================================  ==========  ==================  ===============
-spread of the 16 tile clock pins           20 ps       2.6 ps              speed-grade-1
-tiles' registers                                       422.4 to 429.8 ps   speed-grade-1
-top's registers, mean                      tiles'      376.9 ps            speed-grade-1
-texel capture registers, mean              70 ps       311.6 ps            speed-grade-1
-                                           ahead
-SRAM clock pins ahead of the registers     80 ps       98.5 to 108.2 ps    speed-grade-1
-skew at register pins across the array     120 ps      130.0 ps            speed-grade-1
-=========================================  ==========  ==================  ===============
+=========================================  ================  ==================  ===============
+figure (SS, late arrivals)                 target            measured            run
+=========================================  ================  ==================  ===============
+spread of the 16 tile clock pins           20 ps             3.0 ps              speed-grade-1
+tiles' registers                                             423.4 to 430.0 ps   speed-grade-1
+top's registers, mean                      up to 60 ps       390.2 ps            speed-grade-1
+                                           ahead of tiles'
+texel capture registers, mean              70 ps ahead       324.9 ps            speed-grade-1
+SRAM clock pins ahead of the registers     80 ps             44.3 to 62.7 ps     speed-grade-1
+skew at register pins across the array     120 ps            56.7 ps             speed-grade-1
+=========================================  ================  ==================  ===============
 
 The pin spread and the skew come from the flat timing of the routed top, the
-other rows from the clock tree stage's report. The skew across the array
-runs from the earliest capture register to a register of tile 0, so it
-holds the capture registers' lead by design, and the array skew check fails
-on it against the 120 ps. Without the 529 capture registers the skew is
-73.4 ps at SS (118.7 ps with 5% OCV, 168.2 ps with them).
+other rows from the clock tree stage's report, whose mean over the top's
+registers holds the capture registers. The array skew check leaves the 529
+capture registers out, since they lead by design, and reports them apart.
+Across the other register pins of the top and all 16 tiles the skew is
+56.7 ps at SS (104.9 ps with 5% OCV), and the capture registers lead the
+mean of those pins by 91.9 to 100.0 ps. With them the spread is 116.3 ps
+(154.9 ps with OCV).
 
 Scan enable tree
 ----------------
@@ -626,8 +651,10 @@ record against the reference model, in twelve runs that sign-off repeats on
 the RTL and on the synthesized and final netlists of each level. Two of them,
 ``port_reset`` and ``cmd_done``, expect release 2.1's reset timing (a port
 still open at the first edges after the fall of its reset) and fail since
-3.0. They stand in ``signoff/pending``, and coverage and mutants are measured
-on the other ten runs. Two kinds
+3.0. The gate-level run ``core_reset`` fails from one of its four starts
+(seed3) for the cause of ``port_reset``. These misses stand in
+``signoff/pending``, and coverage and mutants are measured on the other ten
+runs. Two kinds
 of check need more than the ports:
 
 - Stray beats. No stimulus at the ports reaches the collector's drop of a
@@ -767,13 +794,13 @@ row channel (um)    row spacing (um)    M8 pitch (um)
 The row channel is 6.48 um, so the rows stand 60.48 um apart, five M8
 pitches of 12.096 um. The array is 8 x 36.288 + 7 x 9.936 = 359.856 um wide
 and 2 x 54 + 6.48 = 114.480 um tall, with its lower west corner at
-(134.784, 10.800) in release 3.0.
+(134.352, 10.800).
 
 ==============  ============  ===========================  ===========
 tiles           orientation   x (um)                       y (um)
 ==============  ============  ===========================  ===========
-0 to 7          R0            134.784 + 46.224 i           71.280
-8 to 15         MY            134.784 + 46.224 (15 - i)    10.800
+0 to 7          R0            134.352 + 46.224 i           71.280
+8 to 15         MY            134.352 + 46.224 (15 - i)    10.800
 ==============  ============  ===========================  ===========
 
 Tile 0 is the upper row's west end. The chains run west to east along the
@@ -785,28 +812,31 @@ Control region
 --------------
 
 The control region lies west of the array. The three SRAMs stand side by side
-in its north-east corner next to tile 0, placed R0 at x = 58.320, 82.512 and
-106.704 um and y = 49.680 um, with a 1.08 um halo all round. Their pins all
+in its north-east corner next to tile 0, placed R0 at x = 57.888, 82.080 and
+106.272 um and y = 49.680 um, with a 1.08 um halo all round. Their pins all
 face west, so they cannot all face one reader. Each SRAM gets its own pin
 channel of 5.312 um west of its halo, which holds its read-data register and
 the hold buffers of its inputs, and the three read registers feed the 3:1
 multiplexer in front of the launch register. The SRAM pitch is
 16.72 + 2 x 1.08 + 5 um rounded up to the grid, 24.192 um, so the SRAM block
-is 72.576 um wide and 87.480 um tall (6,349 um2), from x = 51.928 um to the
+is 72.576 um wide and 87.480 um tall (6,349 um2), from x = 51.496 um to the
 north edge. The gap of 10.28 um between the last SRAM's halo and the array
-holds the launch register, and 51.9 um remain west of the SRAM block for the
+holds the launch register, and 51.5 um remain west of the SRAM block for the
 input buffer.
 
-The region is as wide as the top's cells need at 62% utilization of the region
+The region was sized for the top's cells at 62% utilization of the region
 less the SRAM block. Placement grew the first scan netlist by about 15%
-(buffers, sizing and port buffers), so the region is sized for the scan
-netlist's area times 1.15. The region is sized when the floorplan is made,
-from that build's scan netlist, which in release 3.0 is 6,439 um2::
+(buffers, sizing and port buffers), so the plan counts the scan netlist's
+area times 1.15. Release 1.0's region came out at 134.352 um, and every later
+release keeps it, so that the outline and pins stay those that the chip's
+floorplan holds. The floorplan therefore fixes the width at 134.352 um and
+stops if the grown cells would fill more than 63% of the region less the
+SRAM block. Release 3.0's scan netlist is 6,439 um2::
 
-    width = (6,439 x 1.15 / 0.62 + 6,349) / 136.08 = 134.42 um
+    fill = 6,439 x 1.15 / (134.352 x 136.08 - 6,349) = 62.0%
 
-which rounds up to 134.784 um (134.352 um in release 2.0). The scan netlist
-alone fills 53.7% of that area.
+The scan netlist alone fills 54.0%. The region holds a scan netlist of up to
+6,538 um2 before the floorplan stops.
 
 The placement follows the data. The input buffer sits at the upper west pins,
 the engine in the middle, the reader and SRAMs in the north-east corner, and
@@ -818,8 +848,8 @@ other logic is left to the placer, which follows these ends.
 =============  =========  =====================================  =============================
 fence          registers  registers held                         box (um)
 =============  =========  =====================================  =============================
-launch         188        launch register, beside tile 0         x 129.546 to 133.704, upper row
-link           63         link register, beside tile 15          x 130.896 to 133.704, lower row
+launch         188        launch register, beside tile 0         x 129.114 to 133.272, upper row
+link           63         link register, beside tile 15          x 130.464 to 133.272, lower row
 texel          529        texel capture registers                x 0 to 9.358, y 69.04 to 136.08
 seed           196        seed output registers                  x 0 to 6.658, y 0 to 67.04
 pin channels   3 x 128    read-data register of each SRAM        5.312 um west of each halo
@@ -830,8 +860,9 @@ registers at 70%, plus a column for resizing and the row's end cap.
 Placement adds the port buffers to the fence that holds their pin, and
 keeps them from placement on. The texel and seed fences are 2.5 um wider
 than that rule gives, room that release 2.0 took for hold buffers on the
-texel inputs. Since the capture registers have their own clock branch the
-texel inputs need none.
+texel inputs. With the capture registers on their own clock branch, 356 of
+the 529 texel inputs have one hold buffer in the release layout and the
+others none.
 Hold buffers put in front of a fenced register or an SRAM input join the
 fence of their load, since legalizing would otherwise push them out of it
 and far from the load. The SRAM clock buffer in a pin channel joins that
@@ -840,8 +871,8 @@ channel's fence.
 Die and pins
 ------------
 
-The die is 505.008 x 136.080 um. Its width is the control region
-(134.784 um), the array (359.856 um) and the east turn margin (10.368 um).
+The die is 504.576 x 136.080 um. Its width is the control region
+(134.352 um), the array (359.856 um) and the east turn margin (10.368 um).
 Its height is the array (114.480 um) and the two clock bands of 10.800 um
 along the north and south edges.
 
@@ -901,10 +932,9 @@ the pad. The power grid stage writes them to ``reports/supply_bumps.txt``,
 and the top's sign-off configuration takes them from there.
 
 Each SRAM counts 4 mW, and each tile instance counts with its own run's
-power. The top's drop at 667 ps is not measured yet: the top's run of the
-3.0 layout read the tiles at 0 mW, because the tile's report did not yet
-exist, and gave 1.30% without them. The sum of the two levels waits for that
-figure.
+power (5.188 mW at TT). The top then reads 1.35% on VDD against its 2.5%
+(release-9), and with the tile's 0.39% the two levels come to 1.73% of the
+3%.
 
 Port budgets
 ============
@@ -929,8 +959,9 @@ every port                                     shift  0 min, 4 ns max   0 min, 4
 =============================================  =====  ================  ================
 
 Delays are in ps unless marked. The texel budget leaves 667 - 460 - 21 =
-186 ps to capture, so the capture flops sit at the west pins with one buffer in
-front and on a clock branch of their own (see Texel capture window), and
+186 ps to capture, so the capture flops sit at the west pins, behind the port
+buffer and at most one hold buffer, on a clock branch of their own (see
+Texel capture window), and
 ``tex_ready`` comes from a flop gated by the reset (see Resets). The seed port
 leaves 667 - 320 - 21 = 326 ps each way. ``scan_en`` is held at 0 in func.
 
@@ -943,13 +974,14 @@ tile 0, so their inputs share the cycle with the tile's own input path:
 - the tile view asks for the data up to 198 ps before tile 0's clock pin
   (its ``scan_in`` setup arcs at SS),
 - the budget counts from the mean arrival at the top's registers, which the
-  clock reaches about 51 ps after tile 0's pin (318.3 ps against 265.8 to
-  268.4 ps in the flat timing of the routed top),
+  clock reaches about 64 ps after tile 0's pin (330.3 ps against 264.5 to
+  267.5 ps for the tile pins in the flat timing of the routed top,
+  speed-grade-1),
 - the port, the buffer and the wire, and 5% OCV on both clock latencies
   with no reconvergence credit, take the rest.
 
-With 100 ps outside, sign-off gives these inputs at least +166.6 ps at SS
-(``scan_in[0]``, release-9), so 320 ps would leave about -53 ps. They keep
+With 100 ps outside, sign-off gives these inputs at least +147.6 ps at SS
+(``scan_in[0]``, release-9), so 320 ps would leave about -72 ps. They keep
 the 100 ps. Their outputs come from tile 15 and keep the 320 ps of the other
 ``clk`` chains.
 
@@ -960,9 +992,9 @@ The texel inputs count from the mean clock arrival r at the top's registers,
 with a minimum input delay of 0 ps and a maximum of 460 ps, and the timer
 derates both clock paths by 5% with no reconvergence credit between the
 reference pin and the capture pin. A capture register clocked at the mean
-would need d_FF >= (0.1 r_FF + 8 + th) / 0.95, about 36 ps at FF, from its
-port to its D pin, where the port buffer gives 9.5 ps. The first route at
-667 ps therefore put about four hold buffers on every texel input and then
+would need d_FF >= (0.1 r_FF + 8 + th) / 0.95, about 34 ps at FF, from its
+port to its D pin, where the port buffer gives about 10 ps. The first route
+at 667 ps therefore put about four hold buffers on every texel input and then
 missed setup at SS on the same paths (speed-grade-1). The 529 capture
 registers now have a clock branch of their own (see Clock tree) that leads
 the mean by e. With d the delay from the port to the D pin, and su and th
@@ -976,28 +1008,30 @@ The terms on the routed top, from sign-off's timing (release-9), in ps:
 ========================================  =========  =========
 term                                      SS         FF
 ========================================  =========  =========
-r, mean arrival at the top's registers    321.4      207.2
-e, lead of the capture registers          56.4       40.8
-d, port and input buffer to D             18.2       9.5
-su, th of the capture flop (SDFHx2)       33.5       5.4
-margin of the inequality                  47.7       17.7
-worst sign-off slack                      +31.3      +7.7
+r, mean arrival at the top's registers    335.4      203.7
+e, lead of the capture registers          54.6       31.6
+d, port to D on the worst path            33.4       10.1
+su at SS, th at FF, of the capture flop   33.0       4.3
+margin of the inequality                  32.5       10.1
+worst sign-off slack                      +18.0      +3.1
 ========================================  =========  =========
 
-The worst setup is on ``tex_data[289]`` and the worst hold on
-``tex_data[24]``. With these terms hold needs e_FF >= 24 ps and setup allows
-e_SS <= 107 ps. The capture registers are 529 of the top's 8,734 ``clk``
-registers and sit in the mean themselves, so the mean moves by 6% of their
-lead: they are 60.1 ps ahead of the other registers at SS (43.4 ps at FF),
-which is 56.4 ps (40.8 ps) ahead of the mean. The flow aims at 70 ps at SS
-on its wire estimates and reached 65.3 ps at the clock tree stage, and
+The worst setup is on ``tex_data[240]``, whose input has a hold buffer behind
+its port buffer, into an SDFHx2. The worst hold is on ``tex_data[300]``,
+through its port buffer alone, into an SDFHx1. With these terms hold needs
+e_FF >= 22 ps and setup allows e_SS <= 89 ps. The capture registers are 529
+of the top's 8,734 ``clk`` registers and sit in the mean themselves, so the
+mean moves by 6% of their lead: they are 58.1 ps ahead of the other
+registers at SS (33.6 ps at FF), which is 54.6 ps (31.6 ps) ahead of the
+mean. The flow aims at 70 ps at SS on its wire estimates and reached
+70.6 ps in the clock tree stage (65.3 ps in its clock report), and
 extraction gives less. The sign-off slacks are below the margins because the
 timer's early and late arrivals at the two pins spread a few ps wider than
-5% of the mean (the reference pin arrives at 345.0 ps late at SS, against
-1.05 x 321.4 = 337.5 ps).
+5% of the mean (the reference pin arrives at 359.9 ps late at SS, against
+1.05 x 335.4 = 352.2 ps).
 
 The paths that leave the capture registers start early by the same lead and
-take the hold repair instead. The routed top has 2,124 hold cells, 2.3% of
+take the hold repair instead. The routed top has 2,752 hold cells, 2.7% of
 its cell area, against 6,834 and 7.2% in the first route at 667 ps without
 the branch (speed-grade-1).
 
@@ -1086,7 +1120,7 @@ views also give ``scan_en_out`` the function of ``scan_en_in``, so that the
 top's case analysis in func reaches every tile.
 
 The routed tile's feedthrough takes 226 ps at SS (release-9), and timed flat
-the chain passes tile 15's clock gates with 2,047.7 ps to spare
+the chain passes tile 15's clock gates with 1,923.7 ps to spare
 (speed-grade-1).
 About half of the feedthrough is hold padding, because the two enable ports
 keep the chain's hold budgets.
@@ -1096,7 +1130,7 @@ Cell limits
 
 SLVT cells are at most 32% of the cells at each level, and hold buffers under
 7% of the cell area. The routed tile of release 3.0 has 20.5% SLVT cells and
-the top 20.0%, and hold buffers take 5.6% and 2.3% of their cell area
+the top 20.8%, and hold buffers take 5.6% and 2.7% of their cell area
 (speed-grade-1). The deepest logic
 is in the lanes (popcounts, split sums and their maximum), then the best-list
 merge and the engine's distance, argmin and group sums. The RTL is pipelined
@@ -1117,14 +1151,14 @@ tile cells                 about 18,000     8,720 (8,711 logic cells by         
 tile flops                                  1,575
 tile cell area             about 1,900 um2  1,200 um2 (1,315 um2 with scan      1,515 um2 routed
                                             flops)
-top cells                  about 30,000     38,626                              55,744 placed
+top cells                  about 30,000     38,626                              56,657 placed
 clustering engine                           about 23,000
 top registers                               8,818
 top cell area                               5,716 um2 (6,359 um2 with scan
                                             flops)
 =========================  ===============  ==================================  ========================
 
-All levels together come to 16 x 10,798 + 55,744 = 228,512 placed cells in
+All levels together come to 16 x 10,798 + 56,657 = 229,425 placed cells in
 release 3.0, spare cells included, against the planned 318,000.
 
 ``LANES`` is planned at 4 and accepted from 2 to 4. The RTL supports 2 and 4,
@@ -1257,8 +1291,13 @@ region of about 125 x 140 um with three SRAMs and the launch and capture
 fences of the pin channels, which no group may enter, so some registers sit
 far from any free place. The pattern reader's SRAM enables sit in the
 channels between the SRAM columns at the top edge, where no row is free, and
-its reach was 44.8 um in release 2.0. In release 3.0 it is 28.4 um, and the
-reader holds the 40 um of the other units.
+its reach was 44.8 um in release 2.0. In the release layout of 3.0 it is
+29.2 um, and the reader holds the 40 um of the other units. The engine does
+not. Its registers at the top edge of the region (``s3_texels[47]`` at
+y = 135.9 um) lie 46.1 um from the nearest engine group on the finished
+layout (40.2 um after the spare stage), so the spare check fails on the
+release layout. By the estimate below, a change at that reach costs about
+14 ps more than one at 40 um.
 
 A metal-only change typically takes a register's output to a spare and the
 spare's output back to a register's input: at most twice the reach of new

@@ -133,24 +133,36 @@ course, and three runs failed before the fourth closed:
   setup at SS (``s3_nearest[12]``), +3.1 ps hold at FF (``capture_q[300]``),
   texel setup +18.0 ps.
 
+Spare groups for the far registers
+----------------------------------
+
+The first pass of release-9 found the engine's spare reach at 46.1 um
+against 40 um on this layout: placement had put some engine registers between
+the SRAM columns, far from every k-means centre. The top's spare stage now
+moves a group to the farthest register while that lowers the worst distance
+(commit 7bd1e19). The groups moved, and with them the placement and the
+tree: the engine's reach is 30.75 um, and the flow ends at +23.0 ps setup at
+SS and +2.5 ps hold (SS; +3.3 ps at FF), with the capture lead at 66.2 ps.
+This is the release layout, signed off in release-9's second pass.
+
 Figures
 -------
 
-===================================  ==============  ==============  ==============  ==============
-top, flow after finish               first route     capture clock   resets          3.0, outline
-===================================  ==============  ==============  ==============  ==============
-commit                               c0b517b         71aef15         36f5075         905d7ad
-die width                            not recorded    not recorded    505.008 um      504.576 um
-setup WNS at SS                      -15.7 ps        +8.5 ps         +15.1 ps        +4.5 ps
-setup TNS at SS                      -350.6 ps       0               0               0
-hold WNS (FF)                        +0.8 ps         +4.6 ps         +4.6 ps         +4.5 ps
-cells                                61,811          58,026          55,556          56,468
-cell area                            8,676.9 um2     8,291.1 um2     7,990.1 um2     8,039.3 um2
-SLVT share of cells                  27.0%           23.2%           20.1%           20.8%
-hold cells, share of cell area       6,834, 7.2%     3,173, 3.2%     2,124, 2.3%     2,752, 2.7%
-hold cells on texel input paths      about 4 each    0               0               0
-router DRC markers                   0               0               0               0
-===================================  ==============  ==============  ==============  ==============
+===================================  ==============  ==============  ==============  ==============  ==============
+top, flow after finish               first route     capture clock   resets          3.0, outline    3.0, spares
+===================================  ==============  ==============  ==============  ==============  ==============
+commit                               c0b517b         71aef15         36f5075         905d7ad         7bd1e19
+die width                            not recorded    not recorded    505.008 um      504.576 um      504.576 um
+setup WNS at SS                      -15.7 ps        +8.5 ps         +15.1 ps        +4.5 ps         +23.0 ps
+setup TNS at SS                      -350.6 ps       0               0               0               0
+hold WNS (FF)                        +0.8 ps         +4.6 ps         +4.6 ps         +4.5 ps         +3.3 ps
+cells                                61,811          58,026          55,556          56,468          56,321
+cell area                            8,676.9 um2     8,291.1 um2     7,990.1 um2     8,039.3 um2     8,053.1 um2
+SLVT share of cells                  27.0%           23.2%           20.1%           20.8%           22.0%
+hold cells, share of cell area       6,834, 7.2%     3,173, 3.2%     2,124, 2.3%     2,752, 2.7%     2,374, 2.5%
+hold cells on texel input paths      about 4 each    0               0               0               0
+router DRC markers                   0               0               0               0               0
+===================================  ==============  ==============  ==============  ==============  ==============
 
 The reset pins' paths to the ports, which sign-off's timer does not follow
 through the clear arcs, were timed by ``make reset-timing`` on the 3.0 layout:
@@ -160,5 +172,5 @@ through the clear arcs, were timed by ``make reset-timing`` on the 3.0 layout:
 
 The layout of 36f5075 was signed off whole in the working build (+16.1 ps
 setup, +4.9 ps hold), but with the wider die it is not the release. The
-release layout is 905d7ad's, signed off whole from a fresh clone in
+release layout is 7bd1e19's, signed off whole from a fresh clone in
 release-9.
