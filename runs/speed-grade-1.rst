@@ -145,6 +145,13 @@ tree: the engine's reach is 30.75 um, and the flow ends at +23.0 ps setup at
 SS and +2.5 ps hold (SS; +3.3 ps at FF), with the capture lead at 66.2 ps.
 This is the release layout, signed off in release-9's second pass.
 
+In the last two layouts the capture lead at FF is smaller than the window
+asks with the flow's 5 ps hold margin on top: sign-off read it at 31.6 ps on
+905d7ad's layout. Hold repair put one buffer on 356 of the 529 texel inputs
+there and on 57 in the release layout, against about four on every input
+without the branch (counted in the final DEF from each port to its
+register).
+
 Figures
 -------
 
@@ -160,7 +167,7 @@ cells                                61,811          58,026          55,556     
 cell area                            8,676.9 um2     8,291.1 um2     7,990.1 um2     8,039.3 um2     8,053.1 um2
 SLVT share of cells                  27.0%           23.2%           20.1%           20.8%           22.0%
 hold cells, share of cell area       6,834, 7.2%     3,173, 3.2%     2,124, 2.3%     2,752, 2.7%     2,374, 2.5%
-hold cells on texel input paths      about 4 each    0               0               0               0
+hold cells on texel input paths      about 4 each    0               0               356, one each   57, one each
 router DRC markers                   0               0               0               0               0
 ===================================  ==============  ==============  ==============  ==============  ==============
 
