@@ -90,21 +90,21 @@ same figures.
 ==========  ======  ======  ======
 clock       SS      TT      FF
 ==========  ======  ======  ======
-``clk``     335.4   249.8   203.7
-``pclk``    65.4    48.5    39.8
+``clk``     325.8   250.9   212.0
+``pclk``    65.6    48.7    39.9
 ==========  ======  ======  ======
 
-The report's single ``clock_latency_ns`` (335.4 ps) is the SS arrival of
-``clk``. Its ``clock_skew_ns`` is 66.7 ps, a figure for which the report
-names no corner. The 529 texel capture registers are clocked 54.6 ps (SS)
-and 31.6 ps (FF) ahead of that mean on purpose (specification, section Port
+The report's single ``clock_latency_ns`` (325.8 ps) is the SS arrival of
+``clk``. Its ``clock_skew_ns`` is 68.9 ps, a figure for which the report
+names no corner. The 529 texel capture registers are clocked 48.6 ps (SS)
+and 36.2 ps (FF) ahead of that mean on purpose (specification, section Port
 budgets, Texel capture window), and sign-off's port skew check leaves them
 out as listed registers. Across the array, at the register pins of the top
 and all 16 tiles less the capture registers, the flat clock report of the
-routed top gives 56.7 ps at SS (104.9 ps with 5% OCV) against the
+routed top gives 73.2 ps at SS (118.4 ps with 5% OCV) against the
 specification's 120 ps (``array-skew``, speed-grade-1). The capture
-registers lead the mean of those pins by 91.9 to 100.0 ps, and with them
-the spread is 116.3 ps (154.9 ps with OCV). The spare flops are sinks of
+registers lead the mean of those pins by 95.3 to 103.5 ps, and with them
+the spread is 123.3 ps (161.5 ps with OCV). The spare flops are sinks of
 these trees.
 
 Reference of the port budgets
@@ -115,16 +115,16 @@ nearest the mean arrival of its clock, and not from the clock pin. Sign-off
 times each corner in a session of its own, so each corner has its own
 reference pin (effective constraints of release-9, func and shift alike):
 
-========  ======  ==================================================
+========  ======  ======================================================
 clock     corner  reference pin
-========  ======  ==================================================
-``clk``   SS      ``u_cluster_engine.label_set[0][1][3]``
-``clk``   TT      ``u_input_buffer.hold_q[1][341]``
-``clk``   FF      ``u_result_collector.u_tag_queue.push_q``
-``pclk``  SS      ``u_apb_regs.snap_load_beats_q[15]``
-``pclk``  TT      ``u_apb_regs.snap_load_beats_q[6]``
-``pclk``  FF      ``u_apb_regs.snap_load_beats_q[9]``
-========  ======  ==================================================
+========  ======  ======================================================
+``clk``   SS      ``g_ram[2].u_ram.rd_data_q[53]``
+``clk``   TT      ``u_cluster_engine.u_divider.stage_remainder[2][5]``
+``clk``   FF      ``g_ram[0].u_ram.rd_data_q[124]``
+``pclk``  SS      ``u_apb_regs.snap_stray_beats_q[22]``
+``pclk``  TT      ``u_apb_regs.snap_blocks_in_q[13]``
+``pclk``  FF      ``u_apb_regs.snap_load_beats_q[11]``
+========  ======  ======================================================
 
 Counted from the clock edge at the block's clock pin, a budget is therefore
 the block's budget plus the arrival above at that corner. The constraints take
@@ -153,17 +153,18 @@ accepts a transfer afterwards are given in the interface document, sections
 Ports and Resets.
 
 In the constraints the reset pins are bounded to 667 ps of wire, with no
-clock latency and no hold check. Sign-off's timer does not follow a path
-through a clear arc, so ``make reset-timing`` times each pin to its port on
-the routed top of the release layout, with the flow's parasitics
-(speed-grade-1), in ps:
+clock latency and no hold check. Sign-off's recovery check at the clear
+pins passes with at least +665.1 ps at every corner (release-9). Its timer
+does not follow a path through a clear arc, so ``make reset-timing`` times
+each pin to its port on the routed top of the release layout, with the
+flow's parasitics (speed-grade-1), in ps:
 
 ===============================  =====  =====  =====
 path                             SS     FF     bound
 ===============================  =====  =====  =====
-``rst_n`` to ``tex_ready``       174.5  98.9   186
-``rst_n`` to ``seed_valid``      211.5  112.6  326
-``presetn`` to ``apb_pready``    268.9  131.6  5,979
+``rst_n`` to ``tex_ready``       157.8  91.7   186
+``rst_n`` to ``seed_valid``      246.1  133.2  326
+``presetn`` to ``apb_pready``    267.2  130.7  5,979
 ===============================  =====  =====  =====
 
 Constraints and budgets
@@ -203,11 +204,12 @@ every port                                     shift  4 ns         4 ns
 ``scan_in[7:0]`` get 100 ps because they run straight into tile 0, whose own
 input path takes the rest of the cycle (specification, section Port
 budgets). In the top's sign-off of release-9 the worst slack in func is
-+12.1 ps for setup at SS, on ``u_cluster_engine.u_datapath.s3_nearest[12]``,
-and +3.1 ps for hold at FF, on the texel input ``tex_data[300]``. The texel
-inputs have +18.0 ps of setup at SS (``tex_data[240]``), and the worst hold
-at FF away from them is +6.6 ps, on the scan input of
-``u_input_buffer.hold_q[0][149]``. Shift has +201.7 ps of setup at SS.
++21.9 ps for setup at SS, on the texel input ``tex_data[444]``, and +3.6 ps
+for hold at FF, on the texel input ``tex_data[434]``, which has +2.5 ps at
+TT. Away from the texel inputs the worst setup at SS is +29.0 ps, on
+``u_cluster_engine.u_datapath.s2_pair_distance[7]``, and the worst hold at
+FF is +6.3 ps, on the scan input of ``u_cluster_engine.texels[1][495]``.
+Shift has +193.3 ps of setup at SS.
 
 SRAM
 ====
@@ -223,10 +225,10 @@ slack.
 ======  ==============  =====  =====  ==================================================
 corner  paths           setup  hold   worst pins (setup, hold)
 ======  ==============  =====  =====  ==================================================
-SS      SRAM inputs     63.2   53.7   ``wd_in[94]`` of RAM 1, ``wd_in[37]`` of RAM 0
-SS      SRAM read data  117.8  113.6  ``rd_out[45]`` of RAM 1, ``rd_out[93]`` of RAM 1
-FF      SRAM inputs     293.1  6.9    ``wd_in[94]`` of RAM 1, ``wd_in[37]`` of RAM 0
-FF      SRAM read data  267.9  135.6  ``rd_out[45]`` of RAM 1, ``rd_out[109]`` of RAM 1
+SS      SRAM inputs     73.2   60.7   ``wd_in[53]`` of RAM 2, ``wd_in[100]`` of RAM 1
+SS      SRAM read data  128.1  95.5   ``rd_out[64]`` of RAM 1, ``rd_out[122]`` of RAM 1
+FF      SRAM inputs     287.8  9.1    ``wd_in[91]`` of RAM 1, ``wd_in[100]`` of RAM 1
+FF      SRAM read data  276.5  120.8  ``rd_out[64]`` of RAM 1, ``rd_out[106]`` of RAM 1
 ======  ==============  =====  =====  ==================================================
 
 RAM i is ``g_ram[i].u_ram.u_macro``. The inputs are the SRAM pins, and read
@@ -234,9 +236,9 @@ data runs from the SRAM outputs to the read registers
 ``g_ram[i].u_ram.rd_data_q``. The SRAM clock is tapped
 early to meet the 50 ps hold of the inputs without hold buffers
 (specification, section Clock tree), so hold at FF is the tightest SRAM
-figure. In this layout the tap leaves the SRAM clock pins 44.3 to 62.7 ps
+figure. In this layout the tap leaves the SRAM clock pins 50.4 to 68.7 ps
 ahead of the registers at SS (speed-grade-1) instead of the 80 ps aimed at,
-and the SRAM inputs keep only +6.9 ps of hold at FF. The margin rests on
+and the SRAM inputs keep only +9.1 ps of hold at FF. The margin rests on
 the typical view, derated by 10%, so the chip should check it with the
 SRAM's own views first.
 
@@ -281,14 +283,14 @@ specification's 4 mW for each SRAM.
 ==================================  ==============  ==============
 figure                              value           run
 ==================================  ==============  ==============
-power of the block at TT, workload  140.6 mW        release-9
+power of the block at TT, workload  140.9 mW        release-9
 16 tiles, 5.188 mW each             83.0 mW         release-9
 3 SRAMs                             24.6 mW         release-9
 workload                            10,632.6 ns     release-9
-energy over the workload            1,494.8 nJ      release-9
-static drop, top, worst net         1.35% (9.4 mV)  release-9
+energy over the workload            1,498.2 nJ      release-9
+static drop, top, worst net         1.35% (9.5 mV)  release-9
 static drop, tile, worst net        0.39% (2.7 mV)  release-9
-static drop, both levels            1.73% of 3%     ``ir-sum``
+static drop, both levels            1.74% of 3%     ``ir-sum``
 ==================================  ==============  ==============
 
 The top's worst drop is on VDD, beside the SRAM clock buffer in the pin
@@ -330,7 +332,7 @@ and the test enable of all 208 clock gates, so every gated register is
 clocked while it is 1. It reaches tiles 1 to 15 through the feedthroughs of
 the tiles before them in series. Each feedthrough is bounded to 450 ps and
 takes 226.4 ps at SS (release-9). Timed flat on the 3.0 layout, ``scan_en``
-reaches the last clock gate of tile 15 with 1,923.7 ps to spare in the 10 ns
+reaches the last clock gate of tile 15 with 1,831.0 ps to spare in the 10 ns
 period at SS (speed-grade-1). ``scan_en`` must be held at 0 in functional
 mode. The constraints cover
 functional mode and shift, and no separate capture mode.
@@ -401,9 +403,10 @@ top's views check and the inter-tile net check, and stops on any failure.
   parasitics (``make views-top``, which ``make signoff`` reaches through the
   views check). ``make check-views-top`` holds each port arc to sign-off's
   slack on the same path, within 12 ps below sign-off on inputs, 5 ps below
-  on outputs and 5 ps above on any arc. Every output arc agrees within
-  2.2 ps (run record top-views-2). On the release layout the check did not
-  run to its end (see Open items).
+  on outputs and 5 ps above on any arc. On the release layout it passes at
+  SS, TT and FF (release-9). Every output arc agrees within 2.0 ps, and the
+  arc farthest off is the hold of ``apb_pwdata[3]`` at SS, 7.7 ps below
+  sign-off.
 - The clock-to-output arcs of both levels' views hold nominal delays, as a
   cell's arcs do, and the chip's timer derates them with its cell derate.
   The input setup and hold arcs already carry the block's 5% OCV. The
@@ -414,7 +417,7 @@ What the chip must supply
 
 - ``clk`` at 667 ps and ``pclk`` at 10 ns in func, both at 10 ns in shift,
   with no relation between them. The chip's clock plan must add the block's
-  latency above (``clk`` 335.4 ps and ``pclk`` 65.4 ps at SS) to the port
+  latency above (``clk`` 325.8 ps and ``pclk`` 65.6 ps at SS) to the port
   budgets at each corner.
 - ``rst_n`` and ``presetn``, active low, each low for at least 100 ps, and
   released with its clock running. They need no timing relation to the
@@ -438,15 +441,15 @@ the coverage and mutants that cannot be measured while they fail, and one
 own check that the ``cmd_done`` miss hides. In release-9 both levels end
 SIGNOFF OPEN on these items, and the top also on the tile's verdict. The
 runs that measure coverage and mutants on the ten passing bench runs pass
-their items but end FAIL, because the pending rows for coverage and mutants
-also match them and nothing fails under those rows.
+both items at each level and end SIGNOFF PARTIAL, since they run nothing
+else.
 
-The spare check fails on the release layout. The engine's reach is 46.1 um
-against the 40 um of the specification (section Reach), and
-``signoff/pending`` does not list it. The top's views check stops on
-release-9's timing tables, because they now hold recovery checks of the
-reset synchronizers, which its reader does not take, so the top's views of
-3.0 are not held to sign-off. The SRAM inputs keep only +6.9 ps of
-hold at FF, on the typical view (see SRAM). The release notes list the known
-weaknesses that the integrator should weigh, chief among them the SRAM's
-typical-only view and missing layout.
+On the release layout the spare check (the engine's reach is 30.8 um
+against the 40 um of the specification, section Reach) and the top's views
+check pass in release-9. Of that run's 24 own checks, 22 had passed when
+these figures were taken, and the gate-level reset check and the reset
+timing had not yet reported. ``make reset-timing`` on the same layout
+passes (see Resets). The SRAM inputs keep only +9.1 ps of hold at FF, on the
+typical view (see SRAM). The release notes list the known weaknesses that
+the integrator should weigh, chief among them the SRAM's typical-only view
+and missing layout.

@@ -1,16 +1,16 @@
 ======================
-Schorl-PSU release 2.1
+Schorl-PSU release 3.0
 ======================
 
 Schorl-PSU is the ASTC partition-seed search unit of a mobile GPU's texture
-encoder, built in ASAP7 for 1.41 GHz as the tile ``psu_tile``, placed 16
-times, and the top ``psu`` with the control logic and three pattern SRAMs.
-Release 2.1 is revision 0x03, which adds the CMD_DONE interrupt, made as a
-metal-only ECO on release 2.0's top with the top's spare cells. The tile is
-2.0's. It is commit b448b50; the commits after it change only documents
-and run records. The outlines, pins and pin order of both abstracts are
-release 1.0's. How the block goes into a chip is in the Schorl-PSU
-integration notes.
+encoder, built in ASAP7 as the tile ``psu_tile``, placed 16 times, and the top
+``psu`` with the control logic and three pattern SRAMs. Release 3.0 is the
+1.5 GHz speed grade: the core clock runs at 667 ps instead of 709 ps, both
+levels are implemented again in the outlines, pins and pin order of release
+1.0, revision 0x03 (CMD_DONE) is in the RTL, and the resets lose no transfer.
+It is commit 7bd1e19, signed off in the release run release-9; the commits
+after it change documents and records. How the
+block goes into a chip is in the Schorl-PSU integration notes.
 
 Earlier releases
 ================
@@ -25,184 +25,181 @@ release  revision  commit    made as
                              (release run release-7)
 2.1      0x03      b448b50   2.0's tile and a metal-only ECO on 2.0's routed top
                              (release run release-8)
+3.0      0x03      7bd1e19   both levels from the RTL at 667 ps
+                             (release run release-9)
 =======  ========  ========  ===================================================
 
-Release 1.0, 1.1 and 2.0 rebuild from their own commits, in a worktree with
-an empty ``build/``:
+Each earlier release rebuilds from its own commit, in a worktree with an
+empty ``build/``:
 
 .. code-block:: text
 
-   git worktree add ../psu-2.0 636950a    # e6a995a for 1.1, d6c816b for 1.0
-   cd ../psu-2.0 && make signoff && make handoff
+   git worktree add ../psu-2.1 b448b50    # 636950a for 2.0, e6a995a for 1.1, d6c816b for 1.0
+   cd ../psu-2.1 && make signoff && make handoff
 
-release-6 is the record of that rebuild for release 1.1. The 2.0 top that
-release 2.1 starts from is rebuilt by this commit's own ``make``, since
-``rtl/`` and the scripts that build it are 2.0's.
+Release 2.1's ``make`` builds the 2.0 top from its ``rtl/`` (revision 0x02)
+and the ECO top from the patches in its ``eco/cmd_done``. The sign-off's lock
+check of those commits compares the worktree with the current locked copy,
+which now holds revision 0x03's bench (the patched ``tb/psu_tb.sv``), so it
+fails on ``tb/psu_tb.sv`` there; every other check of their sign-off stands
+as recorded in their release runs.
 
-What changed since 2.0
+What changed since 2.1
 ======================
 
-- **Revision 0x03, CMD_DONE.** IRQ_STATUS[4] is set one ``pclk`` cycle
-  after STATUS.CMD_BUSY falls, IRQ_ENABLE[4] enables it, ``apb_irq`` is the
-  OR over bits 4:0, and ID reads 0x50530304. The interface document gives
-  what software sees in each case, and a driver note for revision 0x02
-  drivers. ``rtl/`` stays revision 0x02 and equal to the locked RTL; the
-  change is ``eco/cmd_done/rtl.patch`` with the bench's ``tb.patch``, which
-  adds the run ``cmd_done`` (twelve runs).
-- **Metal-only ECO.** The specification's section Revision 0x03 maps every
-  new term onto 16 spares of the APB register file's groups 0 to 2, three
-  of them flops, written from the 0x02 netlist before the edit script. The
-  edit stage rewires them (``flow/psu_cmd_done/edit.txt``), the route stage
-  routes the 38 changed nets with every other net held as fixed wiring, and
-  a splice puts their wiring into the 2.0 top's DEF. Sign-off's frozen check
-  against the 2.0 top's DEF finds no cell added, removed, moved or resized,
-  no change of ports, pins, pin order, outline, clock tree or base layers,
-  and 38 nets rerouted, the count that the edit gives. The three flops are
-  spliced into chain 11 (193 flops), and the design review's rows CD1 to
-  CD9 give the hazards that the review of the change found.
-- **Changed masks.** A layer-by-layer comparison of the 2.0 and 2.1 top GDS
-  (``make compare-masks``, KLayout's Python module) finds differences on
-  nine layers, all metal and via; every base layer and every cell is 2.0's:
+At the ports:
 
-  ==========  ============  ============  ============
-  layer       shapes 2.0    added         removed
-  ==========  ============  ============  ============
-  M1          179,783       102           83
-  V1          2,321,722     102           83
-  M2          637,824       622           322
-  V2          303,563       272           87
-  M3          533,532       623           228
-  V3          125,490       123           49
-  M4          217,514       203           91
-  V4          95,993        8             6
-  M5          116,002       13            9
-  ==========  ============  ============  ============
+- **Clock.** ``clk`` is 667 ps (1.5 GHz); ``pclk`` stays 10 ns. The port
+  budgets are absolute and unchanged (texel 460 ps, seed 320 ps, APB 4 ns),
+  so the texel capture has 667 - 460 - 21 = 186 ps before setup and derates,
+  against 228 ps at 709 ps.
+- **Resets.** Each reset pin closes the ports of its domain as soon as it
+  falls: ``rst_n`` takes ``tex_ready`` and ``seed_valid`` to 0 and
+  ``presetn`` takes ``apb_pready`` to 0, within the closing times of the
+  interface (at most 646 ps before a ``clk`` edge, 9.98 ns before a ``pclk``
+  edge). No transfer completes at an edge at which the reset is low, for a
+  pulse of any length down to 100 ps, and a record on offer is withdrawn.
+  The release is unchanged: the first texel beat is taken at ``clk`` edge 25
+  and an APB transfer set up after ``pclk`` edge 1 completes at edge 6. The
+  interface's minimum of three cycles is gone; in 2.1 pulses of one or two
+  cycles let beats and APB writes complete and then be dropped or undone
+  (short-reset-1, short-presetn-1, design review V1 and V2).
+- **Latency and throughput** are unchanged in cycles: 48 cycles a block at
+  the ports, labels within 96, and the same record order.
+- **Revision 0x03** is the function of release 2.1, now in the RTL: ID reads
+  0x50530304 and CMD_DONE is IRQ_STATUS[4].
 
-  M6 to M9 and V5 to V8 are unchanged. Sign-off's ``base_layers`` is the
-  judge; the list is the hand-off's record (``psu/psu_masks.txt``).
-- **Checks.** The scan checks, the floorplan check and the spare check take
-  the list of used spares (``flow/psu_cmd_done/used_spares.txt``): those
-  three flops count as chain flops, used spares must be wired off their
-  ties, unused ones stay tied, and the reach of what remains is reported
-  per unit. The equivalence checker's copy of the ECO netlist names the
-  three flops as the registers they hold. Each new check has bad inputs.
-- **Hand-off.** The package holds the ECO top under the name ``psu``: its
-  GDS, netlist, SPEF, abstract and timing views, the tile's unchanged ones,
-  both spare maps (the top's with a use column for each spare) and the mask
-  list.
+Inside:
+
+- The reset synchronizers assert with the pin (four DFFASRHQNx1 flops, off
+  the scan chains) and release on the second edge that samples it high. The
+  handshake flops stay scan flops, and each port output is its flop ANDed
+  with the synchronizer's output.
+- The 529 texel capture registers hang from a clock branch of their own,
+  about 49 ps (SS) and 36 ps (FF) ahead of the mean arrival, so that the
+  texel inputs meet hold at FF with one delay cell on 57 of the 529 inputs,
+  against about four on each before (speed-grade-1). They are
+  listed under ``[[timing.offset]]``.
+- Placement keeps the port buffers, which setup repair otherwise removed once
+  the texel inputs had no hold cells.
+- No engine stage was added: after the capture branch the engine's worst
+  path has +29.0 ps at SS in sign-off, and the schedule stays at a block every 32 cycles
+  with labels out in 75.
+- The ECO top, its patches and its flow are gone from main.
 
 Sign-off
 ========
 
-The release run release-8 rebuilt the tile, the 2.0 top and the ECO top
-from a fresh clone of commit 1a69155 with an empty ``build/`` and ran
-``make signoff``, which signs off each level with the installed sign-off
-command (``signoff`` 1.6d) and runs the project's own checks. The ECO top
-was signed off again in the same clone at b448b50 (below), and ``make
-handoff`` then wrote the package. A whole ``make signoff`` and ``make
-handoff`` from a second fresh clone of b448b50 gave the same verdicts,
-routed DEFs, figures and package hashes in 106 minutes:
+The release run release-9 rebuilt both levels from a fresh clone of commit
+7bd1e19 with an empty ``build/`` and ran ``make signoff``, which signs off
+each level with the installed sign-off command (``signoff`` 1.6d), measures
+coverage and mutants on the ten passing runs, and runs the project's own
+checks. A first pass at 905d7ad found four faults, fixed in 7bd1e19
+(release-9 gives them).
 
-==============  ==========  =====================================================
-level           run         verdict
-==============  ==========  =====================================================
-psu_tile        release-8   SIGNOFF PASS psu_tile: 27 passed; not applicable:
-                            frozen, macros, antenna, rebuilt, levels, faults,
-                            record
-psu (2.0 top)   release-8   SIGNOFF PASS psu: 29 passed; not applicable:
-                            frozen, antenna, rebuilt, faults, record
-psu_cmd_done    release-8   SIGNOFF PASS psu_cmd_done: 30 passed; not
-                            applicable: antenna, rebuilt, faults, record
-==============  ==========  =====================================================
+==================  ==========  =====================================================
+level               run         verdict
+==================  ==========  =====================================================
+psu_tile            release-9   SIGNOFF OPEN psu_tile: 23 passed; open: bench,
+                                coverage, mutants, gatesim; not applicable: frozen,
+                                macros, antenna, rebuilt, levels, faults, record
+psu                 release-9   SIGNOFF OPEN psu: 24 passed; open: bench, coverage,
+                                mutants, gatesim, levels; not applicable: frozen,
+                                antenna, rebuilt, faults, record
+psu_tile_passing    release-9   SIGNOFF PARTIAL: coverage and mutants passed
+psu_passing         release-9   SIGNOFF PARTIAL: coverage and mutants passed
+==================  ==========  =====================================================
 
-``record`` was not applicable because the run wrote the figures of
-``runs/signoff.csv``. The first pass of ``make signoff``, at commit
-1a69155, failed the ECO top's equiv, gatesim and size checks on a missing
-``synth.v``, since the release build did not make the patched RTL's
-synthesis; b448b50 adds it, and the ECO top was signed off again in the
-same clone at that commit (release-8).
+Every item that is open is a row of ``signoff/pending``; the top's levels
+check is open because the tile's own verdict is. ``record`` was not
+applicable because the run wrote the figures of ``runs/signoff.csv``.
 
-=======================================  =======================  ===========  ============  ============
-target                                   limit                    tile         2.0 top       ECO top
-=======================================  =======================  ===========  ============  ============
-setup at SS, func                        slack >= 0               +31.9 ps     +4.6 ps       +4.4 ps
-hold at SS, TT and FF, both modes        slack >= 0               +9.3 ps      +5.3 ps       +5.3 ps
-setup at SS, shift                       slack >= 0               +49.9 ps     +222.5 ps     +222.5 ps
-throughput, block_cycles x lanes         192 at most                           48 x 4        48 x 4
-static drop, worst net                   0.5% tile, 2.5% top      0.24%        1.29%         1.29%
-power at TT, workload                                             4.858 mW     132.7 mW      132.7 mW
-DRC markers beyond a stock block's       none                     none         none          none
-LVS (traced metal and vias)              clean                    clean        clean         clean
-lines and branches covered               90%                      100%, 100%   100%, 100%    100%, 100%
-mutants caught, overall and in control   85%, 70%                 96.7%, 80%   93.3%, 100%   90.0%, 100%
-cells added, removed, moved, resized     0 each (ECO)                                        0, 0, 0, 0
-nets rerouted                            38 (ECO)                                            38
-placed cells, of them spare cells                                 10,572, 200  57,879, 960   57,879, 944 free
-=======================================  =======================  ===========  ============  ============
+=======================================  =======================  ============  ============
+target                                   limit                    tile          top
+=======================================  =======================  ============  ============
+setup at SS, func, 667 ps                slack >= 0               +36.5 ps      +21.9 ps
+hold at SS, TT and FF, both modes        slack >= 0               +9.2 ps       +2.5 ps
+setup at SS, shift                       slack >= 0               +60.5 ps      +193.3 ps
+recovery of the reset synchronizers      slack >= 0                             +665.1 ps
+throughput, block_cycles x lanes         192 at most                            48 x 4
+static drop, worst net                   0.5% tile, 2.5% top      0.39%         1.35%
+power at TT, workload                                             5.188 mW      140.9 mW
+DRC markers beyond a stock block's       none                     none          none
+LVS (traced metal and vias)              clean                    clean         clean
+lines and branches covered, ten runs     90%                      100%, 100%    100%, 100%
+mutants caught, overall and in control   85%, 70%                 96.7%, 80%    93.3%, 100%
+placed cells, of them spare cells                                 10,798, 200   56,510, 960
+=======================================  =======================  ============  ============
 
-Figures that touch the SRAM rest on its typical-only view and are
-estimates. The tops' power and drop count each tile with the 4.858 mW of
-the tile's run, and each SRAM with its Liberty's power plus 4 mW. DRC
-covers a sample of the top's windows (see Known weaknesses). The ECO top's
-setup at SS is 0.2 ps below 2.0's on the same path with the same cells and
-wires: the input budgets count from the register clock pin nearest the mean
-clock arrival, and with three more registers that pin moved by 0.1 ps
-(cmd-done-1). Every path through the edit is in the ``pclk`` domain, with
-at least 5 ns of setup slack; the smallest hold slack on a changed net is
-13.8 ps at FF in the flow's timing (``apb_pwdata[4]`` into
-``irq_enable_q[4]``), and the used flops hold by 13.8 to 101.6 ps
-(cmd-done-1).
+Figures that touch the SRAM rest on its typical-only view and are estimates.
+The top's power and drop count each tile with the 5.188 mW of the tile's run,
+and each SRAM with its Liberty's power plus 4 mW. DRC covers a sample of the
+top's windows (see Known weaknesses).
 
-``make signoff`` ran every own check on the release layouts, and all 28
-passed (release-8); the 15 of release 2.0 on the tile and the 2.0 top gave
-release-7's lines, and the ECO top's gave:
+``make signoff`` ran every own check on the release layouts, and all 24
+passed (release-9):
 
-==========================  ======================================================  ==============================
+==========================  ======================================================  ==========================
 check                       result                                                  target
-==========================  ======================================================  ==============================
-inter-tile nets             PASS, longest 9.98 um against 11.94 um                  ``intertile-nets-eco``
-cell mix                    PASS, SLVT 22.4%, hold buffers 3.59% of cell area       ``cell-mix-eco``
-array skew                  PASS, 19.7 ps (72.5 ps with OCV) against 120 ps         ``array-skew-eco``
-scan shift                  PASS, 12 chains, chain 11 of 193 flops with the three   ``scan-shift-eco``
-                            used spare flops
-reset values at the ports   PASS on the ECO top's netlist                           ``xcheck-eco``
-equivalence                 PASS, the ECO netlist against the patched RTL           ``equiv-eco``
-static drop of both levels  PASS, 1.54% against 3%                                  ``ir-sum-eco``
-flat timing, both modes     PASS, worst setup +4.8 ps, hold +4.8 ps                 ``flat-compare-eco``
-flat hold at FF on          PASS, +5.3 ps in both modes; inside the tiles +9.3 ps   ``flat-signoff-psu_cmd_done``
+==========================  ======================================================  ==========================
+inter-tile nets             PASS, longest 9.98 um against 11.94 um                  ``intertile-nets``
+cell mix                    PASS, SLVT 20.5% and 22.0%, hold buffers 5.58% and      ``cell-mix-tile``,
+                            2.47% of cell area                                      ``cell-mix-top``
+array skew                  PASS, 73.2 ps (118.4 ps with OCV) against 120 ps, the   ``array-skew``
+                            529 capture registers apart, 95 to 104 ps ahead
+scan shift                  PASS, 8 tile chains, 12 top chains of 191 to 3,152      ``scan-shift-tile``,
+                            flops                                                   ``scan-shift-top``
+reset values at the ports   PASS on the RTL and the top's netlist                   ``xcheck-rtl``, ``xcheck-top``
+equivalence                 PASS at both levels                                     ``equiv-tile``, ``equiv-top``
+static drop of both levels  PASS, 1.74% against 3%                                  ``ir-sum``
+flat timing, both modes     PASS, worst setup +22.8 ps, hold +2.4 ps                ``flat-compare``
+flat hold at FF on          PASS, +3.6 ps in both modes; inside the tiles +9.2 ps   ``flat-signoff``
 sign-off's parasitics
-views of the ECO top        PASS at SS, TT and FF, worst 2.3 ps off                 ``check-views-eco``
-spare cells                 PASS, 16 used, every unused spare tied, reach within    ``check-spares-eco``
-                            the plan
-floorplan and chains        PASS, chain 11 with the used spares                     ``check-floorplan-eco``
-masks                       PASS, only metal and via shapes differ (9 layers)       ``compare-masks``
-==========================  ======================================================  ==============================
+views of the top            PASS at SS, TT and FF, worst 7.7 ps off                 ``check-views-top``
+spare cells                 PASS, reach 15.6 um (tile) and 30.75 um (top)           ``check-spares``
+stray run                   PASS on the RTL and the four netlists (32,814 beats),   ``bench-stray``,
+                            and its bad copies fail                                 ``bench-stray-gates`` and
+                                                                                    their ``-bad`` targets
+bounds of revision 0x03     two bad copies fail; the late CMD_DONE copy is a        ``bench-bounds-bad``
+                            listed miss
+reset check                 PASS, 55 of 55 cases on the RTL and the final           ``reset-check``,
+                            netlists; 32 of 55 fail on release 2.1's resets         ``reset-check-gates``,
+                                                                                    ``reset-check-old``
+reset pins to ports         PASS, 157.8, 246.1 and 267.2 ps at SS against 186,      ``reset-timing``
+                            326 and 5,979 ps
+==========================  ======================================================  ==========================
 
-Abstracts: the ECO top's abstract has 2.0's outline, pins and pin order,
-since the ECO moved no pin.
+A CI trial of 7bd1e19 here, from a fresh clone with an empty home and beside
+other runs, ran its 20 steps green in 13 min 43 s.
 
 Closed
 ======
 
-Each item below passed in release-8.
+Each item below passed in release-9.
 
-- Revision 0x03 made in the 2.0 top's metal and vias alone, with sign-off's
-  frozen check, the mask comparison and the spare check to show it.
-- The RTL of both levels equal to the locked RTL (revision 0x02), and the
-  patched copy of revision 0x03 with the bench's twelve runs, coverage and
-  mutants, and the equivalence of the ECO netlist with it.
-- The tile and the 2.0 top as in release 2.0, signed off again.
-- Setup and hold of both modes at SS, TT and FF with sign-off's own
-  extraction at every level, flat timing and flat hold across the levels,
-  drop, crossings, structure, electrical limits, clocks and constraints.
-- The abstracts and timing views of every level, and release 2.1's hand-off
-  package with its manifest (``runs/handoff_manifest.tsv``), spare-cell maps
-  and mask list.
+- Setup and hold of both modes at SS, TT and FF at 667 ps with sign-off's
+  own extraction at both levels, recovery of the reset synchronizers at
+  every corner, flat timing and flat hold across the levels, drop,
+  crossings, structure, electrical limits, clocks and constraints.
+- The RTL's equivalence with both netlists, and ten of the bench's twelve
+  runs on the RTL and both netlists from every start.
+- The reset check on the RTL and the final netlists, its failure on 2.1's
+  resets, and the pin-to-port timing of the resets.
+- The abstracts and timing views of both levels, and the hand-off package
+  with its manifest (``runs/handoff_manifest.tsv``) and spare-cell maps.
 
 Open
 ====
 
-Nothing. ``signoff/pending`` holds no row.
+The rows of ``signoff/pending``:
+
+- ``port_reset`` and ``cmd_done`` of the locked bench, on the RTL and both
+  netlists, and ``core_reset`` from one netlist start. The bench expects
+  release 2.1's assertion timing at the ports, which 3.0 rules out.
+- Coverage and mutants of the standard configurations, which sign-off does
+  not measure while a run fails. They are measured on the other ten runs.
+- The bound check ``cmd_done_late_set`` (Own checks), which the failing
+  ``cmd_done`` run cannot reach.
 
 Known weaknesses
 ================
@@ -210,20 +207,28 @@ Known weaknesses
 These are known from tests, probes and reasoning, and each limits what the
 figures above say.
 
-- **The metal-only procedure, tried once.** Revision 0x03 is the first
-  change made with the spares, in the ``pclk`` domain, where every path has
-  nanoseconds to spare. A change in the ``clk`` domain (709 ps) has not been
-  tried, and the route stage holds every other net fixed, so a change in a
-  crowded place may not route: the first two routing runs of this one did
-  not (cmd-done-1). The route stage reroutes each changed net whole rather
-  than cutting a tie at its own branch, so a tie net is routed again, not
-  cut; the spare check shows that every unused input is still tied. The
-  core bridge, the reset synchronizers and the SRAM read-data registers
-  have no group within reach.
-- **Spares left after 0x03.** Groups 0 and 1 of the APB register file keep
-  12 and 10 of their 18 cells and group 1 no flop; the register file's
-  reach to a complete group is 31.4 um (limit 40), and to a free flop
-  12.0 um.
+- **Bench runs that miss.** Two of the twelve runs fail by design, so the
+  bench's checks of the APB reset around a COMMAND write (the CMD_DONE
+  bounds after an APB reset of three edges) no longer run past their first
+  failures, and coverage and mutants stand on ten runs. The reset check
+  covers the ports' behaviour at a reset, not CMD_DONE's.
+- **Closing in the middle of a cycle.** A port closes within its closing
+  time of the pin's fall, which can be in the middle of the partner's cycle.
+  A fall inside the window closes the port at that edge or the next, and the
+  partner can see the handshake change inside its setup window. The partners
+  take the same reset pins, so such a transfer is abandoned on both sides
+  (design review V3). ``tex_ready``'s closing path has 28.2 ps to its bound at
+  SS.
+- **Runt pulses.** A reset pulse shorter than 100 ps can leave the
+  synchronizer's second flop metastable. The netlist runs have no delays, so
+  this is not simulated (design review V5).
+- **Texel window.** The capture registers' lead is set from the register
+  tree's nets at SS, and the lead at FF follows from it. The worst texel hold
+  is +2.5 ps (at TT) and the worst texel setup +21.9 ps at SS, the top's worst
+  paths in both.
+- **Thin hold margin at the top.** The top's worst hold is +2.5 ps at TT
+  and +3.6 ps at FF, both on texel capture registers.
+
 - **CMD_DONE and the snapshot.** CMD_DONE says that the handshake ended,
   not that the command took effect: a command dropped by a core reset sets
   it too, and the snapshot can show the new LOAD_MODE after it. The
@@ -233,26 +238,25 @@ figures above say.
   effect as well in all 20 cases, so simulation has not shown whether the
   bound is tight (bench-gaps-1). After any APB reset, power-up included, IRQ_STATUS[4]
   can read 1 without a command, and software clears it before enabling it.
-- **Equivalence under renamed flops.** The project's equivalence check of
-  the ECO netlist renames the three used spare flops, in its own copy, to
-  the registers they hold, because under the spare names the checker found
-  no relation between the registers within its budget. Sign-off's own
-  equivalence and rtl checks pass on the netlist as it is.
+
 - **Reference pin on a spare flop.** The tile's port budgets count from
   ``spare_g03_sdfhx1_0/CLK``, the clock pin nearest the mean arrival
   (design review SP15). A change that takes that flop off the tree must
   check the reference again.
+
 - **Clock power of the spare flops.** The 20 spare flops of each tile and
   the 96 of the top are on the clock and switch every cycle. Sign-off's
   power figure does not isolate them, since placement and the tree changed
   too. The top's clock power rose from 7.675 to 7.715 mW with its 96 spare
   flops (spares-1), and the tile's fell slightly; the review had estimated
   2 to 4 uW a flop.
+
 - **DRAIN can miss short work.** DRAIN is an edge of the snapshot's IDLE.
   A load of up to about 22 back-to-back beats can start and end between two
   snapshots and set nothing, and beats spaced further apart than a snapshot
   round can each set it (interface, Interrupt). Software that must see the
   end of a load reads LOAD_BEATS.
+
 - **Testbench of the DRAIN bit.** The bench cannot aim a clearing write at
   the cycle in which DRAIN is set: it retries up to eight times and judges
   each attempt from ``apb_irq``. Its latency bound of 13 ``pclk`` cycles is
@@ -262,42 +266,33 @@ figures above say.
   register file and the top module caught 29 of 30 once the bench had three
   more checks (eco-mutants-1). Its survivor, a read of STRAY_BEATS that
   returns 0, is caught by the stray run's injected beats (bench-gaps-1).
-- **Short core reset pulses.** A pulse of ``rst_n`` of one or two cycles,
-  below the interface's minimum of three, lets the texel port take a beat
-  at each of the first two edges after the release, and the reset then
-  drops those blocks without a record or a count (short-reset-1). The
-  testbench's model assumes the minimum, and no released run drives a
-  shorter pulse.
-- **Short APB reset pulses.** ``apb_pready`` comes from a register, so a
-  transfer can complete at the first edge of the port reset and have its
-  write undone by the logic reset that follows. With a legal reset this hits
-  only a transfer that completes while ``presetn`` is low; a one-cycle pulse
-  also hits one set up in the cycle in which ``presetn`` rises, and a COMMAND
-  write there is still taken (short-presetn-1, design review V1 and V2). No
-  transfer completes while the APB logic is in reset. The next base holds
-  ``apb_pready`` at 0 in the first cycle of the port reset.
+
 - **Stray beats outside sign-off's bench.** Sign-off's bench may not reach
   inside the design, so its ``stray`` run sends no beat, and the standard
   mutant draw, which builds a flat top, cannot take the stray source. The
   injection runs in ``make bench-stray`` and its bad copies, in the
-  register-file draws, and on the six netlists that sign-off simulates in
+  register-file draws, and on the four netlists that sign-off simulates in
   ``make bench-stray-gates`` (with ``make signoff``, not in CI, where its
   builds would take about 20 minutes). Its cell models are written from the
   kit's Liberty and are not the ones that sign-off's gate simulation uses.
+
 - **Read data bit 15 and ``pslverr_q``.** Bit 15 is now read set (STRAY_BEATS
   at 32,814) only where the stray source is compiled in. ``pslverr_q``
   inverted while no transfer is set up survives every draw that puts a
   mutant there: the interface defines ``apb_pslverr`` only with
   ``apb_pready``, so nothing that a requester may read changes.
+
 - **Tile views on the flow's extraction.** The tile's timing views are
   written on the flow's extraction. Timed flat on sign-off's parasitics of
   both levels, 3,535 hold endpoints at tile inputs read 1 to 5.6 ps worse
   than sign-off's top run, all with 49.8 ps or more of slack (flat-signoff-1),
   and the worst hold of the top is the same either way.
+
 - **The flow's flat timing.** ``make top`` times flat in the router's timer,
   which read up to 27 ps less hold than sign-off on some endpoints. The flat
   check on sign-off's parasitics runs in the open timer that sign-off runs,
   and the router's flat figures are compared only at the worst endpoint.
+
 - **Scan enable feedthrough.** ``scan_en`` reaches tile 15 through the
   feedthroughs of all 16 tiles in series. Each is bounded to 450 ps and takes
   228.7 ps at SS (tile-signoff-2), not the 100 ps or less that a plain buffer
@@ -309,6 +304,7 @@ figures above say.
   budget on those two ports. The 16 tiles in series still fit the 10 ns
   shift period. Timed flat on the release layout (``make top``), the enable
   reaches the last clock gate of tile 15 with 1,812.8 ps to spare at SS.
+
 - **SRAM views.** The platform's ``fakeram_256x128`` has a typical Liberty
   view alone, which the constraints derate by 10% at every corner. Every SRAM
   slack, the SRAM clock lead, and the power and drop, which count each SRAM
@@ -317,11 +313,13 @@ figures above say.
   ``make sram-margin``). The platform also has no layout for the SRAM, so
   its three cells are empty in the top's GDS, and DRC and LVS do not see
   inside them.
+
 - **DRC is sampled.** Sign-off's DRC of the top runs the kit's deck on a
   sample of the die's windows (143 of 714 in 1.0, top-signoff-3), and the
   others are not checked. Markers in rules that stock blocks also break are
   counted and not judged (109,690 at the top and 29,212 in the tile in
   release 2.0's sign-off).
+
 - **One reference pin for two corners in the flow.** The flow's timing picks
   one reference pin for the port budgets from SS and FF together, and
   sign-off one for each corner on its own extraction. On the layout of
@@ -330,6 +328,7 @@ figures above say.
   (1.4 ps at worst). The ECO stage repairs with margins that cover this
   (3.5 ps more setup on the input ports, 2.5 ps hold on every endpoint), as
   correlation-1 records. The correlation was not measured at TT.
+
 - **Mutants that no port can see.** Sign-off's mutation runs leave survivors
   that change nothing at the ports, so no test of the ports can catch them.
   The testbench notes list them, each applied by hand and run through all
@@ -338,6 +337,7 @@ figures above say.
   kept running, and reset values in the tiles that the next sweep or the
   next tile clears. The survivors of release 2.0's sign-off (1 in the tile's
   draw of 30, 2 in the top's) are of these kinds.
+
 - **Cell count.** Each tile has about half of its planned 18,000 cells
   (8,720 synthesized, 10,572 placed with 200 spare cells), and all levels
   together hold 227,031 placed cells (16 tiles and the top's 57,879), about
@@ -349,31 +349,19 @@ figures above say.
   and the clustering engine alone takes about 60% of its cells. The sizes
   are corrected to these figures and never padded (specification, section
   Sizing).
+
 - **Equivalence by simulation in part.** Sign-off's check of the netlist
   against the RTL rests on 20,000 random cycles for a few compare points
   (2 of 31,356 at the top in release 2.0's sign-off), and it compares functional
   mode alone (``scan_en`` at 0, ``scan_out`` not compared). The scan chains
   are covered by the scan shift simulation.
+
 - **Checks with a narrower reach than their name.** LVS on ASAP7 traces the
   GDS's metal and vias to the cells' pins and extracts no device, and at the
   top it traces the tiles to their pins. The crossings check looks at
   structure only and does not search shift mode. Power comes from activity
   without cell delays, so glitch power is left out. One set of RC rules
   serves the slow and the fast corner.
-
-- **Thinner setup margin at the top.** The 2.0 top meets setup at SS with
-  +4.6 ps, and the ECO top with +4.4 ps, against +13.0 ps in 1.1. Its worst path is a texel input
-  (``tex_data[352]`` into ``u_input_buffer.capture_q[352]``), which holds
-  six hold buffers for the port's hold budget at FF, so that setup and hold
-  of the port leave about 10 ps between them. Every corner and mode is
-  positive. It is the first thing that a faster grade must solve.
-- **Reach of the pattern reader.** The reader's SRAM enables in the
-  channels between the SRAM columns lie up to 44.8 um from the nearest
-  ``clk`` group (``ram_ce_q[1]``), over the top's 40 um, and the reader has
-  a limit of 46 um. The SRAM columns and their halos leave no place for a
-  group there; a group kept at the top end of the first column's west
-  side would bring them within 40 um. The next base keeps one there and
-  returns to 40 um; an ECO cannot move a cell.
 
 Rebuilding and signing off
 ==========================
@@ -383,20 +371,16 @@ empty ``build/`` (a link to a cache folder is fine):
 
 .. code-block:: text
 
-   make signoff      # builds the tile, the 2.0 top and the ECO top, signs
-                     # off all three, then runs every own check
-   make handoff      # release 2.1's package in build/handoff, manifest in runs/
+   make signoff SIGNOFF_FLAGS=--record   # builds both levels, signs off each, measures coverage
+                                         # and mutants on the ten passing runs, runs every own check
+   make handoff HANDOFF_FLAGS=--allow-open   # release 3.0's package in build/handoff, manifest in runs/
 
-``make signoff`` took 106 minutes in release-8's fresh clone of b448b50 at 8
-threads, beside other runs; the ECO top's sign-off alone takes about 30. The last lines
-of its output give each level's verdict and the count of the project's own
-checks that passed. Each level's verdict is also the last line of
-``build/signoff/LEVEL.log``. The tile is signed off first, because both
-tops' runs read its report. ``SIGNOFF_FLAGS=--record`` writes each run's
-figures to ``runs/signoff.csv``. ``make handoff`` stops unless the reports
-of the tile and the ECO top say PASS and every part is the file that
-sign-off read. Release 2.0's package is written with ``make handoff
-HANDOFF_RELEASE=2.0 HANDOFF_TOP=psu HANDOFF_VIEWS_CHECK=check-views-top
-HANDOFF_INTERTILE=intertile-nets HANDOFF_ECO=``. The register file's own
-mutant draw runs with ``signoff run signoff/psu_cmd_done_regs.toml --only
-mutants``.
+``make signoff`` took 60 minutes in release-9's fresh clone at 8 threads.
+The last lines of its output give each level's verdict, the verdicts of the
+two coverage and mutant runs, and the count of the project's own checks that
+passed; it ends with a non-zero status while a level is OPEN. Each verdict is
+also the last line of ``build/signoff/NAME.log``. The tile is signed off
+first, because the top's run reads its report. ``SIGNOFF_FLAGS=--record``
+writes each run's figures to ``runs/signoff.csv``. ``make handoff`` stops
+unless the reports say PASS, or OPEN with ``--allow-open``, and every part is
+the file that sign-off read; the manifest then records the verdicts.

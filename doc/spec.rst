@@ -440,19 +440,19 @@ them, so every tile sees the same tree. The channels carry wires only. The
 feed, split, trunks and row trees are 37 buffers, all BUFx16f SLVT.
 
 The register tree is built by the tree builder from SLVT buffers after the
-tile, SRAM and texel capture clock pins have been taken off the net (344
-buffers, four levels deep, for 8,205 sinks, 20 ps skew target). The top's
+tile, SRAM and texel capture clock pins have been taken off the net (347
+buffers, six levels deep, for 8,205 sinks, 20 ps skew target). The top's
 registers are clocked close to the tiles' registers, so that the link hops
 at both chain ends and every path between the control logic and a tile see
 little more than the skew of a hop between tiles. A tile's registers are
 clocked at its pin's arrival plus the tile view's clock tree latency (130.1
-to 130.6 ps at SS for pin slews of 17 to 20 ps in speed-grade-1).
+to 130.4 ps at SS for pin slews of 17 to 19 ps in speed-grade-1).
 
 Delay buffers (BUFx4, RVT) are added between the split and the register
 tree's root until the mean arrival at the top's registers is at most 60 ps
 ahead of the tiles' registers and never more than 4 ps after them. The rule
 is a window rather than an exact match because one delay buffer moves the
-register tree by 35 to 90 ps, and an exact match would often need a delay on
+register tree by 35 to 110 ps, and an exact match would often need a delay on
 the array side as well, which lengthens every clock path. At 667 ps each ps
 of latency costs 0.1 ps of OCV on every port path and every path of the
 control logic, while the hops at the chain ends, which see the offset, keep
@@ -460,9 +460,9 @@ over 100 ps of setup. Should the tiles be the earlier ones, the array side is
 delayed at the split instead. The balance is judged on global routes,
 because the placement's wire estimates read the trunks about 40 ps slow, and
 it is run again after the SRAM and capture taps have loaded their nets. In
-the release layout three delay buffers left the top's registers at 390.8 ps
-and the tiles' at 426.1 ps, 35.3 ps ahead (the stage's own figures). With
-this offset the launch hop into tile 0 keeps +113.0 ps of setup at SS
+the release layout one delay buffer left the top's registers at 390.8 ps
+and the tiles' at 429.8 ps, 39.0 ps ahead (the stage's own figures). With
+this offset the launch hop into tile 0 keeps +119.5 ps of setup at SS
 (release-9).
 
 The SRAM inputs need 50 ps of hold (from the typical view, so an estimate).
@@ -475,9 +475,10 @@ buffers and the register tree, because a delay that the balance puts in
 front of the split leaves the split's input net with no path to the register
 tree. Of the nets within 8 ps of the aim, the one driven nearest to the SRAMs
 is taken, or else the nearest in arrival. In the release layout no net lies
-within 8 ps, and the tap on the delay buffers' net puts the SRAM clock pins
-44.3 to 62.7 ps ahead of the top's mean at SS, short of the aim. The SRAM
-inputs keep +6.9 ps of hold at FF (see the integration notes, section SRAM).
+within 8 ps, and the tap on the output net of the register tree's root puts
+the SRAM clock pins 50.4 to 68.7 ps ahead of the top's mean at SS, short of
+the aim. The SRAM inputs keep +9.1 ps of hold at FF (see the integration
+notes, section SRAM).
 
 The 529 texel capture registers hang from a tree of their own, 58 SLVT
 buffers in three levels with leaves of up to 16 sinks, built by halving the
@@ -489,10 +490,10 @@ net, searched as for the SRAMs, whose arrival puts the registers nearest to
 the feed buffer's cell trims the lead. Of BUFx16f (SLVT), BUFx6f, BUFx4 and
 BUFx2 (RVT), the cell that brings the lead nearest to 70 ps is kept. The tap
 and the feed cell are chosen again after the last balance. In the release
-layout the feed is a BUFx6f (RVT) on the delay buffers' net, and the stage
-puts the lead at 70.6 ps, where the two nearest taps alone gave 7.6 and
-99.7 ps (speed-grade-1). Port budgets, section Texel capture window, derives
-the lead and gives its value after extraction.
+layout the feed is a BUFx16f (SLVT) on the output net of the register
+tree's root, as for the SRAMs, and the stage puts the lead at 66.2 ps
+(speed-grade-1). Port budgets, section Texel capture window, derives the
+lead and gives its value after extraction.
 
 Every tree buffer keeps its cell and place after this stage, so that repair
 cannot undo the balance.
@@ -500,13 +501,13 @@ cannot undo the balance.
 =========================================  ================  ==================  ===============
 figure (SS, late arrivals)                 target            measured            run
 =========================================  ================  ==================  ===============
-spread of the 16 tile clock pins           20 ps             3.0 ps              speed-grade-1
-tiles' registers                                             423.4 to 430.0 ps   speed-grade-1
-top's registers, mean                      up to 60 ps       390.2 ps            speed-grade-1
+spread of the 16 tile clock pins           20 ps             2.9 ps              speed-grade-1
+tiles' registers                                             425.4 to 430.3 ps   speed-grade-1
+top's registers, mean                      up to 60 ps       381.8 ps            speed-grade-1
                                            ahead of tiles'
-texel capture registers, mean              70 ps ahead       324.9 ps            speed-grade-1
-SRAM clock pins ahead of the registers     80 ps             44.3 to 62.7 ps     speed-grade-1
-skew at register pins across the array     120 ps            56.7 ps             speed-grade-1
+texel capture registers, mean              70 ps ahead       319.2 ps            speed-grade-1
+SRAM clock pins ahead of the registers     80 ps             50.4 to 68.7 ps     speed-grade-1
+skew at register pins across the array     120 ps            73.2 ps             speed-grade-1
 =========================================  ================  ==================  ===============
 
 The pin spread and the skew come from the flat timing of the routed top, the
@@ -514,9 +515,9 @@ other rows from the clock tree stage's report, whose mean over the top's
 registers holds the capture registers. The array skew check leaves the 529
 capture registers out, since they lead by design, and reports them apart.
 Across the other register pins of the top and all 16 tiles the skew is
-56.7 ps at SS (104.9 ps with 5% OCV), and the capture registers lead the
-mean of those pins by 91.9 to 100.0 ps. With them the spread is 116.3 ps
-(154.9 ps with OCV).
+73.2 ps at SS (118.4 ps with 5% OCV), and the capture registers lead the
+mean of those pins by 95.3 to 103.5 ps. With them the spread is 123.3 ps
+(161.5 ps with OCV).
 
 Scan enable tree
 ----------------
@@ -860,7 +861,7 @@ registers at 70%, plus a column for resizing and the row's end cap.
 Placement adds the port buffers to the fence that holds their pin, and
 keeps them from placement on. The texel and seed fences are 2.5 um wider
 than that rule gives, room that release 2.0 took for hold buffers on the
-texel inputs. With the capture registers on their own clock branch, 356 of
+texel inputs. With the capture registers on their own clock branch, 57 of
 the 529 texel inputs have one hold buffer in the release layout and the
 others none.
 Hold buffers put in front of a fenced register or an SRAM input join the
@@ -933,7 +934,7 @@ and the top's sign-off configuration takes them from there.
 
 Each SRAM counts 4 mW, and each tile instance counts with its own run's
 power (5.188 mW at TT). The top then reads 1.35% on VDD against its 2.5%
-(release-9), and with the tile's 0.39% the two levels come to 1.73% of the
+(release-9), and with the tile's 0.39% the two levels come to 1.74% of the
 3%.
 
 Port budgets
@@ -974,14 +975,14 @@ tile 0, so their inputs share the cycle with the tile's own input path:
 - the tile view asks for the data up to 198 ps before tile 0's clock pin
   (its ``scan_in`` setup arcs at SS),
 - the budget counts from the mean arrival at the top's registers, which the
-  clock reaches about 64 ps after tile 0's pin (330.3 ps against 264.5 to
-  267.5 ps for the tile pins in the flat timing of the routed top,
+  clock reaches about 48 ps after tile 0's pin (317.1 ps against 266.1 to
+  269.0 ps for the tile pins in the flat timing of the routed top,
   speed-grade-1),
 - the port, the buffer and the wire, and 5% OCV on both clock latencies
   with no reconvergence credit, take the rest.
 
-With 100 ps outside, sign-off gives these inputs at least +147.6 ps at SS
-(``scan_in[0]``, release-9), so 320 ps would leave about -72 ps. They keep
+With 100 ps outside, sign-off gives these inputs at least +160.4 ps at SS
+(``scan_in[0]``, release-9), so 320 ps would leave about -60 ps. They keep
 the 100 ps. Their outputs come from tile 15 and keep the 320 ps of the other
 ``clk`` chains.
 
@@ -992,8 +993,8 @@ The texel inputs count from the mean clock arrival r at the top's registers,
 with a minimum input delay of 0 ps and a maximum of 460 ps, and the timer
 derates both clock paths by 5% with no reconvergence credit between the
 reference pin and the capture pin. A capture register clocked at the mean
-would need d_FF >= (0.1 r_FF + 8 + th) / 0.95, about 34 ps at FF, from its
-port to its D pin, where the port buffer gives about 10 ps. The first route
+would need d_FF >= (0.1 r_FF + 8 + th) / 0.95, about 36 ps at FF, from its
+port to its D pin, where the port buffer gives about 9 ps. The first route
 at 667 ps therefore put about four hold buffers on every texel input and then
 missed setup at SS on the same paths (speed-grade-1). The 529 capture
 registers now have a clock branch of their own (see Clock tree) that leads
@@ -1008,30 +1009,30 @@ The terms on the routed top, from sign-off's timing (release-9), in ps:
 ========================================  =========  =========
 term                                      SS         FF
 ========================================  =========  =========
-r, mean arrival at the top's registers    335.4      203.7
-e, lead of the capture registers          54.6       31.6
-d, port to D on the worst path            33.4       10.1
-su at SS, th at FF, of the capture flop   33.0       4.3
-margin of the inequality                  32.5       10.1
-worst sign-off slack                      +18.0      +3.1
+r, mean arrival at the top's registers    325.8      212.0
+e, lead of the capture registers          48.6       36.2
+d, port to D on the worst path            41.5       8.9
+su at SS, th at FF, of the capture flop   34.2       4.7
+margin of the inequality                  29.5       12.5
+worst sign-off slack                      +21.9      +3.6
 ========================================  =========  =========
 
-The worst setup is on ``tex_data[240]``, whose input has a hold buffer behind
-its port buffer, into an SDFHx2. The worst hold is on ``tex_data[300]``,
+The worst setup is on ``tex_data[444]``, whose input has a hold buffer behind
+its port buffer, into an SDFHx1. The worst hold is on ``tex_data[434]``,
 through its port buffer alone, into an SDFHx1. With these terms hold needs
-e_FF >= 22 ps and setup allows e_SS <= 89 ps. The capture registers are 529
+e_FF >= 24 ps and setup allows e_SS <= 80 ps. The capture registers are 529
 of the top's 8,734 ``clk`` registers and sit in the mean themselves, so the
-mean moves by 6% of their lead: they are 58.1 ps ahead of the other
-registers at SS (33.6 ps at FF), which is 54.6 ps (31.6 ps) ahead of the
+mean moves by 6% of their lead: they are 51.7 ps ahead of the other
+registers at SS (38.5 ps at FF), which is 48.6 ps (36.2 ps) ahead of the
 mean. The flow aims at 70 ps at SS on its wire estimates and reached
-70.6 ps in the clock tree stage (65.3 ps in its clock report), and
+66.2 ps in the clock tree stage (62.6 ps in its clock report), and
 extraction gives less. The sign-off slacks are below the margins because the
 timer's early and late arrivals at the two pins spread a few ps wider than
-5% of the mean (the reference pin arrives at 359.9 ps late at SS, against
-1.05 x 335.4 = 352.2 ps).
+5% of the mean (the reference pin arrives at 348.9 ps late at SS, against
+1.05 x 325.8 = 342.1 ps).
 
 The paths that leave the capture registers start early by the same lead and
-take the hold repair instead. The routed top has 2,752 hold cells, 2.7% of
+take the hold repair instead. The routed top has 2,374 hold cells, 2.5% of
 its cell area, against 6,834 and 7.2% in the first route at 667 ps without
 the branch (speed-grade-1).
 
@@ -1120,7 +1121,7 @@ views also give ``scan_en_out`` the function of ``scan_en_in``, so that the
 top's case analysis in func reaches every tile.
 
 The routed tile's feedthrough takes 226 ps at SS (release-9), and timed flat
-the chain passes tile 15's clock gates with 1,923.7 ps to spare
+the chain passes tile 15's clock gates with 1,831.0 ps to spare
 (speed-grade-1).
 About half of the feedthrough is hold padding, because the two enable ports
 keep the chain's hold budgets.
@@ -1130,7 +1131,7 @@ Cell limits
 
 SLVT cells are at most 32% of the cells at each level, and hold buffers under
 7% of the cell area. The routed tile of release 3.0 has 20.5% SLVT cells and
-the top 20.8%, and hold buffers take 5.6% and 2.7% of their cell area
+the top 22.0%, and hold buffers take 5.6% and 2.5% of their cell area
 (speed-grade-1). The deepest logic
 is in the lanes (popcounts, split sums and their maximum), then the best-list
 merge and the engine's distance, argmin and group sums. The RTL is pipelined
@@ -1151,14 +1152,14 @@ tile cells                 about 18,000     8,720 (8,711 logic cells by         
 tile flops                                  1,575
 tile cell area             about 1,900 um2  1,200 um2 (1,315 um2 with scan      1,515 um2 routed
                                             flops)
-top cells                  about 30,000     38,626                              56,657 placed
+top cells                  about 30,000     38,626                              56,510 placed
 clustering engine                           about 23,000
 top registers                               8,818
 top cell area                               5,716 um2 (6,359 um2 with scan
                                             flops)
 =========================  ===============  ==================================  ========================
 
-All levels together come to 16 x 10,798 + 56,657 = 229,425 placed cells in
+All levels together come to 16 x 10,798 + 56,510 = 229,278 placed cells in
 release 3.0, spare cells included, against the planned 318,000.
 
 ``LANES`` is planned at 4 and accepted from 2 to 4. The RTL supports 2 and 4,
@@ -1254,7 +1255,12 @@ groups, its clock and its reach limit. The stage runs after global
 placement: it clusters the unit's registers by k-means (seeds spread along the
 unit's longer side, 40 rounds at most) and puts each group at the nearest
 legal two-row place to a cluster centre, within 30 um, clear of fixed cells,
-macros and their halos, blockages, fences and other groups.
+macros and their halos, blockages, fences and other groups. K-means follows
+the mass of a unit's registers, so a few registers far from the rest can
+end beyond the reach. At the top, while the farthest register lies more
+than 80% of the reach from every centre, it therefore becomes a centre in
+place of the one whose loss raises the worst distance least, as long as the
+worst distance falls. The tile keeps its k-means centres.
 
 =====  =================  ==========================  ======  =====  =====
 level  unit               registers                   groups  clock  reach
@@ -1292,12 +1298,11 @@ fences of the pin channels, which no group may enter, so some registers sit
 far from any free place. The pattern reader's SRAM enables sit in the
 channels between the SRAM columns at the top edge, where no row is free, and
 its reach was 44.8 um in release 2.0. In the release layout of 3.0 it is
-29.2 um, and the reader holds the 40 um of the other units. The engine does
-not. Its registers at the top edge of the region (``s3_texels[47]`` at
-y = 135.9 um) lie 46.1 um from the nearest engine group on the finished
-layout (40.2 um after the spare stage), so the spare check fails on the
-release layout. By the estimate below, a change at that reach costs about
-14 ps more than one at 40 um.
+29.2 um. With the groups at the k-means centres alone, the first layout of
+3.0 left the engine's registers between the SRAM columns 46.1 um from the
+nearest engine group. With the farthest registers covered (see Count and
+placement) the engine's reach is 30.8 um on the release layout (31.1 um
+after the spare stage), and every unit of both levels holds its limit.
 
 A metal-only change typically takes a register's output to a spare and the
 spare's output back to a register's input: at most twice the reach of new

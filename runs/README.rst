@@ -75,6 +75,10 @@ speed-grade-1, top capture  sign-off   12.5      0.0       4.8        0         
 speed-grade-1, top resets   routed     15.1      0.0       4.6        0          0    7,990       64%
 speed-grade-1, top resets   sign-off   16.1      0.0       4.9        0          0    7,998       64%
 speed-grade-1, top outline  routed     4.5       0.0       4.5        0          0    8,039       64%
+release-9, first, top s-o   routed     12.1      0.0       3.1        0          0    8,048       64%
+speed-grade-1, top spares   routed     23.0      0.0       2.5        0          0    8,053       64%
+release-9, tile sign-off    routed     36.5      0.0       9.2        0          0    1,515       78%
+release-9, top sign-off     routed     21.9      0.0       2.5        0          0    8,061       64%
 ==========================  =========  ========  ========  =========  =========  ===  ==========  ===========
 
 Rows from speed-grade-1 on are at 667 ps; the ones before are at 709 ps. In
@@ -187,3 +191,7 @@ Records
   current design (the texel capture registers alone failing), the capture
   registers' own clock branch, the port buffers kept, the reset change, and
   the routed top's worst path by unit, with the figures of each run.
+- ``release-9.rst``: the release run of release 3.0, from fresh clones: the
+  first pass at 905d7ad with its four findings, and the second at 7bd1e19,
+  with both levels OPEN on the listed misses alone, coverage and mutants on
+  the ten passing runs, every own check, the package and a CI trial.

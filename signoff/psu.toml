@@ -51,12 +51,12 @@ output_ns = [0.0, 0.32]
 
 # TEXEL CAPTURE CLOCK
 # The texel capture registers are clocked ahead of the mean on a branch of
-# their own, so that their 0 ps minimum input delay needs no delay cells at FF
+# their own, so that their 0 ps minimum input delay needs few delay cells at FF
 # while the 460 ps maximum still meets setup at SS (specification, Port
 # budgets, texel capture window).
 [[timing.offset]]
 name = ["u_input_buffer.capture_q*", "u_input_buffer.capture_seen_q*"]
-reason = "clocked about 65 ps (SS) and 45 ps (FF) ahead of the mean arrival by design, so that the texel inputs meet hold at FF without delay cells"
+reason = "clocked about 49 ps (SS) and 36 ps (FF) ahead of the mean arrival by design, so that the texel inputs meet hold at FF with few delay cells"
 
 # SCAN
 [[inserted]]
