@@ -437,8 +437,8 @@ the documents promised, and the documents were corrected.
        closing time is unknown.
      - medium
      - ``make reset-timing`` times the three pin-to-port paths on the routed top at SS and FF with those arcs
-       enabled and holds them to 200 ps (``clk`` ports) and 1 ns (``apb_pready``). The interface gives the
-       figures.
+       enabled and holds each to what the port's own flop gets (186 ps to ``tex_ready``, 326 ps to
+       ``seed_valid``, 5,979 ps to ``apb_pready``). The interface gives the closing times.
      - ``make reset-timing`` and its bad table
    * - V5
      - A runt pulse shorter than the clear pin's minimum width (35 to 50 ps at SS) can leave the second flop

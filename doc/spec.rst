@@ -663,9 +663,9 @@ of check need more than the ports:
   into tile 0's result input from a source bound into the tile. Sign-off's
   bench may not reach inside the design, so the source is compiled in by
   ``make bench-stray`` (RTL), the register-file mutant draws and ``make
-  bench-stray-gates``, which runs it on the six netlists that sign-off
+  bench-stray-gates``, which runs it on the four netlists that sign-off
   simulates. Two bad copies of the RTL, one that never counts a stray beat
-  and one whose STRAY bit never sets, and a copy of the 2.0 top's routed
+  and one whose STRAY bit never sets, and a copy of the top's routed
   netlist that never counts one, must fail it.
 - Reset values from an unknown state. The four-state check (Own checks)
   starts every register unknown, applies an APB reset of the minimum length
