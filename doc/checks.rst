@@ -224,7 +224,9 @@ by default a copy of ``rtl/`` with ``tests/cases/checks/reset_2_1.patch``,
 which undoes the reset change of release 3.0. It must fail. On the RTL and
 the final netlists of release 2.1 it fails 32 of the 55 cases on both,
 first in ``core_pulse1_traffic_held`` on rule a, a texel beat taken at the
-first edge with ``rst_n`` low.
+first edge with ``rst_n`` low. ``make reset-check-old`` runs the bad input
+and passes only when it fails on cases, not on a build or a run that
+stopped; ``make signoff`` and CI run it.
 
 Reset pins to ports
 -------------------
