@@ -9,7 +9,8 @@ encoder, built in ASAP7 as the tile ``psu_tile``, placed 16 times, and the top
 levels are implemented again in the outlines, pins and pin order of release
 1.0, revision 0x03 (CMD_DONE) is in the RTL, and the resets lose no transfer.
 It is commit 7bd1e19, signed off in the release run release-9; the commits
-after it change documents and records. How the
+after it change documents, records and the wording of the capture
+registers' reason in the top's sign-off configuration. How the
 block goes into a chip is in the Schorl-PSU integration notes.
 
 Earlier releases

@@ -16,8 +16,9 @@ speed grade (667 ps), revision 0x03, in the outlines of earlier releases.
 
 Figures are from the release run `runs/release-9.rst`: a fresh clone of
 commit 7bd1e19 with an empty `build/`, built and signed off by `make signoff`.
-The commits after it change documents and records, not the design, its
-scripts or its checks. Figures that touch the SRAM rest on its
+The commits after it change documents, records and the wording of one
+reason in the top's sign-off configuration, not the design, its scripts or
+its checks. Figures that touch the SRAM rest on its
 typical-only view and are estimates.
 
 | target | limit | tile | top |
