@@ -446,10 +446,9 @@ else.
 
 On the release layout the spare check (the engine's reach is 30.8 um
 against the 40 um of the specification, section Reach) and the top's views
-check pass in release-9. Of that run's 24 own checks, 22 had passed when
-these figures were taken, and the gate-level reset check and the reset
-timing had not yet reported. ``make reset-timing`` on the same layout
-passes (see Resets). The SRAM inputs keep only +9.1 ps of hold at FF, on the
+check pass in release-9, as do all 24 of that run's own checks, the
+gate-level reset check and the reset timing among them (see Resets). The
+SRAM inputs keep only +9.1 ps of hold at FF, on the
 typical view (see SRAM). The release notes list the known weaknesses that
 the integrator should weigh, chief among them the SRAM's typical-only view
 and missing layout.
