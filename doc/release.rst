@@ -336,14 +336,14 @@ figures above say.
   ten runs with the clean design's results: the engine arbiter's order of
   two passes within one block, a lane clock gate held open or a lane clock
   kept running, and reset values in the tiles that the next sweep or the
-  next tile clears. The survivors of release 2.0's sign-off (1 in the tile's
-  draw of 30, 2 in the top's) are of these kinds.
+  next tile clears. The survivors of release 3.0's draws on the ten passing
+  runs (1 of 30 and 4 of 20 in the tile's draws, 2 of 30 in the top's) are of
+  these kinds.
 
 - **Cell count.** Each tile has about half of its planned 18,000 cells
-  (8,720 synthesized, 10,572 placed with 200 spare cells), and all levels
-  together hold 227,031 placed cells (16 tiles and the top's 57,879), about
-  71% of the
-  requirements' first estimate of 318,000. The tile takes the best of the
+  (8,839 synthesized, 10,798 placed with 200 spare cells), and all levels
+  together hold 229,278 placed cells (16 tiles and the top's 56,510), about
+  72% of the requirements' first estimate of 318,000. The tile takes the best of the
   24 relabelings as the best of six partition-pair split sums, which needs
   far fewer adders and comparators, and ``LANES`` is already at 4, the top
   of its range. The top is over its plan of 30,000,
