@@ -73,6 +73,21 @@ coverage, lines and branches (ten runs)     100%, 100%    100%, 100%
 mutants, overall and control (ten runs)     96.7%, 80%    93.3%, 100%
 ==========================================  ============  ============
 
+The worst setup path by unit at SS in func, from the top's sign-off:
+
+========================================  ===========  ==========================================
+unit                                      setup (ps)   endpoint
+========================================  ===========  ==========================================
+input buffer (texel capture)              +21.9        ``capture_q[444]``
+engine datapath                           +29.0        ``s2_pair_distance[7]``
+result collector                          +32.8        ``slot_q[0][40]``
+divider                                   +40.1        ``stage_remainder[0][20]``
+SRAM inputs                               +73.2        ``g_ram[2]`` ``wd_in[53]``
+pattern reader                            +73.9        ``pat_data_q[54]``
+engine control                            +81.0        ``centroid[1][5][13]``
+tile inputs                               +102.0       ``g_tile[8]/fwd_in_req_hop[1]``
+========================================  ===========  ==========================================
+
 The mutant survivors are of the kinds that the testbench notes list as
 invisible at the ports: in the tile, reset values that the next sweep
 clears (``u_labels.active_q``, ``u_chain.req_valid_q``) and the shadow
