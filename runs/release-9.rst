@@ -133,6 +133,7 @@ HANDOFF_FLAGS=--allow-open`` then wrote release 3.0's package from the same
 clone, with both verdicts in the manifest (``runs/handoff_manifest.tsv``).
 
 A CI trial of 7bd1e19, from a fresh clone with an empty home and beside the
-release run, passed its 20 steps in 823 s (13 min 43 s). An earlier trial of
+release run, passed its 20 steps in 823 s (13 min 43 s), and one of 5a03ebd,
+after the records, in 761 s (12 min 41 s). An earlier trial of
 5c7fc72 had failed only its floorplan step, on the check's reading of the
 floorplan script (679 s).

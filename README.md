@@ -102,8 +102,8 @@ V11); the project's reset check, which passes on 3.0's RTL and final
 netlists (55 of 55 cases) and fails on 2.1's resets (32 of 55), and the
 timing of the reset pins' paths to the ports; the pattern reader's spare
 reach within 40 um; and every own check in `make signoff` (24 of 24 in release-9). CI ran its 20
-steps green in 13 min 43 s in a trial of 7bd1e19 here, from a fresh clone
-with an empty home, beside other runs.
+steps green in trials here from fresh clones with an empty home: 13 min 43 s
+at 7bd1e19 beside the release run, and 12 min 41 s at 5a03ebd.
 
 Releases 2.1 and 2.0 rebuild from their own commits (b448b50 and 636950a)
 with `make signoff`; the release notes say how, and that their lock check now
