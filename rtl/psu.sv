@@ -162,6 +162,7 @@ module psu
   logic [KCODE_BITS-1:0]  wr_table;
   logic [ADDR_BITS-1:0]   wr_addr;
   logic [WORD_BITS-1:0]   wr_data;
+  logic                   buffer_busy;
   logic                   engine_idle;
   logic                   reader_idle;
 
@@ -184,6 +185,7 @@ module psu
     .wr_table       (wr_table),
     .wr_addr        (wr_addr),
     .wr_data        (wr_data),
+    .busy           (buffer_busy),
     .engine_idle    (engine_idle),
     .reader_idle    (reader_idle),
     .cmd_enter      (cmd_enter),
@@ -378,8 +380,9 @@ module psu
   );
 
   // STATUS
-  // Every accepted block has left as a record and no load write is under way.
-  assign unit_idle = engine_idle & reader_idle & ~blk_valid & ~wr_valid & (blocks_in == records_out);
+  // Every accepted block has left as a record and every load beat has been
+  // written. ram_we covers a beat's last word, one cycle after the writer.
+  assign unit_idle = engine_idle & reader_idle & ~buffer_busy & ~ram_we & (blocks_in == records_out);
 
   // SCAN
   assign scan_out = {{(SCAN_CHAINS - TILE_SCAN_CHAINS){1'b0}}, chain_scan[TILES]};

@@ -26,6 +26,7 @@ module psu_input_buffer
   output logic [KCODE_BITS-1:0]  wr_table,
   output logic [ADDR_BITS-1:0]   wr_addr,
   output logic [WORD_BITS-1:0]   wr_data,
+  output logic                   busy,            // a beat is held or being written
 
   // MODE CONTROL AND STATUS
   input  logic                   engine_idle,
@@ -146,6 +147,7 @@ module psu_input_buffer
   logic [KCODE_BITS-1:0]        head_table;
   logic [WORD_BITS-1:0]         head_word;
   logic                         wr_valid_q;
+  logic                         write_step_q;
   logic [KCODE_BITS-1:0]        wr_table_q;
   logic [ADDR_BITS-1:0]         wr_addr_q;
   logic [WORD_BITS-1:0]         wr_data_q;
@@ -167,11 +169,13 @@ module psu_input_buffer
     if (rst) begin
       word_q <= '0;
       wr_valid_q <= 1'b0;
+      write_step_q <= 1'b0;
     end else begin
       if (write_step) begin
         word_q <= word_q + 1'b1;
       end
       wr_valid_q <= write_step & (head_table != DISCARD_TABLE);
+      write_step_q <= write_step;
     end
   end
 
@@ -185,6 +189,12 @@ module psu_input_buffer
   assign wr_table = wr_table_q;
   assign wr_addr = wr_addr_q;
   assign wr_data = wr_data_q;
+
+  // BUSY
+  // A beat counts from the cycle after the edge that accepts it until its
+  // last word leaves the writer, a discarded beat too. The reader's write
+  // register and the engine cover it from there.
+  assign busy = head_valid | write_step_q;
 
   // MODE CONTROL
   logic  load_mode_q;
