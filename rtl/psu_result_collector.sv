@@ -211,7 +211,9 @@ module psu_result_collector
 
   // COUNTERS
   // The stray mark is registered before it is counted, so the beat decode and
-  // the 32-bit increment each get a cycle. The count lags by one cycle.
+  // the 32-bit increment each get a cycle. The count lags by one cycle. The
+  // record count takes seed_ready as an enable, not as an addend, because the
+  // port's input budget leaves no room for the carry chain behind it.
   logic [31:0]  records_out_q;
   logic [31:0]  stray_beats_q;
   logic         stray_q;
@@ -222,7 +224,9 @@ module psu_result_collector
       stray_beats_q <= '0;
       stray_q <= 1'b0;
     end else begin
-      records_out_q <= records_out_q + 32'(pop);
+      if (pop) begin
+        records_out_q <= records_out_q + 32'd1;
+      end
       stray_beats_q <= stray_beats_q + 32'(stray_q);
       stray_q <= stray;
     end
