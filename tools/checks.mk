@@ -222,14 +222,12 @@ cell-mix-top:
 	@$(PYTHON) scripts/cell_mix.py --name cell_mix_psu --def $(call layout_def,psu) \
 		--lef $(CELL_LEFS) $(SRAM_LEF) $(TILE_LEF)
 
-# Written by the top flow in the format that the script describes. The
-# texel capture registers lead the mean on purpose (the [[timing.offset]] of
-# signoff/psu.toml) and are reported apart from the skew.
+# Written by the top flow in the format that the script describes, with
+# every register clock pin of the top and the 16 tiles.
 SKEW_REPORT = $(BUILD)/psu/reports/array_clock.txt
-SKEW_OFFSET = 'u_input_buffer\.capture_(q|seen_q)'
 
 array-skew:
-	@$(PYTHON) scripts/array_skew.py $(SKEW_REPORT) --offset $(SKEW_OFFSET)
+	@$(PYTHON) scripts/array_skew.py $(SKEW_REPORT)
 
 ir-sum:
 	@$(PYTHON) scripts/ir_sum.py --tile $(BUILD)/signoff/psu_tile/report.json --top $(BUILD)/signoff/psu/report.json
