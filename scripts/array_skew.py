@@ -34,9 +34,6 @@ def main():
         description='Clock skew at the register pins of the whole array, from a flat timing report.')
     parser.add_argument("report")
     parser.add_argument("--match", default=".", help="regular expression selecting the pins of the array")
-    parser.add_argument("--offset", action="append", default=[],
-                        help="regular expression of registers clocked apart on purpose (timing.offset), left out "
-                             "of the skew and reported on their own")
     parser.add_argument("--name", default="array_skew")
     args = parser.parse_args()
 
@@ -67,10 +64,6 @@ def main():
         return fail(f"{args.report} names no clock")
 
     selected = [pin for pin in pins if re.search(args.match, pin[0])]
-    offset = [pin for pin in selected if any(re.search(pattern, pin[0]) for pattern in args.offset)]
-    if args.offset and not offset:
-        return fail(f"no register pin matches the offset patterns {args.offset}")
-    selected = [pin for pin in selected if pin not in offset]
     if len(selected) < 2:
         return fail(f"{len(selected)} register pins of {clock} match {args.match!r}")
 
@@ -80,15 +73,9 @@ def main():
     skew = latest[1] - earliest[1]
     with_ocv = latest[1] - min(pin[2] for pin in selected)
     passed = skew <= SKEW_LIMIT_PS
-    apart = ""
-    if offset:
-        mean = sum(pin[1] for pin in selected) / len(selected)
-        leads = [mean - pin[1] for pin in offset]
-        apart = (f"; {len(offset)} pins clocked apart on purpose left out, {min(leads):.1f} to "
-                 f"{max(leads):.1f} ps ahead of the others' mean")
     print(f"CHECK {args.name} {'PASS' if passed else 'FAIL'} {skew:.1f} ps on {clock} over {len(selected)} "
           f"register pins (limit {SKEW_LIMIT_PS:g} ps, {with_ocv:.1f} ps with OCV), "
-          f"latest {latest[0]}, earliest {earliest[0]}{apart}")
+          f"latest {latest[0]}, earliest {earliest[0]}")
     return 0 if passed else 1
 
 

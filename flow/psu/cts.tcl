@@ -386,7 +386,7 @@ set delay_step 0.0
 set register_lead 60.0
 
 proc balance_registers {} {
-    global delay_buffers delay_step split_input split_x split_y root_x root_y register_root
+    global delay_buffers delay_step
     while {1} {
         set tiles_at [tile_register_arrival]
         set top_at [mean [lmap iterm $::top_clocks {late_arrival $iterm}]]
@@ -399,24 +399,114 @@ proc balance_registers {} {
             return $top_at
         }
 
-        set count [llength $delay_buffers]
-        if {$gap > 0} {
-            set load $register_root
-            set along [expr {min(1.0, $count * $::delay_spacing / hypot($root_x - $split_x, $root_y - $split_y))}]
-            set x [expr {$split_x + $along * ($root_x - $split_x)}]
-            set y [expr {$split_y + $along * ($root_y - $split_y)}]
-        } else {
-            set load $split_input
-            set x [expr {$split_x - 2.0}]
-            set y [expr {$split_y - 1.0 - $count * 0.5}]
-        }
-        lappend delay_buffers [insert_buffer -buffer_cell $::delay_cell -load_pins [get_pins [pin_name $load]] \
-            -location [list $x $y] -buffer_name clk_delay -net_name clk_delay_out]
+        add_delay_buffer $gap
         set last_gap $gap
-        estimate_routes
     }
 }
-set top_at [balance_registers]
+
+proc add_delay_buffer {gap} {
+    global delay_buffers split_input split_x split_y root_x root_y register_root
+    set count [llength $delay_buffers]
+    if {$gap > 0} {
+        set load $register_root
+        set along [expr {min(1.0, $count * $::delay_spacing / hypot($root_x - $split_x, $root_y - $split_y))}]
+        set x [expr {$split_x + $along * ($root_x - $split_x)}]
+        set y [expr {$split_y + $along * ($root_y - $split_y)}]
+    } else {
+        set load $split_input
+        set x [expr {$split_x - 2.0}]
+        set y [expr {$split_y - 1.0 - $count * 0.5}]
+    }
+    lappend delay_buffers [insert_buffer -buffer_cell $::delay_cell -load_pins [get_pins [pin_name $load]] \
+        -location [list $x $y] -buffer_name clk_delay -net_name clk_delay_out]
+    estimate_routes
+}
+balance_registers
+
+# TRIM
+# The tiles' registers spread over about 10 ps and the texel capture
+# registers lead the others by about 50 ps, so an offset of up to 60 ps would
+# take the skew across the array past its 120 ps. The last delay buffer's
+# cell therefore trims the offset to the cell that brings the registers
+# nearest to 15 ps ahead of the tiles' within the window. Where that leaves
+# them more than 25 ps ahead, one more delay buffer is added and trimmed in
+# the same way, and kept only if it brings them nearer. Extraction puts
+# them about 20 ps further ahead than these estimates.
+set register_aim 15.0
+set trim_cells {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R
+    BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_SL}
+
+proc control_register_arrival {} {
+    mean [lmap iterm $::top_clocks {late_arrival $iterm}]
+}
+
+proc register_gap {} {
+    expr {[tile_register_arrival] - [control_register_arrival]}
+}
+
+proc trim_cell {inst} {
+    set trims {}
+    foreach master $::trim_cells {
+        $inst swapMaster [$::db findMaster $master]
+        estimate_routes
+        set gap [register_gap]
+        puts [format "trim: %s as %s, control registers %.1f ps ahead of the tiles'" [$inst getName] $master $gap]
+        if {$gap >= -4.0 && $gap <= $::register_lead} {
+            lappend trims [list [expr {abs($gap - $::register_aim)}] $master $gap]
+        }
+    }
+    if {[llength $trims] == 0} {
+        return {}
+    }
+    lassign [lindex [lsort -real -index 0 $trims] 0] error master gap
+    $inst swapMaster [$::db findMaster $master]
+    estimate_routes
+    return $gap
+}
+
+proc remove_delay_buffer {inst} {
+    set input_net [[$inst findITerm A] getNet]
+    set output_net [[$inst findITerm Y] getNet]
+    foreach iterm [$output_net getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            $iterm disconnect
+            $iterm connect $input_net
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output_net
+}
+
+proc trim_registers {} {
+    global delay_buffers
+    if {[llength $delay_buffers] > 0} {
+        set inst [$::block findInst [get_name [lindex $delay_buffers end]]]
+        set master [[$inst getMaster] getName]
+        set gap [trim_cell $inst]
+        if {$gap eq {}} {
+            $inst swapMaster [$::db findMaster $master]
+            estimate_routes
+            set gap [register_gap]
+        }
+        while {$gap > $::register_aim + 10.0 && [llength $delay_buffers] < 40} {
+            add_delay_buffer $gap
+            set inst [$::block findInst [get_name [lindex $delay_buffers end]]]
+            set trimmed [trim_cell $inst]
+            if {$trimmed eq {} || abs($trimmed - $::register_aim) >= abs($gap - $::register_aim)} {
+                remove_delay_buffer $inst
+                set delay_buffers [lrange $delay_buffers 0 end-1]
+                estimate_routes
+                break
+            }
+            set gap $trimmed
+        }
+    }
+    set top_at [control_register_arrival]
+    puts [format "trim: %d delay buffers, tiles' registers at %.1f ps, control registers at %.1f ps" \
+        [llength $delay_buffers] [tile_register_arrival] $top_at]
+    return $top_at
+}
+set top_at [trim_registers]
 
 # SRAM CLOCK
 # The SRAMs need 50 ps of hold on every input. They are clocked from the
@@ -497,11 +587,11 @@ foreach pass {1 2 3} {
 # capture clock, so a capture register clocked at the mean needs about 35 ps
 # of delay cells on every input at FF. These registers are clocked ahead of
 # the mean instead, by the lead that the specification derives (Port budgets,
-# texel capture window): 70 ps at SS, about 42 ps at FF. Their tree is built
-# by halving the sinks into leaves of up to 16 and upper levels of up to 8,
-# and hangs from the register tree's net whose arrival gives that lead, taken
-# as for the SRAMs.
-set capture_lead 70.0
+# texel capture window): 60 ps at SS on these estimates, about 50 ps after
+# extraction. Their tree is built by halving the sinks into leaves of up to
+# 16 and upper levels of up to 8, and hangs from the register tree's net
+# whose arrival gives that lead, taken as for the SRAMs.
+set capture_lead 60.0
 set capture_buffers {}
 set items [lmap iterm $capture_clocks {list {*}[iterm_center $iterm] $iterm}]
 set level 0
@@ -585,7 +675,8 @@ foreach pass {1 2 3} {
 # The taps load the nets that they hang from, so the register tree is
 # balanced once more, and the capture branch is moved to the net that gives
 # its lead against the balanced registers.
-set top_at [balance_registers]
+balance_registers
+set top_at [trim_registers]
 tap_capture
 
 # The trees keep their cells from here on, so that repair cannot undo the
