@@ -160,6 +160,7 @@ include reports.mk
 include release.mk
 include bench.mk
 include tests/reset_check.mk
+include tests/load_idle.mk
 include tools/flat_signoff.mk
 include tools/reset_timing.mk
 

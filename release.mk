@@ -10,7 +10,7 @@ RELEASE_BUILD = tile top
 RELEASE_SCRIPTS = intertile-nets cell-mix-tile cell-mix-top array-skew scan-shift-tile scan-shift-top \
 	xcheck-rtl xcheck-top equiv-tile equiv-top ir-sum flat-compare flat-signoff check-views-top check-spares \
 	bench-stray bench-stray-bad bench-bounds-bad bench-stray-gates bench-stray-gates-bad \
-	reset-check reset-check-old reset-check-gates reset-timing
+	reset-check reset-check-old reset-check-gates reset-timing load-idle load-idle-bad load-idle-gates
 
 # The two bench runs that are listed misses since release 3.0 stop sign-off's
 # coverage and mutants, which these configurations measure on the other ten

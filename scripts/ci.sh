@@ -49,8 +49,8 @@ step own-checks make --no-print-directory check-scripts check-spares-bad check-c
 #
 # Two bench runs are listed misses since release 3.0, and sign-off measures
 # no coverage and draws no mutants while a run fails, so those two checks run
-# on the configurations without the two runs. The reset check follows the
-# stray run.
+# on the configurations without the two runs. The reset check and the load
+# idle check follow the stray run.
 function_steps() {
     {
         step bench-top signoff_step build/ci/bench-top.log run -j 8 signoff/psu.toml \
@@ -65,10 +65,11 @@ function_steps() {
             --only coverage,mutants --out build/ci/mutants-tile
         step bench-stray make --no-print-directory BENCH_JOBS=3 bench-stray bench-stray-bad
         step reset-check make --no-print-directory BENCH_JOBS=3 reset-check reset-check-old
+        step load-idle make --no-print-directory BENCH_JOBS=3 load-idle load-idle-bad
     } &
     wait
 }
-order+=(bench-top mutants-top bench-tile mutants-tile bench-stray reset-check)
+order+=(bench-top mutants-top bench-tile mutants-tile bench-stray reset-check load-idle)
 
 # LAYOUT, THROUGH DETAILED ROUTING
 # The make steps run one after another, since they share stage stamps. The
@@ -97,10 +98,11 @@ layout_steps() {
     # by now, rather than after the tile's bench, which ends last.
     step bench-bounds make --no-print-directory BENCH_JOBS=3 bench-bounds-bad
     step reset-timing make --no-print-directory reset-timing
+    step load-idle-gates make --no-print-directory BENCH_JOBS=3 load-idle-gates
     wait
 }
 order+=(flow-tile gate-tile early-tile equiv-tile flow-top gate-top early-top equiv-top floorplan own-targets
-    bench-bounds reset-timing)
+    bench-bounds reset-timing load-idle-gates)
 
 function_steps &
 layout_steps &
