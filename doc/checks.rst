@@ -55,6 +55,9 @@ resets at the ports           ``reset-check``,             RTL, both final netli
 reset pins to ports           ``reset-timing``,            the top's final database and     186 ps to ``tex_ready``,
                               ``reset-timing-bad``         SPEF, the tile's timing views    326 ps to ``seed_valid``,
                                                                                             5,979 ps to ``apb_pready``
+IDLE during a load            ``load-idle``,               RTL at both ``LANES``, the       IDLE 0 in every STATUS read
+                              ``load-idle-gates``,         top's final netlist, a copy of   inside a back-to-back load,
+                              ``load-idle-bad``            the RTL with 3.0's idle term     DRAIN after each load
 ============================  ===========================  ===============================  ================================
 
 ``make checks`` runs the checks of the RTL, the netlists and the layouts,
@@ -228,6 +231,36 @@ first edge with ``rst_n`` low. ``make reset-check-old`` runs the bad input
 and passes only when it fails on cases, not on a build or a run that
 stopped; ``make signoff`` and CI run it.
 
+IDLE during a load
+------------------
+
+The bench ``tests/load_idle_tb.sv`` enters load mode, clears IRQ_STATUS and
+offers load beats back to back with ``tex_valid`` held at 1, tables 0 to 2
+at random and about one beat in ten to table 3. It reads STATUS without a
+pause during the load. Every read set up more than 12 ``pclk`` cycles after
+the first beat was accepted and completed no later than five ``clk`` edges
+after the last one must show IDLE at 0, because the snapshot reaches the
+registers at most 10 cycles after a change (one more for each late
+synchronizer) and a beat keeps IDLE at 0 until its last word is written
+(interface, Status snapshot). 25 ``pclk`` cycles after each load DRAIN and
+``apb_irq`` must be 1, and LOAD_BEATS must count every beat. A run has a
+power-up case and loads of 100, 27 and 30 beats at four start phases, and
+it runs at four ``pclk`` phase offsets side by side, because the snapshot
+round can keep one phase against the five-cycle beat pattern through a
+whole load.
+
+``make load-idle`` runs it on ``rtl/`` at ``LANES`` = 4 and on a copy with
+``LANES`` = 2, and ``make load-idle-gates`` on the top's ``final.v`` with
+the RTL tile and the cell models of ``bench-stray-gates``. A run counts
+only when it ends with its summary line. The targets are in
+``tests/load_idle.mk``.
+
+Bad input: ``make load-idle-bad`` runs it on a copy of ``rtl/`` with
+``tests/cases/checks/load_idle_3_0.patch``, which restores release 3.0's
+idle term. It must fail on a case that names IDLE or DRAIN. It fails 17
+cases over the four runs, the first ``load27_start0`` (DRAIN 0 after a load
+of 27 beats). At one of the four offsets it passes every 100-beat case.
+
 Reset pins to ports
 -------------------
 
@@ -388,7 +421,8 @@ Array skew
 ``scripts/array_skew.py`` reads a flat clock report that the top flow writes
 to ``build/psu/reports/array_clock.txt``. The script's header gives the
 format and the few lines of Tcl that write it. The skew is the spread of the
-late rising clock arrivals over the register pins given, at the slow corner.
+late rising clock arrivals over every register clock pin of the top and the
+16 tiles, at the slow corner.
 The spread from the earliest early arrival, which adds the 5% OCV on the
 clock network, is printed beside it.
 

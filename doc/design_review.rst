@@ -214,13 +214,14 @@ the documents promised, and the documents were corrected.
      - not aimed at by a run: the window is a fraction of one ``pclk`` cycle. The bench model does not predict a
        spell that a reset meets
    * - E4
-     - A load of up to about 22 back-to-back beats keeps IDLE at 0 for less than one round and can end unseen, so
+     - A load of up to about 19 back-to-back beats keeps IDLE at 0 for less than one round and can end unseen, so
        software that waits for DRAIN after a short load hangs. Beats spaced further apart than a round each give a
        DRAIN before the load ends.
      - medium
-     - The interface gives the bound (IDLE at 0 for more than 91 ``clk`` cycles is always seen) and points software
+     - The interface gives the bound (IDLE at 0 for more than 96 ``clk`` cycles is always seen) and points software
        at LOAD_BEATS for the end of a load.
-     - the bench's DRAIN model in every run: a boot load of 192 beats must set DRAIN
+     - the bench's DRAIN model in every run: a boot load of 192 beats must set DRAIN; ``make load-idle``: loads of
+       100, 27 and 30 back-to-back beats keep IDLE at 0 in every STATUS read inside them and set DRAIN
    * - E5
      - The lag was given as "about 10 ``pclk`` cycles" in two places and did not cover ``apb_irq``, so no test could
        check it. Worked out, one round takes 43 to 64 ns.

@@ -74,9 +74,10 @@ the beat unchanged until the transfer. The design does not rely on this.
 cycle.
 
 ``tex_ready`` is 0 while the core is in reset, while a mode change is pending,
-and for at least the three cycles after each accepted load beat. A beat is taken
-in the mode in force at the edge that accepts it. Load mode is off after a core
-reset.
+and for exactly the four cycles after each accepted load beat. In load mode,
+with no change pending, it is otherwise 1 in at least every other cycle. A beat
+is taken in the mode in force at the edge that accepts it. Load mode is off
+after a core reset.
 
 Block mode
 ----------
@@ -135,11 +136,15 @@ Seed output
 ===========
 
 A record is transferred at a rising ``clk`` edge at which ``seed_valid`` and
-``seed_ready`` are both 1. ``seed_valid`` and ``seed_data`` come from flops. Once
-``seed_valid`` is 1, it and ``seed_data`` hold until the transfer, whatever
-``seed_ready`` does, unless a core reset withdraws the record. Each block
-accepted in block mode gives one record, and records leave in the order in which
-their blocks were accepted.
+``seed_ready`` are both 1. ``seed_valid`` and ``seed_data`` come from flops.
+Once ``seed_valid`` is 1, it and ``seed_data`` hold until the transfer,
+whatever ``seed_ready`` does, unless a core reset withdraws the record. Each
+block accepted in block mode gives one record, and records leave in the order
+in which their blocks were accepted. While ``seed_ready`` is 1, a block's
+record is offered at most three sweeps and 100 ``clk`` cycles after the edge
+that accepts it (2,404 cycles at ``LANES`` = 4 and 4,708 at ``LANES`` = 2),
+because the block can wait out the sweep under way and the sweep of the blocks
+already held in the tiles before its own.
 
 Seed record
 -----------
@@ -201,7 +206,8 @@ offset    name          access  reset        content
 ========  ============  ======  ===========  ==========================================
 
 The four counters are 32 bits wide and wrap. A stray beat is a result beat for
-which no request is outstanding, and it can follow a core reset.
+which no request is outstanding. No input at the ports produces one, so
+STRAY_BEATS and STRAY stay 0 unless the design is faulty.
 
 ==========  ===============  ===================================================================
 bit         name             meaning
@@ -214,31 +220,39 @@ STATUS[4]   CHANGE_PENDING   a mode change is pending (snapshot)
 ==========  ===============  ===================================================================
 
 STATUS[2] is the core's logic reset, which includes the wave through the tiles,
-synchronized into ``pclk`` by two flops. STATUS[1] is set by an accepted COMMAND
-write and cleared when the handshake has returned to rest.
+synchronized into ``pclk`` by two flops. The core's logic reset is 1 from the
+first ``clk`` edge after the fall of ``rst_n`` (the next one for a fall just
+before an edge, section Ports) to ``clk`` edge 22 of the release, at which it
+falls (edges counted as in section Resets). STATUS[1] is set by an accepted
+COMMAND write and cleared when the handshake has returned to rest.
 
 STATUS[3] is 1 when all of these hold in the core:
 
 - the clustering engine and its label queue are empty,
 - no sweep is reading, no label set waits for a sweep and no label load is
   under way,
-- no block waits at the input buffer for the engine and no table write is
-  under way,
+- no accepted beat is held at the input buffer and no table write is under
+  way,
 - BLOCKS_IN equals RECORDS_OUT, so every block accepted since the core reset
   has left as a record.
 
 Status snapshot
 ---------------
 
-LOAD_MODE, IDLE, CHANGE_PENDING and the four counters come from a snapshot.
-The core holds them in a register while a handshake carries them to the APB
-side, and the APB side copies them when it sees the request. One round of
-this handshake takes 43 to 64 ns (4 to 7 ``pclk`` cycles), and the core loads
-its register once a round. A value that holds in the core for a whole round
-is therefore always seen, and it reaches the registers at most 10 ``pclk``
-cycles after it arose in the core. Each synchronizer that resolves one edge
-late adds a cycle to both figures. All fields read in one access come from one
-snapshot, and a read may return an older value than the core holds.
+LOAD_MODE, IDLE, CHANGE_PENDING and the four counters come from a snapshot. The
+core holds them in a register while a handshake carries them to the APB side,
+and the APB side copies them when it sees the request. One round of this
+handshake takes 43 to 64 ns (4 to 7 ``pclk`` cycles), and the core loads its
+register once a round. A value that holds in the core for a whole round is
+therefore always seen, and it reaches the registers at most 10 ``pclk`` cycles
+after it arose in the core. RECORDS_OUT counts a record at the edge that
+transfers it, and BLOCKS_IN and LOAD_BEATS count a beat at the edge after the
+one that accepts it. A block keeps IDLE at 0 from the edge that accepts it to
+the edge that transfers its record, and a load beat from the edge that accepts
+it until its last word is written, six edges later (five for a discarded beat).
+Each synchronizer that resolves one edge late adds a cycle to both figures. All
+fields read in one access come from one snapshot, and a read may return an
+older value than the core holds.
 
 After an APB reset the snapshot fields read 0 until the second snapshot
 arrives, because the first is dropped. After a core reset the first snapshot
@@ -298,9 +312,9 @@ snapshot's IDLE, so it inherits the snapshot's timing:
 - Work that starts and ends within one round can be missed. If IDLE falls and
   rises again between two snapshots, both show 1, and if it rises and falls
   again, both show 0. Neither sets DRAIN. A period of IDLE at 0 that lasts
-  longer than 91 ``clk`` cycles (one round at its longest) is always seen. A
+  longer than 96 ``clk`` cycles (one round at its longest) is always seen. A
   lone block keeps IDLE at 0 for at least one sweep (768 cycles), but a load
-  of up to about 22 back-to-back beats can end unseen, and load beats spaced
+  of up to about 19 back-to-back beats can end unseen, and load beats spaced
   further apart than a round can each give a DRAIN. Software that waits for
   the end of a load reads LOAD_BEATS, and software that must count every
   block reads RECORDS_OUT.
@@ -334,8 +348,10 @@ asks for the mode already in force.
   handshake completes. CMD_BUSY falls and CMD_DONE is set as usual.
   CMD_DONE therefore says that the handshake has ended and that COMMAND can
   be written again, not that the command took effect.
-- The snapshot and CMD_DONE come in either order. CMD_DONE can be set about
-  six cycles after the COMMAND write completes, and the new LOAD_MODE
+- The snapshot and CMD_DONE come in either order. CMD_BUSY falls, and
+  CMD_DONE is set, in the sixth ``pclk`` cycle after the COMMAND write
+  completes, one cycle later for each synchronizer that resolves late. The
+  new LOAD_MODE
   reaches STATUS within ten to eleven cycles of it (section Status
   snapshot). A STATUS read set up five cycles or more after IRQ_STATUS[4]
   first reads 1 shows the command's effect: LOAD_MODE at its new value, or
@@ -457,13 +473,15 @@ A core reset alone, seen at the ports and registers:
 - load mode and any pending change end, and the tables are kept,
 - STATUS.CORE_RESET reads 1, and the APB port goes on working.
 
-An APB reset alone returns the registers to their reset values and ``apb_irq``
-to 0, and holds ``apb_pready`` at 0 from the fall of ``presetn`` until two
-cycles after the APB logic reset ends. A transfer that is under way when the
-pin falls does not complete and has no effect, and a COMMAND write in it is
-not sent to the core. Load mode, a pending change, the tables and the texel
-and seed traffic are unchanged. The first block accepted after a core reset,
-and the first transfer after an APB reset, are handled normally.
+An APB reset alone returns the registers to their reset values, and holds
+``apb_pready`` at 0 from the fall of ``presetn`` until two cycles after the APB
+logic reset ends. ``apb_irq`` is 0 from the second ``pclk`` edge after the fall
+of ``presetn`` (the third for a fall just before an edge, section Ports). A
+transfer that is under way when the pin falls does not complete and has no
+effect, and a COMMAND write in it is not sent to the core. Load mode, a pending
+change, the tables and the texel and seed traffic are unchanged. The first
+block accepted after a core reset, and the first transfer after an APB reset,
+are handled normally.
 
 The release is exact. Edges are counted from the first rising edge of the
 domain's clock at which its reset pin is sampled high, which is edge 1:
@@ -494,7 +512,7 @@ follows.
 
    * - case
      - outcome
-   * - COMMAND written while CMD_BUSY is 1
+   * - COMMAND written with bit 0 or bit 1 at 1 while CMD_BUSY is 1
      - ``apb_pslverr`` is 1 and the write is ignored. The command in its
        handshake goes on.
    * - ENTER_LOAD and LEAVE_LOAD in one write
@@ -549,8 +567,7 @@ follows.
        ``tex_ready`` at 1, and it goes to tile 0.
    * - an APB transfer whose setup cycle falls in the APB reset
      - ``apb_pready`` stays 0 until the port reset ends. The transfer then
-       completes and takes effect. A transfer whose access cycle is the first
-       cycle of the port reset completes at its end instead, and the logic
-       reset then undoes its write (section Ports).
+       completes and takes effect. A transfer under way when ``presetn``
+       falls does not complete and has no effect (section Resets).
    * - ``tex_valid`` while ``tex_ready`` is 0
      - No transfer takes place and the beat stays on offer.

@@ -253,7 +253,7 @@ figures above say.
   2 to 4 uW a flop.
 
 - **DRAIN can miss short work.** DRAIN is an edge of the snapshot's IDLE.
-  A load of up to about 22 back-to-back beats can start and end between two
+  A load of up to about 19 back-to-back beats can start and end between two
   snapshots and set nothing, and beats spaced further apart than a snapshot
   round can each set it (interface, Interrupt). Software that must see the
   end of a load reads LOAD_BEATS.

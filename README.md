@@ -120,6 +120,7 @@ Everything is rebuilt from the committed files by `make`. The build folder is
 | `make top` | top: the same stages with the tile as a macro, then flat timing over both levels |
 | `make eco-tile`, `make eco-top` | a level up to its ECO stage on the routed database |
 | `make reset-check`, `make reset-check-gates`, `make reset-check-old` | the reset check on the RTL, on the final netlists, and on a copy with release 2.1's resets, which must fail |
+| `make load-idle`, `make load-idle-gates`, `make load-idle-bad` | the check of IDLE and DRAIN during back-to-back loads on the RTL at both `LANES`, on the top's final netlist, and on a copy with release 3.0's idle term, which must fail |
 | `make reset-timing` | the reset pins' paths to the ports on the routed top, at SS and FF |
 | `make bench-stray`, `make bench-stray-bad` | the stray run with injected result beats on the RTL, and on two bad copies that must fail it |
 | `make bench-stray-gates`, `make bench-stray-gates-bad` | the stray run on the synthesized and routed netlists of both levels, and on a copy of the top's routed netlist that must fail it |
