@@ -56,7 +56,7 @@ output_ns = [0.0, 0.32]
 # budgets, texel capture window).
 [[timing.offset]]
 name = ["u_input_buffer.capture_q*", "u_input_buffer.capture_seen_q*"]
-reason = "clocked about 49 ps (SS) and 36 ps (FF) ahead of the mean arrival by design, so that the texel inputs meet hold at FF with few delay cells"
+reason = "clocked about 54 ps (SS) and 32 ps (FF) ahead of the mean arrival by design, so that the texel inputs meet hold at FF with few delay cells"
 
 # SCAN
 [[inserted]]
