@@ -450,20 +450,25 @@ to 130.4 ps at SS for pin slews of 17 to 19 ps in speed-grade-1).
 
 Delay buffers (BUFx4, RVT) are added between the split and the register
 tree's root until the mean arrival at the top's registers is at most 60 ps
-ahead of the tiles' registers and never more than 4 ps after them. The rule
-is a window rather than an exact match because one delay buffer moves the
-register tree by 35 to 110 ps, and an exact match would often need a delay on
-the array side as well, which lengthens every clock path. At 667 ps each ps
-of latency costs 0.1 ps of OCV on every port path and every path of the
-control logic, while the hops at the chain ends, which see the offset, keep
-over 100 ps of setup. Should the tiles be the earlier ones, the array side is
-delayed at the split instead. The balance is judged on global routes,
-because the placement's wire estimates read the trunks about 40 ps slow, and
-it is run again after the SRAM and capture taps have loaded their nets. In
-the release layout one delay buffer left the top's registers at 390.8 ps
-and the tiles' at 429.8 ps, 39.0 ps ahead (the stage's own figures). With
-this offset the launch hop into tile 0 keeps +119.5 ps of setup at SS
-(release-9).
+ahead of the tiles' registers and never more than 4 ps after them. One delay
+buffer moves the register tree by 30 to 110 ps, so the last one's cell is
+then trimmed: of BUFx2 to BUFx12f (RVT) and BUFx16f (SLVT), the cell that
+brings the registers nearest to 15 ps ahead of the tiles' is kept. While
+they stay more than 25 ps ahead, one more delay buffer is added and trimmed
+in the same way, and kept only if it brings them nearer. The aim is not 0
+because extraction puts the top's registers about 20 ps further ahead than
+the stage's estimates, and because each ps of latency costs 0.1 ps of OCV
+on every port path and every path of the control logic at 667 ps. The
+array skew sets the aim: the capture registers lead the others by about
+50 ps and the tiles' registers spread over about 10 ps, so an offset of
+60 ps would take the spread past 120 ps. Should the tiles be the earlier
+ones, the array side is delayed at the split instead. The balance is judged
+on global routes, because the placement's wire estimates read the trunks
+about 40 ps slow, and it is run again after the SRAM and capture taps have
+loaded their nets. In the release layout three delay buffers (two BUFx4 and
+a trimmed BUFx2) leave the top's registers at 433.6 ps and the tiles' at
+436.0 ps, 2.4 ps ahead (the stage's own figures), the nearest of the cells
+to the aim.
 
 The SRAM inputs need 50 ps of hold (from the typical view, so an estimate).
 It is met by clocking the SRAMs early rather than with hold buffers. The
@@ -475,9 +480,8 @@ buffers and the register tree, because a delay that the balance puts in
 front of the split leaves the split's input net with no path to the register
 tree. Of the nets within 8 ps of the aim, the one driven nearest to the SRAMs
 is taken, or else the nearest in arrival. In the release layout no net lies
-within 8 ps, and the tap on the output net of the register tree's root puts
-the SRAM clock pins 50.4 to 68.7 ps ahead of the top's mean at SS, short of
-the aim. The SRAM inputs keep +9.1 ps of hold at FF (see the integration
+within 8 ps, and the tap on a delay buffer's output net puts the SRAM clock
+pins 51.7 to 70.0 ps ahead of the top's mean at SS, short of the aim. The SRAM inputs keep +9.1 ps of hold at FF (see the integration
 notes, section SRAM).
 
 The 529 texel capture registers hang from a tree of their own, 58 SLVT
@@ -486,14 +490,12 @@ sinks along the longer side of their spread. Its root is driven by a feed
 buffer placed beside the driver of the tapped net, so that the tapped net
 takes no long wire and the register tree keeps its balance. The tap is the
 net, searched as for the SRAMs, whose arrival puts the registers nearest to
-70 ps ahead of the mean at SS. The nets on the way lie 35 to 90 ps apart, so
+60 ps ahead of the mean at SS. The nets on the way lie 35 to 90 ps apart, so
 the feed buffer's cell trims the lead. Of BUFx16f (SLVT), BUFx6f, BUFx4 and
-BUFx2 (RVT), the cell that brings the lead nearest to 70 ps is kept. The tap
+BUFx2 (RVT), the cell that brings the lead nearest to 60 ps is kept. The tap
 and the feed cell are chosen again after the last balance. In the release
-layout the feed is a BUFx16f (SLVT) on the output net of the register
-tree's root, as for the SRAMs, and the stage puts the lead at 66.2 ps
-(speed-grade-1). Port budgets, section Texel capture window, derives the
-lead and gives its value after extraction.
+layout the feed is a BUFx4 (RVT) on a delay buffer's output net, and the stage puts the lead at 64.5 ps. Port budgets, section Texel
+capture window, derives the lead and gives its value after extraction.
 
 Every tree buffer keeps its cell and place after this stage, so that repair
 cannot undo the balance.
@@ -501,23 +503,22 @@ cannot undo the balance.
 =========================================  ================  ==================  ===============
 figure (SS, late arrivals)                 target            measured            run
 =========================================  ================  ==================  ===============
-spread of the 16 tile clock pins           20 ps             2.9 ps              speed-grade-1
-tiles' registers                                             425.4 to 430.3 ps   speed-grade-1
-top's registers, mean                      up to 60 ps       381.8 ps            speed-grade-1
-                                           ahead of tiles'
-texel capture registers, mean              70 ps ahead       319.2 ps            speed-grade-1
-SRAM clock pins ahead of the registers     80 ps             50.4 to 68.7 ps     speed-grade-1
-skew at register pins across the array     120 ps            73.2 ps             speed-grade-1
+spread of the 16 tile clock pins           20 ps             3.7 ps              idle-skew-1
+tiles' registers                                             424.6 to 430.5 ps   idle-skew-1
+top's registers, mean                      15 ps ahead of    433.6 ps            idle-skew-1
+                                           tiles'
+texel capture registers, mean              60 ps ahead       363.6 ps            idle-skew-1
+SRAM clock pins ahead of the registers     80 ps             51.7 to 70.0 ps     idle-skew-1
+skew at register pins across the array     120 ps            97.7 ps             idle-skew-1
 =========================================  ================  ==================  ===============
 
 The pin spread and the skew come from the flat timing of the routed top, the
-other rows from the clock tree stage's report, whose mean over the top's
-registers holds the capture registers. The array skew check leaves the 529
-capture registers out, since they lead by design, and reports them apart.
-Across the other register pins of the top and all 16 tiles the skew is
-73.2 ps at SS (118.4 ps with 5% OCV), and the capture registers lead the
-mean of those pins by 95.3 to 103.5 ps. With them the spread is 123.3 ps
-(161.5 ps with OCV).
+other rows from the clock tree stage's report. The skew counts every
+register clock pin of the top and all 16 tiles (34,255), the capture
+registers included. It is 97.7 ps at SS (138.7 ps with 5% OCV), from
+``u_input_buffer.capture_q[283]`` at 322.0 ps to a spare flop of the top
+at 419.7 ps. After extraction the top's other registers average 382.7 ps,
+the tiles' 403.5 ps and the capture registers 325.7 ps.
 
 Scan enable tree
 ----------------
@@ -933,8 +934,8 @@ the pad. The power grid stage writes them to ``reports/supply_bumps.txt``,
 and the top's sign-off configuration takes them from there.
 
 Each SRAM counts 4 mW, and each tile instance counts with its own run's
-power (5.188 mW at TT). The top then reads 1.35% on VDD against its 2.5%
-(release-9), and with the tile's 0.39% the two levels come to 1.74% of the
+power (5.188 mW at TT). The top then reads 1.30% on VDD against its 2.5%
+(idle-skew-1), and with the tile's 0.39% the two levels come to 1.69% of the
 3%.
 
 Port budgets
@@ -1004,37 +1005,24 @@ the scan flop's setup and hold times, the window is::
     FF hold:   0.95 (r_FF + d_FF) >= 1.05 (r_FF - e_FF) + 8 + th
     SS setup:  0.95 (r_SS - e_SS) + 667 - 21 - su >= 1.05 (r_SS + d_SS) + 460
 
-The terms on the routed top, from sign-off's timing (release-9), in ps:
-
-========================================  =========  =========
-term                                      SS         FF
-========================================  =========  =========
-r, mean arrival at the top's registers    325.8      212.0
-e, lead of the capture registers          48.6       36.2
-d, port to D on the worst path            41.5       8.9
-su at SS, th at FF, of the capture flop   34.2       4.7
-margin of the inequality                  29.5       12.5
-worst sign-off slack                      +21.9      +3.6
-========================================  =========  =========
-
-The worst setup is on ``tex_data[444]``, whose input has a hold buffer behind
-its port buffer, into an SDFHx1. The worst hold is on ``tex_data[434]``,
-through its port buffer alone, into an SDFHx1. With these terms hold needs
-e_FF >= 24 ps and setup allows e_SS <= 80 ps. The capture registers are 529
-of the top's 8,734 ``clk`` registers and sit in the mean themselves, so the
-mean moves by 6% of their lead: they are 51.7 ps ahead of the other
-registers at SS (38.5 ps at FF), which is 48.6 ps (36.2 ps) ahead of the
-mean. The flow aims at 70 ps at SS on its wire estimates and reached
-66.2 ps in the clock tree stage (62.6 ps in its clock report), and
-extraction gives less. The sign-off slacks are below the margins because the
-timer's early and late arrivals at the two pins spread a few ps wider than
-5% of the mean (the reference pin arrives at 348.9 ps late at SS, against
-1.05 x 325.8 = 342.1 ps).
+With the capture flop's su of 34.2 ps at SS and th of 4.7 ps at FF, and d
+of 41.5 ps at SS (port buffer and one hold buffer) and 8.9 ps at FF (port
+buffer alone), hold needs e_FF >= 24 ps and setup allows e_SS <= 80 ps. The
+flow aims at 60 ps at SS on its wire estimates and reached 64.5 ps in the
+clock tree stage, and extraction gives less. On the routed top
+(idle-skew-1, flat timing with extracted parasitics) the capture registers
+lead the mean of the top's ``clk`` registers by 53.7 ps at SS and 32.4 ps at
+FF, and the other registers by 57.1 ps and 34.5 ps, since they sit in the
+mean themselves. Sign-off's worst texel hold slack is +2.8 ps at FF
+(``tex_data[466]`` and ``[471]``), and no texel input is among its 15 worst
+setup paths at SS, whose last has +14.7 ps. The hold slack is below the
+inequality's margin because the timer's early and late arrivals at the two
+pins spread a few ps wider than 5% of the mean.
 
 The paths that leave the capture registers start early by the same lead and
-take the hold repair instead. The routed top has 2,374 hold cells, 2.5% of
-its cell area, against 6,834 and 7.2% in the first route at 667 ps without
-the branch (speed-grade-1).
+take the hold repair instead. The routed top has 3,536 hold cells, 3.6% of
+its cell area (idle-skew-1), against 6,834 and 7.2% in the first route at
+667 ps without the branch (speed-grade-1).
 
 Tile
 ----
