@@ -94,18 +94,16 @@ clock       SS      TT      FF
 ``pclk``    65.6    48.7    39.9
 ==========  ======  ======  ======
 
-The report's single ``clock_latency_ns`` (325.8 ps) is the SS arrival of
-``clk``. Its ``clock_skew_ns`` is 68.9 ps, a figure for which the report
-names no corner. The 529 texel capture registers are clocked 48.6 ps (SS)
-and 36.2 ps (FF) ahead of that mean on purpose (specification, section Port
+The figures in this paragraph are from the layout idle-skew-1. The sign-off
+report's ``clock_skew_ns`` is 83.1 ps, a figure for which the report names no
+corner. The 529 texel capture registers are clocked 53.7 ps (SS) and
+32.4 ps (FF) ahead of the mean arrival at the top's registers on purpose (specification, section Port
 budgets, Texel capture window), and sign-off's port skew check leaves them
-out as listed registers. Across the array, at the register pins of the top
-and all 16 tiles less the capture registers, the flat clock report of the
-routed top gives 73.2 ps at SS (118.4 ps with 5% OCV) against the
-specification's 120 ps (``array-skew``, speed-grade-1). The capture
-registers lead the mean of those pins by 95.3 to 103.5 ps, and with them
-the spread is 123.3 ps (161.5 ps with OCV). The spare flops are sinks of
-these trees.
+out as listed registers. Across the array, at every register pin of the
+top and all 16 tiles, the capture registers included, the flat clock report
+of the routed top gives 97.7 ps at SS (138.7 ps with 5% OCV) against the
+specification's 120 ps (``array-skew``, idle-skew-1). The spare flops are
+sinks of these trees.
 
 Reference of the port budgets
 -----------------------------

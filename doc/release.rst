@@ -8,9 +8,15 @@ encoder, built in ASAP7 as the tile ``psu_tile``, placed 16 times, and the top
 1.5 GHz speed grade: the core clock runs at 667 ps instead of 709 ps, both
 levels are implemented again in the outlines, pins and pin order of release
 1.0, revision 0x03 (CMD_DONE) is in the RTL, and the resets lose no transfer.
-It is commit 7bd1e19, signed off in the release run release-9; the commits
-after it change documents, records and the wording of the capture
-registers' reason in the top's sign-off configuration. How the
+Release-9 signed off commit 7bd1e19. Since then the core's IDLE counts
+every accepted load beat until its last word is written (DRAIN no longer
+misses the end of a long back-to-back load), the record count takes
+``seed_ready`` as an enable, and the top's clock tree is trimmed so that the
+array skew over every register pin, the capture registers included, meets
+120 ps. The top was laid out again for this (layout idle-skew-1 at the
+design of commit 0c57016, signed off in the working build, not yet in a
+release run from a fresh clone); the tile is release-9's. The tables below
+give release-9's figures where they are not marked idle-skew-1. How the
 block goes into a chip is in the Schorl-PSU integration notes.
 
 Earlier releases
@@ -146,8 +152,8 @@ check                       result                                              
 inter-tile nets             PASS, longest 9.98 um against 11.94 um                  ``intertile-nets``
 cell mix                    PASS, SLVT 20.5% and 22.0%, hold buffers 5.58% and      ``cell-mix-tile``,
                             2.47% of cell area                                      ``cell-mix-top``
-array skew                  PASS, 73.2 ps (118.4 ps with OCV) against 120 ps, the   ``array-skew``
-                            529 capture registers apart, 95 to 104 ps ahead
+array skew                  PASS, 97.7 ps (138.7 ps with OCV) against 120 ps over   ``array-skew``
+                            every register pin (idle-skew-1; release-9 123.3 ps)
 scan shift                  PASS, 8 tile chains, 12 top chains of 191 to 3,152      ``scan-shift-tile``,
                             flops                                                   ``scan-shift-top``
 reset values at the ports   PASS on the RTL and the top's netlist                   ``xcheck-rtl``, ``xcheck-top``

@@ -14,35 +14,38 @@ speed grade (667 ps), revision 0x03, in the outlines of earlier releases.
 
 ## Targets and results
 
-Figures are from the release run `runs/release-9.rst`: a fresh clone of
-commit 7bd1e19 with an empty `build/`, built and signed off by `make signoff`.
-The commits after it change documents, records and the wording of one
-reason in the top's sign-off configuration, not the design, its scripts or
-its checks. Figures that touch the SRAM rest on its
-typical-only view and are estimates.
+Top figures are from the sign-off of the layout `idle-skew-1`
+(`runs/idle-skew-1.rst`), built and signed off by `make top` and `signoff
+run` in the working build at the design of commit 0c57016. It was not yet
+repeated by a release run from a fresh clone (release-10 was started and
+stopped unfinished), so runs/signoff.csv still holds release-9's figures and
+the top's record check fails against them. The tile is unchanged since
+release-9, and its sign-off here gave the same figures. Rows marked 9 come
+from release-9 and were not re-run on the new top. Figures that touch the
+SRAM rest on its typical-only view and are estimates.
 
 | target | limit | tile | top |
 |---|---|---|---|
-| core clock `clk`, setup at SS (func) | 667 ps (goal; 709 ps the longest allowed), slack >= 0 | +36.5 ps | +21.9 ps |
-| hold at SS, TT and FF, both modes | slack >= 0 | +9.2 ps | +2.5 ps |
-| shift mode, setup at SS | 10 ns, slack >= 0 | +60.5 ps | +193.3 ps |
-| recovery of the reset synchronizers, every corner | slack >= 0 | | +665.1 ps |
-| reset pin to port, through the clear arcs (SS) | 186, 326, 5,979 ps | | 157.8, 246.1, 267.2 ps |
+| core clock `clk`, setup at SS (func) | 667 ps (goal; 709 ps the longest allowed), slack >= 0 | +36.5 ps | +13.9 ps |
+| hold at SS, TT and FF, both modes | slack >= 0 | +9.2 ps | +2.8 ps (FF) |
+| shift mode, setup at SS | 10 ns, slack >= 0 | +60.5 ps | +168.0 ps |
+| recovery of the reset synchronizers, every corner | slack >= 0 | | +588.6 ps |
+| reset pin to port, through the clear arcs (SS) | 186, 326, 5,979 ps | | 157.8, 246.1, 267.2 ps (9) |
 | throughput, block_cycles x lanes | <= 192, lanes 2 to 4 | | 48 x 4 = 192 |
-| static drop per rail | 0.5% tile, 2.5% top, 3% summed | 0.39% | 1.35% (sum 1.74%) |
-| array skew at register pins, flat | 120 ps | | 73.2 ps (the capture registers apart, 95 to 104 ps ahead) |
-| SLVT share of cells | <= 32% | 20.5% | 22.0% |
-| hold buffers, share of cell area | < 7% | 5.58% | 2.47% |
-| longest inter-tile net | channel + 2 um = 11.94 um | | 9.98 um |
+| static drop per rail | 0.5% tile, 2.5% top, 3% summed | 0.39% | 1.30% (sum 1.69%) |
+| array skew at register pins, flat, every register pin | 120 ps | | 97.7 ps (138.7 ps with OCV) |
+| SLVT share of cells | <= 32% | 20.5% | 26.8% (flow report) |
+| hold buffers, share of cell area | < 7% | 5.58% | 3.6% (flow report) |
+| longest inter-tile net | channel + 2 um = 11.94 um | | 9.98 um (9) |
 | die area (outline goal) | 2,050 um2 tile, 69,500 um2 top | 1,959.6 um2 | 68,662.7 um2 |
-| spare cells, reach | plan of the specification, 18 um tile, 40 um top | 10 groups, 15.6 um | 48 groups, 30.75 um (reader 29.2 um) |
+| spare cells, reach | plan of the specification, 18 um tile, 40 um top | 10 groups, 15.6 um | 48 groups, 30.75 um (9) |
 | router DRC, overflow | 0 | 0, 0 | 0, 0 |
 | kit DRC beyond a stock block's | none | none | none |
 | LVS (traced pins and wells) | clean | clean | clean |
 | bench runs passing (of 12) | 12 | 10, two listed misses | 10, two listed misses |
-| coverage of lines and branches, on the ten runs | 90% | 100%, 100% | 100%, 100% |
-| mutants caught, overall and in control, on the ten runs | 85%, 70% | 96.7%, 80% | 93.3%, 100% |
-| cells | about 18,000 tile, 30,000 top | 10,798 placed | 56,510 placed |
+| coverage of lines and branches, on the ten runs | 90% | 100%, 100% (9) | 100%, 100% (9) |
+| mutants caught, overall and in control, on the ten runs | 85%, 70% | 96.7%, 80% (9) | 93.3%, 100% (9) |
+| cells | about 18,000 tile, 30,000 top | 10,798 placed | 58,686 placed |
 
 Release 2.1 against 3.0, both from their release runs (release-8, release-9).
 Power is at TT on the bench's workload; the top's counts each tile with its own
@@ -56,24 +59,26 @@ run's power.
 | power, TT workload | 4.858 mW | 5.188 mW | 132.7 mW | 140.9 mW |
 | placed cells | 10,572 | 10,798 | 57,879 | 56,510 |
 | SLVT share | 14.0% | 20.5% | 22.4% | 22.0% |
-| hold buffers, share of cell area | 5.27% | 5.58% | 3.59% | 2.47% |
+| hold buffers, share of cell area | < 7% | 5.58% | 3.6% (flow report) |
 | hold cells on texel input paths | | | about 4 each (6 on `tex_data[352]`) | 57, one each on 57 of 529 inputs |
 | array skew, flat | | | 19.7 ps | 73.2 ps (the capture registers apart, 95 to 104 ps ahead) |
 | static drop | 0.24% | 0.39% | 1.29% | 1.35% |
 | die area | 1,959.6 um2 | 1,959.6 um2 | 68,662.7 um2 | 68,662.7 um2 |
 | spare reach, worst unit | 15.9 um | 15.6 um | 44.8 um (reader) | 30.75 um (engine) |
 
-All levels together hold 229,278 placed cells (16 tiles of 10,798 and the
-top's 56,510), against the 318,000 first estimated: the tile scores its 24
+All levels together hold 231,454 placed cells (16 tiles of 10,798 and the
+top's 58,686), against the 318,000 first estimated: the tile scores its 24
 relabelings as the best of six partition-pair splits, which needs about half
 the planned logic, and `LANES` is already at 4, the top of its range. The
 specification's Sizing section gives the counts.
 
 ## Status
 
-Release 3.0 is not signed off: both levels end SIGNOFF OPEN in release-9,
-with every physical, timing, layout and equivalence check passing and the
-open items below on `signoff/pending`.
+Release 3.0 is not signed off. In the sign-off of `idle-skew-1` the tile ends
+SIGNOFF OPEN and the top SIGNOFF FAIL, the top only on its record check
+(cell area and wire length against release-9's recorded figures), with
+every physical, timing, layout and equivalence check passing and the open
+items below on `signoff/pending`.
 
 Open:
 - The bench is held fixed at revision 0x03, and two of its twelve runs expect
@@ -82,28 +87,30 @@ Open:
   `seed_valid` still offered at the first edge with `rst_n` low (one failure),
   and `cmd_done` expects a COMMAND write set up as `presetn` falls to complete
   and CMD_DONE to follow 2.1's reset timing (ten failures). The same two runs
-  fail on the netlists, and `core_reset` fails from one netlist start for the
-  same reason as `port_reset`.
+  fail on the netlists, and `core_reset` fails for the same reason as
+  `port_reset` on the synthesized and final netlists of both levels, from
+  the seed3 start. Sign-off names a gate-level item by netlist and run, so
+  those rows cover the run's other starts on the same netlist too.
 - While a run fails, sign-off measures no coverage and draws no mutants.
   `signoff/psu_passing.toml` and `signoff/psu_tile_passing.toml` measure both
-  on the other ten runs (the figures above).
+  on the other ten runs (release-9's figures above; not re-run).
 - The bound check `cmd_done_late_set` is not caught: the `cmd_done` run stops
   at ten failures before it reaches the clear that this copy breaks.
+- The release run of this layout from a fresh clone, the re-recording of
+  runs/signoff.csv, the hand-off package and the own checks of `make
+  signoff` other than those named in `runs/idle-skew-1.rst` were not run on
+  it.
 
-Closed: the core clock at 667 ps at both levels in the same outlines, with
-the texel capture registers on a clock branch of their own, ahead of the mean
-arrival, so that their inputs meet hold at FF with one delay cell on 57 of
-529 inputs instead of about four on each
-(`runs/speed-grade-1.rst`); revision 0x03 in `rtl/`, with the ECO top gone
-from main; resets that assert with the pin and release synchronously, so
-that no port completes a transfer at an edge at which its reset is low, for
-a pulse of any length, with the release edges unchanged (design review V1 to
-V11); the project's reset check, which passes on 3.0's RTL and final
-netlists (55 of 55 cases) and fails on 2.1's resets (32 of 55), and the
-timing of the reset pins' paths to the ports; the pattern reader's spare
-reach within 40 um; and every own check in `make signoff` (24 of 24 in release-9). CI ran its 20
-steps green in trials here from fresh clones with an empty home: 13 min 43 s
-at 7bd1e19 beside the release run, and 12 min 41 s at 5a03ebd.
+Closed: IDLE during loads (every accepted beat counts as work until its
+last word is written, and `make load-idle` shows IDLE at 0 through loads of
+100 beats and DRAIN after loads of 27 to 100 beats, where release 3.0's idle
+term fails); the array skew counted over every register pin of the top and
+the tiles again, met at 97.7 ps by trimming the top's register tree to the
+tiles and the capture lead to 60 ps (it was 123.3 ps on release 3.0's
+layout); the core clock at 667 ps at both levels in the same outlines, with
+the texel capture registers on a clock branch of their own; revision 0x03 in
+`rtl/`; resets that assert with the pin and release synchronously (design
+review V1 to V11) and the project's reset check.
 
 Releases 2.1 and 2.0 rebuild from their own commits (b448b50 and 636950a)
 with `make signoff`; the release notes say how, and that their lock check now
