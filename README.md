@@ -30,7 +30,7 @@ SRAM rest on its typical-only view and are estimates.
 | hold at SS, TT and FF, both modes | slack >= 0 | +9.2 ps | +2.8 ps (FF) |
 | shift mode, setup at SS | 10 ns, slack >= 0 | +60.5 ps | +168.0 ps |
 | recovery of the reset synchronizers, every corner | slack >= 0 | | +588.6 ps |
-| reset pin to port, through the clear arcs (SS) | 186, 326, 5,979 ps | | 157.8, 246.1, 267.2 ps (9) |
+| reset pin to port, through the clear arcs (SS) | 186, 326, 5,979 ps | | 246.2 (miss), 301.3, 282.6 ps |
 | throughput, block_cycles x lanes | <= 192, lanes 2 to 4 | | 48 x 4 = 192 |
 | static drop per rail | 0.5% tile, 2.5% top, 3% summed | 0.39% | 1.30% (sum 1.69%) |
 | array skew at register pins, flat, every register pin | 120 ps | | 97.7 ps (138.7 ps with OCV) |
@@ -96,6 +96,10 @@ Open:
   on the other ten runs (release-9's figures above; not re-run).
 - The bound check `cmd_done_late_set` is not caught: the `cmd_done` run stops
   at ten failures before it reaches the clear that this copy breaks.
+- `make reset-timing` fails on this layout: `rst_n` to `tex_ready` takes
+  246.2 ps at SS against its 186 ps bound (157.8 ps in release-9), so the
+  interface's closing time for `tex_ready` is not met. Seen in the CI trial
+  of 303313d, not yet analysed; CI fails on this step.
 - The release run of this layout from a fresh clone, the re-recording of
   runs/signoff.csv, the hand-off package and the own checks of `make
   signoff` other than those named in `runs/idle-skew-1.rst` were not run on
