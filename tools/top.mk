@@ -60,7 +60,7 @@ $(BUILD)/psu/floorplan.md5: FORCE | $(BUILD)/psu/synth.v $(TILE_VIEWS)/psu_tile.
 
 $(BUILD)/psu/global_place.md5: FORCE | $(BUILD)/psu/pdn.odb
 	@$(call stamp,$@,$(BUILD)/psu/pdn.odb $(TILE_VIEWS)/psu_tile_ss.lib flow/psu/global_place.tcl \
-		flow/psu/libraries.tcl flow/common/scan_stitch.tcl $(psu_FLOW_SDC) $(flow_common) tools/top.mk)
+		flow/psu/clear_paths.tcl flow/psu/libraries.tcl flow/common/scan_stitch.tcl $(psu_FLOW_SDC) $(flow_common) tools/top.mk)
 
 $(BUILD)/psu/spares.md5: FORCE | $(BUILD)/psu/global_place.odb
 	@$(call stamp,$@,$(BUILD)/psu/global_place.odb $(TILE_VIEWS)/psu_tile_ss.lib flow/psu/spares.tcl \
@@ -69,11 +69,11 @@ $(BUILD)/psu/spares.md5: FORCE | $(BUILD)/psu/global_place.odb
 
 $(BUILD)/psu/place.md5: FORCE | $(BUILD)/psu/spares.odb
 	@$(call stamp,$@,$(BUILD)/psu/spares.odb $(TILE_VIEWS)/psu_tile_ss.lib flow/psu/place.tcl \
-		flow/psu/libraries.tcl $(psu_FLOW_SDC) $(flow_common) tools/top.mk)
+		flow/psu/clear_paths.tcl flow/psu/libraries.tcl $(psu_FLOW_SDC) $(flow_common) tools/top.mk)
 
 # The clock tree, routing and finishing stages read both corners of the
 # tile's timing views, and the first two the fences' hold buffer rules.
-top_layout_common = flow/psu/corners.tcl flow/common/summary.tcl tools/layout_hooks.tcl $(TILE_VIEWS)/psu_tile_ss.lib \
+top_layout_common = flow/psu/corners.tcl flow/psu/clear_paths.tcl flow/common/summary.tcl tools/layout_hooks.tcl $(TILE_VIEWS)/psu_tile_ss.lib \
 	$(TILE_VIEWS)/psu_tile_ff.lib $(psu_FLOW_SDC) $(flow_common) tools/top.mk
 
 $(BUILD)/psu/cts.md5: FORCE | $(BUILD)/psu/place.odb
