@@ -565,7 +565,9 @@ budget and the setup uncertainty: 667 - 460 - 21 = 186 ps for ``tex_ready``,
 667 - 320 - 21 = 326 ps for ``seed_valid`` and 10,000 - 4,000 - 21 = 5,979 ps
 for ``apb_pready``. A pin that is low at one edge has then closed its ports
 at the next. The interface adds each port's output budget to give the
-closing time of the pin.
+closing time of the pin. The layout stages time the same three paths from
+global placement on, with the clear arcs followed and each bound 10 ps
+tighter, so that placement and repair build them to it.
 
 The pin must stay low for at least 100 ps, twice the clear pin's minimum pulse
 width in the Liberty at SS. A shorter runt can leave the second flop

@@ -81,6 +81,16 @@ foreach class $classes {
 puts $class_report [format "common margins: hold %.1f ps, setup %.1f ps" $hold_margin $setup_margin]
 close $class_report
 
+# CLEAR PATHS
+# A level's paths from reset pins through clear arcs to ports, timed in every
+# stage from global placement on, are reported before and after the repair.
+set clear_script flow/$level/clear_paths.tcl
+if {[file exists $clear_script]} {
+    source $clear_script
+    report_checks -from [get_ports $clear_from] -to [get_ports $clear_to] -group_path_count 10 \
+        -fields {slew cap fanout} -digits 1 > $build/reports/eco_clear_before.txt
+}
+
 # REPAIR
 # Setup by cell sizes and threshold swaps, hold by hold cells, so the
 # function stays and the equivalence check reads the new netlist as before.
@@ -139,6 +149,10 @@ puts $summary "ECO $added cells added, $resized resized, $removed removed"
 close $summary
 foreach check {max min} {
     report_checks -path_delay $check -group_path_count 20 -format end -digits 1 > $build/reports/eco_$check.txt
+}
+if {[file exists $clear_script]} {
+    report_checks -from [get_ports $clear_from] -to [get_ports $clear_to] -group_path_count 10 \
+        -fields {slew cap fanout} -digits 1 > $build/reports/eco_clear.txt
 }
 if {$router_markers > 0 || $wiring_faults > 0} {
     error "$router_markers router DRC markers and $wiring_faults wiring faults after the ECO"

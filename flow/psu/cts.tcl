@@ -5,6 +5,7 @@ set_thread_count $::env(THREADS)
 source flow/psu/corners.tcl
 read_db $build/place.odb
 read_sdc $::env(FLOW_SDC)
+source flow/psu/clear_paths.tcl
 source $platform/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M2-M7
 
@@ -700,6 +701,7 @@ foreach net [$block getNets] {
 # mean clock arrival at the registers.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+source flow/psu/clear_paths.tcl
 
 # REPAIR
 # Both corners are loaded, so hold is repaired at SS and FF together.

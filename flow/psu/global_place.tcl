@@ -5,6 +5,7 @@ set_thread_count $::env(THREADS)
 read_db $build/pdn.odb
 source flow/psu/libraries.tcl
 read_sdc $::env(FLOW_SDC)
+source flow/psu/clear_paths.tcl
 source $platform/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M2-M7
 

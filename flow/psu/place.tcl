@@ -6,6 +6,7 @@ read_db $build/spares.odb
 set block [ord::get_db_block]
 source flow/psu/libraries.tcl
 read_sdc $::env(FLOW_SDC)
+source flow/psu/clear_paths.tcl
 source $platform/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M2-M7
 

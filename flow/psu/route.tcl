@@ -6,6 +6,7 @@ source flow/psu/corners.tcl
 read_db $build/cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+source flow/psu/clear_paths.tcl
 source $platform/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M2-M7
 set block [ord::get_db_block]
