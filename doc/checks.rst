@@ -56,8 +56,10 @@ reset pins to ports           ``reset-timing``,            the top's final datab
                               ``reset-timing-bad``         SPEF, the tile's timing views    326 ps to ``seed_valid``,
                                                                                             5,979 ps to ``apb_pready``
 IDLE during a load            ``load-idle``,               RTL at both ``LANES``, the       IDLE 0 in every STATUS read
-                              ``load-idle-gates``,         top's final netlist, a copy of   inside a back-to-back load,
-                              ``load-idle-bad``            the RTL with 3.0's idle term     DRAIN after each load
+                              ``load-idle-gates``,         top's final netlist, two bad     inside a back-to-back load,
+                              ``load-idle-bad``            copies of the RTL                DRAIN after each load; on the
+                                                                                            RTL the core's idle term 0 at
+                                                                                            every edge of each beat
 ============================  ===========================  ===============================  ================================
 
 ``make checks`` runs the checks of the RTL, the netlists and the layouts,
@@ -247,7 +249,13 @@ synchronizer) and a beat keeps IDLE at 0 until its last word is written
 power-up case and loads of 100, 27 and 30 beats at four start phases, and
 it runs at four ``pclk`` phase offsets side by side, because the snapshot
 round can keep one phase against the five-cycle beat pattern through a
-whole load.
+whole load. In the RTL builds the bench also reads the core's idle term,
+the value that the snapshot loads, at every ``clk`` edge: for a beat
+accepted at edge E it must be 0 at edges E + 1 to E + 6 (E + 5 for a
+discarded beat), the interface's figure. That sees a one-cycle gap at any
+phase, where the STATUS reads see it only if the round loads the snapshot
+in that cycle. The netlist has no such signal, so the netlist runs check
+the STATUS reads alone.
 
 ``make load-idle`` runs it on ``rtl/`` at ``LANES`` = 4 and on a copy with
 ``LANES`` = 2, and ``make load-idle-gates`` on the top's ``final.v`` with
@@ -255,11 +263,17 @@ the RTL tile and the cell models of ``bench-stray-gates``. A run counts
 only when it ends with its summary line. The targets are in
 ``tests/load_idle.mk``.
 
-Bad input: ``make load-idle-bad`` runs it on a copy of ``rtl/`` with
-``tests/cases/checks/load_idle_3_0.patch``, which restores release 3.0's
-idle term. It must fail on a case that names IDLE or DRAIN. It fails 17
-cases over the four runs, the first ``load27_start0`` (DRAIN 0 after a load
-of 27 beats). At one of the four offsets it passes every 100-beat case.
+Bad input: ``make load-idle-bad`` runs it on two copies of ``rtl/``, each
+of which must fail on a case that names IDLE or DRAIN.
+``tests/cases/checks/load_idle_3_0.patch`` restores release 3.0's idle
+term: every load case fails at all four offsets (48 cases), the first with
+the core's term at 1 one edge after a beat. On the STATUS reads alone it
+failed 17 cases, and at one of the four offsets it passed every 100-beat
+case. ``tests/cases/checks/load_idle_ram_we.patch`` leaves the reader's
+SRAM write register out of the idle term, a mutant that sign-off's draw on
+the ten passing bench runs left standing (release-10): the term is then 1
+at the sixth edge after a load's last beat, and 10 of the 12 load cases of
+each run fail on it, none on a STATUS read or DRAIN.
 
 Reset pins to ports
 -------------------

@@ -15,13 +15,12 @@ LOAD_IDLE_OFFSETS = 1.3 3.7 6.05 8.15
 LOAD_IDLE_CASES = 13
 LOAD_IDLE_SEED = 1
 LOAD_IDLE_TIMEOUT = 120
-LOAD_IDLE_PATCH = tests/cases/checks/load_idle_3_0.patch
 LOAD_IDLE_LANES_FROM = localparam int LANES = 4;
 LOAD_IDLE_LANES_TO = localparam int LANES = 2;
 
 # $(1) folder that stands for rtl/, $(2) build folder
 load_idle_rtl_files = python3 -c 'import json, sys; design = json.load(open("design.json")); \
-		print("\n".join(["--top-module", "load_idle_tb"] \
+		print("\n".join(["--top-module", "load_idle_tb", "+define+LOAD_IDLE_CORE"] \
 		+ [sys.argv[1] + name[3:] if name.startswith("rtl/") else name for name in design["files"]] \
 		+ sys.argv[2:]))' \
 		$(1) $(BENCH_MODELS) tb/cells/ICGx1_ASAP7_75t_R.sv $(LOAD_IDLE_BENCH) > $(2)/files.f
@@ -99,28 +98,37 @@ load-idle-gates: $(STRAY_GATE_CELLS)
 	@$(call load_idle_runs,$(LOAD_IDLE_GATES),4)
 	@$(call load_idle_verdict,load_idle_gates,$(LOAD_IDLE_GATES):4)
 
-# RELEASE 3.0'S IDLE
-# The copy with the patch returns IDLE to 1 between the beats of a load. It
-# must fail on a case line that names IDLE or DRAIN, in runs that ended.
+# BAD COPIES
+# load_idle_3_0 has release 3.0's idle term, which returns IDLE to 1 between
+# the beats of a load. load_idle_ram_we leaves the reader's SRAM write
+# register out of the idle term, so the term is 1 in the cycle that writes a
+# beat's last word, a gap that the snapshot samples only at some phases (a
+# mutant that sign-off's draw on the ten passing bench runs left standing).
+# Each copy must fail on a case line that names IDLE or DRAIN, in runs that
+# ended.
 LOAD_IDLE_BAD = $(LOAD_IDLE)/bad
+LOAD_IDLE_BAD_CASES = load_idle_3_0 load_idle_ram_we
 
 load-idle-bad:
 	@rm -rf $(LOAD_IDLE_BAD) && mkdir -p $(LOAD_IDLE_BAD)
-	@test -s $(LOAD_IDLE_PATCH) && cp -r rtl $(LOAD_IDLE_BAD)/rtl \
-		&& patch -s -N -d $(LOAD_IDLE_BAD) -p1 < $(LOAD_IDLE_PATCH) > $(LOAD_IDLE_BAD)/patch.log 2>&1 \
-		|| { cat $(LOAD_IDLE_BAD)/patch.log 2>/dev/null; echo "CHECK load_idle_bad ERROR the patch $(LOAD_IDLE_PATCH) does not apply"; exit 1; }
-	@$(call load_idle_rtl_files,$(LOAD_IDLE_BAD)/rtl,$(LOAD_IDLE_BAD))
-	@$(call load_idle_build,$(LOAD_IDLE_BAD),load_idle_bad)
-	@$(call load_idle_runs,$(LOAD_IDLE_BAD),4)
-	@ended=0; for offset in $(LOAD_IDLE_OFFSETS); do \
-		grep -q '^LOAD IDLE RUN [0-9]* of $(LOAD_IDLE_CASES) cases passed' $(LOAD_IDLE_BAD)/offset_$$offset.log \
-			&& ended=$$((ended + 1)); \
-	done; \
-	line=$$(cat $(foreach offset,$(LOAD_IDLE_OFFSETS),$(LOAD_IDLE_BAD)/offset_$(offset).log) \
-		| grep -m 1 -E '^CASE [a-z0-9_]* FAIL .*(IDLE|DRAIN)'); \
-	if [ $$ended -eq $(words $(LOAD_IDLE_OFFSETS)) ] && [ -n "$$line" ]; then \
-		echo "CHECK load_idle_bad FAIL as expected: $$line"; \
-	else \
-		tail -n 20 $(LOAD_IDLE_BAD)/offset_*.log; \
-		echo "CHECK load_idle_bad ERROR $$ended of $(words $(LOAD_IDLE_OFFSETS)) runs ended, no case failed on IDLE or DRAIN"; exit 1; \
-	fi
+	@for name in $(LOAD_IDLE_BAD_CASES); do \
+		folder=$(LOAD_IDLE_BAD)/$$name; patch_file=tests/cases/checks/$$name.patch; mkdir -p $$folder; \
+		test -s $$patch_file && cp -r rtl $$folder/rtl \
+			&& patch -s -N -d $$folder -p1 < $$patch_file > $$folder/patch.log 2>&1 \
+			|| { cat $$folder/patch.log 2>/dev/null; echo "CHECK $$name ERROR the patch $$patch_file does not apply"; exit 1; }; \
+		$(call load_idle_rtl_files,$$folder/rtl,$$folder); \
+		$(call load_idle_build,$$folder,$$name); \
+		$(call load_idle_runs,$$folder,4); \
+		ended=0; for offset in $(LOAD_IDLE_OFFSETS); do \
+			grep -q '^LOAD IDLE RUN [0-9]* of $(LOAD_IDLE_CASES) cases passed' $$folder/offset_$$offset.log \
+				&& ended=$$((ended + 1)); \
+		done; \
+		line=$$(cat $(foreach offset,$(LOAD_IDLE_OFFSETS),$$folder/offset_$(offset).log) \
+			| grep -m 1 -E '^CASE [a-z0-9_]* FAIL .*(IDLE|DRAIN)'); \
+		if [ $$ended -eq $(words $(LOAD_IDLE_OFFSETS)) ] && [ -n "$$line" ]; then \
+			echo "CHECK $$name FAIL as expected: $$line"; \
+		else \
+			tail -n 20 $$folder/offset_*.log; \
+			echo "CHECK $$name ERROR $$ended of $(words $(LOAD_IDLE_OFFSETS)) runs ended, no case failed on IDLE or DRAIN"; exit 1; \
+		fi; \
+	done

@@ -232,6 +232,58 @@ module load_idle_tb;
     end
   end
 
+  // CORE IDLE TERM
+  // The RTL builds (LOAD_IDLE_CORE defined) also follow the core's idle term,
+  // which the snapshot loads, at every clk edge. A load beat keeps IDLE at 0
+  // from the edge that accepts it until its last word is written, six edges
+  // later (five for a discarded beat; interface, section Status snapshot). A
+  // register loads at edge n the term that stands just before it, so for a
+  // beat accepted at edge E the term must be 0 at edges E + 1 to E + 6
+  // (E + 5). This sees the one-cycle gaps that the snapshot round samples
+  // only at some phases. The netlist has no such signal, so its runs check
+  // the snapshot alone.
+  int core_edges_checked = 0;
+
+`ifdef LOAD_IDLE_CORE
+  localparam int LAST_WORD_EDGES = 6;
+  localparam int DISCARD_EDGES = 5;
+
+  initial begin : core_idle
+    int edge_count;
+    int busy_until;
+    int last_accept;
+
+    edge_count = 0;
+    busy_until = 0;
+    last_accept = 0;
+    forever begin
+      @(clk_sample);
+      edge_count++;
+      if (edge_count <= busy_until) begin
+        core_edges_checked++;
+        if (dut.unit_idle !== 1'b0) begin
+          violation($sformatf("core IDLE term %b at clk edge %0d, %0d edges after the last accepted load beat",
+                              dut.unit_idle, edge_count, edge_count - last_accept));
+        end
+      end
+      if (rst_n && tex_valid && tex_ready) begin
+        last_accept = edge_count;
+        if (edge_count + ((tex_tag[9:8] == 2'(DISCARD_TABLE)) ? DISCARD_EDGES : LAST_WORD_EDGES) > busy_until) begin
+          busy_until = edge_count + ((tex_tag[9:8] == 2'(DISCARD_TABLE)) ? DISCARD_EDGES : LAST_WORD_EDGES);
+        end
+      end
+    end
+  end
+
+  function automatic string core_note();
+    return $sformatf(", core idle term 0 at %0d edges", core_edges_checked);
+  endfunction
+`else
+  function automatic string core_note();
+    return "";
+  endfunction
+`endif
+
   // APB MASTER
   // The bus is driven 3 ns after a pclk edge and sampled 10 ps before one. A
   // transfer that follows another at once starts its setup cycle at the
@@ -369,6 +421,7 @@ module load_idle_tb;
     load_taken = 0;
     load_discarded = 0;
     spacing_max = 0;
+    core_edges_checked = 0;
     load_running = 1'b1;
     fork
       read_status_during_load();
@@ -439,10 +492,10 @@ module load_idle_tb;
       violation($sformatf("IDLE 0 after the load, STATUS %h", value));
     end
 
-    end_case($sformatf("%0d beats (%0d discarded) over %.2f ns, spacing %0d to %0d cycles, %0d STATUS reads, %0d in the window at IDLE 0, %s, DRAIN 1, LOAD_BEATS %0d",
+    end_case($sformatf("%0d beats (%0d discarded) over %.2f ns, spacing %0d to %0d cycles, %0d STATUS reads, %0d in the window at IDLE 0, %s, DRAIN 1, LOAD_BEATS %0d%s",
                        load_taken, load_discarded, last_take_ns - first_take_ns, spacing_min, spacing_max,
                        status_reads.size(), checked, idle_note,
-                       beats_since_reset));
+                       beats_since_reset, core_note()));
   endtask
 
   task automatic wait_pclk(int cycles);
