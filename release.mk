@@ -71,7 +71,7 @@ signoff:
 # PASS, with their verdicts in the manifest. It holds the spare-cell map of
 # each level, written from its finished database.
 HANDOFF_FLAGS =
-HANDOFF_RELEASE = 3.0
+HANDOFF_RELEASE = 3.1
 
 handoff:
 	$(RELEASE_MAKE) spare-maps
