@@ -10,14 +10,20 @@ the APB port. The function, floorplan and clocking are described in the
 Schorl-PSU specification, and what is seen at the ports and registers in the
 Schorl-PSU interface document.
 
-These notes describe release 3.0: revision 0x03 built from the RTL, with
+These notes describe release 3.1: revision 0x03 built from the RTL, with
 ``clk`` at 667 ps (1.5 GHz) and resets that close the ports at the fall of
-their pin. Release 2.1 had made revision 0x03 as an ECO in the spare cells
-of release 2.0's top. Both levels of 3.0 are new layouts from ``rtl/``. Sign-off
-figures below are from the release run release-9 and flow figures from the
-design runs speed-grade-1. The release notes give the commit and the verdict
-of each run, and the interface document what revisions 0x02 and 0x03 change
+their pin. Release 3.0 brought these, and 3.1 repairs IDLE during
+back-to-back loads and lays the top out again with the same outline and
+pins; the tile is 3.0's. Sign-off figures below are from the release run
+release-10 and flow figures from the layout run reset-paths-1 unless a row
+names another run. The release notes give the commit and the verdict of
+each run, and the interface document what revisions 0x02 and 0x03 change
 for software.
+
+For a chip that took release 3.0, release 3.1 changes only STATUS.IDLE and
+the DRAIN interrupt during loads (interface, sections Registers and
+Interrupt), the clock latencies and port timing figures below, and the
+top's masks other than the pins and the tile.
 
 For a chip that took release 2.1, release 3.0 changes:
 
@@ -82,7 +88,7 @@ clock       func        shift       drives
 Every crossing between the two clocks is inside the block, so the chip needs
 no relation between them. The block builds its own trees from the two clock
 pins, and the latency from pin to register lies inside it. Sign-off
-(release-9) reads these mean arrivals of the rising edge at the top's
+(release-10) reads these mean arrivals of the rising edge at the top's
 own registers in func, in ps. The tiles' registers and the SRAM clock pins
 are not in the mean, and the texel capture registers are. Shift gives the
 same figures.
@@ -90,20 +96,21 @@ same figures.
 ==========  ======  ======  ======
 clock       SS      TT      FF
 ==========  ======  ======  ======
-``clk``     325.8   250.9   212.0
-``pclk``    65.6    48.7    39.9
+``clk``     374.0   274.9   221.3
+``pclk``    66.8    49.9    41.4
 ==========  ======  ======  ======
 
-The figures in this paragraph are from the layout idle-skew-1. The sign-off
-report's ``clock_skew_ns`` is 83.1 ps, a figure for which the report names no
-corner. The 529 texel capture registers are clocked 53.7 ps (SS) and
-32.4 ps (FF) ahead of the mean arrival at the top's registers on purpose (specification, section Port
-budgets, Texel capture window), and sign-off's port skew check leaves them
-out as listed registers. Across the array, at every register pin of the
-top and all 16 tiles, the capture registers included, the flat clock report
-of the routed top gives 97.7 ps at SS (138.7 ps with 5% OCV) against the
-specification's 120 ps (``array-skew``, idle-skew-1). The spare flops are
-sinks of these trees.
+The top's registers are clocked about 48 ps later at SS than in release 3.0,
+closer to the tiles' registers. The sign-off report's ``clock_skew_ns`` is
+70.8 ps, a figure for which the report names no corner. The 529 texel
+capture registers are clocked 44.1 ps (SS) and 29.5 ps (FF) ahead of the
+mean arrival at the top's registers on purpose (specification, section Port
+budgets, Texel capture window; flat timing of reset-paths-1), and sign-off's
+port skew check leaves them out as listed registers. Across the array, at
+every register pin of the top and all 16 tiles, the capture registers
+included, the flat clock report of the routed top gives 85.7 ps at SS
+(130.2 ps with 5% OCV) against the specification's 120 ps (``array-skew``,
+release-10). The spare flops are sinks of these trees.
 
 Reference of the port budgets
 -----------------------------
@@ -111,17 +118,17 @@ Reference of the port budgets
 The budgets at the pins count from a reference pin, the register clock pin
 nearest the mean arrival of its clock, and not from the clock pin. Sign-off
 times each corner in a session of its own, so each corner has its own
-reference pin (effective constraints of release-9, func and shift alike):
+reference pin (effective constraints of release-10, func and shift alike):
 
 ========  ======  ======================================================
 clock     corner  reference pin
 ========  ======  ======================================================
-``clk``   SS      ``g_ram[2].u_ram.rd_data_q[53]``
-``clk``   TT      ``u_cluster_engine.u_divider.stage_remainder[2][5]``
-``clk``   FF      ``g_ram[0].u_ram.rd_data_q[124]``
-``pclk``  SS      ``u_apb_regs.snap_stray_beats_q[22]``
-``pclk``  TT      ``u_apb_regs.snap_blocks_in_q[13]``
-``pclk``  FF      ``u_apb_regs.snap_load_beats_q[11]``
+``clk``   SS      ``u_cluster_engine.texels[1][185]``
+``clk``   TT      ``u_cluster_engine.u_datapath.s3_texels[115]``
+``clk``   FF      ``u_cluster_engine.label_set[0][0][28]``
+``pclk``  SS      ``u_apb_regs.irq_status_q[2]``
+``pclk``  TT      ``u_apb_regs.snap_stray_beats_q[6]``
+``pclk``  FF      ``u_apb_regs.prdata_q[8]``
 ========  ======  ======================================================
 
 Counted from the clock edge at the block's clock pin, a budget is therefore
@@ -152,17 +159,18 @@ Ports and Resets.
 
 In the constraints the reset pins are bounded to 667 ps of wire, with no
 clock latency and no hold check. Sign-off's recovery check at the clear
-pins passes with at least +665.1 ps at every corner (release-9). Its timer
+pins passes with at least +665.2 ps at every corner (release-10). Its timer
 does not follow a path through a clear arc, so ``make reset-timing`` times
 each pin to its port on the routed top of the release layout, with the
-flow's parasitics (speed-grade-1), in ps:
+flow's parasitics (release-10), in ps. The layout stages time the same
+paths, 10 ps inside the bounds.
 
 ===============================  =====  =====  =====
 path                             SS     FF     bound
 ===============================  =====  =====  =====
-``rst_n`` to ``tex_ready``       157.8  91.7   186
-``rst_n`` to ``seed_valid``      246.1  133.2  326
-``presetn`` to ``apb_pready``    267.2  130.7  5,979
+``rst_n`` to ``tex_ready``       175.2  101.1  186
+``rst_n`` to ``seed_valid``      206.7  111.8  326
+``presetn`` to ``apb_pready``    264.3  129.9  5,979
 ===============================  =====  =====  =====
 
 Constraints and budgets
@@ -201,13 +209,13 @@ every port                                     shift  4 ns         4 ns
 
 ``scan_in[7:0]`` get 100 ps because they run straight into tile 0, whose own
 input path takes the rest of the cycle (specification, section Port
-budgets). In the top's sign-off of release-9 the worst slack in func is
-+21.9 ps for setup at SS, on the texel input ``tex_data[444]``, and +3.6 ps
-for hold at FF, on the texel input ``tex_data[434]``, which has +2.5 ps at
-TT. Away from the texel inputs the worst setup at SS is +29.0 ps, on
-``u_cluster_engine.u_datapath.s2_pair_distance[7]``, and the worst hold at
-FF is +6.3 ps, on the scan input of ``u_cluster_engine.texels[1][495]``.
-Shift has +193.3 ps of setup at SS.
+budgets). In the top's sign-off of release-10 the worst slack in func is
++5.0 ps for setup at SS, on the texel input ``tex_tag[12]``, and +5.0 ps for
+hold at FF, on the scan input of ``u_input_buffer.hold_q[0][205]``. The
+worst texel hold is +5.5 ps at FF and +8.0 ps at TT, on ``tex_data[67]``.
+Away from the texel inputs the worst setup at SS is +16.9 ps, on
+``u_cluster_engine.u_datapath.s2_pair_distance[341]``. Shift has +153.6 ps
+of setup at SS.
 
 SRAM
 ====
@@ -217,16 +225,16 @@ to output, 50 ps setup and hold), and the constraints derate it by 10% at
 every corner instead of 5%. Every figure that rests on it is an estimate:
 the slack of the SRAM paths, the SRAM clock lead, and the power and drop
 (see Power). ``make sram-margin`` gives the worst SRAM paths of the top's
-sign-off (release-9) in func, in ps. Shift has the same hold slack and more setup
-slack.
+sign-off (release-10) in func, in ps. Shift has the same hold slack and more
+setup slack.
 
 ======  ==============  =====  =====  ==================================================
 corner  paths           setup  hold   worst pins (setup, hold)
 ======  ==============  =====  =====  ==================================================
-SS      SRAM inputs     73.2   60.7   ``wd_in[53]`` of RAM 2, ``wd_in[100]`` of RAM 1
-SS      SRAM read data  128.1  95.5   ``rd_out[64]`` of RAM 1, ``rd_out[122]`` of RAM 1
-FF      SRAM inputs     287.8  9.1    ``wd_in[91]`` of RAM 1, ``wd_in[100]`` of RAM 1
-FF      SRAM read data  276.5  120.8  ``rd_out[64]`` of RAM 1, ``rd_out[106]`` of RAM 1
+SS      SRAM inputs     58.0   64.3   ``wd_in[76]`` of RAM 2, ``wd_in[76]`` of RAM 0
+SS      SRAM read data  113.1  81.1   ``rd_out[43]`` of RAM 1, ``rd_out[120]`` of RAM 2
+FF      SRAM inputs     286.2  10.9   ``wd_in[76]`` of RAM 2, ``wd_in[76]`` of RAM 0
+FF      SRAM read data  264.3  117.7  ``rd_out[43]`` of RAM 1, ``rd_out[120]`` of RAM 2
 ======  ==============  =====  =====  ==================================================
 
 RAM i is ``g_ram[i].u_ram.u_macro``. The inputs are the SRAM pins, and read
@@ -234,9 +242,9 @@ data runs from the SRAM outputs to the read registers
 ``g_ram[i].u_ram.rd_data_q``. The SRAM clock is tapped
 early to meet the 50 ps hold of the inputs without hold buffers
 (specification, section Clock tree), so hold at FF is the tightest SRAM
-figure. In this layout the tap leaves the SRAM clock pins 50.4 to 68.7 ps
-ahead of the registers at SS (speed-grade-1) instead of the 80 ps aimed at,
-and the SRAM inputs keep only +9.1 ps of hold at FF. The margin rests on
+figure. In this layout the tap leaves the SRAM clock pins 53.6 to 71.9 ps
+ahead of the registers at SS (reset-paths-1) instead of the 80 ps aimed at,
+and the SRAM inputs keep only +10.9 ps of hold at FF. The margin rests on
 the typical view, derated by 10%, so the chip should check it with the
 SRAM's own views first.
 
@@ -281,18 +289,18 @@ specification's 4 mW for each SRAM.
 ==================================  ==============  ==============
 figure                              value           run
 ==================================  ==============  ==============
-power of the block at TT, workload  140.9 mW        release-9
-16 tiles, 5.188 mW each             83.0 mW         release-9
-3 SRAMs                             24.6 mW         release-9
-workload                            10,632.6 ns     release-9
-energy over the workload            1,498.2 nJ      release-9
-static drop, top, worst net         1.35% (9.5 mV)  release-9
-static drop, tile, worst net        0.39% (2.7 mV)  release-9
-static drop, both levels            1.74% of 3%     ``ir-sum``
+power of the block at TT, workload  142.8 mW        release-10
+16 tiles, 5.188 mW each             83.0 mW         release-10
+3 SRAMs                             24.6 mW         release-10
+workload                            10,632.6 ns     release-10
+energy over the workload            1,517.9 nJ      release-10
+static drop, top, worst net         1.37% (9.6 mV)  release-10
+static drop, tile, worst net        0.39% (2.7 mV)  release-10
+static drop, both levels            1.75% of 3%     ``ir-sum``
 ==================================  ==============  ==============
 
-The top's worst drop is on VDD, beside the SRAM clock buffer in the pin
-channels (VSS reads 1.24%).
+The top's worst drop is on VDD, at a clock leaf buffer in the control
+region (VSS reads 1.25%).
 
 The activity comes from a simulation without cell delays, so glitch power is
 left out. Every power and drop figure is an estimate, because of the SRAM.
@@ -402,8 +410,8 @@ top's views check and the inter-tile net check, and stops on any failure.
   views check). ``make check-views-top`` holds each port arc to sign-off's
   slack on the same path, within 12 ps below sign-off on inputs, 5 ps below
   on outputs and 5 ps above on any arc. On the release layout it passes at
-  SS, TT and FF (release-9). Every output arc agrees within 2.0 ps, and the
-  arc farthest off is the hold of ``apb_pwdata[3]`` at SS, 7.7 ps below
+  SS, TT and FF (release-10). Every output arc agrees within 2.6 ps, and the
+  arc farthest off is the hold of ``seed_ready`` at SS, 5.9 ps off
   sign-off.
 - The clock-to-output arcs of both levels' views hold nominal delays, as a
   cell's arcs do, and the chip's timer derates them with its cell derate.
@@ -415,7 +423,7 @@ What the chip must supply
 
 - ``clk`` at 667 ps and ``pclk`` at 10 ns in func, both at 10 ns in shift,
   with no relation between them. The chip's clock plan must add the block's
-  latency above (``clk`` 325.8 ps and ``pclk`` 65.6 ps at SS) to the port
+  latency above (``clk`` 374.0 ps and ``pclk`` 66.8 ps at SS) to the port
   budgets at each corner.
 - ``rst_n`` and ``presetn``, active low, each low for at least 100 ps, and
   released with its clock running. They need no timing relation to the
@@ -436,17 +444,17 @@ Open items
 ``cmd_done``, which expect release 2.1's reset timing, the gate-level run
 ``core_reset``, which meets the ``port_reset`` miss from one of its starts,
 the coverage and mutants that cannot be measured while they fail, and one
-own check that the ``cmd_done`` miss hides. In release-9 both levels end
+own check that the ``cmd_done`` miss hides. In release-10 both levels end
 SIGNOFF OPEN on these items, and the top also on the tile's verdict. The
 runs that measure coverage and mutants on the ten passing bench runs pass
 both items at each level and end SIGNOFF PARTIAL, since they run nothing
 else.
 
-On the release layout the spare check (the engine's reach is 30.8 um
+On the release layout the spare check (the engine's reach is 30.5 um
 against the 40 um of the specification, section Reach) and the top's views
-check pass in release-9, as do all 24 of that run's own checks, the
+check pass in release-10, as do all 27 of that run's own checks, the
 gate-level reset check and the reset timing among them (see Resets). The
-SRAM inputs keep only +9.1 ps of hold at FF, on the
-typical view (see SRAM). The release notes list the known weaknesses that
+texel inputs keep +5.0 ps of setup at SS and +5.5 ps of hold at FF, and the
+SRAM inputs +10.9 ps of hold at FF, on the typical view (see SRAM). The release notes list the known weaknesses that
 the integrator should weigh, chief among them the SRAM's typical-only view
 and missing layout.

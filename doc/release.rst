@@ -1,23 +1,16 @@
 ======================
-Schorl-PSU release 3.0
+Schorl-PSU release 3.1
 ======================
 
 Schorl-PSU is the ASTC partition-seed search unit of a mobile GPU's texture
 encoder, built in ASAP7 as the tile ``psu_tile``, placed 16 times, and the top
-``psu`` with the control logic and three pattern SRAMs. Release 3.0 is the
-1.5 GHz speed grade: the core clock runs at 667 ps instead of 709 ps, both
-levels are implemented again in the outlines, pins and pin order of release
-1.0, revision 0x03 (CMD_DONE) is in the RTL, and the resets lose no transfer.
-Release-9 signed off commit 7bd1e19. Since then the core's IDLE counts
-every accepted load beat until its last word is written (DRAIN no longer
-misses the end of a long back-to-back load), the record count takes
-``seed_ready`` as an enable, and the top's clock tree is trimmed so that the
-array skew over every register pin, the capture registers included, meets
-120 ps. The top was laid out again for this (layout idle-skew-1 at the
-design of commit 0c57016, signed off in the working build, not yet in a
-release run from a fresh clone); the tile is release-9's. The tables below
-give release-9's figures where they are not marked idle-skew-1. How the
-block goes into a chip is in the Schorl-PSU integration notes.
+``psu`` with the control logic and three pattern SRAMs. Release 3.1 is
+release 3.0's 1.5 GHz speed grade (``clk`` at 667 ps, revision 0x03) with
+the core's IDLE repaired for back-to-back loads, the array skew met over
+every register pin, and the reset pins' closing paths built to their
+bounds. The top is a new layout; the tile is release 3.0's, rebuilt from the
+same files to the same layout. How the block goes into a chip is in the
+Schorl-PSU integration notes.
 
 Earlier releases
 ================
@@ -36,6 +29,10 @@ release  revision  commit    made as
                              (release run release-9)
 =======  ========  ========  ===================================================
 
+Release 3.1 is built from commit 9f0184a (release run release-10); the
+commits after it change documents, records and the package's release name
+only.
+
 Each earlier release rebuilds from its own commit, in a worktree with an
 empty ``build/``:
 
@@ -51,8 +48,45 @@ which now holds revision 0x03's bench (the patched ``tb/psu_tb.sv``), so it
 fails on ``tb/psu_tb.sv`` there; every other check of their sign-off stands
 as recorded in their release runs.
 
-What changed since 2.1
+What changed since 3.0
 ======================
+
+At the ports:
+
+- **IDLE during loads.** STATUS.IDLE counts every accepted beat as work,
+  load or block, written or discarded, from the edge that accepts it until
+  its last word is written or it has gone to the engine, with no cycle
+  between. In 3.0 the idle term counted a load beat only through the table
+  writer's registered output, so IDLE read 1 in one cycle of every five
+  during a back-to-back load, and DRAIN could miss the end of a load of any
+  length. A load beat now keeps IDLE at 0 for six edges (five for a beat to
+  table 3), and a back-to-back load keeps it at 0 from its first beat to its
+  last write (interface, sections Registers and Interrupt).
+- Nothing else changes at the ports or in the registers: the revision stays
+  0x03 and ID reads 0x50530304.
+
+Inside:
+
+- ``psu_input_buffer`` reports a held beat or a write step (``busy``), and
+  the core's idle term takes it and the pattern reader's SRAM write
+  register. ``seed_ready`` is the enable of the record count rather than an
+  addend, which keeps the count off the seed port's setup path.
+- The top's register tree is trimmed to 15 ps ahead of the tiles' registers
+  on the clock tree stage's estimates, and the texel capture lead aims at
+  60 ps instead of 70, so that the array skew over every register pin, the
+  capture registers included, is within 120 ps (123.3 ps on 3.0's layout).
+- Every layout stage of the top from global placement on times the paths
+  from the reset pins through the synchronizers' clear arcs to
+  ``tex_ready``, ``seed_valid`` and ``apb_pready``, 10 ps inside the
+  bounds of the reset timing check, so that placement puts the port-reset
+  flops beside ``rst_n`` (reset-paths-1).
+- Own checks: ``make load-idle`` (IDLE and DRAIN through back-to-back loads
+  of 100, 27 and 30 beats, on the RTL, the top's final netlist and a copy
+  with 3.0's idle term), and the array skew counted over every register
+  pin.
+
+What 3.0 changed since 2.1
+==========================
 
 At the ports:
 
@@ -97,24 +131,24 @@ Inside:
 Sign-off
 ========
 
-The release run release-9 rebuilt both levels from a fresh clone of commit
-7bd1e19 with an empty ``build/`` and ran ``make signoff``, which signs off
+The release run release-10 rebuilt both levels from a fresh clone of commit
+9f0184a with an empty ``build/`` and ran ``make signoff``, which signs off
 each level with the installed sign-off command (``signoff`` 1.6d), measures
 coverage and mutants on the ten passing runs, and runs the project's own
-checks. A first pass at 905d7ad found four faults, fixed in 7bd1e19
-(release-9 gives them).
+checks. The routed DEFs are those of the layout run reset-paths-1 in the
+working build; the tile's is release-9's.
 
 ==================  ==========  =====================================================
 level               run         verdict
 ==================  ==========  =====================================================
-psu_tile            release-9   SIGNOFF OPEN psu_tile: 23 passed; open: bench,
+psu_tile            release-10  SIGNOFF OPEN psu_tile: 23 passed; open: bench,
                                 coverage, mutants, gatesim; not applicable: frozen,
                                 macros, antenna, rebuilt, levels, faults, record
-psu                 release-9   SIGNOFF OPEN psu: 24 passed; open: bench, coverage,
+psu                 release-10  SIGNOFF OPEN psu: 24 passed; open: bench, coverage,
                                 mutants, gatesim, levels; not applicable: frozen,
                                 antenna, rebuilt, faults, record
-psu_tile_passing    release-9   SIGNOFF PARTIAL: coverage and mutants passed
-psu_passing         release-9   SIGNOFF PARTIAL: coverage and mutants passed
+psu_tile_passing    release-10  SIGNOFF PARTIAL: coverage and mutants passed
+psu_passing         release-10  SIGNOFF PARTIAL: coverage and mutants passed
 ==================  ==========  =====================================================
 
 Every item that is open is a row of ``signoff/pending``; the top's levels
@@ -124,18 +158,18 @@ applicable because the run wrote the figures of ``runs/signoff.csv``.
 =======================================  =======================  ============  ============
 target                                   limit                    tile          top
 =======================================  =======================  ============  ============
-setup at SS, func, 667 ps                slack >= 0               +36.5 ps      +21.9 ps
-hold at SS, TT and FF, both modes        slack >= 0               +9.2 ps       +2.5 ps
-setup at SS, shift                       slack >= 0               +60.5 ps      +193.3 ps
-recovery of the reset synchronizers      slack >= 0                             +665.1 ps
+setup at SS, func, 667 ps                slack >= 0               +36.5 ps      +5.0 ps
+hold at SS, TT and FF, both modes        slack >= 0               +9.2 ps       +5.0 ps
+setup at SS, shift                       slack >= 0               +60.5 ps      +153.6 ps
+recovery of the reset synchronizers      slack >= 0                             +665.2 ps
 throughput, block_cycles x lanes         192 at most                            48 x 4
-static drop, worst net                   0.5% tile, 2.5% top      0.39%         1.35%
-power at TT, workload                                             5.188 mW      140.9 mW
+static drop, worst net                   0.5% tile, 2.5% top      0.39%         1.37%
+power at TT, workload                                             5.188 mW      142.8 mW
 DRC markers beyond a stock block's       none                     none          none
 LVS (traced metal and vias)              clean                    clean         clean
 lines and branches covered, ten runs     90%                      100%, 100%    100%, 100%
-mutants caught, overall and in control   85%, 70%                 96.7%, 80%    93.3%, 100%
-placed cells, of them spare cells                                 10,798, 200   56,510, 960
+mutants caught, overall and in control   85%, 70%                 96.7%, 80%    90.0%, 100%
+placed cells, of them spare cells                                 10,798, 200   58,796, 960
 =======================================  =======================  ============  ============
 
 Figures that touch the SRAM rest on its typical-only view and are estimates.
@@ -143,27 +177,27 @@ The top's power and drop count each tile with the 5.188 mW of the tile's run,
 and each SRAM with its Liberty's power plus 4 mW. DRC covers a sample of the
 top's windows (see Known weaknesses).
 
-``make signoff`` ran every own check on the release layouts, and all 24
-passed (release-9):
+``make signoff`` ran every own check on the release layouts, and all 27
+passed (release-10):
 
 ==========================  ======================================================  ==========================
 check                       result                                                  target
 ==========================  ======================================================  ==========================
 inter-tile nets             PASS, longest 9.98 um against 11.94 um                  ``intertile-nets``
-cell mix                    PASS, SLVT 20.5% and 22.0%, hold buffers 5.58% and      ``cell-mix-tile``,
-                            2.47% of cell area                                      ``cell-mix-top``
-array skew                  PASS, 97.7 ps (138.7 ps with OCV) against 120 ps over   ``array-skew``
-                            every register pin (idle-skew-1; release-9 123.3 ps)
+cell mix                    PASS, SLVT 20.5% and 26.2%, hold buffers 5.58% and      ``cell-mix-tile``,
+                            3.46% of cell area                                      ``cell-mix-top``
+array skew                  PASS, 85.7 ps (130.2 ps with OCV) against 120 ps over   ``array-skew``
+                            every register pin (release-9's layout 123.3 ps)
 scan shift                  PASS, 8 tile chains, 12 top chains of 191 to 3,152      ``scan-shift-tile``,
                             flops                                                   ``scan-shift-top``
 reset values at the ports   PASS on the RTL and the top's netlist                   ``xcheck-rtl``, ``xcheck-top``
 equivalence                 PASS at both levels                                     ``equiv-tile``, ``equiv-top``
-static drop of both levels  PASS, 1.74% against 3%                                  ``ir-sum``
-flat timing, both modes     PASS, worst setup +22.8 ps, hold +2.4 ps                ``flat-compare``
-flat hold at FF on          PASS, +3.6 ps in both modes; inside the tiles +9.2 ps   ``flat-signoff``
+static drop of both levels  PASS, 1.75% against 3%                                  ``ir-sum``
+flat timing, both modes     PASS, worst setup +8.9 ps, hold +5.0 ps                 ``flat-compare``
+flat hold at FF on          PASS, +5.0 ps in both modes; inside the tiles +9.2 ps   ``flat-signoff``
 sign-off's parasitics
-views of the top            PASS at SS, TT and FF, worst 7.7 ps off                 ``check-views-top``
-spare cells                 PASS, reach 15.6 um (tile) and 30.75 um (top)           ``check-spares``
+views of the top            PASS at SS, TT and FF, worst 5.9 ps off                 ``check-views-top``
+spare cells                 PASS, reach 15.6 um (tile) and 30.5 um (top)            ``check-spares``
 stray run                   PASS on the RTL and the four netlists (32,814 beats),   ``bench-stray``,
                             and its bad copies fail                                 ``bench-stray-gates`` and
                                                                                     their ``-bad`` targets
@@ -172,9 +206,17 @@ bounds of revision 0x03     two bad copies fail; the late CMD_DONE copy is a    
 reset check                 PASS, 55 of 55 cases on the RTL and the final           ``reset-check``,
                             netlists; 32 of 55 fail on release 2.1's resets         ``reset-check-gates``,
                                                                                     ``reset-check-old``
-reset pins to ports         PASS, 157.8, 246.1 and 267.2 ps at SS against 186,      ``reset-timing``
+reset pins to ports         PASS, 175.2, 206.7 and 264.3 ps at SS against 186,      ``reset-timing``
                             326 and 5,979 ps
+IDLE during loads           PASS, 8 of 8 runs on the RTL and 4 of 4 on the top's    ``load-idle``,
+                            final netlist; release 3.0's idle term fails            ``load-idle-gates``,
+                                                                                    ``load-idle-bad``
 ==========================  ======================================================  ==========================
+
+The release run ran the load idle check of 9f0184a. Its bench now also
+follows the core's idle term at every edge (a3a8339); that version passes
+8 of 8 runs on the RTL, and its bad copies fail, in the working build on
+the same layout (see Known weaknesses, Mutants).
 
 A CI trial of 7bd1e19 here, from a fresh clone with an empty home and beside
 other runs, ran its 20 steps green in 13 min 43 s.
@@ -182,8 +224,10 @@ other runs, ran its 20 steps green in 13 min 43 s.
 Closed
 ======
 
-Each item below passed in release-9.
+Each item below passed in release-10.
 
+- STATUS.IDLE and the DRAIN interrupt through back-to-back loads
+  (``load-idle``), and the array skew over every register pin.
 - Setup and hold of both modes at SS, TT and FF at 667 ps with sign-off's
   own extraction at both levels, recovery of the reset synchronizers at
   every corner, flat timing and flat hold across the levels, drop,
@@ -224,17 +268,21 @@ figures above say.
   A fall inside the window closes the port at that edge or the next, and the
   partner can see the handshake change inside its setup window. The partners
   take the same reset pins, so such a transfer is abandoned on both sides
-  (design review V3). ``tex_ready``'s closing path has 28.2 ps to its bound at
+  (design review V3). ``tex_ready``'s closing path has 10.8 ps to its bound at
   SS.
 - **Runt pulses.** A reset pulse shorter than 100 ps can leave the
   synchronizer's second flop metastable. The netlist runs have no delays, so
   this is not simulated (design review V5).
 - **Texel window.** The capture registers' lead is set from the register
-  tree's nets at SS, and the lead at FF follows from it. The worst texel hold
-  is +2.5 ps (at TT) and the worst texel setup +21.9 ps at SS, the top's worst
-  paths in both.
-- **Thin hold margin at the top.** The top's worst hold is +2.5 ps at TT
-  and +3.6 ps at FF, both on texel capture registers.
+  tree's nets at SS, and the lead at FF follows from it. To keep the array
+  skew within 120 ps the lead is smaller than in 3.0 (44.1 ps at SS and
+  29.5 ps at FF after extraction), so 520 of the 529 texel inputs carry one
+  or two hold cells and the five worst setup paths of the top are texel
+  inputs, from +5.0 ps (``tex_tag[12]``) to +9.4 ps at SS. The worst texel
+  hold is +5.5 ps at FF and +8.0 ps at TT. A chip whose texel source lands
+  later than the 460 ps budget has no margin here.
+- **Thin hold margin at the top.** The top's worst hold is +5.0 ps at FF,
+  on the scan input of ``u_input_buffer.hold_q[0][205]``.
 
 - **CMD_DONE and the snapshot.** CMD_DONE says that the handshake ended,
   not that the command took effect: a command dropped by a core reset sets
@@ -309,8 +357,9 @@ figures above say.
   clock and its repair margin, hold repair pads the path to about 90 ps at
   FF, which is the 230 ps at SS. A faster feedthrough needs a looser hold
   budget on those two ports. The 16 tiles in series still fit the 10 ns
-  shift period. Timed flat on the release layout (``make top``), the enable
-  reaches the last clock gate of tile 15 with 1,812.8 ps to spare at SS.
+  shift period. Timed flat on release 3.0's layout (``make top``), the enable
+  reached the last clock gate of tile 15 with 1,812.8 ps to spare at SS; it
+  was not measured again on 3.1's top.
 
 - **SRAM views.** The platform's ``fakeram_256x128`` has a typical Liberty
   view alone, which the constraints derate by 10% at every corner. Every SRAM
@@ -342,13 +391,18 @@ figures above say.
   ten runs with the clean design's results: the engine arbiter's order of
   two passes within one block, a lane clock gate held open or a lane clock
   kept running, and reset values in the tiles that the next sweep or the
-  next tile clears. The survivors of release 3.0's draws on the ten passing
-  runs (1 of 30 and 4 of 20 in the tile's draws, 2 of 30 in the top's) are of
-  these kinds.
+  next tile clears. The survivors of release 3.1's draws on the ten passing
+  runs (1 of 30 and 4 of 20 in the tile's draws, 3 of 30 in the top's) are of
+  these kinds but one: the top's idle term without the reader's SRAM write
+  register, which leaves IDLE at 1 one cycle early at the end of a load. The
+  bench's STATUS reads see that cycle only when a snapshot round loads in
+  it. ``make load-idle`` catches it by following the core's term at every
+  edge, and its bad copy ``load_idle_ram_we`` shows that (checks document,
+  IDLE during a load).
 
 - **Cell count.** Each tile has about half of its planned 18,000 cells
   (8,839 synthesized, 10,798 placed with 200 spare cells), and all levels
-  together hold 229,278 placed cells (16 tiles and the top's 56,510), about
+  together hold 231,564 placed cells (16 tiles and the top's 58,796), about
   72% of the requirements' first estimate of 318,000. The tile takes the best of the
   24 relabelings as the best of six partition-pair split sums, which needs
   far fewer adders and comparators, and ``LANES`` is already at 4, the top
@@ -380,7 +434,7 @@ empty ``build/`` (a link to a cache folder is fine):
 
    make signoff SIGNOFF_FLAGS=--record   # builds both levels, signs off each, measures coverage
                                          # and mutants on the ten passing runs, runs every own check
-   make handoff HANDOFF_FLAGS=--allow-open   # release 3.0's package in build/handoff, manifest in runs/
+   make handoff HANDOFF_FLAGS=--allow-open   # release 3.1's package in build/handoff, manifest in runs/
 
 ``make signoff`` took 60 minutes in release-9's fresh clone at 8 threads.
 The last lines of its output give each level's verdict, the verdicts of the

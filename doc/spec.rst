@@ -465,10 +465,10 @@ array skew sets the aim: the capture registers lead the others by about
 ones, the array side is delayed at the split instead. The balance is judged
 on global routes, because the placement's wire estimates read the trunks
 about 40 ps slow, and it is run again after the SRAM and capture taps have
-loaded their nets. In the release layout three delay buffers (two BUFx4 and
-a trimmed BUFx2) leave the top's registers at 433.6 ps and the tiles' at
-436.0 ps, 2.4 ps ahead (the stage's own figures), the nearest of the cells
-to the aim.
+loaded their nets. In the release layout five delay buffers (two BUFx4,
+then a BUFx2, a BUFx3 and a BUFx6f, each of the last three trimmed) leave
+the top's registers at 446.0 ps and the tiles' at 457.8 ps, 11.8 ps ahead
+(the stage's own figures), the nearest of the cells to the aim.
 
 The SRAM inputs need 50 ps of hold (from the typical view, so an estimate).
 It is met by clocking the SRAMs early rather than with hold buffers. The
@@ -481,8 +481,8 @@ front of the split leaves the split's input net with no path to the register
 tree. Of the nets within 8 ps of the aim, the one driven nearest to the SRAMs
 is taken, or else the nearest in arrival. In the release layout no net lies
 within 8 ps, and the tap on a delay buffer's output net puts the SRAM clock
-pins 51.7 to 70.0 ps ahead of the top's mean at SS, short of the aim. The SRAM inputs keep +9.1 ps of hold at FF (see the integration
-notes, section SRAM).
+pins 53.6 to 71.9 ps ahead of the top's mean at SS, short of the aim. The
+integration notes (section SRAM) give the SRAM inputs' hold at FF.
 
 The 529 texel capture registers hang from a tree of their own, 58 SLVT
 buffers in three levels with leaves of up to 16 sinks, built by halving the
@@ -494,7 +494,8 @@ net, searched as for the SRAMs, whose arrival puts the registers nearest to
 the feed buffer's cell trims the lead. Of BUFx16f (SLVT), BUFx6f, BUFx4 and
 BUFx2 (RVT), the cell that brings the lead nearest to 60 ps is kept. The tap
 and the feed cell are chosen again after the last balance. In the release
-layout the feed is a BUFx4 (RVT) on a delay buffer's output net, and the stage puts the lead at 64.5 ps. Port budgets, section Texel
+layout the feed is a BUFx4 (RVT) on a delay buffer's output net, and the
+stage puts the lead at 66.4 ps. Port budgets, section Texel
 capture window, derives the lead and gives its value after extraction.
 
 Every tree buffer keeps its cell and place after this stage, so that repair
@@ -503,22 +504,23 @@ cannot undo the balance.
 =========================================  ================  ==================  ===============
 figure (SS, late arrivals)                 target            measured            run
 =========================================  ================  ==================  ===============
-spread of the 16 tile clock pins           20 ps             3.7 ps              idle-skew-1
-tiles' registers                                             424.6 to 430.5 ps   idle-skew-1
-top's registers, mean                      15 ps ahead of    433.6 ps            idle-skew-1
+spread of the 16 tile clock pins           20 ps             4.1 ps              reset-paths-1
+tiles' registers                                             422.6 to 434.3 ps   reset-paths-1
+top's registers, mean                      15 ps ahead of    399.6 ps            reset-paths-1
                                            tiles'
-texel capture registers, mean              60 ps ahead       363.6 ps            idle-skew-1
-SRAM clock pins ahead of the registers     80 ps             51.7 to 70.0 ps     idle-skew-1
-skew at register pins across the array     120 ps            97.7 ps             idle-skew-1
+texel capture registers, mean              60 ps ahead       352.6 ps            reset-paths-1
+SRAM clock pins ahead of the registers     80 ps             53.6 to 71.9 ps     reset-paths-1
+skew at register pins across the array     120 ps            85.7 ps             reset-paths-1
 =========================================  ================  ==================  ===============
 
-The pin spread and the skew come from the flat timing of the routed top, the
-other rows from the clock tree stage's report. The skew counts every
-register clock pin of the top and all 16 tiles (34,255), the capture
-registers included. It is 97.7 ps at SS (138.7 ps with 5% OCV), from
-``u_input_buffer.capture_q[283]`` at 322.0 ps to a spare flop of the top
-at 419.7 ps. After extraction the top's other registers average 382.7 ps,
-the tiles' 403.5 ps and the capture registers 325.7 ps.
+The SRAM row comes from the clock tree stage's report and the others from
+the flat timing of the routed top, where the targets that the stage aims at
+on its estimates move: the top's registers land 28.3 ps ahead of the tiles'
+mean (427.9 ps) and the capture registers 47.0 ps ahead of the others. The
+skew counts every register clock pin of the top and all 16 tiles (34,255),
+the capture registers included. It is 85.7 ps at SS (130.2 ps with 5% OCV),
+from ``u_input_buffer.capture_q[296]`` at 348.6 ps to
+``g_tile[0].u_tile/u_chain.pat_data_q[41]`` at 434.3 ps.
 
 Scan enable tree
 ----------------
@@ -936,8 +938,8 @@ the pad. The power grid stage writes them to ``reports/supply_bumps.txt``,
 and the top's sign-off configuration takes them from there.
 
 Each SRAM counts 4 mW, and each tile instance counts with its own run's
-power (5.188 mW at TT). The top then reads 1.30% on VDD against its 2.5%
-(idle-skew-1), and with the tile's 0.39% the two levels come to 1.69% of the
+power (5.188 mW at TT). The top then reads 1.37% on VDD against its 2.5%
+(release-10), and with the tile's 0.39% the two levels come to 1.75% of the
 3%.
 
 Port budgets
@@ -984,8 +986,8 @@ tile 0, so their inputs share the cycle with the tile's own input path:
 - the port, the buffer and the wire, and 5% OCV on both clock latencies
   with no reconvergence credit, take the rest.
 
-With 100 ps outside, sign-off gives these inputs at least +160.4 ps at SS
-(``scan_in[0]``, release-9), so 320 ps would leave about -60 ps. They keep
+With 100 ps outside, sign-off gives these inputs at least +87.0 ps at SS
+(``scan_in[0]``, release-10), so 320 ps would leave about -130 ps. They keep
 the 100 ps. Their outputs come from tile 15 and keep the 320 ps of the other
 ``clk`` chains.
 
@@ -1010,20 +1012,24 @@ the scan flop's setup and hold times, the window is::
 With the capture flop's su of 34.2 ps at SS and th of 4.7 ps at FF, and d
 of 41.5 ps at SS (port buffer and one hold buffer) and 8.9 ps at FF (port
 buffer alone), hold needs e_FF >= 24 ps and setup allows e_SS <= 80 ps. The
-flow aims at 60 ps at SS on its wire estimates and reached 64.5 ps in the
+flow aims at 60 ps at SS on its wire estimates and reached 66.4 ps in the
 clock tree stage, and extraction gives less. On the routed top
-(idle-skew-1, flat timing with extracted parasitics) the capture registers
-lead the mean of the top's ``clk`` registers by 53.7 ps at SS and 32.4 ps at
-FF, and the other registers by 57.1 ps and 34.5 ps, since they sit in the
-mean themselves. Sign-off's worst texel hold slack is +2.8 ps at FF
-(``tex_data[466]`` and ``[471]``), and no texel input is among its 15 worst
-setup paths at SS, whose last has +14.7 ps. The hold slack is below the
-inequality's margin because the timer's early and late arrivals at the two
-pins spread a few ps wider than 5% of the mean.
+(reset-paths-1, flat timing with extracted parasitics) the capture registers
+lead the mean of the top's ``clk`` registers by 44.1 ps at SS and 29.5 ps at
+FF, and the other registers by 46.9 ps and 31.3 ps, since they sit in the
+mean themselves. At that lead hold repair puts one or two hold cells on 520
+of the 529 texel inputs (862 cells), so d at SS is larger than the
+inequality's 41.5 ps: ``tex_tag[12]`` takes 54.4 ps from the port to its D
+pin, through a hold cell and two repair buffers. In sign-off (release-10)
+the five worst setup paths at SS are texel inputs, from +5.0 ps
+(``tex_tag[12]``) to +9.4 ps, and the worst texel hold is +5.5 ps at FF
+(``tex_data[67]``). The hold slack is below the inequality's margin
+because the timer's early and late arrivals at the two pins spread a few ps
+wider than 5% of the mean.
 
 The paths that leave the capture registers start early by the same lead and
-take the hold repair instead. The routed top has 3,536 hold cells, 3.6% of
-its cell area (idle-skew-1), against 6,834 and 7.2% in the first route at
+take the hold repair too. The routed top has 3,555 hold cells, 3.5% of its
+cell area (reset-paths-1), against 6,834 and 7.2% in the first route at
 667 ps without the branch (speed-grade-1).
 
 Tile

@@ -79,6 +79,10 @@ release-9, first, top s-o   routed     12.1      0.0       3.1        0         
 speed-grade-1, top spares   routed     23.0      0.0       2.5        0          0    8,053       64%
 release-9, tile sign-off    routed     36.5      0.0       9.2        0          0    1,515       78%
 release-9, top sign-off     routed     21.9      0.0       2.5        0          0    8,061       64%
+idle-skew-1, top sign-off   routed     13.9      0.0       2.8        0          0    8,254       64%
+reset-paths-1, top          routed     9.1       0.0       5.0        0          0    8,359       64%
+release-10, tile sign-off   routed     36.5      0.0       9.2        0          0    1,515       78%
+release-10, top sign-off    routed     5.0       0.0       5.0        0          0    8,367       64%
 ==========================  =========  ========  ========  =========  =========  ===  ==========  ===========
 
 Rows from speed-grade-1 on are at 667 ps; the ones before are at 709 ps. In
@@ -101,7 +105,8 @@ by that release's ``make picture-eco``: cells only, the 16 spares that the
 change uses outlined, and the wiring of its 38 changed nets drawn by layer
 (M1 and M2 blue, M3 red, M4 orange, M5 green). The ECO rows are the sign-off's
 own extraction of the ECO top; its area and utilization are 2.0's, since no
-cell changed. The routed pictures are release 3.0's.
+cell changed. The routed tile picture is release 3.0's and 3.1's, the routed top's
+release 3.1's.
 
 Records
 -------
@@ -195,3 +200,13 @@ Records
   first pass at 905d7ad with its four findings, and the second at 7bd1e19,
   with both levels OPEN on the listed misses alone, coverage and mutants on
   the ten passing runs, every own check, the package and a CI trial.
+- ``idle-skew-1.rst``: the top laid out again for IDLE during loads and
+  for the array skew over every register pin: the four runs, the trimmed
+  register tree and the sign-off in the working build.
+- ``reset-paths-1.rst``: the reset pins' closing paths, timed in no stage
+  before and 246.2 ps to ``tex_ready`` on idle-skew-1, timed from global
+  placement on, and the top laid out again.
+- ``release-10.rst``: the release run of release 3.1, from a fresh clone of
+  commit 9f0184a: both levels OPEN on the listed misses alone, coverage and
+  mutants on the ten passing runs, every own check, the package and a CI
+  trial.

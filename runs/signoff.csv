@@ -1,20 +1,20 @@
 name,figure,value
 psu,bench_block_cycles,48
 psu,bench_lanes,4
-psu,cell_area_um2,8061.37
+psu,cell_area_um2,8367.23
 psu,core_area_um2,68662.7
 psu,die_area_um2,68662.7
 psu,excepted_endpoints,584
 psu,exceptions,14
-psu,hold_slack_ns,0.002475
+psu,hold_slack_ns,0.005044
 psu,lane_cycles_per_block,192
 psu,max_delays_ns,0.667
 psu,period_ns,0.667
-psu,power_mw,140.902
-psu,setup_slack_ns,0.021915
-psu,synth_cells,39090
-psu,timed_endpoints,44836
-psu,wire_length_um,413483
+psu,power_mw,142.756
+psu,setup_slack_ns,0.004965
+psu,synth_cells,39307
+psu,timed_endpoints,44840
+psu,wire_length_um,435394
 psu_tile,bench_block_cycles,48
 psu_tile,bench_lanes,4
 psu_tile,cell_area_um2,1515.04

@@ -7,78 +7,85 @@ partition patterns against those clusterings in 16 identical tiles, and
 returns the four best seeds for each partition count to endpoint fitting, in
 the order in which the blocks arrived. It is built in ASAP7 as two hardened
 levels: the tile `psu_tile`, placed 16 times, and the top `psu` with the
-control logic and three 256x128 pattern SRAMs. Release 3.0 is the 1.5 GHz
-speed grade (667 ps), revision 0x03, in the outlines of earlier releases.
+control logic and three 256x128 pattern SRAMs. Release 3.1 is the 1.5 GHz
+speed grade (667 ps) of release 3.0, revision 0x03, in the outlines of
+earlier releases, with IDLE repaired for back-to-back loads and a new top
+layout.
 
 ![Routed top: control region and SRAMs at the west end, two rows of eight tiles](runs/psu_route.png)
 
 ## Targets and results
 
-Top figures are from the sign-off of the layout `idle-skew-1`
-(`runs/idle-skew-1.rst`), built and signed off by `make top` and `signoff
-run` in the working build at the design of commit 0c57016. It was not yet
-repeated by a release run from a fresh clone (release-10 was started and
-stopped unfinished), so runs/signoff.csv still holds release-9's figures and
-the top's record check fails against them. The tile is unchanged since
-release-9, and its sign-off here gave the same figures. Rows marked 9 come
-from release-9 and were not re-run on the new top. Figures that touch the
-SRAM rest on its typical-only view and are estimates.
+Figures are from the release run release-10 (`runs/release-10.rst`): `make
+signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit 9f0184a with an
+empty `build/`, which built both levels, signed each off with the installed
+`signoff` command and ran every own check; its figures are in
+`runs/signoff.csv`. Rows marked (flow) are the layout flow's own reports of
+the same layout (`runs/reset-paths-1.rst`). Figures that touch the SRAM rest
+on its typical-only view and are estimates.
 
 | target | limit | tile | top |
 |---|---|---|---|
-| core clock `clk`, setup at SS (func) | 667 ps (goal; 709 ps the longest allowed), slack >= 0 | +36.5 ps | +13.9 ps |
-| hold at SS, TT and FF, both modes | slack >= 0 | +9.2 ps | +2.8 ps (FF) |
-| shift mode, setup at SS | 10 ns, slack >= 0 | +60.5 ps | +168.0 ps |
-| recovery of the reset synchronizers, every corner | slack >= 0 | | +588.6 ps |
-| reset pin to port, through the clear arcs (SS) | 186, 326, 5,979 ps | | 246.2 (miss), 301.3, 282.6 ps |
+| core clock `clk`, setup at SS (func) | 667 ps (goal; 709 ps the longest allowed), slack >= 0 | +36.5 ps | +5.0 ps |
+| hold at SS, TT and FF, both modes | slack >= 0 | +9.2 ps | +5.0 ps (FF) |
+| shift mode, setup at SS | 10 ns, slack >= 0 | +60.5 ps | +153.6 ps |
+| recovery of the reset synchronizers, every corner | slack >= 0 | | +665.2 ps |
+| reset pin to port, through the clear arcs (SS) | 186, 326, 5,979 ps | | 175.2, 206.7, 264.3 ps |
 | throughput, block_cycles x lanes | <= 192, lanes 2 to 4 | | 48 x 4 = 192 |
-| static drop per rail | 0.5% tile, 2.5% top, 3% summed | 0.39% | 1.30% (sum 1.69%) |
-| array skew at register pins, flat, every register pin | 120 ps | | 97.7 ps (138.7 ps with OCV) |
-| SLVT share of cells | <= 32% | 20.5% | 26.8% (flow report) |
-| hold buffers, share of cell area | < 7% | 5.58% | 3.6% (flow report) |
-| longest inter-tile net | channel + 2 um = 11.94 um | | 9.98 um (9) |
+| static drop per rail | 0.5% tile, 2.5% top, 3% summed | 0.39% | 1.37% (sum 1.75%) |
+| array skew at register pins, flat, every register pin | 120 ps | | 85.7 ps (130.2 ps with OCV) |
+| SLVT share of cells | <= 32% | 20.5% | 26.2% |
+| hold buffers, share of cell area | < 7% | 5.58% | 3.46% |
+| longest inter-tile net | channel + 2 um = 11.94 um | | 9.98 um |
 | die area (outline goal) | 2,050 um2 tile, 69,500 um2 top | 1,959.6 um2 | 68,662.7 um2 |
-| spare cells, reach | plan of the specification, 18 um tile, 40 um top | 10 groups, 15.6 um | 48 groups, 30.75 um (9) |
+| spare cells, reach | plan of the specification, 18 um tile, 40 um top | 10 groups, 15.6 um | 48 groups, 30.5 um |
 | router DRC, overflow | 0 | 0, 0 | 0, 0 |
 | kit DRC beyond a stock block's | none | none | none |
 | LVS (traced pins and wells) | clean | clean | clean |
 | bench runs passing (of 12) | 12 | 10, two listed misses | 10, two listed misses |
-| coverage of lines and branches, on the ten runs | 90% | 100%, 100% (9) | 100%, 100% (9) |
-| mutants caught, overall and in control, on the ten runs | 85%, 70% | 96.7%, 80% (9) | 93.3%, 100% (9) |
-| cells | about 18,000 tile, 30,000 top | 10,798 placed | 58,686 placed |
+| coverage of lines and branches, on the ten runs | 90% | 100%, 100% | 100%, 100% |
+| mutants caught, overall and in control, on the ten runs | 85%, 70% | 96.7%, 80% | 90.0%, 100% |
+| cells | about 18,000 tile, 30,000 top | 10,798 placed | 58,796 placed |
 
-Release 2.1 against 3.0, both from their release runs (release-8, release-9).
-Power is at TT on the bench's workload; the top's counts each tile with its own
-run's power.
+Release 3.0 against 3.1, both from their release runs (release-9,
+release-10). The tile is the same layout in both. Power is at TT on the
+bench's workload; the top's counts each tile with its own run's power.
 
-| figure | tile 2.1 | tile 3.0 | top 2.1 | top 3.0 |
-|---|---|---|---|---|
-| period | 709 ps | 667 ps | 709 ps | 667 ps |
-| setup slack at SS | +31.9 ps | +36.5 ps | +4.4 ps | +21.9 ps |
-| hold slack | +9.3 ps | +9.2 ps | +5.3 ps | +2.5 ps |
-| power, TT workload | 4.858 mW | 5.188 mW | 132.7 mW | 140.9 mW |
-| placed cells | 10,572 | 10,798 | 57,879 | 56,510 |
-| SLVT share | 14.0% | 20.5% | 22.4% | 22.0% |
-| hold buffers, share of cell area | < 7% | 5.58% | 3.6% (flow report) |
-| hold cells on texel input paths | | | about 4 each (6 on `tex_data[352]`) | 57, one each on 57 of 529 inputs |
-| array skew, flat | | | 19.7 ps | 73.2 ps (the capture registers apart, 95 to 104 ps ahead) |
-| static drop | 0.24% | 0.39% | 1.29% | 1.35% |
-| die area | 1,959.6 um2 | 1,959.6 um2 | 68,662.7 um2 | 68,662.7 um2 |
-| spare reach, worst unit | 15.9 um | 15.6 um | 44.8 um (reader) | 30.75 um (engine) |
+| figure | tile 3.0 and 3.1 | top 3.0 | top 3.1 |
+|---|---|---|---|
+| setup slack at SS | +36.5 ps | +21.9 ps | +5.0 ps |
+| hold slack | +9.2 ps | +2.5 ps (TT) | +5.0 ps (FF) |
+| `rst_n` to `tex_ready` at SS (bound 186 ps) | | 157.8 ps | 175.2 ps |
+| power, TT workload | 5.188 mW | 140.9 mW | 142.8 mW |
+| placed cells | 10,798 | 56,510 | 58,796 |
+| cell area | 1,515.0 um2 | 8,061.4 um2 | 8,367.2 um2 |
+| SLVT share | 20.5% | 22.0% | 26.2% |
+| hold buffers, share of cell area | 5.58% | 2.47% | 3.46% |
+| array skew, flat, every register pin | | 123.3 ps | 85.7 ps |
+| static drop | 0.39% | 1.35% | 1.37% |
+| spare reach, worst unit | 15.6 um | 30.75 um (engine) | 30.5 um (engine) |
 
-All levels together hold 231,454 placed cells (16 tiles of 10,798 and the
-top's 58,686), against the 318,000 first estimated: the tile scores its 24
+The top's setup margin fell from +21.9 to +5.0 ps, on the texel input
+`tex_tag[12]`. After extraction the capture registers lead the mean clock of
+the top's registers by 44.1 ps at SS and 29.5 ps at FF (about 49 and 36 ps
+in 3.0), which the array skew needs, so hold at FF asks more delay of the
+texel inputs: 520 of the 529 carry one or two hold cells (862 in all,
+against one cell on 57 inputs in 3.0), and `tex_tag[12]` takes 54.4 ps from
+the port to its capture register at SS.
+
+All levels together hold 231,564 placed cells (16 tiles of 10,798 and the
+top's 58,796), against the 318,000 first estimated: the tile scores its 24
 relabelings as the best of six partition-pair splits, which needs about half
 the planned logic, and `LANES` is already at 4, the top of its range. The
 specification's Sizing section gives the counts.
 
 ## Status
 
-Release 3.0 is not signed off. In the sign-off of `idle-skew-1` the tile ends
-SIGNOFF OPEN and the top SIGNOFF FAIL, the top only on its record check
-(cell area and wire length against release-9's recorded figures), with
-every physical, timing, layout and equivalence check passing and the open
-items below on `signoff/pending`.
+Release 3.1 is not signed off: in release-10 both levels end SIGNOFF OPEN,
+with every physical, timing, layout and equivalence check passing and only
+the items of `signoff/pending` open (the top's levels check is open because
+the tile's own verdict is). Coverage and mutants on the ten passing bench
+runs pass at both levels, and every own check of `make signoff` passed.
 
 Open:
 - The bench is held fixed at revision 0x03, and two of its twelve runs expect
@@ -93,32 +100,30 @@ Open:
   those rows cover the run's other starts on the same netlist too.
 - While a run fails, sign-off measures no coverage and draws no mutants.
   `signoff/psu_passing.toml` and `signoff/psu_tile_passing.toml` measure both
-  on the other ten runs (release-9's figures above; not re-run).
+  on the other ten runs.
 - The bound check `cmd_done_late_set` is not caught: the `cmd_done` run stops
   at ten failures before it reaches the clear that this copy breaks.
-- `make reset-timing` fails on this layout: `rst_n` to `tex_ready` takes
-  246.2 ps at SS against its 186 ps bound (157.8 ps in release-9), so the
-  interface's closing time for `tex_ready` is not met. Seen in the CI trial
-  of 303313d, not yet analysed; CI fails on this step.
-- The release run of this layout from a fresh clone, the re-recording of
-  runs/signoff.csv, the hand-off package and the own checks of `make
-  signoff` other than those named in `runs/idle-skew-1.rst` were not run on
-  it.
 
 Closed: IDLE during loads (every accepted beat counts as work until its
-last word is written, and `make load-idle` shows IDLE at 0 through loads of
-100 beats and DRAIN after loads of 27 to 100 beats, where release 3.0's idle
-term fails); the array skew counted over every register pin of the top and
-the tiles again, met at 97.7 ps by trimming the top's register tree to the
-tiles and the capture lead to 60 ps (it was 123.3 ps on release 3.0's
-layout); the core clock at 667 ps at both levels in the same outlines, with
-the texel capture registers on a clock branch of their own; revision 0x03 in
-`rtl/`; resets that assert with the pin and release synchronously (design
-review V1 to V11) and the project's reset check.
+last word is written; `make load-idle` shows IDLE at 0 through loads of 100
+beats, DRAIN after loads of 27 to 100 beats, and the core's idle term at 0
+at every edge of each beat, where release 3.0's idle term fails); the array
+skew counted over every register pin of the top and the tiles again, met at
+85.7 ps by trimming the top's register tree to the tiles and the capture
+lead to 60 ps (it was 123.3 ps on release 3.0's layout); the reset pins'
+closing paths timed in every layout stage of the top and met (175.2 ps to
+`tex_ready` against 186 ps); the core clock at 667 ps at both levels in the
+same outlines; revision 0x03 in `rtl/`; resets that assert with the pin and
+release synchronously, and the project's reset check.
 
-Releases 2.1 and 2.0 rebuild from their own commits (b448b50 and 636950a)
-with `make signoff`; the release notes say how, and that their lock check now
-compares with this bench.
+The commits after 9f0184a change the own load-idle check's bench (a3a8339,
+run on the release layout in the working build and in CI), documents,
+records and the package's release name; they change no input of the
+layout or of sign-off.
+
+Releases 3.0, 2.1 and 2.0 rebuild from their own commits (7bd1e19, b448b50
+and 636950a) with `make signoff`; the release notes say how, and that the
+lock check of 2.1 and 2.0 compares with the current bench.
 
 ## Building and testing
 
@@ -131,13 +136,13 @@ Everything is rebuilt from the committed files by `make`. The build folder is
 | `make top` | top: the same stages with the tile as a macro, then flat timing over both levels |
 | `make eco-tile`, `make eco-top` | a level up to its ECO stage on the routed database |
 | `make reset-check`, `make reset-check-gates`, `make reset-check-old` | the reset check on the RTL, on the final netlists, and on a copy with release 2.1's resets, which must fail |
-| `make load-idle`, `make load-idle-gates`, `make load-idle-bad` | the check of IDLE and DRAIN during back-to-back loads on the RTL at both `LANES`, on the top's final netlist, and on a copy with release 3.0's idle term, which must fail |
+| `make load-idle`, `make load-idle-gates`, `make load-idle-bad` | the check of IDLE and DRAIN during back-to-back loads on the RTL at both `LANES` (with the core's idle term at every edge), on the top's final netlist, and on two bad copies of the RTL, which must fail |
 | `make reset-timing` | the reset pins' paths to the ports on the routed top, at SS and FF |
 | `make bench-stray`, `make bench-stray-bad` | the stray run with injected result beats on the RTL, and on two bad copies that must fail it |
 | `make bench-stray-gates`, `make bench-stray-gates-bad` | the stray run on the synthesized and routed netlists of both levels, and on a copy of the top's routed netlist that must fail it |
 | `make bench-bounds-bad` | the `cmd_done` run on bad copies of the RTL that must fail its bound checks |
 | `make signoff` | both levels built, the whole sign-off of each, coverage and mutants on the ten passing runs, and every own check, with each verdict |
-| `make handoff` | release 3.0's hand-off package in `build/handoff`, with its manifest and spare-cell maps (`HANDOFF_FLAGS=--allow-open` while sign-off is OPEN) |
+| `make handoff` | release 3.1's hand-off package in `build/handoff`, with its manifest and spare-cell maps (`HANDOFF_FLAGS=--allow-open` while sign-off is OPEN) |
 | `make check-spares` | the spare cells of both finished layouts against their plan |
 | `make compare-lef LEF_BEFORE=DIR` | both abstracts against those of an earlier release |
 | `make checks` | the project's own checks (see `doc/checks.rst`) |
