@@ -218,8 +218,8 @@ follows the core's idle term at every edge (a3a8339); that version passes
 8 of 8 runs on the RTL, and its bad copies fail, in the working build on
 the same layout (see Known weaknesses, Mutants).
 
-A CI trial of 7bd1e19 here, from a fresh clone with an empty home and beside
-other runs, ran its 20 steps green in 13 min 43 s.
+A CI trial of 0864d9b, from a fresh clone with an empty home and an empty
+CI cache, ran its 22 steps green in 27 min 16 s (release-10).
 
 Closed
 ======

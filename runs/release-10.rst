@@ -103,4 +103,8 @@ HANDOFF_FLAGS=--allow-open HANDOFF_RELEASE=3.1`` then wrote release 3.1's
 package from the same clone, with both verdicts in the manifest
 (``runs/handoff_manifest.tsv``).
 
-CITRIAL
+A CI trial of 0864d9b, from a fresh clone with an empty home and an empty
+CI cache folder, on a quiet machine, passed its 22 steps in 1,636 s
+(27 min 16 s), among them ``reset-timing`` (10.8 ps in hand), ``load-idle``
+with the core's term followed (its two bad copies failing as they must) and
+``load-idle-gates`` on the release layout's netlist.
