@@ -29,9 +29,10 @@ release  revision  commit    made as
                              (release run release-9)
 =======  ========  ========  ===================================================
 
-Release 3.1 is built from commit 9f0184a (release run release-10); the
-commits after it change documents, records and the package's release name
-only.
+Release 3.1 is built from commit 9f0184a (release run release-10). The
+commits after it change documents, records, the package's release name and
+the own load idle check's bench (a3a8339), and no input of the layout or of
+sign-off.
 
 Each earlier release rebuilds from its own commit, in a worktree with an
 empty ``build/``:
