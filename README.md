@@ -20,9 +20,8 @@ Figures are from the release run release-10 (`runs/release-10.rst`): `make
 signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit 9f0184a with an
 empty `build/`, which built both levels, signed each off with the installed
 `signoff` command and ran every own check; its figures are in
-`runs/signoff.csv`. Rows marked (flow) are the layout flow's own reports of
-the same layout (`runs/reset-paths-1.rst`). Figures that touch the SRAM rest
-on its typical-only view and are estimates.
+`runs/signoff.csv`; the layout run behind it is `runs/reset-paths-1.rst`.
+Figures that touch the SRAM rest on its typical-only view and are estimates.
 
 | target | limit | tile | top |
 |---|---|---|---|
