@@ -245,13 +245,13 @@ and the APB side copies them when it sees the request. One round of this
 handshake takes 43 to 64 ns (4 to 7 ``pclk`` cycles), and the core loads its
 register once a round. A value that holds in the core for a whole round is
 therefore always seen, and it reaches the registers at most 10 ``pclk`` cycles
-after it arose in the core. RECORDS_OUT counts a record at the edge that
+after it arose in the core. Each synchronizer that resolves one edge late adds
+a cycle to both figures. RECORDS_OUT counts a record at the edge that
 transfers it, and BLOCKS_IN and LOAD_BEATS count a beat at the edge after the
 one that accepts it. A block keeps IDLE at 0 from the edge that accepts it to
 the edge that transfers its record, and a load beat from the edge that accepts
 it until its last word is written, six edges later (five for a discarded beat).
-Each synchronizer that resolves one edge late adds a cycle to both figures. All
-fields read in one access come from one snapshot, and a read may return an
+All fields read in one access come from one snapshot, and a read may return an
 older value than the core holds.
 
 After an APB reset the snapshot fields read 0 until the second snapshot
