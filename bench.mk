@@ -175,21 +175,16 @@ bench-stray-gates-bad: $(STRAY_GATE_CELLS)
 # BOUNDS OF REVISION 0x03
 # The cmd_done run on bad copies of the RTL: one whose status snapshot
 # arrives a round late, which the check of the STATUS read five cycles after
-# CMD_DONE must catch, one whose CMD_DONE is set two cycles late, so that it
-# can beat the clear by the first transfer after an APB reset, and the
-# register file of revision 0x02, which has no CMD_DONE. Each must fail with a
-# line that names its check. The good input is the RTL itself, whose cmd_done
-# run is one of sign-off's bench runs.
-#
-# Since release 3.0 closes the APB port at the fall of presetn, the run stops
-# at ten failures of its reset cases on the RTL itself before it reaches the
-# clear after an APB reset, so the late copy is no longer caught. It is still
-# run, and printed as a listed miss (signoff/pending) instead of stopping the
-# target.
+# CMD_DONE must catch, one whose command acknowledge reaches the register
+# file two cycles late, so that a command completed in the cycle before an
+# APB reset sets CMD_DONE after it, which the read in the first cycle after a
+# reset of three edges must catch, and the register file of revision 0x02,
+# which has no CMD_DONE. Each must fail with a line that names its check. The
+# good input is the RTL itself, whose cmd_done run is one of sign-off's bench
+# runs.
 BOUND_BAD = $(BUILD)/checks/bench_bounds
 BOUND_BAD_CASES = cmd_done_snapshot_late:without.the.command.s.effect \
-	cmd_done_late_set:first.transfer.after.an.APB.reset cmd_done_absent:CMD_DONE
-BOUND_LISTED_MISSES = cmd_done_late_set
+	cmd_done_late_set:CMD_DONE.in.the.first.cycle.after.an.APB.reset cmd_done_absent:CMD_DONE
 
 .PHONY: bench-bounds-bad
 
@@ -205,8 +200,6 @@ bench-bounds-bad:
 		status=$$?; line=$$(grep -m 1 "^BENCH FAIL.*$$phrase" $$folder/cmd_done.log); \
 		if [ $$status -eq 0 ] && [ -n "$$line" ]; then \
 			echo "CHECK bench_bounds_$$name FAIL as expected: $$line"; \
-		elif echo " $(BOUND_LISTED_MISSES) " | grep -q " $$name "; then \
-			echo "MISS bench_bounds_$$name listed: not caught, first failure $$(grep -m 1 '^BENCH FAIL' $$folder/cmd_done.log)"; \
 		else tail -n 20 $$folder/cmd_done.log; \
 			echo "CHECK bench_bounds_$$name ERROR exit $$status, no failure of its check"; exit 1; fi; \
 	done

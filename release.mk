@@ -12,11 +12,6 @@ RELEASE_SCRIPTS = intertile-nets cell-mix-tile cell-mix-top array-skew scan-shif
 	bench-stray bench-stray-bad bench-bounds-bad bench-stray-gates bench-stray-gates-bad \
 	reset-check reset-check-old reset-check-gates reset-timing load-idle load-idle-bad load-idle-gates
 
-# The two bench runs that are listed misses since release 3.0 stop sign-off's
-# coverage and mutants, which these configurations measure on the other ten
-# runs. Each ends PARTIAL, since it runs those checks alone.
-PASSING_RUNS = psu_tile_passing psu_passing
-
 # SIGNOFF_FLAGS=--record adds each run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS =
 
@@ -43,14 +38,6 @@ signoff:
 		case "$$verdict" in "SIGNOFF PASS"*) ;; *) failed_levels=$$((failed_levels + 1));; esac; \
 		echo "$$level: $${verdict:-no verdict}"; \
 	done; \
-	for config in $(PASSING_RUNS); do \
-		echo "=== coverage and mutants of $$config"; \
-		signoff run signoff/$$config.toml --only coverage,mutants --out $(SIGNOFF_DIR)/$$config \
-			> $(SIGNOFF_DIR)/$$config.log 2>&1; \
-		verdict=$$(tail -n 1 $(SIGNOFF_DIR)/$$config.log); \
-		case "$$verdict" in "SIGNOFF PARTIAL"*) ;; *) failed_levels=$$((failed_levels + 1));; esac; \
-		echo "$$config: $${verdict:-no verdict}"; \
-	done; \
 	for target in $(RELEASE_SCRIPTS); do \
 		log=$(SIGNOFF_DIR)/scripts/$$target.log; \
 		if $(RELEASE_MAKE) $$target > $$log 2>&1; then \
@@ -61,7 +48,7 @@ signoff:
 		echo "$$target $$result: $$(grep -m 1 '^CHECK' $$log || tail -n 1 $$log)"; \
 	done; \
 	echo; \
-	for level in $(SIGNOFF_LEVELS) $(PASSING_RUNS); do echo "$$level: $$(tail -n 1 $(SIGNOFF_DIR)/$$level.log)"; done; \
+	for level in $(SIGNOFF_LEVELS); do echo "$$level: $$(tail -n 1 $(SIGNOFF_DIR)/$$level.log)"; done; \
 	echo "own scripts: $$passed passed, $$failed failed"; \
 	test $$failed_levels -eq 0 -a $$failed -eq 0
 

@@ -45,23 +45,19 @@ step own-checks make --no-print-directory check-scripts check-spares-bad check-c
 # Both levels run the same bench, each with its own draw of mutants, and the
 # stray run with its source and the bench's bad copies follow the tile's. The
 # cores are shared out so that the top's mutants, the longest step, keep eight
-# and the flow eight, since the flow steps seldom use all of theirs.
-#
-# Two bench runs are listed misses since release 3.0, and sign-off measures
-# no coverage and draws no mutants while a run fails, so those two checks run
-# on the configurations without the two runs. The reset check and the load
-# idle check follow the stray run.
+# and the flow eight, since the flow steps seldom use all of theirs. The reset
+# check and the load idle check follow the stray run.
 function_steps() {
     {
         step bench-top signoff_step build/ci/bench-top.log run -j 8 signoff/psu.toml \
             --only lock,design,bench --out build/ci/bench-top
-        step mutants-top signoff_step build/ci/mutants-top.log run -j 8 signoff/psu_passing.toml \
+        step mutants-top signoff_step build/ci/mutants-top.log run -j 8 signoff/psu.toml \
             --only coverage,mutants --out build/ci/mutants-top
     } &
     {
         step bench-tile signoff_step build/ci/bench-tile.log run -j 3 signoff/psu_tile.toml \
             --only lock,design,bench --out build/ci/bench-tile
-        step mutants-tile signoff_step build/ci/mutants-tile.log run -j 3 signoff/psu_tile_passing.toml \
+        step mutants-tile signoff_step build/ci/mutants-tile.log run -j 3 signoff/psu_tile.toml \
             --only coverage,mutants --out build/ci/mutants-tile
         step bench-stray make --no-print-directory BENCH_JOBS=3 bench-stray bench-stray-bad
         step reset-check make --no-print-directory BENCH_JOBS=3 reset-check reset-check-old

@@ -512,7 +512,7 @@ module psu_tb;
       if ($isunknown(seed_data)) fail("seed_data unknown while seed_valid is high");
       if (stalled && seed_data !== stalled_data) fail("seed_data changed while seed_ready was low");
       check_record(seed_data, seed_ready);
-    end else if (stalled) begin
+    end else if (stalled && rst_n) begin
       fail("seed_valid dropped while seed_ready was low");
     end
 
@@ -527,6 +527,8 @@ module psu_tb;
       end
     end
 
+    // The fall of rst_n withdraws a record on offer at once, so a record
+    // held back is checked only at edges with rst_n high.
     stalled = rst_n && core_since_rise > TILES && seed_valid === 1'b1 && !seed_ready;
     stalled_data = seed_data;
     seed_ready <= !sink_hold && $urandom_range(99) < sink_rate;
@@ -757,8 +759,8 @@ module psu_tb;
     command_unsure = 1'b0;
   endfunction
 
-  // A transfer can still complete at the first edges with presetn low,
-  // before the synchronized reset acts, so it is taken before the reset.
+  // No transfer completes at an edge with presetn low, so one that
+  // completes is taken before the reset.
   always @(posedge pclk) begin
     if (apb_psel && apb_penable && apb_pready === 1'b1 && apb_pslverr === 1'b0) begin
       if (!apb_pwrite && apb_paddr == ADDR_STATUS) begin
@@ -2019,6 +2021,7 @@ module psu_tb;
     logic core_reset;                 // rst_n falls with the setup cycle, or with the access cycle when late
     logic apb_reset;                  // the same for presetn
     logic late;
+    logic after;                      // presetn falls in the cycle after the transfer completes
     longint setup;
     logic [31:0] rdata;
     logic slverr;
@@ -2037,6 +2040,7 @@ module psu_tb;
     transfer.core_reset = 1'b0;
     transfer.apb_reset = 1'b0;
     transfer.late = 1'b0;
+    transfer.after = 1'b0;
     transfer.setup = 0;
     transfer.rdata = '0;
     transfer.slverr = 1'b0;
@@ -2053,7 +2057,8 @@ module psu_tb;
   // cycles, so each completes in its first access cycle. With stop set, it
   // ends after the first write accepted without an error past the first.
   // A stream that starts a reset has no tail, so the reset's length is left
-  // to the caller.
+  // to the caller. A transfer whose setup or access cycle meets the fall of
+  // presetn must not complete, and the master abandons it.
   task automatic run_stream(input logic stop = 1'b0, input int tail = 3);
     irq_trace.delete();
     tracing = 1'b1;
@@ -2071,19 +2076,29 @@ module psu_tb;
       apb_pwdata = stream[i].wdata;
       stream[i].setup = pclk_cycle;
       if (stream[i].core_reset && !stream[i].late) rst_n = 1'b0;
-      if (stream[i].apb_reset && !stream[i].late) presetn = 1'b0;
+      if (stream[i].apb_reset && !stream[i].late && !stream[i].after) presetn = 1'b0;
       @(negedge pclk);
       apb_penable = 1'b1;
       if (stream[i].core_reset && stream[i].late) rst_n = 1'b0;
-      if (stream[i].apb_reset && stream[i].late) presetn = 1'b0;
+      if (stream[i].apb_reset && stream[i].late && !stream[i].after) presetn = 1'b0;
       @(posedge pclk);
       stream[i].done = apb_pready === 1'b1;
       stream[i].rdata = apb_prdata;
       stream[i].slverr = apb_pslverr;
       @(negedge pclk);
+      if (stream[i].apb_reset && !stream[i].after) begin
+        if (stream[i].done)
+          fail($sformatf("CMD_DONE check: transfer %0d of a stream to %03h completed after presetn fell",
+                         i, stream[i].address));
+        break;
+      end
       if (!stream[i].done) begin
         fail($sformatf("CMD_DONE check: transfer %0d of a stream to %03h not completed in its first access cycle",
                        i, stream[i].address));
+        break;
+      end
+      if (stream[i].apb_reset) begin
+        presetn = 1'b0;
         break;
       end
       if (stop && i > 0 && stream[i].write && !stream[i].slverr) begin
@@ -2256,19 +2271,24 @@ module psu_tb;
   endtask
 
   // The first transfer after an APB reset of three edges that met a command
-  // clears CMD_DONE. The fall sets the bit at edge 4 and the clear completes
-  // at edge 6, so the bit must read 0 from then on.
-  task automatic apb_reset_then_clear(input logic late, input logic [31:0] command);
+  // clears CMD_DONE. A COMMAND write that meets the fall does not complete
+  // and sends nothing. One that completed in the cycle before the fall is
+  // still in its handshake, whose end can set the bit at edge 4 at the
+  // latest, and the clear completes at edge 6, so the bit must read 0 from
+  // then on.
+  task automatic apb_reset_then_clear(input logic late, input logic after, input logic [31:0] command);
     string phase = "setup";
     string what;
     if (late) phase = "access";
+    if (after) phase = "next";
     what = $sformatf("the first transfer after an APB reset of 3 edges from the %s cycle of a command", phase);
     stream.delete();
     stream_add(1'b1, ADDR_COMMAND, command);
     stream[0].apb_reset = 1'b1;
     stream[0].late = late;
+    stream[0].after = after;
     run_stream(1'b0, 0);
-    if (stream[0].slverr) fail($sformatf("CMD_DONE check, APB reset from the %s cycle: pslverr on the command", phase));
+    if (after && stream[0].slverr) fail($sformatf("CMD_DONE check, APB reset from the %s cycle: pslverr on the command", phase));
     while (apb_low_edges < 3) @(negedge pclk);
     if (apb_low_edges != 3) fail($sformatf("CMD_DONE check, APB reset from the %s cycle: presetn held too long", phase));
     apb_releases_required++;
@@ -2282,23 +2302,26 @@ module psu_tb;
     check_quiet_stream({"reads after a clear as ", what});
   endtask
 
-  // An APB reset that meets a command just after its write. The request
-  // falls at the first edge of the logic reset and the acknowledge two
-  // cycles later, so with presetn low for three edges the fall comes in the
-  // first cycle after the reset and sets CMD_DONE, and with four or more it
-  // comes inside the reset and sets nothing.
-  task automatic apb_reset_in_command(input logic late, input int low_edges, input logic [31:0] command);
-    logic expect_set = low_edges == 3;
+  // An APB reset that meets a command. A COMMAND write that meets the fall
+  // does not complete and sends nothing. For one that completed in the cycle
+  // before the fall, the reset drops the request, and with presetn low for
+  // three edges or more CMD_BUSY falls inside the logic reset and sets
+  // nothing.
+  task automatic apb_reset_in_command(input logic late, input logic after, input int low_edges,
+                                      input logic [31:0] command);
+    logic expect_set = 1'b0;
     string phase = "setup";
     string what;
     if (late) phase = "access";
+    if (after) phase = "next";
     what = $sformatf("APB reset of %0d edges from the %s cycle of a command", low_edges, phase);
     stream.delete();
     stream_add(1'b1, ADDR_COMMAND, command);
     stream[0].apb_reset = 1'b1;
     stream[0].late = late;
+    stream[0].after = after;
     run_stream(1'b0, 0);
-    if (stream[0].slverr) fail($sformatf("CMD_DONE check, %s: pslverr on the command", what));
+    if (after && stream[0].slverr) fail($sformatf("CMD_DONE check, %s: pslverr on the command", what));
     while (apb_low_edges < low_edges) @(negedge pclk);
     if (apb_low_edges != low_edges) fail($sformatf("CMD_DONE check, %s: presetn held too long", what));
     apb_releases_required++;
@@ -2330,6 +2353,40 @@ module psu_tb;
       apb_read(ADDR_STATUS, status, slverr);
     join
     if (slverr) fail($sformatf("CMD_DONE check: pslverr on a STATUS read in the first cycle after %s", what));
+  endtask
+
+  // Both resets with ENTER_LOAD, the APB reset ended first. rst_n falls with
+  // the setup cycle of the write, and presetn with it too or, when after is
+  // set, in the cycle after the write completes. A write that meets the fall
+  // of presetn sends nothing. One that completes reaches the core during its
+  // reset and is dropped, and its handshake ends inside the APB logic reset
+  // of three edges. Either way CMD_DONE is not set and the unit stays in
+  // block mode.
+  task automatic both_resets_enter(input logic after);
+    string what = after ? "both resets, APB first after the write" : "both resets, APB first";
+    core_resets++;
+    stream.delete();
+    stream_add(1'b1, ADDR_COMMAND, COMMAND_ENTER);
+    stream[0].core_reset = 1'b1;
+    stream[0].apb_reset = 1'b1;
+    stream[0].after = after;
+    run_stream(1'b0, 0);
+    if (after && stream[0].slverr) fail($sformatf("CMD_DONE check: pslverr on ENTER_LOAD with %s", what));
+    while (apb_low_edges < 3) @(negedge pclk);
+    apb_releases_required++;
+    release_apb_reset();
+    read_expect(ADDR_IRQ_STATUS, IRQ_CMD_DONE, '0, $sformatf("IRQ_STATUS.CMD_DONE in the first cycle after %s", what));
+    read_expect(ADDR_IRQ_ENABLE, '1, '0, $sformatf("IRQ_ENABLE.CMD_DONE after %s", what));
+    read_expect(ADDR_STATUS, STATUS_CORE_RESET | STATUS_CMD_BUSY, STATUS_CORE_RESET,
+                $sformatf("CMD_DONE check: STATUS with the core still in reset after %s", what));
+    release_core_with_block(what);
+    wait_tex_ready(what);
+    repeat (20) @(negedge pclk);
+    wait_mode('0, $sformatf("CMD_DONE check: LOAD_MODE after %s with ENTER_LOAD", what));
+    write_irq_follows(ADDR_IRQ_ENABLE, IRQ_CMD_DONE, 1'b0, 1'b0, $sformatf("IRQ_ENABLE.CMD_DONE after %s", what));
+    read_expect(ADDR_IRQ_STATUS, IRQ_CMD_DONE, '0, $sformatf("IRQ_STATUS.CMD_DONE after %s released", what));
+    write_expect(ADDR_IRQ_ENABLE, '0, 1'b0, $sformatf("IRQ_ENABLE after %s", what));
+    drain($sformatf("block after %s", what));
   endtask
 
   task automatic run_cmd_done();
@@ -2526,39 +2583,21 @@ module psu_tb;
     write_irq_follows(ADDR_IRQ_STATUS, IRQ_CMD_DONE, 1'b1, 1'b0, "IRQ_STATUS.CMD_DONE clear after a core reset");
 
     // APB resets of 3 edges that meet a command, each cleared by its first transfer
-    apb_reset_then_clear(1'b0, COMMAND_LEAVE);
-    apb_reset_then_clear(1'b1, COMMAND_LEAVE);
+    apb_reset_then_clear(1'b0, 1'b0, COMMAND_LEAVE);
+    apb_reset_then_clear(1'b1, 1'b0, COMMAND_LEAVE);
+    apb_reset_then_clear(1'b0, 1'b1, COMMAND_LEAVE);
 
     // APB resets that meet a command, each with a read in its first cycle
-    apb_reset_in_command(1'b0, 3, COMMAND_LEAVE);
-    apb_reset_in_command(1'b0, 4, COMMAND_LEAVE);
-    apb_reset_in_command(1'b1, 3, COMMAND_LEAVE);
-    apb_reset_in_command(1'b1, 6, COMMAND_LEAVE);
+    apb_reset_in_command(1'b0, 1'b0, 3, COMMAND_LEAVE);
+    apb_reset_in_command(1'b0, 1'b0, 4, COMMAND_LEAVE);
+    apb_reset_in_command(1'b1, 1'b0, 3, COMMAND_LEAVE);
+    apb_reset_in_command(1'b1, 1'b0, 6, COMMAND_LEAVE);
+    apb_reset_in_command(1'b0, 1'b1, 3, COMMAND_LEAVE);
+    apb_reset_in_command(1'b0, 1'b1, 6, COMMAND_LEAVE);
 
-    // Both resets with the setup cycle of ENTER_LOAD, the APB reset ended
-    // first. The core drops the command and the fall after the APB reset
-    // sets CMD_DONE.
-    core_resets++;
-    stream.delete();
-    stream_add(1'b1, ADDR_COMMAND, COMMAND_ENTER);
-    stream[0].core_reset = 1'b1;
-    stream[0].apb_reset = 1'b1;
-    run_stream(1'b0, 0);
-    if (stream[0].slverr) fail("CMD_DONE check: pslverr on ENTER_LOAD with both resets");
-    while (apb_low_edges < 3) @(negedge pclk);
-    apb_releases_required++;
-    release_apb_reset();
-    read_expect(ADDR_IRQ_STATUS, IRQ_CMD_DONE, IRQ_CMD_DONE, "IRQ_STATUS.CMD_DONE in the first cycle after both resets, APB first");
-    read_expect(ADDR_IRQ_ENABLE, '1, '0, "IRQ_ENABLE.CMD_DONE after both resets");
-    read_expect(ADDR_STATUS, STATUS_CORE_RESET | STATUS_CMD_BUSY, STATUS_CORE_RESET, "CMD_DONE check: STATUS with the core still in reset");
-    release_core_with_block("both resets");
-    wait_tex_ready("both resets");
-    repeat (20) @(negedge pclk);
-    wait_mode('0, "CMD_DONE check: LOAD_MODE after both resets dropped ENTER_LOAD");
-    read_expect(ADDR_IRQ_STATUS, IRQ_CMD_DONE, IRQ_CMD_DONE, "IRQ_STATUS.CMD_DONE after both resets released");
-    write_expect(ADDR_IRQ_STATUS, IRQ_CMD_DONE, 1'b0, "IRQ_STATUS.CMD_DONE clear after both resets");
-    write_expect(ADDR_IRQ_ENABLE, IRQ_CMD_DONE, 1'b0, "IRQ_ENABLE.CMD_DONE after both resets");
-    drain("block after both resets");
+    // Both resets with ENTER_LOAD, the APB reset ended first
+    both_resets_enter(1'b0);
+    both_resets_enter(1'b1);
 
     // both resets with the access cycle of LEAVE_LOAD, the core reset ended first
     core_resets++;
