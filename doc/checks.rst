@@ -129,19 +129,21 @@ stray uncounted                 the collector never counts a stray beat     ``st
 STRAY never set                 IRQ_STATUS[2] never sets                    ``stray``: first failure names STRAY
 snapshot late                   the status snapshot reaches the APB side    ``cmd_done``: a STATUS read five cycles
                                 one round later                             after CMD_DONE without the command's effect
-CMD_DONE late                   CMD_BUSY reaches CMD_DONE two cycles later  ``cmd_done``: CMD_DONE after the clear by the
-                                                                            first transfer after an APB reset
+CMD_DONE late                   CMD_BUSY reaches CMD_DONE two cycles later  ``cmd_done``: CMD_DONE in the first cycle
+                                                                            after an APB reset of three edges that
+                                                                            follows a completed command
 CMD_DONE absent                 the register file of revision 0x02          ``cmd_done``: a check that names CMD_DONE
 ==============================  ==========================================  ===========================================
 
 ``make bench-bounds-bad`` builds and runs the three ``cmd_done`` copies. Their
 good input is the RTL itself, since ``cmd_done`` is one of sign-off's bench
-runs. Since release 3.0 the ``cmd_done`` run fails on the RTL itself: its APB
-reset cases expect a COMMAND write to complete at the first edges after
-``presetn`` falls, which 3.0 rules out, and the run stops at ten such
-failures before it reaches the clear after an APB reset. The CMD_DONE late
-copy is therefore not caught. It is still run and printed as a ``MISS``
-line, and is listed in ``signoff/pending``.
+runs, which passes. The CMD_DONE late copy is caught by the phrase
+``IRQ_STATUS.CMD_DONE in the first cycle after an APB reset``: the late
+acknowledge of a command completed in the cycle before the fall of
+``presetn`` arrives after the APB logic reset of three edges has ended and
+sets CMD_DONE. Run once with the phrase of the earlier check, the clear by
+the first transfer after an APB reset, which this copy no longer fails, the
+target stopped with an ``ERROR`` line.
 
 ``make bench-stray`` runs ``stray`` with the source on the clean RTL, which
 must pass with 32,814 beats counted. Sign-off's own bench runs ``stray``
@@ -271,7 +273,7 @@ the core's term at 1 one edge after a beat. On the STATUS reads alone it
 failed 17 cases, and at one of the four offsets it passed every 100-beat
 case. ``tests/cases/checks/load_idle_ram_we.patch`` leaves the reader's
 SRAM write register out of the idle term, a mutant that sign-off's draw on
-the ten passing bench runs left standing (release-10): the term is then 1
+all twelve bench runs leaves standing (release-11): the term is then 1
 at the sixth edge after a load's last beat, and 10 of the 12 load cases of
 each run fail on it, none on a STATUS read or DRAIN.
 

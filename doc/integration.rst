@@ -347,8 +347,7 @@ Hand-off package
 ================
 
 ``make signoff`` builds the tile and the top from the committed files, runs
-the whole sign-off of both, coverage and mutants on the ten passing bench
-runs, and then the project's own checks on the same layouts (inter-tile
+the whole sign-off of both, and then the project's own checks on the same layouts (inter-tile
 nets, cell mix, array skew, scan shift, reset values, equivalence, the summed
 drop, flat timing, flat hold on sign-off's parasitics, the top's views, the
 spare cells, the stray-beat and bound checks, the reset check and the reset
@@ -356,7 +355,7 @@ timing).
 Every step runs even after a failure, and the last lines give each level's
 verdict and the count of passing checks.
 
-``make handoff`` then writes release 3.0's package to ``build/handoff``,
+``make handoff`` then writes release 3.1's package to ``build/handoff``,
 with a copy of its manifest in ``runs/handoff_manifest.tsv``. It takes the
 tile and the top. It stops
 unless both sign-off reports say PASS (``HANDOFF_FLAGS=--allow-open``
@@ -440,19 +439,12 @@ What the chip must supply
 Open items
 ==========
 
-``signoff/pending`` lists the locked testbench's runs ``port_reset`` and
-``cmd_done``, which expect release 2.1's reset timing, the gate-level run
-``core_reset``, which meets the ``port_reset`` miss from one of its starts,
-the coverage and mutants that cannot be measured while they fail, and one
-own check that the ``cmd_done`` miss hides. In release-10 both levels end
-SIGNOFF OPEN on these items, and the top also on the tile's verdict. The
-runs that measure coverage and mutants on the ten passing bench runs pass
-both items at each level and end SIGNOFF PARTIAL, since they run nothing
-else.
+``signoff/pending`` is empty: in release-11 both levels end SIGNOFF PASS,
+with coverage and mutants measured on all twelve bench runs.
 
 On the release layout the spare check (the engine's reach is 30.5 um
 against the 40 um of the specification, section Reach) and the top's views
-check pass in release-10, as do all 27 of that run's own checks, the
+check pass in release-11, as do all 27 of that run's own checks, the
 gate-level reset check and the reset timing among them (see Resets). The
 texel inputs keep +5.0 ps of setup at SS and +5.5 ps of hold at FF, and the
 SRAM inputs +10.9 ps of hold at FF, on the typical view (see SRAM). The release notes list the known weaknesses that

@@ -29,10 +29,11 @@ release  revision  commit    made as
                              (release run release-9)
 =======  ========  ========  ===================================================
 
-Release 3.1 is built from commit 9f0184a (release run release-10). The
-commits after it change documents, records, the package's release name and
-the own load idle check's bench (a3a8339), and no input of the layout or of
-sign-off.
+Release 3.1 is built and signed off from commit 43d4760 (release run
+release-11). Its layout is that of the release run release-10 (commit
+9f0184a); the commits between change the testbench to the corrected one of
+the lock, the sign-off configurations, the own load idle check's bench and
+the bound check, documents and records, and no input of the layout.
 
 Each earlier release rebuilds from its own commit, in a worktree with an
 empty ``build/``:
@@ -44,10 +45,13 @@ empty ``build/``:
 
 Release 2.1's ``make`` builds the 2.0 top from its ``rtl/`` (revision 0x02)
 and the ECO top from the patches in its ``eco/cmd_done``. The sign-off's lock
-check of those commits compares the worktree with the current locked copy,
-which now holds revision 0x03's bench (the patched ``tb/psu_tb.sv``), so it
-fails on ``tb/psu_tb.sv`` there; every other check of their sign-off stands
-as recorded in their release runs.
+check of an earlier commit compares the worktree with the current locked
+copy, which now holds the corrected bench of revision 0x03 (``tb/psu_tb.sv``,
+whose APB and record checks expect each port to close at the fall of its
+reset). It therefore fails on ``tb/psu_tb.sv`` at the commits of 3.0
+(7bd1e19), of 3.1's earlier release run release-10 (9f0184a), of 2.1 and of
+2.0; every other check of their sign-off stands as recorded in their
+release runs.
 
 What changed since 3.0
 ======================
@@ -132,29 +136,26 @@ Inside:
 Sign-off
 ========
 
-The release run release-10 rebuilt both levels from a fresh clone of commit
-9f0184a with an empty ``build/`` and ran ``make signoff``, which signs off
-each level with the installed sign-off command (``signoff`` 1.6d), measures
-coverage and mutants on the ten passing runs, and runs the project's own
-checks. The routed DEFs are those of the layout run reset-paths-1 in the
-working build; the tile's is release-9's.
+The release run release-11 rebuilt both levels from a fresh clone of commit
+43d4760 with an empty ``build/`` and ran ``make signoff``, which signs off
+each level with the installed sign-off command (``signoff`` 1.6d) and runs
+the project's own checks. The routed DEFs are equal to those of release-10
+(the layout run reset-paths-1 for the top, release-9's tile).
 
 ==================  ==========  =====================================================
 level               run         verdict
 ==================  ==========  =====================================================
-psu_tile            release-10  SIGNOFF OPEN psu_tile: 23 passed; open: bench,
-                                coverage, mutants, gatesim; not applicable: frozen,
-                                macros, antenna, rebuilt, levels, faults, record
-psu                 release-10  SIGNOFF OPEN psu: 24 passed; open: bench, coverage,
-                                mutants, gatesim, levels; not applicable: frozen,
+psu_tile            release-11  SIGNOFF PASS psu_tile: 27 passed; not applicable:
+                                frozen, macros, antenna, rebuilt, levels, faults,
+                                record
+psu                 release-11  SIGNOFF PASS psu: 29 passed; not applicable: frozen,
                                 antenna, rebuilt, faults, record
-psu_tile_passing    release-10  SIGNOFF PARTIAL: coverage and mutants passed
-psu_passing         release-10  SIGNOFF PARTIAL: coverage and mutants passed
 ==================  ==========  =====================================================
 
-Every item that is open is a row of ``signoff/pending``; the top's levels
-check is open because the tile's own verdict is. ``record`` was not
-applicable because the run wrote the figures of ``runs/signoff.csv``.
+``signoff/pending`` is empty. All twelve bench runs pass on the RTL and on
+the synthesized and final netlists of both levels from all four starts.
+``record`` was not applicable because the run wrote the figures of
+``runs/signoff.csv``.
 
 =======================================  =======================  ============  ============
 target                                   limit                    tile          top
@@ -168,7 +169,8 @@ static drop, worst net                   0.5% tile, 2.5% top      0.39%         
 power at TT, workload                                             5.188 mW      142.8 mW
 DRC markers beyond a stock block's       none                     none          none
 LVS (traced metal and vias)              clean                    clean         clean
-lines and branches covered, ten runs     90%                      100%, 100%    100%, 100%
+bench runs passing, RTL and netlists     12 of 12                 12 of 12      12 of 12
+lines and branches covered               90%                      100%, 100%    100%, 100%
 mutants caught, overall and in control   85%, 70%                 96.7%, 80%    90.0%, 100%
 placed cells, of them spare cells                                 10,798, 200   58,796, 960
 =======================================  =======================  ============  ============
@@ -179,7 +181,7 @@ and each SRAM with its Liberty's power plus 4 mW. DRC covers a sample of the
 top's windows (see Known weaknesses).
 
 ``make signoff`` ran every own check on the release layouts, and all 27
-passed (release-10):
+passed (release-11):
 
 ==========================  ======================================================  ==========================
 check                       result                                                  target
@@ -202,8 +204,7 @@ spare cells                 PASS, reach 15.6 um (tile) and 30.5 um (top)        
 stray run                   PASS on the RTL and the four netlists (32,814 beats),   ``bench-stray``,
                             and its bad copies fail                                 ``bench-stray-gates`` and
                                                                                     their ``-bad`` targets
-bounds of revision 0x03     two bad copies fail; the late CMD_DONE copy is a        ``bench-bounds-bad``
-                            listed miss
+bounds of revision 0x03     all three bad copies fail on the check of their bound   ``bench-bounds-bad``
 reset check                 PASS, 55 of 55 cases on the RTL and the final           ``reset-check``,
                             netlists; 32 of 55 fail on release 2.1's resets         ``reset-check-gates``,
                                                                                     ``reset-check-old``
@@ -214,18 +215,19 @@ IDLE during loads           PASS, 8 of 8 runs on the RTL and 4 of 4 on the top's
                                                                                     ``load-idle-bad``
 ==========================  ======================================================  ==========================
 
-The release run ran the load idle check of 9f0184a. Its bench now also
-follows the core's idle term at every edge (a3a8339); that version passes
-8 of 8 runs on the RTL, and its bad copies fail, in the working build on
-the same layout (see Known weaknesses, Mutants).
-
 A CI trial of 0864d9b, from a fresh clone with an empty home and an empty
 CI cache, ran its 22 steps green in 27 min 16 s (release-10).
 
 Closed
 ======
 
-Each item below passed in release-10.
+Each item below passed in release-11.
+
+- The bench's reset cases at the ports: with the corrected bench of the
+  lock, ``port_reset``, ``cmd_done`` and ``core_reset`` pass on the RTL and
+  on both netlists of both levels from every start, coverage and mutants
+  are measured on all twelve runs, and the bound check
+  ``cmd_done_late_set`` is caught.
 
 - STATUS.IDLE and the DRAIN interrupt through back-to-back loads
   (``load-idle``), and the array skew over every register pin.
@@ -233,7 +235,7 @@ Each item below passed in release-10.
   own extraction at both levels, recovery of the reset synchronizers at
   every corner, flat timing and flat hold across the levels, drop,
   crossings, structure, electrical limits, clocks and constraints.
-- The RTL's equivalence with both netlists, and ten of the bench's twelve
+- The RTL's equivalence with both netlists, and all twelve of the bench's
   runs on the RTL and both netlists from every start.
 - The reset check on the RTL and the final netlists, its failure on 2.1's
   resets, and the pin-to-port timing of the resets.
@@ -243,15 +245,8 @@ Each item below passed in release-10.
 Open
 ====
 
-The rows of ``signoff/pending``:
-
-- ``port_reset`` and ``cmd_done`` of the locked bench, on the RTL and both
-  netlists, and ``core_reset`` from one netlist start. The bench expects
-  release 2.1's assertion timing at the ports, which 3.0 rules out.
-- Coverage and mutants of the standard configurations, which sign-off does
-  not measure while a run fails. They are measured on the other ten runs.
-- The bound check ``cmd_done_late_set`` (Own checks), which the failing
-  ``cmd_done`` run cannot reach.
+Nothing that sign-off or the own checks measure: ``signoff/pending`` is
+empty. The known weaknesses below stand.
 
 Known weaknesses
 ================
@@ -259,11 +254,6 @@ Known weaknesses
 These are known from tests, probes and reasoning, and each limits what the
 figures above say.
 
-- **Bench runs that miss.** Two of the twelve runs fail by design, so the
-  bench's checks of the APB reset around a COMMAND write (the CMD_DONE
-  bounds after an APB reset of three edges) no longer run past their first
-  failures, and coverage and mutants stand on ten runs. The reset check
-  covers the ports' behaviour at a reset, not CMD_DONE's.
 - **Closing in the middle of a cycle.** A port closes within its closing
   time of the pin's fall, which can be in the middle of the partner's cycle.
   A fall inside the window closes the port at that edge or the next, and the
@@ -392,10 +382,11 @@ figures above say.
   ten runs with the clean design's results: the engine arbiter's order of
   two passes within one block, a lane clock gate held open or a lane clock
   kept running, and reset values in the tiles that the next sweep or the
-  next tile clears. The survivors of release 3.1's draws on the ten passing
-  runs (1 of 30 and 4 of 20 in the tile's draws, 3 of 30 in the top's) are of
-  these kinds but one: the top's idle term without the reader's SRAM write
-  register, which leaves IDLE at 1 one cycle early at the end of a load. The
+  next tile clears. The survivors of release 3.1's draws on all twelve runs
+  (release-11: 1 of 30 and 4 of 20 in the tile's draws, 3 of 30 in the
+  top's) are of these kinds but one: the top's idle term without the
+  reader's SRAM write register, which leaves IDLE at 1 one cycle early at
+  the end of a load. The
   bench's STATUS reads see that cycle only when a snapshot round loads in
   it. ``make load-idle`` catches it by following the core's term at every
   edge, and its bad copy ``load_idle_ram_we`` shows that (checks document,
@@ -433,14 +424,13 @@ empty ``build/`` (a link to a cache folder is fine):
 
 .. code-block:: text
 
-   make signoff SIGNOFF_FLAGS=--record   # builds both levels, signs off each, measures coverage
-                                         # and mutants on the ten passing runs, runs every own check
-   make handoff HANDOFF_FLAGS=--allow-open   # release 3.1's package in build/handoff, manifest in runs/
+   make signoff SIGNOFF_FLAGS=--record   # builds both levels, signs off each, runs every own check
+   make handoff                          # release 3.1's package in build/handoff, manifest in runs/
 
-``make signoff`` took 60 minutes in release-9's fresh clone at 8 threads.
-The last lines of its output give each level's verdict, the verdicts of the
-two coverage and mutant runs, and the count of the project's own checks that
-passed; it ends with a non-zero status while a level is OPEN. Each verdict is
+``make signoff`` took 100 minutes in release-11's fresh clone at 8 threads.
+The last lines of its output give each level's verdict and the count of the
+project's own checks that passed; it ends with a non-zero status unless both
+levels pass and every own check passes. Each verdict is
 also the last line of ``build/signoff/NAME.log``. The tile is signed off
 first, because the top's run reads its report. ``SIGNOFF_FLAGS=--record``
 writes each run's figures to ``runs/signoff.csv``. ``make handoff`` stops

@@ -654,14 +654,13 @@ Verification
 
 The testbench (see its notes) drives the top at its ports and checks every
 record against the reference model, in twelve runs that sign-off repeats on
-the RTL and on the synthesized and final netlists of each level. Two of them,
-``port_reset`` and ``cmd_done``, expect release 2.1's reset timing (a port
-still open at the first edges after the fall of its reset) and fail since
-3.0. The gate-level run ``core_reset`` fails from one of its four starts
-(seed3) for the cause of ``port_reset``. These misses stand in
-``signoff/pending``, and coverage and mutants are measured on the other ten
-runs. Two kinds
-of check need more than the ports:
+the RTL and on the synthesized and final netlists of each level, from four
+starts on each netlist. Its reset cases expect each port to close at the
+fall of its reset pin: a record held back is withdrawn, and an APB transfer
+whose setup or access cycle meets the fall of ``presetn`` does not complete
+and leaves CMD_DONE, CMD_BUSY and ``apb_irq`` at 0. Sign-off measures
+coverage and mutants on all twelve runs. Two kinds of check need more than
+the ports:
 
 - Stray beats. No stimulus at the ports reaches the collector's drop of a
   beat with no request outstanding, so the run ``stray`` injects such beats
@@ -678,9 +677,12 @@ of check need more than the ports:
 
 Revision 0x03 adds the bench run ``cmd_done`` (see the testbench notes),
 which also tests the interface's derived bounds: the STATUS read five cycles
-after CMD_DONE first reads 1, and the clear by the first transfer after an
-APB reset. A copy whose status snapshot arrives one round late must fail the
-first, and one whose CMD_DONE is set two cycles late the second.
+after CMD_DONE first reads 1, and CMD_DONE after an APB reset, which must
+read 0 in the first cycle after a reset of three edges that follows a
+completed command, and stay 0 after the clear by the first transfer. A copy
+whose status snapshot arrives one round late must fail the first, and one
+whose command acknowledge reaches the register file two cycles late must
+fail the second, at the read in the first cycle after the reset.
 
 Modes, scan and clock gating
 ============================

@@ -83,6 +83,8 @@ idle-skew-1, top sign-off   routed     13.9      0.0       2.8        0         
 reset-paths-1, top          routed     9.1       0.0       5.0        0          0    8,359       64%
 release-10, tile sign-off   routed     36.5      0.0       9.2        0          0    1,515       78%
 release-10, top sign-off    routed     5.0       0.0       5.0        0          0    8,367       64%
+release-11, tile sign-off   routed     36.5      0.0       9.2        0          0    1,515       78%
+release-11, top sign-off    routed     5.0       0.0       5.0        0          0    8,367       64%
 ==========================  =========  ========  ========  =========  =========  ===  ==========  ===========
 
 Rows from speed-grade-1 on are at 667 ps; the ones before are at 709 ps. In
@@ -210,3 +212,7 @@ Records
   commit 9f0184a: both levels OPEN on the listed misses alone, coverage and
   mutants on the ten passing runs, every own check, the package and a CI
   trial.
+- ``release-11.rst``: release 3.1 signed off with the corrected bench, from
+  a fresh clone of commit 43d4760: both levels PASS with the same layout as
+  release-10, coverage and mutants on all twelve runs, every own check, the
+  package and a CI trial.

@@ -103,7 +103,7 @@ load-idle-gates: $(STRAY_GATE_CELLS)
 # the beats of a load. load_idle_ram_we leaves the reader's SRAM write
 # register out of the idle term, so the term is 1 in the cycle that writes a
 # beat's last word, a gap that the snapshot samples only at some phases (a
-# mutant that sign-off's draw on the ten passing bench runs left standing).
+# mutant that sign-off's draw on the twelve bench runs leaves standing).
 # Each copy must fail on a case line that names IDLE or DRAIN, in runs that
 # ended.
 LOAD_IDLE_BAD = $(LOAD_IDLE)/bad

@@ -16,8 +16,8 @@ layout.
 
 ## Targets and results
 
-Figures are from the release run release-10 (`runs/release-10.rst`): `make
-signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit 9f0184a with an
+Figures are from the release run release-11 (`runs/release-11.rst`): `make
+signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit 43d4760 with an
 empty `build/`, which built both levels, signed each off with the installed
 `signoff` command and ran every own check; its figures are in
 `runs/signoff.csv`; the layout run behind it is `runs/reset-paths-1.rst`.
@@ -41,9 +41,9 @@ Figures that touch the SRAM rest on its typical-only view and are estimates.
 | router DRC, overflow | 0 | 0, 0 | 0, 0 |
 | kit DRC beyond a stock block's | none | none | none |
 | LVS (traced pins and wells) | clean | clean | clean |
-| bench runs passing (of 12) | 12 | 10, two listed misses | 10, two listed misses |
-| coverage of lines and branches, on the ten runs | 90% | 100%, 100% | 100%, 100% |
-| mutants caught, overall and in control, on the ten runs | 85%, 70% | 96.7%, 80% | 90.0%, 100% |
+| bench runs passing (of 12), RTL and both netlists | 12 | 12 | 12 |
+| coverage of lines and branches | 90% | 100%, 100% | 100%, 100% |
+| mutants caught, overall and in control | 85%, 70% | 96.7%, 80% | 90.0%, 100% |
 | cells | about 18,000 tile, 30,000 top | 10,798 placed | 58,796 placed |
 
 Release 3.0 against 3.1, both from their release runs (release-9,
@@ -80,31 +80,24 @@ specification's Sizing section gives the counts.
 
 ## Status
 
-Release 3.1 is not signed off: in release-10 both levels end SIGNOFF OPEN,
-with every physical, timing, layout and equivalence check passing and only
-the items of `signoff/pending` open (the top's levels check is open because
-the tile's own verdict is). Coverage and mutants on the ten passing bench
-runs pass at both levels, and every own check of `make signoff` passed.
+Release 3.1 is signed off: in release-11 both levels end SIGNOFF PASS, with
+every check of the installed `signoff` command passing, coverage and mutants
+measured on all twelve bench runs, no row in `signoff/pending`, and all
+27 own checks of `make signoff` passing. `make handoff` wrote the package
+from the same clone with both verdicts PASS in its manifest
+(`runs/handoff_manifest.tsv`).
 
-Open:
-- The bench is held fixed at revision 0x03, and two of its twelve runs expect
-  release 2.1's reset timing. 3.0 closes each port at the fall of its reset
-  pin, so no transfer completes once the reset is low. `port_reset` expects
-  `seed_valid` still offered at the first edge with `rst_n` low (one failure),
-  and `cmd_done` expects a COMMAND write set up as `presetn` falls to complete
-  and CMD_DONE to follow 2.1's reset timing (ten failures). The same two runs
-  fail on the netlists, and `core_reset` fails for the same reason as
-  `port_reset` on the synthesized and final netlists of both levels, from
-  the seed3 start. Sign-off names a gate-level item by netlist and run, so
-  those rows cover the run's other starts on the same netlist too.
-- While a run fails, sign-off measures no coverage and draws no mutants.
-  `signoff/psu_passing.toml` and `signoff/psu_tile_passing.toml` measure both
-  on the other ten runs.
-- The bound check `cmd_done_late_set` is not caught: the `cmd_done` run stops
-  at ten failures before it reaches the clear that this copy breaks.
+Open: nothing that sign-off or the own checks measure. The release notes
+list the known weaknesses (Known weaknesses), among them the SRAM's
+typical-only view and missing layout, the texel inputs' setup margin of
++5.0 ps at SS, and the mutants that survive because no port can see them.
 
-Closed: IDLE during loads (every accepted beat counts as work until its
-last word is written; `make load-idle` shows IDLE at 0 through loads of 100
+Closed: the bench's reset cases around the ports (the bench of the lock now
+expects each port to close at the fall of its reset pin, as the interface
+states, and `port_reset`, `cmd_done` and `core_reset` pass on the RTL and
+on both netlists of both levels from every start, with the bound check
+`cmd_done_late_set` caught); IDLE during loads (every accepted beat counts
+as work until its last word is written; `make load-idle` shows IDLE at 0 through loads of 100
 beats, DRAIN after loads of 27 to 100 beats, and the core's idle term at 0
 at every edge of each beat, where release 3.0's idle term fails); the array
 skew counted over every register pin of the top and the tiles again, met at
@@ -115,14 +108,13 @@ closing paths timed in every layout stage of the top and met (175.2 ps to
 same outlines; revision 0x03 in `rtl/`; resets that assert with the pin and
 release synchronously, and the project's reset check.
 
-The commits after 9f0184a change the own load-idle check's bench (a3a8339,
-run on the release layout in the working build and in CI), documents,
-records and the package's release name; they change no input of the
-layout or of sign-off.
+Release 3.1 is commit 43d4760. The commits after it change documents,
+records and one comment in `tests/load_idle.mk`.
 
 Releases 3.0, 2.1 and 2.0 rebuild from their own commits (7bd1e19, b448b50
 and 636950a) with `make signoff`; the release notes say how, and that the
-lock check of 2.1 and 2.0 compares with the current bench.
+lock check of those commits, and of 9f0184a (3.1's earlier release run,
+release-10), compares with the current bench and fails on it.
 
 ## Building and testing
 
@@ -140,8 +132,8 @@ Everything is rebuilt from the committed files by `make`. The build folder is
 | `make bench-stray`, `make bench-stray-bad` | the stray run with injected result beats on the RTL, and on two bad copies that must fail it |
 | `make bench-stray-gates`, `make bench-stray-gates-bad` | the stray run on the synthesized and routed netlists of both levels, and on a copy of the top's routed netlist that must fail it |
 | `make bench-bounds-bad` | the `cmd_done` run on bad copies of the RTL that must fail its bound checks |
-| `make signoff` | both levels built, the whole sign-off of each, coverage and mutants on the ten passing runs, and every own check, with each verdict |
-| `make handoff` | release 3.1's hand-off package in `build/handoff`, with its manifest and spare-cell maps (`HANDOFF_FLAGS=--allow-open` while sign-off is OPEN) |
+| `make signoff` | both levels built, the whole sign-off of each, and every own check, with each verdict |
+| `make handoff` | release 3.1's hand-off package in `build/handoff`, with its manifest and spare-cell maps |
 | `make check-spares` | the spare cells of both finished layouts against their plan |
 | `make compare-lef LEF_BEFORE=DIR` | both abstracts against those of an earlier release |
 | `make checks` | the project's own checks (see `doc/checks.rst`) |
@@ -149,7 +141,7 @@ Everything is rebuilt from the committed files by `make`. The build folder is
 
 `make ci` is what `.ci/run` calls. It runs the function steps beside the
 layout steps: the sign-off command's lock, design and bench groups of both
-levels, coverage and mutants on the ten passing runs, the stray run and the
+levels, coverage and mutants of both levels, the stray run and the
 bench's bad copies, the reset check and its bad copy, the flow of both
 levels through detailed routing and the ECO stage with a gate on router DRC
 and slack, `signoff run --early` on each placed level, the equivalence of
