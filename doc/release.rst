@@ -215,8 +215,8 @@ IDLE during loads           PASS, 8 of 8 runs on the RTL and 4 of 4 on the top's
                                                                                     ``load-idle-bad``
 ==========================  ======================================================  ==========================
 
-A CI trial of 0864d9b, from a fresh clone with an empty home and an empty
-CI cache, ran its 22 steps green in 27 min 16 s (release-10).
+A CI trial of b312ef0, from a fresh clone with an empty home and an empty
+CI cache, ran its 22 steps green in 22 min 21 s (release-11).
 
 Closed
 ======

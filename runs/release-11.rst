@@ -98,3 +98,9 @@ Before the run, in the working build on the same layout: ``signoff run
 ``cmd_done_late_set`` (the clear by the first transfer after an APB reset)
 stopped with ``CHECK bench_bounds_cmd_done_late_set ERROR exit 0, no failure
 of its check``, since the copy no longer fails that check.
+
+A CI trial of b312ef0, from a fresh clone with an empty home and an empty
+CI cache folder, passed its 22 steps in 1,341 s (22 min 21 s), among them
+``mutants-top`` and ``mutants-tile`` on ``signoff/psu.toml`` and
+``psu_tile.toml`` with all twelve runs (both PARTIAL with coverage and
+mutants passed) and ``bench-bounds`` with all three bad copies caught.
